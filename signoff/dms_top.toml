@@ -1,0 +1,35 @@
+include = "signoff/dms_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/dms_top/synth.v"
+odb = "build/dms_top/final.odb"
+gds = "build/dms_top/final.gds"
+
+[[mode]]
+name = "high"
+sdc = ["constraints/dms_top.sdc"]
+
+[[mode]]
+name = "low"
+sdc = ["constraints/dms_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dms_top.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "dms_tap"
+lef = "build/dms_tap/dms_tap.lef"
+gds = "build/dms_tap/final.gds"
+lib = { slow = "build/dms_tap/dms_tap_slow.lib", typical = "build/dms_tap/dms_tap_typical.lib", fast = "build/dms_tap/dms_tap_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low"
