@@ -1,0 +1,200 @@
+Elkora-DMS design review
+========================
+
+The plan of Elkora-DMS was reviewed before any design work by reviewers who had
+only the requirements and the plan. They worked concrete cases through it and
+recomputed its budgets, and every fault that they could show is listed below
+with its failing case. Rows 1 to 13 are the findings of that review. Rows 14 to
+17 come from a second reading of the plan, which found four more cases that the
+design must handle. The plan was fixed for every row, and the specification
+describes the fixed design.
+
+Runs named ``test=...`` are runs of the top-level testbench. The other checks
+are sign-off checks or the project's own scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The link's peak rate (eight pixels per clk_tap cycle, 2.5 px/ns) is 25%
+       above the core's 2.0 px/ns. A line sent as one burst of 160 words
+       leaves 32 words in the FIFO, which overflows at 16 or 20 entries. At
+       exactly the core rate the FIFO never drains, so its free space bounds
+       all the stall of a run.
+     - serious
+     - The link pattern is stated (at most four words in five cycles, 160
+       words a line, a gap of 12 cycles). The FIFO depth is derived from
+       synchronizer latency, neighbour skew and a stall allowance of 32 cycles
+       per line (14 words, 16 planned), and the time that ``m_axis_tready``
+       may stay low is stated.
+     - ``test=workload``, ``test=backpressure`` at the allowance and beyond it
+   * - 2
+     - The first throughput figure counted the words the testbench sent. A
+       core that loses one cycle per line (7.99 Gpx/s) still printed 8.000 on a
+       short run, because its FIFO had not yet overflowed.
+     - serious
+     - The figure counts link pixels over whole line periods of lines sent back
+       to back, and it is printed only if the output matched the model, no
+       error was flagged and no high-water mark grew after the first line.
+     - ``test=workload`` and the ``bench_gpx_per_s`` goal
+   * - 3
+     - A stall that starts in the cycle after an SRAM read loses the read word.
+       Capture registers gated on the pipeline advance keep the old word, the
+       idle SRAMs drive X and line n-4 is already overwritten. Two cycles in
+       five are exposed.
+     - serious
+     - The capture registers load on the read enable delayed by one cycle,
+       never on the advance, and a skid buffer at the partition input holds the
+       read words across a stall.
+     - ``test=stalls``, a stall starting in each of the five word phases
+   * - 4
+     - Reversing words that already arrive in readout order gives the column
+       order 1279, 1264, and so on, on a right-to-left tap, and fills the
+       line-buffer words out of order.
+     - serious
+     - Every link word carries its pixels in ascending column order, so the
+       reversal gives a strictly descending stream on taps 1 and 3.
+     - ``test=low``, a column ramp on every tap
+   * - 5
+     - A tap that drops words (an overflow, a short or long line, a missing
+       ``sol``, a tap reset in mid-frame) never writes its seam words, and its
+       neighbour waits for them forever. The wait then spreads to every tap.
+     - serious
+     - The FIFO closes every line at exactly 160 words. A fault or a reset of
+       a tap puts its seams into fallback until both taps start a clean frame.
+       Neighbours then use their own copies and seam matching skips the frame.
+       Seam store entries carry their line number.
+     - ``test=errors``, ``test=resets``, ``test=backpressure``, each followed
+       by a frame that matches the model
+   * - 6
+     - The clock root's reset is broken. A divider held in reset stops clk_cfg,
+       so the clk_cfg logic never sees its reset. A mux reset to clk_hi from low
+       mode gives a 75 ps low phase, and clk_hi and clk_lo have no reset
+       synchronizer.
+     - serious
+     - ``rst_n`` is synchronized into clk_hi and clk_lo. The first reset cycle
+       clears each mux enable on its own clock's falling edge, and the mux then
+       selects through its normal handshake while ``rst_n`` is low. The
+       divider is cleared for one cycle and runs, and the clk_cfg reset spans
+       several clk_cfg edges. The minimum length of ``rst_n`` covers the
+       sequence in low mode.
+     - The four-state reset simulation, ``test=resets`` and ``test=reset_all``
+       at the minimum length, the phase check of ``test=rate_switch``
+   * - 7
+     - AXI4-Lite is timed to clk_cfg, which no port carries. A master that
+       divides by two itself is in the wrong phase half the time, which leaves
+       0.14 ns of a 1.14 ns budget.
+     - serious
+     - clk_cfg is forwarded on ``clk_cfg_out``, defined as a generated clock on
+       that port, and the AXI4-Lite budgets count from it.
+     - Sign-off timing in high and low mode, a register access in the first
+       cycle after each reset (``test=resets``) and after a rate switch
+       (``test=rate_switch``)
+   * - 8
+     - Clock gates with their test enable on ``test_mode`` pass no clock edge
+       in OpenSTA in shift mode. The flow then sees most flops unclocked and
+       leaves their hold unrepaired, while sign-off times them.
+     - serious
+     - The test enable of every clock gate is ``scan_en``. ``test_mode``
+       selects the scan clocks and holds the SRAM chip enables low. The flow's
+       SDC leaves ``scan_en`` free, and the glitch-free mux is built from AND
+       and OR cells.
+     - Shift-mode hold at FF in sign-off, the scan shift simulation through
+       every chain
+   * - 9
+     - In shift mode the glitch-free mux's synchronizer flops sit ahead of the
+       root scan mux, so they have no clock, fail the constraint check and are
+       on no chain.
+     - serious
+     - These flops take their clocks through scan muxes of their own and join a
+       top chain.
+     - The constraint check of shift mode in sign-off, the scan shift
+       simulation
+   * - 10
+     - At a FIFO depth of 20 the clk_tap domain has about 2,000 flops, more
+       than two chains of 1,000.
+     - minor
+     - Chains are split between the domains by the synthesized flop counts and
+       never mix domains.
+     - The scan target script in CI
+   * - 11
+     - Two facing SRAM pairs are 78.9 um wide on an 84 um pitch, which leaves
+       5 um between groups, too little for the seam logic planned there.
+     - minor
+     - The seam stores, the crossbar and seam matching sit in the 10 um
+       partition channels, and the gaps between SRAM groups stay free of cells.
+     - The floorplan script in CI
+   * - 12
+     - Gain and offset take several register writes, and a tap whose frame
+       starts between them runs a frame with mixed values.
+     - minor
+     - Writes are staged, ``UPDATE`` takes a snapshot that each tap loads at its
+       next frame start, and ``UPDATE`` reads 1 until all four have loaded.
+     - ``test=registers``, an update that straddles frame starts
+   * - 13
+     - At seams 0/1 and 2/3 the shared columns come last in each line. The
+       frame's sums close after the next frame has started, the step lands a
+       frame late, and a small mismatch turns into a flicker of three steps.
+     - minor
+     - The sums close one line before the frame's last line, and the step has
+       a dead band of half a step.
+     - ``test=seam``, five frames with a fixed gain mismatch
+   * - 14
+     - At seam 1/2 taps 1 and 2 each need the other's seam columns at line
+       start. If both links idle for two legal cycles after the first word,
+       each window stops before its tap has written its second seam word, the
+       stall backs up into packing, and each tap waits for the other until the
+       FIFOs overflow.
+     - serious
+     - A tap waits for seam columns only after its own two seam words of the
+       line are in the neighbour's store. Packing and the SRAM write go on into
+       the skid buffer while the window waits.
+     - ``test=stalls``, both links of seam 1/2 idle for two cycles after the
+       first word of every line
+   * - 15
+     - Fallback worked in one direction only. When tap 1's link stops in
+       mid-line without an error, tap 0 waits for its seam columns, overflows,
+       and marks only its own data invalid. That releases tap 1 but not tap 0,
+       so taps 0 and 2 stall until software resets tap 1.
+     - serious
+     - A fault or an overflow in either tap of a seam switches both taps of the
+       seam to their own copies and releases any pending wait, until both have
+       started a clean frame.
+     - ``test=silent``, tap 1 stops in mid-frame and taps 0 and 2 go on
+   * - 16
+     - The functional modes fix the mux's inner enables by case analysis, which
+       removes the check between each enable flop and its AND cell. A tree
+       that balances the enable flop to 600 ps while the AND cell sits at
+       150 ps lets the enable change while the clock is high, which passes a
+       10 ps pulse into clk_core. Every mode still signs off clean.
+     - serious
+     - Each enable flop is placed beside its AND cell and is excluded from
+       balancing. A timing run without that case analysis checks the enable
+       setup and hold at both AND cells at SS and FF.
+     - The project's timing script for the mux enables, at SS and FF
+   * - 17
+     - ``rst_n`` cleared only the read side of the ingress FIFOs. With both
+       pointers at 25, a pulse of ``rst_n`` alone sets the read pointer to 0,
+       the FIFO appears to hold 25 words, and the reader replays stale words
+       that can cost the next frame. The link also took words while the core
+       behind it was in reset.
+     - serious
+     - ``rst_n`` also resets every tap's link side through clk_tap. Its
+       minimum length counts the clk_tap cycles, so both pointers are cleared
+       and have crossed before either side uses them.
+     - ``test=resets``, ``rst_n`` alone with idle links, then a frame that
+       matches the model
+
+The review recomputed these budgets and found that they hold: the partition at
+about 74 x 111 um and 57% utilization, the top at 338 x 193 um, the pin counts
+of every edge and layer, the SRAM read path at 240 ps with its 10% derate, the
+320 ps left for the output stream's clock-to-output and wire, the four stages
+from the line buffer to the window with the seam columns, the insertion and skew
+targets against sign-off's port-register window, and the SRAM power of about
+3.3 mW against the 4 mW allowed.

@@ -1,0 +1,127 @@
+module dms_seam_xbar (
+    input  wire         clk,
+    input  wire         rst_n,
+
+    input  wire [3:0]   tap_seam_bad,
+    input  wire [3:0]   tap_sof,
+    input  wire [2:0]   east_error,
+    input  wire [2:0]   west_error,
+
+    input  wire [119:0] east_data0,
+    input  wire [119:0] east_data1,
+    input  wire [119:0] east_data2,
+    input  wire [2:0]   east_hit,
+    input  wire [119:0] west_data0,
+    input  wire [119:0] west_data1,
+    input  wire [119:0] west_data2,
+    input  wire [2:0]   west_hit,
+
+    output wire [119:0] tap0_w_data,
+    output wire         tap0_w_hit,
+    output wire         tap0_w_invalid,
+    output wire [119:0] tap0_e_data,
+    output wire         tap0_e_hit,
+    output wire         tap0_e_invalid,
+    output wire [119:0] tap1_w_data,
+    output wire         tap1_w_hit,
+    output wire         tap1_w_invalid,
+    output wire [119:0] tap1_e_data,
+    output wire         tap1_e_hit,
+    output wire         tap1_e_invalid,
+    output wire [119:0] tap2_w_data,
+    output wire         tap2_w_hit,
+    output wire         tap2_w_invalid,
+    output wire [119:0] tap2_e_data,
+    output wire         tap2_e_hit,
+    output wire         tap2_e_invalid,
+    output wire [119:0] tap3_w_data,
+    output wire         tap3_w_hit,
+    output wire         tap3_w_invalid,
+    output wire [119:0] tap3_e_data,
+    output wire         tap3_e_hit,
+    output wire         tap3_e_invalid,
+
+    output wire [2:0]   seam_invalid
+);
+
+    // a tap's bad flag may trail its clean frame start by a cycle, so it is
+    // ignored in the cycle of the start and the one after
+    reg [3:0] sof_delayed;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            sof_delayed <= 4'd0;
+        else
+            sof_delayed <= tap_sof;
+    end
+
+    wire [3:0] tap_bad = tap_seam_bad & ~tap_sof & ~sof_delayed;
+
+    // seam state
+    // a tap still bad from its last frame leaves its neighbor's clean start
+    // standing, because the two starts of one frame come a few cycles apart,
+    // while a store error cancels both
+    wire [2:0] invalid;
+
+    genvar seam;
+    generate
+        for (seam = 0; seam < 3; seam = seam + 1) begin : g_seam
+            reg  seam_off;
+            reg  left_started;
+            reg  right_started;
+            wire store_fault = east_error[seam] | west_error[seam];
+            wire fault = tap_bad[seam] | tap_bad[seam + 1] | store_fault;
+            wire left_seen = tap_sof[seam] | (left_started & !tap_bad[seam] & !store_fault);
+            wire right_seen = tap_sof[seam + 1] | (right_started & !tap_bad[seam + 1] & !store_fault);
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    seam_off <= 1'b1;
+                    left_started <= 1'b0;
+                    right_started <= 1'b0;
+                end else begin
+                    left_started <= left_seen;
+                    right_started <= right_seen;
+                    if (fault)
+                        seam_off <= 1'b1;
+                    else if (left_seen & right_seen)
+                        seam_off <= 1'b0;
+                end
+            end
+
+            assign invalid[seam] = seam_off;
+        end
+    endgenerate
+
+    assign seam_invalid = invalid;
+
+    // tap 0 west and tap 3 east have no neighbor
+    assign tap0_w_data = 120'd0;
+    assign tap0_w_hit = 1'b0;
+    assign tap0_w_invalid = 1'b1;
+    assign tap0_e_data = east_data0;
+    assign tap0_e_hit = east_hit[0];
+    assign tap0_e_invalid = invalid[0];
+
+    assign tap1_w_data = west_data0;
+    assign tap1_w_hit = west_hit[0];
+    assign tap1_w_invalid = invalid[0];
+    assign tap1_e_data = east_data1;
+    assign tap1_e_hit = east_hit[1];
+    assign tap1_e_invalid = invalid[1];
+
+    assign tap2_w_data = west_data1;
+    assign tap2_w_hit = west_hit[1];
+    assign tap2_w_invalid = invalid[1];
+    assign tap2_e_data = east_data2;
+    assign tap2_e_hit = east_hit[2];
+    assign tap2_e_invalid = invalid[2];
+
+    assign tap3_w_data = west_data2;
+    assign tap3_w_hit = west_hit[2];
+    assign tap3_w_invalid = invalid[2];
+    assign tap3_e_data = 120'd0;
+    assign tap3_e_hit = 1'b0;
+    assign tap3_e_invalid = 1'b1;
+
+endmodule
