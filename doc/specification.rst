@@ -148,7 +148,7 @@ Ingress FIFO
 ~~~~~~~~~~~~
 
 The link words and marks are registered at the partition's ports on clk_tap and
-written into an asynchronous FIFO of ``FIFO_DEPTH`` entries (16, see FIFO
+written into an asynchronous FIFO of ``FIFO_DEPTH`` entries (14, see FIFO
 depth and output backpressure). Its pointers are Gray-coded and cross through
 ``dms_sync`` synchronizers. The depth need not be a power of two. The write
 side drops a word when the FIFO is full, and then every word up to the next
@@ -667,8 +667,10 @@ rate scales by the same ratio.
      - 14
      -
 
-The planned depth of 16 entries leaves two words (8 core cycles) of margin. The
-accepted range of ``FIFO_DEPTH`` is therefore 14 to 20. The stall allowed per
+The accepted range of ``FIFO_DEPTH`` is therefore 14 to 20. The partition is
+built with 14 entries, because the synthesized partition is larger than its
+planned 25,000 cells at every accepted depth and 14 comes nearest (the counts
+are in the run records). The stall allowed per
 line is 32 core cycles in total (8 of seam wait and 24 of output stall), which
 the 38-cycle line gap recovers before the next line.
 

@@ -1,5 +1,5 @@
 module dms_tap #(
-    parameter FIFO_DEPTH = 16
+    parameter FIFO_DEPTH = 14
 ) (
     input  wire         clk_core,
     input  wire         clk_tap,

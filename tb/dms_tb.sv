@@ -1,0 +1,1340 @@
+`timescale 1ns/1ps
+
+module dms_tb;
+
+  localparam int TAPS = 4;
+  localparam int WORDS = 160;
+  localparam int BEATS = 159;
+  localparam int SET_LINES = 12;
+  localparam int SET_SIZE = TAPS * SET_LINES * BEATS;
+  localparam int SCENE_LINES = 16;
+  localparam int RAMP_LINES = 8;
+  localparam int MAX_ENTRIES = 32;
+  localparam int MAX_LINES = 64;
+
+  // expected sets and configurations, in the order that model/gen_cases.py writes them
+  localparam int SETS = 11;
+  localparam int SET_BASE = 0;
+  localparam int SET_RAMP = 1;
+  localparam int SET_SILENT = 2;
+  localparam int SET_STAGED_A = 3;
+  localparam int SET_STAGED_B = 4;
+  localparam int SET_DEFAULTS = 5;
+  localparam int SET_SEAM = 6;
+  localparam int SEAM_FRAMES = 5;
+  localparam int CONFIG_BASE = 0;
+  localparam int CONFIG_STAGED_A = 1;
+  localparam int CONFIG_STAGED_B = 2;
+  localparam int CONFIG_STAGED_C = 3;
+  localparam int CONFIG_SEAM = 4;
+  localparam int CONFIG_DEFAULTS = 5;
+  localparam int IMAGE_SCENE = 0;
+  localparam int IMAGE_RAMP = 1;
+
+  // register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_IRQ_STATUS = 12'h008;
+  localparam logic [11:0] REG_IRQ_ENABLE = 12'h00C;
+  localparam logic [11:0] REG_FRAME_LINES = 12'h010;
+  localparam logic [11:0] REG_BRIGHT_LEVEL = 12'h014;
+  localparam logic [11:0] REG_UNMAPPED = 12'h03C;
+  localparam logic [11:0] TAP_PHASE = 12'h00;
+  localparam logic [11:0] TAP_GAIN_R_GR = 12'h04;
+  localparam logic [11:0] TAP_HWM = 12'h14;
+  localparam logic [11:0] TAP_ERR = 12'h18;
+  localparam logic [11:0] TAP_ADJ_GAIN = 12'h1C;
+  localparam logic [11:0] TAP_ADJ_OFFSET = 12'h20;
+  localparam logic [31:0] ID_VALUE = 32'h444D_5301;
+  localparam logic [31:0] CTRL_UPDATE = 32'h1;
+  localparam logic [31:0] CTRL_SEAM_ENABLE = 32'h2;
+  localparam logic [31:0] ERR_OVERFLOW = 32'h01;
+  localparam logic [31:0] ERR_SHORT = 32'h02;
+  localparam logic [31:0] ERR_LONG = 32'h04;
+  localparam logic [31:0] ERR_SYNC = 32'h08;
+  localparam logic [31:0] ERR_SEAM = 32'h10;
+  localparam logic [31:0] ERR_RESET = 32'h20;
+  localparam logic [31:0] ERR_ALL = 32'h3F;
+
+  // figures of the specification
+  localparam real RST_N_MIN_NS = 40.0;
+  localparam real RST_TAP_MIN_NS = 20.0;
+  localparam int TREADY_LOW_CYCLES = 24;
+  localparam int TREADY_WINDOW_CYCLES = 680;
+  localparam int LINK_RELEASE_EDGES = 4;
+  localparam int LINE_GAP = 12;
+
+  localparam int FAULT_NONE = 0;
+  localparam int FAULT_SHORT = 1;
+  localparam int FAULT_LONG = 2;
+  localparam int FAULT_NO_SOL = 3;
+  localparam int FAULT_SILENT = 4;
+
+  localparam int IDLE = 0;
+  localparam int CHECK = 1;
+  localparam int SKIP = 2;
+  // a faulty frame keeps whole lines of 159 beats and its marks, though it may lose lines
+  localparam int SHAPE = 3;
+
+  string set_names [SETS] = '{"base", "ramp", "silent", "staged_a", "staged_b", "defaults",
+                              "seam0", "seam1", "seam2", "seam3", "seam4"};
+
+  // clocks
+  logic clk_hi = 1'b0;
+  logic clk_lo = 1'b0;
+  logic clk_scan = 1'b0;
+  logic clk_tap [TAPS] = '{default: 0};
+  real tap_half_ns = 1.6;
+
+  always #0.5 clk_hi = ~clk_hi;
+
+  initial begin
+    #0.17;
+    forever #0.625 clk_lo = ~clk_lo;
+  end
+
+  for (genvar k = 0; k < TAPS; k++) begin : tap_clock
+    initial begin
+      clk_tap[k] = 1'b0;
+      #(0.3 + 0.7 * k);
+      forever #(tap_half_ns) clk_tap[k] = ~clk_tap[k];
+    end
+  end
+
+  // design ports
+  logic rst_n = 1'b0;
+  logic rate_sel = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [39:0] scan_in = '0;
+  logic [39:0] scan_out;
+  logic rst_tap_n [TAPS] = '{default: 0};
+  logic [95:0] tap_data [TAPS] = '{default: '0};
+  logic tap_valid [TAPS] = '{default: 0};
+  logic tap_sof [TAPS] = '{default: 0};
+  logic tap_sol [TAPS] = '{default: 0};
+  logic tap_eof [TAPS] = '{default: 0};
+
+  logic [287:0] m_axis_tdata;
+  logic m_axis_tvalid;
+  logic m_axis_tready = 1'b1;
+  logic m_axis_tlast;
+  logic m_axis_tuser;
+  logic [1:0] m_axis_tid;
+
+  logic clk_cfg_out;
+  logic [11:0] s_axil_awaddr = '0;
+  logic s_axil_awvalid = 1'b0;
+  logic s_axil_awready;
+  logic [31:0] s_axil_wdata = '0;
+  logic [3:0] s_axil_wstrb = '0;
+  logic s_axil_wvalid = 1'b0;
+  logic s_axil_wready;
+  logic [1:0] s_axil_bresp;
+  logic s_axil_bvalid;
+  logic s_axil_bready = 1'b0;
+  logic [11:0] s_axil_araddr = '0;
+  logic s_axil_arvalid = 1'b0;
+  logic s_axil_arready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0] s_axil_rresp;
+  logic s_axil_rvalid;
+  logic s_axil_rready = 1'b0;
+  logic irq;
+
+  dms_top dut (
+    .clk_hi(clk_hi),
+    .clk_lo(clk_lo),
+    .clk_scan(clk_scan),
+    .rst_n(rst_n),
+    .rate_sel(rate_sel),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .clk_tap0(clk_tap[0]),
+    .clk_tap1(clk_tap[1]),
+    .clk_tap2(clk_tap[2]),
+    .clk_tap3(clk_tap[3]),
+    .rst_tap0_n(rst_tap_n[0]),
+    .rst_tap1_n(rst_tap_n[1]),
+    .rst_tap2_n(rst_tap_n[2]),
+    .rst_tap3_n(rst_tap_n[3]),
+    .tap0_data(tap_data[0]),
+    .tap0_valid(tap_valid[0]),
+    .tap0_sof(tap_sof[0]),
+    .tap0_sol(tap_sol[0]),
+    .tap0_eof(tap_eof[0]),
+    .tap1_data(tap_data[1]),
+    .tap1_valid(tap_valid[1]),
+    .tap1_sof(tap_sof[1]),
+    .tap1_sol(tap_sol[1]),
+    .tap1_eof(tap_eof[1]),
+    .tap2_data(tap_data[2]),
+    .tap2_valid(tap_valid[2]),
+    .tap2_sof(tap_sof[2]),
+    .tap2_sol(tap_sol[2]),
+    .tap2_eof(tap_eof[2]),
+    .tap3_data(tap_data[3]),
+    .tap3_valid(tap_valid[3]),
+    .tap3_sof(tap_sof[3]),
+    .tap3_sol(tap_sol[3]),
+    .tap3_eof(tap_eof[3]),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tuser(m_axis_tuser),
+    .m_axis_tid(m_axis_tid),
+    .clk_cfg_out(clk_cfg_out),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready),
+    .irq(irq),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // test data
+  logic [95:0] scene_words [TAPS * SCENE_LINES * WORDS];
+  logic [95:0] ramp_words [TAPS * RAMP_LINES * WORDS];
+  logic [31:0] expected [SETS * SET_SIZE];
+  logic [31:0] configs [6 * TAPS * 5];
+  logic [31:0] seam_adjust [4 + SEAM_FRAMES * TAPS * 2];
+
+  initial begin
+    for (int k = 0; k < TAPS; k++) begin
+      $readmemh($sformatf("tests/cases/scene_tap%0d.hex", k), scene_words, k * SCENE_LINES * WORDS);
+      $readmemh($sformatf("tests/cases/ramp_tap%0d.hex", k), ramp_words, k * RAMP_LINES * WORDS);
+    end
+    for (int s = 0; s < SETS; s++)
+      $readmemh($sformatf("tests/cases/expect_%s.hex", set_names[s]), expected, s * SET_SIZE);
+    $readmemh("tests/cases/configs.hex", configs);
+    $readmemh("tests/cases/seam_adjust.hex", seam_adjust);
+  end
+
+  // failures
+  int error_count = 0;
+  int printed_errors = 0;
+
+  function automatic void fail(string message);
+    error_count++;
+    printed_errors++;
+    if (printed_errors <= 40)
+      $display("ERROR at %0.1f ns: %s", $realtime, message);
+  endfunction
+
+  // clk_cfg_out phases, each one clk_core period
+  real cfg_edge_time = -1.0;
+  real cfg_phase_ns = 0.0;
+  real min_cfg_phase_ns = 1.0e9;
+  bit started = 1'b0;
+
+  always @(clk_cfg_out) begin
+    if (started && cfg_edge_time >= 0.0) begin
+      cfg_phase_ns = $realtime - cfg_edge_time;
+      if (cfg_phase_ns < min_cfg_phase_ns)
+        min_cfg_phase_ns = cfg_phase_ns;
+      if (cfg_phase_ns < 0.999)
+        fail($sformatf("clk_cfg_out phase of %0.3f ns, so a clk_core period was cut", cfg_phase_ns));
+    end
+    cfg_edge_time = $realtime;
+  end
+
+  // link senders
+  int frame_request [TAPS] = '{default: 0};
+  int frame_sent [TAPS] = '{default: 0};
+  int send_image [TAPS] = '{default: 0};
+  int send_lines [TAPS] = '{default: 0};
+  int send_set [TAPS] = '{default: 0};
+  int send_mode [TAPS] = '{default: 0};
+  int fault_kind [TAPS] = '{default: 0};
+  int fault_line [TAPS] = '{default: 0};
+  bit pause_after_first [TAPS] = '{default: 0};
+  int line_gap [TAPS] = '{default: 0};
+  int sent_line [TAPS] = '{default: 0};
+  int sent_word [TAPS] = '{default: 0};
+  bit link_stopped [TAPS] = '{default: 0};
+  logic [3:0] link_history [TAPS] = '{default: 0};
+  real sol_time [TAPS][MAX_LINES] = '{default: '{default: 0.0}};
+
+  function automatic logic [95:0] link_word(int image, int tap, int line, int word);
+    if (image == IMAGE_RAMP)
+      return ramp_words[(tap * RAMP_LINES + line) * WORDS + word];
+    return scene_words[(tap * SCENE_LINES + line) * WORDS + word];
+  endfunction
+
+  // a link sends nothing before the fourth clk_tap edge after its resets end
+  int release_edges [TAPS] = '{default: 0};
+
+  for (genvar k = 0; k < TAPS; k++) begin : link_release
+    always @(posedge clk_tap[k])
+      if (!rst_n || !rst_tap_n[k])
+        release_edges[k] <= 0;
+      else if (release_edges[k] < LINK_RELEASE_EDGES)
+        release_edges[k] <= release_edges[k] + 1;
+  end
+
+  for (genvar k = 0; k < TAPS; k++) begin : link
+    task automatic drive(input logic valid, input logic [95:0] data, input logic sof, input logic sol, input logic eof);
+      @(posedge clk_tap[k]);
+      #0.3;
+      tap_valid[k] = valid;
+      tap_sof[k] = valid & sof;
+      tap_sol[k] = valid & sol;
+      tap_eof[k] = valid & eof;
+      if (valid)
+        tap_data[k] = data;
+      link_history[k] = {link_history[k][2:0], valid};
+    endtask
+
+    task automatic idle();
+      drive(1'b0, '0, 1'b0, 1'b0, 1'b0);
+    endtask
+
+    initial begin
+      forever begin
+        wait (frame_request[k] != frame_sent[k]);
+        for (int line = 0; line < send_lines[k]; line++) begin
+          int words;
+          words = WORDS;
+          if (fault_kind[k] == FAULT_SHORT && line == fault_line[k])
+            words = WORDS - 10;
+          if (fault_kind[k] == FAULT_LONG && line == fault_line[k])
+            words = WORDS + 10;
+          sent_line[k] = line;
+          for (int w = 0; w < words; w++) begin
+            logic first_line_word;
+            while (link_history[k] == 4'b1111)
+              idle();
+            if (fault_kind[k] == FAULT_SILENT && line == fault_line[k] && w == WORDS / 2) begin
+              link_stopped[k] = 1'b1;
+              idle();
+              wait (!link_stopped[k]);
+            end
+            first_line_word = (w == 0) && !(fault_kind[k] == FAULT_NO_SOL && line == fault_line[k]);
+            if (w == 0) begin
+              sol_time[k][line] = $realtime;
+              if (line == 0)
+                push_entry(k, send_set[k], send_lines[k] - 4 - (fault_kind[k] == FAULT_NO_SOL ? 1 : 0), send_mode[k]);
+            end
+            if (!rst_n || !rst_tap_n[k] || release_edges[k] < LINK_RELEASE_EDGES - 1)
+              idle();
+            else
+              drive(1'b1, link_word(send_image[k], k, line, w % WORDS), line == 0 && w == 0, first_line_word,
+                    line == send_lines[k] - 1 && w == words - 1);
+            sent_word[k] = w;
+            if (w == 0 && pause_after_first[k]) begin
+              idle();
+              idle();
+            end
+          end
+          repeat (line_gap[k])
+            idle();
+        end
+        if (line_gap[k] == 0)
+          idle();
+        sent_line[k] = send_lines[k];
+        frame_sent[k]++;
+      end
+    end
+  end
+
+  // expected frames per tap
+  int entry_count [TAPS] = '{default: 0};
+  int entry_set [TAPS][MAX_ENTRIES] = '{default: '{default: 0}};
+  int entry_lines [TAPS][MAX_ENTRIES] = '{default: '{default: 0}};
+  int entry_mode [TAPS][MAX_ENTRIES] = '{default: '{default: 0}};
+  bit entry_done [TAPS][MAX_ENTRIES] = '{default: '{default: 0}};
+  real entry_time [TAPS][MAX_ENTRIES] = '{default: '{default: 0.0}};
+  int current [TAPS] = '{default: -1};
+  int state [TAPS] = '{default: 0};
+  int out_line [TAPS] = '{default: 0};
+  int out_beat [TAPS] = '{default: 0};
+  int frames_checked [TAPS] = '{default: 0};
+  int beats_taken [TAPS] = '{default: 0};
+  int mismatches = 0;
+  real line_ns = 680.0;
+
+  function automatic void push_entry(int tap, int set, int lines, int mode);
+    int e;
+    e = entry_count[tap];
+    if (e >= MAX_ENTRIES) begin
+      fail("too many frames in one run");
+      return;
+    end
+    entry_set[tap][e] = set;
+    entry_lines[tap][e] = lines;
+    entry_mode[tap][e] = mode;
+    entry_done[tap][e] = 1'b0;
+    entry_time[tap][e] = $realtime;
+    wrong_beats[tap][e] = 0;
+    last_wrong[tap][e] = -1;
+    entry_count[tap] = e + 1;
+  endfunction
+
+  // frames that a reset breaks are not compared at all
+  function automatic void disrupt(int tap);
+    for (int e = (current[tap] < 0 ? 0 : current[tap]); e < entry_count[tap]; e++)
+      if (!entry_done[tap][e])
+        entry_mode[tap][e] = SKIP;
+    if (state[tap] == CHECK || state[tap] == SHAPE)
+      state[tap] = SKIP;
+  endfunction
+
+  function automatic logic [31:0] beat_crc(logic [287:0] data);
+    logic [31:0] crc;
+    crc = 32'hFFFF_FFFF;
+    for (int i = 0; i < 288; i++)
+      crc = (crc[0] ^ data[i]) ? ((crc >> 1) ^ 32'hEDB8_8320) : (crc >> 1);
+    return ~crc;
+  endfunction
+
+  int wrong_beats [TAPS][MAX_ENTRIES] = '{default: '{default: 0}};
+  int first_wrong [TAPS][MAX_ENTRIES] = '{default: '{default: 0}};
+  int last_wrong [TAPS][MAX_ENTRIES] = '{default: '{default: 0}};
+
+  function automatic void report_mismatch(int tap, string what, logic [287:0] data);
+    int e;
+    int position;
+    e = current[tap];
+    position = out_line[tap] * BEATS + out_beat[tap];
+    if (wrong_beats[tap][e] == 0)
+      first_wrong[tap][e] = position;
+    if (last_wrong[tap][e] != position)
+      wrong_beats[tap][e]++;
+    last_wrong[tap][e] = position;
+    mismatches++;
+    if (mismatches <= 8) begin
+      fail($sformatf("tap %0d frame %0d (set %s) output line %0d (frame line %0d) beat %0d: %s", tap, e,
+                     set_names[entry_set[tap][e]], out_line[tap], out_line[tap] + 2, out_beat[tap], what));
+      $display("  got data %h", data);
+      $display("  expected: python3 model/gen_cases.py --beat %s %0d %0d %0d", set_names[entry_set[tap][e]], tap,
+               out_line[tap], out_beat[tap]);
+    end else begin
+      error_count++;
+    end
+  endfunction
+
+  function automatic void start_frame(int tap, logic [287:0] data);
+    int chosen;
+    chosen = -1;
+    for (int e = current[tap] + 1; e < entry_count[tap]; e++)
+      if (entry_time[tap][e] <= $realtime - 2.5 * line_ns)
+        chosen = e;
+    if (chosen < 0) begin
+      if (state[tap] != SKIP)
+        fail($sformatf("tap %0d: a frame starts with no frame sent for it, data %h", tap, data));
+      return;
+    end
+    if (state[tap] == CHECK || (state[tap] == SHAPE && out_beat[tap] != 0))
+      fail($sformatf("tap %0d: frame %0d ended after %0d lines and %0d beats", tap, current[tap], out_line[tap], out_beat[tap]));
+    for (int e = current[tap] + 1; e < chosen; e++)
+      if (entry_mode[tap][e] == CHECK)
+        fail($sformatf("tap %0d: frame %0d never came out", tap, e));
+    current[tap] = chosen;
+    state[tap] = entry_mode[tap][chosen];
+    out_line[tap] = 0;
+    out_beat[tap] = 0;
+  endfunction
+
+  function automatic void take_beat(int tap, logic [287:0] data, logic last, logic user);
+    int e;
+    int index;
+    logic [31:0] crc;
+    beats_taken[tap]++;
+    if (user)
+      start_frame(tap, data);
+    else if (state[tap] == IDLE) begin
+      fail($sformatf("tap %0d: beat outside any frame, data %h", tap, data));
+      return;
+    end
+    if (state[tap] == SKIP)
+      return;
+    e = current[tap];
+    index = ((entry_set[tap][e] * TAPS + tap) * SET_LINES + out_line[tap]) * BEATS + out_beat[tap];
+    crc = beat_crc(data);
+    if (state[tap] == CHECK && crc !== expected[index])
+      report_mismatch(tap, $sformatf("crc %h, expected %h", crc, expected[index]), data);
+    if (last !== (out_beat[tap] == BEATS - 1))
+      report_mismatch(tap, $sformatf("tlast %b", last), data);
+    if (user !== (out_line[tap] == 0 && out_beat[tap] == 0))
+      report_mismatch(tap, $sformatf("tuser %b", user), data);
+    out_beat[tap]++;
+    if (out_beat[tap] == BEATS) begin
+      out_beat[tap] = 0;
+      out_line[tap]++;
+      if (out_line[tap] == entry_lines[tap][e]) begin
+        entry_done[tap][e] = 1'b1;
+        if (wrong_beats[tap][e] == 0 && entry_mode[tap][e] == CHECK)
+          frames_checked[tap]++;
+        state[tap] = IDLE;
+      end
+    end
+  endfunction
+
+  // output stream, sampled once per clk_core edge, which is each clk_cfg_out edge
+  longint core_cycles = 0;
+  int stall_left = 0;
+  int stall_period = 0;
+  bit hold_low = 1'b0;
+
+  always @(clk_cfg_out) begin
+    logic ready;
+    #0.1;
+    core_cycles++;
+    if (stall_period > 0 && core_cycles % stall_period == 0)
+      stall_left = 1 + int'((core_cycles / stall_period) % 3);
+    ready = !hold_low && stall_left == 0;
+    if (stall_left > 0)
+      stall_left--;
+    m_axis_tready = ready;
+    if (started && m_axis_tvalid === 1'b1 && ready)
+      take_beat(int'(m_axis_tid), m_axis_tdata, m_axis_tlast, m_axis_tuser);
+  end
+
+  task automatic core_cycles_wait(int count);
+    repeat (count) @(clk_cfg_out);
+  endtask
+
+  // tready low for a stretch, then high for the rest of the allowance window
+  task automatic tready_low(int cycles);
+    hold_low = 1'b1;
+    core_cycles_wait(cycles);
+    hold_low = 1'b0;
+    core_cycles_wait(TREADY_WINDOW_CYCLES);
+  endtask
+
+  // AXI4-Lite master on clk_cfg_out
+  // inputs change 0.2 ns after the rising edge and outputs are read in mid-cycle, so no sample meets an edge
+  real write_taken_ns = 0.0;
+  real write_answered_ns = 0.0;
+  real read_taken_ns = 0.0;
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF,
+                           input int hold = 0);
+    bit address_done;
+    bit data_done;
+    bit address_taken;
+    bit data_taken;
+    int cycles;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    cycles = 0;
+    @(posedge clk_cfg_out);
+    #0.2;
+    s_axil_awaddr = address;
+    s_axil_awvalid = 1'b1;
+    s_axil_wdata = data;
+    s_axil_wstrb = strobe;
+    s_axil_wvalid = 1'b1;
+    s_axil_bready = hold == 0;
+    while (!(address_done && data_done)) begin
+      @(negedge clk_cfg_out);
+      #0.1;
+      address_taken = s_axil_awvalid && s_axil_awready;
+      data_taken = s_axil_wvalid && s_axil_wready;
+      @(posedge clk_cfg_out);
+      if (address_taken || data_taken)
+        write_taken_ns = $realtime;
+      #0.2;
+      if (address_taken) begin
+        s_axil_awvalid = 1'b0;
+        address_done = 1'b1;
+      end
+      if (data_taken) begin
+        s_axil_wvalid = 1'b0;
+        data_done = 1'b1;
+      end
+      if (++cycles > 200) begin
+        fail($sformatf("write to %h not accepted", address));
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+        s_axil_bready = 1'b0;
+        return;
+      end
+    end
+    cycles = 0;
+    forever begin
+      @(negedge clk_cfg_out);
+      #0.1;
+      if (s_axil_bvalid) begin
+        write_answered_ns = $realtime;
+        break;
+      end
+      if (++cycles > 200) begin
+        fail($sformatf("no write response from %h", address));
+        break;
+      end
+    end
+    if (s_axil_bresp !== 2'b00)
+      fail($sformatf("write to %h answered %b", address, s_axil_bresp));
+
+    // a held response must stay on the port
+    if (hold > 0) begin
+      repeat (hold) begin
+        @(negedge clk_cfg_out);
+        #0.1;
+        if (s_axil_bvalid !== 1'b1 || s_axil_bresp !== 2'b00)
+          fail($sformatf("write response from %h dropped while bready was low", address));
+      end
+      @(posedge clk_cfg_out);
+      #0.2;
+      s_axil_bready = 1'b1;
+      @(negedge clk_cfg_out);
+    end
+    @(posedge clk_cfg_out);
+    #0.2;
+    s_axil_bready = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, input int hold = 0);
+    bit address_taken;
+    int cycles;
+    cycles = 0;
+    data = 'x;
+    @(posedge clk_cfg_out);
+    #0.2;
+    s_axil_araddr = address;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready = hold == 0;
+    forever begin
+      @(negedge clk_cfg_out);
+      #0.1;
+      address_taken = s_axil_arvalid && s_axil_arready;
+      @(posedge clk_cfg_out);
+      if (address_taken)
+        read_taken_ns = $realtime;
+      #0.2;
+      if (address_taken) begin
+        s_axil_arvalid = 1'b0;
+        break;
+      end
+      if (++cycles > 200) begin
+        fail($sformatf("read of %h not accepted", address));
+        s_axil_arvalid = 1'b0;
+        s_axil_rready = 1'b0;
+        return;
+      end
+    end
+    cycles = 0;
+    forever begin
+      @(negedge clk_cfg_out);
+      #0.1;
+      if (s_axil_rvalid)
+        break;
+      if (++cycles > 200) begin
+        fail($sformatf("no read data from %h", address));
+        break;
+      end
+    end
+    data = s_axil_rdata;
+    if (s_axil_rresp !== 2'b00)
+      fail($sformatf("read of %h answered %b", address, s_axil_rresp));
+
+    // held read data must stay on the port while the address lines move on
+    if (hold > 0) begin
+      s_axil_araddr = address ^ 12'h004;
+      repeat (hold) begin
+        @(negedge clk_cfg_out);
+        #0.1;
+        if (s_axil_rvalid !== 1'b1 || s_axil_rdata !== data)
+          fail($sformatf("read data of %h changed while rready was low", address));
+      end
+      @(posedge clk_cfg_out);
+      #0.2;
+      s_axil_rready = 1'b1;
+      @(negedge clk_cfg_out);
+    end
+    @(posedge clk_cfg_out);
+    #0.2;
+    s_axil_rready = 1'b0;
+  endtask
+
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] want, input logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    axi_read(address, data);
+    if ((data & mask) !== (want & mask))
+      fail($sformatf("register %h reads %h, expected %h (mask %h)", address, data, want, mask));
+  endtask
+
+  function automatic logic [11:0] tap_register(int tap, logic [11:0] field);
+    return 12'h100 + 12'(tap * 'h40) + field;
+  endfunction
+
+  task automatic write_config(int config_index, int tap);
+    for (int i = 0; i < 5; i++)
+      axi_write(tap_register(tap, TAP_PHASE + 12'(4 * i)), configs[(config_index * TAPS + tap) * 5 + i]);
+  endtask
+
+  task automatic load_config(int config_index);
+    for (int k = 0; k < TAPS; k++)
+      write_config(config_index, k);
+    axi_write(REG_CTRL, CTRL_UPDATE | CTRL_SEAM_ENABLE);
+  endtask
+
+  task automatic check_config(int config_index);
+    for (int k = 0; k < TAPS; k++)
+      for (int i = 0; i < 5; i++)
+        expect_read(tap_register(k, TAP_PHASE + 12'(4 * i)), configs[(config_index * TAPS + k) * 5 + i], 32'h0FFF_0FFF);
+  endtask
+
+  task automatic clear_errors();
+    for (int k = 0; k < TAPS; k++)
+      axi_write(tap_register(k, TAP_ERR), ERR_ALL);
+  endtask
+
+  task automatic expect_errors(int tap, logic [31:0] flags, logic [31:0] mask);
+    expect_read(tap_register(tap, TAP_ERR), flags, mask);
+  endtask
+
+  // frames
+  task automatic set_frame(int tap, int image, int lines, int set, int mode);
+    send_image[tap] = image;
+    send_lines[tap] = lines;
+    send_set[tap] = set;
+    send_mode[tap] = mode;
+    fault_kind[tap] = FAULT_NONE;
+    pause_after_first[tap] = 1'b0;
+    line_gap[tap] = LINE_GAP;
+  endtask
+
+  task automatic plan_frames(int image, int lines, int set);
+    for (int k = 0; k < TAPS; k++)
+      set_frame(k, image, lines, set, CHECK);
+  endtask
+
+  task automatic send_frames();
+    for (int k = 0; k < TAPS; k++)
+      if (!link_stopped[k]) begin
+        sent_line[k] = 0;
+        sent_word[k] = 0;
+        frame_request[k]++;
+      end
+    for (int k = 0; k < TAPS; k++)
+      if (!link_stopped[k])
+        wait (frame_sent[k] == frame_request[k] || link_stopped[k]);
+  endtask
+
+  task automatic frame(int image, int lines, int set);
+    plan_frames(image, lines, set);
+    send_frames();
+  endtask
+
+  task automatic wait_line(int tap, int line, int word = 0);
+    wait (sent_line[tap] > line || (sent_line[tap] == line && sent_word[tap] >= word));
+  endtask
+
+  task automatic wait_outputs(real timeout_ns);
+    real limit;
+    bit pending;
+    limit = $realtime + timeout_ns;
+    do begin
+      pending = 1'b0;
+      for (int k = 0; k < TAPS; k++)
+        for (int e = 0; e < entry_count[k]; e++)
+          if (entry_mode[k][e] == CHECK && !entry_done[k][e])
+            pending = 1'b1;
+      if (pending)
+        #10;
+    end while (pending && $realtime < limit);
+    for (int k = 0; k < TAPS; k++)
+      for (int e = 0; e < entry_count[k]; e++)
+        if (entry_mode[k][e] == CHECK && !entry_done[k][e])
+          fail($sformatf("tap %0d frame %0d (set %s) incomplete: %0d of %0d lines", k, e, set_names[entry_set[k][e]],
+                         e == current[k] ? out_line[k] : 0, entry_lines[k][e]));
+  endtask
+
+  task automatic expect_frames(int tap, int minimum);
+    int wanted;
+    wanted = 0;
+    for (int e = 0; e < entry_count[tap]; e++)
+      if (entry_mode[tap][e] == CHECK)
+        wanted++;
+    if (frames_checked[tap] != wanted || wanted < minimum)
+      fail($sformatf("tap %0d: %0d frames matched of %0d compared, at least %0d expected", tap, frames_checked[tap],
+                     wanted, minimum));
+  endtask
+
+  // resets
+  task automatic pulse_core_reset();
+    rst_n = 1'b0;
+    #(RST_N_MIN_NS);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_tap_reset(int tap);
+    rst_tap_n[tap] = 1'b0;
+    #(RST_TAP_MIN_NS);
+    rst_tap_n[tap] = 1'b1;
+  endtask
+
+  task automatic set_mode(bit low);
+    rate_sel = low;
+    tap_half_ns = low ? 2.0 : 1.6;
+    line_ns = (WORDS * 5 / 4 + LINE_GAP) * 2.0 * tap_half_ns;
+  endtask
+
+  task automatic power_up(bit low);
+    set_mode(low);
+    rst_n = 1'b0;
+    for (int k = 0; k < TAPS; k++)
+      rst_tap_n[k] = 1'b0;
+    #100;
+    rst_n = 1'b1;
+    for (int k = 0; k < TAPS; k++)
+      rst_tap_n[k] = 1'b1;
+    started = 1'b1;
+    expect_read(REG_ID, ID_VALUE);
+  endtask
+
+  // runs
+  task automatic run_workload();
+    logic [31:0] hwm_first [TAPS];
+    logic [31:0] hwm_last [TAPS];
+    real rate;
+    int first_window_line;
+    int last_window_line;
+    power_up(1'b0);
+    load_config(CONFIG_BASE);
+    clear_errors();
+    first_window_line = 2;
+    last_window_line = SCENE_LINES - 2;
+    plan_frames(IMAGE_SCENE, SCENE_LINES, SET_BASE);
+    for (int k = 0; k < TAPS; k++)
+      line_gap[k] = 0;
+    fork
+      send_frames();
+      begin
+        wait_line(0, first_window_line + 1);
+        for (int k = 0; k < TAPS; k++)
+          axi_read(tap_register(k, TAP_HWM), hwm_first[k]);
+      end
+    join
+    wait_outputs(4 * line_ns);
+    rate = 0.0;
+    for (int k = 0; k < TAPS; k++)
+      rate += (last_window_line - first_window_line) * WORDS * 8 / (sol_time[k][last_window_line] - sol_time[k][first_window_line]);
+    for (int k = 0; k < TAPS; k++) begin
+      axi_read(tap_register(k, TAP_HWM), hwm_last[k]);
+      if (hwm_last[k] != hwm_first[k])
+        fail($sformatf("tap %0d FIFO high-water mark grew from %0d to %0d", k, hwm_first[k], hwm_last[k]));
+      expect_errors(k, 0, ERR_ALL);
+      expect_frames(k, 1);
+    end
+    $display("workload: %0d lines back to back per tap, high-water marks %0d %0d %0d %0d", SCENE_LINES,
+             hwm_last[0], hwm_last[1], hwm_last[2], hwm_last[3]);
+    if (error_count == 0)
+      $display("FIGURE gpx_per_s %0.3f", rate);
+  endtask
+
+  task automatic run_low();
+    power_up(1'b1);
+    load_config(CONFIG_BASE);
+    frame(IMAGE_RAMP, RAMP_LINES, SET_RAMP);
+    frame(IMAGE_SCENE, 8, SET_BASE);
+    wait_outputs(4 * line_ns);
+    if (cfg_phase_ns < 1.2)
+      fail($sformatf("low mode clk_cfg_out phase is %0.3f ns", cfg_phase_ns));
+    for (int k = 0; k < TAPS; k++) begin
+      expect_errors(k, 0, ERR_ALL);
+      expect_frames(k, 2);
+    end
+  endtask
+
+  task automatic run_rate_switch();
+    logic [31:0] data;
+    power_up(1'b0);
+    load_config(CONFIG_BASE);
+    frame(IMAGE_SCENE, SCENE_LINES, SET_BASE);
+    wait_outputs(4 * line_ns);
+    if (cfg_phase_ns > 1.01)
+      fail($sformatf("high mode clk_cfg_out phase is %0.3f ns", cfg_phase_ns));
+    set_mode(1'b1);
+    axi_read(REG_ID, data);
+    if (data !== ID_VALUE)
+      fail($sformatf("ID reads %h after the rate switch", data));
+    #100;
+    if (cfg_phase_ns < 1.2)
+      fail($sformatf("clk_cfg_out phase is %0.3f ns after switching to low mode", cfg_phase_ns));
+    frame(IMAGE_SCENE, SCENE_LINES, SET_BASE);
+    wait_outputs(4 * line_ns);
+    $display("rate switch: shortest clk_cfg_out phase %0.3f ns", min_cfg_phase_ns);
+    for (int k = 0; k < TAPS; k++) begin
+      expect_errors(k, 0, ERR_ALL);
+      expect_frames(k, 2);
+    end
+  endtask
+
+  task automatic run_backpressure();
+    power_up(1'b0);
+    load_config(CONFIG_BASE);
+    clear_errors();
+
+    // the stated allowance, all the time
+    plan_frames(IMAGE_SCENE, 8, SET_BASE);
+    fork
+      send_frames();
+      begin
+        wait_line(0, 3);
+        while (sent_line[0] < 8)
+          tready_low(TREADY_LOW_CYCLES);
+      end
+    join
+    wait_outputs(4 * line_ns);
+    for (int k = 0; k < TAPS; k++)
+      expect_errors(k, 0, ERR_ALL);
+
+    // far beyond it, so every FIFO overflows and only the shape of the frame is defined
+    plan_frames(IMAGE_SCENE, 8, SET_BASE);
+    for (int k = 0; k < TAPS; k++)
+      send_mode[k] = SHAPE;
+    fork
+      send_frames();
+      begin
+        wait_line(0, 5);
+        hold_low = 1'b1;
+        #(line_ns);
+        hold_low = 1'b0;
+      end
+    join
+    for (int k = 0; k < TAPS; k++) begin
+      expect_errors(k, ERR_OVERFLOW, ERR_OVERFLOW);
+      axi_write(tap_register(k, TAP_ERR), ERR_ALL);
+    end
+
+    frame(IMAGE_SCENE, 8, SET_BASE);
+    wait_outputs(4 * line_ns);
+    for (int k = 0; k < TAPS; k++) begin
+      expect_errors(k, 0, ERR_OVERFLOW | ERR_SHORT | ERR_LONG | ERR_SYNC);
+      expect_frames(k, 2);
+    end
+  endtask
+
+  task automatic run_stalls();
+    power_up(1'b0);
+    load_config(CONFIG_BASE);
+    clear_errors();
+
+    // stalls of 20 to 24 cycles, so that the taps stall in every phase of the five-pixel word
+    plan_frames(IMAGE_SCENE, 12, SET_BASE);
+    fork
+      send_frames();
+      begin
+        wait_line(0, 4);
+        for (int stall = 0; sent_line[0] < 12; stall++)
+          tready_low(20 + stall % 5);
+      end
+    join
+    wait_outputs(4 * line_ns);
+
+    // both links at seam 1/2 pause for two cycles after the first word of each line, with short stalls
+    plan_frames(IMAGE_SCENE, 8, SET_BASE);
+    pause_after_first[1] = 1'b1;
+    pause_after_first[2] = 1'b1;
+    stall_period = 137;
+    send_frames();
+    wait_outputs(4 * line_ns);
+    stall_period = 0;
+    for (int k = 0; k < TAPS; k++) begin
+      expect_errors(k, 0, ERR_ALL);
+      expect_frames(k, 2);
+    end
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] data;
+    power_up(1'b0);
+    load_config(CONFIG_BASE);
+    clear_errors();
+
+    // each tap reset alone, in mid-frame, at its minimum length
+    for (int tap = 0; tap < TAPS; tap++) begin
+      plan_frames(IMAGE_SCENE, 8, SET_BASE);
+      fork
+        send_frames();
+        begin
+          wait_line(tap, 4, 40);
+          for (int k = tap - 1; k <= tap + 1; k++)
+            if (k >= 0 && k < TAPS)
+              disrupt(k);
+          pulse_tap_reset(tap);
+          axi_read(tap_register(tap, TAP_ERR), data);
+          if (!(data & ERR_RESET))
+            fail($sformatf("tap %0d reset not flagged, ERR %h", tap, data));
+        end
+      join
+      for (int k = tap - 1; k <= tap + 1; k += 2)
+        if (k >= 0 && k < TAPS)
+          expect_errors(k, ERR_SEAM, ERR_SEAM);
+      clear_errors();
+      frame(IMAGE_SCENE, 8, SET_BASE);
+    end
+
+    // the core reset alone, in mid-frame
+    plan_frames(IMAGE_SCENE, 8, SET_BASE);
+    fork
+      send_frames();
+      begin
+        wait_line(0, 4, 40);
+        for (int k = 0; k < TAPS; k++)
+          disrupt(k);
+        pulse_core_reset();
+        axi_read(REG_ID, data);
+        if (data !== ID_VALUE)
+          fail($sformatf("ID reads %h in the first cycle after rst_n", data));
+        expect_read(REG_CTRL, CTRL_SEAM_ENABLE);
+        load_config(CONFIG_BASE);
+      end
+    join
+    frame(IMAGE_SCENE, 8, SET_BASE);
+    wait_outputs(4 * line_ns);
+
+    // the core reset alone with idle links leaves no stale word behind
+    #100;
+    pulse_core_reset();
+    axi_read(REG_ID, data);
+    if (data !== ID_VALUE)
+      fail($sformatf("ID reads %h in the first cycle after rst_n", data));
+    load_config(CONFIG_BASE);
+    #(2 * line_ns);
+    frame(IMAGE_SCENE, 8, SET_BASE);
+    wait_outputs(4 * line_ns);
+    for (int k = 0; k < TAPS; k++) begin
+      expect_errors(k, 0, ERR_OVERFLOW | ERR_SHORT | ERR_LONG | ERR_SYNC);
+      expect_frames(k, 6);
+    end
+  endtask
+
+  task automatic run_reset_all();
+    int seed;
+    int delay;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    delay = int'($urandom(seed) % 4000);
+    power_up(1'b0);
+    load_config(CONFIG_BASE);
+
+    // all resets together at a random point of a frame
+    plan_frames(IMAGE_SCENE, 8, SET_BASE);
+    fork
+      send_frames();
+      begin
+        wait_line(0, 1);
+        #(delay);
+        for (int k = 0; k < TAPS; k++)
+          disrupt(k);
+        rst_n = 1'b0;
+        for (int k = 0; k < TAPS; k++)
+          rst_tap_n[k] = 1'b0;
+        #(RST_TAP_MIN_NS);
+        for (int k = 0; k < TAPS; k++)
+          rst_tap_n[k] = 1'b1;
+        #(RST_N_MIN_NS - RST_TAP_MIN_NS);
+        rst_n = 1'b1;
+        expect_read(REG_ID, ID_VALUE);
+      end
+    join
+
+    // reset values in force
+    check_config(CONFIG_DEFAULTS);
+    frame(IMAGE_SCENE, 8, SET_DEFAULTS);
+    wait_outputs(4 * line_ns);
+    for (int k = 0; k < TAPS; k++) begin
+      expect_errors(k, 0, ERR_OVERFLOW | ERR_SHORT | ERR_LONG | ERR_SYNC);
+      expect_frames(k, 1);
+    end
+  endtask
+
+  task automatic run_errors();
+    int kinds [3] = '{FAULT_SHORT, FAULT_LONG, FAULT_NO_SOL};
+    logic [31:0] flags [3] = '{ERR_SHORT, ERR_LONG, ERR_LONG};
+    logic [31:0] data;
+    int kind;
+    power_up(1'b0);
+    load_config(CONFIG_BASE);
+    clear_errors();
+    axi_write(REG_IRQ_ENABLE, 32'hF);
+    if (irq !== 1'b0)
+      fail("irq asserted with no error flag");
+
+    // every tap takes each fault in turn, and only the shape of the faulty frames is defined
+    for (int round = 0; round < 3; round++) begin
+      plan_frames(IMAGE_SCENE, 8, SET_BASE);
+      for (int k = 0; k < TAPS; k++) begin
+        send_mode[k] = SHAPE;
+        fault_kind[k] = kinds[(k + round) % 3];
+        fault_line[k] = 4 + k % 2;
+      end
+      send_frames();
+      for (int k = 0; k < TAPS; k++) begin
+        kind = (k + round) % 3;
+        axi_read(tap_register(k, TAP_ERR), data);
+        if (!(data & flags[kind]) || !(data & ERR_SEAM))
+          fail($sformatf("tap %0d ERR %h after fault %0d", k, data, kinds[kind]));
+      end
+      expect_read(REG_IRQ_STATUS, 32'hF);
+      if (irq !== 1'b1)
+        fail("irq low with every tap flagged");
+      clear_errors();
+      expect_read(REG_IRQ_STATUS, 0);
+      frame(IMAGE_SCENE, 8, SET_BASE);
+    end
+
+    // a short line on tap 2 alone leaves tap 0 exact
+    plan_frames(IMAGE_SCENE, 8, SET_BASE);
+    for (int k = 1; k < TAPS; k++)
+      send_mode[k] = SHAPE;
+    fault_kind[2] = FAULT_SHORT;
+    fault_line[2] = 5;
+    send_frames();
+    expect_errors(0, 0, ERR_ALL);
+    expect_errors(1, ERR_SEAM, ERR_ALL);
+    expect_errors(2, ERR_SHORT | ERR_SEAM, ERR_ALL);
+    expect_errors(3, ERR_SEAM, ERR_ALL);
+    expect_read(REG_IRQ_STATUS, 32'he);
+    clear_errors();
+    frame(IMAGE_SCENE, 8, SET_BASE);
+    wait_outputs(4 * line_ns);
+    if (irq !== 1'b0)
+      fail("irq still high after the flags were cleared");
+    for (int k = 0; k < TAPS; k++) begin
+      expect_errors(k, 0, ERR_ALL);
+      expect_frames(k, 4);
+    end
+  endtask
+
+  task automatic run_silent();
+    power_up(1'b0);
+    load_config(CONFIG_BASE);
+
+    // tap 1 stops in mid-frame and never sends again
+    plan_frames(IMAGE_SCENE, 8, SET_BASE);
+    for (int k = 0; k < TAPS; k++)
+      send_mode[k] = k == 1 ? SKIP : SHAPE;
+    fault_kind[1] = FAULT_SILENT;
+    fault_line[1] = 5;
+    send_frames();
+
+    // taps 0 and 2 go on with their own seam copies
+    frame(IMAGE_SCENE, 8, SET_SILENT);
+    frame(IMAGE_SCENE, 8, SET_SILENT);
+    wait_outputs(4 * line_ns);
+    expect_frames(0, 2);
+    expect_frames(2, 2);
+    expect_frames(3, 2);
+    expect_errors(0, ERR_OVERFLOW | ERR_SEAM, ERR_OVERFLOW | ERR_SEAM);
+    expect_errors(2, ERR_OVERFLOW | ERR_SEAM, ERR_OVERFLOW | ERR_SEAM);
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [31:0] written;
+    power_up(1'b0);
+
+    // reset values and the unmapped space
+    expect_read(REG_CTRL, CTRL_SEAM_ENABLE);
+    expect_read(REG_IRQ_ENABLE, 0);
+    expect_read(REG_FRAME_LINES, 4916);
+    expect_read(REG_BRIGHT_LEVEL, 512);
+    check_config(CONFIG_DEFAULTS);
+    axi_write(REG_UNMAPPED, 32'hFFFF_FFFF);
+    expect_read(REG_UNMAPPED, 0);
+    axi_write(REG_ID, 32'h0);
+    expect_read(REG_ID, ID_VALUE);
+
+    // responses held by the master
+    axi_write(REG_IRQ_ENABLE, 32'h3, 4'hF, 3);
+    axi_read(REG_IRQ_ENABLE, data, 3);
+    if (data !== 32'h3)
+      fail($sformatf("IRQ_ENABLE read with a held response gives %h", data));
+    axi_write(REG_IRQ_ENABLE, 32'h0);
+
+    // bytes without their strobe keep their value
+    axi_write(tap_register(2, TAP_GAIN_R_GR), 32'h0ABC_0DEF, 4'b0011);
+    expect_read(tap_register(2, TAP_GAIN_R_GR), 32'h0400_0DEF);
+    axi_write(tap_register(2, TAP_GAIN_R_GR), 32'h0ABC_0123, 4'b0100);
+    expect_read(tap_register(2, TAP_GAIN_R_GR), 32'h04BC_0DEF);
+
+    load_config(CONFIG_BASE);
+    expect_read(REG_CTRL, CTRL_UPDATE | CTRL_SEAM_ENABLE);
+
+    // staged writes that straddle a frame start change nothing without an update
+    plan_frames(IMAGE_SCENE, 8, SET_BASE);
+    fork
+      send_frames();
+      begin
+        wait_line(0, 2);
+        expect_read(REG_CTRL, CTRL_SEAM_ENABLE);
+        wait_line(0, 6);
+        write_config(CONFIG_STAGED_A, 0);
+        write_config(CONFIG_STAGED_A, 1);
+      end
+    join
+    plan_frames(IMAGE_SCENE, 8, SET_BASE);
+    fork
+      send_frames();
+      begin
+        wait_line(TAPS - 1, 1);
+        write_config(CONFIG_STAGED_A, 2);
+        write_config(CONFIG_STAGED_A, 3);
+        axi_write(REG_CTRL, CTRL_UPDATE | CTRL_SEAM_ENABLE);
+        expect_read(REG_CTRL, CTRL_UPDATE | CTRL_SEAM_ENABLE);
+      end
+    join
+
+    // an update written while one is pending is ignored
+    plan_frames(IMAGE_SCENE, 8, SET_STAGED_A);
+    fork
+      send_frames();
+      begin
+        wait_line(TAPS - 1, 2);
+        expect_read(REG_CTRL, CTRL_SEAM_ENABLE);
+        for (int k = 0; k < TAPS; k++)
+          write_config(CONFIG_STAGED_B, k);
+        axi_write(REG_CTRL, CTRL_UPDATE | CTRL_SEAM_ENABLE);
+        for (int k = 0; k < TAPS; k++)
+          write_config(CONFIG_STAGED_C, k);
+        axi_write(REG_CTRL, CTRL_UPDATE | CTRL_SEAM_ENABLE);
+        expect_read(REG_CTRL, CTRL_UPDATE | CTRL_SEAM_ENABLE);
+        check_config(CONFIG_STAGED_C);
+      end
+    join
+    plan_frames(IMAGE_SCENE, 8, SET_STAGED_B);
+    fork
+      send_frames();
+      begin
+        wait_line(TAPS - 1, 2);
+        expect_read(REG_CTRL, CTRL_SEAM_ENABLE);
+
+        // a write and a read of one register in the same cycle
+        written = 32'd3000;
+        fork
+          axi_write(REG_BRIGHT_LEVEL, written);
+          axi_read(REG_BRIGHT_LEVEL, data);
+        join
+        if (read_taken_ns == write_taken_ns && data !== 32'd512)
+          fail($sformatf("BRIGHT_LEVEL read in the cycle of its write gives %h, not the old value", data));
+        else if (read_taken_ns > write_answered_ns && data !== written)
+          fail($sformatf("BRIGHT_LEVEL read after the write response gives %h", data));
+        else if (data !== 32'd512 && data !== written)
+          fail($sformatf("BRIGHT_LEVEL read beside its write gives %h", data));
+        if (read_taken_ns != write_taken_ns)
+          $display("note: the read was taken %0.1f ns after the write", read_taken_ns - write_taken_ns);
+        expect_read(REG_BRIGHT_LEVEL, written);
+        fork
+          axi_write(REG_IRQ_ENABLE, 32'h5);
+          axi_read(REG_FRAME_LINES, data);
+        join
+        if (data !== 32'd4916)
+          fail($sformatf("FRAME_LINES read beside a write gives %h", data));
+        expect_read(REG_IRQ_ENABLE, 32'h5);
+        axi_write(REG_IRQ_ENABLE, 32'h0);
+      end
+    join
+    wait_outputs(4 * line_ns);
+
+    // high-water marks clear on a write
+    for (int k = 0; k < TAPS; k++) begin
+      axi_read(tap_register(k, TAP_HWM), data);
+      if (data == 0 || data > 20)
+        fail($sformatf("tap %0d high-water mark %0d after traffic", k, data));
+      axi_write(tap_register(k, TAP_HWM), 0);
+      expect_read(tap_register(k, TAP_HWM), 0, 32'h1F);
+      expect_errors(k, 0, ERR_ALL);
+      expect_frames(k, 4);
+    end
+  endtask
+
+  task automatic expect_adjustments(int after_frame);
+    for (int k = 0; k < TAPS; k++) begin
+      expect_read(tap_register(k, TAP_ADJ_GAIN), after_frame < 0 ? 0 : seam_adjust[4 + (after_frame * TAPS + k) * 2]);
+      expect_read(tap_register(k, TAP_ADJ_OFFSET), after_frame < 0 ? 0 : seam_adjust[5 + (after_frame * TAPS + k) * 2]);
+    end
+  endtask
+
+  // red alone is bright at the seams under the first BRIGHT_LEVEL, every color under the second
+  task automatic run_seam();
+    power_up(1'b0);
+    load_config(CONFIG_SEAM);
+    axi_write(REG_FRAME_LINES, seam_adjust[0]);
+    axi_write(REG_BRIGHT_LEVEL, seam_adjust[1]);
+    for (int f = 0; f < SEAM_FRAMES; f++) begin
+      plan_frames(IMAGE_SCENE, seam_adjust[0], SET_SEAM + f);
+      fork
+        send_frames();
+        begin
+          wait_line(TAPS - 1, 3);
+          expect_adjustments(f - 1);
+          if (f == seam_adjust[3])
+            axi_write(REG_BRIGHT_LEVEL, seam_adjust[2]);
+        end
+      join
+    end
+    wait_outputs(4 * line_ns);
+    expect_adjustments(SEAM_FRAMES - 1);
+    for (int k = 0; k < TAPS; k++)
+      expect_frames(k, SEAM_FRAMES);
+  endtask
+
+  // watchdog
+  real watchdog_ns = 150000.0;
+
+  initial begin
+    #(watchdog_ns);
+    fail("watchdog");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  string test;
+
+  initial begin
+    for (int k = 0; k < TAPS; k++)
+      set_frame(k, IMAGE_SCENE, 8, SET_BASE, CHECK);
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    case (test)
+      "workload": run_workload();
+      "low": run_low();
+      "rate_switch": run_rate_switch();
+      "backpressure": run_backpressure();
+      "stalls": run_stalls();
+      "resets": run_resets();
+      "reset_all": run_reset_all();
+      "errors": run_errors();
+      "silent": run_silent();
+      "registers": run_registers();
+      "seam": run_seam();
+      default: fail($sformatf("no run named %s", test));
+    endcase
+    for (int k = 0; k < TAPS; k++)
+      for (int e = 0; e < entry_count[k]; e++)
+        if (wrong_beats[k][e] > 0)
+          $display("tap %0d frame %0d (set %s): %0d beats wrong, the first at output line %0d beat %0d, the last at line %0d beat %0d",
+                   k, e, set_names[entry_set[k][e]], wrong_beats[k][e], first_wrong[k][e] / BEATS, first_wrong[k][e] % BEATS,
+                   last_wrong[k][e] / BEATS, last_wrong[k][e] % BEATS);
+    $display("run %s: %0d frames matched per tap (%0d %0d %0d %0d), %0d beats taken, shortest clk_cfg_out phase %0.3f ns",
+             test, frames_checked[0] + frames_checked[1] + frames_checked[2] + frames_checked[3],
+             frames_checked[0], frames_checked[1], frames_checked[2], frames_checked[3],
+             beats_taken[0] + beats_taken[1] + beats_taken[2] + beats_taken[3], min_cfg_phase_ns);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
