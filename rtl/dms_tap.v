@@ -99,6 +99,13 @@ module dms_tap #(
     wire        pair_frame;
     wire [1:0]  pair_phase;
 
+    // the strap fans out over the whole window, so it gets a register of its own
+    reg reverse;
+
+    always @(posedge clk_core) begin
+        reverse <= cfg_reverse;
+    end
+
     dms_tap_fifo #(
         .FIFO_DEPTH (FIFO_DEPTH)
     ) u_fifo (
@@ -113,7 +120,7 @@ module dms_tap #(
         .rst_n            (core_reset_n),
         .config_rst_n     (rst_core_n),
         .scan_en          (scan_en),
-        .cfg_reverse      (cfg_reverse),
+        .cfg_reverse      (reverse),
         .cfg_phase        (cfg_phase),
         .cfg_load         (cfg_load),
         .cfg_hwm_clear    (cfg_hwm_clear),
@@ -177,7 +184,7 @@ module dms_tap #(
         .clk           (clk_core),
         .rst_n         (core_reset_n),
         .scan_en       (scan_en),
-        .cfg_reverse   (cfg_reverse),
+        .cfg_reverse   (reverse),
         .advance       (front_advance),
         .in_valid      (gained_valid),
         .in_pixels     (gained_pixels),
@@ -213,7 +220,7 @@ module dms_tap #(
         .clk            (clk_core),
         .rst_n          (core_reset_n),
         .scan_en        (scan_en),
-        .cfg_reverse    (cfg_reverse),
+        .cfg_reverse    (reverse),
         .advance        (back_advance),
         .head_valid     (head_valid),
         .head_columns   (head_columns),
@@ -270,7 +277,7 @@ module dms_tap #(
         .clk         (clk_core),
         .rst_n       (core_reset_n),
         .scan_en     (scan_en),
-        .cfg_reverse (cfg_reverse),
+        .cfg_reverse (reverse),
         .advance     (back_advance),
         .in_valid    (rgb_valid),
         .in_rgb0     (rgb0),

@@ -19,6 +19,21 @@ sdc = ["constraints/dms_tap.sdc"]
 name = "shift"
 sdc = ["constraints/dms_tap.sdc"]
 
+# partition port budgets, the project's own split of each cycle between the
+# partition and the top: link inputs as at the top (45% of the tap period,
+# 150 ps minimum); clk_core inputs come from top flops and outputs feed top flops
+# or SRAM pins
+[[timing.port]]
+name = ["link_data*", "link_valid", "link_sof", "link_sol", "link_eof"]
+input_pct = [4.6875, 45]
+
+[[timing.port]]
+name = "*"
+input_pct = [0, 35]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,210 @@
+set_units -time ps -capacitance fF
+source /opt/signoff/sdc.tcl
+
+# sign-off names high, low or shift; the flow runs a merged mode with high-mode periods
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+set functional [expr {$mode in {high low flow}}]
+
+# periods, set here because OpenSTA knows a generated clock's period only once it has timed the design
+set core_period [expr {$mode eq "low" ? 1250 : 1000}]
+set cfg_period [expr {2 * $core_period}]
+set tap_period [expr {$mode eq "low" ? 4000 : 3200}]
+set scan_period 10000
+set periods {}
+
+# clock root pins
+set root u_clock_root
+set hi_enable_pin $root.u_gate_hi.u_and/B
+set lo_enable_pin $root.u_gate_lo.u_and/B
+set core_pin $root.u_mux_core.u_ao22/Y
+set cfg_pin $root.u_mux_cfg.u_ao22/Y
+
+# pll clocks
+if {$functional} {
+    create_clock -name clk_hi -period 1000 [get_ports clk_hi]
+    create_clock -name clk_lo -period 1250 [get_ports clk_lo]
+    dict set periods clk_hi 1000
+    dict set periods clk_lo 1250
+}
+
+# glitch-free mux select
+if {$mode in {high flow}} {
+    # high mode: the clk_hi gate of the glitch-free mux is open and the clk_lo gate is closed
+    set_case_analysis 1 [get_pins $hi_enable_pin]
+    # high mode: clk_lo stops at its closed gate and reaches only the mux's own synchronizers
+    set_case_analysis 0 [get_pins $lo_enable_pin]
+} elseif {$mode eq "low"} {
+    # low mode: the clk_hi gate of the glitch-free mux is closed
+    set_case_analysis 0 [get_pins $hi_enable_pin]
+    # low mode: the clk_lo gate is open, so clk_core follows clk_lo
+    set_case_analysis 1 [get_pins $lo_enable_pin]
+}
+
+# test controls
+if {$mode in {high low}} {
+    # functional modes: every root scan mux passes its functional clock
+    set_case_analysis 0 [get_ports test_mode]
+    # functional modes: scan flops take D and the clock gates follow their enables
+    set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+    # shift mode: every root scan mux passes clk_scan and the SRAM chip enables are held low
+    set_case_analysis 1 [get_ports test_mode]
+    # shift mode: scan flops take SI and every clock gate is open
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# clk_core
+set core_clock clk_core
+if {$mode in {high low} || ($mode eq "flow" && $tree_built)} {
+    set core_master [expr {$mode eq "low" ? "clk_lo" : "clk_hi"}]
+    # clk_core is the mux output after its scan mux; the flow defines it only once the tree is built (CTS-0114)
+    create_generated_clock -name clk_core -source [get_ports $core_master] -master_clock $core_master \
+        -divide_by 1 [get_pins $core_pin]
+    dict set periods clk_core $core_period
+} elseif {$mode eq "flow"} {
+    set core_clock clk_hi
+}
+
+# clk_cfg and its forwarded copy
+if {$functional} {
+    # clk_cfg is clk_core divided by two, defined after the divider on the output of its scan mux
+    create_generated_clock -name clk_cfg -source [get_pins $core_pin] -master_clock $core_clock \
+        -divide_by 2 [get_pins $cfg_pin]
+    # the AXI4-Lite interface is timed against clk_cfg as it leaves on clk_cfg_out
+    create_generated_clock -name clk_cfg_out -source [get_pins $cfg_pin] -master_clock clk_cfg \
+        -divide_by 1 [get_ports clk_cfg_out]
+    dict set periods clk_cfg $cfg_period
+    dict set periods clk_cfg_out $cfg_period
+}
+
+# tap link clocks
+if {$functional} {
+    foreach k {0 1 2 3} {
+        create_clock -name clk_tap$k -period $tap_period [get_ports clk_tap$k]
+        dict set periods clk_tap$k $tap_period
+    }
+}
+
+# scan clock
+if {$mode in {shift flow}} {
+    create_clock -name clk_scan -period $scan_period [get_ports clk_scan]
+    dict set periods clk_scan $scan_period
+}
+
+if {$mode eq "flow"} {
+    # flow only: test_mode is left free, so clk_scan shares every root scan mux with a functional clock
+    set_clock_groups -physically_exclusive -group [get_clocks clk_scan] \
+        -group [get_clocks [list clk_hi clk_lo clk_cfg clk_cfg_out clk_tap0 clk_tap1 clk_tap2 clk_tap3 $core_clock]]
+}
+
+# uncertainty
+dict for {clock period} $periods {
+    set_clock_uncertainty -setup [expr {0.03 * $period}] [get_clocks $clock]
+    set_clock_uncertainty -hold 10 [get_clocks $clock]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# the SRAM has a typical view only, so its cells carry twice the derate
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
+
+# tap links
+set tap_inputs {data valid sof sol eof}
+foreach k {0 1 2 3} {
+    set ports [get_ports [lmap name $tap_inputs { string cat tap$k _ $name }]]
+    if {$mode eq "shift"} {
+        set outside [at_mean_arrival clk_scan]
+        set period $scan_period
+    } else {
+        set outside [at_mean_arrival clk_tap$k]
+        set period $tap_period
+    }
+    set_input_delay {*}$outside -max [expr {0.45 * $period}] $ports
+    set_input_delay {*}$outside -min 150 $ports
+}
+
+# output stream
+set stream_outputs [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tuser m_axis_tid*}]
+if {$mode eq "shift"} {
+    set outside [at_mean_arrival clk_scan]
+    set period $scan_period
+} else {
+    set outside [at_mean_arrival $core_clock]
+    set period $core_period
+}
+set_input_delay {*}$outside -max [expr {0.65 * $period}] [get_ports m_axis_tready]
+set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
+set_output_delay {*}$outside -max [expr {0.65 * $period}] $stream_outputs
+set_output_delay {*}$outside -min 0 $stream_outputs
+
+# axi4-lite and irq
+set control_inputs [get_ports {s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid s_axil_bready
+                                s_axil_araddr* s_axil_arvalid s_axil_rready}]
+set control_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp* s_axil_bvalid s_axil_arready
+                                 s_axil_rdata* s_axil_rresp* s_axil_rvalid irq}]
+if {$mode eq "shift"} {
+    set outside [at_mean_arrival clk_scan]
+    set period $scan_period
+} else {
+    set outside [at_mean_arrival clk_cfg_out]
+    set period $cfg_period
+}
+set_input_delay {*}$outside -max [expr {0.40 * $period}] $control_inputs
+set_input_delay {*}$outside -min 0 $control_inputs
+set_output_delay {*}$outside -max [expr {0.40 * $period}] $control_outputs
+set_output_delay {*}$outside -min 0 $control_outputs
+
+# scan ports
+if {$mode in {shift flow}} {
+    set outside [at_mean_arrival clk_scan]
+    set_input_delay {*}$outside -max 4000 [get_ports {scan_in* scan_en test_mode}]
+    set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_en test_mode}]
+    set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
+    set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+} else {
+    # scan_in reaches only SI pins, whose data no flop takes while scan_en is held low in this mode
+    set_false_path -from [get_ports scan_in*]
+    # scan_out follows the last flop of each chain and is read only in shift mode
+    set_false_path -to [get_ports scan_out*]
+}
+
+# asynchronous inputs
+set async_inputs [get_ports {rst_n rst_tap0_n rst_tap1_n rst_tap2_n rst_tap3_n rate_sel}]
+# resets and rate_sel enter through two-flop synchronizers; the bound is one clk_core period
+set_max_delay -ignore_clock_latency 1000 -from $async_inputs
+# a synchronizer takes any arrival, so there is no hold requirement
+set_false_path -hold -from $async_inputs
+
+# crossings between clocks
+if {$functional} {
+    foreach {from to} {clk_lo clk_hi clk_hi clk_lo} {
+        # the glitch-free mux hands each enable to the other side through a two-flop synchronizer; the bound is one clk_hi period
+        set_max_delay -ignore_clock_latency 1000 -from [get_clocks $from] -to [get_clocks $to]
+        # the synchronizer takes any arrival, so there is no hold requirement
+        set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+    }
+}
+
+# the partition's crossings are seen only where its netlist is read in place of its timing model
+if {$functional && ![llength [get_cells -quiet -filter "ref_name == dms_tap" u_tap*]]} {
+    foreach k {0 1 2 3} {
+        # link words cross to clk_core through Gray-coded FIFO pointers and synchronizers; the bound is one clk_core period
+        set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_tap$k] -to [get_clocks $core_clock]
+        # the read pointer returns to clk_tap through Gray code and synchronizers; the bound is one clk_core period
+        set_max_delay -ignore_clock_latency 1000 -from [get_clocks $core_clock] -to [get_clocks clk_tap$k]
+        # the synchronizers take any arrival, so there is no hold requirement
+        set_false_path -hold -from [get_clocks clk_tap$k] -to [get_clocks $core_clock]
+        # the synchronizers take any arrival, so there is no hold requirement
+        set_false_path -hold -from [get_clocks $core_clock] -to [get_clocks clk_tap$k]
+    }
+}

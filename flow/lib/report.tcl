@@ -1,0 +1,36 @@
+# cell count, area and share of each threshold flavour (ASAP7 name suffix _L, _R, _SL), taps left out
+proc cell_mix {} {
+    set counts [dict create L 0 R 0 SL 0]
+    set area 0.0
+    set cells 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} {
+            continue
+        }
+        incr cells
+        set area [expr {$area + [master_area $master]}]
+        if {[regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavour]} {
+            dict incr counts $flavour
+        }
+    }
+    set core [[ord::get_db_block] getCoreArea]
+    set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+    set lines [list [format "cells %d, cell area %.1f um2, core %.1f um2, utilization %.1f%%" \
+        $cells $area $core_area [expr {100 * $area / $core_area}]]]
+    dict for {flavour count} $counts {
+        lappend lines [format "  %-3s %6d cells %5.1f%%" $flavour $count [expr {100.0 * $count / max(1, $cells)}]]
+    }
+    return [join $lines \n]
+}
+
+proc write_block_report {file path_count} {
+    set stream [open $file w]
+    puts $stream [cell_mix]
+    close $stream
+    report_worst_slack -max >> $file
+    report_tns >> $file
+    report_worst_slack -min >> $file
+    report_checks -path_delay max -group_path_count $path_count -endpoint_path_count 1 -format end >> $file
+    report_checks -path_delay max -fields {fanout cap slew} -digits 1 >> $file
+}
