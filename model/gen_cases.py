@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import copy
 import os
 import random
 import sys
@@ -19,6 +20,10 @@ SEAM_FRAME_LINES = 8
 SEAM_BRIGHT_LEVELS = (300, 0)
 SEAM_ALL_BRIGHT_FRAME = 3
 SENSOR_PHASES = [0, 1, 0, 1]
+
+# tap 2 misses a frame start, and seams 1 and 2 may come back at the first or the second clean frame
+REJOIN_PATHS = [("all", (True, True, True)), ("west", (True, True, False)),
+                ("east", (True, False, True)), ("none", (True, False, False))]
 
 
 def scene_image(lines=16):
@@ -84,7 +89,9 @@ CONFIGS = {
                        [[-16, 0, 0, -32], [-16, 6, -6, -32], [-16, 0, 0, -26], [-16, 0, 0, -32]]),
     "defaults": [m.TapConfig() for _ in range(m.TAPS)],
 }
-CONFIG_ORDER = ["base", "staged_a", "staged_b", "staged_c", "seam", "defaults"]
+CONFIGS["update"] = [c.copy() for c in CONFIGS["base"]]
+CONFIGS["update"][1] = CONFIGS["staged_a"][1].copy()
+CONFIG_ORDER = ["base", "staged_a", "staged_b", "staged_c", "seam", "defaults", "update"]
 
 
 def program(engine, configs):
@@ -102,39 +109,65 @@ def register_words(config):
             (m.TAP_OFFSET_GB_B, (o[2] & 0xFFF) | ((o[3] & 0xFFF) << 16))]
 
 
-def run_frames(image, configs, frames=1, seam_valid=(True, True, True), writes=()):
-    engine = m.Engine()
-    program(engine, configs)
-    engine.write(m.REG_CTRL, 3)
+def adjustments(engine):
+    return [(engine.read(m.TAP_BASE + m.TAP_STRIDE * k + m.TAP_ADJ_GAIN),
+             engine.read(m.TAP_BASE + m.TAP_STRIDE * k + m.TAP_ADJ_OFFSET)) for k in range(m.TAPS)]
+
+
+def run_frames(image, configs, frames=1, seam_valid=(True, True, True), writes=(), engine=None):
+    if engine is None:
+        engine = m.Engine()
+        program(engine, configs)
+        engine.write(m.REG_CTRL, 3)
     raws = m.split_taps(image)
     results = []
     for frame in range(frames):
         for when, address, value in writes:
             if when == frame:
                 engine.write(address, value)
-        beats = engine.frame(raws, seam_valid)
-        adjust = [(engine.read(m.TAP_BASE + m.TAP_STRIDE * k + m.TAP_ADJ_GAIN),
-                   engine.read(m.TAP_BASE + m.TAP_STRIDE * k + m.TAP_ADJ_OFFSET)) for k in range(m.TAPS)]
-        results.append((beats, adjust))
-    return results
+        valid = seam_valid[frame] if isinstance(seam_valid, list) else seam_valid
+        beats = engine.frame(raws, valid)
+        results.append((beats, adjustments(engine)))
+    return results, engine
 
 
 def expected_sets():
     scene = scene_image()
+    def single(image, name, seam_valid=(True, True, True)):
+        return run_frames(image, CONFIGS[name], seam_valid=seam_valid)[0][0][0]
+
     sets = [
-        ("base", run_frames(scene, CONFIGS["base"])[0][0]),
-        ("ramp", run_frames(ramp_image(), CONFIGS["base"])[0][0]),
-        ("silent", run_frames(scene, CONFIGS["base"], seam_valid=(False, False, True))[0][0]),
-        ("staged_a", run_frames(scene, CONFIGS["staged_a"])[0][0]),
-        ("staged_b", run_frames(scene, CONFIGS["staged_b"])[0][0]),
-        ("defaults", run_frames(scene, CONFIGS["defaults"])[0][0]),
+        ("base", single(scene, "base")),
+        ("ramp", single(ramp_image(), "base")),
+        ("silent", single(scene, "base", (False, False, True))),
+        ("staged_a", single(scene, "staged_a")),
+        ("staged_b", single(scene, "staged_b")),
+        ("defaults", single(scene, "defaults")),
     ]
     seam_writes = [(0, m.REG_FRAME_LINES, SEAM_FRAME_LINES), (0, m.REG_BRIGHT_LEVEL, SEAM_BRIGHT_LEVELS[0]),
                    (SEAM_ALL_BRIGHT_FRAME, m.REG_BRIGHT_LEVEL, SEAM_BRIGHT_LEVELS[1])]
-    seam_results = run_frames(scene[:SEAM_FRAME_LINES], CONFIGS["seam"], frames=SEAM_FRAMES, writes=seam_writes)
+    seam_image = scene[:SEAM_FRAME_LINES]
+    seam_results, engine = run_frames(seam_image, CONFIGS["seam"], frames=SEAM_FRAMES, writes=seam_writes)
     for frame, (beats, _) in enumerate(seam_results):
         sets.append((f"seam{frame}", beats))
-    return sets, [adjust for _, adjust in seam_results]
+    adjust = [a for _, a in seam_results]
+    sets.append(("update", single(scene, "update")))
+
+    # tap 2 is reset in one frame and held over the next frame start, so seams 1 and 2 fall back in both
+    lost = (True, False, False)
+    lost_results, engine = run_frames(seam_image, None, frames=2, seam_valid=lost, engine=engine)
+    for frame, (beats, a) in enumerate(lost_results):
+        sets.append((f"seam{SEAM_FRAMES + frame}", beats))
+        adjust.append(a)
+    followers = []
+    for name, valid in REJOIN_PATHS:
+        branch = copy.deepcopy(engine)
+        results, _ = run_frames(seam_image, None, frames=2, seam_valid=[valid, (True, True, True)], engine=branch)
+        sets.append((f"seam7_{name}", results[0][0]))
+        followers.append((f"seam8_{name}", results[1][0]))
+        adjust += [a for _, a in results]
+    sets += followers
+    return sets, adjust
 
 
 def write_file(name, lines):

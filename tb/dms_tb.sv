@@ -11,9 +11,10 @@ module dms_tb;
   localparam int RAMP_LINES = 8;
   localparam int MAX_ENTRIES = 32;
   localparam int MAX_LINES = 64;
+  localparam int CHOICES = 4;
 
   // expected sets and configurations, in the order that model/gen_cases.py writes them
-  localparam int SETS = 11;
+  localparam int SETS = 22;
   localparam int SET_BASE = 0;
   localparam int SET_RAMP = 1;
   localparam int SET_SILENT = 2;
@@ -22,12 +23,20 @@ module dms_tb;
   localparam int SET_DEFAULTS = 5;
   localparam int SET_SEAM = 6;
   localparam int SEAM_FRAMES = 5;
+  localparam int SET_UPDATE = 11;
+  localparam int SET_SEAM_LOST = 12;
+  localparam int SET_SEAM_REJOIN = 14;
+  localparam int SET_SEAM_AFTER = 18;
+  localparam int REJOIN_PATHS = 4;
+  localparam int ADJUST_ROWS = SEAM_FRAMES + 2 + 2 * REJOIN_PATHS;
+  localparam int CONFIG_COUNT = 7;
   localparam int CONFIG_BASE = 0;
   localparam int CONFIG_STAGED_A = 1;
   localparam int CONFIG_STAGED_B = 2;
   localparam int CONFIG_STAGED_C = 3;
   localparam int CONFIG_SEAM = 4;
   localparam int CONFIG_DEFAULTS = 5;
+  localparam int CONFIG_UPDATE = 6;
   localparam int IMAGE_SCENE = 0;
   localparam int IMAGE_RAMP = 1;
 
@@ -64,6 +73,12 @@ module dms_tb;
   localparam int LINK_RELEASE_EDGES = 4;
   localparam int LINE_GAP = 12;
 
+  // update race sweep, tuned so that the write meets the frame start near its middle
+  localparam int RACE_LINES = 5;
+  localparam int RACE_STEPS = 6;
+  localparam real RACE_FIRST_NS = 2.0;
+  localparam real RACE_STEP_NS = 1.0;
+
   localparam int FAULT_NONE = 0;
   localparam int FAULT_SHORT = 1;
   localparam int FAULT_LONG = 2;
@@ -77,7 +92,9 @@ module dms_tb;
   localparam int SHAPE = 3;
 
   string set_names [SETS] = '{"base", "ramp", "silent", "staged_a", "staged_b", "defaults",
-                              "seam0", "seam1", "seam2", "seam3", "seam4"};
+                              "seam0", "seam1", "seam2", "seam3", "seam4", "update", "seam5", "seam6",
+                              "seam7_all", "seam7_west", "seam7_east", "seam7_none",
+                              "seam8_all", "seam8_west", "seam8_east", "seam8_none"};
 
   // clocks
   logic clk_hi = 1'b0;
@@ -211,8 +228,8 @@ module dms_tb;
   logic [95:0] scene_words [TAPS * SCENE_LINES * WORDS];
   logic [95:0] ramp_words [TAPS * RAMP_LINES * WORDS];
   logic [31:0] expected [SETS * SET_SIZE];
-  logic [31:0] configs [6 * TAPS * 5];
-  logic [31:0] seam_adjust [4 + SEAM_FRAMES * TAPS * 2];
+  logic [31:0] configs [CONFIG_COUNT * TAPS * 5];
+  logic [31:0] seam_adjust [4 + ADJUST_ROWS * TAPS * 2];
 
   initial begin
     for (int k = 0; k < TAPS; k++) begin
@@ -259,6 +276,8 @@ module dms_tb;
   int send_image [TAPS] = '{default: 0};
   int send_lines [TAPS] = '{default: 0};
   int send_set [TAPS] = '{default: 0};
+  int send_choices [TAPS][CHOICES] = '{default: '{default: 0}};
+  int send_choice_count [TAPS] = '{default: 1};
   int send_mode [TAPS] = '{default: 0};
   int fault_kind [TAPS] = '{default: 0};
   int fault_line [TAPS] = '{default: 0};
@@ -315,6 +334,7 @@ module dms_tb;
           if (fault_kind[k] == FAULT_LONG && line == fault_line[k])
             words = WORDS + 10;
           sent_line[k] = line;
+          sent_word[k] = -1;
           for (int w = 0; w < words; w++) begin
             logic first_line_word;
             while (link_history[k] == 4'b1111)
@@ -328,7 +348,7 @@ module dms_tb;
             if (w == 0) begin
               sol_time[k][line] = $realtime;
               if (line == 0)
-                push_entry(k, send_set[k], send_lines[k] - 4 - (fault_kind[k] == FAULT_NO_SOL ? 1 : 0), send_mode[k]);
+                push_entry(k, send_lines[k] - 4 - (fault_kind[k] == FAULT_NO_SOL ? 1 : 0), send_mode[k]);
             end
             if (!rst_n || !rst_tap_n[k] || release_edges[k] < LINK_RELEASE_EDGES - 1)
               idle();
@@ -355,6 +375,10 @@ module dms_tb;
   // expected frames per tap
   int entry_count [TAPS] = '{default: 0};
   int entry_set [TAPS][MAX_ENTRIES] = '{default: '{default: 0}};
+  int entry_choices [TAPS][MAX_ENTRIES][CHOICES] = '{default: '{default: '{default: 0}}};
+  int entry_choice_count [TAPS][MAX_ENTRIES] = '{default: '{default: 1}};
+  // sets that every beat so far has matched, one bit per choice
+  int entry_matching [TAPS][MAX_ENTRIES] = '{default: '{default: 1}};
   int entry_lines [TAPS][MAX_ENTRIES] = '{default: '{default: 0}};
   int entry_mode [TAPS][MAX_ENTRIES] = '{default: '{default: 0}};
   bit entry_done [TAPS][MAX_ENTRIES] = '{default: '{default: 0}};
@@ -368,14 +392,18 @@ module dms_tb;
   int mismatches = 0;
   real line_ns = 680.0;
 
-  function automatic void push_entry(int tap, int set, int lines, int mode);
+  function automatic void push_entry(int tap, int lines, int mode);
     int e;
     e = entry_count[tap];
     if (e >= MAX_ENTRIES) begin
       fail("too many frames in one run");
       return;
     end
-    entry_set[tap][e] = set;
+    entry_set[tap][e] = send_set[tap];
+    for (int c = 0; c < CHOICES; c++)
+      entry_choices[tap][e][c] = send_choices[tap][c];
+    entry_choice_count[tap][e] = send_choice_count[tap];
+    entry_matching[tap][e] = (1 << send_choice_count[tap]) - 1;
     entry_lines[tap][e] = lines;
     entry_mode[tap][e] = mode;
     entry_done[tap][e] = 1'b0;
@@ -392,6 +420,19 @@ module dms_tb;
         entry_mode[tap][e] = SKIP;
     if (state[tap] == CHECK || state[tap] == SHAPE)
       state[tap] = SKIP;
+  endfunction
+
+  // a neighbour of a reset tap keeps the beat count and marks of its frame
+  function automatic void degrade(int tap);
+    for (int e = (current[tap] < 0 ? 0 : current[tap]); e < entry_count[tap]; e++)
+      if (!entry_done[tap][e] && entry_mode[tap][e] == CHECK)
+        entry_mode[tap][e] = SHAPE;
+    if (state[tap] == CHECK)
+      state[tap] = SHAPE;
+  endfunction
+
+  function automatic int expected_index(int set, int tap, int line, int beat);
+    return ((set * TAPS + tap) * SET_LINES + line) * BEATS + beat;
   endfunction
 
   function automatic logic [31:0] beat_crc(logic [287:0] data);
@@ -453,6 +494,7 @@ module dms_tb;
   function automatic void take_beat(int tap, logic [287:0] data, logic last, logic user);
     int e;
     int index;
+    int matching;
     logic [31:0] crc;
     beats_taken[tap]++;
     if (user)
@@ -464,10 +506,17 @@ module dms_tb;
     if (state[tap] == SKIP)
       return;
     e = current[tap];
-    index = ((entry_set[tap][e] * TAPS + tap) * SET_LINES + out_line[tap]) * BEATS + out_beat[tap];
+    index = expected_index(entry_set[tap][e], tap, out_line[tap], out_beat[tap]);
     crc = beat_crc(data);
-    if (state[tap] == CHECK && crc !== expected[index])
+    matching = 0;
+    for (int c = 0; c < entry_choice_count[tap][e]; c++)
+      if (crc === expected[expected_index(entry_choices[tap][e][c], tap, out_line[tap], out_beat[tap])])
+        matching |= 1 << c;
+    matching &= entry_matching[tap][e];
+    if (state[tap] == CHECK && matching == 0)
       report_mismatch(tap, $sformatf("crc %h, expected %h", crc, expected[index]), data);
+    else if (state[tap] == CHECK)
+      entry_matching[tap][e] = matching;
     if (last !== (out_beat[tap] == BEATS - 1))
       report_mismatch(tap, $sformatf("tlast %b", last), data);
     if (user !== (out_line[tap] == 0 && out_beat[tap] == 0))
@@ -705,6 +754,8 @@ module dms_tb;
     send_image[tap] = image;
     send_lines[tap] = lines;
     send_set[tap] = set;
+    send_choices[tap][0] = set;
+    send_choice_count[tap] = 1;
     send_mode[tap] = mode;
     fault_kind[tap] = FAULT_NONE;
     pause_after_first[tap] = 1'b0;
@@ -715,6 +766,24 @@ module dms_tb;
     for (int k = 0; k < TAPS; k++)
       set_frame(k, image, lines, set, CHECK);
   endtask
+
+  // where the order of two events is free, a frame may match another set instead
+  task automatic allow_set(int tap, int set);
+    send_choices[tap][send_choice_count[tap]] = set;
+    send_choice_count[tap]++;
+  endtask
+
+  // every tap must have matched the same choice, because the choice is one event for the whole block
+  function automatic int common_choices(int entry [TAPS]);
+    int common;
+    common = '1;
+    for (int k = 0; k < TAPS; k++)
+      if (wrong_beats[k][entry[k]] > 0)
+        common = 0;
+      else
+        common &= entry_matching[k][entry[k]];
+    return common;
+  endfunction
 
   task automatic send_frames();
     for (int k = 0; k < TAPS; k++)
@@ -960,16 +1029,23 @@ module dms_tb;
     load_config(CONFIG_BASE);
     clear_errors();
 
-    // each tap reset alone, in mid-frame, at its minimum length
-    for (int tap = 0; tap < TAPS; tap++) begin
+    // each tap reset alone in mid-line at its minimum length, and tap 2 once in every core cycle of a beat
+    for (int round = 0; round < TAPS + 3; round++) begin
+      int tap;
+      int delay;
+      tap = round < TAPS ? round : 2;
+      delay = round < TAPS ? round : (round + 3) % 4;
       plan_frames(IMAGE_SCENE, 8, SET_BASE);
       fork
         send_frames();
         begin
           wait_line(tap, 4, 40);
-          for (int k = tap - 1; k <= tap + 1; k++)
+          @(posedge clk_cfg_out);
+          core_cycles_wait(delay);
+          disrupt(tap);
+          for (int k = tap - 1; k <= tap + 1; k += 2)
             if (k >= 0 && k < TAPS)
-              disrupt(k);
+              degrade(k);
           pulse_tap_reset(tap);
           axi_read(tap_register(tap, TAP_ERR), data);
           if (!(data & ERR_RESET))
@@ -1012,9 +1088,33 @@ module dms_tb;
     #(2 * line_ns);
     frame(IMAGE_SCENE, 8, SET_BASE);
     wait_outputs(4 * line_ns);
+
+    // the core reset just after the last word of a frame, with words still queued behind a stall
+    plan_frames(IMAGE_SCENE, 8, SET_BASE);
+    fork
+      send_frames();
+      begin
+        wait_line(0, 7, WORDS - 8);
+        hold_low = 1'b1;
+        core_cycles_wait(TREADY_LOW_CYCLES);
+        hold_low = 1'b0;
+        for (int k = 0; k < TAPS; k++)
+          wait_line(k, 7, WORDS - 1);
+        @(posedge clk_tap[0]);
+        for (int k = 0; k < TAPS; k++)
+          disrupt(k);
+        pulse_core_reset();
+      end
+    join
+
+    // traffic from the first word that the links may send, under the reset values
+    for (int k = 0; k < TAPS; k++)
+      wait (release_edges[k] == LINK_RELEASE_EDGES);
+    frame(IMAGE_SCENE, 8, SET_DEFAULTS);
+    wait_outputs(4 * line_ns);
     for (int k = 0; k < TAPS; k++) begin
       expect_errors(k, 0, ERR_OVERFLOW | ERR_SHORT | ERR_LONG | ERR_SYNC);
-      expect_frames(k, 6);
+      expect_frames(k, 10);
     end
   endtask
 
@@ -1256,6 +1356,56 @@ module dms_tb;
       expect_errors(k, 0, ERR_ALL);
       expect_frames(k, 4);
     end
+
+    // updates that land around a frame start, one clk_core cycle apart
+    load_config(CONFIG_BASE);
+    frame(IMAGE_SCENE, RACE_LINES, SET_BASE);
+    for (int race = 0; race < RACE_STEPS; race++) begin
+      int old_set;
+      int new_set;
+      int race_entry [TAPS];
+      int common;
+      real delay;
+      string outcome;
+      old_set = race % 2 == 0 ? SET_BASE : SET_UPDATE;
+      new_set = race % 2 == 0 ? SET_UPDATE : SET_BASE;
+      delay = RACE_FIRST_NS + race * RACE_STEP_NS;
+      write_config(race % 2 == 0 ? CONFIG_UPDATE : CONFIG_BASE, 1);
+      plan_frames(IMAGE_SCENE, RACE_LINES, old_set);
+      for (int k = 0; k < TAPS; k++)
+        allow_set(k, new_set);
+      fork
+        send_frames();
+        begin
+          #(delay);
+          axi_write(REG_CTRL, CTRL_UPDATE | CTRL_SEAM_ENABLE);
+        end
+      join
+      for (int k = 0; k < TAPS; k++)
+        race_entry[k] = entry_count[k] - 1;
+
+      // loaded at the next frame start at the latest
+      plan_frames(IMAGE_SCENE, RACE_LINES, new_set);
+      fork
+        send_frames();
+        begin
+          wait_line(TAPS - 1, 1);
+          expect_read(REG_CTRL, CTRL_SEAM_ENABLE);
+        end
+      join
+      common = common_choices(race_entry);
+      outcome = "no single frame start";
+      if (common == 1)
+        outcome = "the next frame start";
+      if (common == 2)
+        outcome = "this frame start";
+      $display("update %0.1f ns after the frame request: tap 1 loaded it at %s", delay, outcome);
+      if (common == 0)
+        fail($sformatf("update %0.1f ns after the frame request: the taps disagree on the frame that loaded it", delay));
+    end
+    wait_outputs(4 * line_ns);
+    for (int k = 0; k < TAPS; k++)
+      expect_frames(k, 4 + 1 + 2 * RACE_STEPS);
   endtask
 
   task automatic expect_adjustments(int after_frame);
@@ -1263,6 +1413,30 @@ module dms_tb;
       expect_read(tap_register(k, TAP_ADJ_GAIN), after_frame < 0 ? 0 : seam_adjust[4 + (after_frame * TAPS + k) * 2]);
       expect_read(tap_register(k, TAP_ADJ_OFFSET), after_frame < 0 ? 0 : seam_adjust[5 + (after_frame * TAPS + k) * 2]);
     end
+  endtask
+
+  // the rejoin paths whose corrections the registers hold, one bit per path
+  task automatic adjustment_paths(int first_row, output int paths);
+    logic [31:0] gain [TAPS];
+    logic [31:0] offset [TAPS];
+    for (int k = 0; k < TAPS; k++) begin
+      axi_read(tap_register(k, TAP_ADJ_GAIN), gain[k]);
+      axi_read(tap_register(k, TAP_ADJ_OFFSET), offset[k]);
+    end
+    paths = 0;
+    for (int p = 0; p < REJOIN_PATHS; p++) begin
+      bit same;
+      same = 1'b1;
+      for (int k = 0; k < TAPS; k++)
+        if (gain[k] !== seam_adjust[4 + ((first_row + 2 * p) * TAPS + k) * 2]
+            || offset[k] !== seam_adjust[5 + ((first_row + 2 * p) * TAPS + k) * 2])
+          same = 1'b0;
+      if (same)
+        paths |= 1 << p;
+    end
+    if (paths == 0)
+      for (int k = 0; k < TAPS; k++)
+        $display("  tap %0d ADJ_GAIN %h ADJ_OFFSET %h", k, gain[k], offset[k]);
   endtask
 
   // red alone is bright at the seams under the first BRIGHT_LEVEL, every color under the second
@@ -1285,8 +1459,80 @@ module dms_tb;
     end
     wait_outputs(4 * line_ns);
     expect_adjustments(SEAM_FRAMES - 1);
+
+    // tap 2 is reset in mid-frame and held over the next frame start of its neighbours
+    plan_frames(IMAGE_SCENE, seam_adjust[0], SET_SEAM_LOST);
+    send_mode[1] = SHAPE;
+    send_mode[2] = SKIP;
+    send_mode[3] = SHAPE;
+    fork
+      send_frames();
+      begin
+        wait_line(2, 3, 40);
+        rst_tap_n[2] = 1'b0;
+      end
+    join
+
+    // seams 1 and 2 stay in fallback for the whole frame, and seam 0 steps on
+    plan_frames(IMAGE_SCENE, seam_adjust[0], SET_SEAM_LOST + 1);
+    send_mode[2] = SKIP;
+    fork
+      send_frames();
+      begin
+        wait_line(TAPS - 1, 3);
+        expect_adjustments(SEAM_FRAMES);
+        wait_line(2, 4, 40);
+        rst_tap_n[2] = 1'b1;
+      end
+    join
+    expect_errors(1, ERR_SEAM, ERR_SEAM);
+    expect_errors(2, ERR_RESET, ERR_RESET);
+    expect_errors(3, ERR_SEAM, ERR_SEAM);
+
+    // both seams must be valid and step again by the second clean frame
+    begin
+      int paths;
+      int rejoin_entry [TAPS];
+      int after_entry [TAPS];
+      plan_frames(IMAGE_SCENE, seam_adjust[0], SET_SEAM_REJOIN);
+      for (int k = 0; k < TAPS; k++)
+        for (int p = 1; p < REJOIN_PATHS; p++)
+          allow_set(k, SET_SEAM_REJOIN + p);
+      fork
+        send_frames();
+        begin
+          wait_line(TAPS - 1, 3);
+          expect_adjustments(SEAM_FRAMES + 1);
+        end
+      join
+      for (int k = 0; k < TAPS; k++)
+        rejoin_entry[k] = entry_count[k] - 1;
+      plan_frames(IMAGE_SCENE, seam_adjust[0], SET_SEAM_AFTER);
+      for (int k = 0; k < TAPS; k++)
+        for (int p = 1; p < REJOIN_PATHS; p++)
+          allow_set(k, SET_SEAM_AFTER + p);
+      fork
+        send_frames();
+        begin
+          wait_line(TAPS - 1, 3);
+          adjustment_paths(SEAM_FRAMES + 2, paths);
+        end
+      join
+      for (int k = 0; k < TAPS; k++)
+        after_entry[k] = entry_count[k] - 1;
+      wait_outputs(4 * line_ns);
+      begin
+        int final_paths;
+        adjustment_paths(SEAM_FRAMES + 3, final_paths);
+        $display("seam rejoin paths (bit 0 both seams at the first clean frame, bit 3 neither): corrections %b then %b, beats %b then %b",
+                 4'(paths), 4'(final_paths), 4'(common_choices(rejoin_entry)), 4'(common_choices(after_entry)));
+        paths &= final_paths & common_choices(rejoin_entry) & common_choices(after_entry);
+      end
+      if (paths == 0)
+        fail("after tap 2 missed a frame start, seams 1 and 2 did not match the model with real seam columns and steps by the second clean frame");
+    end
     for (int k = 0; k < TAPS; k++)
-      expect_frames(k, SEAM_FRAMES);
+      expect_frames(k, SEAM_FRAMES + 2);
   endtask
 
   // watchdog
