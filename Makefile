@@ -30,7 +30,8 @@ early: tap-early top-early
 test: model-test
 	signoff run signoff/dms_top.toml --only lock,design,bench,mutants --out build/signoff/ci_function
 	$(MAKE) tap-place
-	$(MAKE) check-util-tap
+	$(MAKE) check-util-tap CHECK_TAP_ODB=$(TAP_PLACED)
+	$(MAKE) check-scan-tap CHECK_TAP_ODB=$(TAP_PLACED)
 	$(MAKE) tap-early
 	$(MAKE) top-early-synth
 

@@ -1,0 +1,168 @@
+CHECKS = build/checks
+OPENROAD_RUN = openroad -no_init -no_splash -threads 4 -exit
+STA_RUN = sta -no_init -no_splash -threads 4 -exit
+# tool messages stay in the logs
+CHECK_NOISE = ^(\[(INFO|WARNING)|Warning( [0-9]+)?:|  [A-Za-z0-9_]+$$|$$)
+
+# final layouts, views and sign-off's extraction
+CHECK_TAP_ODB ?= build/dms_tap/final.odb
+CHECK_TOP_ODB ?= build/dms_top/final.odb
+CHECK_TAP_VIEWS ?= build/dms_tap
+CHECK_TAP_NETLIST ?= build/signoff/dms_tap/layout/final.v
+CHECK_TOP_NETLIST ?= build/signoff/dms_top/layout/final.v
+CHECK_TAP_SPEF_DIR ?= build/signoff/dms_tap/parasitics
+CHECK_TOP_SPEF_DIR ?= build/signoff/dms_top/parasitics
+# trials on placed databases estimate parasitics from placement
+CHECK_ESTIMATE ?= 0
+check_spef = $(if $(filter 1,$(CHECK_ESTIMATE)),,$(1)/$$corner.spef)
+
+# placed databases for the negative cases of the timing scripts
+SELFTEST_TAP_ODB ?= build/flow/dms_tap/results/asap7/dms_tap/base/3_place.odb
+SELFTEST_TOP_ODB ?= build/flow/dms_top/results/asap7/dms_top/base/3_place.odb
+SELFTEST_TAP_VIEWS ?= build/flow/dms_top/views
+
+.PHONY: checks check-reset check-scan-tap check-scan-top check-util-tap check-util-top check-slvt \
+	check-clocks check-flat check-mux selftest-checks
+
+checks: check-reset check-scan-tap check-scan-top check-util-tap check-util-top check-slvt check-clocks check-flat check-mux
+
+check-reset:
+	scripts/four_state_reset
+
+check-scan-tap:
+	scripts/scan_shift dms_tap --odb $(CHECK_TAP_ODB)
+
+check-scan-top:
+	scripts/scan_shift dms_top --odb $(CHECK_TOP_ODB) --partition-odb $(CHECK_TAP_ODB)
+
+# one session per level, mode and corner, which passes only with its PASS line
+check-util-tap check-util-top check-slvt:
+	@mkdir -p $(CHECKS)/floorplan; failed=0; \
+	case $@ in \
+	    check-util-tap) runs="utilization:dms_tap:$(CHECK_TAP_ODB)" ;; \
+	    check-util-top) runs="utilization:dms_top:$(CHECK_TOP_ODB)" ;; \
+	    check-slvt) runs="slvt_share:dms_tap:$(CHECK_TAP_ODB) slvt_share:dms_top:$(CHECK_TOP_ODB)" ;; \
+	esac; \
+	for run in $$runs; do \
+	    script=$${run%%:*}; rest=$${run#*:}; level=$${rest%%:*}; odb=$${rest#*:}; \
+	    log=$(CHECKS)/floorplan/$${script}_$$level.log; \
+	    LEVEL=$$level ODB=$$odb $(OPENROAD_RUN) scripts/$$script.tcl > $$log 2>&1 || failed=1; \
+	    grep -vE '$(CHECK_NOISE)' $$log; grep -q '^PASS' $$log || failed=1; \
+	done; \
+	exit $$failed
+
+check-clocks:
+	@mkdir -p $(CHECKS)/clocks; failed=0; \
+	for mode in high low shift; do \
+	    for corner in SS FF; do \
+	        log=$(CHECKS)/clocks/dms_tap_$${mode}_$$corner.log; \
+	        LEVEL=dms_tap MODE=$$mode CORNER=$$corner ODB=$(CHECK_TAP_ODB) ESTIMATE=$(CHECK_ESTIMATE) \
+	            SPEF=$(call check_spef,$(CHECK_TAP_SPEF_DIR)) LATENCY_OUT=$(CHECKS)/clocks/dms_tap_$$mode.latency \
+	            $(OPENROAD_RUN) scripts/clock_report.tcl > $$log 2>&1 || failed=1; \
+	        grep -vE '$(CHECK_NOISE)' $$log; grep -q '^PASS' $$log || failed=1; \
+	    done; \
+	done; \
+	for mode in high low shift; do \
+	    for corner in SS FF; do \
+	        view=$$([ $$corner = SS ] && echo slow || echo fast); \
+	        log=$(CHECKS)/clocks/dms_top_$${mode}_$$corner.log; \
+	        LEVEL=dms_top MODE=$$mode CORNER=$$corner ODB=$(CHECK_TOP_ODB) ESTIMATE=$(CHECK_ESTIMATE) \
+	            SPEF=$(call check_spef,$(CHECK_TOP_SPEF_DIR)) TAP_LIB=$(CHECK_TAP_VIEWS)/dms_tap_$$view.lib \
+	            TAP_LATENCY=$(CHECKS)/clocks/dms_tap_$$mode.latency \
+	            $(OPENROAD_RUN) scripts/clock_report.tcl > $$log 2>&1 || failed=1; \
+	        grep -vE '$(CHECK_NOISE)' $$log; grep -q '^PASS' $$log || failed=1; \
+	    done; \
+	done; \
+	exit $$failed
+
+check-flat:
+	@mkdir -p $(CHECKS)/flat; failed=0; \
+	for mode in high low shift; do \
+	    for corner in SS FF; do \
+	        log=$(CHECKS)/flat/$${mode}_$$corner.log; \
+	        MODE=$$mode CORNER=$$corner TOP_NETLIST=$(CHECK_TOP_NETLIST) TAP_NETLIST=$(CHECK_TAP_NETLIST) \
+	            TOP_SPEF=$(call check_spef,$(CHECK_TOP_SPEF_DIR)) TAP_SPEF=$(call check_spef,$(CHECK_TAP_SPEF_DIR)) \
+	            ESTIMATE=$(CHECK_ESTIMATE) $(STA_RUN) scripts/flat_sta.tcl > $$log 2>&1 || failed=1; \
+	        grep -vE '$(CHECK_NOISE)' $$log; grep -q '^PASS' $$log || failed=1; \
+	    done; \
+	done; \
+	exit $$failed
+
+check-mux:
+	@mkdir -p $(CHECKS)/mux; failed=0; \
+	for mode in high low; do \
+	    for corner in SS FF; do \
+	        view=$$([ $$corner = SS ] && echo slow || echo fast); \
+	        log=$(CHECKS)/mux/$${mode}_$$corner.log; \
+	        MODE=$$mode CORNER=$$corner ODB=$(CHECK_TOP_ODB) SPEF=$(call check_spef,$(CHECK_TOP_SPEF_DIR)) \
+	            TAP_LIB=$(CHECK_TAP_VIEWS)/dms_tap_$$view.lib ESTIMATE=$(CHECK_ESTIMATE) \
+	            $(OPENROAD_RUN) scripts/mux_enable_sta.tcl > $$log 2>&1 || failed=1; \
+	        grep -vE '$(CHECK_NOISE)' $$log; grep -q '^PASS' $$log || failed=1; \
+	    done; \
+	done; \
+	exit $$failed
+
+# each check must fail on its bad input, with the failure that the input plants
+SELFTEST = $(CHECKS)/selftest
+SELFTESTS = reset scan-tap scan-top util-tap util-top slvt clocks mux flat
+
+selftest-checks: $(addprefix selftest-,$(SELFTESTS))
+	@echo "PASS selftest-checks: every check failed on its bad input"
+
+# name, command and the line that the planted fault must give
+define expect_failure
+	@mkdir -p $(SELFTEST)
+	@if $(2) > $(SELFTEST)/$(1).log 2>&1; then \
+	    echo "FAIL selftest-$(1): the check passed a bad input, see $(SELFTEST)/$(1).log"; exit 1; \
+	fi; \
+	if ! grep -qE '$(3)' $(SELFTEST)/$(1).log; then \
+	    echo "FAIL selftest-$(1): the check failed without '$(3)', see $(SELFTEST)/$(1).log"; exit 1; \
+	fi; \
+	echo "selftest-$(1): failed as planted"; grep -m 3 -E '$(3)' $(SELFTEST)/$(1).log
+endef
+
+.PHONY: $(addprefix selftest-,$(SELFTESTS))
+
+selftest-reset:
+	$(call expect_failure,reset,scripts/four_state_reset --skip-reset,^RESET CHECK FAIL high)
+
+selftest-scan-tap:
+	$(call expect_failure,scan-tap,scripts/scan_shift dms_tap --netlist tests/cases/checks/dms_tap_broken_chain.v \
+		--work $(SELFTEST)/scan_tap,^FAIL scan_shift dms_tap: 1 of 8 chains)
+
+selftest-scan-top:
+	$(call expect_failure,scan-top,scripts/scan_shift dms_top --netlist tests/cases/checks/dms_top_small.v \
+		--partition-netlist tests/cases/checks/dms_tap_broken_chain.v --work $(SELFTEST)/scan_top,^FAIL scan_shift dms_top: 4 of 40 chains)
+
+$(SELFTEST)/%.odb: tests/cases/checks/%.def tests/cases/checks/dms_tap_outline.lef scripts/case_db.tcl
+	@mkdir -p $(SELFTEST)
+	CASE_DEF=$< CASE_ODB=$@ $(OPENROAD_RUN) scripts/case_db.tcl > $@.log 2>&1 || (cat $@.log; exit 1)
+
+selftest-util-tap: $(SELFTEST)/tap_square.odb
+	$(call expect_failure,util-tap,env LEVEL=dms_tap ODB=$< $(OPENROAD_RUN) scripts/utilization.tcl,^FAIL utilization dms_tap: aspect)
+
+selftest-util-top: $(SELFTEST)/top_wide_channels.odb
+	$(call expect_failure,util-top,env LEVEL=dms_top ODB=$< $(OPENROAD_RUN) scripts/utilization.tcl,^FAIL utilization dms_top: channel between u_tap0 and u_tap1)
+
+selftest-slvt: $(SELFTEST)/slvt_heavy.odb
+	$(call expect_failure,slvt,env LEVEL=dms_tap ODB=$< $(OPENROAD_RUN) scripts/slvt_share.tcl,^FAIL slvt_share dms_tap: 50.0% SLVT)
+
+selftest-clocks:
+	$(call expect_failure,clocks,env LEVEL=dms_tap MODE=high CORNER=SS ODB=$(SELFTEST_TAP_ODB) ESTIMATE=1 \
+		LATENCY_OUT=$(SELFTEST)/dms_tap_high.latency EXTRA_SDC=tests/cases/checks/clock_slew_tight.sdc \
+		$(OPENROAD_RUN) scripts/clock_report.tcl,^FAIL clock_report dms_tap high SS: [0-9]+ clock tree pins over 5 ps)
+
+selftest-mux:
+	$(call expect_failure,mux,env MODE=high CORNER=SS ODB=$(SELFTEST_TOP_ODB) ESTIMATE=1 \
+		TAP_LIB=$(SELFTEST_TAP_VIEWS)/dms_tap_slow.lib EXTRA_SDC=tests/cases/checks/gating_margin.sdc \
+		$(OPENROAD_RUN) scripts/mux_enable_sta.tcl,^FAIL mux_enable_sta high SS: u_clock_root.u_gate_hi.u_and/B setup slack -)
+
+$(SELFTEST)/%_placed.v: $(SELFTEST_TAP_ODB) $(SELFTEST_TOP_ODB)
+	@mkdir -p $(SELFTEST)
+	echo 'read_db $(if $(filter dms_tap,$*),$(SELFTEST_TAP_ODB),$(SELFTEST_TOP_ODB)); write_verilog $@' > $@.tcl
+	$(OPENROAD_RUN) $@.tcl > $@.log 2>&1 || (cat $@.log; exit 1)
+
+selftest-flat: $(SELFTEST)/dms_tap_placed.v $(SELFTEST)/dms_top_placed.v
+	$(call expect_failure,flat,env MODE=high CORNER=SS TOP_NETLIST=$(SELFTEST)/dms_top_placed.v \
+		TAP_NETLIST=$(SELFTEST)/dms_tap_placed.v ESTIMATE=1 REPORT_DIR=$(SELFTEST) \
+		EXTRA_SDC=tests/cases/checks/uncertainty_large.sdc $(STA_RUN) scripts/flat_sta.tcl,^FAIL flat_sta high SS: hold slack)
