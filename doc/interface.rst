@@ -335,7 +335,9 @@ line of a tap is 159 beats, with ``m_axis_tlast`` on the last. A frame of H
 lines gives H-4 output lines per tap, and ``m_axis_tuser`` marks the tap's first
 beat of the frame. The beats of one tap keep their order. The order between taps
 is free, because the taps are served in round-robin order as their beats become
-complete.
+complete. A beat that a tap reset leaves incomplete is never sent, and the tap's
+output resumes with the first beat of its next frame. Complete beats that were
+queued before the reset may still be sent.
 
 How long ``m_axis_tready`` may stay low is derived in the Elkora-DMS
 specification, section FIFO depth and output backpressure.

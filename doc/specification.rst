@@ -354,15 +354,34 @@ lower column at bits 11 to 0 and the higher at bits 23 to 12, with the line
 number and frame parity as its tag. An entry is present once both of its
 columns have been written for that tag.
 
-Each store keeps eight lines, which cover the five lines of a window, the
-producer's lead of up to one line, and the change of frame. A new frame
-continues the ring after the last line of the frame before. A producer that
+Each store keeps six lines, which cover the five lines of a window and the
+producer's lead of up to one line. A new frame continues the ring after the
+last line of the frame before. A producer that
 runs into the next frame therefore never overwrites a line that is still
 requested, whatever the frame height. The store answers a request for lines L-4
 to L with their five entries and with hit when all five are present with
 matching tags. An entry in the slot of line L-4 that is newer than L-4 shows
 that the producer ran more than one line ahead, and it puts the seam into
-fallback.
+fallback. The ring is emptied while the producing tap is in reset, because the
+lines of a frame that the reset cut short would otherwise read as a producer
+running ahead and hold the seam in fallback through the next clean frame.
+
+The frame parity in the tags is assigned at the top. Each tap toggles its own
+parity (``lb_frame``, ``seam_w_frame``, ``seam_e_frame``) at every frame start
+that it reports on ``stat_sof``, and the parity survives a tap reset. A tap held
+in reset over a frame start therefore misses one toggle and comes back in the
+opposite parity to its neighbours. To avoid this, the crossbar numbers the
+frames itself. A frame start that comes more than 1,024 clk_core cycles after
+the first start of the current frame opens a new frame and inverts the top's
+parity, and every other start within those 1,024 cycles belongs to the same
+frame. The window is far longer than the skew between the taps' frame starts,
+which the FIFO depth bounds to a few tens of cycles, and shorter than the
+shortest frame (five lines of 640 cycles). Each tap has a flip bit that the top
+applies to all three of its parity outputs before the stores. The bit is
+inverted at a frame start whose frame has the same top parity as the tap's
+previous frame, which happens only after a missed frame, so no word of the old
+frame is still in the tap's pipeline. All flip bits and the top's parity are
+cleared by ``rst_n``.
 
 The write word is registered at the store and the entry is written one cycle
 later. The hit and data are registered at the store, and the window allows for
@@ -409,7 +428,10 @@ Output packer and beat format
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The packer assembles four pairs of one tap into a beat of eight pixels and
-queues up to two beats per tap. It grants a complete beat in round-robin order
+queues up to two beats per tap. While a tap is in reset (``stat_busy``) the
+packer drops the pairs of its unfinished beat, so the tap's next frame starts a
+new beat. Complete beats already queued are still sent. It grants a complete
+beat in round-robin order
 over the taps in every cycle in which its two-entry skid buffer has room, and
 drives the 288-bit stream from registers at the port. ``m_axis_tready`` reaches
 only the clock gate of the port registers and two valid flags, so the wide
@@ -553,8 +575,9 @@ port accepts a transfer while the logic behind it is in reset.
      - 40 ns
    * - ``rst_tapK_n``
      - Link side and core side of tap K, except its loaded gain, offset and
-       phase and its frame parity. The seams of tap K fall back and ERR bit 5
-       of tap K is set.
+       phase and its frame parity. The seam stores that tap K fills and its
+       unfinished beat in the packer are cleared. The seams of tap K fall back
+       and ERR bit 5 of tap K is set.
      - 20 ns
 
 ``rst_n`` is synchronized into clk_hi and clk_lo. The first cycle of the reset

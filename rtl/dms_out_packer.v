@@ -8,21 +8,25 @@ module dms_out_packer (
     input  wire         tap0_sof,
     input  wire         tap0_eol,
     output wire         tap0_ready,
+    input  wire         tap0_busy,
     input  wire [71:0]  tap1_data,
     input  wire         tap1_valid,
     input  wire         tap1_sof,
     input  wire         tap1_eol,
     output wire         tap1_ready,
+    input  wire         tap1_busy,
     input  wire [71:0]  tap2_data,
     input  wire         tap2_valid,
     input  wire         tap2_sof,
     input  wire         tap2_eol,
     output wire         tap2_ready,
+    input  wire         tap2_busy,
     input  wire [71:0]  tap3_data,
     input  wire         tap3_valid,
     input  wire         tap3_sof,
     input  wire         tap3_eol,
     output wire         tap3_ready,
+    input  wire         tap3_busy,
 
     output reg  [287:0] m_axis_tdata,
     output reg          m_axis_tvalid,
@@ -39,6 +43,7 @@ module dms_out_packer (
     wire [3:0]   pair_valid = {tap3_valid, tap2_valid, tap1_valid, tap0_valid};
     wire [3:0]   pair_sof = {tap3_sof, tap2_sof, tap1_sof, tap0_sof};
     wire [3:0]   pair_eol = {tap3_eol, tap2_eol, tap1_eol, tap0_eol};
+    wire [3:0]   pair_busy = {tap3_busy, tap2_busy, tap1_busy, tap0_busy};
     wire [3:0]   pair_ready;
 
     assign tap0_ready = pair_ready[0];
@@ -72,6 +77,8 @@ module dms_out_packer (
             wire [1:0] slot = DESCENDING[tap] ? 2'd3 - pair_count : pair_count;
             wire [1:0] next_full = full_count + {1'b0, beat_done} - {1'b0, pop};
 
+            // a tap reset drops the partial beat, so the tap's next frame starts
+            // at slot 0 and complete beats already queued still go out
             always @(posedge clk) begin
                 if (!rst_n) begin
                     pair_count <= 2'd0;
@@ -80,7 +87,7 @@ module dms_out_packer (
                     full_count <= 2'd0;
                     ready <= 1'b0;
                 end else begin
-                    if (beat_done)
+                    if (beat_done | pair_busy[tap])
                         pair_count <= 2'd0;
                     else if (accept)
                         pair_count <= pair_count + 2'd1;

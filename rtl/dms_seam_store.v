@@ -4,6 +4,7 @@ module dms_seam_store #(
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
+    input  wire         producer_busy,
 
     input  wire [7:0]   word_address,
     input  wire         word_read,
@@ -65,8 +66,10 @@ module dms_seam_store #(
     wire        shift_clk;
     wire        tag_clk;
 
+    // lines of a frame that a tap reset cut short would read as a producer
+    // running ahead, so the ring is emptied while the producer is in reset
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n | producer_busy) begin
             low_valid <= 6'd0;
             high_valid <= 6'd0;
         end else if (new_line) begin

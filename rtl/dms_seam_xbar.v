@@ -7,6 +7,13 @@ module dms_seam_xbar (
     input  wire [2:0]   east_error,
     input  wire [2:0]   west_error,
 
+    input  wire [3:0]   tap_frame,
+    input  wire [3:0]   tap_w_frame,
+    input  wire [3:0]   tap_e_frame,
+    output wire [3:0]   aligned_frame,
+    output wire [3:0]   aligned_w_frame,
+    output wire [3:0]   aligned_e_frame,
+
     input  wire [119:0] east_data0,
     input  wire [119:0] east_data1,
     input  wire [119:0] east_data2,
@@ -56,6 +63,55 @@ module dms_seam_xbar (
     end
 
     wire [3:0] tap_bad = tap_seam_bad & ~tap_sof & ~sof_delayed;
+
+    // frame parity
+    // a tap held in reset over a frame start misses a toggle of its own
+    // parity, so the stores take a parity that the top assigns: starts within
+    // 1024 cycles of the first start of a frame belong to that frame
+    reg        frame_parity;
+    reg        frame_recent;
+    reg  [9:0] frame_age;
+    reg  [3:0] tap_parity;
+    reg  [3:0] parity_flip;
+    wire       starting = |tap_sof;
+    wire       start_parity = frame_recent ? frame_parity : !frame_parity;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            frame_parity <= 1'b0;
+            frame_recent <= 1'b0;
+            frame_age <= 10'd0;
+        end else begin
+            if (starting)
+                frame_parity <= start_parity;
+
+            if (starting & !frame_recent)
+                frame_recent <= 1'b1;
+            else if (&frame_age)
+                frame_recent <= 1'b0;
+
+            if (frame_recent)
+                frame_age <= frame_age + 1'b1;
+        end
+    end
+
+    // a tap's flip bit changes only when it missed a frame, so no word of
+    // its previous frame is still in flight
+    wire [3:0] start_parities = {4{start_parity}};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            tap_parity <= 4'd0;
+            parity_flip <= 4'd0;
+        end else begin
+            tap_parity <= (tap_sof & start_parities) | (~tap_sof & tap_parity);
+            parity_flip <= parity_flip ^ (tap_sof & ~(tap_parity ^ start_parities));
+        end
+    end
+
+    assign aligned_frame = tap_frame ^ parity_flip;
+    assign aligned_w_frame = tap_w_frame ^ parity_flip;
+    assign aligned_e_frame = tap_e_frame ^ parity_flip;
 
     // seam state
     // a tap still bad from its last frame leaves its neighbor's clean start

@@ -128,11 +128,13 @@ module dms_tap_framer (
     end
 
     // frame parity and phase survive a tap reset
+    // a frame start that the FIFO offers while the tap is still in reset is
+    // ignored, so the parity toggles only on frame starts that stat_sof reports
     always @(posedge clk) begin
         if (!config_rst_n) begin
             frame_parity <= 1'b0;
             phase <= 2'd0;
-        end else if (take_frame) begin
+        end else if (take_frame & rst_n) begin
             frame_parity <= !frame_parity;
             if (cfg_load)
                 phase <= cfg_phase;
