@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
 
-.PHONY: all test model-test cases bench mutants early signoff clean
+.PHONY: all test model-test cases bench mutants early signoff clean check-floorplan-tap check-floorplan-top selftest-floorplan top-early-synth
 
 all: test
 
@@ -32,8 +32,34 @@ test: model-test
 	$(MAKE) tap-place
 	$(MAKE) check-util-tap CHECK_TAP_ODB=$(TAP_PLACED)
 	$(MAKE) check-scan-tap CHECK_TAP_ODB=$(TAP_PLACED)
+	$(MAKE) check-floorplan-tap CHECK_TAP_ODB=$(TAP_PLACED)
+	$(MAKE) selftest-floorplan CHECK_TAP_ODB=$(TAP_PLACED)
 	$(MAKE) tap-early
 	$(MAKE) top-early-synth
 
 clean:
 	rm -rf build/*
+
+# floorplan and scan targets of a placed level: pin sides, pin and routing layers, chains, SRAM pairs and keep-outs
+check-floorplan-tap check-floorplan-top:
+	@mkdir -p build/checks/floorplan; \
+	level=$(if $(findstring tap,$@),dms_tap,dms_top); \
+	odb=$(if $(findstring tap,$@),$(CHECK_TAP_ODB),$(CHECK_TOP_ODB)); \
+	log=build/checks/floorplan/targets_$$level.log; \
+	LEVEL=$$level ODB=$$odb CONFIG_MK=flow/$$level/config.mk \
+	    openroad -no_init -no_splash -exit scripts/floorplan_targets.tcl > $$log 2>&1; \
+	grep -E '^(chain|PASS|FAIL|[0-9]+ pin)' $$log; grep -q '^PASS' $$log
+
+# the same check on a deliberately bad setting must fail
+selftest-floorplan:
+	@mkdir -p build/checks/floorplan; \
+	LEVEL=dms_tap ODB=$(CHECK_TAP_ODB) CONFIG_MK=tests/cases/checks/tap_config_m7.mk \
+	    openroad -no_init -no_splash -exit scripts/floorplan_targets.tcl > build/checks/floorplan/selftest.log 2>&1; \
+	if grep -q '^FAIL floorplan_targets: MAX_ROUTING_LAYER is M7' build/checks/floorplan/selftest.log; then \
+	    echo "selftest-floorplan: the bad setting failed as it must"; \
+	else \
+	    echo "selftest-floorplan: FAIL, the bad setting was not caught"; exit 1; \
+	fi
+
+top-early-synth: top-synth
+	signoff run signoff/dms_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
