@@ -28,7 +28,7 @@ early: tap-early top-early
 
 # what CI runs
 test: model-test
-	signoff run signoff/dms_top.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+	signoff run signoff/dms_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) tap-place
 	$(MAKE) check-util-tap CHECK_TAP_ODB=$(TAP_PLACED)
 	$(MAKE) check-scan-tap CHECK_TAP_ODB=$(TAP_PLACED)

@@ -73,19 +73,43 @@ set_output_delay {*}$core_side -max [expr {0.40 * $core_period}] $core_outputs
 set_output_delay {*}$core_side -min 0 $core_outputs
 
 # scan chains
-# the chains of clk_tap also start and end here, and the crossing bounds below time them
-set scan_inputs [get_ports scan_in*]
-set scan_outputs [get_ports scan_out*]
-set_input_delay {*}$core_side -max [expr {0.35 * $core_period}] $scan_inputs
-set_input_delay {*}$core_side -min 0 $scan_inputs
-set_output_delay {*}$core_side -max [expr {0.40 * $core_period}] $scan_outputs
-set_output_delay {*}$core_side -min 0 $scan_outputs
+# each chain is timed against the clock of its own flops, and one that is not yet stitched against clk_core
+proc scan_chain_clock {clock_pins} {
+    if {[llength $clock_pins] == 0} {
+        return ""
+    }
+    foreach clock [get_property [lindex $clock_pins 0] clocks] {
+        return [get_name $clock]
+    }
+    return ""
+}
+foreach port [get_ports scan_in*] {
+    set first_flop [get_cells -of_objects [get_fanout -from $port -endpoints_only -flat]]
+    set side $core_side
+    if {[scan_chain_clock [get_pins -of_objects $first_flop -filter "lib_pin_name == CLK"]] eq $tap_clock} {
+        set side $tap_side
+    }
+    set period [get_property [get_clocks [lindex $side 1]] period]
+    set_input_delay {*}$side -max [expr {0.35 * $period}] $port
+    set_input_delay {*}$side -min 0 $port
+}
+foreach port [get_ports scan_out*] {
+    set side $core_side
+    if {[scan_chain_clock [get_fanin -to $port -startpoints_only -flat]] eq $tap_clock} {
+        set side $tap_side
+    }
+    set period [get_property [get_clocks [lindex $side 1]] period]
+    set_output_delay {*}$side -max [expr {0.40 * $period}] $port
+    set_output_delay {*}$side -min 0 $port
+}
 
 # scan enable
 set scan_enable [get_ports scan_en]
 if {$mode eq "flow"} {
     # scan_en changes only at the scan clock's rate, so the flow gives its buffer tree the whole core period
     set_input_delay {*}$core_side 0 $scan_enable
+    # every sign-off mode holds scan_en by case analysis, so its hold is left out here; it would cost a hold buffer at each of the 6,700 SE pins
+    set_false_path -hold -from $scan_enable
 } else {
     set_input_delay {*}$core_side -max [expr {0.35 * $core_period}] $scan_enable
     set_input_delay {*}$core_side -min 0 $scan_enable
