@@ -28,6 +28,30 @@ lef = "build/dms_tap/dms_tap.lef"
 gds = "build/dms_tap/final.gds"
 lib = { slow = "build/dms_tap/dms_tap_slow.lib", typical = "build/dms_tap/dms_tap_typical.lib", fast = "build/dms_tap/dms_tap_fast.lib" }
 
+# scan ports, the project's own budget: 40% of the clock that times them
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# functional ports in shift mode keep their functional shares, against clk_scan
+[[timing.port]]
+name = ["tap*"]
+modes = ["shift"]
+input_pct = [1.5, 45]
+
+[[timing.port]]
+name = ["m_axis_*"]
+modes = ["shift"]
+input_pct = [0, 65]
+output_pct = [0, 65]
+
+[[timing.port]]
+name = ["s_axil_*", "irq"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
