@@ -9,7 +9,7 @@
     {"port": "clk_tap1", "period_ns": 3.2, "target_ns": 3.2},
     {"port": "clk_tap2", "period_ns": 3.2, "target_ns": 3.2},
     {"port": "clk_tap3", "period_ns": 3.2, "target_ns": 3.2},
-    {"port": "clk_scan", "period_ns": null, "target_ns": 10.0}
+    {"port": "clk_scan", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [

@@ -1033,7 +1033,9 @@ against the model. The order between taps is free.
      - High mode, twelve lines back to back on all four taps, prints
        ``gpx_per_s``
    * - ``test=low``
-     - A frame in low mode
+     - A frame in low mode, then a frame in test mode on clk_scan, whose
+       first four lines never reach the output because the SRAM chip
+       enables are held low
    * - ``test=rate_switch``
      - Rate switch between two 16-line frames with both PLL clocks running,
        every clk_core phase at least 500 ps
@@ -1045,19 +1047,23 @@ against the model. The order between taps is free.
        links of seam 1/2 idle for two cycles after each line's first word
    * - ``test=resets``
      - Each reset alone in mid-frame at its minimum length, with an access in
-       the first cycle after it, and ``rst_n`` alone with idle links
+       the first cycle after it, a tap reset in each core cycle of a beat,
+       and ``rst_n`` alone with words still queued
    * - ``test=reset_all``
      - All resets together from a random point of a frame (two seeds)
    * - ``test=errors``
      - Short line, long line and missing ``sol``, each followed by a clean
        frame
    * - ``test=silent``
-     - Tap 1's link stops in mid-frame, taps 0 and 2 go on
+     - Tap 1's link stops in mid-frame, taps 0 and 2 go on; tap 1 sends
+       nothing in the first frame after ``rst_n``
    * - ``test=registers``
      - Reset values, unmapped space, a read and a write in one cycle, a write
-       while ``UPDATE`` reads 1, an update straddling frame starts
+       while ``UPDATE`` reads 1, an update straddling frame starts, and
+       ``UPDATE`` writes within a few cycles of a frame start
    * - ``test=seam``
-     - Seam matching over five frames with a fixed gain mismatch
+     - Seam matching over five frames with a fixed gain mismatch, then tap 2
+       held in reset across its neighbours' frame start
 
 The project's own scripts run the scan shift simulation through every chain, a
 four-state reset simulation in Icarus in which no control output is unknown

@@ -21,6 +21,12 @@ SEAM_BRIGHT_LEVELS = (300, 0)
 SEAM_ALL_BRIGHT_FRAME = 3
 SENSOR_PHASES = [0, 1, 0, 1]
 
+# a still frame, and one with a patch in the four lines that the line buffer returns for output line 2
+STILL_LINES = 5
+STILL_LEVEL = 1000
+PATCH_LEVEL = 3000
+PATCH_COLUMNS = (400, 800)
+
 # tap 2 misses a frame start, and seams 1 and 2 may come back at the first or the second clean frame
 REJOIN_PATHS = [("all", (True, True, True)), ("west", (True, True, False)),
                 ("east", (True, False, True)), ("none", (True, False, False))]
@@ -66,6 +72,15 @@ def ramp_image(lines=8):
     rows = np.arange(lines)[:, None]
     cols = np.arange(m.SENSOR_COLUMNS)[None, :]
     return ((3 * cols + 37 * rows) & 0xFFF).astype(np.int64)
+
+
+def still_image(patch=False):
+    image = np.full((STILL_LINES, m.SENSOR_COLUMNS), STILL_LEVEL, dtype=np.int64)
+    if patch:
+        for k in range(m.TAPS):
+            first, last = (m.TAP_PITCH * k + column for column in PATCH_COLUMNS)
+            image[:STILL_LINES - 1, first:last] = PATCH_LEVEL
+    return image
 
 
 def config_set(gains, offsets, phases=SENSOR_PHASES):
@@ -167,6 +182,13 @@ def expected_sets():
         followers.append((f"seam8_{name}", results[1][0]))
         adjust += [a for _, a in results]
     sets += followers
+
+    # the patch must show in every tap, or a frame that misses it proves nothing
+    still = single(still_image(), "defaults")
+    patch = single(still_image(patch=True), "defaults")
+    for k in range(m.TAPS):
+        assert still[k] != patch[k], f"the patch does not reach the output of tap {k}"
+    sets += [("still", still), ("patch", patch)]
     return sets, adjust
 
 
@@ -185,7 +207,9 @@ def write_all():
         if old.endswith(".hex"):
             os.remove(os.path.join(CASES, old))
 
-    for image_name, image in (("scene", scene_image()), ("ramp", ramp_image())):
+    images = (("scene", scene_image()), ("ramp", ramp_image()), ("still", still_image()),
+              ("patch", still_image(patch=True)))
+    for image_name, image in images:
         raws = m.split_taps(image)
         for k in range(m.TAPS):
             words = [f"{word:024x}" for line in m.link_words(raws[k], k) for word in line]

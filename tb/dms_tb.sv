@@ -9,12 +9,13 @@ module dms_tb;
   localparam int SET_SIZE = TAPS * SET_LINES * BEATS;
   localparam int SCENE_LINES = 16;
   localparam int RAMP_LINES = 8;
+  localparam int STILL_LINES = 5;
   localparam int MAX_ENTRIES = 32;
   localparam int MAX_LINES = 64;
   localparam int CHOICES = 4;
 
   // expected sets and configurations, in the order that model/gen_cases.py writes them
-  localparam int SETS = 22;
+  localparam int SETS = 24;
   localparam int SET_BASE = 0;
   localparam int SET_RAMP = 1;
   localparam int SET_SILENT = 2;
@@ -28,6 +29,8 @@ module dms_tb;
   localparam int SET_SEAM_REJOIN = 14;
   localparam int SET_SEAM_AFTER = 18;
   localparam int REJOIN_PATHS = 4;
+  localparam int SET_STILL = 22;
+  localparam int SET_PATCH = 23;
   localparam int ADJUST_ROWS = SEAM_FRAMES + 2 + 2 * REJOIN_PATHS;
   localparam int CONFIG_COUNT = 7;
   localparam int CONFIG_BASE = 0;
@@ -39,6 +42,8 @@ module dms_tb;
   localparam int CONFIG_UPDATE = 6;
   localparam int IMAGE_SCENE = 0;
   localparam int IMAGE_RAMP = 1;
+  localparam int IMAGE_STILL = 2;
+  localparam int IMAGE_PATCH = 3;
 
   // register map
   localparam logic [11:0] REG_ID = 12'h000;
@@ -72,6 +77,10 @@ module dms_tb;
   localparam int TREADY_WINDOW_CYCLES = 680;
   localparam int LINK_RELEASE_EDGES = 4;
   localparam int LINE_GAP = 12;
+  localparam real SCAN_HALF_NS = 5.0;
+
+  // in test mode the reset chain counts clk_scan periods, so it is held far longer
+  localparam real TEST_RESET_NS = 400.0;
 
   // update race sweep, tuned so that the write meets the frame start near its middle
   localparam int RACE_LINES = 5;
@@ -94,7 +103,7 @@ module dms_tb;
   string set_names [SETS] = '{"base", "ramp", "silent", "staged_a", "staged_b", "defaults",
                               "seam0", "seam1", "seam2", "seam3", "seam4", "update", "seam5", "seam6",
                               "seam7_all", "seam7_west", "seam7_east", "seam7_none",
-                              "seam8_all", "seam8_west", "seam8_east", "seam8_none"};
+                              "seam8_all", "seam8_west", "seam8_east", "seam8_none", "still", "patch"};
 
   // clocks
   logic clk_hi = 1'b0;
@@ -102,26 +111,41 @@ module dms_tb;
   logic clk_scan = 1'b0;
   logic clk_tap [TAPS] = '{default: 0};
   real tap_half_ns = 1.6;
+  logic test_mode = 1'b0;
 
-  always #0.5 clk_hi = ~clk_hi;
+  // in test mode every root takes clk_scan, and the other clocks stop to keep the run short
+  always begin
+    wait (!test_mode);
+    #0.5 clk_hi = ~clk_hi;
+  end
 
   initial begin
     #0.17;
-    forever #0.625 clk_lo = ~clk_lo;
+    forever begin
+      wait (!test_mode);
+      #0.625 clk_lo = ~clk_lo;
+    end
   end
 
   for (genvar k = 0; k < TAPS; k++) begin : tap_clock
     initial begin
       clk_tap[k] = 1'b0;
       #(0.3 + 0.7 * k);
-      forever #(tap_half_ns) clk_tap[k] = ~clk_tap[k];
+      forever begin
+        wait (!test_mode);
+        #(tap_half_ns) clk_tap[k] = ~clk_tap[k];
+      end
     end
+  end
+
+  always begin
+    wait (test_mode);
+    #(SCAN_HALF_NS) clk_scan = ~clk_scan;
   end
 
   // design ports
   logic rst_n = 1'b0;
   logic rate_sel = 1'b0;
-  logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [39:0] scan_in = '0;
   logic [39:0] scan_out;
@@ -227,6 +251,8 @@ module dms_tb;
   // test data
   logic [95:0] scene_words [TAPS * SCENE_LINES * WORDS];
   logic [95:0] ramp_words [TAPS * RAMP_LINES * WORDS];
+  logic [95:0] still_words [TAPS * STILL_LINES * WORDS];
+  logic [95:0] patch_words [TAPS * STILL_LINES * WORDS];
   logic [31:0] expected [SETS * SET_SIZE];
   logic [31:0] configs [CONFIG_COUNT * TAPS * 5];
   logic [31:0] seam_adjust [4 + ADJUST_ROWS * TAPS * 2];
@@ -235,6 +261,8 @@ module dms_tb;
     for (int k = 0; k < TAPS; k++) begin
       $readmemh($sformatf("tests/cases/scene_tap%0d.hex", k), scene_words, k * SCENE_LINES * WORDS);
       $readmemh($sformatf("tests/cases/ramp_tap%0d.hex", k), ramp_words, k * RAMP_LINES * WORDS);
+      $readmemh($sformatf("tests/cases/still_tap%0d.hex", k), still_words, k * STILL_LINES * WORDS);
+      $readmemh($sformatf("tests/cases/patch_tap%0d.hex", k), patch_words, k * STILL_LINES * WORDS);
     end
     for (int s = 0; s < SETS; s++)
       $readmemh($sformatf("tests/cases/expect_%s.hex", set_names[s]), expected, s * SET_SIZE);
@@ -292,14 +320,25 @@ module dms_tb;
   function automatic logic [95:0] link_word(int image, int tap, int line, int word);
     if (image == IMAGE_RAMP)
       return ramp_words[(tap * RAMP_LINES + line) * WORDS + word];
+    if (image == IMAGE_STILL)
+      return still_words[(tap * STILL_LINES + line) * WORDS + word];
+    if (image == IMAGE_PATCH)
+      return patch_words[(tap * STILL_LINES + line) * WORDS + word];
     return scene_words[(tap * SCENE_LINES + line) * WORDS + word];
   endfunction
+
+  // tap roots, on clk_scan in test mode
+  logic link_clock [TAPS];
+
+  for (genvar k = 0; k < TAPS; k++) begin : link_root
+    assign link_clock[k] = test_mode ? clk_scan : clk_tap[k];
+  end
 
   // a link sends nothing before the fourth clk_tap edge after its resets end
   int release_edges [TAPS] = '{default: 0};
 
   for (genvar k = 0; k < TAPS; k++) begin : link_release
-    always @(posedge clk_tap[k])
+    always @(posedge link_clock[k])
       if (!rst_n || !rst_tap_n[k])
         release_edges[k] <= 0;
       else if (release_edges[k] < LINK_RELEASE_EDGES)
@@ -308,7 +347,7 @@ module dms_tb;
 
   for (genvar k = 0; k < TAPS; k++) begin : link
     task automatic drive(input logic valid, input logic [95:0] data, input logic sof, input logic sol, input logic eof);
-      @(posedge clk_tap[k]);
+      @(posedge link_clock[k]);
       #0.3;
       tap_valid[k] = valid;
       tap_sof[k] = valid & sof;
@@ -337,7 +376,8 @@ module dms_tb;
           sent_word[k] = -1;
           for (int w = 0; w < words; w++) begin
             logic first_line_word;
-            while (link_history[k] == 4'b1111)
+            // in test mode the link and the core share clk_scan, so one word in four cycles is the core's rate
+            while (link_history[k] == 4'b1111 || (test_mode && link_history[k][2:0] != 3'b000))
               idle();
             if (fault_kind[k] == FAULT_SILENT && line == fault_line[k] && w == WORDS / 2) begin
               link_stopped[k] = 1'b1;
@@ -540,18 +580,21 @@ module dms_tb;
   int stall_period = 0;
   bit hold_low = 1'b0;
 
+  // in test mode clk_cfg_out is clk_scan itself, whose falling edge is no core edge
   always @(clk_cfg_out) begin
     logic ready;
     #0.1;
-    core_cycles++;
-    if (stall_period > 0 && core_cycles % stall_period == 0)
-      stall_left = 1 + int'((core_cycles / stall_period) % 3);
-    ready = !hold_low && stall_left == 0;
-    if (stall_left > 0)
-      stall_left--;
-    m_axis_tready = ready;
-    if (started && m_axis_tvalid === 1'b1 && ready)
-      take_beat(int'(m_axis_tid), m_axis_tdata, m_axis_tlast, m_axis_tuser);
+    if (!test_mode || clk_cfg_out) begin
+      core_cycles++;
+      if (stall_period > 0 && core_cycles % stall_period == 0)
+        stall_left = 1 + int'((core_cycles / stall_period) % 3);
+      ready = !hold_low && stall_left == 0;
+      if (stall_left > 0)
+        stall_left--;
+      m_axis_tready = ready;
+      if (started && m_axis_tvalid === 1'b1 && ready)
+        take_beat(int'(m_axis_tid), m_axis_tdata, m_axis_tlast, m_axis_tuser);
+    end
   end
 
   task automatic core_cycles_wait(int count);
@@ -921,6 +964,33 @@ module dms_tb;
       expect_errors(k, 0, ERR_ALL);
       expect_frames(k, 2);
     end
+
+    // test mode holds every SRAM disabled, so the line buffer returns only what it captured before
+    // and the patch in the first four lines of a frame never reaches the output
+    load_config(CONFIG_DEFAULTS);
+    frame(IMAGE_STILL, STILL_LINES, SET_STILL);
+    wait_outputs(4 * line_ns);
+    started = 1'b0;
+    rst_n = 1'b0;
+    test_mode = 1'b1;
+    line_ns = (WORDS * 4 + LINE_GAP) * 2.0 * SCAN_HALF_NS;
+    #(TEST_RESET_NS);
+    rst_n = 1'b1;
+    started = 1'b1;
+    expect_read(REG_ID, ID_VALUE);
+    frame(IMAGE_PATCH, STILL_LINES, SET_STILL);
+    wait_outputs(4 * line_ns);
+
+    // back in low mode the patch shows
+    started = 1'b0;
+    test_mode = 1'b0;
+    power_up(1'b1);
+    frame(IMAGE_PATCH, STILL_LINES, SET_PATCH);
+    wait_outputs(4 * line_ns);
+    for (int k = 0; k < TAPS; k++) begin
+      expect_errors(k, 0, ERR_ALL);
+      expect_frames(k, 5);
+    end
   endtask
 
   task automatic run_rate_switch();
@@ -1220,6 +1290,14 @@ module dms_tb;
     power_up(1'b0);
     load_config(CONFIG_BASE);
 
+    // tap 1 sends nothing in the first frame after rst_n, so seams 0 and 1 stay in fallback and no neighbour waits
+    link_stopped[1] = 1'b1;
+    plan_frames(IMAGE_SCENE, 8, SET_SILENT);
+    send_frames();
+    link_stopped[1] = 1'b0;
+    expect_errors(0, 0, ERR_OVERFLOW);
+    expect_errors(2, 0, ERR_OVERFLOW);
+
     // tap 1 stops in mid-frame and never sends again
     plan_frames(IMAGE_SCENE, 8, SET_BASE);
     for (int k = 0; k < TAPS; k++)
@@ -1232,9 +1310,9 @@ module dms_tb;
     frame(IMAGE_SCENE, 8, SET_SILENT);
     frame(IMAGE_SCENE, 8, SET_SILENT);
     wait_outputs(4 * line_ns);
-    expect_frames(0, 2);
-    expect_frames(2, 2);
-    expect_frames(3, 2);
+    expect_frames(0, 3);
+    expect_frames(2, 3);
+    expect_frames(3, 3);
     expect_errors(0, ERR_OVERFLOW | ERR_SEAM, ERR_OVERFLOW | ERR_SEAM);
     expect_errors(2, ERR_OVERFLOW | ERR_SEAM, ERR_OVERFLOW | ERR_SEAM);
   endtask

@@ -1,0 +1,60 @@
+Runs
+====
+
+Every run of the physical flow that reached a saved database. Slacks are at SS
+(setup) and FF (hold) with 5% derates and the specification's uncertainty, in
+the flow's merged mode; before the clock tree they use ideal clocks and
+placement parasitics. Area is standard-cell area, and for the top it also
+counts the partitions and SRAMs. Overflow and DRC counts exist only from
+global and detailed routing on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+   * - tap-p3
+     - b3947f3
+     - dms_tap
+     - placed
+     - -4.4 ps
+     - -20 ps
+     - -2.3 ps (ideal)
+     - n/a
+     - n/a
+     - 4,717
+     - 30,023
+   * - top-p1
+     - c57d4e5
+     - dms_top
+     - placed
+     - +8.4 ps
+     - 0
+     - +11.3 ps (ideal)
+     - n/a
+     - n/a
+     - 51,716
+     - 33,811
+   * - tap-r2
+     - 418e908
+     - dms_tap
+     - placed
+     - -2.6 ps
+     - -38 ps
+     - -2.3 ps (ideal)
+     - n/a
+     - n/a
+     - 4,767
+     - 30,350
+
+Records: the partition's size against its FIFO depth (synthesis_counts.rst),
+the partition's placement (dms_tap_placement.rst).
