@@ -33,9 +33,9 @@ if {$functional} {
 
 # glitch-free mux select
 if {$mode in {high flow}} {
-    # high mode: the clk_hi gate of the glitch-free mux is open and the clk_lo gate is closed
+    # high and flow modes: the clk_hi gate of the glitch-free mux is open
     set_case_analysis 1 [get_pins $hi_enable_pin]
-    # high mode: clk_lo stops at its closed gate and reaches only the mux's own synchronizers
+    # high and flow modes: clk_lo stops at its closed gate and reaches only the mux's own synchronizers
     set_case_analysis 0 [get_pins $lo_enable_pin]
 } elseif {$mode eq "low"} {
     # low mode: the clk_hi gate of the glitch-free mux is closed
@@ -94,6 +94,12 @@ if {$mode in {shift flow}} {
     create_clock -name clk_scan -period $scan_period [get_ports clk_scan]
     dict set periods clk_scan $scan_period
 }
+if {$mode eq "shift"} {
+    # shift mode: clk_cfg_out forwards clk_scan through the cfg scan mux and is declared so that its port counts as a clock
+    create_generated_clock -name clk_cfg_out -source [get_ports clk_scan] -master_clock clk_scan \
+        -divide_by 1 [get_ports clk_cfg_out]
+    dict set periods clk_cfg_out $scan_period
+}
 
 if {$mode eq "flow"} {
     # flow only: test_mode is left free, so clk_scan shares every root scan mux with a functional clock
@@ -119,63 +125,50 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 
 # tap links
-set tap_inputs {data valid sof sol eof}
 foreach k {0 1 2 3} {
-    set ports [get_ports [lmap name $tap_inputs { string cat tap$k _ $name }]]
-    if {$mode eq "shift"} {
-        set outside [at_mean_arrival clk_scan]
-        set period $scan_period
-    } else {
-        set outside [at_mean_arrival clk_tap$k]
-        set period $tap_period
-    }
-    set_input_delay {*}$outside -max [expr {0.45 * $period}] $ports
+    set ports [get_ports [list tap${k}_data* tap${k}_valid tap${k}_sof tap${k}_sol tap${k}_eof]]
+    set clock [expr {$mode eq "shift" ? "clk_scan" : "clk_tap$k"}]
+    set outside [at_mean_arrival $clock]
+    set_input_delay {*}$outside -max [expr {0.45 * [dict get $periods $clock]}] $ports
     set_input_delay {*}$outside -min 150 $ports
 }
 
 # output stream
 set stream_outputs [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tuser m_axis_tid*}]
-if {$mode eq "shift"} {
-    set outside [at_mean_arrival clk_scan]
-    set period $scan_period
-} else {
-    set outside [at_mean_arrival $core_clock]
-    set period $core_period
-}
-set_input_delay {*}$outside -max [expr {0.65 * $period}] [get_ports m_axis_tready]
+set clock [expr {$mode eq "shift" ? "clk_scan" : $core_clock}]
+set budget [expr {0.65 * [dict get $periods $clock]}]
+set outside [at_mean_arrival $clock]
+set_input_delay {*}$outside -max $budget [get_ports m_axis_tready]
 set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
-set_output_delay {*}$outside -max [expr {0.65 * $period}] $stream_outputs
+set_output_delay {*}$outside -max $budget $stream_outputs
 set_output_delay {*}$outside -min 0 $stream_outputs
 
-# axi4-lite and irq
+# axi4-lite and irq, against the forwarded clock
 set control_inputs [get_ports {s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid s_axil_bready
                                 s_axil_araddr* s_axil_arvalid s_axil_rready}]
 set control_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp* s_axil_bvalid s_axil_arready
                                  s_axil_rdata* s_axil_rresp* s_axil_rvalid irq}]
-if {$mode eq "shift"} {
-    set outside [at_mean_arrival clk_scan]
-    set period $scan_period
-} else {
-    set outside [at_mean_arrival clk_cfg_out]
-    set period $cfg_period
-}
-set_input_delay {*}$outside -max [expr {0.40 * $period}] $control_inputs
+set clock [expr {$mode eq "shift" ? "clk_scan" : "clk_cfg_out"}]
+set budget [expr {0.40 * [dict get $periods $clock]}]
+set outside [at_mean_arrival $clock]
+set_input_delay {*}$outside -max $budget $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
-set_output_delay {*}$outside -max [expr {0.40 * $period}] $control_outputs
+set_output_delay {*}$outside -max $budget $control_outputs
 set_output_delay {*}$outside -min 0 $control_outputs
 
-# scan ports
-if {$mode in {shift flow}} {
-    set outside [at_mean_arrival clk_scan]
-    set_input_delay {*}$outside -max 4000 [get_ports {scan_in* scan_en test_mode}]
-    set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_en test_mode}]
-    set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
-    set_output_delay {*}$outside -min 0 [get_ports scan_out*]
-} else {
-    # scan_in reaches only SI pins, whose data no flop takes while scan_en is held low in this mode
-    set_false_path -from [get_ports scan_in*]
-    # scan_out follows the last flop of each chain and is read only in shift mode
-    set_false_path -to [get_ports scan_out*]
+# scan ports, against clk_scan where it runs and clk_core elsewhere
+set clock [expr {$mode in {shift flow} ? "clk_scan" : $core_clock}]
+set budget [expr {0.40 * [dict get $periods $clock]}]
+set outside [at_mean_arrival $clock]
+set_input_delay {*}$outside -max $budget [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max $budget [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+if {$mode eq "flow"} {
+    set_input_delay {*}$outside -max $budget [get_ports {scan_en test_mode}]
+    set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
+    # flow only: no data path ends at the forwarded clock's port, and a delay against its master keeps check_setup from listing it
+    set_output_delay 0 -clock clk_cfg [get_ports clk_cfg_out]
 }
 
 # asynchronous inputs

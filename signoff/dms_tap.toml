@@ -39,3 +39,23 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "reset"
+from = ["link_rst_n"]
+reason = "the link reset is asynchronous and enters clk_tap and clk_core through a reset synchronizer each"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray", "u_fifo.read_gray"]
+reason = "FIFO pointers in Gray code, so one bit changes for each word written or read"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.overflow_toggle"]
+reason = "an overflow toggles a level, which clk_core turns into one event pulse"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.g_entry*"]
+reason = "a FIFO word is read only after the synchronized write pointer has passed its entry"

@@ -45,9 +45,21 @@ export POST_RESIZE_TCL = $(TAP_FLOW_DIR)/repair.tcl
 export POST_DETAIL_PLACE_TCL = $(TAP_FLOW_DIR)/placed.tcl
 
 # timing repair, margins in ps
+# hold inside the partition reads 4 to 6 ps worse in flat timing of both levels, so hold is repaired to 6 ps
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 6
 export TNS_END_PERCENT = 100
+
+# clock tree
+export PRE_CTS_TCL = $(TAP_FLOW_DIR)/clock.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TAP_FLOW_DIR)/clocked.tcl
+
+# routing
+export MIN_CLK_ROUTING_LAYER = M4
+
+# finishing
+export POST_FINAL_REPORT_TCL = $(TAP_FLOW_DIR)/final.tcl
 
 # reports
 export SKIP_REPORT_METRICS = 1

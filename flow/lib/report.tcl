@@ -34,3 +34,44 @@ proc write_block_report {file path_count} {
     report_checks -path_delay max -group_path_count $path_count -endpoint_path_count 1 -format end >> $file
     report_checks -path_delay max -fields {fanout cap slew} -digits 1 >> $file
 }
+
+# insertion delay and skew of each clock over its registers at every corner, from the active edge's mean arrival
+proc clock_tree_summary {} {
+    if {[info commands ::clock_arrival::measure] eq ""} {
+        source /opt/signoff/sdc.tcl
+    }
+    set lines {}
+    foreach clock [all_clocks] {
+        lassign [::clock_arrival::measure [get_property $clock name]] name pins means
+        set times [dict create]
+        dict for {pin corners} $pins {
+            dict for {corner time} $corners {
+                dict lappend times $corner [sta::time_sta_ui $time]
+            }
+        }
+        dict for {corner values} $times {
+            set low [tcl::mathfunc::min {*}$values]
+            set high [tcl::mathfunc::max {*}$values]
+            set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+            lappend lines [format "clock %s at %s: %d registers, insertion %.1f ps mean (%.1f to %.1f), skew %.1f ps" \
+                $name $corner [llength $values] $mean $low $high [expr {$high - $low}]]
+        }
+    }
+
+    # worst slew on a register or clock gate clock pin, over the loaded corners
+    set worst 0.0
+    set worst_pin ""
+    set clock_pins [all_registers -clock_pins]
+    foreach cell [get_cells -quiet -filter "ref_name =~ ICG*" *] {
+        lappend clock_pins {*}[get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    }
+    foreach pin $clock_pins {
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    lappend lines [format "worst clock pin slew %.1f ps at %s" $worst $worst_pin]
+    return [join $lines \n]
+}

@@ -194,3 +194,103 @@ proc stitch_scan_chains {scan_ins scan_outs max_length} {
         }
     }
 }
+
+# the flops of one stitched chain in shift order, through the port buffer on its scan input
+proc chain_flops {scan_in} {
+    set net [[[ord::get_db_block] findBTerm $scan_in] getNet]
+    set flops {}
+    while {1} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                set next $inst
+                break
+            }
+            if {[$iterm isInputSignal] && [string match "BUF*" [[$inst getMaster] getName]] && ![llength $flops]} {
+                set next $inst
+            }
+        }
+        if {$next eq ""} {
+            return $flops
+        }
+        if {[is_scan_flop $next]} {
+            lappend flops $next
+            set net [[$next findITerm QN] getNet]
+        } else {
+            set net [[$next findITerm Y] getNet]
+        }
+    }
+}
+
+# after the tree is built, each chain is stitched again through its flops grouped by clock leaf net, so that
+# most scan links join flops of one leaf buffer and need no hold buffer
+proc restitch_by_clock_leaf {scan_ins scan_outs} {
+    set block [ord::get_db_block]
+    set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+    set band [ord::microns_to_dbu [expr {4 * $row_height}]]
+    foreach scan_in $scan_ins scan_out $scan_outs {
+        set flops [chain_flops $scan_in]
+        if {![llength $flops]} {
+            error "restitch_by_clock_leaf: no chain from $scan_in"
+        }
+        set head_net [[[lindex $flops 0] findITerm SI] getNet]
+        set tail_net [[[lindex $flops end] findITerm QN] getNet]
+
+        # synchronizer stages stay together, first stage ahead
+        set names [dict create]
+        foreach inst $flops {
+            dict set names [$inst getName] $inst
+        }
+        set leaves [dict create]
+        foreach inst $flops {
+            set name [$inst getName]
+            if {[regsub {stage2} $name stage1 first] && [dict exists $names $first]} {
+                continue
+            }
+            set unit [list $inst]
+            if {[regsub {stage1} $name stage2 second] && [dict exists $names $second]} {
+                lappend unit [dict get $names $second]
+            }
+            dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $unit
+        }
+
+        # leaves in a serpentine by their first unit, units of a leaf in a serpentine too
+        set groups {}
+        dict for {leaf units} $leaves {
+            lappend groups [list [lindex $units 0 0] [serpentine_order $units $band]]
+        }
+        set order {}
+        foreach group [serpentine_order $groups [expr {4 * $band}]] {
+            foreach unit [lindex $group 1] {
+                lappend order {*}$unit
+            }
+        }
+
+        set previous $head_net
+        foreach inst $order {
+            set si [$inst findITerm SI]
+            $si disconnect
+            $si connect $previous
+            set previous [[$inst findITerm QN] getNet]
+        }
+
+        # the scan output's buffer or port moves to the new last flop
+        foreach iterm [$tail_net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI" && [string match "BUF*" [[[$iterm getInst] getMaster] getName]]} {
+                set output_net [[[$iterm getInst] findITerm Y] getNet]
+                if {[llength [$output_net getBTerms]] && [[lindex [$output_net getBTerms] 0] getName] eq $scan_out} {
+                    $iterm disconnect
+                    $iterm connect $previous
+                }
+            }
+        }
+        foreach bterm [$tail_net getBTerms] {
+            if {[$bterm getName] eq $scan_out} {
+                $bterm disconnect
+                $bterm connect $previous
+            }
+        }
+        puts "scan chain $scan_in: [llength $order] flops in [dict size $leaves] clock leaves"
+    }
+}

@@ -1,0 +1,57 @@
+export DESIGN_NAME = dms_top
+export PLATFORM = asap7
+
+TOP_FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_DIR := $(abspath $(TOP_FLOW_DIR)/../..)
+export FLOW_LIB_DIR = $(PROJECT_DIR)/flow/lib
+export TAP_VIEWS ?= $(PROJECT_DIR)/build/flow/dms_top/views
+
+# sources, with the partition as a hardened macro
+export VERILOG_FILES = $(filter-out $(PROJECT_DIR)/rtl/dms_tap%.v,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.v)))
+export SDC_FILE = $(PROJECT_DIR)/constraints/dms_top.sdc
+export TOP_SDC = $(SDC_FILE)
+SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS = $(SRAM_LEF) $(TAP_VIEWS)/dms_tap.lef
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(TAP_VIEWS)/dms_tap_slow.lib
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(TAP_VIEWS)/dms_tap_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(TAP_VIEWS)/dms_tap_fast.lib
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# synthesis
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 0
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/outline.tcl
+export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+# the floorplan-stage repair works on wire loads and crashed in OpenSTA here, so synthesis buffers go instead
+export REMOVE_ABC_BUFFERS = 1
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export DONT_BUFFER_PORTS = 1
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/stitch.tcl
+export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/repair.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/placed.tcl
+# repair buffers land over macros and fences, and the nearest free row can be some tens of um away
+export DETAIL_PLACEMENT_ARGS = -max_displacement {200 100}
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 20
+export TNS_END_PERCENT = 100
+
+# reports
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,53 @@
+foreach library {floorplan scan checks report} {
+    source [file join $::env(FLOW_LIB_DIR) $library.tcl]
+}
+
+# outline
+set ::core_margin 1.08
+set ::top_aspect 1.75
+# partitions stand this far above the core edge, leaving rows for the tap port buffers
+set ::tap_offset 4.32
+set ::tap_channel 10.0
+# the strip between partitions and srams takes the seam matching, about 430 um2 at each seam
+set ::sram_gap 12.42
+set ::capture_channel 6.0
+set ::output_band 20.0
+set ::register_file_width 60.0
+
+# supply straps, in um from the core's lower left corner
+# M5 pairs every 2.16 um, so that each 6 um capture channel between srams holds a whole pair
+set ::strap_m5 {offset 1.08 pitch 2.16 width 0.12 spacing 0.072}
+set ::strap_m6 {offset 2.7 pitch 5.4 width 0.288 spacing 0.096}
+set ::strap_m7 {offset 5.4 pitch 10.8 width 0.544 spacing 1.6}
+
+# scan
+# eight chains carry the top's 8,645 flops, so a chain holds up to 1,300 of them
+set ::scan_max_length 1300
+set ::top_scan_ins [lmap bit {32 33 34 35 36 37 38 39} { string cat scan_in\[ $bit \] }]
+set ::top_scan_outs [lmap bit {32 33 34 35 36 37 38 39} { string cat scan_out\[ $bit \] }]
+set ::signoff_modes {flow high low shift}
+
+# buffers that repair adds inside a fence join no group, and the legalizer then has no place for them
+# (DPL-0036), so each new cell joins the group of the fence that it lies in
+proc adopt_into_fences {} {
+    set block [ord::get_db_block]
+    set fences {}
+    foreach region [$block getRegions] {
+        if {[$region getRegionType] eq "EXCLUSIVE"} {
+            lappend fences [lindex [$region getBoundaries] 0] [lindex [$region getGroups] 0]
+        }
+    }
+    set adopted 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+        lassign [$inst getLocation] x y
+        foreach {box group} $fences {
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                $group addInst $inst
+                incr adopted
+                break
+            }
+        }
+    }
+    puts "adopt_into_fences: $adopted cells"
+}
