@@ -174,10 +174,14 @@ are sign-off checks or the project's own scripts.
        150 ps lets the enable change while the clock is high, which passes a
        10 ps pulse into clk_core. Every mode still signs off clean.
      - serious
-     - Each enable flop is placed beside its AND cell and is excluded from
-       balancing. A timing run without that case analysis checks the enable
-       setup and hold at both AND cells at SS and FF.
-     - The project's timing script for the mux enables, at SS and FF
+     - Each enable flop is to be placed beside its AND cell and excluded
+       from balancing in the top's clock-tree stage, which is not built yet
+       (open). A timing run without that case analysis checks the enable
+       setup and hold at both AND cells at SS and FF. On the placed top it
+       reads 311 ps of setup slack at SS and 49 ps of hold slack at FF, with
+       ideal clocks.
+     - ``make check-mux`` (scripts/mux_enable_sta.tcl), at SS and FF; to be
+       rerun on the routed top
    * - 17
      - ``rst_n`` cleared only the read side of the ingress FIFOs. With both
        pointers at 25, a pulse of ``rst_n`` alone sets the read pointer to 0,

@@ -57,4 +57,5 @@ global and detailed routing on.
      - 30,350
 
 Records: the partition's size against its FIFO depth (synthesis_counts.rst),
-the partition's placement (dms_tap_placement.rst).
+the partition's placement (dms_tap_placement.rst), and the testbench runs that
+found the tap-reset faults (bench_tap_reset.rst).

@@ -22,7 +22,7 @@ named in runs/index.rst; the README's own text describes commit `HEAD` of this l
 | 8 Gpx/s sustained in high mode (`bench_gpx_per_s` >= 8.0) | 8.000 | `make bench`, RTL, commit 418e908 |
 | Testbench on the RTL, 12 runs | 12 of 12 pass | `make bench`, commit 418e908 |
 | Coverage, lines and branches >= 90% | 99.2% lines, 99.0% branches | sign-off coverage, commit 418e908 |
-| Mutants caught >= 85% of 30, >= 70% of 20 in control | 90% (27 of 30), 95% (19 of 20) | sign-off mutants, commit 418e908 |
+| Mutants caught >= 85% of 30, >= 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20) | sign-off mutants, commit 7cf70a4 |
 | Partition about 25,000 cells | 30,910 synthesized (FIFO depth 14), 30,350 placed | tap-r2 |
 | Top about 16,000 cells of its own | 32,003 synthesized | top-p1 |
 | Setup at SS, placed, within 5% of the period | partition -2.6 ps (clk_core paths +9.2 ps), top +8.4 ps | tap-r2, top-p1 |
@@ -39,6 +39,10 @@ named in runs/index.rst; the README's own text describes commit `HEAD` of this l
   and passes on the placed top, but not yet on a routed one.
 - Both levels are larger than their cell estimates (runs/synthesis_counts.rst). The FIFO depth is the accepted value nearest the estimate.
 - RTL freeze is not declared.
+- Two mutants survive the testbench after one round of better tests (runs/bench_tap_reset.rst): seam 0's `right_started` stuck at 1 in
+  `dms_seam_xbar` (no legal input sequence found that shows it at the ports, because the seam stores raise a fault again before the seam is used)
+  and `dms_seam_sums` not cleared by `rst_n` (the same clear fires at every frame start, so it is equivalent, but the proof did not finish).
+- A mutant in `dms_tap_window` (slot 5, column 3 of the column select) was set aside by sign-off as unreachable.
 
 ## Layout
 
