@@ -44,6 +44,17 @@ global and detailed routing on.
      - n/a
      - 51,716
      - 33,811
+   * - top-p2
+     - 418e908
+     - dms_top
+     - placed
+     - -14.4 ps
+     - -48 ps
+     - +10.3 ps (ideal)
+     - n/a
+     - n/a
+     - 51,764
+     - 35,258
    * - tap-r2
      - 418e908
      - dms_tap
@@ -57,5 +68,6 @@ global and detailed routing on.
      - 30,350
 
 Records: the partition's size against its FIFO depth (synthesis_counts.rst),
-the partition's placement (dms_tap_placement.rst), and the testbench runs that
+the placement of the partition (dms_tap_placement.rst) and of the top
+(dms_top_placement.rst), and the testbench runs that
 found the tap-reset faults (bench_tap_reset.rst).

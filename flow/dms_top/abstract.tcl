@@ -12,12 +12,11 @@ read_db $::env(TAP_DB)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
 # the partition's own constraints, without the driving cell that would enter every arc
+# a database with a clock tree (TAP_TREE=1) is timed through it, which the partition's SDC does once it is told
+set ::clock_tree_built [expr {[info exists ::env(TAP_TREE)] && $::env(TAP_TREE)}]
 set ::env(TIMING_VIEW) 1
 source $::env(TAP_SDC)
 estimate_parasitics -placement
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set_propagated_clock [all_clocks]
-}
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name dms_tap_$corner -cell_name dms_tap $::env(VIEW_DIR)/dms_tap_$corner.lib

@@ -82,13 +82,10 @@ for {set k 0} {$k < 4} {incr k} {
         place_macro -macro_name [$first getName] -location [list $left $sram_bottom] -orientation MY
         place_macro -macro_name [$second getName] -location [list [expr {$left + $sram_width + $::capture_channel}] $sram_bottom] \
             -orientation R0
-        lassign [edges $first] first_left sram_bottom first_right sram_top
-        lassign [edges $second] second_left sram_bottom second_right sram_top
-        set capture($k,$pair) [list $first_right $sram_bottom $second_left $sram_top]
         if {$pair == 0} {
-            set group_start($k) $first_left
+            set group_start($k) [lindex [edges $first] 0]
         }
-        set group_end($k) $second_right
+        lassign [edges $second] - sram_bottom group_end($k) sram_top
     }
 }
 if {$sram_top + $::output_band > $core_top} {

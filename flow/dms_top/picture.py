@@ -14,7 +14,6 @@ COLOURS = {
     "u_clock_root": (250, 230, 60),
     "u_reset": (250, 230, 60),
     "cell": (150, 150, 150),
-    "blockage": (70, 70, 70),
     "region": (255, 255, 255),
     "background": (16, 16, 24),
 }
@@ -61,7 +60,7 @@ def main():
             else:
                 pixels[(row * width + left) * 3:(row * width + right + 1) * 3] = bytes(fill) * (right - left + 1)
 
-    # macros and blockages under the cells, region outlines on top
+    # macros under the cells, region outlines on top
     for kind, name, *values in shapes[1:]:
         if kind not in ("cell", "region"):
             box(values, colour(kind, name))

@@ -10,10 +10,6 @@ foreach region [$block getRegions] {
         puts $stream "region [$region getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
     }
 }
-foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    puts $stream "blockage 0 [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
-}
 foreach inst [$block getInsts] {
     if {![$inst isPlaced]} continue
     set box [$inst getBBox]

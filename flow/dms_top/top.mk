@@ -1,10 +1,11 @@
 TOP_WORK = $(CURDIR)/build/flow/dms_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/dms_top/base
 TOP_PLACED = $(TOP_RESULTS)/3_place.odb
-TOP_VIEWS = $(TOP_WORK)/views
+TOP_VIEWS ?= $(TOP_WORK)/views
 
-# the partition's views come from its own placed database until it is routed
+# the partition's views come from its own placed database until it is routed; TOP_TAP_TREE=1 for a database with a tree
 TOP_TAP_DB ?= $(CURDIR)/build/flow/dms_tap/results/asap7/dms_tap/base/3_place.odb
+TOP_TAP_TREE ?= 0
 
 # the platform sets DONT_USE_CELLS itself, so the list goes on the command line; DFFHQx4 and DFFLQx4 have no scan twin
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
@@ -25,7 +26,8 @@ $(TOP_TAP_DB):
 $(TOP_VIEWS)/dms_tap.lef: $(TOP_TAP_DB) flow/dms_top/abstract.tcl constraints/dms_tap.sdc
 	mkdir -p $(TOP_VIEWS)
 	for corner in slow fast typical; do \
-		VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS) TAP_DB=$(TOP_TAP_DB) TAP_SDC=$(CURDIR)/constraints/dms_tap.sdc \
+		VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS) TAP_DB=$(TOP_TAP_DB) TAP_TREE=$(TOP_TAP_TREE) \
+			TAP_SDC=$(CURDIR)/constraints/dms_tap.sdc \
 			openroad -no_init -no_splash -exit flow/dms_top/abstract.tcl > $(TOP_VIEWS)/$$corner.log 2>&1 || exit 1; \
 	done
 

@@ -8,7 +8,7 @@ and it runs in three modes on one layout: `high` (1.0 GHz core), `low` (800 MHz)
 
 ![dms_top placed](runs/dms_top_placed.png)
 
-The picture is the placed top level of run top-p1: the four partitions along the south edge, each under its four SRAMs in two facing pairs, and
+The picture is the placed top level of run top-p2: the four partitions along the south edge, each under its four SRAMs in two facing pairs, and
 the output band along the north edge.
 
 ## Status
@@ -24,11 +24,11 @@ named in runs/index.rst; the README's own text describes commit `HEAD` of this l
 | Coverage, lines and branches >= 90% | 99.2% lines, 99.0% branches | sign-off coverage, commit 418e908 |
 | Mutants caught >= 85% of 30, >= 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20) | sign-off mutants, commit 7cf70a4 |
 | Partition about 25,000 cells | 30,910 synthesized (FIFO depth 14), 30,350 placed | tap-r2 |
-| Top about 16,000 cells of its own | 32,003 synthesized | top-p1 |
-| Setup at SS, placed, within 5% of the period | partition -2.6 ps (clk_core paths +9.2 ps), top +8.4 ps | tap-r2, top-p1 |
+| Top about 16,000 cells of its own | 31,647 synthesized, 35,258 placed | top-p2 |
+| Setup at SS, placed, within 5% of the period | partition -2.6 ps (clk_core paths +9.2 ps), top -14.4 ps | tap-r2, top-p2 |
 | Partition utilization 58%, aspect 1:1.5 | 56.9%, 1:1.50 | tap-r2 |
-| Top aspect about 1.75:1, channels at most 12 um | 1.749:1, 9.9 to 10.0 um between partitions | top-p1 |
-| SLVT at most 25% of cells per level | partition 6.4%, top 4.2% | tap-r2, top-p1 |
+| Top aspect about 1.75:1, channels at most 12 um | 1.749:1, 9.9 to 10.0 um between partitions, 7.8 um between SRAM groups | top-p2 |
+| SLVT at most 25% of cells per level | partition 6.4%, top 4.1% | tap-r2, top-p2 |
 | Clock insertion, skew, clock slew, IR drop, DRC, LVS, hold at FF | not measured yet (no clock tree or routing) | open |
 
 ## Open items
