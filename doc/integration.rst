@@ -163,7 +163,10 @@ first synchronizer flop and has no hold requirement.
 Hand-off views
 --------------
 
-Make builds every view from a clean checkout, and none is committed.
+Make is to build every view below from a clean checkout, and none is
+committed. The flow now stops after placement, so the only views that exist are
+the partition's abstract and timing models written from its placed database,
+which the top's placement uses.
 
 .. list-table::
    :header-rows: 1
@@ -193,7 +196,8 @@ The SRAMs are the kit's ``fakeram_256x64`` and are not part of the views.
 What is not signed off
 ----------------------
 
-Sign-off covers the function on RTL and netlists, equivalence, clock-domain
+No level is signed off yet, because neither has been routed. Once they are,
+sign-off covers the function on RTL and netlists, equivalence, clock-domain
 crossings, setup and hold in every mode at SS and FF with extracted parasitics
 and 5% OCV, port budgets, electrical rules, the power grid with static IR drop,
 DRC and LVS. The following are not covered and remain with the chip team:
