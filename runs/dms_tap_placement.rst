@@ -58,7 +58,4 @@ chains hold 857, 857, 857, 857, 857 and 854 clk_core flops and 765 and 764
 clk_tap flops (``make check-floorplan-tap``). Hold before the clock tree reads
 -2.3 ps and is not meaningful with ideal clocks.
 
-The picture runs/dms_tap_placed.png shows the placed partition of run tap-p3:
-link pins on the south edge, line-buffer, pixel, configuration and status pins
-on the north edge, seam pins in the upper half of the west and east edges, and
-the M5 and M6 supply straps.
+The picture runs/dms_tap_placed.png is the placed partition of run tap-p3.
