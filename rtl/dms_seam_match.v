@@ -120,6 +120,7 @@ module dms_seam_match #(
     localparam [2:0] DECREMENT = 3'd4;
     localparam [2:0] INCREMENT = 3'd5;
     localparam [2:0] APPLY = 3'd6;
+    localparam [2:0] SELECT = 3'd7;
 
     reg  [2:0]  state;
     reg         high_half;
@@ -134,13 +135,24 @@ module dms_seam_match #(
     reg         low_carry;
 
     // a color's sums sit at the line and column parity of its Bayer site
+    // the color's sums are selected a cycle ahead of the adder, in state SELECT
     wire [1:0]  left_index = color ^ left_phase ^ {1'b0, LEFT_REVERSE[0]};
     wire [1:0]  right_index = color ^ right_phase ^ {1'b0, RIGHT_REVERSE[0]};
-    wire [25:0] left_selected = left_sums[26*left_index +: 26];
-    wire [25:0] right_selected = right_sums[26*right_index +: 26];
+    reg  [25:0] left_selected;
+    reg  [25:0] right_selected;
+    reg         odd_site;
+
+    always @(posedge clk) begin
+        if (state == SELECT) begin
+            left_selected <= left_sums[26*left_index +: 26];
+            right_selected <= right_sums[26*right_index +: 26];
+            odd_site <= left_index[1];
+        end
+    end
+
     wire [27:0] left_sum = {2'b00, left_selected};
     wire [27:0] right_sum = {2'b00, right_selected};
-    wire [27:0] pixel_count = {13'd0, left_index[1] ? odd_line_pixels : even_line_pixels};
+    wire [27:0] pixel_count = {13'd0, odd_site ? odd_line_pixels : even_line_pixels};
     wire [27:0] tolerance = {13'd0, right_selected[25:11]};
     wire [27:0] scaled_difference = bright ? difference : {difference[26:0], 1'b0};
     wire [27:0] bound = bright ? tolerance : pixel_count;
@@ -199,12 +211,14 @@ module dms_seam_match #(
             level_bit <= 4'd11;
             product <= 28'd0;
             if (start)
-                state <= MULTIPLY;
+                state <= SELECT;
+        end else if (state == SELECT) begin
+            state <= MULTIPLY;
         end else if (state == APPLY) begin
             color <= color + 2'd1;
             level_bit <= 4'd11;
             product <= 28'd0;
-            state <= (color == 2'd3) ? IDLE : MULTIPLY;
+            state <= (color == 2'd3) ? IDLE : SELECT;
         end else if (!high_half) begin
             high_half <= 1'b1;
         end else begin

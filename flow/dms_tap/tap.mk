@@ -56,8 +56,12 @@ $(TAP_STAMPS)/route: $(TAP_RESULTS)/5_1_grt.odb FORCE
 # pages freed between batches, and jemalloc returns them, though a batch alone still reached 8.5 GB at 33,000 cells
 TAP_ROUTE_MALLOC = LD_PRELOAD=/usr/lib/x86_64-linux-gnu/libjemalloc.so.2 MALLOC_CONF=background_thread:true,dirty_decay_ms:0,muzzy_decay_ms:0
 
+# the router's later passes take the last markers in workers several gcells wide, each of a few GB
+TAP_ROUTE_THREADS = 6
+
 $(TAP_RESULTS)/5_route.odb: $(TAP_STAMPS)/route
-	$(TAP_ROUTE_MALLOC) $(TAP_ORFS) PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/dms_tap/route.tcl do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TAP_ROUTE_MALLOC) $(TAP_ORFS) NUM_CORES=$(TAP_ROUTE_THREADS) PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/dms_tap/route.tcl do-5_2_route
+	$(TAP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 tap-route: $(TAP_RESULTS)/5_route.odb
 
