@@ -7,6 +7,10 @@ synth = "build/dms_tap/synth.v"
 odb = "build/dms_tap/final.odb"
 gds = "build/dms_tap/final.gds"
 
+# the bench is the top's, whose line buffers are this macro
+[[macro]]
+name = "fakeram_256x64"
+
 [[mode]]
 name = "high"
 sdc = ["constraints/dms_tap.sdc"]

@@ -1,0 +1,53 @@
+source $::env(FLOW_LIB_DIR)/eco.tcl
+source $::env(FLOW_LIB_DIR)/report.tcl
+source $::env(FLOW_LIB_DIR)/floorplan.tcl
+
+set step $::env(ECO_STEP)
+if {$step in {flow shift high}} {
+    read_corner_libraries {} {}
+}
+read_db $::env(ECO_IN)
+set_thread_count $::env(NUM_CORES)
+
+# repairs of one mode, on the extracted parasitics of the routed database; nets that a round adds or splits
+# are short and are timed on their pins alone until the next extraction
+if {$step in {flow shift high}} {
+    set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}]
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    set ::env(SIGNOFF_MODE) $step
+    set ::clock_tree_built 1
+    source $::env(ECO_SDC)
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(ECO_SPEF)
+    }
+    report_worst_slack -max
+    report_worst_slack -min
+    write_footprints $::env(ECO_FOOTPRINTS)
+}
+switch $step {
+    flow {
+        # scan-enable nets of 160 loads on M1 to M3 reached 0.5 ns of slew once extracted, twice the placement
+        # estimate, so the repair splits every net above 32 loads; the free scan_en of the flow mode lets it see them
+        set_max_fanout 32 [current_design]
+        repair_design -verbose
+    }
+    shift {
+        # in shift mode clk_scan drives both trees, so the link-to-core crossings become paths of one clock
+        repair_timing -hold -hold_margin 8 -verbose
+    }
+    high {
+        repair_timing -setup -setup_margin 10 -verbose
+        repair_timing -hold -hold_margin 8 -verbose
+    }
+    legalize {
+        # the legalizer crashed (in its grid set-up) in the session that had repaired, so it runs in one of its own
+        detailed_placement
+        check_placement -verbose
+        unroute_touched_nets [read_footprints $::env(ECO_FOOTPRINTS)]
+    }
+    route {
+        detailed_route -output_drc $::env(ECO_DRC) -verbose 1
+    }
+}
+puts [cell_mix]
+write_db $::env(ECO_OUT)

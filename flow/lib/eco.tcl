@@ -1,0 +1,94 @@
+# standard cells of both corners, with the platform's own file names
+proc read_corner_libraries {extra_slow extra_fast} {
+    set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+    define_corners slow fast
+    foreach {corner tag extra} [list slow SS $extra_slow fast FF $extra_fast] {
+        foreach vt {LVT RVT SLVT} {
+            foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+                read_liberty -corner $corner $library_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$date.lib.gz
+            }
+            read_liberty -corner $corner $library_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+        }
+        foreach file $extra {
+            read_liberty -corner $corner $file
+        }
+    }
+}
+
+# pins and places of every net's instances, to find the nets that an edit touched
+proc net_footprints {} {
+    set footprints [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] {*}[$inst getLocation] [$inst getOrient]]
+        }
+        dict set footprints [$net getName] [lsort $pins]
+    }
+    return $footprints
+}
+
+proc write_footprints {file} {
+    set stream [open $file w]
+    puts $stream [net_footprints]
+    close $stream
+}
+
+proc read_footprints {file} {
+    set stream [open $file]
+    set footprints [read $stream]
+    close $stream
+    return $footprints
+}
+
+# signal nets whose pins changed or moved lose their wires, so that the detailed router takes them again
+proc unroute_touched_nets {before} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] {*}[$inst getLocation] [$inst getOrient]]
+        }
+        if {[dict exists $before $name] && [dict get $before $name] eq [lsort $pins]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        guide_over_pins $net
+        incr count
+    }
+    puts "unrouted $count touched nets"
+}
+
+# one guide box over a net's pins, a gcell wider all round, on each of the lower routing layers
+proc guide_over_pins {net} {
+    foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+    }
+    set boxes {}
+    foreach iterm [$net getITerms] {
+        lappend boxes [[$iterm getInst] getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend boxes [$bterm getBBox]
+    }
+    if {[llength $boxes] < 2} return
+    set x0 [lindex [lsort -integer [lmap box $boxes {$box xMin}]] 0]
+    set y0 [lindex [lsort -integer [lmap box $boxes {$box yMin}]] 0]
+    set x1 [lindex [lsort -integer [lmap box $boxes {$box xMax}]] end]
+    set y1 [lindex [lsort -integer [lmap box $boxes {$box yMax}]] end]
+    set margin [lindex [[[ord::get_db_block] getGCellGrid] getGridX] 1]
+    set die [[ord::get_db_block] getDieArea]
+    set rect [odb::new_Rect [expr {max($x0 - $margin, [$die xMin])}] [expr {max($y0 - $margin, [$die yMin])}] \
+        [expr {min($x1 + $margin, [$die xMax])}] [expr {min($y1 + $margin, [$die yMax])}]]
+    set tech [[ord::get_db] getTech]
+    foreach name $::eco_guide_layers {
+        set layer [$tech findLayer $name]
+        odb::dbGuide_create $net $layer $layer $rect 0
+    }
+}
+set ::eco_guide_layers {M1 M2 M3 M4 M5}
