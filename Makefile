@@ -5,6 +5,14 @@ export TMPDIR ?= /tmp
 
 all: test
 
+# a stage's stamp holds the checksums of its inputs and is rewritten only when they change, so a stage is redone
+# on content and not on dates
+define content_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
 include flow/dms_tap/tap.mk
 include flow/dms_top/top.mk
 -include scripts/checks.mk
@@ -36,6 +44,18 @@ test: model-test
 	$(MAKE) selftest-floorplan CHECK_TAP_ODB=$(TAP_PLACED)
 	$(MAKE) tap-early
 	$(MAKE) top-early-synth
+
+# both levels to GDS from this checkout, sign-off of each in all three modes, then the project's own checks;
+# every part runs, and the target fails where any part failed
+signoff:
+	$(MAKE) tap-handoff
+	$(MAKE) top-handoff TOP_VIEWS=$(CURDIR)/build/dms_tap
+	failed=0; \
+	signoff run signoff/dms_tap.toml --out build/signoff/dms_tap || failed=1; \
+	signoff run signoff/dms_top.toml --out build/signoff/dms_top || failed=1; \
+	$(MAKE) -k checks || failed=1; \
+	$(MAKE) -k selftest-checks selftest-floorplan CHECK_TAP_ODB=$(TAP_PLACED) || failed=1; \
+	exit $$failed
 
 clean:
 	rm -rf build/*

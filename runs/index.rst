@@ -66,8 +66,65 @@ global and detailed routing on.
      - n/a
      - 4,767
      - 30,350
+   * - tap-r3
+     - 418e908
+     - dms_tap
+     - clock tree
+     - +2.5 ps
+     - 0
+     - +5.4 ps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - tap-r3
+     - 418e908
+     - dms_tap
+     - global route
+     - +1.4 ps
+     - 0
+     - +6.0 ps
+     - 0
+     - n/a
+     - n/a
+     - 33,323
+   * - tap-r3
+     - 418e908
+     - dms_tap
+     - routed, GDS, sign-off (all modes)
+     - -0.6 ps (high SS)
+     - -1.2 ps
+     - -29.8 ps (shift FF)
+     - 0
+     - 0
+     - n/a
+     - n/a
+   * - top-p3
+     - 025e80b
+     - dms_top
+     - placed
+     - -37.6 ps
+     - -153 ps
+     - +5.0 ps (ideal)
+     - n/a
+     - n/a
+     - 52,220
+     - 36,022
+   * - top-p3
+     - 025e80b
+     - dms_top
+     - global route (stopped in overflow removal)
+     - -251.8 ps
+     - -25,742 ps
+     - -334.5 ps
+     - not reached
+     - n/a
+     - 53,942
+     - 48,066
 
 Records: the partition's size against its FIFO depth (synthesis_counts.rst),
 the placement of the partition (dms_tap_placement.rst) and of the top
-(dms_top_placement.rst), and the testbench runs that
+(dms_top_placement.rst), the partition's clock tree, routing and first sign-off
+(dms_tap_route.rst), the top's clock tree and global routing
+(dms_top_clock.rst), and the testbench runs that
 found the tap-reset faults (bench_tap_reset.rst).

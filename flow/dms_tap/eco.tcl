@@ -27,9 +27,8 @@ if {$step in {flow shift high}} {
 switch $step {
     flow {
         # scan-enable nets of 160 loads on M1 to M3 reached 0.5 ns of slew once extracted, twice the placement
-        # estimate, so the repair splits every net above 32 loads; the free scan_en of the flow mode lets it see them
-        set_max_fanout 32 [current_design]
-        repair_design -verbose
+        # estimate that the resizer sees, so nets over 0.28 ns at a load are split by hand on the extracted figures
+        split_slow_nets 280 24 BUFx4_ASAP7_75t_R
     }
     shift {
         # in shift mode clk_scan drives both trees, so the link-to-core crossings become paths of one clock
@@ -47,6 +46,21 @@ switch $step {
     }
     route {
         detailed_route -output_drc $::env(ECO_DRC) -verbose 1
+    }
+    reroute {
+        # the router reported no violation but left pins A and B of this cell unreached (sign-off's routing
+        # and lvs checks of run tap-r4), so the cell's nets lose their wires and are routed again
+        foreach name {_32080_} {
+            foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+                guide_over_pins $net
+                puts "routing [$net getName] again"
+            }
+        }
     }
 }
 puts [cell_mix]

@@ -23,18 +23,11 @@ tap-place:
 	$(TAP_ORFS) place
 
 # stages after placement
-# each stamp holds the checksums of its stage's inputs and is rewritten only when they change, so a stage is redone on content and not on dates
 TAP_STAMPS = $(TAP_WORK)/stamps
 TAP_SCRIPTS = flow/dms_tap/setup.tcl $(addprefix flow/lib/,floorplan.tcl scan.tcl checks.tcl report.tcl)
 
-define tap_stamp
-	@mkdir -p $(TAP_STAMPS)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
-endef
-
 $(TAP_STAMPS)/cts: tap-place FORCE
-	$(call tap_stamp,$(TAP_PLACED) $(TAP_RESULTS)/3_place.sdc flow/dms_tap/clock.tcl flow/dms_tap/clocked.tcl $(TAP_SCRIPTS) flow/dms_tap/config.mk constraints/dms_tap.sdc)
+	$(call content_stamp,$(TAP_PLACED) $(TAP_RESULTS)/3_place.sdc flow/dms_tap/clock.tcl flow/dms_tap/clocked.tcl $(TAP_SCRIPTS) flow/dms_tap/config.mk constraints/dms_tap.sdc)
 
 $(TAP_RESULTS)/4_cts.odb: $(TAP_STAMPS)/cts
 	$(TAP_ORFS) do-cts
@@ -42,7 +35,7 @@ $(TAP_RESULTS)/4_cts.odb: $(TAP_STAMPS)/cts
 tap-cts: $(TAP_RESULTS)/4_cts.odb
 
 $(TAP_STAMPS)/grt: $(TAP_RESULTS)/4_cts.odb FORCE
-	$(call tap_stamp,$(TAP_RESULTS)/4_cts.odb $(TAP_RESULTS)/4_cts.sdc flow/dms_tap/config.mk)
+	$(call content_stamp,$(TAP_RESULTS)/4_cts.odb $(TAP_RESULTS)/4_cts.sdc flow/dms_tap/config.mk)
 
 $(TAP_RESULTS)/5_1_grt.odb: $(TAP_STAMPS)/grt
 	$(TAP_ORFS) do-5_1_grt
@@ -50,7 +43,7 @@ $(TAP_RESULTS)/5_1_grt.odb: $(TAP_STAMPS)/grt
 tap-grt: $(TAP_RESULTS)/5_1_grt.odb
 
 $(TAP_STAMPS)/route: $(TAP_RESULTS)/5_1_grt.odb FORCE
-	$(call tap_stamp,$(TAP_RESULTS)/5_1_grt.odb $(TAP_RESULTS)/5_1_grt.sdc flow/dms_tap/config.mk flow/dms_tap/route.tcl)
+	$(call content_stamp,$(TAP_RESULTS)/5_1_grt.odb $(TAP_RESULTS)/5_1_grt.sdc flow/dms_tap/config.mk flow/dms_tap/route.tcl)
 
 # the detailed router keeps every worker of a batch until the batch ends; with the default allocator it also kept the
 # pages freed between batches, and jemalloc returns them, though a batch alone still reached 8.5 GB at 33,000 cells
@@ -66,7 +59,7 @@ $(TAP_RESULTS)/5_route.odb: $(TAP_STAMPS)/route
 tap-route: $(TAP_RESULTS)/5_route.odb
 
 $(TAP_STAMPS)/final: $(TAP_RESULTS)/5_route.odb FORCE
-	$(call tap_stamp,$(TAP_RESULTS)/5_route.odb $(TAP_RESULTS)/5_route.sdc flow/dms_tap/final.tcl $(TAP_SCRIPTS) flow/dms_tap/config.mk)
+	$(call content_stamp,$(TAP_RESULTS)/5_route.odb $(TAP_RESULTS)/5_route.sdc flow/dms_tap/final.tcl $(TAP_SCRIPTS) flow/dms_tap/config.mk)
 
 $(TAP_RESULTS)/6_final.gds: $(TAP_STAMPS)/final
 	$(TAP_ORFS) do-finish do-gds
@@ -77,10 +70,10 @@ tap-final: $(TAP_RESULTS)/6_final.gds
 # that the rounds touched, and the flow's own fill, finishing and GDS in the variant eco
 TAP_ECO = $(TAP_WORK)/results/asap7/dms_tap/eco
 TAP_ECO_LOGS = $(TAP_WORK)/logs/asap7/dms_tap/eco
-TAP_ECO_STEPS = flow legalize shift legalize high legalize route
+TAP_ECO_STEPS = flow legalize shift legalize high legalize route reroute route
 
 $(TAP_STAMPS)/eco: $(TAP_RESULTS)/6_final.gds FORCE
-	$(call tap_stamp,$(TAP_RESULTS)/5_2_route.odb $(TAP_RESULTS)/6_final.spef flow/dms_tap/eco.tcl flow/lib/eco.tcl constraints/dms_tap.sdc)
+	$(call content_stamp,$(TAP_RESULTS)/5_2_route.odb $(TAP_RESULTS)/6_final.spef flow/dms_tap/eco.tcl flow/lib/eco.tcl constraints/dms_tap.sdc)
 
 $(TAP_ECO)/6_final.gds: $(TAP_STAMPS)/eco
 	mkdir -p $(TAP_ECO) $(TAP_ECO_LOGS)
@@ -95,8 +88,8 @@ $(TAP_ECO)/6_final.gds: $(TAP_STAMPS)/eco
 			NUM_CORES=$(TAP_ROUTE_THREADS) FLOW_LIB_DIR=$(CURDIR)/flow/lib \
 			openroad -no_init -no_splash -exit flow/dms_tap/eco.tcl > $(TAP_ECO_LOGS)/5_2_eco_$${round}_$$step.log 2>&1 || exit 1; \
 		in=$$out; \
-	done
-	cp $$(ls $(TAP_ECO)/5_2_eco_*_route.odb) $(TAP_ECO)/5_2_route.odb
+	done; \
+	cp $$in $(TAP_ECO)/5_2_route.odb
 	cp $(TAP_RESULTS)/5_1_grt.sdc $(TAP_ECO)/5_1_grt.sdc
 	$(TAP_ORFS) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
@@ -106,7 +99,7 @@ tap-eco: $(TAP_ECO)/6_final.gds
 TAP_VIEWS = $(TAP_WORK)/views
 
 $(TAP_STAMPS)/views: $(TAP_ECO)/6_final.gds FORCE
-	$(call tap_stamp,$(TAP_ECO)/6_final.odb $(TAP_ECO)/6_final.spef flow/dms_tap/views.tcl constraints/dms_tap.sdc)
+	$(call content_stamp,$(TAP_ECO)/6_final.odb $(TAP_ECO)/6_final.spef flow/dms_tap/views.tcl constraints/dms_tap.sdc)
 
 $(TAP_VIEWS)/dms_tap.lef: $(TAP_STAMPS)/views
 	mkdir -p $(TAP_VIEWS)

@@ -53,5 +53,23 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 20
 export TNS_END_PERCENT = 100
 
+# clock tree
+# leaf clusters of the default 50 um ran along the 10 um channels and took up to 120 ps from their leaf buffer
+export CTS_CLUSTER_DIAMETER = 20
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/clocked.tcl
+
+# routing
+# the tree reaches its targets and timing is repaired against the final constraints before global routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/balance.tcl
+export MIN_CLK_ROUTING_LAYER = M4
+
+# finishing
+export POST_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final.tcl
+# the abstract views of a placed partition have no layout, so its cell may stay empty in a trial GDS
+export ADDITIONAL_GDS = $(wildcard $(TAP_VIEWS)/final.gds)
+export GDS_ALLOW_EMPTY = $(if $(ADDITIONAL_GDS),fakeram.*,(fakeram|dms_tap).*)
+
 # reports
 export SKIP_REPORT_METRICS = 1

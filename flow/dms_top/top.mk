@@ -1,7 +1,12 @@
 TOP_WORK = $(CURDIR)/build/flow/dms_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/dms_top/base
 TOP_PLACED = $(TOP_RESULTS)/3_place.odb
-TOP_VIEWS ?= $(TOP_WORK)/views
+
+# synthesis and placement read abstract views of the partition's placed database; the stages from the clock tree on
+# read the Liberty of TOP_VIEWS (the routed partition's views in build/dms_tap once they exist), while the placed
+# database keeps the LEF that it was placed with
+TOP_ABSTRACT = $(TOP_WORK)/views
+TOP_VIEWS ?= $(TOP_ABSTRACT)
 
 # the partition's views come from its own placed database until it is routed; TOP_TAP_TREE=1 for a database with a tree
 TOP_TAP_DB ?= $(CURDIR)/build/flow/dms_tap/results/asap7/dms_tap/base/3_place.odb
@@ -9,26 +14,28 @@ TOP_TAP_TREE ?= 0
 
 # the platform sets DONT_USE_CELLS itself, so the list goes on the command line; DFFHQx4 and DFFLQx4 have no scan twin
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_ORFS_COMMON = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/dms_top/config.mk \
 	WORK_HOME=$(TOP_WORK) \
-	TAP_VIEWS=$(TOP_VIEWS) \
 	NUM_CORES=4 \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
+TOP_ORFS = $(TOP_ORFS_COMMON) TAP_VIEWS=$(TOP_ABSTRACT)
+TOP_LATE_ORFS = $(TOP_ORFS_COMMON) TAP_VIEWS=$(TOP_VIEWS)
 
 .PHONY: top-views top-synth top-floorplan top-place top-early top-image top-times top-clean
+.PHONY: top-cts top-grt top-route top-final top-handoff
 
-top-views: $(TOP_VIEWS)/dms_tap.lef
+top-views: $(TOP_ABSTRACT)/dms_tap.lef
 
 $(TOP_TAP_DB):
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) tap-place
 
-$(TOP_VIEWS)/dms_tap.lef: $(TOP_TAP_DB) flow/dms_top/abstract.tcl constraints/dms_tap.sdc
-	mkdir -p $(TOP_VIEWS)
+$(TOP_ABSTRACT)/dms_tap.lef: $(TOP_TAP_DB) flow/dms_top/abstract.tcl constraints/dms_tap.sdc
+	mkdir -p $(TOP_ABSTRACT)
 	for corner in slow fast typical; do \
-		VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS) TAP_DB=$(TOP_TAP_DB) TAP_TREE=$(TOP_TAP_TREE) \
+		VIEW_CORNER=$$corner VIEW_DIR=$(TOP_ABSTRACT) TAP_DB=$(TOP_TAP_DB) TAP_TREE=$(TOP_TAP_TREE) \
 			TAP_SDC=$(CURDIR)/constraints/dms_tap.sdc \
-			openroad -no_init -no_splash -exit flow/dms_top/abstract.tcl > $(TOP_VIEWS)/$$corner.log 2>&1 || exit 1; \
+			openroad -no_init -no_splash -exit flow/dms_top/abstract.tcl > $(TOP_ABSTRACT)/$$corner.log 2>&1 || exit 1; \
 	done
 
 top-synth: top-views
@@ -39,6 +46,56 @@ top-floorplan: top-views
 
 top-place: top-views
 	$(TOP_ORFS) place
+
+# stages after placement
+TOP_STAMPS = $(TOP_WORK)/stamps
+TOP_SCRIPTS = flow/dms_top/setup.tcl flow/dms_top/tree.tcl $(addprefix flow/lib/,floorplan.tcl scan.tcl checks.tcl report.tcl)
+TOP_LIBS = $(TOP_VIEWS)/dms_tap_slow.lib $(TOP_VIEWS)/dms_tap_fast.lib
+
+$(TOP_STAMPS)/cts: top-place FORCE
+	$(call content_stamp,$(TOP_PLACED) $(TOP_RESULTS)/3_place.sdc flow/dms_top/clock.tcl flow/dms_top/clocked.tcl $(TOP_SCRIPTS) flow/dms_top/config.mk constraints/dms_top.sdc $(TOP_LIBS))
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
+	$(TOP_LATE_ORFS) do-cts
+
+top-cts: $(TOP_RESULTS)/4_cts.odb
+
+$(TOP_STAMPS)/grt: $(TOP_RESULTS)/4_cts.odb FORCE
+	$(call content_stamp,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc flow/dms_top/balance.tcl $(TOP_SCRIPTS) flow/dms_top/config.mk constraints/dms_top.sdc $(TOP_LIBS))
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt
+	$(TOP_LATE_ORFS) do-5_1_grt
+
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+
+$(TOP_STAMPS)/route: $(TOP_RESULTS)/5_1_grt.odb FORCE
+	$(call content_stamp,$(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc flow/dms_top/config.mk $(TOP_LIBS))
+
+# the detailed router keeps every worker of a batch until the batch ends, and jemalloc returns the pages freed between batches
+TOP_ROUTE_MALLOC = LD_PRELOAD=/usr/lib/x86_64-linux-gnu/libjemalloc.so.2 MALLOC_CONF=background_thread:true,dirty_decay_ms:0,muzzy_decay_ms:0
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route
+	$(TOP_ROUTE_MALLOC) $(TOP_LATE_ORFS) do-5_2_route
+	$(TOP_LATE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-route: $(TOP_RESULTS)/5_route.odb
+
+$(TOP_STAMPS)/final: $(TOP_RESULTS)/5_route.odb FORCE
+	$(call content_stamp,$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc flow/dms_top/final.tcl $(TOP_SCRIPTS) flow/dms_top/config.mk $(TOP_LIBS) $(wildcard $(TOP_VIEWS)/final.gds))
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final
+	$(TOP_LATE_ORFS) do-finish do-gds
+
+top-final: $(TOP_RESULTS)/6_final.gds
+
+# sign-off reads the top at stable paths
+TOP_HANDOFF = $(CURDIR)/build/dms_top
+
+top-handoff: top-final
+	mkdir -p $(TOP_HANDOFF)
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_HANDOFF)/synth.v
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_HANDOFF)/final.odb
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_HANDOFF)/final.gds
 
 top-early: top-place
 	signoff run signoff/dms_top.toml --early $(TOP_PLACED)

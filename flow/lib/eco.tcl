@@ -92,3 +92,54 @@ proc guide_over_pins {net} {
     }
 }
 set ::eco_guide_layers {M1 M2 M3 M4 M5}
+
+# nets whose extracted slew at a load passes the limit get a buffer for each group of up to size loads,
+# grouped by row band and then along the row, placed at the group's centre
+proc split_slow_nets {limit size buffer_cell} {
+    set slow {}
+    foreach net [get_nets *] {
+        set name [get_full_name $net]
+        if {[string match clknet* $name]} continue
+        set worst 0.0
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+            set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        }
+        if {$worst > $limit} {
+            lappend slow $name $worst
+        }
+    }
+
+    set split 0
+    set buffers 0
+    foreach {name worst} $slow {
+        set loads [get_pins -of_objects [get_nets $name] -filter "direction==input"]
+        set places {}
+        foreach pin $loads {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            lassign [$inst getLocation] x y
+            lappend places [list $x $y [get_full_name $pin]]
+        }
+        set groups [expr {([llength $places] + $size - 1) / $size}]
+        set bands [expr {max(1, int(sqrt($groups)))}]
+        set per_band [expr {([llength $places] + $bands - 1) / $bands}]
+        set places [lsort -integer -index 1 $places]
+        set group 0
+        for {set band 0} {$band < $bands} {incr band} {
+            set row [lsort -integer -index 0 [lrange $places [expr {$band * $per_band}] [expr {($band + 1) * $per_band - 1}]]]
+            for {set first 0} {$first < [llength $row]} {incr first $size} {
+                set members [lrange $row $first [expr {$first + $size - 1}]]
+                set cx [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / [llength $members]}]
+                set cy [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+                set base [string map {/ _ \[ _ \] _ \$ _ . _} $name]_eco$group
+                insert_buffer -buffer_cell $buffer_cell -load_pins [lmap member $members {lindex $member 2}] \
+                    -buffer_name ${base}_buffer -net_name ${base}_net \
+                    -location [list [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]]
+                incr group
+                incr buffers
+            }
+        }
+        puts [format "split %s (%d loads, %.0f ps) into %d groups" $name [llength $loads] $worst $group]
+        incr split
+    }
+    puts "split $split nets with $buffers buffers"
+}

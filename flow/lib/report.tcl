@@ -75,3 +75,18 @@ proc clock_tree_summary {} {
     lappend lines [format "worst clock pin slew %.1f ps at %s" $worst $worst_pin]
     return [join $lines \n]
 }
+
+# the flow's final report reads the parasitics into one corner only, so each corner reads them again
+proc write_final_report {file} {
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+    }
+    write_block_report $file 20
+    set stream [open $file a]
+    puts $stream [clock_tree_summary]
+    close $stream
+    puts [clock_tree_summary]
+    report_worst_slack -max
+    report_tns
+    report_worst_slack -min
+}

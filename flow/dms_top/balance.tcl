@@ -1,0 +1,124 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] tree.tcl]
+
+# port budgets count from the mean arrival at the registers, which exists only now
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set block [ord::get_db_block]
+
+# insertion targets from the ports at the slow corner, in ps
+set core_target 600.0
+set cfg_target 715.0
+set tap_target 600.0
+
+# partition latency from its view, earliest and latest register
+set view $::env(TAP_VIEWS)/dms_tap_slow.lib
+set core_inside [mean [view_clock_latency $view clk_core]]
+set tap_inside [mean [view_clock_latency $view clk_tap]]
+puts "partition view $view: clk_core [join [view_clock_latency $view clk_core] { to }] ps,\
+    clk_tap [join [view_clock_latency $view clk_tap] { to }] ps inside"
+
+# the tree's own loads on the clk_core root, apart from the divider and the partition drivers
+set root_box [[find_instance u_clock_root.u_mux_core.u_ao22] getBBox]
+set root_location [list [ord::dbu_to_microns [$root_box xMin]] [ord::dbu_to_microns [$root_box yMin]]]
+set core_root [driven_net u_clock_root.u_mux_core.u_ao22 Y]
+set divider_clock [[find_instance {u_clock_root.divider$*}] findITerm CLK]
+set tap_pins [lmap k {0 1 2 3} {instance_pin u_tap$k clk_core}]
+set tree_loads {}
+set top_pins {}
+foreach iterm [$core_root getITerms] {
+    if {![$iterm isInputSignal] || $iterm eq $divider_clock} continue
+    set sinks {}
+    foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal]} {
+            set sinks [tree_sinks [$output getNet]]
+        }
+    }
+    if {[lindex $sinks 0] in $tap_pins} continue
+    lappend tree_loads $iterm
+    lappend top_pins {*}$sinks
+}
+
+# clk_core: the tree's registers to the target, then each partition's registers centred on them
+set arrivals [lmap pin $top_pins {late_arrival $pin clk_core}]
+puts [format "clk_core tree: %d registers, %.1f ps mean" [llength $arrivals] [mean $arrivals]]
+set shift [expr {$core_target - [mean $arrivals]}]
+if {$shift > 20.0} {
+    pad_clock $tree_loads $root_location [lindex $top_pins 0] clk_core $shift clk_core_root
+}
+
+# a tree that came out later than its target moves the partitions and clk_cfg along, to keep the skew between them
+set core_centre [expr {max($core_target, [mean [lmap pin $top_pins {late_arrival $pin clk_core}]])}]
+set cfg_target [expr {$cfg_target + $core_centre - $core_target}]
+puts [format "clk_core centred at %.1f ps, clk_cfg aimed at %.1f ps" $core_centre $cfg_target]
+foreach pin $tap_pins {
+    set shift [expr {$core_centre - [late_arrival $pin clk_core] - $core_inside}]
+    if {$shift > 20.0} {
+        set box [$pin getBBox]
+        set location [list [ord::dbu_to_microns [$box xCenter]] [expr {[ord::dbu_to_microns [$box yMax]] + 1.0}]]
+        pad_clock [list $pin] $location $pin clk_core $shift [[$pin getInst] getName]_clk_core_pad
+    }
+}
+
+# clk_cfg to its target
+set cfg_root [driven_net u_clock_root.u_mux_cfg.u_ao22 Y]
+set cfg_pins [tree_sinks $cfg_root]
+set shift [expr {$cfg_target - [mean [lmap pin $cfg_pins {late_arrival $pin clk_cfg}]]}]
+set loads {}
+foreach iterm [$cfg_root getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+    }
+}
+if {$shift > 20.0} {
+    pad_clock $loads $root_location [lindex $cfg_pins 0] clk_cfg $shift clk_cfg_root
+}
+
+# tap clocks: each partition's registers to the target, the delay next to its clock pin
+foreach k {0 1 2 3} {
+    set pin [instance_pin u_tap$k clk_tap]
+    set shift [expr {$tap_target - [late_arrival $pin clk_tap$k] - $tap_inside}]
+    if {$shift > 20.0} {
+        set box [$pin getBBox]
+        set location [list [ord::dbu_to_microns [$box xCenter]] [expr {[ord::dbu_to_microns [$box yMin]] - 1.0}]]
+        pad_clock [list $pin] $location $pin clk_tap$k $shift u_tap${k}_clk_tap
+    }
+}
+
+# where each tree ends at the slow corner
+proc report_spread {label arrivals} {
+    puts [format "%s: %d pins, %.1f ps mean (%.1f to %.1f)" $label [llength $arrivals] [mean $arrivals] \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+report_spread "clk_core top registers" [lmap pin $top_pins {late_arrival $pin clk_core}]
+foreach pin $tap_pins {
+    puts [format "%s clk_core registers about %.1f ps" [[$pin getInst] getName] [expr {[late_arrival $pin clk_core] + $core_inside}]]
+}
+report_spread "clk_cfg registers" [lmap pin $cfg_pins {late_arrival $pin clk_cfg}]
+foreach k {0 1 2 3} {
+    set arrival [late_arrival [instance_pin u_tap$k clk_tap] clk_tap$k]
+    puts [format "u_tap%d clk_tap registers about %.1f ps" $k [expr {$arrival + $tap_inside}]]
+}
+foreach side {hi lo} {
+    set gate [late_arrival [instance_pin u_clock_root.u_gate_$side.u_and A] clk_$side]
+    set flop [late_arrival [[find_instance "u_clock_root.enable_$side\$*"] findITerm CLK] clk_$side]
+    puts [format "enable_%s clock %.1f ps, its AND cell %.1f ps" $side $flop $gate]
+}
+
+puts [clock_tree_summary]
+
+# setup at the slow corner, hold at the fast one with the margin of the configuration
+repair_timing_helper
+# the hold buffers crowd the middle channel, and the legalizer needs the placement's reach to place them
+detailed_placement -max_displacement {200 100}
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+puts [cell_mix]
