@@ -13,6 +13,14 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
+# sign-off and the levels above read a level's netlist, database and GDS at stable paths
+define handoff_copy
+	mkdir -p $(3)
+	cp $(1)/1_2_yosys.v $(3)/synth.v
+	cp $(2)/6_final.odb $(3)/final.odb
+	cp $(2)/6_final.gds $(3)/final.gds
+endef
+
 include flow/dms_tap/tap.mk
 include flow/dms_top/top.mk
 -include scripts/checks.mk

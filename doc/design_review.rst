@@ -174,12 +174,14 @@ are sign-off checks or the project's own scripts.
        150 ps lets the enable change while the clock is high, which passes a
        10 ps pulse into clk_core. Every mode still signs off clean.
      - serious
-     - Each enable flop is to be placed beside its AND cell and excluded
-       from balancing in the top's clock-tree stage, which is not built yet
-       (open). A timing run without that case analysis checks the enable
-       setup and hold at both AND cells at SS and FF. On the placed top it
-       reads 311 ps of setup slack at SS and 49 ps of hold slack at FF, with
-       ideal clocks.
+     - Each enable flop is placed in the row above its AND cell and kept out
+       of the tree builder's balancing (flow/dms_top/clock.tcl). In run
+       top-p3 the enable flops' clock arrives at 147.6 and 147.0 ps at SS and
+       the AND cells' at 89.6 and 89.5 ps. A timing run without that case
+       analysis checks the enable setup and hold at both AND cells at SS and
+       FF. On the placed top it read 311 ps of setup slack at SS and 49 ps of
+       hold slack at FF, with ideal clocks. It has not run on a top with a
+       clock tree (open).
      - ``make check-mux`` (scripts/mux_enable_sta.tcl), at SS and FF; to be
        rerun on the routed top
    * - 17

@@ -163,10 +163,15 @@ first synchronizer flop and has no hold requirement.
 Hand-off views
 --------------
 
-Make is to build every view below from a clean checkout, and none is
-committed. The flow now stops after placement, so the only views that exist are
-the partition's abstract and timing models written from its placed database,
-which the top's placement uses.
+Make builds every view below from a clean checkout, and none is committed.
+``make tap-handoff`` writes the partition's netlist, database, GDS, LEF and one
+Liberty view for each corner into build/dms_tap, from its routed and
+ECO-repaired layout. The Liberty views are written in the flow's merged mode
+(high-mode periods with ``scan_en`` free), each in a session with one corner
+loaded and from constraints without a driving cell on the clock ports. Views
+for each mode, and the top's views, are not written yet. The top reads the
+partition through these views from its clock tree on, and through abstract
+views of the partition's placed database before that.
 
 .. list-table::
    :header-rows: 1
@@ -196,8 +201,8 @@ The SRAMs are the kit's ``fakeram_256x64`` and are not part of the views.
 What is not signed off
 ----------------------
 
-No level is signed off yet, because neither has been routed. Once they are,
-sign-off covers the function on RTL and netlists, equivalence, clock-domain
+No level is signed off yet. The partition is routed and has been judged by
+sign-off in all three modes, and the top is not routed. Sign-off covers the function on RTL and netlists, equivalence, clock-domain
 crossings, setup and hold in every mode at SS and FF with extracted parasitics
 and 5% OCV, port budgets, electrical rules, the power grid with static IR drop,
 DRC and LVS. The following are not covered and remain with the chip team:

@@ -82,3 +82,73 @@ The worst shift-mode hold path, from sign-off's report::
 The flow's own final report in its merged mode (``scan_en`` free) read
 -63.5 ps of setup, all of it on ``scan_en`` paths to the SE pins of the
 demosaic's registers, which no sign-off mode has.
+
+ECO on the routed database
+--------------------------
+
+Run tap-r4 is the ECO of ``make tap-eco`` (flow/dms_tap/eco.tcl) on the routed
+database of run tap-r3, in rounds of one mode each, every round followed by
+legalization in a session of its own and a guide over the pins of each net
+that lost its wires. The resizer times on its own estimates, which put the
+worst scan-enable net at 0.26 ns, so the first round reads the extracted
+parasitics and splits by hand the nets whose slew at a load is over 0.28 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Change
+     - Nets routed again
+   * - flow mode, slew
+     - 5 nets (up to 162 loads, 0.51 ns) split into 24 groups, a BUFx4 each
+     - 74
+   * - shift mode, hold
+     - 68 hold buffers, margin 8 ps
+     - 915
+   * - high mode, setup and hold
+     - 3 cells resized, 78 hold buffers
+     - 637
+   * - detailed routing
+     - iterations 0 to 3: 1,824, 435, 415 and 0 violations, 26 minutes
+     -
+
+A first attempt split every net above 32 loads with the resizer's fanout
+repair (411 buffers in 235 nets). It cleared the slew but put buffers on the
+fan-out of the registered ``cfg_reverse`` and other data nets, and high-mode
+setup fell to -84 ps on 225 endpoints. The attempt was discarded for the
+targeted split above.
+
+Sign-off of run tap-r4 against run tap-r3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - tap-r3
+     - tap-r4
+   * - Setup, worst mode and corner (high SS)
+     - -0.6 ps
+     - +12.0 ps
+   * - Hold, worst (shift FF)
+     - -29.8 ps
+     - +4.0 ps
+   * - Slew over 0.32 ns
+     - 187 pins, 0.509 ns
+     - none
+   * - Open nets
+     - 0
+     - 2
+   * - Placed cells, utilization
+     - 33,323, 62.5%
+     - 33,493, 63.1%
+
+The two open nets both end at pins A and B of cell ``_32080_``, on M1, and
+the router reported no violation for them. The ECO's last rounds route that
+cell's nets again (step ``reroute``).
+
+The flow's final report in its merged mode reads -11.2 ps of setup after the
+ECO, all of it on ``scan_en`` paths to SE pins that now pass one more buffer,
+which no sign-off mode has. Utilization is 63.1% against the specification's
+58%: the core was sized for 6% of growth after placement, and the clock tree,
+hold repair and ECO added 10%. The next partition run sizes the core for that
+growth, which moves its outline and therefore the top's floorplan.

@@ -113,14 +113,10 @@ $(TAP_VIEWS)/dms_tap.lef: $(TAP_STAMPS)/views
 
 tap-views: $(TAP_VIEWS)/dms_tap.lef
 
-# sign-off and the top read the partition at stable paths
 TAP_HANDOFF = $(CURDIR)/build/dms_tap
 
 tap-handoff: tap-views
-	mkdir -p $(TAP_HANDOFF)
-	cp $(TAP_RESULTS)/1_2_yosys.v $(TAP_HANDOFF)/synth.v
-	cp $(TAP_ECO)/6_final.odb $(TAP_HANDOFF)/final.odb
-	cp $(TAP_ECO)/6_final.gds $(TAP_HANDOFF)/final.gds
+	$(call handoff_copy,$(TAP_RESULTS),$(TAP_ECO),$(TAP_HANDOFF))
 	cp $(TAP_VIEWS)/dms_tap.lef $(TAP_VIEWS)/dms_tap_slow.lib $(TAP_VIEWS)/dms_tap_fast.lib $(TAP_VIEWS)/dms_tap_typical.lib $(TAP_HANDOFF)/
 
 tap-picture: tap-final

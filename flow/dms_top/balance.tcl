@@ -111,7 +111,9 @@ foreach side {hi lo} {
 puts [clock_tree_summary]
 
 # setup at the slow corner, hold at the fast one with the margin of the configuration
-repair_timing_helper
+if {$::env(TOP_REPAIR_AFTER_TREE)} {
+    repair_timing_helper
+}
 # the hold buffers crowd the middle channel, and the legalizer needs the placement's reach to place them
 detailed_placement -max_displacement {200 100}
 check_placement -verbose

@@ -74,8 +74,10 @@ $(TOP_STAMPS)/route: $(TOP_RESULTS)/5_1_grt.odb FORCE
 # the detailed router keeps every worker of a batch until the batch ends, and jemalloc returns the pages freed between batches
 TOP_ROUTE_MALLOC = LD_PRELOAD=/usr/lib/x86_64-linux-gnu/libjemalloc.so.2 MALLOC_CONF=background_thread:true,dirty_decay_ms:0,muzzy_decay_ms:0
 
+TOP_ROUTE_THREADS = 8
+
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route
-	$(TOP_ROUTE_MALLOC) $(TOP_LATE_ORFS) do-5_2_route
+	$(TOP_ROUTE_MALLOC) $(TOP_LATE_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route
 	$(TOP_LATE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-route: $(TOP_RESULTS)/5_route.odb
@@ -88,14 +90,8 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final
 
 top-final: $(TOP_RESULTS)/6_final.gds
 
-# sign-off reads the top at stable paths
-TOP_HANDOFF = $(CURDIR)/build/dms_top
-
 top-handoff: top-final
-	mkdir -p $(TOP_HANDOFF)
-	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_HANDOFF)/synth.v
-	cp $(TOP_RESULTS)/6_final.odb $(TOP_HANDOFF)/final.odb
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_HANDOFF)/final.gds
+	$(call handoff_copy,$(TOP_RESULTS),$(TOP_RESULTS),$(CURDIR)/build/dms_top)
 
 top-early: top-place
 	signoff run signoff/dms_top.toml --early $(TOP_PLACED)

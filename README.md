@@ -6,43 +6,55 @@ edge-directed 5x5 demosaic and sends one 288-bit AXI4-Stream of eight RGB pixels
 (SS, 0.63 V, 100 C) as one top level, `dms_top`, holding four copies of one hardened partition, `dms_tap`, and sixteen 256x64 line-buffer SRAMs,
 and it runs in three modes on one layout: `high` (1.0 GHz core), `low` (800 MHz) and `shift` (scan).
 
-![dms_top placed](runs/dms_top_placed.png)
+![dms_tap routed](runs/dms_tap_routed.png)
 
-The picture is the placed top level of run top-p2: the four partitions along the south edge, each under its four SRAMs in two facing pairs, and
-the output band along the north edge.
+The picture is the routed partition of run tap-r4 (`make tap-picture`): the link inputs on the south edge, the port to the line buffers on the
+east edge and the M6 supply straps. The top is placed but not routed; its placed picture of run top-p2 is runs/dms_top_placed.png.
 
 ## Status
 
-Nothing is signed off. Both levels are synthesized, placed and timing-repaired at 1.0 GHz; the partition's clock tree, routing and GDS, the top's
-routing and every sign-off run on a layout are still open (see Open items). Figures below come from the runs named in the table, at the commits
-named in runs/index.rst; the README's own text describes commit `HEAD` of this landing.
+Nothing is signed off. The partition `dms_tap` is routed to GDS with its LEF and Liberty views, and `signoff run signoff/dms_tap.toml` has run
+on it in all three modes. The top `dms_top` is placed and has a clock tree, but its global routing did not finish, so the top has no routed
+layout, no GDS and no sign-off run. The figures below name their runs, which are listed with their commits in runs/index.rst; the text
+describes commit `HEAD` of this landing.
+
+RTL freeze is declared at commit 025e80b. Every later RTL change names its reason from a report, a review row or a failing test.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
-| 8 Gpx/s sustained in high mode (`bench_gpx_per_s` >= 8.0) | 8.000 | `make bench`, RTL, commit 418e908 |
-| Testbench on the RTL, 12 runs | 12 of 12 pass | `make bench`, commit 418e908 |
-| Coverage, lines and branches >= 90% | 99.2% lines, 99.0% branches | sign-off coverage, commit 418e908 |
-| Mutants caught >= 85% of 30, >= 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20) | sign-off mutants, commit 7cf70a4 |
-| Partition about 25,000 cells | 30,910 synthesized (FIFO depth 14), 30,350 placed | tap-r2 |
-| Top about 16,000 cells of its own | 31,647 synthesized, 35,258 placed | top-p2 |
-| Setup at SS, placed, within 5% of the period | partition -2.6 ps (clk_core paths +9.2 ps), top -14.4 ps | tap-r2, top-p2 |
-| Partition utilization 58%, aspect 1:1.5 | 56.9%, 1:1.50 | tap-r2 |
-| Top aspect about 1.75:1, channels at most 12 um | 1.749:1, 9.9 to 10.0 um between partitions, 7.8 um between SRAM groups | top-p2 |
-| SLVT at most 25% of cells per level | partition 6.4%, top 4.1% | tap-r2, top-p2 |
-| Clock insertion, skew, clock slew, IR drop, DRC, LVS, hold at FF | not measured yet (no clock tree or routing) | open |
+| 8 Gpx/s sustained in high mode (`bench_gpx_per_s` >= 8.0) | 8.000 | `make bench`, commit 025e80b |
+| Testbench on the RTL, 12 runs, the rate switch among them | 12 of 12 pass | `make bench`, commit 025e80b |
+| Coverage, lines and branches >= 90% | 99.2% lines, 99.1% branches | sign-off coverage, commit 025e80b |
+| Mutants of the top caught >= 85% of 30, >= 70% of 20 in control | 93.3%, 95% | sign-off mutants, commit 025e80b |
+| Mutants of the partition, same bars | 70% and 65%, **not met** | tap-r4 sign-off |
+| Partition about 25,000 cells | 30,910 synthesized (FIFO depth 14), 33,493 placed after routing and ECO | tap-r4 |
+| Top about 16,000 cells of its own | 31,647 synthesized, 36,022 placed with partitions and SRAMs | top-p3 |
+| Setup at SS with OCV, every mode | partition +12.0 ps (high), top not routed (-37.6 ps placed, -251.8 ps at global routing) | tap-r4, top-p3 |
+| Hold at FF, every mode | partition +7.4 ps (high), +4.0 ps (shift); top -334.5 ps at global routing | tap-r4, top-p3 |
+| Partition utilization 58%, aspect 1:1.5 | 63.1% after routing, **not met** (56.9% placed); 1:1.505 | tap-r4 |
+| Top aspect about 1.75:1, channels at most 12 um | 1.749:1, 9.9 to 10.0 um between partitions | top-p2 |
+| SLVT at most 25% of cells per level | partition 6.3%, top 5.2% (placed) | tap-r4, top-p3 |
+| clk_core insertion 600 ps through the mux, skew 100 ps over both levels | partition registers 601.9 to 622.4 ps, top registers 553.9 to 709.5 ps, **not met** | top-p3 clock tree |
+| clk_cfg insertion 715 ps | 845.2 ps mean, **not met** | top-p3 clock tree |
+| Tap clock insertion 600 ps, skew 80 ps | 588.3 to 636.0 ps at the partitions' roots, **not met** for taps 0 and 3 | top-p3 clock tree |
+| Clock slew within the SDC's limit | partition 26.5 ps at TT (limit 60) | tap-r4 sign-off |
+| Static IR drop, 1% in the partition | 0.46% (VDD), 0.43% (VSS) | tap-r4 sign-off |
+| DRC, LVS | partition: DRC passes, LVS found 2 open nets (see runs/dms_tap_route.rst); top not run | tap-r4 |
 
 ## Open items
 
-- Clock trees, routing, GDS and hand-off views of both levels, and `signoff run` on either level from a routed layout.
-- The project's own layout checks (flat timing, insertion and skew, clock slew, scan shift of the final netlists) have run only on placed databases.
-- The glitch-free mux's enable flops are not yet placed beside their AND cells; `scripts/mux_enable_sta.tcl` checks their timing without the case analysis
-  and passes on the placed top, but not yet on a routed one.
-- Both levels are larger than their cell estimates (runs/synthesis_counts.rst). The FIFO depth is the accepted value nearest the estimate.
-- RTL freeze is not declared.
-- Two mutants survive the testbench after one round of better tests (runs/bench_tap_reset.rst): seam 0's `right_started` stuck at 1 in
-  `dms_seam_xbar` (no legal input sequence found that shows it at the ports, because the seam stores raise a fault again before the seam is used)
-  and `dms_seam_sums` not cleared by `rst_n` (the same clear fires at every frame start, so it is equivalent, but the proof did not finish).
-- A mutant in `dms_tap_window` (slot 5, column 3 of the column select) was set aside by sign-off as unreachable.
+- The top's clock tree misses its skew and clk_cfg targets, and global routing after 7,300 hold buffers did not finish
+  (runs/dms_top_clock.rst). The top therefore has no routing, GDS, hand-off copies or sign-off run, and `make signoff` fails at the top.
+- The partition's utilization after routing is 63.1% against 58%: the core was sized for 6% growth after placement, and the clock tree, hold
+  repair and ECO added 10%.
+- The partition's own mutants are caught at 70% and 65%, under the bars, because the top's bench exercises the partition only through the top.
+- The top's scan chains hold up to 1,317 flops against the plan's 1,000, because the top has 8,827 scan flops and eight chains.
+- The glitch-free mux's enable flops are placed beside their AND cells by flow/dms_top/clock.tcl, but their timing without case analysis
+  (`make check-mux`) has not run on a top with a clock tree.
+- The partition's views are written in the flow's merged mode (high-mode periods, `scan_en` free) for each corner; views for each mode are not
+  written yet.
+- Mutants that survive the top's bench: seam 0's `right_started` stuck at 1 in `dms_seam_xbar`, `dms_seam_sums` not cleared by `rst_n`, and bit 0
+  of `remaining` inverted in the column select of `dms_tap_window`.
 
 ## Layout
 
@@ -62,6 +74,15 @@ named in runs/index.rst; the README's own text describes commit `HEAD` of this l
 
 The flow needs OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`) and the ASAP7 platform shipped with it, Yosys, Verilator, Icarus Verilog,
 KLayout and Python 3 with numpy. The installed `signoff` command is the project's sign-off, and only its SIGNOFF PASS counts as signed off.
+
+## Sign-off
+
+    make signoff
+
+rebuilds both levels from this checkout to GDS, runs `signoff run` on `dms_tap` and then on `dms_top` (each in the modes high, low and
+shift), and then the project's own checks (`make checks`: four-state reset, scan shift of the final netlists, utilization and aspect, SLVT
+share, clock insertion, skew and slew, flat timing across the hierarchy, the mux-enable timing) and their self-tests, which must each fail on a
+planted fault. It takes hours and fails wherever one part fails. Misses that are known stand in signoff/pending with their figures.
 
 ## Test
 
