@@ -16,8 +16,11 @@
     "inc": ["tb"],
     "data": ["tests/cases"],
     "instance": "dut.u_tap0",
+    "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=low", "+test=rate_switch", "+test=backpressure", "+test=stalls",
+                  "+test=resets", "+test=reset_all +seed=1", "+test=reset_all +seed=2", "+test=errors", "+test=silent",
+                  "+test=registers", "+test=seam"]
   },
   "spec": "doc/specification.rst",
   "model": "model/dms_model.py",
