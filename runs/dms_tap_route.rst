@@ -137,14 +137,32 @@ Sign-off of run tap-r4 against run tap-r3:
      - none
    * - Open nets
      - 0
-     - 2
+     - 2, then 0 after step ``reroute``
    * - Placed cells, utilization
      - 33,323, 62.5%
      - 33,493, 63.1%
 
 The two open nets both end at pins A and B of cell ``_32080_``, on M1, and
 the router reported no violation for them. The ECO's last rounds route that
-cell's nets again (step ``reroute``).
+cell's nets again (step ``reroute``, then the router's iterations 0 to 3 with
+232, 195, 195 and 0 violations), after which sign-off's routing, parasitics and
+LVS checks passed.
+
+Sign-off of the partition also failed its mutants (70% and 65% caught),
+because the partition's configuration ran only the workload test of the
+top's bench. With all twelve runs, the same draw was caught at 93.3% and 85%.
+The final run of ``signoff run signoff/dms_tap.toml`` on run tap-r4 gave::
+
+    PASS  slack        45 of 45 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS
+
+with setup +12.2 ps (high, SS), hold +3.1 ps (shift, FF) and +7.5 ps (high,
+FF), IR drop 0.46%, clock slew 26.5 ps at TT and 12.99 mW on the workload at
+TT. The project's clock check (scripts/clock_report.tcl) read clk_core at 220.6
+to 261.3 ps and clk_tap at 178.6 to 208.5 ps from the partition's ports at SS
+in high mode, and passed at SS and FF in every mode.
 
 The flow's final report in its merged mode reads -11.2 ps of setup after the
 ECO, all of it on ``scan_en`` paths to SE pins that now pass one more buffer,

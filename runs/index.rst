@@ -99,6 +99,17 @@ global and detailed routing on.
      - 0
      - n/a
      - n/a
+   * - tap-r4
+     - 418e908
+     - dms_tap
+     - ECO on tap-r3, GDS, SIGNOFF PASS (all modes)
+     - +12.2 ps (high SS)
+     - 0
+     - +3.1 ps (shift FF)
+     - 0
+     - 0
+     - 5,256
+     - 33,493
    * - top-p3
      - 025e80b
      - dms_top
