@@ -132,6 +132,17 @@ global and detailed routing on.
      - n/a
      - 53,942
      - 48,066
+   * - top-p3, no repair after the tree
+     - 025e80b
+     - dms_top
+     - global route (overflow removal past an hour, not finished)
+     - n/a
+     - n/a
+     - n/a
+     - not reached
+     - n/a
+     - n/a
+     - n/a
 
 Records: the partition's size against its FIFO depth (synthesis_counts.rst),
 the placement of the partition (dms_tap_placement.rst) and of the top
