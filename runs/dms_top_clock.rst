@@ -132,12 +132,13 @@ and placement through global routing with no timing repair after the tree
 (``TOP_REPAIR_AFTER_TREE = 0``, ``SKIP_INCREMENTAL_REPAIR = 1``), on a copy of
 the partition views of run tap-r4 taken before its last reroute. It added no
 hold buffers, but the global router still ran its overflow-removal passes
-for more than an hour (two rounds of 30 extra iterations), and it disabled the
-non-default rules of the seam sums' gated clock nets to relieve congestion::
+for 75 minutes (two full rounds of 30 extra iterations and the start of a
+third), and it disabled the non-default rules of the seam sums' gated clock
+nets to relieve congestion::
 
     [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: u_seam_match_2.u_left.g_sum\[3\].high_clk
 
 The congestion therefore comes from the placement itself, at the 12.4 um
 strip of seam matching between the partitions and the SRAMs, and not only
-from the hold buffers. The run had not finished when this record was
-written, so its overflow is not known.
+from the hold buffers. The run was stopped in its third round, so its
+overflow is not known.

@@ -135,7 +135,7 @@ global and detailed routing on.
    * - top-p3, no repair after the tree
      - 025e80b
      - dms_top
-     - global route (overflow removal past an hour, not finished)
+     - global route (stopped in overflow removal after 75 minutes)
      - n/a
      - n/a
      - n/a

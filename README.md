@@ -43,8 +43,8 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 ## Open items
 
 - The top's clock tree misses its skew and clk_cfg targets, and global routing after 7,300 hold buffers did not converge
-  (runs/dms_top_clock.rst). A baseline without timing repair after the tree was still removing overflow at the seam-matching strip when this
-  landing was made. The top therefore has no routing, GDS or sign-off run, and `make signoff` fails at the top.
+  (runs/dms_top_clock.rst). A baseline without timing repair after the tree was stopped after 75 minutes of overflow removal at the
+  seam-matching strip. The top therefore has no routing, GDS or sign-off run, and `make signoff` fails at the top.
 - The partition's utilization after routing is 62.7% against 58%: the core was sized for 6% growth after placement, and the clock tree, hold
   repair and ECO added 10%. Sizing the core for that growth moves the partition's outline and the top's floorplan.
 - The top's scan chains hold up to 1,317 flops against the plan's 1,000, because the top has 8,827 scan flops and eight chains.
