@@ -311,6 +311,7 @@ module dms_tb;
   int fault_line [TAPS] = '{default: 0};
   bit pause_after_first [TAPS] = '{default: 0};
   int line_gap [TAPS] = '{default: 0};
+  real start_delay_ns [TAPS] = '{default: 0.0};
   int sent_line [TAPS] = '{default: 0};
   int sent_word [TAPS] = '{default: 0};
   bit link_stopped [TAPS] = '{default: 0};
@@ -365,6 +366,8 @@ module dms_tb;
     initial begin
       forever begin
         wait (frame_request[k] != frame_sent[k]);
+        if (start_delay_ns[k] > 0.0)
+          #(start_delay_ns[k]);
         for (int line = 0; line < send_lines[k]; line++) begin
           int words;
           words = WORDS;
@@ -803,6 +806,7 @@ module dms_tb;
     fault_kind[tap] = FAULT_NONE;
     pause_after_first[tap] = 1'b0;
     line_gap[tap] = LINE_GAP;
+    start_delay_ns[tap] = 0.0;
   endtask
 
   task automatic plan_frames(int image, int lines, int set);
@@ -1297,6 +1301,26 @@ module dms_tb;
     link_stopped[1] = 1'b0;
     expect_errors(0, 0, ERR_OVERFLOW);
     expect_errors(2, 0, ERR_OVERFLOW);
+
+    // tap 0 starts two lines after tap 1, beyond the link skew, so seam 0 falls back in mid-frame
+    plan_frames(IMAGE_SCENE, 6, SET_BASE);
+    send_mode[0] = SHAPE;
+    send_mode[1] = SHAPE;
+    start_delay_ns[0] = 2.0 * line_ns;
+    send_frames();
+    expect_errors(0, ERR_SEAM, ERR_SEAM);
+    expect_errors(1, ERR_SEAM, ERR_SEAM);
+    clear_errors();
+
+    // seam 0 stays in fallback until tap 1 starts a frame again, so tap 0 must not wait for it
+    link_stopped[1] = 1'b1;
+    plan_frames(IMAGE_SCENE, 6, SET_SILENT);
+    send_mode[2] = SHAPE;
+    send_mode[3] = SHAPE;
+    send_frames();
+    link_stopped[1] = 1'b0;
+    expect_errors(0, 0, ERR_OVERFLOW | ERR_SEAM);
+    clear_errors();
 
     // tap 1 stops in mid-frame and never sends again
     plan_frames(IMAGE_SCENE, 8, SET_BASE);
