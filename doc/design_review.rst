@@ -196,6 +196,18 @@ are sign-off checks or the project's own scripts.
        and have crossed before either side uses them.
      - ``test=resets``, ``rst_n`` alone with idle links, then a frame that
        matches the model
+   * - 18
+     - With every register of the register file at the west end of the north
+       band, its 648 configuration outputs leave one corner for four
+       partitions. Over the SRAMs of tap 0 only M5 and M7 run north to south,
+       and global routing of run top-p3 overflowed there and east of the
+       register file: 85% of the overflow in its report after 25 passes lay
+       in the west 100 um of the die, north of the partitions.
+     - serious
+     - Each tap's staged and snapshot configuration registers are placed in a
+       fence at the foot of the north band over that tap's SRAM group. The
+       write bus and the read-back words are all that run along the band.
+     - global routing of the top (runs/index.rst)
 
 The review recomputed these budgets and found that they hold: the partition at
 about 74 x 111 um and 57% utilization, the top at 338 x 193 um, the pin counts

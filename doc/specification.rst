@@ -912,7 +912,9 @@ The seam stores, the crossbar and seam matching of each seam sit in the
 partition channel below it. They are estimated at about 390 um2 of cells in the
 1,110 um2 of the channel, which is 35% full. The output packer and the 288
 output registers lie in the north band, with the register file at its west end
-by the AXI4-Lite pins. The clock root cluster is at the die's centre, at the top
+by the AXI4-Lite pins. Each tap's staged and snapshot configuration registers
+are placed at the foot of the north band (8.1 um) over that tap's SRAM group,
+so that the 162 configuration wires of a partition cross only its own group. The clock root cluster is at the die's centre, at the top
 of the middle channel. The pixel buses pass over the SRAMs on M5 to M7, since
 the SRAMs block only M1 to M4.
 

@@ -123,15 +123,25 @@ for {set k 0} {$k < 3} {incr k} {
 }
 
 # placement regions, matched on instance names without escapes
+# a box that ends between sites lets the legalizer put a cell across its edge, so boxes shrink to whole sites and rows
 proc add_region {block name type box patterns} {
     set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set site [[lindex [$block getRows] 0] getSite]
+    lassign [lmap value $box { expr {round($value * $dbu)} }] x0 y0 x1 y1
+    set width [$site getWidth]
+    set height [$site getHeight]
+    set x0 [expr {[$core xMin] + (($x0 - [$core xMin] + $width - 1) / $width) * $width}]
+    set x1 [expr {[$core xMin] + (($x1 - [$core xMin]) / $width) * $width}]
+    set y0 [expr {[$core yMin] + (($y0 - [$core yMin] + $height - 1) / $height) * $height}]
+    set y1 [expr {[$core yMin] + (($y1 - [$core yMin]) / $height) * $height}]
     set region [odb::dbRegion_create $block $name]
-    odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $dbu)} }]
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
     $region setRegionType $type
     set group [odb::dbGroup_create $region $name]
     set count 0
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
+        if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
         set label [string map {\\ {}} [$inst getName]]
         foreach pattern $patterns {
             if {[regexp $pattern $label]} {
@@ -192,10 +202,19 @@ for {set j 0} {$j < 3} {incr j} {
 }
 
 # register file at the west end of the north band by the axi pins, output packer and registers in the rest of it
+# each tap's staged and snapshot configuration registers sit at the foot of the band over that tap's sram group:
+# in the register file they sent 648 configuration wires from one corner across the die, and global routing
+# overflowed over the srams of tap 0 and east of the register file (run top-p3)
 set band_bottom [expr {$sram_top + 1.0}]
 set regs_right [expr {$core_left + $::register_file_width}]
+set configuration_top [expr {$band_bottom + $::configuration_band}]
+for {set k 0} {$k < 4} {incr k} {
+    add_region $block configuration_$k EXCLUSIVE \
+        [list [expr {max($group_start($k), $regs_right)}] $band_bottom $group_end($k) $configuration_top] \
+        [list "^u_regs\\.g_tap\\\[$k\\\]\\."]
+}
 add_region $block register_file EXCLUSIVE [list $core_left $band_bottom $regs_right $core_top] {{^u_regs\.}}
-add_region $block output_band EXCLUSIVE [list $regs_right $band_bottom $core_right $core_top] {{^u_out_packer\.}}
+add_region $block output_band EXCLUSIVE [list $regs_right $configuration_top $core_right $core_top] {{^u_out_packer\.}}
 
 grow_groups $block 2
 foreach region [$block getRegions] {

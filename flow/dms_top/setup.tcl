@@ -12,7 +12,9 @@ set ::tap_channel 10.0
 set ::sram_gap 12.42
 set ::capture_channel 6.0
 set ::output_band 20.0
-set ::register_file_width 60.0
+set ::register_file_width 40.0
+# height of the foot of the north band that holds each tap's configuration registers over its sram group
+set ::configuration_band 8.1
 
 # supply straps, in um from the core's lower left corner
 # M5 pairs every 2.16 um, so that each 6 um capture channel between srams holds a whole pair
