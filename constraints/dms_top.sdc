@@ -129,6 +129,11 @@ foreach k {0 1 2 3} {
     set ports [get_ports [list tap${k}_data* tap${k}_valid tap${k}_sof tap${k}_sol tap${k}_eof]]
     set clock [expr {$mode eq "shift" ? "clk_scan" : "clk_tap$k"}]
     set outside [at_mean_arrival $clock]
+    # a tap clock reaches no register of the top's own, so the mean arrival has no register to count from and falls
+    # back to the ideal edge; the link registers sit in the partition, whose view counts its own tree from this pin
+    if {$tree_built && "-reference_pin" ni $outside} {
+        lappend outside -reference_pin [get_pins u_tap$k/clk_tap]
+    }
     set_input_delay {*}$outside -max [expr {0.45 * [dict get $periods $clock]}] $ports
     set_input_delay {*}$outside -min 150 $ports
 }

@@ -88,6 +88,10 @@ proc read_mode_constraints {sdc mode {skip_pins {}}} {
 
     set ::skip_case_pins $skip_pins
     uplevel #0 [list source $sdc]
+    set functional [file rootname $sdc]_functional.sdc
+    if {$mode in {high low} && [file exists $functional]} {
+        uplevel #0 [list source $functional]
+    }
     if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
         need_file $::env(EXTRA_SDC)
         puts "extra constraints from $::env(EXTRA_SDC)"

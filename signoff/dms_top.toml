@@ -9,11 +9,11 @@ gds = "build/dms_top/final.gds"
 
 [[mode]]
 name = "high"
-sdc = ["constraints/dms_top.sdc"]
+sdc = ["constraints/dms_top.sdc", "constraints/dms_top_functional.sdc"]
 
 [[mode]]
 name = "low"
-sdc = ["constraints/dms_top.sdc"]
+sdc = ["constraints/dms_top.sdc", "constraints/dms_top_functional.sdc"]
 
 [[mode]]
 name = "shift"
