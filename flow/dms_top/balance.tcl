@@ -77,6 +77,42 @@ if {$shift > 20.0} {
     pad_clock $loads $root_location [lindex $cfg_pins 0] clk_cfg $shift clk_cfg_root
 }
 
+# the forwarded clock leaves from the clk_cfg leaf whose arrival is nearest the mean of the AXI4-Lite port registers,
+# so that the port budgets, which count from clk_cfg_out, see the registers neither early nor late; the nearest leaf
+# to the port, taken before, was early and gave the inputs 360 to 420 ps of hold to repair (run top-p3)
+set port_registers {}
+foreach inst [$block getInsts] {
+    if {[is_register $inst] && [regexp {^u_regs\.(s_axil_|write_|address_held|data_held|irq)} [$inst getName]]} {
+        lappend port_registers [$inst findITerm CLK]
+    }
+}
+if {![llength $port_registers]} {
+    utl::error FLW 917 "no AXI4-Lite port register found"
+}
+set port_mean [mean [lmap pin $port_registers {late_arrival $pin clk_cfg}]]
+# only a leaf that passes no clock gate may carry the forwarded clock
+set ungated [tree_leaves $cfg_root]
+set best ""
+foreach pin $cfg_pins {
+    if {![dict exists $ungated [[$pin getNet] getName]]} continue
+    set distance [expr {abs([late_arrival $pin clk_cfg] - $port_mean)}]
+    if {$best eq "" || $distance < $best_distance} {
+        set best $pin
+        set best_distance $distance
+    }
+}
+set leaf [$best getNet]
+set buffer [find_instance u_clock_root.u_buf_cfg_out.u_buf]
+set port_box [[$block findBTerm clk_cfg_out] getBBox]
+$buffer setDoNotTouch 0
+[$buffer findITerm A] connect $leaf
+lassign [[$best getInst] getLocation] x y
+$buffer setLocation [expr {($x + [$port_box xCenter]) / 2}] [expr {($y + [$port_box yCenter]) / 2}]
+$buffer setDoNotTouch 1
+estimate_parasitics -placement
+puts [format "%s on %s: port registers %.1f ps mean, the leaf %.1f ps" [$buffer getName] [$leaf getName] \
+    $port_mean [late_arrival $best clk_cfg]]
+
 # tap clocks: each partition's registers to the target, the delay next to its clock pin
 foreach k {0 1 2 3} {
     set pin [instance_pin u_tap$k clk_tap]
@@ -111,7 +147,10 @@ foreach side {hi lo} {
 puts [clock_tree_summary]
 
 # setup at the slow corner, hold at the fast one with the margin of the configuration
-if {$::env(TOP_REPAIR_AFTER_TREE)} {
+# (TOP_REPAIR_AFTER_TREE: 1 repairs both, setup only setup; hold is then repaired mode by mode on the routed layout)
+if {$::env(TOP_REPAIR_AFTER_TREE) eq "setup"} {
+    repair_timing_helper -setup
+} elseif {$::env(TOP_REPAIR_AFTER_TREE)} {
     repair_timing_helper
 }
 # the hold buffers crowd the middle channel, and the legalizer needs the placement's reach to place them

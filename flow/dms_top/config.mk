@@ -63,9 +63,10 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/clocked.tcl
 # routing
 # the tree reaches its targets and timing is repaired against the final constraints before global routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/balance.tcl
-# against the present tree's skew, hold repair added 7,300 buffers and global routing did not converge, so the
-# baseline layout is routed without timing repair after the tree until the tree meets its skew target
-export TOP_REPAIR_AFTER_TREE ?= 0
+# against the tree's skew, hold repair with both corners loaded added 7,300 buffers and global routing did not
+# converge (run top-p3), so only setup is repaired after the tree, and hold on the routed layout, one mode and one
+# corner at a time
+export TOP_REPAIR_AFTER_TREE ?= setup
 export SKIP_INCREMENTAL_REPAIR ?= 1
 export MIN_CLK_ROUTING_LAYER = M4
 

@@ -23,7 +23,7 @@ TOP_ORFS = $(TOP_ORFS_COMMON) TAP_VIEWS=$(TOP_ABSTRACT)
 TOP_LATE_ORFS = $(TOP_ORFS_COMMON) TAP_VIEWS=$(TOP_VIEWS)
 
 .PHONY: top-views top-synth top-floorplan top-place top-early top-image top-times top-clean
-.PHONY: top-cts top-grt top-route top-final top-handoff
+.PHONY: top-cts top-grt top-route top-final top-eco top-handoff
 
 top-views: $(TOP_ABSTRACT)/dms_tap.lef
 
@@ -90,8 +90,37 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final
 
 top-final: $(TOP_RESULTS)/6_final.gds
 
-top-handoff: top-final
-	$(call handoff_copy,$(TOP_RESULTS),$(TOP_RESULTS),$(CURDIR)/build/dms_top)
+# repairs on the routed database, one mode and one corner a round against the extracted parasitics, then the router
+# on the nets that the rounds touched, and the flow's own fill, finishing and GDS in the variant eco
+TOP_ECO = $(TOP_WORK)/results/asap7/dms_top/eco
+TOP_ECO_LOGS = $(TOP_WORK)/logs/asap7/dms_top/eco
+TOP_ECO_STEPS ?= clock legalize high_setup legalize high_hold legalize low_hold legalize shift_hold legalize route
+
+$(TOP_STAMPS)/eco: $(TOP_RESULTS)/6_final.gds FORCE
+	$(call content_stamp,$(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/6_final.spef flow/dms_top/eco.tcl flow/lib/eco.tcl constraints/dms_top.sdc constraints/dms_top_functional.sdc $(TOP_LIBS))
+
+$(TOP_ECO)/6_final.gds: $(TOP_STAMPS)/eco
+	mkdir -p $(TOP_ECO) $(TOP_ECO_LOGS)
+	in=$(TOP_RESULTS)/5_2_route.odb; \
+	round=0; \
+	for step in $(TOP_ECO_STEPS); do \
+		round=$$((round + 1)); \
+		out=$(TOP_ECO)/5_2_eco_$${round}_$$step.odb; \
+		ECO_STEP=$$step ECO_IN=$$in ECO_OUT=$$out ECO_SDC=$(CURDIR)/constraints/dms_top.sdc \
+			ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_DRC=$(TOP_ECO_LOGS)/5_2_eco_drc.rpt \
+			ECO_FOOTPRINTS=$(TOP_ECO)/footprints.txt TAP_VIEWS=$(TOP_VIEWS) \
+			NUM_CORES=$(TOP_ROUTE_THREADS) FLOW_LIB_DIR=$(CURDIR)/flow/lib \
+			openroad -no_init -no_splash -exit flow/dms_top/eco.tcl > $(TOP_ECO_LOGS)/5_2_eco_$${round}_$$step.log 2>&1 || exit 1; \
+		in=$$out; \
+	done; \
+	cp $$in $(TOP_ECO)/5_2_route.odb
+	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_ECO)/5_1_grt.sdc
+	$(TOP_LATE_ORFS) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+top-eco: $(TOP_ECO)/6_final.gds
+
+top-handoff: top-eco
+	$(call handoff_copy,$(TOP_RESULTS),$(TOP_ECO),$(CURDIR)/build/dms_top)
 
 top-early: top-place
 	signoff run signoff/dms_top.toml --early $(TOP_PLACED)
