@@ -861,9 +861,11 @@ of 0.37 um.
 Top
 ~~~
 
-The die is 338 x 193 um (1.75:1), set by the width of the partition row. The
-four partitions stand in a row along the south edge, each over its own tap
-pins, with 10 um channels between them.
+The die is 354.0 x 202.5 um (1.75:1), set by the width of the partition row
+(run top-p6). The four partitions stand in a row along the south edge, each
+over its own tap pins, with 12 um channels between them. The plan's estimate
+of a 74 x 111 um partition gave 338 x 193 um. The routed partition is
+76.8 x 114.5 um.
 
 .. list-table:: Width
    :header-rows: 1
@@ -872,13 +874,13 @@ pins, with 10 um channels between them.
    * - Item
      - um
    * - Four partitions
-     - 4 x 74 = 296
-   * - Three partition channels
-     - 3 x 10 = 30
+     - 4 x 76.8 = 307.2
+   * - Three partition channels, rounded to sites
+     - 3 x 12.0 = 36.0
    * - West and east margins
-     - 2 x 6 = 12
+     - 2 x 5.4 = 10.8
    * - Die width
-     - 338
+     - 354.0
 
 .. list-table:: Height
    :header-rows: 1
@@ -886,37 +888,41 @@ pins, with 10 um channels between them.
 
    * - Band
      - um
-   * - South margin, tap link pins
+   * - South margin, tap link pins and their buffers
      - 5.4
    * - Partitions
-     - 111
+     - 114.5
    * - Channel between partitions and SRAMs, rounded to rows
-     - 6.2
+     - 12.4
    * - SRAMs
      - 42
-   * - Output band (packer, output registers, register file)
-     - 27.4
+   * - Output band (packer, output registers, configuration registers, register file)
+     - 27.1
    * - North margin, stream pins
      - 1.1
    * - Die height
-     - 193.1
+     - 202.5
 
 Above each partition its four SRAMs (16.72 x 42 um, pins on the west edge on
 M4) form two facing pairs. The west SRAM of each pair is mirrored so that both
 pin edges face a 6 um channel that holds the pair's capture registers. A group
 is 4 x 16.72 + 2 x 6 = 78.9 um wide and is centred over its partition on the
-84 um partition pitch, which leaves 5.1 um between groups. These gaps stay free
-of cells.
+88.8 um partition pitch, which leaves 9.9 um between groups. These gaps, and
+the strips between the outer groups and the core's edges, have no rows, so that
+no cell is placed where only M5 and M7 can leave it to the north or south.
 
-The seam stores, the crossbar and seam matching of each seam sit in the
-partition channel below it. They are estimated at about 390 um2 of cells in the
-1,110 um2 of the channel, which is 35% full. The output packer and the 288
-output registers lie in the north band, with the register file at its west end
-by the AXI4-Lite pins. Each tap's staged and snapshot configuration registers
-are placed at the foot of the north band (8.1 um) over that tap's SRAM group,
-so that the 162 configuration wires of a partition cross only its own group. The clock root cluster is at the die's centre, at the top
-of the middle channel. The pixel buses pass over the SRAMs on M5 to M7, since
-the SRAMs block only M1 to M4.
+The seam stores and the crossbar of each seam sit in the partition channel
+below it, about 390 um2 of cells in 1,370 um2 of the channel (28% to 31% full at the
+floorplan of run top-p6). Seam matching is placed in the channel between the
+partitions and the SRAMs. The output packer and the 288 output registers lie
+in the north band, with the register file at its west end by the AXI4-Lite
+pins. Each tap's staged and snapshot configuration registers are placed at the
+foot of the north band (8.1 um) over that tap's SRAM group, so that the 162
+configuration wires of a partition cross only its own group. The register
+file's and the packer's fences stop 2.7 um short of the west and north edges,
+so that the port buffers stand beside their pins. The clock root cluster is at
+the die's centre, in the top 6 um of the middle channel. The pixel buses pass
+over the SRAMs on M5 to M7, since the SRAMs block only M1 to M4.
 
 .. list-table::
    :header-rows: 1

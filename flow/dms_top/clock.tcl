@@ -29,6 +29,24 @@ foreach inst [$block getInsts] {
     }
 }
 
+# each clock gate stands at the centre of the registers that it clocks, so that its subtree starts among them; the
+# output packer's gates sat together mid-band and their sixteen trunks crossed one row of the band (run top-p4)
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::clock_gate_cell} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $xs] < 2} continue
+    $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
 # enable flops of the glitch-free mux in the row above their AND cells; detailed placement legalizes them there
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach side {hi lo} {

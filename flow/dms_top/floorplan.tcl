@@ -122,6 +122,12 @@ for {set k 0} {$k < 3} {incr k} {
     remove_rows $block {*}$box
 }
 
+# the strips between the core's edges and the outer sram groups lose their rows too: the register file's logic
+# spilled into the west one, where only M5 and M7 could take it north, and global routing overflowed there (run top-p4)
+foreach {x0 x1} [list $core_left $group_start(0) $group_end(3) $core_right] {
+    remove_rows $block {*}[lmap value [list $x0 $sram_bottom $x1 $sram_top] { expr {round($value * $dbu)} }]
+}
+
 # placement regions, matched on instance names without escapes
 # a box that ends between sites lets the legalizer put a cell across its edge, so boxes shrink to whole sites and rows
 proc add_region {block name type box patterns} {
@@ -190,7 +196,7 @@ proc grow_groups {block rounds} {
 # clock root at the die centre, at the top of the middle channel
 set root_left $tap_right(1)
 set root_right $x(2)
-set root_bottom [expr {$tap_top - 10.0}]
+set root_bottom [expr {$tap_top - 6.0}]
 add_region $block clock_root EXCLUSIVE [list $root_left $root_bottom $root_right $tap_top] \
     {{^u_clock_root\.} {^u_reset_sync_hi\.} {^u_reset_sync_lo\.} {^u_reset_control\.}}
 
@@ -213,8 +219,11 @@ for {set k 0} {$k < 4} {incr k} {
         [list [expr {max($group_start($k), $regs_right)}] $band_bottom $group_end($k) $configuration_top] \
         [list "^u_regs\\.g_tap\\\[$k\\\]\\."]
 }
-add_region $block register_file EXCLUSIVE [list $core_left $band_bottom $regs_right $core_top] {{^u_regs\.}}
-add_region $block output_band EXCLUSIVE [list $regs_right $configuration_top $core_right $core_top] {{^u_out_packer\.}}
+# both fences stop short of their edge, so that the port buffers of the axi and stream pins stay beside their pins
+add_region $block register_file EXCLUSIVE [list [expr {$core_left + $::port_rows}] $band_bottom $regs_right $core_top] \
+    {{^u_regs\.}}
+add_region $block output_band EXCLUSIVE [list $regs_right $configuration_top $core_right [expr {$core_top - $::port_rows}]] \
+    {{^u_out_packer\.}}
 
 grow_groups $block 2
 foreach region [$block getRegions] {

@@ -7,7 +7,7 @@ set ::core_margin 1.08
 set ::top_aspect 1.75
 # partitions stand this far above the core edge, leaving rows for the tap port buffers
 set ::tap_offset 4.32
-set ::tap_channel 10.0
+set ::tap_channel 12.0
 # the strip between partitions and srams takes the seam matching, about 430 um2 at each seam
 set ::sram_gap 12.42
 set ::capture_channel 6.0
@@ -15,6 +15,8 @@ set ::output_band 20.0
 set ::register_file_width 40.0
 # height of the foot of the north band that holds each tap's configuration registers over its sram group
 set ::configuration_band 8.1
+# free space left between a fence and its edge's pins
+set ::port_rows 2.7
 
 # supply straps, in um from the core's lower left corner
 # M5 pairs every 2.16 um, so that each 6 um capture channel between srams holds a whole pair
