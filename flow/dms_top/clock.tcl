@@ -29,6 +29,8 @@ foreach inst [$block getInsts] {
     }
 }
 
+upsize_divider
+
 # each clock gate stands at the centre of the registers that it clocks, so that its subtree starts among them; the
 # output packer's gates sat together mid-band and their sixteen trunks crossed one row of the band (run top-p4)
 foreach inst [$block getInsts] {

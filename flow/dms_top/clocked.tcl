@@ -89,6 +89,10 @@ foreach iterm [$leaf getITerms] {
 $buffer setDoNotTouch 1
 puts "[$buffer getName] on [$leaf getName]"
 
+# leaves that the tree builder left long or shared with a branch
+move_branch_sinks
+split_wide_leaves 60.0 20.0
+
 # the new buffers and the moved gates
 detailed_placement
 check_placement -verbose

@@ -41,78 +41,6 @@ if {$kind in {setup hold}} {
     report_worst_slack -min
     write_footprints $::env(ECO_FOOTPRINTS)
 }
-# a leaf of the tree builder's that gathers registers far apart gets a copy of its buffer for each group of
-# registers more than a cluster apart, on the same parent net, so that no register waits behind a long leaf wire
-# (in run top-p4 one leaf of the output registers spanned 216 um with 24 loads, and its slew was 180 ps at SS)
-proc split_wide_leaves {span gap} {
-    set block [ord::get_db_block]
-    set split 0
-    foreach net [$block getNets] {
-        if {![string match clknet_leaf* [$net getName]]} continue
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} continue
-        set places {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lassign [[$iterm getInst] getLocation] x y
-                lappend places [list $x $y $iterm]
-            }
-        }
-        set xs [lmap place $places {lindex $place 0}]
-        set ys [lmap place $places {lindex $place 1}]
-        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        if {$width < $span * 1000} continue
-        set groups {}
-        set group {}
-        set last ""
-        foreach place [lsort -integer -index 0 $places] {
-            if {$last ne "" && [lindex $place 0] - $last > $gap * 1000} {
-                lappend groups $group
-                set group {}
-            }
-            lappend group $place
-            set last [lindex $place 0]
-        }
-        lappend groups $group
-        if {[llength $groups] < 2} continue
-        set buffer [$driver getInst]
-        lassign [$buffer getLocation] driver_x driver_y
-        set input [[$buffer findITerm A] getNet]
-        set master [$buffer getMaster]
-        set nearest [lindex [lsort -integer -index 1 [lmap group $groups {
-            list $group [expr {abs([lindex $group 0 0] - $driver_x)}]
-        }]] 0 0]
-        set index 0
-        foreach group $groups {
-            set x [expr {[tcl::mathop::+ {*}[lmap place $group {lindex $place 0}]] / [llength $group]}]
-            set y [expr {[tcl::mathop::+ {*}[lmap place $group {lindex $place 1}]] / [llength $group]}]
-            if {$group eq $nearest} {
-                $buffer setLocation $x $y
-                continue
-            }
-            set name [$net getName]_part$index
-            set copy [odb::dbInst_create $block $master ${name}_buffer]
-            $copy setLocation $x $y
-            $copy setPlacementStatus PLACED
-            [$copy findITerm A] connect $input
-            set leaf [odb::dbNet_create $block $name]
-            $leaf setSigType CLOCK
-            [$copy findITerm Y] connect $leaf
-            foreach place $group {
-                set iterm [lindex $place 2]
-                $iterm disconnect
-                $iterm connect $leaf
-            }
-            incr index
-        }
-        puts [format "split %s (%d loads over %.0f um) into %d leaves" [$net getName] [llength $places] \
-            [expr {$width / 1000.0}] [llength $groups]]
-        incr split
-    }
-    global_connect
-    puts "split $split wide leaves"
-}
-
 switch $kind {
     setup {
         repair_timing -setup -setup_margin 10 -verbose
@@ -122,10 +50,6 @@ switch $kind {
     }
 }
 switch $step {
-    clock {
-        write_footprints $::env(ECO_FOOTPRINTS)
-        split_wide_leaves 60.0 20.0
-    }
     legalize {
         detailed_placement -max_displacement {200 100}
         check_placement -verbose

@@ -230,3 +230,135 @@ proc merge_root_copies {name} {
         odb::dbNet_destroy $net
     }
 }
+
+# a leaf of the tree builder's that gathers registers far apart gets a copy of its buffer for each group of
+# registers more than a cluster apart, on the same parent net, so that no register waits behind a long leaf wire
+# (in run top-p4 one leaf of the output registers spanned 216 um with 24 loads, and its slew was 180 ps at SS)
+proc split_wide_leaves {span gap} {
+    set block [ord::get_db_block]
+    set split 0
+    foreach net [$block getNets] {
+        if {![string match clknet_leaf* [$net getName]]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set places {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend places [list $x $y $iterm]
+            }
+        }
+        set xs [lmap place $places {lindex $place 0}]
+        set ys [lmap place $places {lindex $place 1}]
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$width < $span * 1000} continue
+        set groups {}
+        set group {}
+        set last ""
+        foreach place [lsort -integer -index 0 $places] {
+            if {$last ne "" && [lindex $place 0] - $last > $gap * 1000} {
+                lappend groups $group
+                set group {}
+            }
+            lappend group $place
+            set last [lindex $place 0]
+        }
+        lappend groups $group
+        if {[llength $groups] < 2} continue
+        set buffer [$driver getInst]
+        lassign [$buffer getLocation] driver_x driver_y
+        set input [[$buffer findITerm A] getNet]
+        set master [$buffer getMaster]
+        set nearest [lindex [lsort -integer -index 1 [lmap group $groups {
+            list $group [expr {abs([lindex $group 0 0] - $driver_x)}]
+        }]] 0 0]
+        set index 0
+        foreach group $groups {
+            set x [expr {[tcl::mathop::+ {*}[lmap place $group {lindex $place 0}]] / [llength $group]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap place $group {lindex $place 1}]] / [llength $group]}]
+            if {$group eq $nearest} {
+                $buffer setLocation $x $y
+                continue
+            }
+            set name [$net getName]_part$index
+            set copy [odb::dbInst_create $block $master ${name}_buffer]
+            $copy setLocation $x $y
+            $copy setPlacementStatus PLACED
+            [$copy findITerm A] connect $input
+            set leaf [odb::dbNet_create $block $name]
+            $leaf setSigType CLOCK
+            [$copy findITerm Y] connect $leaf
+            foreach place $group {
+                set iterm [lindex $place 2]
+                $iterm disconnect
+                $iterm connect $leaf
+            }
+            incr index
+        }
+        puts [format "split %s (%d loads over %.0f um) into %d leaves" [$net getName] [llength $places] \
+            [expr {$width / 1000.0}] [llength $groups]]
+        incr split
+    }
+    global_connect
+    puts "split $split wide leaves"
+}
+
+# the tree builder hangs some registers straight on a branch net that also drives leaf buffers, where a long wire
+# gave 271 ps of clock slew at SS (run top-p6); each such register moves to the leaf of the nearest buffer on it
+proc move_branch_sinks {} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach net [$block getNets] {
+        if {![string match clknet_* [$net getName]] || [string match clknet_leaf* [$net getName]]} continue
+        set buffers {}
+        set registers {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL" && [string match clknet_leaf* [$output getName]]} {
+                    lappend buffers $inst
+                }
+            } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend registers $iterm
+            }
+        }
+        if {![llength $buffers] || ![llength $registers]} continue
+        foreach iterm $registers {
+            lassign [[$iterm getInst] getLocation] x y
+            set best ""
+            foreach buffer $buffers {
+                lassign [$buffer getLocation] bx by
+                set distance [expr {abs($bx - $x) + abs($by - $y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $buffer
+                    set best_distance $distance
+                }
+            }
+            set leaf [[$best findITerm Y] getNet]
+            $iterm disconnect
+            $iterm connect $leaf
+            incr moved
+        }
+    }
+    puts "moved $moved registers from branch nets to leaves"
+}
+
+# clk_cfg starts at the divider, whose x1 flop and x1 inverter took 296 ps at SS with slews of 159 and 223 ps,
+# and clk_cfg reached its registers at 934 ps against 715 (run top-p6), so both are upsized
+proc upsize_divider {} {
+    set db [ord::get_db]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match {u_clock_root.divider$*} [$inst getName]]} continue
+        $inst swapMaster [$db findMaster SDFHx4_ASAP7_75t_L]
+        foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+            set load [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match INVx* [[$load getMaster] getName]]} {
+                $load swapMaster [$db findMaster INVx4_ASAP7_75t_L]
+                puts "[$load getName] after [$inst getName] is now INVx4"
+            }
+        }
+        puts "[$inst getName] is now SDFHx4"
+    }
+}
