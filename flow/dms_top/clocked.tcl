@@ -93,6 +93,29 @@ puts "[$buffer getName] on [$leaf getName]"
 move_branch_sinks
 split_wide_leaves 60.0 20.0
 
+# subtrees below clock gates route at the default rule: the output packer's 32 gated subtrees overlap along one
+# stretch of the north band, and with double spacing one row of it needed 214 tracks for 24 (run top-p6)
+set relaxed 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set pending [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL"} continue
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr relaxed
+        }
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            if {[$iterm isInputSignal] && [is_tree_cell $load] && ![string match ICG* [[$load getMaster] getName]]} {
+                lappend pending [[$load findITerm Y] getNet]
+            }
+        }
+    }
+}
+puts "$relaxed gated clock nets at the default rule"
+
 # the new buffers and the moved gates
 detailed_placement
 check_placement -verbose
