@@ -63,8 +63,11 @@ top-cts: $(TOP_RESULTS)/4_cts.odb
 $(TOP_STAMPS)/grt: $(TOP_RESULTS)/4_cts.odb FORCE
 	$(call content_stamp,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc flow/dms_top/balance.tcl $(TOP_SCRIPTS) flow/dms_top/config.mk constraints/dms_top.sdc $(TOP_LIBS))
 
+# the constraints that global routing writes define clk_cfg ahead of its master clk_core, which the tree creates,
+# and read back they stop at STA-0378; the later stages read the project's own with the tree built instead
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt
 	$(TOP_LATE_ORFS) do-5_1_grt
+	printf 'set ::clock_tree_built 1\nsource %s\n' $(CURDIR)/constraints/dms_top.sdc > $(TOP_RESULTS)/5_1_grt.sdc
 
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 
