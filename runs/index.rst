@@ -143,10 +143,66 @@ global and detailed routing on.
      - n/a
      - n/a
      - n/a
+   * - top-p4
+     - 025e80b
+     - dms_top
+     - placed
+     - -21.4 ps
+     - -65 ps
+     - +11.2 ps (ideal)
+     - n/a
+     - n/a
+     - 52,089
+     - 35,502
+   * - top-p4
+     - 025e80b
+     - dms_top
+     - global route (stopped in its second round of overflow removal)
+     - -183.3 ps
+     - -930 ps
+     - -461.4 ps
+     - 1,264 after 25 passes
+     - n/a
+     - n/a
+     - n/a
+   * - top-p5
+     - 025e80b
+     - dms_top
+     - placed; global route stopped after five passes
+     - -4.2 ps
+     - -6 ps
+     - +6.9 ps (ideal)
+     - 5,979 after 5 passes
+     - n/a
+     - 52,188
+     - 35,756
+   * - top-p6
+     - 025e80b
+     - dms_top
+     - placed
+     - +1.0 ps
+     - 0
+     - +8.5 ps (ideal)
+     - n/a
+     - n/a
+     - 52,155
+     - 35,553
+   * - top-p6
+     - 025e80b
+     - dms_top
+     - global route
+     - -159.1 ps
+     - -601 ps
+     - -399.5 ps
+     - 0
+     - n/a
+     - 52,848
+     - 37,516
 
 Records: the partition's size against its FIFO depth (synthesis_counts.rst),
 the placement of the partition (dms_tap_placement.rst) and of the top
 (dms_top_placement.rst), the partition's clock tree, routing and first sign-off
 (dms_tap_route.rst), the top's clock tree and global routing
-(dms_top_clock.rst), and the testbench runs that
-found the tap-reset faults (bench_tap_reset.rst).
+(dms_top_clock.rst), the top's floorplan, tree and routing fixes of runs
+top-p4 to top-p6 (dms_top_route.rst), and the testbench runs that found the
+tap-reset faults (bench_tap_reset.rst).
