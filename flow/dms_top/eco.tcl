@@ -1,6 +1,7 @@
 source $::env(FLOW_LIB_DIR)/eco.tcl
 source $::env(FLOW_LIB_DIR)/report.tcl
 source $::env(FLOW_LIB_DIR)/floorplan.tcl
+source [file join [file dirname [info script]] tree.tcl]
 
 # a step is a mode and a kind of repair (high_setup, shift_hold) or a plain stage (legalize, route)
 set step $::env(ECO_STEP)
@@ -41,6 +42,59 @@ if {$kind in {setup hold}} {
     report_worst_slack -min
     write_footprints $::env(ECO_FOOTPRINTS)
 }
+# an sram's clock pin takes 25 fF, as much as fifty registers, and on a shared leaf it read up to 149 ps of slew
+# at SS (run top-p6), so each sram gets a copy of its leaf's buffer beside the pin, on the leaf's parent net
+proc drive_sram_clocks {} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+        set pin [$inst findITerm clk]
+        set leaf [$pin getNet]
+        set driver [[$leaf getFirstOutput] getInst]
+        set parent [[$driver findITerm A] getNet]
+        set name [$inst getName]_clk
+        set buffer [odb::dbInst_create $block [$driver getMaster] ${name}_buffer]
+        set box [$pin getBBox]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $parent
+        set net [odb::dbNet_create $block $name]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        $pin disconnect
+        $pin connect $net
+        puts "[$inst getName]/clk now behind [$buffer getName], beside [$driver getName] on [$parent getName]"
+    }
+    global_connect
+}
+
+# the output registers' clock gate takes m_axis_tready, which may come 65% of a period after the clock, and the
+# gate's own clock leads its registers by the subtree below it, so its enable missed setup by 67 ps (run top-p6
+# at global routing); the gate becomes SLVT, whose enable setup is about 25 ps shorter, and a delay ahead of it
+# moves it and its registers to 40 ps after the mean clk_core arrival, within the port registers' window
+proc retime_port_gate {} {
+    set gate [[ord::get_db_block] findInst u_out_packer.u_port_gate.u_icg]
+    set clock_pin [$gate findITerm CLK]
+    set registers [tree_sinks [[$gate findITerm GCLK] getNet]]
+    set target [expr {[mean_clock_arrival clk_core] + 40.0}]
+    set start [late_arrival $clock_pin clk_core]
+    set shift [expr {$target - [mean [lmap pin $registers {late_arrival $pin clk_core}]]}]
+    lassign [$gate getLocation] x y
+    set count 0
+    while {[late_arrival $clock_pin clk_core] - $start < $shift - 10.0 && $count < 8} {
+        insert_buffer -buffer_cell $::clock_delay_cell -net [[$clock_pin getNet] getName] \
+            -load_pins [get_pins u_out_packer.u_port_gate.u_icg/CLK] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name port_gate_clock_delay -net_name port_gate_clock_delay
+        incr count
+    }
+    puts [format "port gate: %d registers, %.1f ps asked, %d delay buffers, %.1f ps later" [llength $registers] $shift \
+        $count [expr {[late_arrival $clock_pin clk_core] - $start}]]
+    $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+}
+
+if {$step eq "high_setup"} {
+    retime_port_gate
+}
 switch $kind {
     setup {
         repair_timing -setup -setup_margin 10 -verbose
@@ -50,6 +104,10 @@ switch $kind {
     }
 }
 switch $step {
+    clock {
+        write_footprints $::env(ECO_FOOTPRINTS)
+        drive_sram_clocks
+    }
     legalize {
         detailed_placement -max_displacement {200 100}
         check_placement -verbose

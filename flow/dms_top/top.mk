@@ -97,7 +97,7 @@ top-final: $(TOP_RESULTS)/6_final.gds
 # on the nets that the rounds touched, and the flow's own fill, finishing and GDS in the variant eco
 TOP_ECO = $(TOP_WORK)/results/asap7/dms_top/eco
 TOP_ECO_LOGS = $(TOP_WORK)/logs/asap7/dms_top/eco
-TOP_ECO_STEPS ?= high_setup legalize high_hold legalize low_hold legalize shift_hold legalize route
+TOP_ECO_STEPS ?= clock legalize high_setup legalize high_hold legalize low_hold legalize shift_hold legalize route
 
 $(TOP_STAMPS)/eco: $(TOP_RESULTS)/6_final.gds FORCE
 	$(call content_stamp,$(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/6_final.spef flow/dms_top/eco.tcl flow/lib/eco.tcl constraints/dms_top.sdc constraints/dms_top_functional.sdc $(TOP_LIBS))
