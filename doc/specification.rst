@@ -1011,6 +1011,14 @@ inputs, ``px_ready``, ``cfg_``) have 35% of the clk_core period. Outputs to top
 registers or SRAM pins (``lb_``, ``px_``, ``stat_``, seam requests) have 40%.
 The crossings between clk_tap and clk_core are bounded to one clk_core period.
 
+In high and low modes the top's constraints make the scan ports and the scan
+inputs (SI) of the top's flops false paths. The mode holds ``scan_en`` low by
+case analysis, and every SE pin is driven from ``scan_en`` through buffers only,
+so no flop samples SI and no scan port reaches a register that uses it. The
+library states each SI check under the condition that SE is high, but the timer
+applies no condition to checks, and the partitions' views keep their scan pins'
+checks whatever ``scan_en`` holds. Shift mode times every scan path.
+
 
 Scan
 ----
