@@ -19,6 +19,8 @@ define handoff_copy
 	cp $(1)/1_2_yosys.v $(3)/synth.v
 	cp $(2)/6_final.odb $(3)/final.odb
 	cp $(2)/6_final.gds $(3)/final.gds
+	cp $(2)/6_final.v $(3)/final.v
+	cp $(2)/6_final.spef $(3)/final.spef
 endef
 
 include flow/dms_tap/tap.mk

@@ -9,8 +9,8 @@ lassign [split $step _] mode kind
 
 # one corner a session: with both loaded, the divided and forwarded clocks took the slow corner's latency
 # at the fast one too, and repair saw hold misses that no sign-off corner has
-if {$kind in {setup hold}} {
-    set corner [expr {$kind eq "setup" ? "slow" : "fast"}]
+if {$kind in {design setup hold}} {
+    set corner [expr {$kind eq "hold" ? "fast" : "slow"}]
     set tag [dict get {slow SS fast FF} $corner]
     set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
     define_corners $corner
@@ -28,7 +28,7 @@ set_thread_count $::env(NUM_CORES)
 
 # repairs of one mode on the extracted parasitics of the routed database; nets that a round adds or splits
 # are short and are timed on their pins alone until the next extraction
-if {$kind in {setup hold}} {
+if {$kind in {design setup hold}} {
     set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}]
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
     set ::env(SIGNOFF_MODE) $mode
@@ -96,6 +96,10 @@ if {$step eq "high_setup"} {
     retime_port_gate
 }
 switch $kind {
+    design {
+        # nets that routing made longer than placement promised reach 560 ps of slew and 90 fF (run top-p6)
+        repair_design -verbose
+    }
     setup {
         repair_timing -setup -setup_margin 10 -verbose
     }
@@ -117,7 +121,7 @@ switch $step {
         detailed_route -output_drc $::env(ECO_DRC) -verbose 1
     }
 }
-if {$kind in {setup hold}} {
+if {$kind in {design setup hold}} {
     report_worst_slack -max
     report_worst_slack -min
 }
