@@ -23,6 +23,24 @@ define handoff_copy
 	cp $(2)/6_final.spef $(3)/final.spef
 endef
 
+# repair rounds on a routed database, one openroad session a step, each reading the previous step's result:
+# $(1) level, $(2) base results, $(3) ECO results, $(4) ECO logs, $(5) steps, $(6) threads, $(7) further environment
+define eco_rounds
+	mkdir -p $(3) $(4)
+	in=$(2)/5_2_route.odb; \
+	round=0; \
+	for step in $(5); do \
+		round=$$((round + 1)); \
+		out=$(3)/5_2_eco_$${round}_$$step.odb; \
+		ECO_STEP=$$step ECO_IN=$$in ECO_OUT=$$out ECO_SDC=$(CURDIR)/constraints/$(1).sdc \
+			ECO_SPEF=$(2)/6_final.spef ECO_DRC=$(4)/5_2_eco_drc.rpt ECO_FOOTPRINTS=$(3)/footprints.txt $(7) \
+			NUM_CORES=$(6) FLOW_LIB_DIR=$(CURDIR)/flow/lib \
+			openroad -no_init -no_splash -exit flow/$(1)/eco.tcl > $(4)/5_2_eco_$${round}_$$step.log 2>&1 || exit 1; \
+		in=$$out; \
+	done; \
+	cp $$in $(3)/5_2_route.odb
+endef
+
 include flow/dms_tap/tap.mk
 include flow/dms_top/top.mk
 -include scripts/checks.mk

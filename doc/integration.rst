@@ -169,7 +169,10 @@ Liberty view for each corner into build/dms_tap, from its routed and
 ECO-repaired layout. The Liberty views are written in the flow's merged mode
 (high-mode periods with ``scan_en`` free), each in a session with one corner
 loaded and from constraints without a driving cell on the clock ports. Views
-for each mode, and the top's views, are not written yet. The top reads the
+for each mode are not written yet. ``make top-handoff`` copies the top's
+synthesized and final netlists, database, GDS and SPEF into build/dms_top; the
+top's constraints are constraints/dms_top.sdc with
+constraints/dms_top_functional.sdc in high and low modes. The top reads the
 partition through these views from its clock tree on, and through abstract
 views of the partition's placed database before that.
 
@@ -201,8 +204,10 @@ The SRAMs are the kit's ``fakeram_256x64`` and are not part of the views.
 What is not signed off
 ----------------------
 
-No level is signed off yet. The partition is routed and has been judged by
-sign-off in all three modes, and the top is not routed. Sign-off covers the function on RTL and netlists, equivalence, clock-domain
+The partition is signed off in all three modes (run tap-r4). The top is routed
+and has a GDS, and its sign-off run before the ECO stage failed on slack, clock
+slew and port skew, electrical rules and IR drop (run top-p6), so the design
+as a whole is not signed off. Sign-off covers the function on RTL and netlists, equivalence, clock-domain
 crossings, setup and hold in every mode at SS and FF with extracted parasitics
 and 5% OCV, port budgets, electrical rules, the power grid with static IR drop,
 DRC and LVS. The following are not covered and remain with the chip team:

@@ -863,7 +863,9 @@ Top
 
 The die is 354.0 x 202.5 um (1.75:1), set by the width of the partition row
 (run top-p6). The four partitions stand in a row along the south edge, each
-over its own tap pins, with 12 um channels between them. The plan's estimate
+over its own tap pins, with channels of at most 12 um between them. The flow
+asks for 11.8 um, because the partitions land on the placement grid: run top-p6
+asked for 12.0 um and got 12.06, 11.92 and 12.06 um. The plan's estimate
 of a 74 x 111 um partition gave 338 x 193 um. The routed partition is
 76.8 x 114.5 um.
 
@@ -875,8 +877,8 @@ of a 74 x 111 um partition gave 338 x 193 um. The routed partition is
      - um
    * - Four partitions
      - 4 x 76.8 = 307.2
-   * - Three partition channels, rounded to sites
-     - 3 x 12.0 = 36.0
+   * - Three partition channels, on the placement grid (run top-p6)
+     - 12.06 + 11.92 + 12.06 = 36.0
    * - West and east margins
      - 2 x 5.4 = 10.8
    * - Die width

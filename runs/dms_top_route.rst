@@ -133,3 +133,133 @@ output packer's 32 clock gates each clock one pair of an output lane for one
 tap, so sixteen gated subtrees overlap on each half of the band, and their nets
 carried the tree's double spacing. Nets below clock gates now route at the
 default rule (424 nets).
+
+Constraints, second look
+------------------------
+
+Hold at FF in high mode on the globally routed top read 3,174 misses, 2,180
+of them at the SI pins of the top's flops: chain neighbours on different gated
+subtrees. The library states each SI check under SE high, but OpenSTA applies
+no condition to checks, not even with case analysis on SE itself. Since
+``scan_en`` is held low in high and low modes, constraints/dms_top_functional.sdc
+makes the SI pins false paths there, with its reason. Shift mode times them.
+
+The output registers' clock gate takes ``m_axis_tready``, whose input budget
+leaves 35% of the period, and its own clock leads its registers by the subtree
+below it, so its enable missed setup by 67 ps. The ECO stage puts a delay
+buffer ahead of the gate, which moves the gate and its 292 registers to about
+40 ps past the mean clk_core arrival, still inside the port registers' window,
+and makes the gate SLVT (about 25 ps less enable setup).
+
+Global and detailed routing
+---------------------------
+
+With gated subtrees at the default rule, global routing of run top-p6
+converged after 20 passes without overflow (21.5 minutes on 4 threads)::
+
+    Total          3978786       1160206           29.16%             0 /  0 /  0
+
+Detailed routing ended with no violation after 45 minutes on 8 threads, with a
+peak of 19.2 GB::
+
+    [INFO DRT-0267] cpu time = 05:28:30, elapsed time = 00:45:21, memory = 2119.70 (MB), peak = 19247.79 (MB)
+
+The flow's report on the extracted layout read -1,336 ps of setup at SS. Nets
+that routing made longer than their placement estimate reached 560 ps of slew
+and 90 fF, among them the scan enable and the write selects of one seam store
+in the middle channel. The ECO stage therefore starts with a repair_design
+round on the extracted parasitics (235 slew and 23 capacitance misses, 187
+buffers), then repairs setup in high mode and hold in each mode, one mode and
+one corner a session.
+
+Sign-off before the ECO stage
+-----------------------------
+
+``signoff run signoff/dms_top.toml`` on the routed layout of run top-p6, before
+the ECO stage, took 40 minutes on 6 cores::
+
+    SIGNOFF FAIL dms_top (not signed off): 22 passed; failed: structure, crossings, ir, slack, clocks, electrical, constrained, record
+
+LVS, DRC, equivalence, the power grid's structure, routing, the bench (8.000
+Gpx/s), coverage (99.2% and 99.1%), mutants (96.7% and 95%), gate-level
+simulation and the levels check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause, and what follows
+   * - slack
+     - setup -1,336 ps (high SS), hold -287 ps (shift SS)
+     - slews of routed nets and the tree's skew; the ECO stage
+   * - electrical
+     - 1,734 pins over 320 ps of slew, 22 over the capacitance limit
+     - nets lengthened by routing; the ECO stage's repair_design round
+   * - clocks
+     - clock slew 129.5 ps at TT (limit 60) at 58 pins; stream registers
+       59.4 ps from the mean (limit 50)
+     - leaves behind clock gates; not analysed yet
+   * - ir
+     - VSS 6.1% (limit 2%), VDD passes
+     - not analysed yet
+   * - structure
+     - four constant response bits and eleven unread AXI4-Lite inputs
+     - listed under [[allow]] with their reasons; passes since
+   * - crossings
+     - 53 unlisted crossings in high mode, 54 in low
+     - listed as [[crossing]] entries; passes since
+   * - constrained
+     - chain hops between the mux's clk_hi and clk_lo flops had no bound
+     - bounded in constraints/dms_top_functional.sdc
+   * - record
+     - no row in runs/signoff.csv
+     - a full run is to be recorded
+
+The own checks on this layout: SLVT 6.3% of 37,116 standard cells passes, and
+the scan shift simulation pushes a pattern through all 40 chains (35,499
+flops) of the final netlists without a mismatch. The top's utilization check
+fails on its channels: the partitions land on the placement grid, and 12.0 um
+became 12.06, 11.92 and 12.06 um, so the flow now asks for 11.8 um.
+
+The clock report on the extracted layout shows what the M5 estimate hid::
+
+    clk_core: insertion 265.2 to 844.0 ps (600 +- 50), skew 578.8 ps (limit 100)
+    clk_cfg: insertion 715.0 to 899.2 ps (715 +- 50), skew 184.1 ps (limit 100)
+    clk_tap0: insertion 1022.9 to 1052.8 ps (600 +- 40), skew 29.9 ps (limit 80)
+    clk_tap3: insertion 938.7 to 968.6 ps (600 +- 40), skew 29.9 ps (limit 80)
+
+The tap clocks of the outer partitions run from the clock root at the die's
+centre to the partitions' south edges and back, and once routed they arrive
+about 400 ps later than at global routing. The tree's trunks need layers and
+buffers of their own before the next routing.
+
+ECO stage
+---------
+
+``make top-eco`` ran its rounds on the extracted layout, one mode and one
+corner a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Result
+   * - SRAM clock pins
+     - 16 buffers beside the pins
+   * - repair_design, high, SS
+     - 235 slew and 23 capacitance misses, 187 buffers in 226 nets
+   * - setup, high, SS
+     - the port gate 33.8 ps later; 648 endpoints, left at -167.9 ps on 25
+       (one seam store's write selects)
+   * - hold, high, FF
+     - 1,462 endpoints, 5,564 buffers, repaired to the 8 ps margin
+   * - hold, low, FF
+     - none left after the high round
+   * - hold, shift, FF
+     - 514 endpoints (the partitions' scan inputs among them), 4,054 buffers
+
+Legalization then unrouted 9,372 touched nets, and the detailed router was
+still in its first pass after 40 minutes (61,108 violations at 70%) when the
+records were written. Guides made of each net's pin box suit a few hundred
+nets, not nine thousand; the next attempt needs guides from global routing.

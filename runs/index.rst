@@ -198,6 +198,17 @@ global and detailed routing on.
      - n/a
      - 52,848
      - 37,516
+   * - top-p6
+     - 025e80b
+     - dms_top
+     - routed, GDS, sign-off (all modes), before ECO: SIGNOFF FAIL
+     - -1,336 ps (high SS)
+     - -197,800 ps
+     - -287.4 ps (shift SS)
+     - 0
+     - 0
+     - n/a
+     - 37,496
 
 Records: the partition's size against its FIFO depth (synthesis_counts.rst),
 the placement of the partition (dms_tap_placement.rst) and of the top

@@ -76,20 +76,7 @@ $(TAP_STAMPS)/eco: $(TAP_RESULTS)/6_final.gds FORCE
 	$(call content_stamp,$(TAP_RESULTS)/5_2_route.odb $(TAP_RESULTS)/6_final.spef flow/dms_tap/eco.tcl flow/lib/eco.tcl constraints/dms_tap.sdc)
 
 $(TAP_ECO)/6_final.gds: $(TAP_STAMPS)/eco
-	mkdir -p $(TAP_ECO) $(TAP_ECO_LOGS)
-	in=$(TAP_RESULTS)/5_2_route.odb; \
-	round=0; \
-	for step in $(TAP_ECO_STEPS); do \
-		round=$$((round + 1)); \
-		out=$(TAP_ECO)/5_2_eco_$${round}_$$step.odb; \
-		ECO_STEP=$$step ECO_IN=$$in ECO_OUT=$$out ECO_SDC=$(CURDIR)/constraints/dms_tap.sdc \
-			ECO_SPEF=$(TAP_RESULTS)/6_final.spef ECO_DRC=$(TAP_ECO_LOGS)/5_2_eco_drc.rpt \
-			ECO_FOOTPRINTS=$(TAP_ECO)/footprints.txt \
-			NUM_CORES=$(TAP_ROUTE_THREADS) FLOW_LIB_DIR=$(CURDIR)/flow/lib \
-			openroad -no_init -no_splash -exit flow/dms_tap/eco.tcl > $(TAP_ECO_LOGS)/5_2_eco_$${round}_$$step.log 2>&1 || exit 1; \
-		in=$$out; \
-	done; \
-	cp $$in $(TAP_ECO)/5_2_route.odb
+	$(call eco_rounds,dms_tap,$(TAP_RESULTS),$(TAP_ECO),$(TAP_ECO_LOGS),$(TAP_ECO_STEPS),$(TAP_ROUTE_THREADS),)
 	cp $(TAP_RESULTS)/5_1_grt.sdc $(TAP_ECO)/5_1_grt.sdc
 	$(TAP_ORFS) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 

@@ -103,20 +103,7 @@ $(TOP_STAMPS)/eco: $(TOP_RESULTS)/6_final.gds FORCE
 	$(call content_stamp,$(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/6_final.spef flow/dms_top/eco.tcl flow/lib/eco.tcl constraints/dms_top.sdc constraints/dms_top_functional.sdc $(TOP_LIBS))
 
 $(TOP_ECO)/6_final.gds: $(TOP_STAMPS)/eco
-	mkdir -p $(TOP_ECO) $(TOP_ECO_LOGS)
-	in=$(TOP_RESULTS)/5_2_route.odb; \
-	round=0; \
-	for step in $(TOP_ECO_STEPS); do \
-		round=$$((round + 1)); \
-		out=$(TOP_ECO)/5_2_eco_$${round}_$$step.odb; \
-		ECO_STEP=$$step ECO_IN=$$in ECO_OUT=$$out ECO_SDC=$(CURDIR)/constraints/dms_top.sdc \
-			ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_DRC=$(TOP_ECO_LOGS)/5_2_eco_drc.rpt \
-			ECO_FOOTPRINTS=$(TOP_ECO)/footprints.txt TAP_VIEWS=$(TOP_VIEWS) \
-			NUM_CORES=$(TOP_ROUTE_THREADS) FLOW_LIB_DIR=$(CURDIR)/flow/lib \
-			openroad -no_init -no_splash -exit flow/dms_top/eco.tcl > $(TOP_ECO_LOGS)/5_2_eco_$${round}_$$step.log 2>&1 || exit 1; \
-		in=$$out; \
-	done; \
-	cp $$in $(TOP_ECO)/5_2_route.odb
+	$(call eco_rounds,dms_top,$(TOP_RESULTS),$(TOP_ECO),$(TOP_ECO_LOGS),$(TOP_ECO_STEPS),$(TOP_ROUTE_THREADS),TAP_VIEWS=$(TOP_VIEWS))
 	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_ECO)/5_1_grt.sdc
 	$(TOP_LATE_ORFS) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 

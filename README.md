@@ -6,55 +6,72 @@ edge-directed 5x5 demosaic and sends one 288-bit AXI4-Stream of eight RGB pixels
 (SS, 0.63 V, 100 C) as one top level, `dms_top`, holding four copies of one hardened partition, `dms_tap`, and sixteen 256x64 line-buffer SRAMs,
 and it runs in three modes on one layout: `high` (1.0 GHz core), `low` (800 MHz) and `shift` (scan).
 
-![dms_tap routed](runs/dms_tap_routed.png)
+![dms_top routed](runs/dms_top_routed.png)
 
-The picture is the routed partition of run tap-r4 (`make tap-picture`), with its horizontal M6 supply straps. The top is placed but not
-routed; its placed picture of run top-p2 is runs/dms_top_placed.png.
+The picture is the routed top of run top-p6 before its ECO stage (flow/lib/image.tcl, as `make top-picture` draws it), with the four
+partitions along the south edge, the SRAM groups over them and the M7 supply straps. The routed partition of run tap-r4 is
+runs/dms_tap_routed.png.
 
 ## Status
 
 The partition `dms_tap` is signed off: `signoff run signoff/dms_tap.toml` gave SIGNOFF PASS in the modes high, low and shift on the routed
-and ECO-repaired layout of run tap-r4. The top `dms_top` is not signed off. It is placed and has a clock tree, but its global routing has not
-converged, so the top has no routed layout, no GDS and no sign-off run, and the design as a whole is not signed off. The figures below name
-their runs, which are listed with their commits in runs/index.rst; the text describes commit `HEAD` of this landing.
+and ECO-repaired layout of run tap-r4. The top `dms_top` is routed and has a GDS, but it is not signed off. Run top-p6 routed it without
+overflow or DRC markers, and `signoff run signoff/dms_top.toml` on that layout, before the ECO stage, gave SIGNOFF FAIL: LVS, DRC,
+equivalence, bench, coverage, mutants, gate-level simulation and the levels check pass, and slack, clocks, electrical rules, IR drop and
+the record fail (signoff/pending lists each with its figure). The ECO stage that repairs slew, setup and hold on the routed top
+(`make top-eco`) ran its repair rounds, but its detailed routing of the 9,372 touched nets had not finished when this landing was made, so
+no figure below comes from it. The design as a whole is not signed off. The figures below name their runs, which are listed in
+runs/index.rst; the text describes commit `HEAD` of this landing.
 
 RTL freeze is declared at commit 025e80b. Every later RTL change names its reason from a report, a review row or a failing test.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
-| 8 Gpx/s sustained in high mode (`bench_gpx_per_s` >= 8.0) | 8.000 | `make bench`, commit 025e80b |
-| Testbench on the RTL, 12 runs, the rate switch among them | 12 of 12 pass | `make bench`, commit 025e80b |
+| 8 Gpx/s sustained in high mode (`bench_gpx_per_s` >= 8.0) | 8.000 | sign-off bench, top-p6 |
+| Testbench on the RTL, 12 runs, the rate switch among them | 12 of 12 pass | sign-off bench, top-p6 |
 | Coverage, lines and branches >= 90% | top 99.2% and 99.1%, partition 98.6% and 98.6% | sign-off coverage, commit 025e80b and tap-r4 |
-| Mutants caught >= 85% of 30, >= 70% of 20 in control | top 93.3% and 95%, partition 93.3% and 85% | sign-off mutants, commit 025e80b and tap-r4 |
+| Mutants caught >= 85% of 30, >= 70% of 20 in control | top 96.7% and 95%, partition 93.3% and 85% | sign-off mutants, top-p6 and tap-r4 |
 | Partition about 25,000 cells | 30,910 synthesized (FIFO depth 14), 33,493 placed after routing and ECO | tap-r4 |
-| Top about 16,000 cells of its own | 31,647 synthesized, 36,022 placed with partitions and SRAMs | top-p3 |
-| Setup at SS with OCV, every mode | partition +12.2 ps (high); top not routed (-37.6 ps placed) | tap-r4, top-p3 |
-| Hold at FF, every mode | partition +7.5 ps (high and low), +3.1 ps (shift); top not routed | tap-r4 |
+| Top about 16,000 cells of its own | 32,344 synthesized (30,672 logic), 37,496 placed and routed | top-p6 |
+| Setup at SS with OCV, every mode | partition +12.2 ps (high); top -1,336 ps (high), -1,094 ps (low), +85 ps (shift), **not met** | tap-r4, top-p6 before ECO |
+| Hold at every corner, every mode | partition +3.1 ps (shift FF); top -287 ps (shift SS), -223 ps (high SS), **not met** | tap-r4, top-p6 before ECO |
 | Partition utilization 58%, aspect 1:1.5 | 62.7% after routing, **not met** (56.9% placed); 1:1.505 | tap-r4, `make check-util-tap` |
-| Top aspect about 1.75:1, channels at most 12 um | 1.749:1, 9.9 to 10.0 um between partitions | top-p2 |
-| SLVT at most 25% of cells per level | partition 6.3%, top 5.2% (placed) | tap-r4, top-p3 |
-| clk_core insertion 600 ps through the mux, skew 100 ps over both levels | partition registers 601.9 to 622.4 ps, top registers 553.9 to 709.5 ps, **not met** | top-p3 clock tree |
-| clk_cfg insertion 715 ps | 845.2 ps mean, **not met** | top-p3 clock tree |
-| Tap clock insertion 600 ps, skew 80 ps | 588.3 to 636.0 ps at the partitions, **not met** for taps 0 and 3 | top-p3 clock tree |
-| Clock slew within the SDC's limit | partition 26.5 ps at TT (limit 60) | tap-r4 sign-off |
-| Static IR drop, 1% in the partition, 2% at the top | partition 0.46% (VDD), 0.43% (VSS); top not run | tap-r4 sign-off |
-| DRC, LVS | partition passes both; top not run | tap-r4 sign-off |
+| Top aspect about 1.75:1, channels at most 12 um | 1.748:1; 12.06, 11.92 and 12.06 um between partitions, **not met** (the flow now asks 11.8) | top-p6, `make check-util-top` |
+| SLVT at most 25% of cells per level | partition 6.3%, top 6.3% (routed, before ECO) | tap-r4, top-p6, `make check-slvt` |
+| clk_core insertion 600 ps through the mux, skew 100 ps over both levels | 265.2 to 844.0 ps over both levels once routed (skew 578.8 ps; 532.3 to 681.2 ps at the top's registers at global routing), **not met** | top-p6 before ECO, `make check-clocks` |
+| clk_cfg insertion 715 ps | 715.0 to 899.2 ps once routed (skew 184.1 ps), **not met** | top-p6 before ECO, `make check-clocks` |
+| Tap clock insertion 600 ps, skew 80 ps | 1,022.9, 619.4, 602.9 and 938.7 ps at the earliest register of taps 0 to 3 once routed, skew 29.9 ps each, **not met** for taps 0, 1 and 3 | top-p6 before ECO, `make check-clocks` |
+| Clock slew within the SDC's limit (60 ps at TT) | partition 26.5 ps; top 129.5 ps at 58 of 8,827 pins, **not met** | tap-r4, top-p6 before ECO |
+| Port registers within 5% of the period of the mean arrival | top stream registers up to 59.4 ps from the mean at SS (limit 50), **not met** | top-p6 before ECO |
+| Static IR drop, 1% in the partition, 2% at the top | partition 0.46% (VDD); top VSS 6.1%, **not met** | tap-r4, top-p6 before ECO |
+| DRC, LVS | partition and top pass both | tap-r4, top-p6 before ECO |
 
 ## Open items
 
-- The top's clock tree misses its skew and clk_cfg targets, and global routing after 7,300 hold buffers did not converge
-  (runs/dms_top_clock.rst). A baseline without timing repair after the tree was stopped after 75 minutes of overflow removal at the
-  seam-matching strip. The top therefore has no routing, GDS or sign-off run, and `make signoff` fails at the top.
+- The top's timing and electrical rules. Before the ECO stage the top misses setup by up to 1,336 ps (a seam store's scan enable and
+  write selects in the middle channel reached 2.5 ns of slew once routed), hold by up to 287 ps, and the slew limit at 1,734 pins. The
+  ECO stage's repair rounds on the extracted layout brought setup in high mode to -168 ps and hold to its margin in each mode with about
+  9,800 buffers, and its detailed routing of the touched nets is the next step (runs/dms_top_route.rst).
+- The top's clock tree. At global routing, with clock wires estimated as M5, clk_core spread over 149 ps and the tap clocks came within
+  43 ps of their target. Extracted after detailed routing, clk_core spans 265.2 to 844.0 ps over both levels, clk_cfg 715.0 to 899.2 ps,
+  and the tap clocks of taps 0 and 3, which run from the clock root at the die's centre to the south edge, reach their registers at 1,023
+  and 939 ps. 58 register clock pins exceed 60 ps of slew at TT, and the stream registers spread 9 ps past the port window. The tree's
+  long trunks need their own layers and buffering before the next routing.
+- Static IR drop on the top's VSS is 6.1% against 2%, at a clock buffer by the partitions' north edge (241.4, 121.0); VDD passes. The
+  cause has not been analysed.
+- No sign-off run of the top is recorded in runs/signoff.csv.
 - The partition's utilization after routing is 62.7% against 58%: the core was sized for 6% growth after placement, and the clock tree, hold
   repair and ECO added 10%. Sizing the core for that growth moves the partition's outline and the top's floorplan.
 - The top's scan chains hold up to 1,317 flops against the plan's 1,000, because the top has 8,827 scan flops and eight chains.
-- The glitch-free mux's enable flops are placed beside their AND cells by flow/dms_top/clock.tcl, but their timing without case analysis
-  (`make check-mux`) has not run on a top with a clock tree.
 - The partition's views are written in the flow's merged mode (high-mode periods, `scan_en` free) for each corner; views for each mode are not
   written yet.
-- Mutants that survive: in the top's draw, seam 0's `right_started` stuck at 1 in `dms_seam_xbar`, `dms_seam_sums` not cleared by `rst_n`, and
-  bit 0 of `remaining` inverted in the column select of `dms_tap_window`; in the partition's draw, bit 11 of `u_gain.tag3` stuck at 0, the second
-  stage of the overflow synchronizer inverted, and the framer's reset stuck inactive in the line-buffer read enable. None has a better test yet.
+- Mutants that survive: two in the top's draw look equivalent on reading the RTL: bit 0 of `remaining` in the window's
+  column select only differs for five-column loads, which never have fewer than two columns left, and the sums of `dms_seam_sums` are
+  cleared at every frame start, so their `rst_n` term changes nothing. Five survive in the partition's draw: the framer's `padding` term in `take_word`
+  and the framer's reset in the line-buffer read enable cannot change an output that the specification defines, the inverted second stage
+  of the overflow synchronizer only differs before the first reset, `gain_adjust` loaded every cycle differs only when the front pipeline
+  stalls between loading and applying a frame's values while the correction changes, and bit 11 of `u_gain.tag3` needs a frame of more than
+  2,048 lines, beyond the bench's time budget. These readings are not proved; none of the seven has a test that kills it.
 - signoff/pending lists each miss with its figure.
 
 ## Layout
