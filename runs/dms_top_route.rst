@@ -180,7 +180,9 @@ the ECO stage, took 40 minutes on 6 cores::
 
     SIGNOFF FAIL dms_top (not signed off): 22 passed; failed: structure, crossings, ir, slack, clocks, electrical, constrained, record
 
-LVS, DRC, equivalence, the power grid's structure, routing, the bench (8.000
+A later run of ``--only structure,crossings,constrained`` on the same layout
+passed all three with the entries and constraints described below. LVS, DRC,
+equivalence, the power grid's structure, routing, the bench (8.000
 Gpx/s), coverage (99.2% and 99.1%), mutants (96.7% and 95%), gate-level
 simulation and the levels check passed.
 
@@ -211,7 +213,7 @@ simulation and the levels check passed.
      - listed as [[crossing]] entries; passes since
    * - constrained
      - chain hops between the mux's clk_hi and clk_lo flops had no bound
-     - bounded in constraints/dms_top_functional.sdc
+     - bounded in constraints/dms_top_functional.sdc; passes since
    * - record
      - no row in runs/signoff.csv
      - a full run is to be recorded
@@ -259,7 +261,12 @@ corner a session:
    * - hold, shift, FF
      - 514 endpoints (the partitions' scan inputs among them), 4,054 buffers
 
-Legalization then unrouted 9,372 touched nets, and the detailed router was
-still in its first pass after 40 minutes (61,108 violations at 70%) when the
-records were written. Guides made of each net's pin box suit a few hundred
-nets, not nine thousand; the next attempt needs guides from global routing.
+Legalization then unrouted 9,372 touched nets. The detailed router reached
+70% of its first pass with 61,108 violations and stopped after 17 minutes::
+
+    [ERROR DRT-1231] Pin u_out_packer.g_tap\[3\].g_entry\[0\].g_pair\[1\].pixels\[48\]$_DFF_P_/D does not have access point
+
+so the ECO stage has no routed result. Guides made of each net's pin box suit
+a few hundred nets, not nine thousand, and the pins that lose their access
+points need their nets' wires removed too; the next attempt needs guides from
+global routing.

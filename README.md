@@ -16,11 +16,12 @@ runs/dms_tap_routed.png.
 
 The partition `dms_tap` is signed off: `signoff run signoff/dms_tap.toml` gave SIGNOFF PASS in the modes high, low and shift on the routed
 and ECO-repaired layout of run tap-r4. The top `dms_top` is routed and has a GDS, but it is not signed off. Run top-p6 routed it without
-overflow or DRC markers, and `signoff run signoff/dms_top.toml` on that layout, before the ECO stage, gave SIGNOFF FAIL: LVS, DRC,
-equivalence, bench, coverage, mutants, gate-level simulation and the levels check pass, and slack, clocks, electrical rules, IR drop and
-the record fail (signoff/pending lists each with its figure). The ECO stage that repairs slew, setup and hold on the routed top
-(`make top-eco`) ran its repair rounds, but its detailed routing of the 9,372 touched nets had not finished when this landing was made, so
-no figure below comes from it. The design as a whole is not signed off. The figures below name their runs, which are listed in
+overflow or router violations, and `signoff run signoff/dms_top.toml` on that layout, before the ECO stage, gave SIGNOFF FAIL: LVS, DRC,
+equivalence, bench, coverage, mutants, gate-level simulation and the levels check pass, and slack, clocks, electrical rules, IR drop,
+structure, crossings, constrained and the record fail (signoff/pending lists each with its figure). The structure, crossings and constrained checks failed on that run and
+pass on the same layout with this commit's configuration and constraints (`--only structure,crossings,constrained`). The ECO stage that repairs slew, setup and hold on the routed top
+(`make top-eco`) ran its repair rounds, but its detailed routing of the 9,372 touched nets stopped after 17 minutes at a pin without an
+access point (DRT-1231), so `make top-eco` and `make signoff` fail there and no figure below comes from the ECO stage. The design as a whole is not signed off. The figures below name their runs, which are listed in
 runs/index.rst; the text describes commit `HEAD` of this landing.
 
 RTL freeze is declared at commit 025e80b. Every later RTL change names its reason from a report, a review row or a failing test.
@@ -51,7 +52,8 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 - The top's timing and electrical rules. Before the ECO stage the top misses setup by up to 1,336 ps (a seam store's scan enable and
   write selects in the middle channel reached 2.5 ns of slew once routed), hold by up to 287 ps, and the slew limit at 1,734 pins. The
   ECO stage's repair rounds on the extracted layout brought setup in high mode to -168 ps and hold to its margin in each mode with about
-  9,800 buffers, and its detailed routing of the touched nets is the next step (runs/dms_top_route.rst).
+  9,800 buffers, but its detailed routing of the touched nets, guided only by each net's pin box, stopped at DRT-1231 (runs/dms_top_route.rst).
+  Flat timing across both levels (`make check-flat`) reads -1,348 ps of setup and -446 ps of hold at SS in high mode on that layout.
 - The top's clock tree. At global routing, with clock wires estimated as M5, clk_core spread over 149 ps and the tap clocks came within
   43 ps of their target. Extracted after detailed routing, clk_core spans 265.2 to 844.0 ps over both levels, clk_cfg 715.0 to 899.2 ps,
   and the tap clocks of taps 0 and 3, which run from the clock root at the die's centre to the south edge, reach their registers at 1,023
