@@ -180,10 +180,11 @@ are sign-off checks or the project's own scripts.
        the AND cells' at 89.6 and 89.5 ps. A timing run without that case
        analysis checks the enable setup and hold at both AND cells at SS and
        FF. On the placed top it read 311 ps of setup slack at SS and 49 ps of
-       hold slack at FF, with ideal clocks. It has not run on a top with a
-       clock tree (open).
-     - ``make check-mux`` (scripts/mux_enable_sta.tcl), at SS and FF; to be
-       rerun on the routed top
+       hold slack at FF, with ideal clocks. On the routed top of run top-p6,
+       extracted and before its ECO stage, it read at least 279.6 ps of setup
+       slack at SS and 62.0 ps of hold slack at FF in high and low modes.
+     - ``make check-mux`` (scripts/mux_enable_sta.tcl), at SS and FF, on the
+       routed top
    * - 17
      - ``rst_n`` cleared only the read side of the ingress FIFOs. With both
        pointers at 25, a pulse of ``rst_n`` alone sets the read pointer to 0,

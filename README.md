@@ -42,6 +42,7 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 | clk_core insertion 600 ps through the mux, skew 100 ps over both levels | 265.2 to 844.0 ps over both levels once routed (skew 578.8 ps; 532.3 to 681.2 ps at the top's registers at global routing), **not met** | top-p6 before ECO, `make check-clocks` |
 | clk_cfg insertion 715 ps | 715.0 to 899.2 ps once routed (skew 184.1 ps), **not met** | top-p6 before ECO, `make check-clocks` |
 | Tap clock insertion 600 ps, skew 80 ps | 1,022.9, 619.4, 602.9 and 938.7 ps at the earliest register of taps 0 to 3 once routed, skew 29.9 ps each, **not met** for taps 0, 1 and 3 | top-p6 before ECO, `make check-clocks` |
+| Glitch-free mux enables timed without case analysis | setup 279.6 ps at SS, hold 62.0 ps at FF (passes) | top-p6 before ECO, `make check-mux` |
 | Clock slew within the SDC's limit (60 ps at TT) | partition 26.5 ps; top 129.5 ps at 58 of 8,827 pins, **not met** | tap-r4, top-p6 before ECO |
 | Port registers within 5% of the period of the mean arrival | top stream registers up to 59.4 ps from the mean at SS (limit 50), **not met** | top-p6 before ECO |
 | Static IR drop, 1% in the partition, 2% at the top | partition 0.46% (VDD); top VSS 6.1%, **not met** | tap-r4, top-p6 before ECO |
