@@ -204,7 +204,9 @@ simulation and the levels check passed.
      - leaves behind clock gates; not analysed yet
    * - ir
      - VSS 6.1% (limit 2%), VDD passes
-     - not analysed yet
+     - the drop lies in the strip between the partitions and the SRAMs
+       (y 120 to 140 um, up to 43 mV over tap 2) while VDD there stays within
+       3 mV, so VSS is fed worse than VDD in that strip; not traced further
    * - structure
      - four constant response bits and eleven unread AXI4-Lite inputs
      - listed under [[allow]] with their reasons; passes since
@@ -217,6 +219,15 @@ simulation and the levels check passed.
    * - record
      - no row in runs/signoff.csv
      - a full run is to be recorded
+
+With the configuration and constraints of the landing, ``signoff run
+signoff/dms_top.toml --record`` on the same layout took 36 minutes on 8 cores
+and recorded its figures in runs/signoff.csv::
+
+    SIGNOFF FAIL dms_top (not signed off): 25 passed; failed: record; open: ir, slack, clocks, electrical
+
+The record item failed only because its pending row was still listed; that row
+is removed, so the pending list covers every failing check.
 
 The own checks on this layout: SLVT 6.3% of 37,116 standard cells passes, and
 the scan shift simulation pushes a pattern through all 40 chains (35,499

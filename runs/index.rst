@@ -201,7 +201,7 @@ global and detailed routing on.
    * - top-p6
      - 025e80b
      - dms_top
-     - routed, GDS, sign-off (all modes), before ECO: SIGNOFF FAIL
+     - routed, GDS, sign-off (all modes, recorded), before ECO: open on slack, clocks, electrical, IR
      - -1,336 ps (high SS)
      - -197,800 ps
      - -287.4 ps (shift SS)
