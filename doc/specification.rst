@@ -456,7 +456,10 @@ as toggles so that each lasts one core cycle. Gain, offset and phase are
 written into staged registers, and ``UPDATE`` copies them into a snapshot that
 each tap loads at its next frame start, so a tap never runs a frame with a mix
 of old and new values. Each tap's high-water mark and sticky error flags are
-readable, and the flags drive ``irq``. The register map and the rules of
+readable, and the flags drive ``irq``. The high-water mark is read through a
+clk_core register beside the tap's configuration registers, because its read
+path from the partition's pin to the read data register missed setup by 137 ps
+at SS (run top-p6). The register map and the rules of
 ``UPDATE`` are given in the Elkora-DMS interface, section Register map.
 
 
@@ -960,7 +963,10 @@ The partition's standard-cell rails on M1 and M2 are strapped on M5 and M6,
 and its supply pins are its M6 straps. The top has the same rails and straps
 over its own cells, and M7 straps over the whole die, which are its supply pins.
 The partitions' M6 pins join the M7 straps above them, and the SRAMs' M4 supply
-stripes join the M5 straps that cross them. At 0.63 V an SRAM draws 6.3 mA, so
+stripes join the M5 straps that cross them. The grid keeps 1 um clear of a
+partition's sides but only 0.5 um above and below it, because the first row over
+a partition starts 1.056 um above it, and with a 1 um halo that row's VSS rail
+had no vias to M5 over any partition (6.1% static drop on VSS, run top-p6). At 0.63 V an SRAM draws 6.3 mA, so
 each group of four draws about 25 mA through the straps over it.
 
 

@@ -240,6 +240,7 @@ module dms_regs (
             reg [1:0] phase_loaded;
             reg       hwm_seen;
             reg       hwm_clear;
+            reg [4:0] hwm;
             reg       err_seen;
             reg [5:0] err;
             reg       busy_before;
@@ -271,6 +272,7 @@ module dms_regs (
                     phase_loaded <= 2'd0;
                     hwm_seen <= 1'b0;
                     hwm_clear <= 1'b0;
+                    hwm <= 5'd0;
                     err_seen <= 1'b0;
                     err <= 6'd0;
                     busy_before <= 1'b1;
@@ -282,6 +284,7 @@ module dms_regs (
                         pending <= 1'b0;
                     if (stat_loaded[tap])
                         phase_loaded <= phase_snapshot;
+                    hwm <= stat_hwm[5*tap +: 5];
                     hwm_seen <= hwm_toggle[tap];
                     hwm_clear <= hwm_toggle[tap] ^ hwm_seen;
                     err_seen <= err_toggle[tap];
@@ -317,7 +320,7 @@ module dms_regs (
                     4'h2: tap_value = gain_high;
                     4'h3: tap_value = offset_low;
                     4'h4: tap_value = offset_high;
-                    4'h5: tap_value = {27'd0, stat_hwm[5*tap +: 5]};
+                    4'h5: tap_value = {27'd0, hwm};
                     4'h6: tap_value = {26'd0, err};
                     4'h7: tap_value = adj_gain_word;
                     4'h8: tap_value = adj_offset_word;

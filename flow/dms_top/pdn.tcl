@@ -37,7 +37,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # partitions: their M6 pins meet the M7 straps
-define_pdn_grid -name partition -macro -cells dms_tap -halo {1.0 1.0 1.0 1.0}
+# half the rows' halo above and below: the first row over a partition starts 1.056 um above it, and with a 1 um halo
+# its VSS rail lost every via to M5 over the partitions (6.1% static drop on VSS, run top-p6)
+define_pdn_grid -name partition -macro -cells dms_tap -halo {1.0 0.5 1.0 0.5}
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # srams: their M4 pins meet the M5 straps that cross them
