@@ -864,13 +864,13 @@ of 0.37 um.
 Top
 ~~~
 
-The die is 354.0 x 202.5 um (1.75:1), set by the width of the partition row
-(run top-p6). The four partitions stand in a row along the south edge, each
+The die is 353.4 x 202.0 um (1.75:1), set by the width of the partition row
+(run top-p7). The four partitions stand in a row along the south edge, each
 over its own tap pins, with channels of at most 12 um between them. The flow
 asks for 11.8 um, because the partitions land on the placement grid: run top-p6
-asked for 12.0 um and got 12.06, 11.92 and 12.06 um. The plan's estimate
-of a 74 x 111 um partition gave 338 x 193 um. The routed partition is
-76.8 x 114.5 um.
+asked for 12.0 um and got 12.06, 11.92 and 12.06 um, and run top-p7 got 11.92,
+11.77 and 11.77 um. The plan's estimate of a 74 x 111 um partition gave
+338 x 193 um. The routed partition is 76.8 x 114.5 um.
 
 .. list-table:: Width
    :header-rows: 1
@@ -880,12 +880,12 @@ of a 74 x 111 um partition gave 338 x 193 um. The routed partition is
      - um
    * - Four partitions
      - 4 x 76.8 = 307.2
-   * - Three partition channels, on the placement grid (run top-p6)
-     - 12.06 + 11.92 + 12.06 = 36.0
+   * - Three partition channels, on the placement grid (run top-p7)
+     - 11.92 + 11.77 + 11.77 = 35.5
    * - West and east margins
-     - 2 x 5.4 = 10.8
+     - 5.3 + 5.4 = 10.7
    * - Die width
-     - 354.0
+     - 353.4
 
 .. list-table:: Height
    :header-rows: 1
@@ -904,9 +904,9 @@ of a 74 x 111 um partition gave 338 x 193 um. The routed partition is
    * - Output band (packer, output registers, configuration registers, register file)
      - 27.1
    * - North margin, stream pins
-     - 1.1
+     - 0.6
    * - Die height
-     - 202.5
+     - 202.0
 
 Above each partition its four SRAMs (16.72 x 42 um, pins on the west edge on
 M4) form two facing pairs. The west SRAM of each pair is mirrored so that both
@@ -926,7 +926,10 @@ foot of the north band (8.1 um) over that tap's SRAM group, so that the 162
 configuration wires of a partition cross only its own group. The register
 file's and the packer's fences stop 2.7 um short of the west and north edges,
 so that the port buffers stand beside their pins. The clock root cluster is at
-the die's centre, in the top 6 um of the middle channel. The pixel buses pass
+the die's centre, in the top 6 um of the middle channel. Each tap clock's scan
+mux stands under its partition, between the clock port and the partition's
+clock pin, and the scan clock reaches the four muxes down the middle channel and
+along the strip under the partitions. The pixel buses pass
 over the SRAMs on M5 to M7, since the SRAMs block only M1 to M4.
 
 .. list-table::
@@ -937,8 +940,9 @@ over the SRAMs on M5 to M7, since the SRAMs block only M1 to M4.
      - Ports
      - Pins
    * - South
-     - Tap links, each group under its partition
-     - 408
+     - Tap links, each group under its partition, and each partition's scan
+       ports in the channel east of it
+     - 472
    * - North
      - Output stream
      - 295
@@ -946,8 +950,14 @@ over the SRAMs on M5 to M7, since the SRAMs block only M1 to M4.
      - AXI4-Lite, ``irq``, ``clk_cfg_out``, clocks, resets and mode inputs
      - 115
    * - East
-     - Scan
-     - 80
+     - The top's scan ports
+     - 16
+
+A partition's scan pins are on its east edge, so its scan ports stand on the
+south edge of the channel east of it. Over the partitions only M7 is free, so a
+wire that crosses the south half from east to west must take the strips above
+or below the partitions, and the scan ports of tap 0 on the east edge did so
+(run top-p6).
 
 
 Power plan

@@ -113,14 +113,16 @@ estimate_parasitics -placement
 puts [format "%s on %s: port registers %.1f ps mean, the leaf %.1f ps" [$buffer getName] [$leaf getName] \
     $port_mean [late_arrival $best clk_cfg]]
 
-# tap clocks: each partition's registers to the target, the delay next to its clock pin
+# tap clocks: each partition's registers to the target, the delay ahead of the mux's clock input, so that the
+# scan clock, which reaches the mux late from the root, is not delayed further
 foreach k {0 1 2 3} {
     set pin [instance_pin u_tap$k clk_tap]
     set shift [expr {$tap_target - [late_arrival $pin clk_tap$k] - $tap_inside}]
     if {$shift > 20.0} {
-        set box [$pin getBBox]
-        set location [list [ord::dbu_to_microns [$box xCenter]] [expr {[ord::dbu_to_microns [$box yMin]] - 1.0}]]
-        pad_clock [list $pin] $location $pin clk_tap$k $shift u_tap${k}_clk_tap
+        set mux_input [instance_pin u_clock_root.u_mux_tap$k.u_ao22 A1]
+        set box [[$mux_input getInst] getBBox]
+        set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+        pad_clock [list $mux_input] $location $pin clk_tap$k $shift u_tap${k}_clk_tap
     }
 }
 

@@ -14,6 +14,38 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# each tap clock's scan mux moves under its partition, between the clock port and the partition's clock pin; at the
+# clock root it sent each tap clock from the south edge to the die's centre and back, 1,023 ps for tap 0 (run top-p6),
+# and a fence of its own there made global placement diverge (GPL-0305)
+foreach k {0 1 2 3} {
+    set pin_box [[instance_pin u_tap$k clk_tap] getBBox]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    [find_instance u_clock_root.u_mux_tap$k.u_ao22] setLocation [$pin_box xCenter] [expr {[$pin_box yMin] - 4 * $row_height}]
+}
+
+# buffers that placement's repair put on the tap clocks go, since each tap clock now runs a few um from its port
+# to its mux and on to the partition
+set stale {}
+foreach k {0 1 2 3} {
+    foreach net [list [[$block findBTerm clk_tap$k] getNet] [driven_net u_clock_root.u_mux_tap$k.u_ao22 Y]] {
+        while {$net ne ""} {
+            set next ""
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                    lappend stale [$inst getName]
+                    set next [[$inst findITerm Y] getNet]
+                }
+            }
+            set net $next
+        }
+    }
+}
+puts "tap clock buffers removed: $stale"
+if {[llength $stale]} {
+    remove_buffers {*}$stale
+}
+
 # clock ports drive a buffer at the port
 foreach port {clk_hi clk_lo clk_scan clk_tap0 clk_tap1 clk_tap2 clk_tap3} {
     set box [[$block findBTerm $port] getBBox]

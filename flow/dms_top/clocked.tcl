@@ -48,18 +48,35 @@ foreach pin $tap_pins {
 }
 estimate_parasitics -placement
 
-# tap clocks: one driver at the root mux and one halfway to the partition
+# tap clocks: one driver at the mux under the partition
 foreach k {0 1 2 3} {
     set pin [instance_pin u_tap$k clk_tap]
     set mux_box [[find_instance u_clock_root.u_mux_tap$k.u_ao22] getBBox]
     set mux_location [list [ord::dbu_to_microns [$mux_box xMin]] [ord::dbu_to_microns [$mux_box yMin]]]
     insert_buffer -buffer_cell $::clock_drive_cell -net [[$pin getNet] getName] -location $mux_location \
         -load_pins [get_pins [pin_name $pin]] -buffer_name u_tap${k}_clk_tap_root -net_name u_tap${k}_clk_tap_root
-    set box [$pin getBBox]
-    set x [expr {([ord::dbu_to_microns [$box xCenter]] + [lindex $mux_location 0]) / 2}]
-    set y [expr {([ord::dbu_to_microns [$box yMin]] + [lindex $mux_location 1]) / 2}]
-    insert_buffer -buffer_cell $::clock_drive_cell -net [[$pin getNet] getName] -location [list $x $y] \
-        -load_pins [get_pins [pin_name $pin]] -buffer_name u_tap${k}_clk_tap_half -net_name u_tap${k}_clk_tap_half
+}
+
+# scan clock to the tap muxes, down the middle channel and along the strip under the partitions, a buffer every 60 um
+set channel_x [expr {([ord::dbu_to_microns [[[find_instance u_tap1] getBBox] xMax]] + \
+    [ord::dbu_to_microns [[[find_instance u_tap2] getBBox] xMin]]) / 2}]
+set strip_y [expr {([ord::dbu_to_microns [[$block getCoreArea] yMin]] + \
+    [ord::dbu_to_microns [[[find_instance u_tap0] getBBox] yMin]]) / 2}]
+set channel_middle [expr {($strip_y + [lindex $root_location 1]) / 2}]
+foreach k {0 1 2 3} {
+    set load [instance_pin u_clock_root.u_mux_tap$k.u_ao22 B1]
+    set mux_x [ord::dbu_to_microns [[[$load getInst] getBBox] xMin]]
+    set stops [list [list $mux_x $strip_y]]
+    set spans [expr {int(abs($channel_x - $mux_x) / 60.0)}]
+    for {set index 1} {$index <= $spans} {incr index} {
+        lappend stops [list [expr {$mux_x + ($channel_x - $mux_x) * $index / ($spans + 1)}] $strip_y]
+    }
+    lappend stops [list $channel_x $strip_y] [list $channel_x $channel_middle]
+    foreach stop $stops {
+        insert_buffer -buffer_cell $::clock_drive_cell -net [[$load getNet] getName] -load_pins [get_pins [pin_name $load]] \
+            -location $stop -buffer_name clk_scan_tap$k -net_name clk_scan_tap$k
+        set load [[[[$load getNet] getFirstOutput] getInst] findITerm A]
+    }
 }
 estimate_parasitics -placement
 

@@ -259,5 +259,19 @@ set root_height [expr {($tap_top - 5.0) / $die_height}]
 place_pin_row {clk_hi clk_lo clk_scan rst_n rate_sel test_mode scan_en} west M4 [expr {$root_height - 0.03}] \
     [expr {$root_height + 0.03}]
 
-# scan on the east edge
-place_pin_row [concat [port_names scan_in*] [port_names scan_out*]] east M4 0.10 0.90
+# each partition's scan ports on the south edge of the channel east of it, where its scan pins are; from the east edge,
+# tap 0's chains crossed the die where only the strips above and below the partitions route east to west (run top-p6)
+set channel_ends [list $x(1) $x(2) $x(3) $core_right]
+for {set k 0} {$k < 4} {incr k} {
+    set names {}
+    foreach bit {0 1 2 3 4 5 6 7} {
+        set index [expr {8 * $k + $bit}]
+        lappend names scan_in\[$index\] scan_out\[$index\]
+    }
+    set from [expr {($tap_right($k) + 1.0) / $die_width}]
+    set to [expr {([lindex $channel_ends $k] - 1.0) / $die_width}]
+    place_pin_row $names south M3 $from $to
+}
+
+# the top's own chains on the east edge
+place_pin_row [concat $::top_scan_ins $::top_scan_outs] east M4 0.10 0.90

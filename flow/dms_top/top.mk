@@ -61,7 +61,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
 top-cts: $(TOP_RESULTS)/4_cts.odb
 
 $(TOP_STAMPS)/grt: $(TOP_RESULTS)/4_cts.odb FORCE
-	$(call content_stamp,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc flow/dms_top/balance.tcl $(TOP_SCRIPTS) flow/dms_top/config.mk constraints/dms_top.sdc $(TOP_LIBS))
+	$(call content_stamp,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc flow/dms_top/balance.tcl flow/dms_top/routed.tcl $(TOP_SCRIPTS) flow/dms_top/config.mk constraints/dms_top.sdc $(TOP_LIBS))
 
 # the constraints that global routing writes define clk_cfg ahead of its master clk_core, which the tree creates,
 # and read back they stop at STA-0378; the later stages read the project's own with the tree built instead
@@ -93,11 +93,13 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final
 
 top-final: $(TOP_RESULTS)/6_final.gds
 
-# repairs on the routed database, one mode and one corner a round against the extracted parasitics, then the router
-# on the nets that the rounds touched, and the flow's own fill, finishing and GDS in the variant eco
+# repairs on the routed database, one mode and one corner a round against the extracted parasitics, then a new global
+# and detailed route, and the flow's own fill, finishing and GDS in the variant eco
 TOP_ECO = $(TOP_WORK)/results/asap7/dms_top/eco
 TOP_ECO_LOGS = $(TOP_WORK)/logs/asap7/dms_top/eco
-TOP_ECO_STEPS ?= clock legalize high_design legalize high_setup legalize high_hold legalize low_hold legalize shift_hold legalize route
+# the rounds run on the default allocator, because with jemalloc preloaded the guide step's pin access crashed or
+# never ended while reading the access points stored in the database
+TOP_ECO_STEPS ?= clock legalize high_design legalize high_setup legalize high_hold legalize low_hold legalize shift_hold legalize guide route
 
 $(TOP_STAMPS)/eco: $(TOP_RESULTS)/6_final.gds FORCE
 	$(call content_stamp,$(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/6_final.spef flow/dms_top/eco.tcl flow/lib/eco.tcl constraints/dms_top.sdc constraints/dms_top_functional.sdc $(TOP_LIBS))
