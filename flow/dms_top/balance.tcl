@@ -164,4 +164,32 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 report_worst_slack -min
+
+# over the partitions only M7 is free, so nets that cross the south half detour along the strips above and below the
+# partitions, and their global routes are far longer than placement's estimate (a seam store's scan enable reached
+# 2.46 ns of slew once routed, run top-p6); slew, capacitance and setup are repaired again on a trial global route,
+# and hold waits for the routed layout, one corner a session. The repairs come before the flow's own pin access and
+# global route, because the router crashed on the access points of cells that changed after them (run top-p7).
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+
+global_route -start_incremental
+repair_design -verbose
+detailed_placement -max_displacement {200 100}
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+detailed_placement -max_displacement {200 100}
+global_route -end_incremental
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+report_worst_slack -min
 puts [cell_mix]

@@ -72,7 +72,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 
 $(TOP_STAMPS)/route: $(TOP_RESULTS)/5_1_grt.odb FORCE
-	$(call content_stamp,$(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc flow/dms_top/config.mk $(TOP_LIBS))
+	$(call content_stamp,$(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc flow/dms_top/unaccess.tcl flow/dms_top/config.mk $(TOP_LIBS))
 
 # the detailed router keeps every worker of a batch until the batch ends, and jemalloc returns the pages freed between batches
 TOP_ROUTE_MALLOC = LD_PRELOAD=/usr/lib/x86_64-linux-gnu/libjemalloc.so.2 MALLOC_CONF=background_thread:true,dirty_decay_ms:0,muzzy_decay_ms:0
