@@ -9,7 +9,7 @@ lassign [split $step _] mode kind
 
 # one corner a session: with both loaded, the divided and forwarded clocks took the slow corner's latency
 # at the fast one too, and repair saw hold misses that no sign-off corner has
-if {$kind in {design setup hold}} {
+if {$kind in {design setup hold} || $step eq "guide"} {
     set corner [expr {$kind eq "hold" ? "fast" : "slow"}]
     set tag [dict get {slow SS fast FF} $corner]
     set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -117,8 +117,50 @@ switch $step {
         check_placement -verbose
         unroute_touched_nets [read_footprints $::env(ECO_FOOTPRINTS)]
     }
+    guide {
+        # every signal wire is removed and the design is routed again from a new global route. In run top-p6, guides
+        # over each touched net's pins gave 61,000 violations, and the router stopped at DRT-1231 on a net that had kept
+        # its wires. The wires go ahead of pin access, because pin access loads the router's own copy of the design.
+        foreach net [[ord::get_db_block] getNets] {
+            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+
+        # global routing knows the clock nets only from the constraints, and without them it kept none to M4 and above
+        set ::clock_tree_built 1
+        source $::env(ECO_SDC)
+
+        # global route at the thread count of the flow's own stage
+        set_thread_count 4
+        set_global_routing_layer_adjustment M2-M7 0.25
+        set_routing_layers -signal M2-M7 -clock M4-M7
+        pin_access
+        global_route -congestion_report_file [file dirname $::env(ECO_DRC)]/5_2_eco_congestion.rpt \
+            -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+    }
     route {
-        detailed_route -output_drc $::env(ECO_DRC) -verbose 1
+        file delete $::env(ECO_DRC)
+        detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+
+        # violations or open nets fail the step
+        set report [open $::env(ECO_DRC)]
+        set violations [regexp -all -line {^violation type:} [read $report]]
+        close $report
+        set open 0
+        foreach net [[ord::get_db_block] getNets] {
+            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+                incr open
+            }
+        }
+        puts "route: $violations violations, $open nets without wires"
+        if {$violations > 0 || $open > 0} {
+            write_db [file rootname $::env(ECO_OUT)]_failed.odb
+            error "route left $violations violations and $open nets without wires"
+        }
     }
 }
 if {$kind in {design setup hold}} {
