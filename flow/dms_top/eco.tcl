@@ -104,6 +104,9 @@ switch $kind {
         repair_timing -setup -setup_margin 10 -verbose
     }
     hold {
+        # the kit's delay cells hold several buffers' delay each: run top-p6 put 2,180 plain hold buffers into the
+        # middle channel, whose global routing then overflowed
+        unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
         repair_timing -hold -hold_margin 8 -verbose
     }
 }
