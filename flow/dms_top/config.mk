@@ -70,7 +70,6 @@ export TOP_REPAIR_AFTER_TREE ?= setup
 export SKIP_INCREMENTAL_REPAIR ?= 1
 export MIN_CLK_ROUTING_LAYER = M4
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/routed.tcl
-export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/unaccess.tcl
 
 # finishing
 export POST_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final.tcl

@@ -72,15 +72,16 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 
 $(TOP_STAMPS)/route: $(TOP_RESULTS)/5_1_grt.odb FORCE
-	$(call content_stamp,$(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc flow/dms_top/unaccess.tcl flow/dms_top/config.mk $(TOP_LIBS))
+	$(call content_stamp,$(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc flow/dms_top/config.mk $(TOP_LIBS))
 
-# the detailed router keeps every worker of a batch until the batch ends, and jemalloc returns the pages freed between batches
-TOP_ROUTE_MALLOC = LD_PRELOAD=/usr/lib/x86_64-linux-gnu/libjemalloc.so.2 MALLOC_CONF=background_thread:true,dirty_decay_ms:0,muzzy_decay_ms:0
+# the router runs on the default allocator: with jemalloc preloaded and the libraries loaded, it crashed reading the
+# access points that pin access stored (signal 11 in setAccessPoints, run top-p7), and clearing those points instead
+# crashed it when it wrote its own back, after 40 minutes of routing
 
 TOP_ROUTE_THREADS = 8
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route
-	$(TOP_ROUTE_MALLOC) $(TOP_LATE_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route
+	$(TOP_LATE_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route
 	$(TOP_LATE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-route: $(TOP_RESULTS)/5_route.odb
