@@ -9,7 +9,7 @@ lassign [split $step _] mode kind
 
 # one corner a session: with both loaded, the divided and forwarded clocks took the slow corner's latency
 # at the fast one too, and repair saw hold misses that no sign-off corner has
-if {$kind in {design setup hold} || $step eq "guide"} {
+if {$kind in {ports design setup hold} || $step eq "guide"} {
     set corner [expr {$kind eq "hold" ? "fast" : "slow"}]
     set tag [dict get {slow SS fast FF} $corner]
     set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -28,7 +28,7 @@ set_thread_count $::env(NUM_CORES)
 
 # repairs of one mode on the extracted parasitics of the routed database; nets that a round adds or splits
 # are short and are timed on their pins alone until the next extraction
-if {$kind in {design setup hold}} {
+if {$kind in {ports design setup hold}} {
     set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}]
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
     set ::env(SIGNOFF_MODE) $mode
@@ -92,10 +92,53 @@ proc retime_port_gate {} {
     $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 }
 
+# sign-off wants every port register within 50 ps of the mean clock arrival over the port registers, and the stream
+# registers on the nearest leaves of the output gate's subtree were 59 ps early (run top-p6), so each early group on
+# a leaf gets a delay buffer of its own
+proc align_port_registers {clock window} {
+    set registers {}
+    foreach port [get_ports m_axis_t*] {
+        if {[get_property $port direction] eq "output"} {
+            set cells [get_fanin -to $port -startpoints_only -only_cells]
+        } else {
+            set cells [get_fanout -from $port -endpoints_only -only_cells]
+        }
+        foreach cell $cells {
+            set inst [sta::sta_to_db_inst $cell]
+            if {[is_register $inst]} {
+                lappend registers [$inst findITerm CLK]
+            }
+        }
+    }
+    set registers [lsort -unique $registers]
+    set target [mean [lmap pin $registers {late_arrival $pin $clock}]]
+    set leaves [dict create]
+    foreach pin $registers {
+        if {[late_arrival $pin $clock] < $target - $window} {
+            dict lappend leaves [[$pin getNet] getName] $pin
+        }
+    }
+    set moved 0
+    dict for {leaf pins} $leaves {
+        set xs [lmap pin $pins {lindex [[$pin getInst] getLocation] 0}]
+        set ys [lmap pin $pins {lindex [[$pin getInst] getLocation] 1}]
+        set location [list [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] \
+            [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
+        insert_buffer -buffer_cell $::clock_delay_cell -net $leaf -load_pins [get_pins [lmap pin $pins {pin_name $pin}]] \
+            -location $location -buffer_name ${leaf}_port -net_name ${leaf}_port
+        incr moved [llength $pins]
+    }
+    puts [format "port registers: %d, mean %.1f ps; %d more than %.0f ps early, on %d leaves, now behind a delay buffer" \
+        [llength $registers] $target $moved $window [dict size $leaves]]
+}
+
 if {$step eq "high_setup"} {
     retime_port_gate
 }
 switch $kind {
+    ports {
+        align_port_registers clk_core 35.0
+    }
     design {
         # nets that routing made longer than placement promised reach 560 ps of slew and 90 fF (run top-p6)
         repair_design -verbose

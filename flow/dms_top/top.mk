@@ -100,7 +100,7 @@ TOP_ECO = $(TOP_WORK)/results/asap7/dms_top/eco
 TOP_ECO_LOGS = $(TOP_WORK)/logs/asap7/dms_top/eco
 # the rounds run on the default allocator, because with jemalloc preloaded the guide step's pin access crashed or
 # never ended while reading the access points stored in the database
-TOP_ECO_STEPS ?= clock legalize high_design legalize high_setup legalize high_hold legalize low_hold legalize shift_hold legalize guide route
+TOP_ECO_STEPS ?= clock legalize high_design legalize high_ports legalize high_setup legalize high_hold legalize low_hold legalize shift_hold legalize guide route
 
 $(TOP_STAMPS)/eco: $(TOP_RESULTS)/6_final.gds FORCE
 	$(call content_stamp,$(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/6_final.spef flow/dms_top/eco.tcl flow/lib/eco.tcl constraints/dms_top.sdc constraints/dms_top_functional.sdc $(TOP_LIBS))
