@@ -3,8 +3,9 @@ Elkora-DMS interface
 
 ``dms_top`` takes four sensor taps on its south edge and sends one AXI4-Stream
 of RGB pixels from its north edge. It is controlled through an AXI4-Lite port on
-its west edge, which runs on the forwarded clock ``clk_cfg_out``, and its scan
-chains enter and leave on the east edge. Inside, each tap is handled by one copy
+its west edge, which runs on the forwarded clock ``clk_cfg_out``. Each
+partition's scan chains enter and leave on the south edge, in the channel east
+of the partition, and the top's own chains on the east edge. Inside, each tap is handled by one copy
 of the partition ``dms_tap``. This document gives what is seen at the ports of
 both levels and in the registers. The design behind them is described in the
 Elkora-DMS specification, and clock sources and port budgets in the Elkora-DMS
@@ -266,13 +267,14 @@ Ports of dms_top
      - in
      - 40
      - clk_scan
-     - east
-     - Scan inputs, bits 8k+7 to 8k for partition k, bits 39 to 32 for the top
+     - south, east
+     - Scan inputs, bits 8k+7 to 8k for partition k (south, east of partition
+       k), bits 39 to 32 for the top (east)
    * - ``scan_out``
      - out
      - 40
      - clk_scan
-     - east
+     - south, east
      - Scan outputs, grouped as ``scan_in``, low in the RTL
 
 K is 0 to 3, and each tap has its own set of link ports. After ``rst_n`` the

@@ -281,3 +281,80 @@ so the ECO stage has no routed result. Guides made of each net's pin box suit
 a few hundred nets, not nine thousand, and the pins that lose their access
 points need their nets' wires removed too; the next attempt needs guides from
 global routing.
+
+Run top-p7
+----------
+
+Run top-p7 placed the top with the RTL of commit d12ff13, whose register file
+reads each tap's high-water mark through a clk_core register, and the views
+of run tap-r4. It carries the fixes that the extracted layout of run top-p6
+called for.
+
+The tap clocks of run top-p6 went from their ports on the south edge up the
+channels to the scan muxes at the clock root and back down to the partitions'
+clock pins on their south edges. The trace of tap 0 at SS::
+
+    clk_tap0_port/A                  5.2 ps   at (42.4, 1.1)
+    u_clock_root.u_mux_tap0/A1     195.2 ps   at (172.3, 113.9)
+    u_tap0_clk_tap_half/A          746.4 ps   at (91.6, 59.7)
+    u_tap0/clk_tap                 844.2 ps   at (5.5, 5.4)
+
+Each tap's scan mux now moves under its partition before the tree, as the
+plan has it, the tap clock's delay stands ahead of the mux's functional input,
+and the scan clock reaches the four muxes through buffers down the middle
+channel and along the strip under the partitions. Over the partitions only M7
+is free to the top, so every wire that crosses the south half from east to
+west must use the strips above or below them. The scan ports of tap 0 sat on
+the east edge, 300 um from its scan pins, and their paths missed the
+functional 1 ns bound by up to 356 ps; each partition's scan ports now stand on
+the south edge of the channel east of it.
+
+Two faults outside the layout were fixed with them. The VSS rail of the first
+row over each partition had no via to M5, because the partitions' grid halo
+of 1 um reached past the row's lower edge, 1.056 um above the partitions; a
+halo of 0.5 um above and below restores the 144 via stacks, and the grid of run
+top-p6 rebuilt this way reads 0.37% of static drop on VSS against 6.11%. The
+functional bound on ``scan_in`` counted its input delay against the mean
+register arrival, 1.06 ns, into its 1 ns, so every such path failed; the bound
+now counts from the port.
+
+Slew, capacitance and setup are repaired again on a trial global route before
+the flow's own pin access and global route, because the global routes detour
+around the partitions far beyond placement's estimate. The detailed router
+then crashed three times in run top-p7. Twice it stopped while reading the
+access points that pin access had stored (signal 11 in ``setAccessPoints``),
+once with the repairs after the flow's pin access and once with them ahead of
+it. With those points cleared before routing, it routed for 40 minutes and
+crashed while writing its own points back::
+
+    [INFO DRT-0267] cpu time = 04:45:08, elapsed time = 00:39:53, memory = 2173.81 (MB), peak = 18717.71 (MB)
+    Signal 11 received
+     2# odb::dbTable<odb::_dbAccessPoint, 128u>::create() in /usr/local/bin/openroad.bin
+     3# odb::dbAccessPoint::create(odb::dbBPin*) in /usr/local/bin/openroad.bin
+
+The same reading of stored points crashed in the ECO's sessions only with
+jemalloc preloaded and the libraries loaded, and read cleanly on the default
+allocator, so the routing stage no longer preloads jemalloc and keeps the
+stored points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-p6
+     - top-p7
+   * - Die
+     - 354.0 x 202.5 um
+     - 353.4 x 202.0 um
+   * - Channels between partitions
+     - 12.06, 11.92, 12.06 um
+     - 11.92, 11.77, 11.77 um
+   * - Global wirelength
+     - 759,390 um
+     - 619,651 um
+   * - Global routing, to no overflow
+     - 21.5 min
+     - 3 min
+   * - Tap clock registers at placement, taps 0 to 3
+     - 640, 591, 594, 643 ps
+     - 591, 591, 592, 592 ps

@@ -209,11 +209,33 @@ global and detailed routing on.
      - 0
      - n/a
      - 37,496
+   * - top-p7
+     - d12ff13
+     - dms_top
+     - placed
+     - +0.2 ps
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 52,006
+     - 34,849
+   * - top-p7
+     - d12ff13
+     - dms_top
+     - global route (two corners in one session; -89 ps at SS alone before the trial route)
+     - -321.2 ps
+     - -4,488 ps
+     - -395.3 ps
+     - 0
+     - n/a
+     - 52,742
+     - 37,047
 
 Records: the partition's size against its FIFO depth (synthesis_counts.rst),
 the placement of the partition (dms_tap_placement.rst) and of the top
 (dms_top_placement.rst), the partition's clock tree, routing and first sign-off
 (dms_tap_route.rst), the top's clock tree and global routing
 (dms_top_clock.rst), the top's floorplan, tree and routing fixes of runs
-top-p4 to top-p6 (dms_top_route.rst), and the testbench runs that found the
+top-p4 to top-p7 (dms_top_route.rst), and the testbench runs that found the
 tap-reset faults (bench_tap_reset.rst).

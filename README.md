@@ -24,7 +24,11 @@ routed top (`make top-eco`) ran its repair rounds, but its detailed routing of t
 without an access point (DRT-1231), so `make top-eco` and `make signoff` fail there and no figure below comes from the ECO stage. The design as a whole is not signed off. The figures below name their runs, which are listed in
 runs/index.rst; the text describes commit `HEAD` of this landing.
 
-RTL freeze is declared at commit 025e80b. Every later RTL change names its reason from a report, a review row or a failing test.
+RTL freeze is declared at commit 025e80b. Every later RTL change names its reason from a report, a review row or a failing test:
+
+| Commit | Change | Reason |
+| --- | --- | --- |
+| d12ff13 | the register file reads each tap's high-water mark through a clk_core register beside the tap's configuration registers | the read path from the partition's `stat_hwm` pin to the read data register missed setup by 137 ps at SS in sign-off of run top-p6 |
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
