@@ -233,12 +233,14 @@ proc merge_root_copies {name} {
 
 # a leaf of the tree builder's that gathers registers far apart gets a copy of its buffer for each group of
 # registers more than a cluster apart, on the same parent net, so that no register waits behind a long leaf wire
-# (in run top-p4 one leaf of the output registers spanned 216 um with 24 loads, and its slew was 180 ps at SS)
+# (in run top-p4 one leaf of the output registers spanned 216 um with 24 loads, and its slew was 180 ps at SS); leaves
+# are named clknet_leaf_N, or clknet_..._leaf_ below a root of their own, which run top-p7 missed (a clk_cfg leaf
+# over 100 um, 111 ps of clock slew at TT)
 proc split_wide_leaves {span gap} {
     set block [ord::get_db_block]
     set split 0
     foreach net [$block getNets] {
-        if {![string match clknet_leaf* [$net getName]]} continue
+        if {![string match clknet*leaf* [$net getName]]} continue
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
         set places {}
@@ -309,7 +311,7 @@ proc move_branch_sinks {} {
     set block [ord::get_db_block]
     set moved 0
     foreach net [$block getNets] {
-        if {![string match clknet_* [$net getName]] || [string match clknet_leaf* [$net getName]]} continue
+        if {![string match clknet_* [$net getName]] || [string match clknet*leaf* [$net getName]]} continue
         set buffers {}
         set registers {}
         foreach iterm [$net getITerms] {
@@ -317,7 +319,7 @@ proc move_branch_sinks {} {
             set inst [$iterm getInst]
             if {[string match BUF* [[$inst getMaster] getName]]} {
                 set output [[$inst findITerm Y] getNet]
-                if {$output ne "NULL" && [string match clknet_leaf* [$output getName]]} {
+                if {$output ne "NULL" && [string match clknet*leaf* [$output getName]]} {
                     lappend buffers $inst
                 }
             } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
