@@ -185,7 +185,7 @@ switch $step {
         set_routing_layers -signal M2-M7 -clock M4-M7
         pin_access
         global_route -congestion_report_file [file dirname $::env(ECO_DRC)]/5_2_eco_congestion.rpt \
-            -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+            -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
     }
     route {
         file delete $::env(ECO_DRC)
