@@ -182,7 +182,8 @@ are sign-off checks or the project's own scripts.
        FF. On the placed top it read 311 ps of setup slack at SS and 49 ps of
        hold slack at FF, with ideal clocks. On the routed top of run top-p6,
        extracted and before its ECO stage, it read at least 279.6 ps of setup
-       slack at SS and 62.0 ps of hold slack at FF in high and low modes.
+       slack at SS and 62.0 ps of hold slack at FF in high and low modes, and
+       on that of run top-p7 285.9 ps and 60.0 ps.
      - ``make check-mux`` (scripts/mux_enable_sta.tcl), at SS and FF, on the
        routed top
    * - 17

@@ -358,3 +358,89 @@ stored points.
    * - Tap clock registers at placement, taps 0 to 3
      - 640, 591, 594, 643 ps
      - 591, 591, 592, 592 ps
+
+Detailed routing of run top-p7 on 8 threads took 45 minutes, with a peak of
+21.8 GB on the default allocator, and ended clean::
+
+    violations by pass: 17,261  2,882  1,900  64  10  9  9  0
+    Total wire length = 543439 um.
+    Total number of vias = 447862.
+
+Run top-p6 needed 21,438 and 4,008 violations in its first two passes and
+665,733 um of wire.
+
+``signoff run signoff/dms_top.toml --record`` on the layout of run top-p7,
+before its ECO stage, took 43 minutes on 6 cores::
+
+    SIGNOFF FAIL dms_top (not signed off): 23 passed; failed: crossings, ir, levels; open: slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-p6 before ECO
+     - top-p7 before ECO
+   * - Setup, high SS
+     - -1,336 ps, 695 endpoints
+     - -52.8 ps, 29 endpoints
+   * - Setup, low SS
+     - -1,094 ps
+     - +35.3 ps
+   * - Hold, worst (shift SS)
+     - -287.4 ps
+     - -298.8 ps
+   * - Slew over 320 ps at SS
+     - 1,734 pins, worst 2.46 ns
+     - 225 pins, worst 440 ps
+   * - Clock slew over 60 ps at TT
+     - 58 pins, 129.5 ps
+     - 41 pins, 111.1 ps
+   * - Stream port registers in the window
+     - 37 outside, up to 59.4 ps
+     - all inside
+   * - Static IR drop, VSS
+     - 6.11%
+     - 0.57%
+   * - Tap clock registers, taps 0 to 3
+     - 1,023, 619, 603, 939 ps
+     - 584 to 615 ps
+
+The three failed checks have causes outside the layout. The crossing entry
+for the scan ports named the enable flop that ended a top chain in run top-p6,
+and in run top-p7 that chain ends on the clk_hi reset synchronizer, which low
+mode times into clk_lo at ``scan_out[32]``; the entry now names it. The IR
+row of signoff/pending no longer had a miss under it and is removed. The
+partition's sign-off report predates commit d12ff13, whose register file
+change is in the RTL list that both levels read, so the partition's sign-off
+was run again on the layout of run tap-r4.
+
+ECO stage of run top-p7
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Result
+   * - SRAM clock pins
+     - 16 buffers beside the pins
+   * - repair_design, high, SS
+     - 36 slew misses, 33 buffers; setup -70.5 ps on the extracted layout
+   * - stream port registers, high, SS
+     - mean 623.4 ps, none more than 35 ps early
+   * - setup, high, SS
+     - -44.6 ps left on one endpoint, the stream port gate's enable
+   * - hold, high, FF
+     - 1,009 endpoints, 1,795 cells, to the 8 ps margin
+   * - hold, low, FF
+     - none left
+   * - hold, shift, FF
+     - 189 endpoints, 202 cells
+
+Global routing of the repaired database with every wire removed ended its 30
+passes with 54 gcells of overflow, in the channel between taps 2 and 3 and in
+the middle channel. With 100 passes allowed it reached no overflow after 43,
+with 714,765 um of wire. The port gate keeps its miss because the tready
+budget counts from the port registers' own mean arrival, so a delay ahead of
+the gate moves the budget with it; the enable's slack is set by the depth of
+the gate's subtree across the north band.

@@ -231,6 +231,17 @@ global and detailed routing on.
      - n/a
      - 52,742
      - 37,047
+   * - top-p7
+     - d12ff13
+     - dms_top
+     - routed, GDS, sign-off (all modes, recorded), before ECO: open on slack, clocks, electrical
+     - -52.8 ps (high SS)
+     - -665 ps
+     - -298.8 ps (shift SS)
+     - 0
+     - 0
+     - n/a
+     - 37,047
 
 Records: the partition's size against its FIFO depth (synthesis_counts.rst),
 the placement of the partition (dms_tap_placement.rst) and of the top

@@ -36,6 +36,18 @@ if {[info exists ::env(ESTIMATE)] && $::env(ESTIMATE)} {
 }
 read_flat_parasitics
 read_mode_constraints [file join $project constraints dms_top.sdc] $mode
+
+# the partitions' own bounds on their FIFO crossings, which the top's constraints do not carry, because no path of
+# the top's own joins a tap clock and clk_core
+if {$mode ne "shift"} {
+    set core_period [get_property [get_clocks clk_core] period]
+    foreach k {0 1 2 3} {
+        set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_tap$k] -to [get_clocks clk_core]
+        set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_clocks clk_tap$k]
+        set_false_path -hold -from [get_clocks clk_tap$k] -to [get_clocks clk_core]
+        set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_tap$k]
+    }
+}
 read_flat_parasitics
 
 # worst paths of each kind into a report beside the log

@@ -8,21 +8,25 @@ and it runs in three modes on one layout: `high` (1.0 GHz core), `low` (800 MHz)
 
 ![dms_top routed](runs/dms_top_routed.png)
 
-The picture is the routed top of run top-p6 before its ECO stage (flow/lib/image.tcl, as `make top-picture` draws it), with the four
+The picture is the routed top of run top-p7 before its ECO stage (flow/lib/image.tcl, as `make top-picture` draws it), with the four
 partitions along the south edge, the SRAM groups over them and the M7 supply straps. The routed partition of run tap-r4 is
 runs/dms_tap_routed.png.
 
 ## Status
 
 The partition `dms_tap` is signed off: `signoff run signoff/dms_tap.toml` gave SIGNOFF PASS in the modes high, low and shift on the routed
-and ECO-repaired layout of run tap-r4. The top `dms_top` is routed and has a GDS, but it is not signed off. Run top-p6 routed it without
-overflow or router violations. `signoff run signoff/dms_top.toml --record` on that layout, before the ECO stage, passed 25 checks, among
-them LVS, DRC, equivalence, crossings, constraints, bench, coverage, mutants, gate-level simulation and levels, and failed slack, clocks,
-electrical rules and IR drop, which signoff/pending lists with their figures. Its verdict was FAIL only through the record item, whose pending row was
-stale once the run recorded itself; that row is removed. The ECO stage that repairs slew, setup and hold on the
-routed top (`make top-eco`) ran its repair rounds, but its detailed routing of the 9,372 touched nets stopped after 17 minutes at a pin
-without an access point (DRT-1231), so `make top-eco` and `make signoff` fail there and no figure below comes from the ECO stage. The design as a whole is not signed off. The figures below name their runs, which are listed in
-runs/index.rst; the text describes commit `HEAD` of this landing.
+and ECO-repaired layout of run tap-r4. The top `dms_top` is routed and has a GDS, but it is not signed off. Run top-p7 moved the tap clocks'
+scan muxes under their partitions, put each partition's scan ports in the channel east of it, fixed the VSS vias of the first row over the
+partitions and repairs on a trial global route; it routed with no overflow and no router violation. `signoff run signoff/dms_top.toml
+--record` on that layout, before the ECO stage, passed 23 checks, among them LVS, DRC, IR drop, equivalence, constraints, bench, coverage,
+mutants and gate-level simulation. Slack (setup -52.8 ps in high mode, hold misses in every mode before hold repair), clock slew and the slew
+limit are open in signoff/pending with their figures. Three checks failed for reasons fixed after the run: crossings (the scan entry still
+named the top chain's end of run top-p6; corrected in 7374699), IR (its pending row was stale; removed) and levels (the partition's sign-off
+report predates the register file change of d12ff13, which changes a file of the shared RTL list; the partition's sign-off is run again on
+the same layout). The ECO stage that repairs slew, setup and hold on the routed top ran its rounds on run top-p7 (setup -44.6 ps left at the
+stream port gate, 1,795 and 202 hold cells in high and shift mode) and routed them globally without overflow; its detailed routing was
+still running at this landing, so no figure below comes from it. The figures below name their runs, which are listed in runs/index.rst; the
+text describes commit `HEAD` of this landing.
 
 RTL freeze is declared at commit 025e80b. Every later RTL change names its reason from a report, a review row or a failing test:
 
@@ -32,43 +36,44 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
-| 8 Gpx/s sustained in high mode (`bench_gpx_per_s` >= 8.0) | 8.000 | sign-off bench, top-p6 |
-| Testbench on the RTL, 12 runs, the rate switch among them | 12 of 12 pass | sign-off bench, top-p6 |
-| Coverage, lines and branches >= 90% | top 99.2% and 99.1%, partition 98.6% and 98.6% | sign-off coverage, commit 025e80b and tap-r4 |
-| Mutants caught >= 85% of 30, >= 70% of 20 in control | top 96.7% and 95%, partition 93.3% and 85% | sign-off mutants, top-p6 and tap-r4 |
+| 8 Gpx/s sustained in high mode (`bench_gpx_per_s` >= 8.0) | 8.000 | sign-off bench, top-p7 |
+| Testbench on the RTL, 12 runs, the rate switch among them | 12 of 12 pass | sign-off bench, top-p7 |
+| Coverage, lines and branches >= 90% | top 99.3% and 99.1%, partition 98.6% and 98.6% | sign-off coverage, commit d12ff13 (top-p7) and tap-r4 |
+| Mutants caught >= 85% of 30, >= 70% of 20 in control | top 96.7% and 95%, partition 93.3% and 85% | sign-off mutants, top-p7 and tap-r4 |
 | Partition about 25,000 cells | 30,910 synthesized (FIFO depth 14), 33,493 placed after routing and ECO | tap-r4 |
-| Top about 16,000 cells of its own | 32,344 synthesized (30,672 logic), 37,496 placed and routed | top-p6 |
-| Setup at SS with OCV, every mode | partition +12.2 ps (high); top -1,336 ps (high), -1,094 ps (low), +85 ps (shift), **not met** | tap-r4, top-p6 before ECO |
-| Hold at every corner, every mode | partition +3.1 ps (shift FF); top -287 ps (shift SS), -223 ps (high SS), **not met** | tap-r4, top-p6 before ECO |
+| Top about 16,000 cells of its own | 32,321 synthesized (30,665 logic), 37,047 placed and routed | top-p7 |
+| Setup at SS with OCV, every mode | partition +12.2 ps (high); top -52.8 ps (high, 29 endpoints), +35.3 ps (low), +41.1 ps (shift), **not met** | tap-r4, top-p7 before ECO |
+| Hold at every corner, every mode | partition +3.1 ps (shift FF); top -298.8 ps (shift SS), -124.1 ps (high and low SS), **not met** before hold repair | tap-r4, top-p7 before ECO |
 | Partition utilization 58%, aspect 1:1.5 | 62.7% after routing, **not met** (56.9% placed); 1:1.505 | tap-r4, `make check-util-tap` |
-| Top aspect about 1.75:1, channels at most 12 um | 1.748:1; 12.06, 11.92 and 12.06 um between partitions, **not met** (the flow now asks 11.8) | top-p6, `make check-util-top` |
-| SLVT at most 25% of cells per level | partition 6.3%, top 6.3% (routed, before ECO) | tap-r4, top-p6, `make check-slvt` |
-| clk_core insertion 600 ps through the mux, skew 100 ps over both levels | 265.2 to 844.0 ps over both levels once routed (skew 578.8 ps; 532.3 to 681.2 ps at the top's registers at global routing), **not met** | top-p6 before ECO, `make check-clocks` |
-| clk_cfg insertion 715 ps | 715.0 to 899.2 ps once routed (skew 184.1 ps), **not met** | top-p6 before ECO, `make check-clocks` |
-| Tap clock insertion 600 ps, skew 80 ps | 1,022.9, 619.4, 602.9 and 938.7 ps at the earliest register of taps 0 to 3 once routed, skew 29.9 ps each, **not met** for taps 0, 1 and 3 | top-p6 before ECO, `make check-clocks` |
-| Glitch-free mux enables timed without case analysis | setup 279.6 ps at SS, hold 62.0 ps at FF (passes) | top-p6 before ECO, `make check-mux` |
-| Clock slew within the SDC's limit (60 ps at TT) | partition 26.5 ps; top 129.5 ps at 58 of 8,827 pins, **not met** | tap-r4, top-p6 before ECO |
-| Port registers within 5% of the period of the mean arrival | top stream registers up to 59.4 ps from the mean at SS (limit 50), **not met** | top-p6 before ECO |
-| Static IR drop, 1% in the partition, 2% at the top | partition 0.46% (VDD); top VSS 6.1%, **not met** | tap-r4, top-p6 before ECO |
-| DRC, LVS | partition and top pass both | tap-r4, top-p6 before ECO |
+| Top aspect about 1.75:1, channels at most 12 um | 1.750:1; 11.92, 11.77 and 11.77 um between partitions | top-p7, `make check-util-top` |
+| SLVT at most 25% of cells per level | partition 6.3%, top 7.2% (routed, before ECO) | tap-r4, top-p7, `make check-slvt` |
+| clk_core insertion 600 ps through the mux, skew 100 ps over both levels | 239.3 to 713.0 ps over both levels once routed (skew 473.6 ps): the divider at 239.3 ps, the top's other registers 538.7 to 713.0 ps, the partitions' 608.0 to 672.8 ps, **not met** | top-p7 before ECO, `make check-clocks` |
+| clk_cfg insertion 715 ps | 684.8 to 767.2 ps once routed (skew 82.4 ps), **not met** by 2.2 ps | top-p7 before ECO, `make check-clocks` |
+| Tap clock insertion 600 ps, skew 80 ps | 583.6 to 614.6 ps over the four taps once routed, skew 29.9 ps each (passes) | top-p7 before ECO, `make check-clocks` |
+| Glitch-free mux enables timed without case analysis | setup 285.9 ps, hold 60.0 ps (passes) | top-p7 before ECO, `make check-mux` |
+| Clock slew within the SDC's limit (60 ps at TT) | partition 26.5 ps; top 111.1 ps at 41 of 8,847 pins (clk_cfg leaves over 100 um), **not met** | tap-r4, top-p7 before ECO |
+| Port registers within 5% of the period of the mean arrival | within the window at every corner (passes) | top-p7 before ECO |
+| Static IR drop, 1% in the partition, 2% at the top | partition 0.46% (VDD); top 0.60% (VDD) and 0.57% (VSS) | tap-r4, top-p7 before ECO |
+| DRC, LVS | partition and top pass both | tap-r4, top-p7 before ECO |
 
 ## Open items
 
-- The top's timing and electrical rules. Before the ECO stage the top misses setup by up to 1,336 ps (a seam store's scan enable and
-  write selects in the middle channel reached 2.5 ns of slew once routed), hold by up to 287 ps, and the slew limit at 1,734 pins. The
-  ECO stage's repair rounds on the extracted layout brought setup in high mode to -168 ps and hold to its margin in each mode with about
-  9,800 buffers, but its detailed routing of the touched nets, guided only by each net's pin box, stopped at DRT-1231 (runs/dms_top_route.rst).
-  Flat timing across both levels (`make check-flat`) reads -1,348 ps of setup and -446 ps of hold at SS in high mode on that layout.
-- The top's clock tree. At global routing, with clock wires estimated as M5, clk_core spread over 149 ps and the tap clocks came within
-  43 ps of their target. Extracted after detailed routing, clk_core spans 265.2 to 844.0 ps over both levels, clk_cfg 715.0 to 899.2 ps,
-  and the tap clocks of taps 0 and 3, which run from the clock root at the die's centre to the south edge, reach their registers at 1,023
-  and 939 ps. 58 register clock pins exceed 60 ps of slew at TT, and the stream registers spread 9 ps past the port window. The tree's
-  long trunks need their own layers and buffering before the next routing.
-- Static IR drop on the top's VSS is 6.1% against 2%. The drop lies along the strip between the partitions and the SRAMs (up to 43 mV
-  over tap 2), where VDD stays within 3 mV, so the VSS straps of that strip are fed worse than VDD's; the cause is not traced yet.
+- The top's timing and electrical rules. Before the ECO stage run top-p7 misses setup by 52.8 ps at SS in high mode (29 endpoints in
+  the seam matching), hold in every mode (up to 298.8 ps on scan chains in shift mode, 124.1 ps on a clk_core to clk_cfg reset path in
+  the functional modes) and the slew limit at 225 pins at SS. The ECO stage's rounds on the extracted layout (`make top-eco`) repaired
+  slew, setup to -44.6 ps at the stream port gate's enable (the tready budget leaves the gate's subtree too little), and hold with 1,795
+  delay cells in high mode and 202 in shift mode; the detailed routing of that database is not finished at this landing
+  (runs/dms_top_route.rst). Flat timing across both levels (`make check-flat`) on the layout before the ECO stage reads -69.9 ps of
+  setup at SS in high mode and hold misses in every mode (-298.8 ps at SS in shift mode) before hold repair; it now carries the
+  partitions' own bounds on their FIFO crossings, which it had timed as synchronous paths (-572.8 ps inside tap 1).
+- The top's clock tree. The tap clocks now meet their targets. clk_core spans 538.7 to 713.0 ps over the top's registers and 608.0 to
+  672.8 ps over the partitions' (skew 174 ps against 100), and the divider that makes clk_cfg is clocked at the root, at 239.3 ps, so
+  that clk_cfg can reach its 715 ps; both targets cannot hold with the divider counted among the clk_core registers. clk_cfg ends 2.2
+  ps past its window. 41 clock pins exceed 60 ps of slew at TT, on clk_cfg leaves that the tree builder spread over 100 um and that the
+  leaf splitting passed over because of their names; the split now takes them (commit 7374699), for the next tree.
 - The partition's utilization after routing is 62.7% against 58%: the core was sized for 6% growth after placement, and the clock tree, hold
   repair and ECO added 10%. Sizing the core for that growth moves the partition's outline and the top's floorplan.
-- The top's scan chains hold up to 1,317 flops against the plan's 1,000, because the top has 8,827 scan flops and eight chains.
+- The top's scan chains hold up to 1,321 flops against the plan's 1,000, because the top has 8,847 scan flops and eight chains (run top-p7).
 - The partition's views are written in the flow's merged mode (high-mode periods, `scan_en` free) for each corner; views for each mode are not
   written yet.
 - Mutants that survive: two in the top's draw look equivalent on reading the RTL: bit 0 of `remaining` in the window's
