@@ -444,3 +444,25 @@ with 714,765 um of wire. The port gate keeps its miss because the tready
 budget counts from the port registers' own mean arrival, so a delay ahead of
 the gate moves the budget with it; the enable's slack is set by the depth of
 the gate's subtree across the north band.
+
+Detailed routing of the repaired database took 51 minutes on 8 threads and
+ended with no violation and no open net (``route: 0 violations, 0 nets
+without wires``), and the flow wrote its GDS. Its timing is far worse than the
+layout it started from. On the flow's extraction, in one session at SS in
+high mode::
+
+    worst slack max -2169.59
+    tns max -216378.45
+    max slew: 1,179 pins over 320 ps, worst 2,802 ps
+
+The worst path runs through nets that the new global route took on long
+detours: 260 drivers feed the slew misses, nearly all of them placement-stage
+buffers on high-fanout select nets in the channels (65 loads over the limit
+behind ``place5928``), and only 12 of the 1,997 hold delay cells drive more
+than 320 ps. The global route of the ECO stage, made from scratch with every
+wire removed, used 714,765 um against 619,651 um in the flow's own stage,
+whose repairs on a trial route had sized those nets for their routes. The ECO
+stage's global route needs the same repair of slew and capacitance on its own
+routes before detailed routing; that is not built yet, so sign-off on this
+database was stopped after its first checks, and the layout signed off stays
+the one before the ECO stage.

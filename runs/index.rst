@@ -242,6 +242,17 @@ global and detailed routing on.
      - 0
      - n/a
      - 37,047
+   * - top-p7
+     - d12ff13
+     - dms_top
+     - ECO stage routed (no violations), GDS; not signed off: its new global route detoured high-fanout nets
+     - -2,169.6 ps (high SS, flow extraction)
+     - -216,378 ps
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - 39,093
 
 Records: the partition's size against its FIFO depth (synthesis_counts.rst),
 the placement of the partition (dms_tap_placement.rst) and of the top

@@ -24,8 +24,10 @@ limit are open in signoff/pending with their figures. Three checks failed for re
 named the top chain's end of run top-p6; corrected in 7374699), IR (its pending row was stale; removed) and levels (the partition's sign-off
 report predates the register file change of d12ff13, which changes a file of the shared RTL list; the partition's sign-off is run again on
 the same layout). The ECO stage that repairs slew, setup and hold on the routed top ran its rounds on run top-p7 (setup -44.6 ps left at the
-stream port gate, 1,795 and 202 hold cells in high and shift mode) and routed them globally without overflow; its detailed routing was
-still running at this landing, so no figure below comes from it. The figures below name their runs, which are listed in runs/index.rst; the
+stream port gate, 1,795 and 202 hold cells in high and shift mode) and routed them to no violation and a GDS, but its new global route
+detoured high-fanout nets that nothing repaired before detailed routing, and the result reads -2,169.6 ps of setup and 1,179 slew misses
+on the flow's extraction (runs/dms_top_route.rst). It is not signed off, `make top-eco` does not yet give a better layout than its input,
+and no figure below comes from it. The figures below name their runs, which are listed in runs/index.rst; the
 text describes commit `HEAD` of this landing.
 
 RTL freeze is declared at commit 025e80b. Every later RTL change names its reason from a report, a review row or a failing test:
@@ -62,8 +64,10 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
   the seam matching), hold in every mode (up to 298.8 ps on scan chains in shift mode, 124.1 ps on a clk_core to clk_cfg reset path in
   the functional modes) and the slew limit at 225 pins at SS. The ECO stage's rounds on the extracted layout (`make top-eco`) repaired
   slew, setup to -44.6 ps at the stream port gate's enable (the tready budget leaves the gate's subtree too little), and hold with 1,795
-  delay cells in high mode and 202 in shift mode; the detailed routing of that database is not finished at this landing
-  (runs/dms_top_route.rst). Flat timing across both levels (`make check-flat`) on the layout before the ECO stage reads -69.9 ps of
+  delay cells in high mode and 202 in shift mode, but it routes the repaired database from a new global route with every wire removed,
+  and that route detoured high-fanout select nets in the channels (714,765 um against 619,651 um in the flow's own stage), so the routed
+  result reads -2,169.6 ps and 1,179 slew misses (runs/dms_top_route.rst). Its global route needs the flow's repair of slew and
+  capacitance on its own routes before detailed routing. Flat timing across both levels (`make check-flat`) on the layout before the ECO stage reads -69.9 ps of
   setup at SS in high mode and hold misses in every mode (-298.8 ps at SS in shift mode) before hold repair; it now carries the
   partitions' own bounds on their FIFO crossings, which it had timed as synchronous paths (-572.8 ps inside tap 1).
 - The top's clock tree. The tap clocks now meet their targets. clk_core spans 538.7 to 713.0 ps over the top's registers and 608.0 to
