@@ -3,13 +3,16 @@ source $::env(FLOW_LIB_DIR)/report.tcl
 source $::env(FLOW_LIB_DIR)/floorplan.tcl
 source [file join [file dirname [info script]] tree.tcl]
 
-# a step is a mode and a kind of repair (high_setup, shift_hold) or a plain stage (legalize, route)
+# a step is a mode and a kind of edit (high_clock, high_setup, shift_hold, high_sshold) or a plain stage (legalize,
+# guide, route, mend)
 set step $::env(ECO_STEP)
 lassign [split $step _] mode kind
 
 # one corner a session: with both loaded, the divided and forwarded clocks took the slow corner's latency
-# at the fast one too, and repair saw hold misses that no sign-off corner has
-if {$kind in {ports design setup hold} || $step eq "guide"} {
+# at the fast one too, and repair saw hold misses that no sign-off corner has. Hold is repaired at FF (hold) and
+# then at SS (sshold): sign-off of run top-p7 before its ECO stage also missed hold at SS, on a clk_core to clk_cfg
+# reset path (-124.1 ps in high and low mode) and on scan paths in shift mode (-298.8 ps)
+if {$kind in {clock ports design setup hold sshold}} {
     set corner [expr {$kind eq "hold" ? "fast" : "slow"}]
     set tag [dict get {slow SS fast FF} $corner]
     set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -28,7 +31,7 @@ set_thread_count $::env(NUM_CORES)
 
 # repairs of one mode on the extracted parasitics of the routed database; nets that a round adds or splits
 # are short and are timed on their pins alone until the next extraction
-if {$kind in {ports design setup hold}} {
+if {$kind in {clock ports design setup hold sshold}} {
     set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}]
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
     set ::env(SIGNOFF_MODE) $mode
@@ -68,28 +71,139 @@ proc drive_sram_clocks {} {
     global_connect
 }
 
-# the output registers' clock gate takes m_axis_tready, which may come 65% of a period after the clock, and the
-# gate's own clock leads its registers by the subtree below it, so its enable missed setup by 67 ps (run top-p6
-# at global routing); the gate becomes SLVT, whose enable setup is about 25 ps shorter, and a delay ahead of it
-# moves it and its registers to 40 ps after the mean clk_core arrival, within the port registers' window
-proc retime_port_gate {} {
-    set gate [[ord::get_db_block] findInst u_out_packer.u_port_gate.u_icg]
-    set clock_pin [$gate findITerm CLK]
-    set registers [tree_sinks [[$gate findITerm GCLK] getNet]]
-    set target [expr {[mean_clock_arrival clk_core] + 40.0}]
-    set start [late_arrival $clock_pin clk_core]
-    set shift [expr {$target - [mean [lmap pin $registers {late_arrival $pin clk_core}]]}]
-    lassign [$gate getLocation] x y
-    set count 0
-    while {[late_arrival $clock_pin clk_core] - $start < $shift - 10.0 && $count < 8} {
-        insert_buffer -buffer_cell $::clock_delay_cell -net [[$clock_pin getNet] getName] \
-            -load_pins [get_pins u_out_packer.u_port_gate.u_icg/CLK] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-            -buffer_name port_gate_clock_delay -net_name port_gate_clock_delay
-        incr count
+# the stream port gate takes m_axis_tready, whose budget counts from the mean clock arrival at the port registers,
+# and the gate sat above a subtree of three buffer levels along the north edge: its clock pin came 229 ps before its
+# registers at SS, and its enable missed setup by 44.7 ps (run top-p7, before and after the ECO stage). The gate
+# therefore moves to the leaves: the subtree runs ungated from the gate's own clock net, and each buffer that drives
+# registers becomes a gate of the given master on the same enable and test enable. Sign-off proves clock gates as
+# enables, so each register keeps its clock and enable.
+proc gate_at_leaves {name master} {
+    set block [ord::get_db_block]
+    set gate [$block findInst $name]
+    set clock_net [[$gate findITerm CLK] getNet]
+    set enable [[$gate findITerm ENA] getNet]
+    set test [[$gate findITerm SE] getNet]
+    set gated [[$gate findITerm GCLK] getNet]
+    # buffers of the subtree whose own output clocks registers, and not behind another such buffer
+    set nets [list $gated]
+    set leaves {}
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        set net [lindex $nets $index]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![is_tree_cell $inst]} continue
+            set output [[$inst findITerm Y] getNet]
+            set registers 0
+            foreach load [$output getITerms] {
+                if {[$load isInputSignal] && [is_register [$load getInst]]} {
+                    incr registers
+                }
+            }
+            if {$registers > 0} {
+                if {![string match BUF* [[$inst getMaster] getName]]} {
+                    utl::error FLW 917 "$name: [$inst getName] drives registers and is no buffer"
+                }
+                lappend leaves $inst
+            } else {
+                lappend nets $output
+            }
+        }
     }
-    puts [format "port gate: %d registers, %.1f ps asked, %d delay buffers, %.1f ps later" [llength $registers] $shift \
-        $count [expr {[late_arrival $clock_pin clk_core] - $start}]]
-    $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $clock_net
+        }
+    }
+    odb::dbInst_destroy $gate
+    odb::dbNet_destroy $gated
+    set cell [[ord::get_db] findMaster $master]
+    set index 0
+    foreach buffer $leaves {
+        set input [[$buffer findITerm A] getNet]
+        set output [[$buffer findITerm Y] getNet]
+        lassign [$buffer getLocation] x y
+        odb::dbInst_destroy $buffer
+        set leaf_gate [odb::dbInst_create $block $cell ${name}_leaf$index]
+        $leaf_gate setLocation $x $y
+        $leaf_gate setPlacementStatus PLACED
+        [$leaf_gate findITerm CLK] connect $input
+        [$leaf_gate findITerm ENA] connect $enable
+        [$leaf_gate findITerm SE] connect $test
+        [$leaf_gate findITerm GCLK] connect $output
+        incr index
+    }
+    global_connect
+    puts "$name: now $index gates of $master at the leaves of its subtree"
+}
+
+# the tree builder balances gated branches against the plain registers only coarsely: on the routed layout of run
+# top-p7 the registers behind the clk_core gates arrived from 540 ps at SS, against a median of 646 ps over the plain
+# registers, and high mode's hold repair at FF then put 1,795 cells into the channels, most of them between a seam
+# store's gated and plain registers. Each gate whose registers come more than window before the median of the plain
+# registers of its own module (of the whole clock where the module has fewer than eight) gets delay buffers ahead of
+# its clock pin, beside it; the stream port's leaf gates are left as they are.
+proc balance_gated_branches {clock root window} {
+    set block [ord::get_db_block]
+    set root [[[$block findInst $root] findITerm Y] getNet]
+    set plain {}
+    set modules [dict create]
+    foreach pin [tree_sinks $root 0] {
+        if {[is_register [$pin getInst]] && ![catch {late_arrival $pin $clock} arrival]} {
+            lappend plain $arrival
+            dict lappend modules [lindex [split [[$pin getInst] getName] .] 0] $arrival
+        }
+    }
+    set plain [lsort -real $plain]
+    set median [lindex $plain [expr {[llength $plain] / 2}]]
+    puts [format "%s: %d plain registers, median %.1f ps" $clock [llength $plain] $median]
+    set targets [dict create]
+    dict for {module arrivals} $modules {
+        if {[llength $arrivals] >= 8} {
+            set arrivals [lsort -real $arrivals]
+            dict set targets $module [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+            puts [format "  %s: %d plain registers, median %.1f ps" $module [llength $arrivals] [dict get $targets $module]]
+        }
+    }
+    set gates 0
+    set buffers 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]] || [string match u_out_packer.u_port_gate.* [$inst getName]]} continue
+        set clock_pin [$inst findITerm CLK]
+        if {[catch {late_arrival $clock_pin $clock} start]} continue
+        set arrivals {}
+        foreach pin [tree_sinks [[$inst findITerm GCLK] getNet]] {
+            if {![catch {late_arrival $pin $clock} arrival]} {
+                lappend arrivals $arrival
+            }
+        }
+        if {[llength $arrivals] == 0} continue
+        set module [lindex [split [$inst getName] .] 0]
+        set target [expr {[dict exists $targets $module] ? [dict get $targets $module] : $median}]
+        set shift [expr {$target - [mean $arrivals]}]
+        if {$shift < $window} continue
+        lassign [$inst getLocation] x y
+        set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        set name [string map {. _ [ _ ] _ \\ {}} [$inst getName]]_balance
+        # a buffer adds about 33 ps: one more is added while that comes nearer the shift asked
+        set count 0
+        set later 0.0
+        set step 0.0
+        while {$later < $shift - $step / 2 && $count < 12} {
+            insert_buffer -buffer_cell $::clock_delay_cell -net [[$clock_pin getNet] getName] \
+                -load_pins [get_pins [pin_name $clock_pin]] -location $location -buffer_name $name
+            incr count
+            set now [expr {[late_arrival $clock_pin $clock] - $start}]
+            set step [expr {$now - $later}]
+            set later $now
+        }
+        puts [format "%s: %d registers at %.1f ps, %.1f ps asked, %d delay buffers, %.1f ps later" [$inst getName] \
+            [llength $arrivals] [mean $arrivals] $shift $count $later]
+        incr gates
+        incr buffers $count
+    }
+    puts "$clock: $gates gates later by $buffers delay buffers"
 }
 
 # sign-off wants every port register within 50 ps of the mean clock arrival over the port registers, and the stream
@@ -132,9 +246,73 @@ proc align_port_registers {clock window} {
         [llength $registers] $target $moved $window [dict size $leaves]]
 }
 
-if {$step eq "high_setup"} {
-    retime_port_gate
+# a net whose guides are the box over its pins that unroute_touched_nets gives
+proc box_guided {net} {
+    set guides [$net getGuides]
+    if {[llength $guides] != [llength $::eco_guide_layers]} {
+        return 0
+    }
+    set boxes [lsort -unique [lmap guide $guides {
+        set box [$guide getBox]
+        list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]]
+    return [expr {[llength $boxes] == 1}]
 }
+
+# a net whose pins' bounding box reaches more than margin (dbu) into one of the boxes in both directions
+proc reaches_into {net boxes margin} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    if {[llength $xs] < 4} {
+        return 0
+    }
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    foreach box $boxes {
+        if {min($x1, [$box xMax]) - max($x0, [$box xMin]) > $margin && min($y1, [$box yMax]) - max($y0, [$box yMin]) > $margin} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# signal nets that the router's report names, its number of violations, and the signal nets with pins but no wires
+proc route_report {file} {
+    set stream [open $file]
+    set text [read $stream]
+    close $stream
+    set nets {}
+    foreach {match name} [regexp -all -inline -line {net:(\S+)} $text] {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL"} {
+            utl::error FLW 918 "the router's report names net $name, which the design lacks"
+        }
+        if {[$net getSigType] ni {POWER GROUND}} {
+            lappend nets [$net getName]
+        }
+    }
+    set open 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+            incr open
+        }
+    }
+    return [list [lsort -unique $nets] [regexp -all -line {^violation type:} $text] $open]
+}
+
 switch $kind {
     ports {
         align_port_registers clk_core 35.0
@@ -146,7 +324,7 @@ switch $kind {
     setup {
         repair_timing -setup -setup_margin 10 -verbose
     }
-    hold {
+    hold - sshold {
         # the kit's delay cells hold several buffers' delay each: run top-p6 put 2,180 plain hold buffers into the
         # middle channel, whose global routing then overflowed
         unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
@@ -154,9 +332,14 @@ switch $kind {
     }
 }
 switch $step {
-    clock {
-        write_footprints $::env(ECO_FOOTPRINTS)
+    high_clock {
+        # the tree's own clean-up of clocked.tcl, with leaves below a root of their own now counted as leaves
+        move_branch_sinks
+        split_wide_leaves 60.0 20.0
         drive_sram_clocks
+        gate_at_leaves u_out_packer.u_port_gate.u_icg ICGx5_ASAP7_75t_SL
+        balance_gated_branches clk_core u_clock_root.u_mux_core.u_ao22 25.0
+        balance_gated_branches clk_cfg u_clock_root.u_mux_cfg.u_ao22 25.0
     }
     legalize {
         detailed_placement -max_displacement {200 100}
@@ -164,52 +347,95 @@ switch $step {
         unroute_touched_nets [read_footprints $::env(ECO_FOOTPRINTS)]
     }
     guide {
-        # every signal wire is removed and the design is routed again from a new global route. In run top-p6, guides
-        # over each touched net's pins gave 61,000 violations, and the router stopped at DRT-1231 on a net that had kept
-        # its wires. The wires go ahead of pin access, because pin access loads the router's own copy of the design.
-        foreach net [[ord::get_db_block] getNets] {
+        # every signal wire is removed, since in run top-p6 the router stopped at DRT-1231 on a net that had kept its
+        # wires; each net keeps its guides: an untouched net those of the flow's own global route, a touched net one box
+        # over its pins (unroute_touched_nets). In run top-p7 a new global route of the whole design instead took 43 passes
+        # to clear overflow in the channels, where the hold buffers sit, and detoured nets there: a 15 um hold buffer net
+        # read 79.8 fF, and setup -2,169.6 ps once routed. A touched net whose pins reach into a partition or an SRAM has
+        # no path inside such a box, since the partitions block M1 to M6: the router left shorts with their blockage on
+        # such nets after 23 passes (run top-p7). Those nets get a global route of their own, which leaves the other
+        # nets' guides as they are. The wires go ahead of pin access, because pin access loads the router's own copy of
+        # the design.
+        set block [ord::get_db_block]
+        set blocks {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                lappend blocks [$inst getBBox]
+            }
+        }
+        set crossing 0
+        foreach net [$block getNets] {
             if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
             set wire [$net getWire]
             if {$wire ne "NULL"} {
                 odb::dbWire_destroy $wire
             }
+            if {[box_guided $net] && [reaches_into $net $blocks 2000]} {
+                foreach guide [$net getGuides] {
+                    odb::dbGuide_destroy $guide
+                }
+                grt::add_net_to_route $net
+                incr crossing
+            }
         }
-
-        # global routing knows the clock nets only from the constraints, and without them it kept none to M4 and above
-        set ::clock_tree_built 1
-        source $::env(ECO_SDC)
-
-        # global route at the thread count of the flow's own stage
+        puts "guide: $crossing touched nets reach into a partition or an SRAM and get a global route of their own"
         set_thread_count 4
         set_global_routing_layer_adjustment M2-M7 0.25
         set_routing_layers -signal M2-M7 -clock M4-M7
+        if {$crossing > 0} {
+            global_route -verbose
+        }
         pin_access
-        global_route -congestion_report_file [file dirname $::env(ECO_DRC)]/5_2_eco_congestion.rpt \
-            -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
     }
     route {
+        if {[info exists ::env(ECO_ROUTE_THREADS)]} {
+            set_thread_count $::env(ECO_ROUTE_THREADS)
+        }
         file delete $::env(ECO_DRC)
         detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
-
-        # violations or open nets fail the step
-        set report [open $::env(ECO_DRC)]
-        set violations [regexp -all -line {^violation type:} [read $report]]
-        close $report
-        set open 0
-        foreach net [[ord::get_db_block] getNets] {
-            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-            if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-                incr open
-            }
+        lassign [route_report $::env(ECO_DRC)] nets violations open
+        puts "route: $violations violations on [llength $nets] signal nets, $open nets without wires"
+    }
+    mend {
+        # a touched net whose pins lie on both sides of a partition has no path inside the box over its pins, since
+        # the partition blocks M1 to M6, and the router left shorts with the partition's blockage on such nets (run
+        # top-p7). Each net that a violation names gets its own global route, which leaves the other nets' guides
+        # as they are, and the router routes those nets again; violations or open nets then fail the step.
+        if {[info exists ::env(ECO_ROUTE_THREADS)]} {
+            set_thread_count $::env(ECO_ROUTE_THREADS)
         }
-        puts "route: $violations violations, $open nets without wires"
+        lassign [route_report $::env(ECO_DRC)] nets violations open
+        puts "mend: $violations violations on [llength $nets] signal nets, $open nets without wires"
+        if {$violations > 0 || $open > 0} {
+            set block [ord::get_db_block]
+            foreach name $nets {
+                set net [$block findNet $name]
+                set wire [$net getWire]
+                if {$wire ne "NULL"} {
+                    odb::dbWire_destroy $wire
+                }
+                foreach guide [$net getGuides] {
+                    odb::dbGuide_destroy $guide
+                }
+                grt::add_net_to_route $net
+                puts "mend: $name routed again"
+            }
+            set_global_routing_layer_adjustment M2-M7 0.25
+            set_routing_layers -signal M2-M7 -clock M4-M7
+            global_route -verbose
+            set report [file rootname $::env(ECO_DRC)]_mend.rpt
+            file delete $report
+            detailed_route -output_drc $report -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+            lassign [route_report $report] nets violations open
+        }
+        puts "mend: $violations violations on [llength $nets] signal nets, $open nets without wires"
         if {$violations > 0 || $open > 0} {
             write_db [file rootname $::env(ECO_OUT)]_failed.odb
-            error "route left $violations violations and $open nets without wires"
+            error "routing left $violations violations and $open nets without wires"
         }
     }
 }
-if {$kind in {design setup hold}} {
+if {$kind in {design setup hold sshold}} {
     report_worst_slack -max
     report_worst_slack -min
 }

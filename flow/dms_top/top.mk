@@ -94,19 +94,25 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final
 
 top-final: $(TOP_RESULTS)/6_final.gds
 
-# repairs on the routed database, one mode and one corner a round against the extracted parasitics, then a new global
-# and detailed route, and the flow's own fill, finishing and GDS in the variant eco
+# repairs on the routed database, one mode and one corner a round against the extracted parasitics, then a detailed
+# route of every signal net on the flow's own global route (touched nets on a box over their pins), a global and
+# detailed route again of each net that the router left a violation on, and the flow's own fill, finishing and GDS in
+# the variant eco
 TOP_ECO = $(TOP_WORK)/results/asap7/dms_top/eco
 TOP_ECO_LOGS = $(TOP_WORK)/logs/asap7/dms_top/eco
 # the rounds run on the default allocator, because with jemalloc preloaded the guide step's pin access crashed or
 # never ended while reading the access points stored in the database
-TOP_ECO_STEPS ?= clock legalize high_design legalize high_ports legalize high_setup legalize high_hold legalize low_hold legalize shift_hold legalize guide route
+# the rounds run on 4 threads and the detailed route on TOP_ROUTE_THREADS. Hold rounds see one corner each, so the
+# delay cells of the FF rounds can cost setup at SS (-80.6 ps after them, run top-p7): setup is repaired again last
+TOP_ECO_STEPS ?= high_clock legalize high_design legalize high_ports legalize high_setup legalize high_hold legalize low_hold \
+	legalize shift_hold legalize high_sshold legalize low_sshold legalize shift_sshold legalize high_setup legalize low_setup \
+	legalize guide route mend
 
 $(TOP_STAMPS)/eco: $(TOP_RESULTS)/6_final.gds FORCE
 	$(call content_stamp,$(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/6_final.spef flow/dms_top/eco.tcl flow/lib/eco.tcl constraints/dms_top.sdc constraints/dms_top_functional.sdc $(TOP_LIBS))
 
 $(TOP_ECO)/6_final.gds: $(TOP_STAMPS)/eco
-	$(call eco_rounds,dms_top,$(TOP_RESULTS),$(TOP_ECO),$(TOP_ECO_LOGS),$(TOP_ECO_STEPS),$(TOP_ROUTE_THREADS),TAP_VIEWS=$(TOP_VIEWS))
+	$(call eco_rounds,dms_top,$(TOP_RESULTS),$(TOP_ECO),$(TOP_ECO_LOGS),$(TOP_ECO_STEPS),4,TAP_VIEWS=$(TOP_VIEWS) ECO_ROUTE_THREADS=$(TOP_ROUTE_THREADS))
 	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_ECO)/5_1_grt.sdc
 	$(TOP_LATE_ORFS) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
