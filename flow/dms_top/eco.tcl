@@ -12,7 +12,7 @@ lassign [split $step _] mode kind
 # at the fast one too, and repair saw hold misses that no sign-off corner has. Hold is repaired at FF (hold) and
 # then at SS (sshold): sign-off of run top-p7 before its ECO stage also missed hold at SS, on a clk_core to clk_cfg
 # reset path (-124.1 ps in high and low mode) and on scan paths in shift mode (-298.8 ps)
-if {$kind in {clock ports design setup hold sshold}} {
+if {$kind in {clock leafclock ports design setup hold sshold}} {
     set corner [expr {$kind eq "hold" ? "fast" : "slow"}]
     set tag [dict get {slow SS fast FF} $corner]
     set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -31,7 +31,7 @@ set_thread_count $::env(NUM_CORES)
 
 # repairs of one mode on the extracted parasitics of the routed database; nets that a round adds or splits
 # are short and are timed on their pins alone until the next extraction
-if {$kind in {clock ports design setup hold sshold}} {
+if {$kind in {clock leafclock ports design setup hold sshold}} {
     set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}]
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
     set ::env(SIGNOFF_MODE) $mode
@@ -136,6 +136,54 @@ proc gate_at_leaves {name master} {
     }
     global_connect
     puts "$name: now $index gates of $master at the leaves of its subtree"
+}
+
+# a leaf gate takes the clock straight from the branch net that fed its leaf buffer, over up to 200 um, and read 158
+# ps of slew at its clock pin at SS (run top-p7); each leaf gate gets a clock buffer of its own beside it
+proc drive_leaf_gates {pattern} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match $pattern [$inst getName]]} continue
+        set pin [$inst findITerm CLK]
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell $::clock_drive_cell -net [[$pin getNet] getName] -load_pins [get_pins [pin_name $pin]] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name [$inst getName]_clock
+        incr count
+    }
+    puts "$count leaf gates now behind a clock buffer of their own"
+}
+
+# a leaf buffer that stands far from the registers it drives gives them a long leaf wire: the clk_cfg leaf of four
+# AXI4-Lite read data registers ran 100 um from its buffer, and their clock pins read 108.7 ps of slew at TT against 60
+# (sign-off of run top-p7 after its ECO stage); such a buffer moves to the centre of its registers
+proc move_far_leaf_drivers {distance} {
+    set moved 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {![string match clknet*leaf* [$net getName]]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {[llength $xs] == 0} continue
+        set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        set buffer [$driver getInst]
+        lassign [$buffer getLocation] x y
+        if {abs($x - $cx) + abs($y - $cy) > $distance * 1000} {
+            $buffer setLocation $cx $cy
+            puts [format "%s: %s moved %.0f um to its %d registers" [$net getName] [$buffer getName] \
+                [expr {(abs($x - $cx) + abs($y - $cy)) / 1000.0}] [llength $xs]]
+            incr moved
+        }
+    }
+    puts "moved $moved leaf buffers to their registers"
 }
 
 # the tree builder balances gated branches against the plain registers only coarsely: on the routed layout of run
@@ -332,6 +380,10 @@ switch $kind {
     }
 }
 switch $step {
+    high_leafclock {
+        drive_leaf_gates u_out_packer.u_port_gate.u_icg_leaf*
+        move_far_leaf_drivers 40.0
+    }
     high_clock {
         # the tree's own clean-up of clocked.tcl, with leaves below a root of their own now counted as leaves
         move_branch_sinks
@@ -395,6 +447,34 @@ switch $step {
         detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
         lassign [route_report $::env(ECO_DRC)] nets violations open
         puts "route: $violations violations on [llength $nets] signal nets, $open nets without wires"
+    }
+    patch {
+        # a second pass of rounds on a routed ECO result touches few nets: the nets that legalization left without
+        # wires get a global route of their own and the router routes them, while every other net keeps its wires
+        set block [ord::get_db_block]
+        set touched 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+            if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+            foreach guide [$net getGuides] {
+                odb::dbGuide_destroy $guide
+            }
+            grt::add_net_to_route $net
+            incr touched
+        }
+        puts "patch: $touched touched nets get a global route of their own"
+        set_global_routing_layer_adjustment M2-M7 0.25
+        set_routing_layers -signal M2-M7 -clock M4-M7
+        if {$touched > 0} {
+            global_route -verbose
+        }
+        if {[info exists ::env(ECO_ROUTE_THREADS)]} {
+            set_thread_count $::env(ECO_ROUTE_THREADS)
+        }
+        file delete $::env(ECO_DRC)
+        detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+        lassign [route_report $::env(ECO_DRC)] nets violations open
+        puts "patch: $violations violations on [llength $nets] signal nets, $open nets without wires"
     }
     mend {
         # a touched net whose pins lie on both sides of a partition has no path inside the box over its pins, since
