@@ -466,3 +466,168 @@ stage's global route needs the same repair of slew and capacitance on its own
 routes before detailed routing; that is not built yet, so sign-off on this
 database was stopped after its first checks, and the layout signed off stays
 the one before the ECO stage.
+
+ECO stage of run top-p7, second form
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Reading the first form's result gave two causes. Its global route of the whole
+repaired design had 724 congested gcells after five passes, 251 of them
+vertical in the channels, on the seam data nets and the hold cells beside
+them; the passes that cleared them detoured nets out of the channels. The hold
+cell ``hold11772`` drove one load 15 um away, in the channel between taps 2
+and 3, over 79.8 fF of wire. Second, most of the 1,795 hold cells of high mode
+sat on paths inside the seam stores, from registers behind a clock gate to
+plain registers: at FF the gated registers of ``u_seam_store_0_w`` were
+clocked at 318.4 ps and the plain ones at 370.4 ps, because the tree builder
+gave the gated branches none of the delay buffers that balance its plain
+register tree. At SS the registers behind the clk_core gates arrived from 540
+ps on, against a median of 646 ps over the plain registers.
+
+The stream port gate's miss has a third cause. Its clock pin sat above a
+subtree of three buffer levels along the north edge and came 229 ps before its
+registers at SS, while the tready budget counts from the registers' mean
+arrival; its enable setup of the ICGx4 RVT cell was 75.7 ps::
+
+    m_axis_tready input delay (623 + 650 ps)     1273.0
+    u_out_packer.u_port_gate.u_icg/ENA            1366.9 arrival
+    clock at u_icg/CLK                            1394.2
+    data required time                            1322.2
+    slack (VIOLATED)                               -44.7
+
+The ECO stage changed in four ways:
+
+* Guides. Every signal wire is still removed, but each net keeps its guides:
+  an untouched net those of the flow's own global route, a touched net one
+  box over its pins. A first trial on the first form's rounds (7,813 touched
+  nets) ran the router through 45,922, 9,065 and 6,758 violations in its
+  first three passes and was stopped in its fourth, after an hour, to make
+  room for the next run. On the second form's rounds the router passed 41,176, 6,683,
+  3,199 and reached 95 violations after 23 passes, all shorts with the
+  blockage of tap 2 on eleven touched nets whose pins lie on both sides of
+  the partition: no path stays inside a box over such pins, since the
+  partitions block M1 to M6. Its 24th pass alone took over ten minutes, and
+  it was stopped there. Touched nets whose pins
+  reach more than 2 um into a partition or an SRAM now get a global route of
+  their own, which leaves every other net's guides as they are (211 nets,
+  15,782 um); a last step routes again any net that the router leaves a
+  violation on.
+* Clock round. The leaf clean-up of the tree script runs again with leaves
+  below a root of their own counted (one clk_cfg leaf of 4 loads over 193 um
+  split in two); the stream port gate moves to the leaves of its subtree
+  (twelve ICGx5 SLVT gates on the same enable and test enable, the subtree
+  now ungated); each gate whose registers arrive more than 25 ps before the
+  median of its module's plain registers gets delay buffers ahead of its
+  clock pin (62 clk_core gates with 81 buffers, 4 clk_cfg gates with 4).
+* Hold at SS. Sign-off of run top-p7 before its ECO stage missed hold at SS
+  on clk_core to clk_cfg paths, which the FF rounds do not see; rounds at SS
+  follow the FF rounds.
+* Setup last. Hold rounds see one corner each, and the FF rounds' delay cells
+  cost setup at SS: -65.8 ps after them. Setup is repaired again at the end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round (run top-p7, second form)
+     - Result
+   * - clock, high, SS
+     - 16 SRAM clock buffers, one leaf split, 12 leaf gates, 85 delay buffers
+       on 66 gates
+   * - repair_design, high, SS
+     - 36 slew misses, 33 buffers in 35 nets
+   * - stream port registers, high, SS
+     - 294 registers, mean 562.4 ps, none more than 35 ps early
+   * - setup, high, SS
+     - 139 endpoints, -52.8 ps to +10.1 ps (64 cells resized, one cloned)
+   * - hold, high, FF
+     - 1,004 endpoints from -23.1 ps (-70.5 ps in the first form), 1,308 cells
+   * - hold, low, FF
+     - none left
+   * - hold, shift, FF
+     - 190 endpoints from -93.7 ps, 203 cells
+   * - hold, high, SS
+     - 396 endpoints from -57.3 ps, 396 cells
+   * - hold, low and shift, SS
+     - none in low; one endpoint in shift (-4.3 ps), one cell
+   * - setup, high, SS
+     - 25 endpoints, -65.8 ps to +10.4 ps (44 cells resized)
+   * - setup, low, SS
+     - +118.6 ps, nothing to repair
+
+With one median for all gates of a clock, as first written, the high-mode FF
+round started from -33.5 ps and needed 1,411 cells.
+
+The guide step gave 211 touched nets a global route of their own (15,782 um).
+Detailed routing on 8 threads then took 53.5 minutes (peak 20.0 GB) and
+ended clean, and the last step found nothing to mend::
+
+    violations by pass: 29,606  4,597  2,883  203  121  83  38  38  0
+    Total wire length = 550689 um.
+    Total number of vias = 474076.
+    route: 0 violations on 0 signal nets, 0 nets without wires
+
+``signoff run signoff/dms_top.toml --record`` on this layout (the ECO stage
+of commit 39d2f93) took 25 minutes::
+
+    SIGNOFF OPEN dms_top (not signed off): 26 passed; open: slack, clocks, electrical
+
+LVS, DRC, IR drop (static), equivalence (with the stream port's twelve leaf
+gates proved as enables), crossings, gate-level simulation, bench, coverage
+and mutants pass. What stays open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Before the ECO stage
+     - After the ECO stage, second form
+   * - setup, high, SS
+     - -52.8 ps, 29 endpoints (seam matching)
+     - -159.4 ps, 31 endpoints: tready to the stream port's leaf gates
+   * - hold, high and low, SS
+     - -124.1 ps (clk_core to clk_cfg reset path)
+     - -35.3 ps, the same single path
+   * - hold, high and low, FF
+     - -70.5 ps, 1,009 endpoints in the first hold round's own timing
+     - -64.8 ps, 162 endpoints: partition outputs to SRAM address pins
+   * - hold, shift, SS
+     - -298.8 ps
+     - -297.7 ps, 1,067 endpoints (the divider's scan output to a seam
+       store register first among them)
+   * - slew, SS
+     - 225 pins, worst 440 ps
+     - 163 pins, worst 583.6 ps (the leaf gates' enable and test enable)
+   * - clock slew, TT
+     - 111.1 ps at 41 pins (clk_cfg leaves)
+     - 108.7 ps at 17 pins (a clk_cfg leaf 100 um from its buffer)
+   * - port skew, high, SS
+     - passes
+     - 60.1 ps against 50 ps at 51 of 294 stream port registers
+
+The worst setup path of that sign-off, high mode at SS (times in ns; the
+input delay counts from the stream port registers' mean arrival)::
+
+    m_axis_tready, after input delay            1.2959
+    hold11482/Y (BUFx4, from hold repair)       1.3239
+    rebuffer9797/Y (BUFx12f, 13 loads, 53.9 fF) 1.4084
+    u_out_packer.u_port_gate.u_icg_leaf6/ENA    1.5489  slew 0.4219
+    clock at u_icg_leaf6/CLK                    1.4817
+    library setup time                         -0.0960
+    slack (VIOLATED)                           -0.1594
+
+Three causes are read from these figures. The leaf gates share the old
+gate's enable and test enable nets, which kept their extracted parasitics of
+a short net in the rounds, so repair_design never saw the 220 um over which
+those nets now run. The hold rounds at FF put delay on partition-to-SRAM
+paths and at SS ended at +16.8 ps on the reset path, but the routed nets of
+the new cells came out longer than the pins-only timing of the rounds
+assumed. Hold in shift mode is -297.7 ps at SS in sign-off (1,067 endpoints; 2,318 at
+FF), while the rounds' own sessions in shift mode saw one endpoint at SS. In
+those sessions the register that the divider's scan output feeds,
+``u_seam_store_2_e.in_tag[5]``, has no clock at all: shift mode holds
+``scan_en`` at 1, that holds every clock gate's SE pin at 1, and OpenSTA then
+passes no clock edge through the gate, so every register behind a clock gate
+is untimed there, while sign-off times them. The kit's clock gate arcs carry
+the condition ``(ENA) + (!ENA * SE)``; the project's own timing scripts read
+the gates without it (scripts/timing_setup.tcl), and flat timing on this
+layout finds the same 1,071 endpoints. The ECO sessions still read the kit's
+views as they are; that is the next fix.

@@ -253,6 +253,17 @@ global and detailed routing on.
      - 0
      - n/a
      - 39,093
+   * - top-p7
+     - d12ff13
+     - dms_top
+     - ECO stage, second form (flow of commit 39d2f93): routed (no violations), GDS, sign-off (all modes, recorded): open on slack, clocks, electrical
+     - -159.4 ps (high SS)
+     - -1,607 ps
+     - -297.7 ps (shift SS)
+     - n/a (no new global route)
+     - 0
+     - n/a
+     - 39,070
 
 Records: the partition's size against its FIFO depth (synthesis_counts.rst),
 the placement of the partition (dms_tap_placement.rst) and of the top

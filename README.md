@@ -8,27 +8,24 @@ and it runs in three modes on one layout: `high` (1.0 GHz core), `low` (800 MHz)
 
 ![dms_top routed](runs/dms_top_routed.png)
 
-The picture is the routed top of run top-p7 before its ECO stage (flow/lib/image.tcl, as `make top-picture` draws it), with the four
+The picture is the routed top of run top-p7 after its ECO stage (flow/lib/image.tcl, as `make top-picture` draws it), with the four
 partitions along the south edge, the SRAM groups over them and the M7 supply straps. The routed partition of run tap-r4 is
 runs/dms_tap_routed.png.
 
 ## Status
 
 The partition `dms_tap` is signed off: `signoff run signoff/dms_tap.toml` gave SIGNOFF PASS in the modes high, low and shift on the routed
-and ECO-repaired layout of run tap-r4. The top `dms_top` is routed and has a GDS, but it is not signed off. Run top-p7 moved the tap clocks'
-scan muxes under their partitions, put each partition's scan ports in the channel east of it, fixed the VSS vias of the first row over the
-partitions and repairs on a trial global route; it routed with no overflow and no router violation. `signoff run signoff/dms_top.toml
---record` on that layout, before the ECO stage, passed 23 checks, among them LVS, DRC, IR drop, equivalence, constraints, bench, coverage,
-mutants and gate-level simulation. Slack (setup -52.8 ps in high mode, hold misses in every mode before hold repair), clock slew and the slew
-limit are open in signoff/pending with their figures. Three checks failed for reasons fixed after the run: crossings (the scan entry still
-named the top chain's end of run top-p6; corrected in 7374699), IR (its pending row was stale; removed) and levels (the partition's sign-off
-report predates the register file change of d12ff13, which changes a file of the shared RTL list; the partition's sign-off is run again on
-the same layout). The ECO stage that repairs slew, setup and hold on the routed top ran its rounds on run top-p7 (setup -44.6 ps left at the
-stream port gate, 1,795 and 202 hold cells in high and shift mode) and routed them to no violation and a GDS, but its new global route
-detoured high-fanout nets that nothing repaired before detailed routing, and the result reads -2,169.6 ps of setup and 1,179 slew misses
-on the flow's extraction (runs/dms_top_route.rst). It is not signed off, `make top-eco` does not yet give a better layout than its input,
-and no figure below comes from it. The figures below name their runs, which are listed in runs/index.rst; the
-text describes commit `HEAD` of this landing.
+and ECO-repaired layout of run tap-r4. The top `dms_top` is routed, repaired by its ECO stage and has a GDS, but it is not signed off:
+`signoff run signoff/dms_top.toml --record` on the layout of run top-p7 after its ECO stage gave SIGNOFF OPEN, with 26 checks passed
+(LVS, DRC, static IR drop, equivalence, crossings, constraints, bench, coverage, mutants and gate-level simulation among them) and slack,
+clock slew and port skew, and the slew limit open in signoff/pending with their figures. The ECO stage now routes every net on the flow's
+own global route and gives only the nets that it touched new guides, moves the stream port's clock gate to the leaves of its subtree,
+delays gated clock branches that came early against their module's plain registers, and repairs hold at FF and SS and setup again last;
+its rounds ended at +10.4 ps of setup at SS, and the routed result misses setup by 159.4 ps on the new leaf gates' enables, whose nets the
+rounds timed with the parasitics of the old short net, and hold in shift mode by 297.7 ps at SS (runs/dms_top_route.rst). A second pass on
+that routed result (buffers for the leaf gates' clocks and enables, stream port registers aligned, a leaf buffer moved to its registers,
+and a detailed route of only the touched nets) is written (`high_leafclock` and `patch` in flow/dms_top/eco.tcl) and is not yet part of
+`make top-eco`. The figures below name their runs, which are listed in runs/index.rst; the text describes commit `HEAD` of this landing.
 
 RTL freeze is declared at commit 025e80b. Every later RTL change names its reason from a report, a review row or a failing test:
 
@@ -43,38 +40,43 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 | Coverage, lines and branches >= 90% | top 99.3% and 99.1%, partition 98.6% and 98.6% | sign-off coverage, commit d12ff13 (top-p7) and tap-r4 |
 | Mutants caught >= 85% of 30, >= 70% of 20 in control | top 96.7% and 95%, partition 93.3% and 85% | sign-off mutants, top-p7 and tap-r4 |
 | Partition about 25,000 cells | 30,910 synthesized (FIFO depth 14), 33,493 placed after routing and ECO | tap-r4 |
-| Top about 16,000 cells of its own | 32,321 synthesized (30,665 logic), 37,047 placed and routed | top-p7 |
-| Setup at SS with OCV, every mode | partition +12.2 ps (high); top -52.8 ps (high, 29 endpoints), +35.3 ps (low), +41.1 ps (shift), **not met** | tap-r4, top-p7 before ECO |
-| Hold at every corner, every mode | partition +3.1 ps (shift FF); top -298.8 ps (shift SS), -124.1 ps (high and low SS), **not met** before hold repair | tap-r4, top-p7 before ECO |
+| Top about 16,000 cells of its own | 32,321 synthesized (30,665 logic), 37,047 placed and routed, 39,070 after the ECO stage | top-p7 |
+| Setup at SS with OCV, every mode | partition +12.2 ps (high); top -159.4 ps (high, 31 endpoints, the stream port's leaf gates), -79.4 ps (low), +14.3 ps (shift), **not met** (before the ECO stage -52.8 ps in high mode) | tap-r4, top-p7 after ECO |
+| Hold at every corner, every mode | partition +3.1 ps (shift FF); top -297.7 ps (shift SS, 1,067 endpoints behind clock gates that the repair sessions left untimed), -64.8 ps (high and low FF, partition outputs to SRAM address pins), -35.3 ps (high and low SS, one path), **not met** | tap-r4, top-p7 after ECO |
 | Partition utilization 58%, aspect 1:1.5 | 62.7% after routing, **not met** (56.9% placed); 1:1.505 | tap-r4, `make check-util-tap` |
 | Top aspect about 1.75:1, channels at most 12 um | 1.750:1; 11.92, 11.77 and 11.77 um between partitions | top-p7, `make check-util-top` |
-| SLVT at most 25% of cells per level | partition 6.3%, top 7.2% (routed, before ECO) | tap-r4, top-p7, `make check-slvt` |
-| clk_core insertion 600 ps through the mux, skew 100 ps over both levels | 239.3 to 713.0 ps over both levels once routed (skew 473.6 ps): the divider at 239.3 ps, the top's other registers 538.7 to 713.0 ps, the partitions' 608.0 to 672.8 ps, **not met** | top-p7 before ECO, `make check-clocks` |
-| clk_cfg insertion 715 ps | 684.8 to 767.2 ps once routed (skew 82.4 ps), **not met** by 2.2 ps | top-p7 before ECO, `make check-clocks` |
-| Tap clock insertion 600 ps, skew 80 ps | 583.6 to 614.6 ps over the four taps once routed, skew 29.9 ps each (passes) | top-p7 before ECO, `make check-clocks` |
-| Glitch-free mux enables timed without case analysis | setup 285.9 ps, hold 60.0 ps (passes) | top-p7 before ECO, `make check-mux` |
-| Clock slew within the SDC's limit (60 ps at TT) | partition 26.5 ps; top 111.1 ps at 41 of 8,847 pins (clk_cfg leaves over 100 um), **not met** | tap-r4, top-p7 before ECO |
-| Port registers within 5% of the period of the mean arrival | within the window at every corner (passes) | top-p7 before ECO |
-| Static IR drop, 1% in the partition, 2% at the top | partition 0.46% (VDD); top 0.60% (VDD) and 0.57% (VSS) | tap-r4, top-p7 before ECO |
-| DRC, LVS | partition and top pass both | tap-r4, top-p7 before ECO |
+| SLVT at most 25% of cells per level | partition 6.3%, top 7.0% | tap-r4, top-p7 after ECO, `make check-slvt` |
+| clk_core insertion 600 ps through the mux, skew 100 ps over both levels | 239.9 to 720.3 ps over both levels (skew 480.4 ps): the divider at 239.9 ps, the partitions' registers 608.7 to 670.9 ps, **not met** | top-p7 after ECO, `make check-clocks` |
+| clk_cfg insertion 715 ps | 710.8 to 771.6 ps (skew 60.8 ps), **not met** by 6.6 ps | top-p7 after ECO, `make check-clocks` |
+| Tap clock insertion 600 ps, skew 80 ps | 583.6 to 614.6 ps over the four taps, skew 29.9 ps each (passes) | top-p7 after ECO, `make check-clocks` |
+| Glitch-free mux enables timed without case analysis | setup 285.6 ps, hold 59.8 ps (passes) | top-p7 after ECO, `make check-mux` |
+| Clock slew within the SDC's limit (60 ps at TT) | partition 26.5 ps; top 108.7 ps at 17 of 8,847 pins (a clk_cfg leaf 100 um from its buffer), **not met** | tap-r4, top-p7 after ECO |
+| Port registers within 5% of the period of the mean arrival | clk_core stream port registers 60.1 ps from their mean at SS in high mode (51 of 294), **not met**; TT, FF and the other ports pass | top-p7 after ECO |
+| Static IR drop, 1% in the partition, 2% at the top | partition 0.46% (VDD); top 0.53% (VDD) and 0.47% (VSS) | tap-r4, top-p7 after ECO |
+| DRC, LVS | partition and top pass both | tap-r4, top-p7 after ECO |
 
 ## Open items
 
-- The top's timing and electrical rules. Before the ECO stage run top-p7 misses setup by 52.8 ps at SS in high mode (29 endpoints in
-  the seam matching), hold in every mode (up to 298.8 ps on scan chains in shift mode, 124.1 ps on a clk_core to clk_cfg reset path in
-  the functional modes) and the slew limit at 225 pins at SS. The ECO stage's rounds on the extracted layout (`make top-eco`) repaired
-  slew, setup to -44.6 ps at the stream port gate's enable (the tready budget leaves the gate's subtree too little), and hold with 1,795
-  delay cells in high mode and 202 in shift mode, but it routes the repaired database from a new global route with every wire removed,
-  and that route detoured high-fanout select nets in the channels (714,765 um against 619,651 um in the flow's own stage), so the routed
-  result reads -2,169.6 ps and 1,179 slew misses (runs/dms_top_route.rst). Its global route needs the flow's repair of slew and
-  capacitance on its own routes before detailed routing. Flat timing across both levels (`make check-flat`) on the layout before the ECO stage reads -69.9 ps of
-  setup at SS in high mode and hold misses in every mode (-298.8 ps at SS in shift mode) before hold repair; it now carries the
-  partitions' own bounds on their FIFO crossings, which it had timed as synchronous paths (-572.8 ps inside tap 1).
-- The top's clock tree. The tap clocks now meet their targets. clk_core spans 538.7 to 713.0 ps over the top's registers and 608.0 to
-  672.8 ps over the partitions' (skew 174 ps against 100), and the divider that makes clk_cfg is clocked at the root, at 239.3 ps, so
-  that clk_cfg can reach its 715 ps; both targets cannot hold with the divider counted among the clk_core registers. clk_cfg ends 2.2
-  ps past its window. 41 clock pins exceed 60 ps of slew at TT, on clk_cfg leaves that the tree builder spread over 100 um and that the
-  leaf splitting passed over because of their names; the split now takes them (commit 7374699), for the next tree.
+- The top's timing and electrical rules, after the ECO stage of run top-p7 (runs/dms_top_route.rst). Setup misses by 159.4 ps at SS
+  in high mode on `m_axis_tready` into the stream port's twelve leaf gates: their enable and test enable nets now run 220 um, and the
+  rounds timed them with the extracted parasitics of the old gate's short nets, so neither repair_design nor setup repair saw them
+  (slew up to 583.6 ps there, 163 pins over the limit at SS). Hold misses by 297.7 ps at SS in shift mode (1,067 endpoints, 2,318 at
+  FF): shift mode holds `scan_en` at 1, the kit's clock gate arcs carry a condition on ENA and SE under which OpenSTA passes no clock
+  edge, and every register behind a gate is untimed in the repair sessions, while sign-off times them; the project's own timing scripts
+  already read the gate without that condition (scripts/timing_setup.tcl), and the ECO sessions need the same. Hold also misses by
+  64.8 ps at FF on partition outputs to SRAM address pins and by 35.3 ps at SS on the clk_core to clk_cfg reset path, where the rounds'
+  pins-only timing of their new nets came out optimistic once routed. A second ECO pass on the routed
+  result (`high_leafclock`, `patch`) is written and not yet in `make top-eco`. Flat timing across both levels (`make check-flat`) on the
+  same layout reads setup -167.2 ps (high SS, at a seam store's data register, 32 endpoints), -87.2 ps (low SS) and -38.2 ps (high FF)
+  on the leaf gates, hold -297.7 ps (shift SS, 1,071 endpoints), -72.8 ps (high and low FF, SRAM inputs) and -35.3 ps (high and low SS).
+  In `make checks` its high-mode SS session stopped with a segmentation fault of sta, which failed the check; the same session run again
+  alone gave the figures above.
+- The top's clock tree, after the ECO stage of run top-p7 (`make check-clocks`). The tap clocks meet their targets (583.6 to 614.6 ps,
+  skew 29.9 ps). clk_core spans 239.9 to 720.3 ps at SS in high mode: the partitions' registers 608.7 to 670.9 ps, and the divider that
+  makes clk_cfg is clocked at the root, at 239.9 ps, so that clk_cfg can reach its 715 ps; both targets cannot hold with the divider
+  counted among the clk_core registers. clk_cfg spans 710.8 to 771.6 ps, 6.6 ps past its window. The ECO stage delayed gated branches
+  that came early against their module's plain registers (66 gates) and moved the stream port's gate to its leaves; 17 clock pins
+  still exceed 60 ps of slew at TT, on a clk_cfg leaf whose buffer stands 100 um from its four registers.
 - The partition's utilization after routing is 62.7% against 58%: the core was sized for 6% growth after placement, and the clock tree, hold
   repair and ECO added 10%. Sizing the core for that growth moves the partition's outline and the top's floorplan.
 - The top's scan chains hold up to 1,321 flops against the plan's 1,000, because the top has 8,847 scan flops and eight chains (run top-p7).
