@@ -336,6 +336,26 @@ proc reaches_into {net boxes margin} {
     return 0
 }
 
+# global routes for the nets given to grt::add_net_to_route, at the flow's layer adjustment
+proc route_added_nets {count} {
+    set_global_routing_layer_adjustment M2-M7 0.25
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    if {$count > 0} {
+        global_route -verbose
+    }
+}
+
+# detailed routing of the design on its guides, with the router's report in ECO_DRC
+proc route_signal_nets {label} {
+    if {[info exists ::env(ECO_ROUTE_THREADS)]} {
+        set_thread_count $::env(ECO_ROUTE_THREADS)
+    }
+    file delete $::env(ECO_DRC)
+    detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+    lassign [route_report $::env(ECO_DRC)] nets violations open
+    puts "$label: $violations violations on [llength $nets] signal nets, $open nets without wires"
+}
+
 # signal nets that the router's report names, its number of violations, and the signal nets with pins but no wires
 proc route_report {file} {
     set stream [open $file]
@@ -432,21 +452,11 @@ switch $step {
         }
         puts "guide: $crossing touched nets reach into a partition or an SRAM and get a global route of their own"
         set_thread_count 4
-        set_global_routing_layer_adjustment M2-M7 0.25
-        set_routing_layers -signal M2-M7 -clock M4-M7
-        if {$crossing > 0} {
-            global_route -verbose
-        }
+        route_added_nets $crossing
         pin_access
     }
     route {
-        if {[info exists ::env(ECO_ROUTE_THREADS)]} {
-            set_thread_count $::env(ECO_ROUTE_THREADS)
-        }
-        file delete $::env(ECO_DRC)
-        detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
-        lassign [route_report $::env(ECO_DRC)] nets violations open
-        puts "route: $violations violations on [llength $nets] signal nets, $open nets without wires"
+        route_signal_nets route
     }
     patch {
         # a second pass of rounds on a routed ECO result touches few nets: the nets that legalization left without
@@ -463,18 +473,8 @@ switch $step {
             incr touched
         }
         puts "patch: $touched touched nets get a global route of their own"
-        set_global_routing_layer_adjustment M2-M7 0.25
-        set_routing_layers -signal M2-M7 -clock M4-M7
-        if {$touched > 0} {
-            global_route -verbose
-        }
-        if {[info exists ::env(ECO_ROUTE_THREADS)]} {
-            set_thread_count $::env(ECO_ROUTE_THREADS)
-        }
-        file delete $::env(ECO_DRC)
-        detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
-        lassign [route_report $::env(ECO_DRC)] nets violations open
-        puts "patch: $violations violations on [llength $nets] signal nets, $open nets without wires"
+        route_added_nets $touched
+        route_signal_nets patch
     }
     mend {
         # a touched net whose pins lie on both sides of a partition has no path inside the box over its pins, since
@@ -500,9 +500,7 @@ switch $step {
                 grt::add_net_to_route $net
                 puts "mend: $name routed again"
             }
-            set_global_routing_layer_adjustment M2-M7 0.25
-            set_routing_layers -signal M2-M7 -clock M4-M7
-            global_route -verbose
+            route_added_nets [llength $nets]
             set report [file rootname $::env(ECO_DRC)]_mend.rpt
             file delete $report
             detailed_route -output_drc $report -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
