@@ -631,3 +631,21 @@ the condition ``(ENA) + (!ENA * SE)``; the project's own timing scripts read
 the gates without it (scripts/timing_setup.tcl), and flat timing on this
 layout finds the same 1,071 endpoints. The ECO sessions still read the kit's
 views as they are; that is the next fix.
+
+A second pass on the routed result was tried with the extraction of that
+layout: a clock buffer beside each leaf gate, the far clk_cfg leaf buffer
+moved 106 um to its four registers, repair_design (18 slew misses, 13
+buffers, now on the leaf gates' routed nets), setup at SS (+10.3 ps), hold at
+FF (290 endpoints from -64.8 ps, 139 cells) and in shift mode (16 cells), and
+setup again (-101.6 ps after the hold cells, -0.7 ps after repair). Its patch
+step gave the 2,118 nets that legalization had unrouted a global route of
+their own and left every other net's wires in place; the router passed 7,533
+and 488 violations and then stopped in its third pass::
+
+    [ERROR DRT-1231] Pin u_sram_1_2.read_data\[42\]$_DFF_P_/SI does not have access point
+
+on a net that kept its wires. That pass has no routed result and nothing of
+it is signed off. The stream port registers' round found none more than 35
+ps early in its own timing (mean 606.5 ps), while sign-off counted 51 of 294
+more than 50 ps early; the round's window and pins-only timing of the new
+leaf clock nets need to be checked against sign-off's.

@@ -264,6 +264,17 @@ global and detailed routing on.
      - 0
      - n/a
      - 39,070
+   * - top-p7
+     - d12ff13
+     - dms_top
+     - second ECO pass on the routed ECO result (steps of commit 39d2f93, run by hand): rounds done, detailed routing of the touched nets stopped at DRT-1231 in its third pass; no result
+     - -0.7 ps (high SS, the rounds' own timing)
+     - n/a
+     - n/a
+     - n/a
+     - 488 after the second pass
+     - n/a
+     - n/a
 
 Records: the partition's size against its FIFO depth (synthesis_counts.rst),
 the placement of the partition (dms_tap_placement.rst) and of the top

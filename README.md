@@ -24,8 +24,8 @@ delays gated clock branches that came early against their module's plain registe
 its rounds ended at +10.4 ps of setup at SS, and the routed result misses setup by 159.4 ps on the new leaf gates' enables, whose nets the
 rounds timed with the parasitics of the old short net, and hold in shift mode by 297.7 ps at SS (runs/dms_top_route.rst). A second pass on
 that routed result (buffers for the leaf gates' clocks and enables, stream port registers aligned, a leaf buffer moved to its registers,
-and a detailed route of only the touched nets) is written (`high_leafclock` and `patch` in flow/dms_top/eco.tcl) and is not yet part of
-`make top-eco`. The figures below name their runs, which are listed in runs/index.rst; the text describes commit `HEAD` of this landing.
+and a detailed route of only the touched nets) is written (`high_leafclock` and `patch` in flow/dms_top/eco.tcl) and is not part of
+`make top-eco`: its one trial stopped in detailed routing at DRT-1231 on a net that had kept its wires. The figures below name their runs, which are listed in runs/index.rst; the text describes commit `HEAD` of this landing.
 
 RTL freeze is declared at commit 025e80b. Every later RTL change names its reason from a report, a review row or a failing test:
 
@@ -66,7 +66,7 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
   already read the gate without that condition (scripts/timing_setup.tcl), and the ECO sessions need the same. Hold also misses by
   64.8 ps at FF on partition outputs to SRAM address pins and by 35.3 ps at SS on the clk_core to clk_cfg reset path, where the rounds'
   pins-only timing of their new nets came out optimistic once routed. A second ECO pass on the routed
-  result (`high_leafclock`, `patch`) is written and not yet in `make top-eco`. Flat timing across both levels (`make check-flat`) on the
+  result (`high_leafclock`, `patch`) is written and not in `make top-eco`; its one trial stopped at DRT-1231 in detailed routing. Flat timing across both levels (`make check-flat`) on the
   same layout reads setup -167.2 ps (high SS, at a seam store's data register, 32 endpoints), -87.2 ps (low SS) and -38.2 ps (high FF)
   on the leaf gates, hold -297.7 ps (shift SS, 1,071 endpoints), -72.8 ps (high and low FF, SRAM inputs) and -35.3 ps (high and low SS).
   In `make checks` its high-mode SS session stopped with a segmentation fault of sta, which failed the check; the same session run again
