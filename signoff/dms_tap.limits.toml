@@ -48,3 +48,9 @@ name = ["clk_scan"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# outline at RTL freeze: 58% utilization of the final cell area (about
+# 5,260 um2 in the first routed layout) at 1:1.5, with the core margin
+[[goal]]
+figure = "die_area_um2"
+max = 9500.0

@@ -114,3 +114,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_gpx_per_s"
 min = 8.0
+
+# outline at RTL freeze: four partitions of at most 9,500 um2 in a row with
+# 12 um channels, the SRAM band and the output band, at about 1.75:1
+[[goal]]
+figure = "die_area_um2"
+max = 76000.0
