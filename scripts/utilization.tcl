@@ -61,14 +61,34 @@ proc within {value target tolerance} {
     return [expr {abs($value - $target) <= $tolerance}]
 }
 
+# a database with routed signal wires is judged as routed; before routing, the target is 58% divided by the growth
+# that the clock tree, hold repair and ECO stage gave after placement in run tap-r4 (5,255.9 um2 routed against
+# 4,769 um2 placed, 1.102), as the specification's floorplan section says
+proc routed {block} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 if {$level eq "dms_tap"} {
     # partition utilization and aspect over the core
     set utilization [expr {100.0 * $cell_area / [box_area $core]}]
     set aspect [expr {$core_height / $core_width}]
-    puts [format "utilization %.1f%% (58 +- 3)" $utilization]
+    if {[routed $block]} {
+        set stage routed
+        set target 58.0
+    } else {
+        set stage placed
+        set target [expr {58.0 / 1.102}]
+    }
+    puts [format "utilization %.1f%% (%s, %.1f +- 3)" $utilization $stage $target]
     puts [format "aspect W:H 1:%.3f (1:1.5 +- 3%%)" $aspect]
-    if {![within $utilization 58.0 3.0]} {
-        lappend failures [format "utilization %.1f%% outside 55 to 61%%" $utilization]
+    if {![within $utilization $target 3.0]} {
+        lappend failures [format "utilization %.1f%% outside %.1f to %.1f%% (%s)" $utilization \
+            [expr {$target - 3.0}] [expr {$target + 3.0}] $stage]
     }
     if {![within $aspect 1.5 [expr {0.03 * 1.5}]]} {
         lappend failures [format "aspect 1:%.3f outside 1:1.455 to 1:1.545" $aspect]
