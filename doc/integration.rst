@@ -101,7 +101,7 @@ Shift mode is entered by setting ``test_mode`` to 1 and then ``scan_en`` to 1. T
 change only while the block is in reset or while its state does not matter. In
 shift mode every root runs on ``clk_scan``, the SRAMs are disabled, and
 ``scan_in[8k+7:8k]`` and ``scan_out[8k+7:8k]`` carry the eight chains of
-partition k and bits 39 to 32 the eight chains of the top. The block must be
+partition k and bits 42 to 32 the eleven chains of the top. The block must be
 reset through ``rst_n`` after leaving shift mode.
 
 

@@ -265,14 +265,14 @@ Ports of dms_top
      - Interrupt, high while an enabled tap has an error flag
    * - ``scan_in``
      - in
-     - 40
+     - 43
      - clk_scan
      - south, east
      - Scan inputs, bits 8k+7 to 8k for partition k (south, east of partition
-       k), bits 39 to 32 for the top (east)
+       k), bits 42 to 32 for the top (east)
    * - ``scan_out``
      - out
-     - 40
+     - 43
      - clk_scan
      - south, east
      - Scan outputs, grouped as ``scan_in``, low in the RTL

@@ -1044,10 +1044,13 @@ Scan
 Every flop is a scan flop. Each partition has eight chains of at most 1,000
 flops, and no chain mixes clk_tap and clk_core. The chains are split between
 the domains by the synthesized flop counts. At a FIFO depth of 20 the clk_tap
-domain needs three chains. The top has eight chains of its own, and the
-glitch-free mux's flops are on one of them. Top ports ``scan_in[8k+7:8k]`` and
-``scan_out[8k+7:8k]`` serve partition k, and bits 39 to 32 serve the top. The
-chains are stitched after placement, and the RTL ties ``scan_out`` low.
+domain needs three chains. The top has as many chains of its own as its flops
+need at 1,000 flops a chain, with no chain mixing domains. The first routed top
+(run top-p7) has 8,847 scan flops, 7,901 of them on clk_core, so it has eleven
+chains, and the glitch-free mux's flops are on one of them. Top ports
+``scan_in[8k+7:8k]`` and ``scan_out[8k+7:8k]`` serve partition k, and bits 42
+to 32 serve the top. The chains are stitched after placement, and the RTL ties
+``scan_out`` low.
 
 
 Verification

@@ -61,8 +61,8 @@ module dms_top (
     input  wire         s_axil_rready,
     output wire         irq,
 
-    input  wire [39:0]  scan_in,
-    output wire [39:0]  scan_out
+    input  wire [42:0]  scan_in,
+    output wire [42:0]  scan_out
 );
 
     // clocks
@@ -180,7 +180,7 @@ module dms_top (
     wire [3:0]   stat_busy;
 
     // the flow stitches the top's own chains
-    assign scan_out[39:32] = 8'd0;
+    assign scan_out[42:32] = 11'd0;
 
     // tap 0
     wire link_rst0_n = rst_n & rst_tap0_n;

@@ -132,7 +132,7 @@ selftest-scan-tap:
 
 selftest-scan-top:
 	$(call expect_failure,scan-top,scripts/scan_shift dms_top --netlist tests/cases/checks/dms_top_small.v \
-		--partition-netlist tests/cases/checks/dms_tap_broken_chain.v --work $(SELFTEST)/scan_top,^FAIL scan_shift dms_top: 4 of 40 chains)
+		--partition-netlist tests/cases/checks/dms_tap_broken_chain.v --work $(SELFTEST)/scan_top,^FAIL scan_shift dms_top: 4 of 43 chains)
 
 $(SELFTEST)/%.odb: tests/cases/checks/%.def tests/cases/checks/dms_tap_outline.lef scripts/case_db.tcl
 	@mkdir -p $(SELFTEST)

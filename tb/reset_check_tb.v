@@ -29,7 +29,7 @@ module reset_check_tb;
     wire [1:0]   s_axil_rresp;
     wire         s_axil_rvalid;
     wire         irq;
-    wire [39:0]  scan_out;
+    wire [42:0]  scan_out;
 
     initial begin
         low_mode = $test$plusargs("low");
@@ -110,7 +110,7 @@ module reset_check_tb;
         .s_axil_rvalid  (s_axil_rvalid),
         .s_axil_rready  (1'b1),
         .irq            (irq),
-        .scan_in        (40'd0),
+        .scan_in        (43'd0),
         .scan_out       (scan_out)
     );
 

@@ -26,10 +26,9 @@ set ::strap_m6 {offset 2.7 pitch 5.4 width 0.288 spacing 0.096}
 set ::strap_m7 {offset 5.4 pitch 10.8 width 0.544 spacing 1.6}
 
 # scan
-# eight chains carry the top's 8,827 flops, six of them the 7,901 of clk_core, so a chain holds up to 1,400
-set ::scan_max_length 1400
-set ::top_scan_ins [lmap bit {32 33 34 35 36 37 38 39} { string cat scan_in\[ $bit \] }]
-set ::top_scan_outs [lmap bit {32 33 34 35 36 37 38 39} { string cat scan_out\[ $bit \] }]
+set ::scan_max_length 1000
+set ::top_scan_ins [lmap bit {32 33 34 35 36 37 38 39 40 41 42} { string cat scan_in\[ $bit \] }]
+set ::top_scan_outs [lmap bit {32 33 34 35 36 37 38 39 40 41 42} { string cat scan_out\[ $bit \] }]
 set ::signoff_modes {flow high low shift}
 
 # buffers that repair adds inside a fence join no group, and the legalizer then has no place for them

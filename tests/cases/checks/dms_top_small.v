@@ -1,16 +1,16 @@
-// four copies of the partition case and eight chains of its own, clocked through a scan clock mux and a clock gate
+// four copies of the partition case and eleven chains of its own, clocked through a scan clock mux and a clock gate
 module dms_top (clk_hi, clk_scan, test_mode, scan_en, scan_in, scan_out);
  input clk_hi;
  input clk_scan;
  input test_mode;
  input scan_en;
- input [39:0] scan_in;
- output [39:0] scan_out;
+ input [42:0] scan_in;
+ output [42:0] scan_out;
 
  wire test_mode_n;
  wire clk_root;
  wire clk_gated;
- wire [39:32] middle;
+ wire [42:32] middle;
  wire buffered;
 
  INVx1_ASAP7_75t_R u_root_inv (.A(test_mode), .Y(test_mode_n));
@@ -37,4 +37,10 @@ module dms_top (clk_hi, clk_scan, test_mode, scan_en, scan_in, scan_out);
  SDFHx1_ASAP7_75t_R chain39_first (.CLK(clk_gated), .D(1'b0), .SE(scan_en), .SI(scan_in[39]), .QN(middle[39]));
  BUFx2_ASAP7_75t_R chain39_buffer (.A(middle[39]), .Y(buffered));
  SDFHx1_ASAP7_75t_R chain39_second (.CLK(clk_gated), .D(1'b0), .SE(scan_en), .SI(buffered), .QN(scan_out[39]));
+ SDFHx1_ASAP7_75t_R chain40_first (.CLK(clk_gated), .D(1'b0), .SE(scan_en), .SI(scan_in[40]), .QN(middle[40]));
+ SDFHx1_ASAP7_75t_R chain40_second (.CLK(clk_gated), .D(1'b0), .SE(scan_en), .SI(middle[40]), .QN(scan_out[40]));
+ SDFHx1_ASAP7_75t_R chain41_first (.CLK(clk_gated), .D(1'b0), .SE(scan_en), .SI(scan_in[41]), .QN(middle[41]));
+ SDFHx1_ASAP7_75t_R chain41_second (.CLK(clk_gated), .D(1'b0), .SE(scan_en), .SI(middle[41]), .QN(scan_out[41]));
+ SDFHx1_ASAP7_75t_R chain42_first (.CLK(clk_gated), .D(1'b0), .SE(scan_en), .SI(scan_in[42]), .QN(middle[42]));
+ SDFHx1_ASAP7_75t_R chain42_second (.CLK(clk_gated), .D(1'b0), .SE(scan_en), .SI(middle[42]), .QN(scan_out[42]));
 endmodule
