@@ -6,11 +6,11 @@ foreach library {floorplan scan checks report} {
 set ::core_margin 1.08
 set ::top_aspect 1.75
 # partitions stand this far above the core edge, leaving rows for the tap port buffers
-set ::tap_offset 4.32
+set ::tap_offset 3.24
 # the partitions land on the placement grid, which took 12.0 um channels of run top-p6 to 12.06 um, over the 12 um limit
 set ::tap_channel 11.8
-# the strip between partitions and srams takes the seam matching, about 430 um2 at each seam
-set ::sram_gap 12.42
+# the strip between partitions and srams takes the seam matching, about 430 um2 at each seam, and is a channel too
+set ::sram_gap 11.88
 set ::capture_channel 6.0
 set ::output_band 20.0
 set ::register_file_width 40.0
