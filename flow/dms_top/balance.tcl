@@ -126,6 +126,21 @@ foreach k {0 1 2 3} {
     }
 }
 
+# leaf work that the first routed top left to its ECO stage (run top-p7), done here so that the new nets are placed,
+# repaired on a trial global route and routed with the rest: the stream port's gate at the leaves of its subtree,
+# each leaf gate behind a clock buffer of its own, each sram behind a copy of its leaf's buffer, far leaf buffers at
+# their registers, early gated branches delayed to their module's plain registers, and early stream port registers
+# behind a delay buffer
+gate_at_leaves u_out_packer.u_port_gate.u_icg ICGx5_ASAP7_75t_SL
+drive_leaf_gates u_out_packer.u_port_gate.u_icg_leaf*
+drive_sram_clocks
+move_far_leaf_drivers 40.0
+estimate_parasitics -placement
+balance_gated_branches clk_core u_clock_root.u_mux_core.u_ao22 25.0
+balance_gated_branches clk_cfg u_clock_root.u_mux_cfg.u_ao22 25.0
+align_port_registers clk_core 35.0
+estimate_parasitics -placement
+
 # where each tree ends at the slow corner
 proc report_spread {label arrivals} {
     puts [format "%s: %d pins, %.1f ps mean (%.1f to %.1f)" $label [llength $arrivals] [mean $arrivals] \

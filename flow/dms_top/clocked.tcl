@@ -133,6 +133,10 @@ foreach inst [$block getInsts] {
 }
 puts "$relaxed gated clock nets at the default rule"
 
+# the top's chains again through their flops grouped by clock leaf, so that a chain passes between leaves, and
+# between tree depths, rarely
+restitch_by_clock_leaf $::top_scan_ins $::top_scan_outs
+
 # the new buffers and the moved gates
 detailed_placement
 check_placement -verbose

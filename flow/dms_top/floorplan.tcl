@@ -249,8 +249,11 @@ for {set k 0} {$k < 4} {incr k} {
     place_pin_row [list clk_tap$k rst_tap${k}_n] south M5 $from $to $m5_keepouts
 }
 
-# output stream on the north edge
-place_pin_row [port_names m_axis_*] north M5 0.13 0.98 $m5_keepouts
+# output stream on the north edge, with m_axis_tready in the middle of the row, because its load enable reaches
+# every port register and has the tightest budget of the block
+set stream_pins [lsearch -all -inline -not -exact [port_names m_axis_*] m_axis_tready]
+set middle [expr {[llength $stream_pins] / 2}]
+place_pin_row [linsert $stream_pins $middle m_axis_tready] north M5 0.13 0.98 $m5_keepouts
 
 # control at the north end of the west edge, clocks and mode at the height of the clock root
 set die_height [ord::dbu_to_microns [[$block getDieArea] dy]]

@@ -195,32 +195,63 @@ proc stitch_scan_chains {scan_ins scan_outs max_length} {
     }
 }
 
-# the flops of one stitched chain in shift order, through the port buffer on its scan input
+# the scan flop whose SI a net reaches, directly or through buffers: the port buffer, and at the top the buffers
+# that placement's repair put on long scan links
+proc next_scan_flop {net} {
+    set pending [list $net]
+    for {set depth 0} {$depth < 16 && [llength $pending]} {incr depth} {
+        set outputs {}
+        foreach net $pending {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[[$iterm getMTerm] getName] eq "SI"} {
+                    return $inst
+                }
+                if {[$iterm isInputSignal] && [string match "BUF*" [[$inst getMaster] getName]]} {
+                    lappend outputs [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        set pending $outputs
+    }
+    return ""
+}
+
+# whether a net reaches a port through buffers
+proc reaches_port {net port} {
+    set pending [list $net]
+    for {set depth 0} {$depth < 16 && [llength $pending]} {incr depth} {
+        set outputs {}
+        foreach net $pending {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getName] eq $port} {
+                    return 1
+                }
+            }
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isInputSignal] && [string match "BUF*" [[$inst getMaster] getName]]} {
+                    lappend outputs [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        set pending $outputs
+    }
+    return 0
+}
+
+# the flops of one stitched chain in shift order
 proc chain_flops {scan_in} {
     set net [[[ord::get_db_block] findBTerm $scan_in] getNet]
     set flops {}
-    while {1} {
-        set next ""
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[[$iterm getMTerm] getName] eq "SI"} {
-                set next $inst
-                break
-            }
-            if {[$iterm isInputSignal] && [string match "BUF*" [[$inst getMaster] getName]] && ![llength $flops]} {
-                set next $inst
-            }
+    while {[set next [next_scan_flop $net]] ne ""} {
+        if {![is_scan_flop $next]} {
+            error "chain_flops: $scan_in reaches [$next getName], which is no scan flop"
         }
-        if {$next eq ""} {
-            return $flops
-        }
-        if {[is_scan_flop $next]} {
-            lappend flops $next
-            set net [[$next findITerm QN] getNet]
-        } else {
-            set net [[$next findITerm Y] getNet]
-        }
+        lappend flops $next
+        set net [[$next findITerm QN] getNet]
     }
+    return $flops
 }
 
 # after the tree is built, each chain is stitched again through its flops grouped by clock leaf net, so that
@@ -275,11 +306,10 @@ proc restitch_by_clock_leaf {scan_ins scan_outs} {
             set previous [[$inst findITerm QN] getNet]
         }
 
-        # the scan output's buffer or port moves to the new last flop
+        # the scan output's buffers or port move to the new last flop
         foreach iterm [$tail_net getITerms] {
             if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI" && [string match "BUF*" [[[$iterm getInst] getMaster] getName]]} {
-                set output_net [[[$iterm getInst] findITerm Y] getNet]
-                if {[llength [$output_net getBTerms]] && [[lindex [$output_net getBTerms] 0] getName] eq $scan_out} {
+                if {[reaches_port [[[$iterm getInst] findITerm Y] getNet] $scan_out]} {
                     $iterm disconnect
                     $iterm connect $previous
                 }
