@@ -5,22 +5,28 @@ The plan of Elkora-DMS was reviewed before any design work by reviewers who had
 only the requirements and the plan. They worked concrete cases through it and
 recomputed its budgets, and every fault that they could show is listed below
 with its failing case. Rows 1 to 13 are the findings of that review. Rows 14 to
-17 come from a second reading of the plan, which found four more cases that the
-design must handle. The plan was fixed for every row, and the specification
-describes the fixed design.
+18 come from a second reading of the plan, which found five more cases that the
+design must handle. Rows 19 to 23 come from the review of the plan's revisions
+at RTL freeze. The plan was fixed for every row that needed a fix, and the
+specification describes the fixed design.
 
 Runs named ``test=...`` are runs of the top-level testbench. The other checks
-are sign-off checks or the project's own scripts.
+are sign-off checks or the project's own scripts. The state of each row is that
+of the records in runs/, README.md and signoff/pending. Unless a row says
+otherwise, "the top's sign-off" is ``signoff run signoff/dms_top.toml`` on the
+layout of run top-p7 after its ECO stage, which gave SIGNOFF OPEN with 26 checks
+passed, among them the bench (12 of 12 runs) and gate-level simulation.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 32 8 32 24
+   :widths: 4 24 7 24 18 23
 
    * - #
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - State
    * - 1
      - The link's peak rate (eight pixels per clk_tap cycle, 2.5 px/ns) is 25%
        above the core's 2.0 px/ns. A line sent as one burst of 160 words
@@ -34,6 +40,7 @@ are sign-off checks or the project's own scripts.
        per line (14 words, 16 planned), and the time that ``m_axis_tready``
        may stay low is stated.
      - ``test=workload``, ``test=backpressure`` at the allowance and beyond it
+     - Closed. Both runs pass in the top's sign-off.
    * - 2
      - The first throughput figure counted the words the testbench sent. A
        core that loses one cycle per line (7.99 Gpx/s) still printed 8.000 on a
@@ -43,6 +50,8 @@ are sign-off checks or the project's own scripts.
        to back, and it is printed only if the output matched the model, no
        error was flagged and no high-water mark grew after the first line.
      - ``test=workload`` and the ``bench_gpx_per_s`` goal
+     - Closed. The top's sign-off read 8.000 against the goal of 8.0, and so
+       did the partition's sign-off of run tap-r4.
    * - 3
      - A stall that starts in the cycle after an SRAM read loses the read word.
        Capture registers gated on the pipeline advance keep the old word, the
@@ -53,6 +62,7 @@ are sign-off checks or the project's own scripts.
        never on the advance, and a skid buffer at the partition input holds the
        read words across a stall.
      - ``test=stalls``, a stall starting in each of the five word phases
+     - Closed. The run passes in the top's sign-off.
    * - 4
      - Reversing words that already arrive in readout order gives the column
        order 1279, 1264, and so on, on a right-to-left tap, and fills the
@@ -61,6 +71,7 @@ are sign-off checks or the project's own scripts.
      - Every link word carries its pixels in ascending column order, so the
        reversal gives a strictly descending stream on taps 1 and 3.
      - ``test=low``, a column ramp on every tap
+     - Closed. The run passes in the top's sign-off.
    * - 5
      - A tap that drops words (an overflow, a short or long line, a missing
        ``sol``, a tap reset in mid-frame) never writes its seam words, and its
@@ -72,6 +83,7 @@ are sign-off checks or the project's own scripts.
        Seam store entries carry their line number.
      - ``test=errors``, ``test=resets``, ``test=backpressure``, each followed
        by a frame that matches the model
+     - Closed. The three runs pass in the top's sign-off.
    * - 6
      - The clock root's reset is broken. A divider held in reset stops clk_cfg,
        so the clk_cfg logic never sees its reset. A mux reset to clk_hi from low
@@ -86,6 +98,9 @@ are sign-off checks or the project's own scripts.
        sequence in low mode.
      - The four-state reset simulation, ``test=resets`` and ``test=reset_all``
        at the minimum length, the phase check of ``test=rate_switch``
+     - Open in the records. The three testbench runs pass in the top's
+       sign-off, but no result of the four-state reset simulation
+       (``make check-reset``) is recorded in runs/.
    * - 7
      - AXI4-Lite is timed to clk_cfg, which no port carries. A master that
        divides by two itself is in the wrong phase half the time, which leaves
@@ -96,6 +111,9 @@ are sign-off checks or the project's own scripts.
      - Sign-off timing in high and low mode, a register access in the first
        cycle after each reset (``test=resets``) and after a rate switch
        (``test=rate_switch``)
+     - Open with the top's timing. Both runs pass in the top's sign-off, and
+       no failing endpoint listed for it in signoff/pending is on ``s_axil_``
+       or ``irq``, but its slack check is open on other paths.
    * - 8
      - Clock gates with their test enable on ``test_mode`` pass no clock edge
        in OpenSTA in shift mode. The flow then sees most flops unclocked and
@@ -107,6 +125,12 @@ are sign-off checks or the project's own scripts.
        and OR cells.
      - Shift-mode hold at FF in sign-off, the scan shift simulation through
        every chain
+     - Open. The top's sign-off misses shift-mode hold by 297.7 ps at SS
+       (1,067 endpoints). The ECO stage's repair sessions hold ``scan_en`` at 1
+       in shift mode, so the same fault returns there, and every register behind
+       a clock gate is untimed in them. The partition's shift-mode hold passes
+       (+3.1 ps at FF, run tap-r4). The scan shift simulation passed through
+       all 40 chains of the final netlists of run top-p6.
    * - 9
      - In shift mode the glitch-free mux's synchronizer flops sit ahead of the
        root scan mux, so they have no clock, fail the constraint check and are
@@ -116,20 +140,29 @@ are sign-off checks or the project's own scripts.
        top chain.
      - The constraint check of shift mode in sign-off, the scan shift
        simulation
+     - Closed. The constraint check passes in the top's sign-off, and the
+       scan shift simulation of run top-p6 shifted every top chain.
    * - 10
      - At a FIFO depth of 20 the clk_tap domain has about 2,000 flops, more
        than two chains of 1,000.
      - minor
      - Chains are split between the domains by the synthesized flop counts and
        never mix domains.
-     - The scan target script in CI
+     - The scan target script in CI (``make check-floorplan-tap``)
+     - Closed at the built depth of 14. Run tap-r2 has six clk_core chains of
+       854 to 857 flops and two clk_tap chains of 765 and 764. Depth 20 is not
+       built.
    * - 11
      - Two facing SRAM pairs are 78.9 um wide on an 84 um pitch, which leaves
        5 um between groups, too little for the seam logic planned there.
      - minor
-     - The seam stores, the crossbar and seam matching sit in the 10 um
-       partition channels, and the gaps between SRAM groups stay free of cells.
-     - The floorplan script in CI
+     - The seam stores, the crossbar and seam matching sit in the partition
+       channels and the strip below the SRAMs, and the gaps between SRAM
+       groups stay free of cells.
+     - The floorplan script (``make check-floorplan-top``)
+     - Open as a check. Every top floorplan from run top-p1 on leaves the gaps
+       without rows. The script checks them on the top, but it runs neither in
+       CI nor in ``make checks``, and no result of it is recorded.
    * - 12
      - Gain and offset take several register writes, and a tap whose frame
        starts between them runs a frame with mixed values.
@@ -137,6 +170,7 @@ are sign-off checks or the project's own scripts.
      - Writes are staged, ``UPDATE`` takes a snapshot that each tap loads at its
        next frame start, and ``UPDATE`` reads 1 until all four have loaded.
      - ``test=registers``, an update that straddles frame starts
+     - Closed. The run passes in the top's sign-off.
    * - 13
      - At seams 0/1 and 2/3 the shared columns come last in each line. The
        frame's sums close after the next frame has started, the step lands a
@@ -145,6 +179,7 @@ are sign-off checks or the project's own scripts.
      - The sums close one line before the frame's last line, and the step has
        a dead band of half a step.
      - ``test=seam``, five frames with a fixed gain mismatch
+     - Closed. The run passes in the top's sign-off.
    * - 14
      - At seam 1/2 taps 1 and 2 each need the other's seam columns at line
        start. If both links idle for two legal cycles after the first word,
@@ -157,6 +192,7 @@ are sign-off checks or the project's own scripts.
        the skid buffer while the window waits.
      - ``test=stalls``, both links of seam 1/2 idle for two cycles after the
        first word of every line
+     - Closed. The run passes in the top's sign-off.
    * - 15
      - Fallback worked in one direction only. When tap 1's link stops in
        mid-line without an error, tap 0 waits for its seam columns, overflows,
@@ -167,6 +203,7 @@ are sign-off checks or the project's own scripts.
        seam to their own copies and releases any pending wait, until both have
        started a clean frame.
      - ``test=silent``, tap 1 stops in mid-frame and taps 0 and 2 go on
+     - Closed. The run passes in the top's sign-off.
    * - 16
      - The functional modes fix the mux's inner enables by case analysis, which
        removes the check between each enable flop and its AND cell. A tree
@@ -175,17 +212,13 @@ are sign-off checks or the project's own scripts.
        10 ps pulse into clk_core. Every mode still signs off clean.
      - serious
      - Each enable flop is placed in the row above its AND cell and kept out
-       of the tree builder's balancing (flow/dms_top/clock.tcl). In run
-       top-p3 the enable flops' clock arrives at 147.6 and 147.0 ps at SS and
-       the AND cells' at 89.6 and 89.5 ps. A timing run without that case
-       analysis checks the enable setup and hold at both AND cells at SS and
-       FF. On the placed top it read 311 ps of setup slack at SS and 49 ps of
-       hold slack at FF, with ideal clocks. On the routed top of run top-p6,
-       extracted and before its ECO stage, it read at least 279.6 ps of setup
-       slack at SS and 62.0 ps of hold slack at FF in high and low modes, and
-       on that of run top-p7 285.9 ps and 60.0 ps.
+       of the tree builder's balancing (flow/dms_top/clock.tcl). A timing run
+       without that case analysis checks the enable setup and hold at both
+       AND cells.
      - ``make check-mux`` (scripts/mux_enable_sta.tcl), at SS and FF, on the
        routed top
+     - Closed. On run top-p7 after its ECO stage the check passed with
+       285.6 ps of setup slack and 59.8 ps of hold slack.
    * - 17
      - ``rst_n`` cleared only the read side of the ingress FIFOs. With both
        pointers at 25, a pulse of ``rst_n`` alone sets the read pointer to 0,
@@ -198,6 +231,7 @@ are sign-off checks or the project's own scripts.
        and have crossed before either side uses them.
      - ``test=resets``, ``rst_n`` alone with idle links, then a frame that
        matches the model
+     - Closed. The run passes in the top's sign-off.
    * - 18
      - With every register of the register file at the west end of the north
        band, its 648 configuration outputs leave one corner for four
@@ -209,12 +243,102 @@ are sign-off checks or the project's own scripts.
      - Each tap's staged and snapshot configuration registers are placed in a
        fence at the foot of the north band over that tap's SRAM group. The
        write bus and the read-back words are all that run along the band.
-     - global routing of the top (runs/index.rst)
+     - Global routing of the top (runs/index.rst)
+     - Closed. Global routing reached no overflow after 20 passes in run
+       top-p6 and in 3 minutes in run top-p7, and both were routed without a
+       violation.
+   * - 19
+     - The load enable of the stream's port registers was budgeted at about
+       280 ps from ``m_axis_tready``. A leaf clock gate samples it one gate
+       delay ahead of its registers, so at SS in high mode, after the input
+       delay, uncertainty, OCV, the gate's lead and its setup, about 190 ps
+       remain. A tree built for 250 ps misses by about 65 ps.
+     - serious
+     - About 190 ps are budgeted to a leaf clock gate and about 250 ps to an
+       enable mux at each port register, and the two forms are compared at
+       global route. The stream pins are ordered by their registers with
+       ``m_axis_tready`` in the middle, the enable runs through a planned
+       buffer tree, and the port registers sit on balanced leaves within 5%
+       of the period of their mean arrival.
+     - Sign-off setup at SS in high mode on the stream port, port skew at the
+       port registers, and the derivation in the specification
+     - Open. The top's sign-off gave -159.4 ps on the stream enable at SS
+       (31 endpoints, ``m_axis_tready`` into the twelve leaf gates), and 51 of
+       294 port registers were up to 60.1 ps from their mean against 50 ps. The
+       flow still places the stream pins in name order, and neither the
+       planned buffer tree nor the comparison at global route is built yet.
+   * - 20
+     - A partition core sized for 58% on the routed layout is at about 52.7%
+       when placed, so a placement check held to 58% +- 3 fails in CI.
+     - serious
+     - Utilization is judged on the routed layout. Before routing the check
+       holds the placed figure to 58% divided by the measured growth after
+       placement (52.6% +- 3).
+     - ``make check-util-tap`` on the routed partition, and on the placed
+       partition in CI
+     - Open. No partition has been placed on the 77.76 x 116.64 um core yet.
+       The routed partition of run tap-r4 reads 62.7% of its smaller core
+       (signoff/pending).
+   * - 21
+     - The outlines missed their own goals: a 78 x 117 um core gives a
+       9,552 um2 die against 9,500, and the first plan's top outline with
+       10 um channels cannot hold the larger partitions. The 12.42 um strip
+       between the partitions and the SRAMs was over the 12 um channel limit.
+     - minor
+     - The outlines are given on the site and row grid (partition die
+       79.92 x 118.80 um, top about 363.7 x 207.9 um) and the first plan's
+       figures are withdrawn. The strip below the SRAMs counts as a channel
+       and is set to 11.88 um.
+     - The die area goals in sign-off (9,500 and 76,000 um2), the channel
+       check of ``make check-util-top``
+     - Open. Neither outline is built yet. On the previous outlines the die
+       of run tap-r4 is 8,790.7 um2 and that of run top-p7 71,367.8 um2
+       (runs/signoff.csv). The channel check measures the channels between
+       partitions and between SRAM groups but not the strip below the SRAMs.
+   * - 22
+     - A 14-entry FIFO's pointers count 0 to 27, and a plain Gray code of that
+       count changes three bits at the wrap.
+     - serious
+     - None needed. The RTL offsets the count into the middle of a reflected
+       Gray code (2 to 29), so the wrap changes one bit.
+     - The crossing check in sign-off, ``test=workload`` and the overflow part
+       of ``test=backpressure``
+     - Closed. The crossing check passes in the partition's sign-off of run
+       tap-r4 (SIGNOFF PASS) and in the top's sign-off, and both runs pass
+       there.
+   * - 23
+     - ``clk_cfg_out`` forwarded from the clock root would lead the AXI4-Lite
+       registers by about 400 ps and fail input hold.
+     - minor
+     - None needed. The forwarded clock leaves from the clk_cfg leaf whose
+       arrival is nearest the mean of the AXI4-Lite port registers
+       (flow/dms_top/balance.tcl).
+     - Sign-off port budgets on ``s_axil_*`` and ``irq``
+     - Open with the top's timing. In the top's sign-off the AXI4-Lite port
+       registers lie within their window and no failing endpoint listed in
+       signoff/pending is on these ports, but its slack check is open on
+       other paths.
 
-The review recomputed these budgets and found that they hold: the partition at
-about 74 x 111 um and 57% utilization, the top at 338 x 193 um, the pin counts
-of every edge and layer, the SRAM read path at 240 ps with its 10% derate, the
-320 ps left for the output stream's clock-to-output and wire, the four stages
-from the line buffer to the window with the seam columns, the insertion and skew
-targets against sign-off's port-register window, and the SRAM power of about
-3.3 mW against the 4 mW allowed.
+The first review recomputed these budgets and found that they hold: the
+outlines of the first plan at 57% utilization and 1.75:1 (withdrawn at RTL
+freeze, row 21), the pin counts of every edge and layer, the SRAM read path at
+240 ps with its 10% derate, the 320 ps left for the output stream's
+clock-to-output and wire, the four stages from the line buffer to the window
+with the seam columns, the insertion and skew targets against sign-off's
+port-register window, and the SRAM power of about 3.3 mW against the 4 mW
+allowed.
+
+The review at RTL freeze covered the new sizes and outlines, the top's scan
+chains, the divider at the root of the clk_core tree and the stream port's load
+enable. The top's chain count was changed in the plan at the same time to as
+many chains as its flops need at 1,000 flops a chain, and the review found
+eleven chains enough for the 8,847 scan flops of run top-p7. That run still has
+eight chains of up to 1,321 flops, and the flow now stitches eleven. The review
+also reported that shift-mode sign-off leaves the registers behind clock gates
+unclocked when ``scan_en`` is held at 1. Sign-off does time them, but the
+flow's repair sessions do not, which row 8 records. It found these budgets to
+hold: the partition die of 9,494 um2 at 58.0% and the top die of about
+75,600 um2, both under their goals, clk_cfg's 715 ps with the divider at the
+root, setup and hold between clk_core and clk_cfg, 265 ps for the stream
+outputs' clock-to-output and wire, and the two-entry skid buffer at one beat a
+cycle.
