@@ -473,10 +473,14 @@ off before the other is switched on. The synchronizer flops take their clocks
 through scan muxes of their own, so they shift on clk_scan. clk_core is the
 mux output after its root scan mux. A flop toggling on clk_core divides it by
 two, and clk_cfg is defined after the divider on the output of its own scan
-mux. A clock buffer drives ``clk_cfg_out`` from clk_cfg. The four tap clocks
-pass through root scan muxes next to their ports. Each scan mux is a kit AO22
-cell with an inverter on the select, so that case analysis on ``test_mode``
-leaves one arc.
+mux. The divider's flop is clocked at the root of the clk_core tree, beside the
+mux (section Clock tree and timing budgets). A clock buffer drives
+``clk_cfg_out`` from the clk_cfg leaf whose arrival is nearest the mean of the
+AXI4-Lite port registers, so that the port carries the phase of the clock at
+those registers. A buffer taken from the root would lead them by about 400 ps
+and fail input hold. The four tap clocks pass through root scan muxes between
+their ports and their partitions. Each scan mux is a kit AO22 cell with an
+inverter on the select, so that case analysis on ``test_mode`` leaves one arc.
 
 
 Clocks and modes
@@ -695,10 +699,10 @@ rate scales by the same ratio.
 
 The accepted range of ``FIFO_DEPTH`` is therefore 14 to 20. The partition is
 built with 14 entries, because the synthesized partition is larger than its
-planned 25,000 cells at every accepted depth and 14 comes nearest (the counts
-are in the run records). The stall allowed per
-line is 32 core cycles in total (8 of seam wait and 24 of output stall), which
-the 38-cycle line gap recovers before the next line.
+planned 25,000 cells at every accepted depth and 14 comes nearest (30,910 cells
+at 14 entries, 31,109 at 16 and 32,939 at 20). The stall allowed per line is 32
+core cycles in total (8 of seam wait and 24 of output stall), which the 38-cycle
+line gap recovers before the next line.
 
 The output stream carries at most one beat per core cycle, and the four taps
 produce 636 beats per line period of 678 core cycles, so the stream has only 42
@@ -787,7 +791,7 @@ back to back at four valid words in five clk_tap cycles. It is printed only when
 the output matched the model, no tap flagged an error, and no FIFO's high-water
 mark grew after the first line of the measured window. A core that loses even
 one cycle per line therefore cannot print it. The target is at least 8.0 in
-high mode. No run has measured it yet.
+high mode, and the sign-off bench of run top-p7 printed 8.000.
 
 
 Floorplan
@@ -795,23 +799,57 @@ Floorplan
 
 The data runs from the south edge to the north edge at both levels. Routing uses
 M1 to M6 in the partition and M1 to M7 at the top. SLVT cells are at most 25% of
-the cells of each level.
+the cells of each level (6.3% in run tap-r4 and 7.0% in run top-p7 after its ECO
+stage). The outlines below were set at RTL freeze from the first routed layouts,
+and no run has built them yet.
 
 
 Partition
 ~~~~~~~~~
 
-The partition is sized at 58% utilization with an aspect of 1:1.5 (W:H). For a
-synthesized cell area A the core is::
+The partition's core is sized for 58% utilization of its routed cell area, with
+an aspect of 1:1.5 (W:H). The routed area is not known when the core is made, so
+the flow scales the synthesized area by the growth measured from synthesis to
+the routed layout of run tap-r4, whose RTL is the partition's RTL at freeze.
 
-    W = sqrt(A / (0.58 * 1.5))
+.. list-table:: Cell area of the partition
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - Stage
+     - Cell area (um2)
+     - Growth
+   * - Synthesized, without buffers, plus the scan flop swap (run tap-r4)
+     - 4,559.3
+     -
+   * - Placed, with repair buffers and taps (run tap-r2)
+     - 4,767
+     - 1.046
+   * - Routed, with the clock tree, hold repair and ECO (run tap-r4)
+     - 5,255.9
+     - 1.102 after placement
+   * - Synthesis to routed layout
+     -
+     - 1.153
+
+For a synthesized area A, taken without buffers because timing-driven placement
+removes them, the core is::
+
+    W = sqrt(1.153 * A / (0.58 * 1.5))
     H = 1.5 * W
 
-rounded to whole rows (0.27 um) and sites (0.054 um). The planned 25,000 cells
-are estimated at 4,700 um2, which gives W = 73.5 um and H = 110.3 um. The
-partition is planned at 74 x 111 um (411 rows), a utilization of 57.2%. The
-first synthesis replaces the estimate, and the flow derives the size from the
-synthesized area by the same formula.
+rounded up to an even number of sites (0.054 um) and rows (0.27 um). For the
+synthesized area of run tap-r4 the routed estimate is 5,256.9 um2, and
+W = 77.73 um and H = 116.60 um give a core of 1,440 sites by 432 rows,
+77.76 x 116.64 um (9,069.9 um2). With a margin of 1.08 um on every side the die
+is 79.92 x 118.80 um, 9,494 um2 against the goal of 9,500 um2. The routed cells
+of run tap-r4 would fill this core to 57.9%. A partition whose routed cells grow
+further keeps the outline and runs slightly above 58%.
+
+Utilization is judged on the routed layout, at 58% +- 3. Before routing the
+placed figure is held to 58% / 1.102 = 52.6% +- 3, so that the check in CI
+passes a placement that will grow to 58%. Run tap-r4 was sized for 6% of growth
+after placement, and its die of 76.8 x 114.5 um runs at 62.7% after routing.
 
 The FIFO and the clk_tap logic sit at the south edge by the link pins. Gain,
 line-buffer control, window and demosaic follow northward. The window sits near
@@ -855,22 +893,18 @@ the middle of the upper half, between the seam pins.
      - 16
      - M4
 
-The 327 line-buffer pins take about 70 um of the north edge on M3, a pitch of
-0.21 um or six tracks. The 258 pins on M5 are placed between the supply
-straps, at least two tracks apart. The seam pins take 136 in 50 um, a pitch
-of 0.37 um.
+The 327 line-buffer pins take about 75 um of the north edge on M3, a pitch of
+about 0.23 um or six tracks. The 258 pins on M5 are placed between the supply
+straps, at least two tracks apart. The seam pins take 136 in about 53 um, a
+pitch of 0.39 um.
 
 
 Top
 ~~~
 
-The die is 353.4 x 202.0 um (1.75:1), set by the width of the partition row
-(run top-p7). The four partitions stand in a row along the south edge, each
-over its own tap pins, with channels of at most 12 um between them. The flow
-asks for 11.8 um, because the partitions land on the placement grid: run top-p6
-asked for 12.0 um and got 12.06, 11.92 and 12.06 um, and run top-p7 got 11.92,
-11.77 and 11.77 um. The plan's estimate of a 74 x 111 um partition gave
-338 x 193 um. The routed partition is 76.8 x 114.5 um.
+The four partitions stand in a row along the south edge, each over its own tap
+pins, so the row sets the core's width. The aspect of 1.75:1 then sets the
+height.
 
 .. list-table:: Width
    :header-rows: 1
@@ -879,13 +913,15 @@ asked for 12.0 um and got 12.06, 11.92 and 12.06 um, and run top-p7 got 11.92,
    * - Item
      - um
    * - Four partitions
-     - 4 x 76.8 = 307.2
-   * - Three partition channels, on the placement grid (run top-p7)
-     - 11.92 + 11.77 + 11.77 = 35.5
-   * - West and east margins
-     - 5.3 + 5.4 = 10.7
-   * - Die width
-     - 353.4
+     - 4 x 79.92 = 319.68
+   * - Three partition channels
+     - 3 x 11.8 = 35.4
+   * - Space between the core's sides and the outer partitions
+     - 2 x 3.24 = 6.48
+   * - Core width, on the site grid
+     - 361.58
+   * - Die width, with a margin of 1.08 um on each side
+     - 363.74
 
 .. list-table:: Height
    :header-rows: 1
@@ -893,71 +929,101 @@ asked for 12.0 um and got 12.06, 11.92 and 12.06 um, and run top-p7 got 11.92,
 
    * - Band
      - um
-   * - South margin, tap link pins and their buffers
-     - 5.4
+   * - South margin and the rows of the tap port buffers
+     - 1.08 + 3.24 = 4.32
    * - Partitions
-     - 114.5
-   * - Channel between partitions and SRAMs, rounded to rows
-     - 12.4
+     - 118.80
+   * - Strip between partitions and SRAMs (seam matching)
+     - 11.88
    * - SRAMs
-     - 42
-   * - Output band (packer, output registers, configuration registers, register file)
-     - 27.1
-   * - North margin, stream pins
-     - 0.6
-   * - Die height
-     - 202.0
+     - 42.00
+   * - Output band (configuration registers, packer, output registers,
+       register file)
+     - 29.82
+   * - North margin
+     - 1.08
+   * - Die height, 363.74 / 1.75 rounded up to whole rows
+     - 207.90
+
+The die is 363.74 x 207.90 um, 75,622 um2 against the goal of 76,000 um2. The
+bands need only 195.92 um of core height with the output band at its minimum of
+20 um, so the aspect sets the height and the output band takes the rest.
+
+Every channel is at most 12 um: the three between the partitions and the strip
+between the partitions and the SRAMs. The flow asks for 11.8 um between
+partitions, because the partitions land on the placement grid. Run top-p6 asked
+for 12.0 um and got 12.06, 11.92 and 12.06 um, and run top-p7 asked for 11.8 um
+and got 11.92, 11.77 and 11.77 um. The strip is set to 11.88 um (44 rows) and
+holds seam matching.
 
 Above each partition its four SRAMs (16.72 x 42 um, pins on the west edge on
 M4) form two facing pairs. The west SRAM of each pair is mirrored so that both
 pin edges face a 6 um channel that holds the pair's capture registers. A group
-is 4 x 16.72 + 2 x 6 = 78.9 um wide and is centred over its partition on the
-88.8 um partition pitch, which leaves 9.9 um between groups. These gaps, and
-the strips between the outer groups and the core's edges, have no rows, so that
-no cell is placed where only M5 and M7 can leave it to the north or south.
+is 4 x 16.72 + 2 x 6 = 78.88 um wide and is centred over its partition on the
+partition pitch of about 91.7 um, which leaves about 12.9 um between groups.
+These gaps, and the strips between the outer groups and the core's edges, have
+no rows, so that no cell is placed where only M5 and M7 can leave it to the
+north or south.
 
 The seam stores and the crossbar of each seam sit in the partition channel
-below it, about 390 um2 of cells in 1,370 um2 of the channel (28% to 31% full at the
-floorplan of run top-p6). Seam matching is placed in the channel between the
-partitions and the SRAMs. The output packer and the 288 output registers lie
-in the north band, with the register file at its west end by the AXI4-Lite
-pins. Each tap's staged and snapshot configuration registers are placed at the
-foot of the north band (8.1 um) over that tap's SRAM group, so that the 162
-configuration wires of a partition cross only its own group. The register
-file's and the packer's fences stop 2.7 um short of the west and north edges,
-so that the port buffers stand beside their pins. The clock root cluster is at
-the die's centre, in the top 6 um of the middle channel. Each tap clock's scan
-mux stands under its partition, between the clock port and the partition's
-clock pin, and the scan clock reaches the four muxes down the middle channel and
-along the strip under the partitions. The pixel buses pass
-over the SRAMs on M5 to M7, since the SRAMs block only M1 to M4.
+below it, about 390 um2 of cells (28% to 31% of the channel at the floorplan of
+run top-p6). Seam matching is placed in the strip between the partitions and the
+SRAMs. The output packer and the 288 output registers lie in the north band,
+with the register file at its west end by the AXI4-Lite pins. Each tap's staged
+and snapshot configuration registers are placed at the foot of the north band
+(8.1 um) over that tap's SRAM group, so that the 162 configuration wires of a
+partition cross only its own group. The register file's and the packer's fences
+stop 2.7 um short of the west and north edges, so that the port buffers stand
+beside their pins. The clock root cluster is at the die's centre, in the top
+6 um of the middle channel. Each tap clock's scan mux stands under its
+partition, between the clock port and the partition's clock pin, and the scan
+clock reaches the four muxes down the middle channel and along the strip under
+the partitions. The pixel buses pass over the SRAMs on M5 to M7, since the SRAMs
+block only M1 to M4.
+
+The stream pins are ordered by their port registers, with ``m_axis_tready`` in
+the middle of the north edge, so that the load enable reaches every register
+over the shortest tree (section Stream port load enable). The flow of run top-p7
+still places them in name order.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 65 20
+   :widths: 15 45 20 20
 
    * - Edge
      - Ports
      - Pins
+     - Layer
    * - South
-     - Tap links, each group under its partition, and each partition's scan
-       ports in the channel east of it
-     - 472
+     - Tap links, each group under its partition
+     - 408
+     - M3, and M5 for ``clk_tapK`` and ``rst_tapK_n``
+   * - South
+     - Each partition's scan ports, in the channel east of it
+     - 64
+     - M3
    * - North
      - Output stream
      - 295
+     - M5
    * - West
-     - AXI4-Lite, ``irq``, ``clk_cfg_out``, clocks, resets and mode inputs
-     - 115
+     - AXI4-Lite, ``irq`` and ``clk_cfg_out`` at the north end
+     - 108
+     - M4
+   * - West
+     - Clocks, ``rst_n`` and mode inputs, at the height of the clock root
+     - 7
+     - M4
    * - East
-     - The top's scan ports
-     - 16
+     - The top's own scan ports
+     - 22
+     - M4
 
 A partition's scan pins are on its east edge, so its scan ports stand on the
 south edge of the channel east of it. Over the partitions only M7 is free, so a
 wire that crosses the south half from east to west must take the strips above
-or below the partitions, and the scan ports of tap 0 on the east edge did so
-(run top-p6).
+or below the partitions, as the scan paths of tap 0 did when its ports were on
+the east edge (run top-p6).
 
 
 Power plan
@@ -967,17 +1033,22 @@ The static IR-drop limit of 3% per rail is shared between the levels, because
 their drops add. The partition gets 1% (6.3 mV at 0.63 V) from its supply pins
 to any cell, and the top gets 2% (12.6 mV) from its own supply pins to the
 partitions' pins, the SRAMs' pins and its own cells. Each SRAM is counted at
-4 mW, 64 mW for the sixteen.
+4 mW, 64 mW for the sixteen. At 0.63 V an SRAM then draws 6.3 mA, so each group
+of four draws about 25 mA through the straps over it.
 
-The partition's standard-cell rails on M1 and M2 are strapped on M5 and M6,
-and its supply pins are its M6 straps. The top has the same rails and straps
-over its own cells, and M7 straps over the whole die, which are its supply pins.
-The partitions' M6 pins join the M7 straps above them, and the SRAMs' M4 supply
+The partition's standard-cell rails on M1 and M2 are strapped on M5 (pitch
+5.4 um) and M6 (pitch 10.8 um), and its supply pins are its M6 straps. The top
+has rails and M5 and M6 straps over its own cells, with M5 pairs every 2.16 um
+so that each 6 um capture channel holds a whole pair, and M7 straps over the
+whole die (pitch 10.8 um, 0.544 um wide), which are its supply pins. The
+partitions' M6 pins join the M7 straps above them, and the SRAMs' M4 supply
 stripes join the M5 straps that cross them. The grid keeps 1 um clear of a
 partition's sides but only 0.5 um above and below it, because the first row over
 a partition starts 1.056 um above it, and with a 1 um halo that row's VSS rail
-had no vias to M5 over any partition (6.1% static drop on VSS, run top-p6). At 0.63 V an SRAM draws 6.3 mA, so
-each group of four draws about 25 mA through the straps over it.
+had no vias to M5 over any partition (6.1% static drop on VSS, run top-p6).
+
+The drops that sign-off measured at each level, and what they rest on, are
+listed in the Elkora-DMS integration notes, section Supply and IR drop.
 
 
 Clock tree and timing budgets
@@ -1009,17 +1080,120 @@ each period and hold uncertainty 10 ps.
      - 80 ps each
 
 Each insertion delay lies within half its skew budget, so that the chip can
-match the neighbouring blocks. Paths between clk_cfg and clk_core registers see
-the 115 ps between their insertion targets as skew, which is timed. The top's
-tree is balanced against the partition's internal latency from its timing model,
-and a flat timing run of both levels checks it.
+match the neighbouring blocks. clk_core's insertion counts from the ``clk_hi``
+or ``clk_lo`` port through the glitch-free mux to every clk_core register and
+SRAM clock pin of both levels. The partition's own share comes from its timing
+model (clk_core 220.6 to 261.3 ps and clk_tap 178.6 to 208.5 ps from its ports
+at SS, run tap-r4), and the top's tree is balanced against it with delay chains
+ahead of each partition's clock pin (flow/dms_top/balance.tcl). A flat timing
+run of both levels checks the result.
+
+The divider that makes clk_cfg is clocked at the root of the clk_core tree,
+beside the glitch-free mux, so that clk_cfg starts early enough to reach its
+715 ps through a tree of its own. The divider is part of the clock structure
+and not a clk_core sink, so it counts in neither the insertion nor the skew of
+clk_core. Its own loop, from the flop through its inverter back to the flop, is
+timed like any other register-to-register path. The flop and the inverter are
+x4 cells, because at x1 they took 296 ps at SS and clk_cfg reached its registers
+at 934 ps (run top-p6). Paths between clk_cfg and clk_core registers see the
+115 ps between their insertion targets as skew, which is timed.
+
+.. list-table:: Clock trees at SS in high mode, run top-p7 after its ECO stage
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Clock
+     - Result
+     - Target
+   * - clk_core
+     - partitions' registers 608.7 to 670.9 ps, top registers up to 720.3 ps
+     - not met
+   * - clk_cfg
+     - 710.8 to 771.6 ps, skew 60.8 ps
+     - not met, 6.6 ps late
+   * - clk_tap0 to clk_tap3
+     - 583.6 to 614.6 ps, skew 29.9 ps each
+     - met
+   * - Clock slew at TT
+     - 108.7 ps at 17 pins against 60 ps (26.5 ps in the partition of run
+       tap-r4)
+     - not met
+
+``make check-clocks`` still counts the divider among the clk_core sinks, so it
+reported clk_core at 239.9 to 720.3 ps with a skew of 480.4 ps on that layout.
+clk_core's skew without the divider has not been reported yet.
 
 The glitch-free mux needs its enable flops beside their AND cells. Each enable
 flop is placed next to its AND cell and is excluded from balancing, so that the
 enable changes while the AND cell's clock is low. The functional modes fix the
 enables by case analysis, which hides this check. A separate timing run of the
 top without that case analysis therefore checks the enable setup and hold at
-both AND cells at SS and FF.
+both AND cells at SS and FF. On run top-p7 after its ECO stage
+``make check-mux`` read 285.6 ps of setup slack and 59.8 ps of hold slack.
+
+
+Stream port load enable
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``m_axis_tready`` loads the 294 port registers of the stream and is the
+tightest path of the block, because its input delay leaves only 35% of the
+period. Its budget counts from the mean clock arrival at the port registers.
+The enable can reach the registers in two forms: through an enable mux at each
+register's D input, or through leaf clock gates, whose clock pin leads their
+registers by the gate's own delay, so that the gate must see the enable
+earlier.
+
+.. list-table:: Budget of the load enable at SS in high mode
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - Period
+     - 1,000
+   * - Input delay, 65% of the period
+     - -650
+   * - Setup uncertainty, 3% of the period
+     - -30
+   * - OCV, the capture clock 5% early on about 600 ps of insertion
+     - -30
+   * - Left at the port registers' mean clock arrival
+     - 290
+   * - Enable mux and the register's setup (SLVT cells)
+     - about -40
+   * - Budget to an enable mux
+     - about 250
+   * - Leaf gate's lead, its clock-to-output delay into the leaf (ICGx5 SLVT)
+     - about -50
+   * - Leaf gate's enable setup
+     - about -50
+   * - Budget to a leaf clock gate
+     - about 190
+
+The cell figures are those of the kit's SS library at clock and enable slews of
+40 to 80 ps, so a slower enable edge costs more setup. The budgets are arrival
+times with the 5% late derate included, so the enable tree's own delay must be
+about 5% less (about 180 ps to a leaf gate). The two forms are compared at
+global route, on the routed length of the enable tree. The enable reaches the
+gates or muxes through a planned buffer tree from the ``m_axis_tready`` pin in
+the middle of the north edge, and the port registers sit on balanced leaves of
+their own, within 5% of the period (50 ps) of their mean arrival.
+
+The ECO stage of run top-p7 replaced the port's single gate by twelve SLVT leaf
+gates on the old enable net. That net now runs 220 um, and the ECO rounds still
+timed it with the extracted parasitics of the old short net, so sign-off read
+-159.4 ps at the leaf gates' enables with slews up to 583.6 ps, and 51 of the
+294 port registers were up to 60.1 ps from their mean. Neither the pin order nor
+the planned tree is built yet.
+
+
+Port budgets
+~~~~~~~~~~~~
+
+The top's port budgets, by interface and mode, are given in the Elkora-DMS
+integration notes, section Port budgets. The output stream's budget leaves the
+block 320 ps of the high-mode cycle (period, less 650 ps of output delay and
+30 ps of uncertainty) for clock-to-output and wire, before OCV.
 
 The SRAM read reaches its capture register in 240 ps at SS with its 10% derate.
 The partition's port budgets follow from the top's registers. Link inputs have
@@ -1041,16 +1215,37 @@ checks whatever ``scan_en`` holds. Shift mode times every scan path.
 Scan
 ----
 
-Every flop is a scan flop. Each partition has eight chains of at most 1,000
-flops, and no chain mixes clk_tap and clk_core. The chains are split between
-the domains by the synthesized flop counts. At a FIFO depth of 20 the clk_tap
-domain needs three chains. The top has as many chains of its own as its flops
-need at 1,000 flops a chain, with no chain mixing domains. The first routed top
-(run top-p7) has 8,847 scan flops, 7,901 of them on clk_core, so it has eleven
-chains, and the glitch-free mux's flops are on one of them. Top ports
-``scan_in[8k+7:8k]`` and ``scan_out[8k+7:8k]`` serve partition k, and bits 42
-to 32 serve the top. The chains are stitched after placement, and the RTL ties
-``scan_out`` low.
+Every flop is a scan flop, and every chain holds at most 1,000 flops of one
+clock domain. The chains are stitched after placement. Each domain gets chains
+in proportion to its flop count, and at least as many as 1,000 flops a chain
+need. Within a domain the falling-edge flops come first and the rest follow in a
+serpentine over bands of eight rows, with a synchronizer's two stages kept
+together. After the clock tree the partition's chains are stitched again by
+clock leaf, so that most links join flops of one leaf and need no hold buffer.
+The kit's scan flops have only an inverted output, so a chain of an odd number
+of flops inverts.
+
+Each partition has eight chains, clk_core first and clk_tap second, in the order
+of their clock ports. At the built FIFO depth of 14 that gives six clk_core
+chains on ``scan_in[5:0]`` and two clk_tap chains on ``scan_in[7:6]``. At a
+depth of 20 the clk_tap domain would need three chains.
+
+The top has as many chains of its own as its flops need at 1,000 flops a chain.
+Its domains are taken in the order of their clock roots: the glitch-free mux's
+synchronizers with the clk_hi and clk_lo reset synchronizers, then clk_cfg,
+then clk_core. Run top-p7 has 8,847 scan flops, 7,901 of them on clk_core,
+which gives eleven chains: one for the mux's synchronizers, one for clk_cfg and
+nine for clk_core. Top ports ``scan_in[8k+7:8k]`` and ``scan_out[8k+7:8k]``
+serve partition k, and bits 42 to 32 serve the top. The chains and their
+lengths are listed in the Elkora-DMS interface, section Scan chains.
+
+In shift mode every flop runs on clk_scan, but through trees of different
+depth: the clock root's own flops sit at the root, and gated branches and the
+partitions sit lower. The flow adds no lockup latches. Every link between flops
+of different depth is repaired for hold in shift mode, which sign-off times like
+every other mode. On run top-p7 after its ECO stage that repair is incomplete,
+and shift-mode hold misses by 297.7 ps at SS, because the ECO's repair sessions
+leave the registers behind clock gates untimed.
 
 
 Verification
@@ -1106,4 +1301,7 @@ The project's own scripts run the scan shift simulation through every chain, a
 four-state reset simulation in Icarus in which no control output is unknown
 after reset, flat timing across both levels, insertion and skew, utilization,
 SLVT share, clock slew and the enable check of the glitch-free mux. Sign-off
-runs every mode at SS and FF from one routed layout.
+runs every mode at SS and FF from one routed layout. The twelve testbench runs
+pass on the RTL and in gate-level simulation in the sign-off of run top-p7 after
+its ECO stage. The state of every other check is kept in the design review and
+in signoff/pending.
