@@ -10,64 +10,113 @@ control bus on its west edge. One layout serves the high, low and shift modes.
 The ports and registers are given in the Elkora-DMS interface document, and the
 design in the Elkora-DMS specification.
 
+The outline planned at RTL freeze is 363.74 x 207.90 um (75,622 um2). The latest
+routed top, run top-p7, is 353.4 x 202.0 um, because it holds the smaller
+partitions of run tap-r4, and it is not signed off.
+
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 16 16 28
+   :widths: 16 20 12 12 20 20
 
    * - Port
      - Source
      - high
      - low
+     - Insertion to the registers
      - Notes
    * - ``clk_hi``
      - PLL
      - 1.0 GHz
      - 1.0 GHz
+     - clk_core 600 +- 50 ps in high mode, clk_cfg 715 +- 50 ps
      - Runs in both functional modes
    * - ``clk_lo``
      - PLL
      - 800 MHz
      - 800 MHz
+     - clk_core 600 +- 50 ps in low mode, clk_cfg 715 +- 50 ps
      - Runs in both functional modes
    * - ``clk_tap0`` to ``clk_tap3``
      - Link layer, one per tap, asynchronous to each other and to the PLLs
      - 312.5 MHz
      - 250 MHz
+     - 600 +- 40 ps
      - Must run during ``rst_n``
    * - ``clk_scan``
      - Tester
-     - 
-     - 
+     -
+     -
+     - not balanced
      - 100 MHz in shift mode only
    * - ``clk_cfg_out``
      - Output, clk_core divided by two
      - 500 MHz
      - 400 MHz
+     - in phase with the AXI4-Lite port registers
      - Clock of the AXI4-Lite master and of ``irq``
 
 clk_core is the glitch-free mux of ``clk_hi`` and ``clk_lo``, selected by
 ``rate_sel``, and clk_cfg is clk_core divided by two. Both are internal, so the
-chip sees them only through ``clk_cfg_out``. The AXI4-Lite master must run on
-``clk_cfg_out`` or on a copy of it that the chip balances against it, because
-the control port's budgets count from that port. Every clock must be free of
+chip sees them only through ``clk_cfg_out``. Every clock must be free of
 glitches at the port, including the link clocks when they change with the mode.
+The insertion delays count from the clock's port to the clock pins of its
+registers and SRAMs at SS, the partitions' registers included. The chip balances
+the block's ports against its neighbours with these figures.
 
-The block's clock trees are built to the insertion delays of the Elkora-DMS
-specification, section Clock tree and timing budgets, so that the chip balances
-the block's ports against its neighbours with those figures.
+``clk_cfg_out`` rises with every second rising edge of clk_core and has a 50%
+duty cycle. The divider restarts in the first clk_core cycle after the
+synchronized ``rst_n`` releases, so the clk_core edges that ``clk_cfg_out``
+rises with are chosen anew by every ``rst_n``. The port is driven from the
+clk_cfg leaf whose arrival is nearest the mean of the AXI4-Lite port registers,
+so its edge carries the phase of the clock at those registers. The AXI4-Lite
+master must run on ``clk_cfg_out`` or on a copy that the chip balances against
+it, because the control port's budgets count from that port. In shift mode
+``clk_cfg_out`` carries ``clk_scan``.
+
+The latest routed top, run top-p7 after its ECO stage, meets the tap clocks'
+targets but not those of clk_core and clk_cfg. Its figures are in the
+Elkora-DMS specification, section Clock tree and timing budgets. The insertion
+of ``clk_cfg_out`` at its own port is not reported by any run.
 
 
-Reset sequence
---------------
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 14 24
+
+   * - Reset
+     - Clears
+     - Minimum length
+     - After release
+   * - ``rst_n``
+     - The whole block: clock root, every clk_core and clk_cfg register, the
+       register file, the seam logic, the packer and the link side of every
+       tap
+     - 40 ns
+     - Links from the fourth rising edge of ``clk_tapK`` after both
+       ``rst_n`` and ``rst_tapK_n`` are high. An AXI4-Lite transfer waits for
+       the ready outputs.
+   * - ``rst_tapK_n``
+     - Link and core side of tap K, its seam stores and its unfinished beat,
+       but not its loaded gain, offset and phase or its frame parity
+     - 20 ns
+     - Link K from the fourth rising edge of ``clk_tapK`` after both resets
+       are high
+
+Both resets are asynchronous at the port and act through synchronizers, so
+every clock, the link clocks included, must run during ``rst_n``, and the link
+clock of tap K during ``rst_tapK_n``. The lengths are derived in the Elkora-DMS
+specification, section Resets. ``clk_cfg_out`` runs during ``rst_n``.
 
 1. Start ``clk_hi``, ``clk_lo`` and every link clock, and set ``rate_sel`` for
    the mode. Hold ``test_mode`` and ``scan_en`` at 0.
-2. Hold ``rst_n`` low for at least its minimum length (Elkora-DMS
-   specification, section Resets) and release it. The link resets
+2. Hold ``rst_n`` low for at least 40 ns and release it. The link resets
    ``rst_tap0_n`` to ``rst_tap3_n`` may stay high.
 3. Wait until the AXI4-Lite port accepts a transfer. A transfer that is
    presented earlier simply waits.
@@ -75,16 +124,15 @@ Reset sequence
    ``BRIGHT_LEVEL`` and ``IRQ_ENABLE``, then write 0x3 to ``CTRL`` to start the
    update with seam matching on. For a sensor with R at global (0, 0) the
    phases of taps 0 to 3 are 0, 1, 0 and 1.
-5. Start the sensor links, no earlier after the resets than the specification
-   allows in section Resets. Each tap loads its values at its first frame
-   start, and ``UPDATE`` then reads 0.
+5. Start the sensor links. Each tap loads its values at its first frame start,
+   and ``UPDATE`` then reads 0.
 
-A single tap is reset through its ``rst_tapK_n``, for at least its minimum
-length, while the block goes on. That tap's neighbours use their own copies of
-the shared columns until the tap starts a clean frame, and ``ERR`` bits 4 and 5
-report it. A link clock that stops must be restarted before its tap is used
-again, and the tap must then be reset through ``rst_tapK_n``, because its link
-side was not reset while its clock was stopped.
+A single tap is reset through its ``rst_tapK_n`` while the block goes on. That
+tap's neighbours use their own copies of the shared columns until the tap
+starts a clean frame, and ``ERR`` bits 4 and 5 report it. A link clock that
+stops must be restarted before its tap is used again, and the tap must then be
+reset through ``rst_tapK_n``, because its link side was not reset while its
+clock was stopped.
 
 
 Mode entry
@@ -94,63 +142,166 @@ High and low mode differ only in ``rate_sel`` and in the link clock rate. A rate
 switch is made between frames. Stop the links after the last line of a frame,
 change ``rate_sel``, change the link clocks, and start the next frame. The
 switch completes within about 8 ns, in which clk_core and ``clk_cfg_out`` pause
-for a few nanoseconds, and an AXI4-Lite transfer in progress then waits. No reset is needed, and the state of the block
-is kept.
+for a few nanoseconds, and an AXI4-Lite transfer in progress then waits. No
+reset is needed, and the state of the block is kept.
 
-Shift mode is entered by setting ``test_mode`` to 1 and then ``scan_en`` to 1. The root scan muxes are plain muxes, so ``test_mode`` must
-change only while the block is in reset or while its state does not matter. In
-shift mode every root runs on ``clk_scan``, the SRAMs are disabled, and
-``scan_in[8k+7:8k]`` and ``scan_out[8k+7:8k]`` carry the eight chains of
-partition k and bits 42 to 32 the eleven chains of the top. The block must be
-reset through ``rst_n`` after leaving shift mode.
+Shift mode is entered by setting ``test_mode`` to 1 and then ``scan_en`` to 1.
+The root scan muxes are plain muxes, so ``test_mode`` must change only while the
+block is in reset or while its state does not matter. In shift mode every root
+runs on ``clk_scan`` and the SRAMs are disabled. The block must be reset through
+``rst_n`` after leaving shift mode.
+
+
+Scan interface
+--------------
+
+``scan_in`` and ``scan_out`` are 43 bits wide and are timed on ``clk_scan`` in
+shift mode. Bits 8k+7 to 8k carry the eight chains of partition k, clk_core on
+the lower six and clk_tap on the upper two. Bits 42 to 32 carry the eleven
+chains of the top: the glitch-free mux's synchronizers on bit 32, clk_cfg on
+bit 33 and clk_core on the rest. Each chain holds at most 1,000 flops of one
+clock domain, so 1,000 shift cycles empty every chain. The chains, their
+lengths and their inversion are given in the Elkora-DMS interface, section Scan
+chains.
+
+
+Pins and keep-outs
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 50 15
+
+   * - Edge
+     - Ports and position
+     - Layer
+   * - South
+     - ``tapK_`` data and marks, spread under partition K
+     - M3
+   * - South
+     - ``clk_tapK`` and ``rst_tapK_n``, at the middle of partition K
+     - M5
+   * - South
+     - ``scan_in`` and ``scan_out`` bits 8k+7 to 8k, in the channel east of
+       partition k
+     - M3
+   * - North
+     - ``m_axis_*``, between the M5 supply straps
+     - M5
+   * - West
+     - ``s_axil_*``, ``irq`` and ``clk_cfg_out``, from the foot of the output
+       band to the north corner
+     - M4
+   * - West
+     - ``clk_hi``, ``clk_lo``, ``clk_scan``, ``rst_n``, ``rate_sel``,
+       ``test_mode``, ``scan_en``, at the height of the clock root
+     - M4
+   * - East
+     - ``scan_in`` and ``scan_out`` bits 42 to 32
+     - M4
+
+The block uses M1 to M7 for its routing and supply grid, so chip wiring may
+cross it only above M7. Each port has its buffer inside the block beside the
+pin, and the chip drives an input as a ``BUFx4_ASAP7_75t_R`` would and loads an
+output with no more than 4 fF.
+
+
+Supply and IR drop
+------------------
+
+The block has one supply, VDD and VSS, and no power domains. Its supply pins are
+the M7 straps over the whole die (0.544 um wide on a 10.8 um pitch), which the
+chip's grid feeds from above. Inside, the M7 straps feed the partitions' M6
+pins, the SRAMs' M4 stripes through the M5 straps, and the top's own rails.
+
+The static IR-drop limit of 3% per rail is taken entirely inside the block from
+its M7 pins: 1% (6.3 mV at 0.63 V) in each partition and 2% (12.6 mV) at the
+top. The chip's own drop to the M7 pins is outside this budget. Each SRAM is
+counted at 4 mW, so the sixteen take 64 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 35 20 25
+
+   * - Level
+     - Static drop (limit)
+     - Power on the workload at TT
+     - Run
+   * - ``dms_tap``
+     - 0.46% on VDD (1%)
+     - 12.99 mW
+     - tap-r4
+   * - ``dms_top``
+     - 0.53% on VDD, 0.47% on VSS (2%)
+     - 113.4 mW
+     - top-p7 after its ECO stage
+
+The top's figures take the SRAMs' power from their typical-only Liberty view,
+because the sign-off configuration adds no power for them, so they are estimates
+and do not yet apply the 4 mW of each SRAM.
 
 
 Port budgets
 ------------
 
 Each budget is the delay outside the block, counted from the mean arrival of the
-clock at the block's port registers. Inputs are driven by a
-``BUFx4_ASAP7_75t_R`` and every output carries 4 fF.
+clock at the block's port registers. The link budgets count from the
+partition's ``clk_tap`` pin, because the link registers sit in the partition
+and its view counts its own tree from that pin, and the control budgets count
+from ``clk_cfg_out`` at its port. Inputs are driven by a ``BUFx4_ASAP7_75t_R``
+and every output carries 4 fF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 16 27 27
+   :widths: 28 14 16 16 26
 
    * - Ports
      - Clock
-     - Input delay
-     - Output delay
+     - high
+     - low
+     - shift (against ``clk_scan``)
    * - ``tapK_data``, ``tapK_valid``, ``tapK_sof``, ``tapK_sol``,
-       ``tapK_eof``
+       ``tapK_eof`` (input)
      - ``clk_tapK``
-     - 45% of the period (1.44 ns in high mode, 1.80 ns in low mode), at least
-       0.15 ns
-     -
-   * - ``m_axis_tready``
+     - 1.44 ns, 45% of the period, at least 0.15 ns
+     - 1.80 ns, at least 0.15 ns
+     - 4.5 ns, at least 0.15 ns
+   * - ``m_axis_tready`` (input)
      - clk_core
-     - 65% of the period (650 ps in high mode)
-     -
+     - 650 ps, 65% of the period
+     - 812.5 ps
+     - 6.5 ns
    * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``,
-       ``m_axis_tuser``, ``m_axis_tid``
+       ``m_axis_tuser``, ``m_axis_tid`` (output)
      - clk_core
-     -
-     - 65% of the period (650 ps in high mode)
+     - 650 ps, 65% of the period
+     - 812.5 ps
+     - 6.5 ns
    * - ``s_axil_`` inputs
      - ``clk_cfg_out``
-     - 40% of the period (800 ps in high mode)
-     -
+     - 800 ps, 40% of the period
+     - 1,000 ps
+     - 4 ns
    * - ``s_axil_`` outputs, ``irq``
      - ``clk_cfg_out``
-     -
-     - 40% of the period (800 ps in high mode)
-   * - ``scan_in``, ``scan_en``, ``test_mode``
+     - 800 ps, 40% of the period
+     - 1,000 ps
+     - 4 ns
+   * - ``scan_in`` (input)
      - ``clk_scan``
-     - 4 ns in shift mode
-     -
-   * - ``scan_out``
+     - 1 ns from the port, no hold
+     - 1 ns from the port, no hold
+     - 4 ns, 40% of the period
+   * - ``scan_out`` (output)
      - ``clk_scan``
-     -
-     - 4 ns in shift mode
+     - not timed
+     - not timed
+     - 4 ns, 40% of the period
+
+``scan_en`` and ``test_mode`` are static in every mode and change only between
+modes. In high and low mode ``scan_in`` feeds no flop that samples it, so it is
+only bounded to 1 ns from its port, and ``scan_out`` carries nothing that the
+chip may sample.
 
 The minimum input and output delays are 0 where the table gives none. The
 frame-buffer writer decides ``m_axis_tready`` late, so the stream's budget
@@ -204,21 +355,32 @@ The SRAMs are the kit's ``fakeram_256x64`` and are not part of the views.
 What is not signed off
 ----------------------
 
-The partition is signed off in all three modes (run tap-r4). The top is routed
-and has a GDS, and its sign-off run before the ECO stage failed on slack, clock
-slew and port skew, electrical rules and IR drop (run top-p6), so the design
-as a whole is not signed off. Sign-off covers the function on RTL and netlists, equivalence, clock-domain
-crossings, setup and hold in every mode at SS and FF with extracted parasitics
-and 5% OCV, port budgets, electrical rules, the power grid with static IR drop,
-DRC and LVS. The following are not covered and remain with the chip team:
+The partition is signed off in all three modes (run tap-r4). The top is routed,
+repaired by its ECO stage and has a GDS (run top-p7). Its sign-off gave SIGNOFF
+OPEN with 26 checks passed, and slack, the clock checks and the electrical rules
+stay open with their figures in signoff/pending. The design as a whole is
+therefore not signed off, and the top's outline is not yet the one planned at
+RTL freeze. Sign-off covers the function on RTL and netlists, equivalence,
+clock-domain crossings, setup and hold in every mode at SS and FF with extracted
+parasitics and 5% OCV, port budgets, electrical rules, the power grid with
+static IR drop, DRC and LVS. The following are not covered and remain with the
+chip team:
 
 - Scan capture with ``test_mode`` at 1 and ``scan_en`` at 0 is not a timed mode,
   and no test patterns or fault coverage are produced.
-- The SRAM timing rests on the kit's typical-only view with a 10% derate, so
-  every figure that depends on it is an estimate.
 - Dynamic IR drop, electromigration and crosstalk are not analysed.
 - The sign-off of the top times the partitions by their Liberty models. The
   timing across both levels is checked by the project's own flat timing run.
 - The PLLs, the link layer, the frame-buffer writer and the chip's clock
   balancing are outside the block.
-- The block has one supply and no power domains.
+
+The SRAM's view is typical only and carries a 10% derate at every corner. These
+figures rest on it and are estimates:
+
+- the SRAM read path to its capture register (240 ps at SS) and every setup and
+  hold check at an SRAM pin, among them the hold misses on the partitions'
+  outputs to the SRAM address pins (-64.8 ps at FF, run top-p7 after its ECO
+  stage)
+- the SRAM clock pins' share of clk_core's insertion and skew
+- the top's power and static IR drop, and the SRAM power of about 3.3 mW
+  against the 4 mW allowed

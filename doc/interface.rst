@@ -68,7 +68,7 @@ Ports of dms_top
    * - ``scan_en``
      - in
      - 1
-     - clk_scan
+     - static
      - west
      - 1 shifts the scan chains and opens every clock gate
    * - ``clk_tapK``
@@ -154,7 +154,10 @@ Ports of dms_top
      - 1
      - 
      - west
-     - clk_cfg forwarded, the clock of the AXI4-Lite port and ``irq``
+     - clk_cfg forwarded, the clock of the AXI4-Lite port and ``irq``. It
+       rises with every second rising edge of clk_core, in phase with the
+       clock at the AXI4-Lite port registers, and carries ``clk_scan`` in
+       shift mode.
    * - ``s_axil_awaddr``
      - in
      - 12
@@ -269,7 +272,7 @@ Ports of dms_top
      - clk_scan
      - south, east
      - Scan inputs, bits 8k+7 to 8k for partition k (south, east of partition
-       k), bits 42 to 32 for the top (east)
+       k), bits 42 to 32 for the top (east), see Scan chains
    * - ``scan_out``
      - out
      - 43
@@ -546,6 +549,56 @@ Requests on one resource
        ``m_axis_tvalid`` does not fall before its beat is transferred.
 
 
+Scan chains
+-----------
+
+In shift mode (``test_mode`` and ``scan_en`` at 1) every flop of both levels
+shifts on the rising edge of ``clk_scan``. Bit i of ``scan_in`` feeds chain i
+and bit i of ``scan_out`` is driven by its last flop. Each chain holds the flops
+of one clock domain only, at most 1,000 of them. The kit's scan flops have only
+an inverted output, and each flop takes the inverted output of the one before
+it, so a chain of an odd number of flops returns the data inverted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 36 26
+
+   * - ``scan_in``, ``scan_out`` bits
+     - Level
+     - Domain
+     - Flops a chain
+   * - 8k+5 to 8k
+     - partition k
+     - clk_core
+     - 854 to 857 (run tap-r2)
+   * - 8k+7 and 8k+6
+     - partition k
+     - clk_tap
+     - 765 and 764 (run tap-r2)
+   * - 32
+     - top
+     - the glitch-free mux's synchronizers and the clk_hi and clk_lo reset
+       synchronizers, each synchronizer's two stages next to each other
+     - 16
+   * - 33
+     - top
+     - clk_cfg
+     - at most 1,000
+   * - 42 to 34
+     - top
+     - clk_core
+     - at most 1,000, about 880 each for the flop counts of run top-p7
+
+The partition's chains are those of run tap-r2, whose netlist the signed-off
+partition of run tap-r4 keeps. The top's chains follow from the flow's
+stitching rule (Elkora-DMS specification, section Scan) and the flop counts of
+run top-p7, which was itself stitched with eight top chains of up to 1,321
+flops. No top with eleven chains has been built yet, so the length and order of
+the flops in each top chain are those of the stitch report of the delivered
+layout. The RTL ties every ``scan_out`` bit low, and the chains exist only in
+the netlists from placement on.
+
+
 Ports of dms_tap
 ----------------
 
@@ -594,7 +647,7 @@ and invalid 1.
      - in
      - 8
      - 
-     - Scan chain inputs
+     - Scan chain inputs, bits 5 to 0 for clk_core and 7 and 6 for clk_tap
    * - ``scan_out``
      - out
      - 8
