@@ -97,3 +97,7 @@ reason = "registers are 32-bit words, so the two low address bits select nothing
 what = "unread_input"
 names = ["s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
 reason = "no register holds bits 15:13 or 31:28; gain and offset words take 12-bit fields at bits 11:0 and 27:16, and bit 12 is the top bit of the frame-height register"
+
+# the specification counts each sram as 4 mW in the static drop
+[power]
+macro_mw.fakeram_256x64 = 4.0

@@ -11,7 +11,8 @@ set ::tap_offset 3.24
 set ::tap_channel 11.8
 # the strip between partitions and srams takes the seam matching, about 430 um2 at each seam, and is a channel too
 set ::sram_gap 11.88
-set ::capture_channel 6.0
+# 6.48 um rather than 6 keeps the gaps between sram groups at 11.88 um on the 91.7 um partition pitch
+set ::capture_channel 6.48
 set ::output_band 20.0
 set ::register_file_width 40.0
 # height of the foot of the north band that holds each tap's configuration registers over its sram group
