@@ -7,9 +7,17 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 }
 set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+set timing_view [expr {[info exists ::env(TIMING_VIEW)] && $::env(TIMING_VIEW)}]
 
 # clocks
-if {$mode eq "shift"} {
+if {$mode eq "shift" && $timing_view} {
+    # a timing view relates every arc of a clock to each port that the clock is defined on, so each port gets a
+    # copy of clk_scan of its own
+    create_clock -name clk_scan -period 10000 [get_ports clk_core]
+    create_clock -name clk_scan_tap -period 10000 [get_ports clk_tap]
+    set core_clock clk_scan
+    set tap_clock clk_scan_tap
+} elseif {$mode eq "shift"} {
     # shift mode: the top's root scan muxes send clk_scan into both clock ports
     create_clock -name clk_scan -period 10000 [get_ports {clk_core clk_tap}]
     set core_clock clk_scan
@@ -44,7 +52,7 @@ if {$mode in {high low}} {
 
 # drivers and loads
 # timing views are written with TIMING_VIEW=1, because a driving cell on the clock ports would enter every arc of the view
-if {!([info exists ::env(TIMING_VIEW)] && $::env(TIMING_VIEW))} {
+if {!$timing_view} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 4 [all_outputs]

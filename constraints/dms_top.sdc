@@ -7,6 +7,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 }
 set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+set timing_view [expr {[info exists ::env(TIMING_VIEW)] && $::env(TIMING_VIEW)}]
 set functional [expr {$mode in {high low flow}}]
 
 # periods, set here because OpenSTA knows a generated clock's period only once it has timed the design
@@ -59,7 +60,11 @@ if {$mode in {high low}} {
 
 # clk_core
 set core_clock clk_core
-if {$mode in {high low} || ($mode eq "flow" && $tree_built)} {
+if {$timing_view && $mode in {high low}} {
+    # a timing view relates its arcs only to clocks defined on ports, so the clk_core registers are timed from
+    # clk_hi or clk_lo through the mux, as the flow does before the tree
+    set core_clock [expr {$mode eq "low" ? "clk_lo" : "clk_hi"}]
+} elseif {$mode in {high low} || ($mode eq "flow" && $tree_built)} {
     set core_master [expr {$mode eq "low" ? "clk_lo" : "clk_hi"}]
     # clk_core is the mux output after its scan mux; the flow defines it only once the tree is built (CTS-0114)
     create_generated_clock -name clk_core -source [get_ports $core_master] -master_clock $core_master \
@@ -114,7 +119,10 @@ dict for {clock period} $periods {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# timing views are written with TIMING_VIEW=1, because a driving cell on the clock ports would enter every arc of the view
+if {!$timing_view} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # derates

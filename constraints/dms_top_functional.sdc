@@ -5,7 +5,7 @@
 # so scan_in keeps only the one-period bound of a crossing.
 # the bound counts from the port, so scan_in loses its input delay against the mean register arrival, which took
 # 1.06 ns of the 1 ns before the first wire (run top-p6)
-set_input_delay 0 -clock clk_core [get_ports scan_in*]
+set_input_delay 0 -clock $core_clock [get_ports scan_in*]
 set_max_delay -ignore_clock_latency 1000 -from [get_ports scan_in*]
 # a scan input is never sampled in these modes, so there is no hold requirement
 set_false_path -hold -from [get_ports scan_in*]
