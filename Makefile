@@ -43,6 +43,7 @@ endef
 
 include flow/dms_tap/tap.mk
 include flow/dms_top/top.mk
+include flow/views.mk
 -include scripts/checks.mk
 
 # reference model and generated cases

@@ -118,8 +118,10 @@ $(TOP_ECO)/6_final.gds: $(TOP_STAMPS)/eco
 
 top-eco: $(TOP_ECO)/6_final.gds
 
+TOP_HANDOFF = $(CURDIR)/build/dms_top
+
 top-handoff: top-eco
-	$(call handoff_copy,$(TOP_RESULTS),$(TOP_ECO),$(CURDIR)/build/dms_top)
+	$(call handoff_copy,$(TOP_RESULTS),$(TOP_ECO),$(TOP_HANDOFF))
 
 top-picture: top-eco
 	mkdir -p runs
