@@ -163,42 +163,128 @@ first synchronizer flop and has no hold requirement.
 Hand-off views
 --------------
 
-Make builds every view below from a clean checkout, and none is committed.
-``make tap-handoff`` writes the partition's netlist, database, GDS, LEF and one
-Liberty view for each corner into build/dms_tap, from its routed and
-ECO-repaired layout. The Liberty views are written in the flow's merged mode
-(high-mode periods with ``scan_en`` free), each in a session with one corner
-loaded and from constraints without a driving cell on the clock ports. Views
-for each mode are not written yet. ``make top-handoff`` copies the top's
-synthesized and final netlists, database, GDS and SPEF into build/dms_top; the
-top's constraints are constraints/dms_top.sdc with
-constraints/dms_top_functional.sdc in high and low modes. The top reads the
-partition through these views from its clock tree on, and through abstract
-views of the partition's placed database before that.
+``make views`` writes the views of both levels into build/views/dms_tap and
+build/views/dms_top. It reads the hand-off copies of each level's routed and
+ECO-repaired layout (final.odb, final.gds and final.v in build/dms_tap and
+build/dms_top), which ``make tap-handoff`` and ``make top-handoff`` write, and
+it runs the flow only for a copy that is missing. A view is written again only
+when the content of its copy, its script or the constraints changes, and at
+the top also when the partition's models change. The views are build products
+and are not committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 30 12 18 14 26
 
-   * - View
-     - Content, for ``dms_tap`` and ``dms_top`` each
-   * - GDS
-     - The routed layout. The top's GDS holds the partition's.
-   * - LEF
-     - The abstract, with pins on their planned edges and layers and the
-       supply pins on M6 (partition) or M7 (top)
-   * - Liberty
-     - Timing models for the high, low and shift modes at the slow, typical and
-       fast corners, each written in a session with one corner loaded and from
-       constraints without a driving cell on the clock ports
-   * - Netlist
-     - The final Verilog netlist with scan chains and clock trees
-   * - SPEF
-     - Parasitics of the routed layout at each corner
-   * - SDC
-     - The constraints of each mode, written out for each level
+   * - File
+     - Level
+     - Mode
+     - Corner
+     - Producer
+   * - ``LEVEL.gds``
+     - both
+     - all
+     -
+     - copy of final.gds, flow/views.mk
+   * - ``LEVEL.v``
+     - both
+     - all
+     -
+     - copy of final.v, flow/views.mk
+   * - ``LEVEL.lef``
+     - both
+     - all
+     -
+     - flow/lib/extract.tcl
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - both
+     - all
+     - SS, TT, FF
+     - flow/lib/extract.tcl
+   * - ``LEVEL_MODE.sdc``
+     - both
+     - high, low, shift
+     - SS
+     - flow/lib/views.tcl
+   * - ``LEVEL_MODE_CORNER.lib``
+     - both
+     - high, low, shift
+     - SS, TT, FF
+     - flow/lib/views.tcl
 
-The SRAMs are the kit's ``fakeram_256x64`` and are not part of the views.
+LEVEL is ``dms_tap`` or ``dms_top``. Each Liberty library is named
+``LEVEL_MODE_CORNER`` and holds the one cell ``LEVEL``. Every LEF, SDC and
+Liberty file begins with a comment that names ``make views`` and its script.
+The SRAMs are the kit's ``fakeram_256x64`` and are not part of the views. The
+partition's views for the flow's merged mode, which the top's flow and its
+sign-off read, are written by ``make tap-handoff`` into build/dms_tap.
+
+The parasitics are extracted by OpenRCX with the platform's rule file and the
+platform's resistance per cut. ASAP7 ships one rule set and no process corners,
+so the three SPEF files of a level are copies of one extraction and are
+identical. The corners differ only in the cell libraries.
+
+Each timing model is written by ``write_timing_model`` in a session of its own
+with only its corner's kit libraries loaded, because with several corners
+loaded every model takes the slow corner's clock-to-output. The session reads
+the level's layout and SPEF, the partition's model of the same mode and corner
+at the top, and the mode's constraints with ``TIMING_VIEW`` set, which leaves
+out the driving cell that would otherwise enter every arc from a clock port.
+The kit's clock-gate cells are read without the condition on their clock arcs
+in every mode, as sign-off reads them, because with ``scan_en`` held at 1 in
+shift mode OpenSTA would otherwise pass no clock edge through a gate.
+
+``TIMING_VIEW`` also changes two clock definitions, because
+``write_timing_model`` relates each arc to the ports on which its clock is
+defined. The top's high and low models time the clk_core registers from
+``clk_hi`` or ``clk_lo`` through the glitch-free mux, since arcs of the
+generated clk_core would have no port. The partition's shift models define
+clk_scan on ``clk_core`` and a copy of it on ``clk_tap``, since one clock on both
+ports relates every arc to both.
+
+Each SDC file is written by ``write_sdc`` from the mode's full constraints, as
+sign-off reads them, with the driving cell and, for the top's high and low
+modes, constraints/dms_top_functional.sdc. Times are in ps and capacitances in
+fF, as the ``set_units`` line after the comment states. Each port budget refers
+to the register nearest the mean clock arrival at SS.
+
+The clock tree figures of the partition's models (``min_clock_tree_path`` and
+``max_clock_tree_path``, rising edge at the port, from ``make views`` on the
+layout of run tap-r4) are the same in all three modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_core``
+     - ``clk_tap``
+   * - SS
+     - 201.9 to 248.9 ps
+     - 163.8 to 198.6 ps
+   * - TT
+     - 153.8 to 190.1 ps
+     - 125.1 to 148.8 ps
+   * - FF
+     - 126.5 to 162.0 ps
+     - 103.7 to 121.6 ps
+
+The top's models have the following limits:
+
+- In high and low modes the AXI4-Lite ports and ``irq`` carry no arcs, because
+  they are timed on clk_cfg, which is generated inside the block.
+  ``clk_cfg_out`` carries only arcs related to itself, which OpenSTA skips when
+  it reads the model (STA-1212). These ports must be timed from the top's SDC
+  with its netlist and SPEF. In shift mode they are related to ``clk_scan``.
+- The clock tree figures of the tap clocks end at the partitions' clock pins,
+  so the partitions' own trees (above) come on top of them.
+- In shift mode the minimum fall figure of ``clk_scan`` is negative (-4,811 ps
+  at SS), which is not a latency of the layout. The arcs carry their own clock
+  latency and do not depend on it.
+
+``check_setup`` in the SDC sessions lists as unconstrained only the first
+stages of the synchronizers behind ``link_rst_n`` (partition) and behind
+``rst_n`` and ``rate_sel`` (top), the partitions' ``link_rst_n`` pins and
+``clk_cfg_out``. The asynchronous inputs are bounded by ``set_max_delay`` alone.
 
 
 What is not signed off

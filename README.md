@@ -80,8 +80,10 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 - The partition's utilization after routing is 62.7% against 58%: the core was sized for 6% growth after placement, and the clock tree, hold
   repair and ECO added 10%. Sizing the core for that growth moves the partition's outline and the top's floorplan.
 - The top's scan chains hold up to 1,321 flops against the plan's 1,000, because the top has 8,847 scan flops and eight chains (run top-p7).
-- The partition's views are written in the flow's merged mode (high-mode periods, `scan_en` free) for each corner; views for each mode are not
-  written yet.
+- `make views` writes timing models of both levels for each mode at SS, TT and FF (integration notes, section Hand-off views). In the top's high
+  and low models the AXI4-Lite ports and `irq` have no arcs, because `write_timing_model` relates arcs only to clocks defined on ports and
+  those ports run on clk_cfg, which is generated inside the block; they are timed from the top's SDC with its netlist and SPEF. The top's
+  flow and sign-off read the partition's views of the flow's merged mode (high-mode periods, `scan_en` free).
 - Mutants that survive: two in the top's draw look equivalent on reading the RTL: bit 0 of `remaining` in the window's
   column select only differs for five-column loads, which never have fewer than two columns left, and the sums of `dms_seam_sums` are
   cleared at every frame start, so their `rst_n` term changes nothing. Five survive in the partition's draw: the framer's `padding` term in `take_word`
@@ -118,6 +120,14 @@ rebuilds both levels from this checkout to GDS, runs `signoff run` on `dms_tap` 
 shift), and then the project's own checks (`make checks`: four-state reset, scan shift of the final netlists, utilization and aspect, SLVT
 share, clock insertion, skew and slew, flat timing across the hierarchy, the mux-enable timing) and their self-tests, which must each fail on a
 planted fault. It takes hours and fails wherever one part fails. Misses that are known stand in signoff/pending with their figures.
+
+## Hand-off
+
+    make views
+
+writes the GDS, LEF, final netlist, SPEF at SS, TT and FF, the SDC of each mode and a Liberty model for each mode and corner of both levels
+into build/views, from the hand-off copies of the routed layouts in build/dms_tap and build/dms_top. It runs the flow only where a copy is
+missing. On the layouts of runs tap-r4 and top-p7 it took 7 min 51 s in four single-thread openroad sessions.
 
 ## Test
 
