@@ -133,9 +133,9 @@ foreach inst [$block getInsts] {
 }
 puts "$relaxed gated clock nets at the default rule"
 
-# the top's chains again through their flops grouped by clock leaf, so that a chain passes between leaves, and
-# between tree depths, rarely
-restitch_by_clock_leaf $::top_scan_ins $::top_scan_outs
+# the top's chains keep the order of their stitching after placement: stitched again by clock leaf, in bands that run
+# across the die, five scan links crossed a partition on a layer that it blocks and left 728 overflows on a trial
+# global route (run top-p8)
 
 # the new buffers and the moved gates
 detailed_placement
