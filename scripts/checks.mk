@@ -104,7 +104,7 @@ check-mux:
 
 # each check must fail on its bad input, with the failure that the input plants
 SELFTEST = $(CHECKS)/selftest
-SELFTESTS = reset scan-tap scan-top util-tap util-top slvt clocks mux flat
+SELFTESTS = reset scan-tap scan-top util-tap util-top util-top-sram slvt clocks mux flat
 
 selftest-checks: $(addprefix selftest-,$(SELFTESTS))
 	@echo "PASS selftest-checks: every check failed on its bad input"
@@ -143,6 +143,9 @@ selftest-util-tap: $(SELFTEST)/tap_square.odb
 
 selftest-util-top: $(SELFTEST)/top_wide_channels.odb
 	$(call expect_failure,util-top,env LEVEL=dms_top ODB=$< $(OPENROAD_RUN) scripts/utilization.tcl,^FAIL utilization dms_top: channel between u_tap0 and u_tap1)
+
+selftest-util-top-sram: $(SELFTEST)/top_tall_channel.odb
+	$(call expect_failure,util-top-sram,env LEVEL=dms_top ODB=$< $(OPENROAD_RUN) scripts/utilization.tcl,^FAIL utilization dms_top: channel between u_tap2 and the SRAMs above it is 20.000 um)
 
 selftest-slvt: $(SELFTEST)/slvt_heavy.odb
 	$(call expect_failure,slvt,env LEVEL=dms_tap ODB=$< $(OPENROAD_RUN) scripts/slvt_share.tcl,^FAIL slvt_share dms_tap: 50.0% SLVT)

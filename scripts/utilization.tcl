@@ -106,7 +106,7 @@ if {$level eq "dms_tap"} {
     set srams {}
     foreach inst $macros {
         set box [$inst getBBox]
-        set entry [list [microns [$box xMin]] [microns [$box xMax]] [$inst getName]]
+        set entry [list [microns [$box xMin]] [microns [$box xMax]] [$inst getName] [$box yMin] [$box yMax]]
         if {[[$inst getMaster] getName] eq "dms_tap"} {
             lappend taps $entry
         } else {
@@ -149,6 +149,32 @@ if {$level eq "dms_tap"} {
         set members [dict get $groups $name]
         lappend spans [list [tcl::mathfunc::min {*}[lmap sram $members {lindex $sram 0}]] \
                            [tcl::mathfunc::max {*}[lmap sram $members {lindex $sram 1}]] $name [llength $members]]
+    }
+
+    # channel from each partition's top edge up to its srams
+    foreach tap $taps {
+        set name [lindex $tap 2]
+        if {![dict exists $groups $name]} {
+            continue
+        }
+        set gaps {}
+        foreach sram [dict get $groups $name] {
+            lappend gaps [list [microns [expr {[lindex $sram 3] - [lindex $tap 4]}]] [lindex $sram 2]]
+        }
+        set gaps [lsort -real -index 0 $gaps]
+        lassign [lindex $gaps 0] narrowest lowest
+        lassign [lindex $gaps end] widest highest
+        if {$narrowest == $widest} {
+            puts [format "channel %s / SRAMs above: %.3f um" $name $widest]
+        } else {
+            puts [format "channel %s / SRAMs above: %.3f to %.3f um" $name $narrowest $widest]
+        }
+        if {$widest > $limit} {
+            lappend failures [format "channel between %s and the SRAMs above it is %.3f um (at %s)" $name $widest $highest]
+        }
+        if {$narrowest < 0} {
+            lappend failures [format "%s overlaps %s by %.3f um" $lowest $name [expr {-$narrowest}]]
+        }
     }
 
     # channels between sram groups
