@@ -104,7 +104,7 @@ check-mux:
 
 # each check must fail on its bad input, with the failure that the input plants
 SELFTEST = $(CHECKS)/selftest
-SELFTESTS = reset scan-tap scan-top util-tap util-top util-top-sram slvt clocks mux flat
+SELFTESTS = reset scan-tap scan-top scan-top-long util-tap util-top util-top-sram slvt clocks mux flat
 
 selftest-checks: $(addprefix selftest-,$(SELFTESTS))
 	@echo "PASS selftest-checks: every check failed on its bad input"
@@ -133,6 +133,10 @@ selftest-scan-tap:
 selftest-scan-top:
 	$(call expect_failure,scan-top,scripts/scan_shift dms_top --netlist tests/cases/checks/dms_top_small.v \
 		--partition-netlist tests/cases/checks/dms_tap_broken_chain.v --work $(SELFTEST)/scan_top,^FAIL scan_shift dms_top: 4 of 43 chains)
+
+selftest-scan-top-long:
+	$(call expect_failure,scan-top-long,scripts/scan_shift dms_top --netlist tests/cases/checks/dms_top_long_chain.v \
+		--partition-netlist tests/cases/checks/dms_tap_broken_chain.v --work $(SELFTEST)/scan_top_long,^FAIL scan_shift dms_top: dms_top chain 32 has 1001 flops of its own, more than 1000)
 
 $(SELFTEST)/%.odb: tests/cases/checks/%.def tests/cases/checks/dms_tap_outline.lef scripts/case_db.tcl
 	@mkdir -p $(SELFTEST)
