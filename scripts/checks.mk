@@ -104,12 +104,13 @@ check-mux:
 
 # each check must fail on its bad input, with the failure that the input plants
 SELFTEST = $(CHECKS)/selftest
-SELFTESTS = reset scan-tap scan-top scan-top-long util-tap util-top util-top-sram slvt clocks mux flat
+SELFTESTS = reset scan-tap scan-top scan-top-long util-tap util-top util-top-sram slvt clocks clocks-divider mux flat
 
 selftest-checks: $(addprefix selftest-,$(SELFTESTS))
 	@echo "PASS selftest-checks: every check failed on its bad input"
 
 # name, command and the line that the planted fault must give
+comma := ,
 define expect_failure
 	@mkdir -p $(SELFTEST)
 	@if $(2) > $(SELFTEST)/$(1).log 2>&1; then \
@@ -158,6 +159,27 @@ selftest-clocks:
 	$(call expect_failure,clocks,env LEVEL=dms_tap MODE=high CORNER=SS ODB=$(SELFTEST_TAP_ODB) ESTIMATE=1 \
 		LATENCY_OUT=$(SELFTEST)/dms_tap_high.latency EXTRA_SDC=tests/cases/checks/clock_slew_tight.sdc \
 		$(OPENROAD_RUN) scripts/clock_report.tcl,^FAIL clock_report dms_tap high SS: [0-9]+ clock tree pins over 5 ps)
+
+# the divider is left out of clk_core by its own name only: a register planted beside it on the same net, under a
+# name that starts like the divider's, must be counted and fail the insertion window as the earliest clk_core sink
+SELFTEST_ROUTED_TAP_ODB ?= $(CHECK_TAP_ODB)
+SELFTEST_ROUTED_TOP_ODB ?= $(CHECK_TOP_ODB)
+
+$(SELFTEST)/dms_top_planted.odb: $(SELFTEST_ROUTED_TOP_ODB) tests/cases/checks/plant_root_register.tcl
+	@mkdir -p $(SELFTEST)
+	CASE_IN=$< CASE_OUT=$@ $(OPENROAD_RUN) tests/cases/checks/plant_root_register.tcl > $@.log 2>&1 || (cat $@.log; exit 1)
+
+$(SELFTEST)/dms_tap_routed_high.latency: $(SELFTEST_ROUTED_TAP_ODB)
+	@mkdir -p $(SELFTEST)
+	LEVEL=dms_tap MODE=high CORNER=SS ODB=$< ESTIMATE=1 LATENCY_OUT=$@ \
+	    $(OPENROAD_RUN) scripts/clock_report.tcl > $@.log 2>&1; test -s $@ || (cat $@.log; exit 1)
+
+selftest-clocks-divider: $(SELFTEST)/dms_top_planted.odb $(SELFTEST)/dms_tap_routed_high.latency
+	$(call expect_failure,clocks-divider,env LEVEL=dms_top MODE=high CORNER=SS ODB=$< ESTIMATE=1 \
+		TAP_LIB=$(CHECK_TAP_VIEWS)/dms_tap_slow.lib TAP_LATENCY=$(SELFTEST)/dms_tap_routed_high.latency \
+		$(OPENROAD_RUN) scripts/clock_report.tcl,^FAIL clock_report dms_top high SS: clk_core insertion [0-9.]+ to [0-9.]+ ps$(comma) outside 600 \+- 50$(comma) earliest u_clock_root\.divider_shadow\$$_DFF_P_/CLK)
+	@grep -E '^u_clock_root\.divider\$$_[A-Z0-9_]+/CLK: .* left out of clk_core' $(SELFTEST)/clocks-divider.log || \
+	    (echo "FAIL selftest-clocks-divider: the divider was not reported on its own line"; exit 1)
 
 selftest-mux:
 	$(call expect_failure,mux,env MODE=high CORNER=SS ODB=$(SELFTEST_TOP_ODB) ESTIMATE=1 \

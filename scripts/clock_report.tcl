@@ -30,25 +30,40 @@ read_parasitics
 
 set failures {}
 
-proc is_macro_pin {pin} {
-    return [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]
+# the clk_cfg divider (register divider of u_clock_root) is part of the clock structure at the root of the clk_core
+# tree, beside the glitch-free mux, and no clk_core sink; only its own register is matched
+proc is_divider {pin} {
+    return [regexp {^u_clock_root\.divider(\$_[A-Z]+_[A-Z0-9]+_)?/[A-Z]+$} [get_full_name $pin]]
 }
 
-# latest arrival of the active edge at every register clock pin of a clock, macros left out
-proc sink_arrivals {clock} {
-    set arrivals {}
+# latest arrival of the active edge at every register and SRAM clock pin of a clock, as {pin arrival kind};
+# a partition's own pins are left out, because its registers come from its latency file
+proc clock_sinks {clock} {
+    set sinks {}
     foreach {edge property} {rise_clock arrival_max_rise fall_clock arrival_max_fall} {
         foreach pin [all_registers -clock_pins -$edge $clock] {
-            if {![is_macro_pin $pin]} {
-                lappend arrivals [get_property $pin $property]
+            set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+            if {[$master getName] eq "dms_tap"} {
+                continue
             }
+            set kind [expr {[$master isBlock] ? "SRAM" : "register"}]
+            if {[is_divider $pin]} {
+                set kind divider
+            }
+            lappend sinks [list [get_full_name $pin] [get_property $pin $property] $kind]
         }
     }
-    return $arrivals
+    return $sinks
 }
 
-proc spread {values} {
-    return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+proc count_kind {sinks kind} {
+    return [llength [lsearch -all -index 2 -exact $sinks $kind]]
+}
+
+# earliest and latest sink
+proc extremes {sinks} {
+    set sorted [lsort -real -index 1 $sinks]
+    return [list [lindex $sorted 0] [lindex $sorted end]]
 }
 
 # insertion and skew
@@ -57,13 +72,15 @@ if {$mode ne "shift" && $corner eq "SS"} {
         need_env LATENCY_OUT
         set latencies {}
         foreach clock {clk_core clk_tap} {
-            set arrivals [sink_arrivals $clock]
-            if {![llength $arrivals]} {
+            set sinks [clock_sinks $clock]
+            if {![llength $sinks]} {
                 fail "no register on $clock"
             }
-            lassign [spread $arrivals] earliest latest
-            dict set latencies $clock [list $earliest $latest [llength $arrivals]]
-            puts [format "%s: %d registers, latency %.1f to %.1f ps from the port" $clock [llength $arrivals] $earliest $latest]
+            lassign [extremes $sinks] earliest latest
+            set earliest [lindex $earliest 1]
+            set latest [lindex $latest 1]
+            dict set latencies $clock [list $earliest $latest [llength $sinks]]
+            puts [format "%s: %d registers, latency %.1f to %.1f ps from the port" $clock [llength $sinks] $earliest $latest]
         }
         file mkdir [file dirname $::env(LATENCY_OUT)]
         set stream [open $::env(LATENCY_OUT) w]
@@ -77,8 +94,26 @@ if {$mode ne "shift" && $corner eq "SS"} {
         set tap_latency [lindex [split [string trim [read $stream]] \n] end]
         close $stream
 
+        # clk_core sinks of the top, the divider on a line of its own
+        set core_sinks {}
+        set dividers 0
+        foreach sink [clock_sinks clk_core] {
+            lassign $sink pin arrival kind
+            if {$kind eq "divider"} {
+                puts [format "%s: %.1f ps, left out of clk_core as the clk_cfg divider at the root of its tree" \
+                    $pin $arrival]
+                incr dividers
+            } else {
+                lappend core_sinks $sink
+            }
+        }
+        if {!$dividers} {
+            lappend failures "no clk_cfg divider register (u_clock_root.divider) on clk_core"
+        }
+        puts [format "clk_core at the top: %d registers and %d SRAM clock pins" \
+            [count_kind $core_sinks register] [count_kind $core_sinks SRAM]]
+
         # each partition's registers: the top's arrival at its clock pin plus its own spread
-        set core_arrivals [sink_arrivals clk_core]
         set tap_ranges {}
         foreach k {0 1 2 3} {
             set instance u_tap$k
@@ -89,35 +124,38 @@ if {$mode ne "shift" && $corner eq "SS"} {
                 }
                 set at_pin [get_property $pin arrival_max_rise]
                 lassign [dict get $tap_latency $port] earliest latest
-                set range [list [expr {$at_pin + $earliest}] [expr {$at_pin + $latest}]]
+                set range [list [list "$instance/$port first register" [expr {$at_pin + $earliest}] partition] \
+                               [list "$instance/$port last register" [expr {$at_pin + $latest}] partition]]
                 puts [format "%s/%s: %s at the pin %.1f ps, registers %.1f to %.1f ps" \
-                    $instance $port $clock $at_pin {*}$range]
+                    $instance $port $clock $at_pin [lindex $range 0 1] [lindex $range 1 1]]
                 if {$port eq "clk_core"} {
-                    lappend core_arrivals {*}$range
+                    lappend core_sinks {*}$range
                 } else {
                     dict set tap_ranges $k $range
                 }
             }
         }
 
-        set groups [list clk_core clk_core $core_arrivals clk_cfg clk_cfg [sink_arrivals clk_cfg]]
+        set groups [list clk_core clk_core $core_sinks clk_cfg clk_cfg [clock_sinks clk_cfg]]
         foreach k {0 1 2 3} {
-            lappend groups clk_tap$k clk_tap [concat [sink_arrivals clk_tap$k] [dict get $tap_ranges $k]]
+            lappend groups clk_tap$k clk_tap [concat [clock_sinks clk_tap$k] [dict get $tap_ranges $k]]
         }
-        foreach {clock kind arrivals} $groups {
-            if {![llength $arrivals]} {
+        foreach {clock kind sinks} $groups {
+            if {![llength $sinks]} {
                 lappend failures "no register on $clock"
                 continue
             }
             lassign [dict get $targets $kind] target window
-            lassign [spread $arrivals] earliest latest
+            lassign [extremes $sinks] first last
+            lassign $first first_pin earliest
+            lassign $last last_pin latest
             set skew [expr {$latest - $earliest}]
             set limit [dict get $skew_limits $kind]
-            puts [format "%s: insertion %.1f to %.1f ps (%d +- %d), skew %.1f ps (limit %d)" \
-                $clock $earliest $latest $target $window $skew $limit]
+            puts [format "%s: insertion %.1f to %.1f ps (%d +- %d), skew %.1f ps (limit %d), earliest %s, latest %s" \
+                $clock $earliest $latest $target $window $skew $limit $first_pin $last_pin]
             if {$earliest < $target - $window || $latest > $target + $window} {
-                lappend failures [format "%s insertion %.1f to %.1f ps, outside %d +- %d" \
-                    $clock $earliest $latest $target $window]
+                lappend failures [format "%s insertion %.1f to %.1f ps, outside %d +- %d, earliest %s, latest %s" \
+                    $clock $earliest $latest $target $window $first_pin $last_pin]
             }
             if {$skew > $limit} {
                 lappend failures [format "%s skew %.1f ps, over %d" $clock $skew $limit]
