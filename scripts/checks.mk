@@ -82,8 +82,12 @@ check-flat:
 	        log=$(CHECKS)/flat/$${mode}_$$corner.log; \
 	        MODE=$$mode CORNER=$$corner TOP_NETLIST=$(CHECK_TOP_NETLIST) TAP_NETLIST=$(CHECK_TAP_NETLIST) \
 	            TOP_SPEF=$(call check_spef,$(CHECK_TOP_SPEF_DIR)) TAP_SPEF=$(call check_spef,$(CHECK_TAP_SPEF_DIR)) \
-	            ESTIMATE=$(CHECK_ESTIMATE) $(STA_RUN) scripts/flat_sta.tcl > $$log 2>&1 || failed=1; \
+	            ESTIMATE=$(CHECK_ESTIMATE) $(STA_RUN) scripts/flat_sta.tcl > $$log 2>&1; status=$$?; \
 	        grep -vE '$(CHECK_NOISE)' $$log; grep -q '^PASS' $$log || failed=1; \
+	        if [ $$status -gt 128 ]; then \
+	            echo "FAIL flat_sta $$mode $$corner: sta stopped on signal $$((status - 128)), see $$log"; \
+	        fi; \
+	        [ $$status -eq 0 ] || failed=1; \
 	    done; \
 	done; \
 	exit $$failed

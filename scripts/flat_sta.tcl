@@ -67,14 +67,15 @@ foreach {delay kind} {max setup min hold} {
         lappend failures "no $kind path found"
         continue
     }
+    # the next find_timing_paths frees these path ends, so the worst one is read before it
     set worst [lindex $ends 0]
     set slack [get_property $worst slack]
+    set endpoint [get_full_name [get_property $worst endpoint]]
+    unset ends worst
     set negative [llength [find_timing_paths -path_delay $delay -slack_max -0.001 -group_path_count 100000 -endpoint_path_count 1]]
-    puts [format "%s: worst slack %.1f ps to %s, %d endpoints below zero" $kind $slack \
-        [get_full_name [get_property $worst endpoint]] $negative]
+    puts [format "%s: worst slack %.1f ps to %s, %d endpoints below zero" $kind $slack $endpoint $negative]
     if {$slack < 0} {
-        lappend failures [format "%s slack %.1f ps at %s, %d endpoints below zero" $kind $slack \
-            [get_full_name [get_property $worst endpoint]] $negative]
+        lappend failures [format "%s slack %.1f ps at %s, %d endpoints below zero" $kind $slack $endpoint $negative]
     }
 }
 
