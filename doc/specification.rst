@@ -869,8 +869,10 @@ The die is 353.4 x 202.0 um (1.75:1), set by the width of the partition row
 over its own tap pins, with channels of at most 12 um between them. The flow
 asks for 11.8 um, because the partitions land on the placement grid: run top-p6
 asked for 12.0 um and got 12.06, 11.92 and 12.06 um, and run top-p7 got 11.92,
-11.77 and 11.77 um. The plan's estimate of a 74 x 111 um partition gave
-338 x 193 um. The routed partition is 76.8 x 114.5 um.
+11.77 and 11.77 um. The gap from each partition's top edge up to the SRAMs
+above it is a channel too, so it is held to the same 12 um. The plan's estimate
+of a 74 x 111 um partition gave 338 x 193 um. The routed partition is
+76.8 x 114.5 um.
 
 .. list-table:: Width
    :header-rows: 1
@@ -1009,10 +1011,15 @@ each period and hold uncertainty 10 ps.
      - 80 ps each
 
 Each insertion delay lies within half its skew budget, so that the chip can
-match the neighbouring blocks. Paths between clk_cfg and clk_core registers see
-the 115 ps between their insertion targets as skew, which is timed. The top's
-tree is balanced against the partition's internal latency from its timing model,
-and a flat timing run of both levels checks it.
+match the neighbouring blocks. The clk_core window and skew cover every register
+and SRAM clock pin of both levels except the clk_cfg divider (register
+``divider`` in ``u_clock_root``). The divider is clocked at the root of the
+clk_core tree beside the glitch-free mux, so that clk_cfg can reach 715 ps, and
+it belongs to the clock structure rather than to the clk_core sinks. Paths
+between clk_cfg and clk_core registers see the 115 ps between their insertion
+targets as skew, which is timed. The top's tree is balanced against the
+partition's internal latency from its timing model, and a flat timing run of
+both levels checks it.
 
 The glitch-free mux needs its enable flops beside their AND cells. Each enable
 flop is placed next to its AND cell and is excluded from balancing, so that the

@@ -44,9 +44,9 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 | Setup at SS with OCV, every mode | partition +12.2 ps (high); top -159.4 ps (high, 31 endpoints, the stream port's leaf gates), -79.4 ps (low), +14.3 ps (shift), **not met** (before the ECO stage -52.8 ps in high mode) | tap-r4, top-p7 after ECO |
 | Hold at every corner, every mode | partition +3.1 ps (shift FF); top -297.7 ps (shift SS, 1,067 endpoints behind clock gates that the repair sessions left untimed), -64.8 ps (high and low FF, partition outputs to SRAM address pins), -35.3 ps (high and low SS, one path), **not met** | tap-r4, top-p7 after ECO |
 | Partition utilization 58%, aspect 1:1.5 | 62.7% after routing, **not met** (56.9% placed); 1:1.505 | tap-r4, `make check-util-tap` |
-| Top aspect about 1.75:1, channels at most 12 um | 1.750:1; 11.92, 11.77 and 11.77 um between partitions | top-p7, `make check-util-top` |
+| Top aspect about 1.75:1, channels at most 12 um | 1.750:1; 11.92, 11.77 and 11.77 um between partitions; 12.67 um from each partition up to its SRAMs, **not met** | top-p7 after ECO, `make check-util-top` |
 | SLVT at most 25% of cells per level | partition 6.3%, top 7.0% | tap-r4, top-p7 after ECO, `make check-slvt` |
-| clk_core insertion 600 ps through the mux, skew 100 ps over both levels | 239.9 to 720.3 ps over both levels (skew 480.4 ps): the divider at 239.9 ps, the partitions' registers 608.7 to 670.9 ps, **not met** | top-p7 after ECO, `make check-clocks` |
+| clk_core insertion 600 ps through the mux, skew 100 ps over both levels | 580.1 to 720.3 ps over every register and SRAM clock pin of both levels (skew 140.3 ps), the clk_cfg divider at the root (239.9 ps) left out, **not met** | top-p7 after ECO, `make check-clocks` |
 | clk_cfg insertion 715 ps | 710.8 to 771.6 ps (skew 60.8 ps), **not met** by 6.6 ps | top-p7 after ECO, `make check-clocks` |
 | Tap clock insertion 600 ps, skew 80 ps | 583.6 to 614.6 ps over the four taps, skew 29.9 ps each (passes) | top-p7 after ECO, `make check-clocks` |
 | Glitch-free mux enables timed without case analysis | setup 285.6 ps, hold 59.8 ps (passes) | top-p7 after ECO, `make check-mux` |
@@ -67,16 +67,20 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
   64.8 ps at FF on partition outputs to SRAM address pins and by 35.3 ps at SS on the clk_core to clk_cfg reset path, where the rounds'
   pins-only timing of their new nets came out optimistic once routed. A second ECO pass on the routed
   result (`high_leafclock`, `patch`) is written and not in `make top-eco`; its one trial stopped at DRT-1231 in detailed routing. Flat timing across both levels (`make check-flat`) on the
-  same layout reads setup -167.2 ps (high SS, at a seam store's data register, 32 endpoints), -87.2 ps (low SS) and -38.2 ps (high FF)
+  same layout reads setup -167.2 ps (high SS, 32 endpoints), -87.2 ps (low SS) and -38.2 ps (high FF)
   on the leaf gates, hold -297.7 ps (shift SS, 1,071 endpoints), -72.8 ps (high and low FF, SRAM inputs) and -35.3 ps (high and low SS).
-  In `make checks` its high-mode SS session stopped with a segmentation fault of sta, which failed the check; the same session run again
-  alone gave the figures above.
+  Its sessions used to stop at times with a segmentation fault of sta, because the script read the worst path end after the next
+  `find_timing_paths` had freed it, and the endpoint names that it printed then were not reliable. The script now reads the path end
+  first, and all six sessions ran to their results.
 - The top's clock tree, after the ECO stage of run top-p7 (`make check-clocks`). The tap clocks meet their targets (583.6 to 614.6 ps,
-  skew 29.9 ps). clk_core spans 239.9 to 720.3 ps at SS in high mode: the partitions' registers 608.7 to 670.9 ps, and the divider that
-  makes clk_cfg is clocked at the root, at 239.9 ps, so that clk_cfg can reach its 715 ps; both targets cannot hold with the divider
-  counted among the clk_core registers. clk_cfg spans 710.8 to 771.6 ps, 6.6 ps past its window. The ECO stage delayed gated branches
+  skew 29.9 ps). clk_core spans 580.1 to 720.3 ps at SS in high mode over every register and SRAM clock pin of both levels (skew
+  140.3 ps), from a stream port register to a register of the stream skid buffer, with the partitions' registers at 608.7 to 670.9 ps.
+  The divider that makes clk_cfg is clocked at the root, at 239.9 ps, so that clk_cfg can reach its 715 ps. It is part of the clock
+  structure, and the check reports it on a line of its own. clk_cfg spans 710.8 to 771.6 ps, 6.6 ps past its window. The ECO stage delayed gated branches
   that came early against their module's plain registers (66 gates) and moved the stream port's gate to its leaves; 17 clock pins
   still exceed 60 ps of slew at TT, on a clk_cfg leaf whose buffer stands 100 um from its four registers.
+- The gap from each partition's top edge up to its SRAMs is 12.67 um on the layout of run top-p7 against the 12 um channel limit
+  (`make check-util-top`). The top's outline for the 79.92 x 118.80 um partitions sets that gap to 11.88 um.
 - The partition's utilization after routing is 62.7% against 58%: the core was sized for 6% growth after placement, and the clock tree, hold
   repair and ECO added 10%. Sizing the core for that growth moves the partition's outline and the top's floorplan.
 - The top's scan chains hold up to 1,321 flops against the plan's 1,000, because the top has 8,847 scan flops and eight chains (run top-p7).
