@@ -904,7 +904,9 @@ Top
 
 The four partitions stand in a row along the south edge, each over its own tap
 pins, so the row sets the core's width. The aspect of 1.75:1 then sets the
-height.
+height. The gap from each partition's top edge up
+to the SRAMs above it is a channel too, so it is held to 12 um like the
+channels between partitions.
 
 .. list-table:: Width
    :header-rows: 1
@@ -1119,9 +1121,10 @@ at 934 ps (run top-p6). Paths between clk_cfg and clk_core registers see the
        tap-r4)
      - not met
 
-``make check-clocks`` still counts the divider among the clk_core sinks, so it
-reported clk_core at 239.9 to 720.3 ps with a skew of 480.4 ps on that layout.
-clk_core's skew without the divider has not been reported yet.
+``make check-clocks`` reports the divider (register ``divider`` in
+``u_clock_root``) on a line of its own and leaves it out of clk_core's window
+and skew. On that layout it read clk_core at 580.1 to 720.3 ps (skew 140.3 ps)
+over 7,920 top registers, 16 SRAM clock pins and the partitions' registers.
 
 The glitch-free mux needs its enable flops beside their AND cells. Each enable
 flop is placed next to its AND cell and is excluded from balancing, so that the

@@ -82,8 +82,12 @@ check-flat:
 	        log=$(CHECKS)/flat/$${mode}_$$corner.log; \
 	        MODE=$$mode CORNER=$$corner TOP_NETLIST=$(CHECK_TOP_NETLIST) TAP_NETLIST=$(CHECK_TAP_NETLIST) \
 	            TOP_SPEF=$(call check_spef,$(CHECK_TOP_SPEF_DIR)) TAP_SPEF=$(call check_spef,$(CHECK_TAP_SPEF_DIR)) \
-	            ESTIMATE=$(CHECK_ESTIMATE) $(STA_RUN) scripts/flat_sta.tcl > $$log 2>&1 || failed=1; \
+	            ESTIMATE=$(CHECK_ESTIMATE) $(STA_RUN) scripts/flat_sta.tcl > $$log 2>&1; status=$$?; \
 	        grep -vE '$(CHECK_NOISE)' $$log; grep -q '^PASS' $$log || failed=1; \
+	        if [ $$status -gt 128 ]; then \
+	            echo "FAIL flat_sta $$mode $$corner: sta stopped on signal $$((status - 128)), see $$log"; \
+	        fi; \
+	        [ $$status -eq 0 ] || failed=1; \
 	    done; \
 	done; \
 	exit $$failed
@@ -104,12 +108,13 @@ check-mux:
 
 # each check must fail on its bad input, with the failure that the input plants
 SELFTEST = $(CHECKS)/selftest
-SELFTESTS = reset scan-tap scan-top util-tap util-top slvt clocks mux flat
+SELFTESTS = reset scan-tap scan-top scan-top-long util-tap util-top util-top-sram slvt clocks clocks-divider mux flat
 
 selftest-checks: $(addprefix selftest-,$(SELFTESTS))
 	@echo "PASS selftest-checks: every check failed on its bad input"
 
 # name, command and the line that the planted fault must give
+comma := ,
 define expect_failure
 	@mkdir -p $(SELFTEST)
 	@if $(2) > $(SELFTEST)/$(1).log 2>&1; then \
@@ -134,6 +139,10 @@ selftest-scan-top:
 	$(call expect_failure,scan-top,scripts/scan_shift dms_top --netlist tests/cases/checks/dms_top_small.v \
 		--partition-netlist tests/cases/checks/dms_tap_broken_chain.v --work $(SELFTEST)/scan_top,^FAIL scan_shift dms_top: 4 of 43 chains)
 
+selftest-scan-top-long:
+	$(call expect_failure,scan-top-long,scripts/scan_shift dms_top --netlist tests/cases/checks/dms_top_long_chain.v \
+		--partition-netlist tests/cases/checks/dms_tap_broken_chain.v --work $(SELFTEST)/scan_top_long,^FAIL scan_shift dms_top: dms_top chain 32 has 1001 flops of its own, more than 1000)
+
 $(SELFTEST)/%.odb: tests/cases/checks/%.def tests/cases/checks/dms_tap_outline.lef scripts/case_db.tcl
 	@mkdir -p $(SELFTEST)
 	CASE_DEF=$< CASE_ODB=$@ $(OPENROAD_RUN) scripts/case_db.tcl > $@.log 2>&1 || (cat $@.log; exit 1)
@@ -144,6 +153,9 @@ selftest-util-tap: $(SELFTEST)/tap_square.odb
 selftest-util-top: $(SELFTEST)/top_wide_channels.odb
 	$(call expect_failure,util-top,env LEVEL=dms_top ODB=$< $(OPENROAD_RUN) scripts/utilization.tcl,^FAIL utilization dms_top: channel between u_tap0 and u_tap1)
 
+selftest-util-top-sram: $(SELFTEST)/top_tall_channel.odb
+	$(call expect_failure,util-top-sram,env LEVEL=dms_top ODB=$< $(OPENROAD_RUN) scripts/utilization.tcl,^FAIL utilization dms_top: channel between u_tap2 and the SRAMs above it is 20.000 um)
+
 selftest-slvt: $(SELFTEST)/slvt_heavy.odb
 	$(call expect_failure,slvt,env LEVEL=dms_tap ODB=$< $(OPENROAD_RUN) scripts/slvt_share.tcl,^FAIL slvt_share dms_tap: 50.0% SLVT)
 
@@ -151,6 +163,27 @@ selftest-clocks:
 	$(call expect_failure,clocks,env LEVEL=dms_tap MODE=high CORNER=SS ODB=$(SELFTEST_TAP_ODB) ESTIMATE=1 \
 		LATENCY_OUT=$(SELFTEST)/dms_tap_high.latency EXTRA_SDC=tests/cases/checks/clock_slew_tight.sdc \
 		$(OPENROAD_RUN) scripts/clock_report.tcl,^FAIL clock_report dms_tap high SS: [0-9]+ clock tree pins over 5 ps)
+
+# the divider is left out of clk_core by its own name only: a register planted beside it on the same net, under a
+# name that starts like the divider's, must be counted and fail the insertion window as the earliest clk_core sink
+SELFTEST_ROUTED_TAP_ODB ?= $(CHECK_TAP_ODB)
+SELFTEST_ROUTED_TOP_ODB ?= $(CHECK_TOP_ODB)
+
+$(SELFTEST)/dms_top_planted.odb: $(SELFTEST_ROUTED_TOP_ODB) tests/cases/checks/plant_root_register.tcl
+	@mkdir -p $(SELFTEST)
+	CASE_IN=$< CASE_OUT=$@ $(OPENROAD_RUN) tests/cases/checks/plant_root_register.tcl > $@.log 2>&1 || (cat $@.log; exit 1)
+
+$(SELFTEST)/dms_tap_routed_high.latency: $(SELFTEST_ROUTED_TAP_ODB)
+	@mkdir -p $(SELFTEST)
+	LEVEL=dms_tap MODE=high CORNER=SS ODB=$< ESTIMATE=1 LATENCY_OUT=$@ \
+	    $(OPENROAD_RUN) scripts/clock_report.tcl > $@.log 2>&1; test -s $@ || (cat $@.log; exit 1)
+
+selftest-clocks-divider: $(SELFTEST)/dms_top_planted.odb $(SELFTEST)/dms_tap_routed_high.latency
+	$(call expect_failure,clocks-divider,env LEVEL=dms_top MODE=high CORNER=SS ODB=$< ESTIMATE=1 \
+		TAP_LIB=$(CHECK_TAP_VIEWS)/dms_tap_slow.lib TAP_LATENCY=$(SELFTEST)/dms_tap_routed_high.latency \
+		$(OPENROAD_RUN) scripts/clock_report.tcl,^FAIL clock_report dms_top high SS: clk_core insertion [0-9.]+ to [0-9.]+ ps$(comma) outside 600 \+- 50$(comma) earliest u_clock_root\.divider_shadow\$$_DFF_P_/CLK)
+	@grep -E '^u_clock_root\.divider\$$_[A-Z0-9_]+/CLK: .* left out of clk_core' $(SELFTEST)/clocks-divider.log || \
+	    (echo "FAIL selftest-clocks-divider: the divider was not reported on its own line"; exit 1)
 
 selftest-mux:
 	$(call expect_failure,mux,env MODE=high CORNER=SS ODB=$(SELFTEST_TOP_ODB) ESTIMATE=1 \
