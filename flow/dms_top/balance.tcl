@@ -132,6 +132,7 @@ foreach k {0 1 2 3} {
 # their registers, early gated branches delayed to their module's plain registers, and early stream port registers
 # behind a delay buffer
 gate_at_leaves u_out_packer.u_port_gate.u_icg ICGx5_ASAP7_75t_SL
+estimate_parasitics -placement
 drive_leaf_gates u_out_packer.u_port_gate.u_icg_leaf*
 drive_sram_clocks
 move_far_leaf_drivers 40.0

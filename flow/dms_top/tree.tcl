@@ -414,6 +414,8 @@ proc gate_at_leaves {name master} {
             set inst [$iterm getInst]
             if {![is_tree_cell $inst]} continue
             set output [[$inst findITerm Y] getNet]
+            # the tree builder's dummy loads drive nothing
+            if {$output eq "NULL"} continue
             set registers 0
             foreach load [$output getITerms] {
                 if {[$load isInputSignal] && [is_register [$load getInst]]} {
