@@ -24,7 +24,8 @@ SELFTEST_TAP_VIEWS ?= build/flow/dms_top/views
 .PHONY: checks check-reset check-scan-tap check-scan-top check-util-tap check-util-top check-slvt \
 	check-clocks check-flat check-mux selftest-checks
 
-checks: check-reset check-scan-tap check-scan-top check-util-tap check-util-top check-slvt check-clocks check-flat check-mux
+checks: check-reset check-scan-tap check-scan-top check-util-tap check-util-top check-slvt check-clocks check-flat check-mux \
+	check-rate-switch
 
 check-reset:
 	scripts/four_state_reset
@@ -104,7 +105,7 @@ check-mux:
 
 # each check must fail on its bad input, with the failure that the input plants
 SELFTEST = $(CHECKS)/selftest
-SELFTESTS = reset scan-tap scan-top util-tap util-top slvt clocks mux flat
+SELFTESTS = reset scan-tap scan-top util-tap util-top slvt clocks mux flat rate-switch
 
 selftest-checks: $(addprefix selftest-,$(SELFTESTS))
 	@echo "PASS selftest-checks: every check failed on its bad input"
@@ -166,3 +167,38 @@ selftest-flat: $(SELFTEST)/dms_tap_placed.v $(SELFTEST)/dms_top_placed.v
 	$(call expect_failure,flat,env MODE=high CORNER=SS TOP_NETLIST=$(SELFTEST)/dms_top_placed.v \
 		TAP_NETLIST=$(SELFTEST)/dms_tap_placed.v ESTIMATE=1 REPORT_DIR=$(SELFTEST) \
 		EXTRA_SDC=tests/cases/checks/uncertainty_large.sdc $(STA_RUN) scripts/flat_sta.tcl,^FAIL flat_sta high SS: hold slack)
+
+# the rate_switch run of the bench, built here with a monitor bound into the clock root, because the sign-off
+# bench may not look inside the design; every phase of the mux output and of clk_core must be at least 500 ps
+RATE_SWITCH_BENCH = tb/models/*.v tb/dms_tb.sv tb/dms_tb_clock_phases.sv
+
+# folder, RTL files
+define rate_switch_run
+	mkdir -p $(1)
+	verilator --binary --timing -Wno-fatal -j 4 --timescale 1ns/1ps --top-module dms_tb -Itb -Irtl \
+	    --Mdir $(1)/obj -o bench $(2) $(RATE_SWITCH_BENCH) > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+	cd $(CURDIR) && $(1)/obj/bench +test=rate_switch +period_ns=1 > $(1)/run.log 2>&1; \
+	grep -E '^(ERROR|clk_selected|clk_core|MUX PHASE|BENCH)' $(1)/run.log | head -20; \
+	grep -q '^BENCH PASS' $(1)/run.log && grep -q '^MUX PHASE PASS' $(1)/run.log
+endef
+
+.PHONY: check-rate-switch
+
+check-rate-switch:
+	$(call rate_switch_run,$(CHECKS)/rate_switch,rtl/*.v)
+
+# the enable of the high side moved to the rising edge with 200 ps of clock-to-output, so the switch to low
+# mode clips a high phase of the mux output to 200 ps
+$(SELFTEST)/rate_switch/dms_clock_root.v: rtl/dms_clock_root.v
+	mkdir -p $(dir $@)
+	sed -e 's/always @(negedge clk_hi_local) begin/always @(posedge clk_hi_local) begin/' \
+	    -e 's/enable_hi <= !clear_hi/enable_hi <= #0.2 !clear_hi/' $< > $@
+	test "$$(diff $< $@ | grep -c '^>')" = 2
+
+selftest-rate-switch: $(SELFTEST)/rate_switch/dms_clock_root.v
+	$(call expect_failure,rate-switch,$(MAKE) --no-print-directory rate-switch-planted,^MUX PHASE FAIL)
+
+.PHONY: rate-switch-planted
+rate-switch-planted:
+	$(call rate_switch_run,$(SELFTEST)/rate_switch,$(filter-out rtl/dms_clock_root.v,$(wildcard rtl/*.v)) $(SELFTEST)/rate_switch/dms_clock_root.v)
+

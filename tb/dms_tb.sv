@@ -1014,11 +1014,18 @@ module dms_tb;
       fail($sformatf("clk_cfg_out phase is %0.3f ns after switching to low mode", cfg_phase_ns));
     frame(IMAGE_SCENE, SCENE_LINES, SET_BASE);
     wait_outputs(4 * line_ns);
-    $display("rate switch: shortest clk_cfg_out phase %0.3f ns", min_cfg_phase_ns);
     for (int k = 0; k < TAPS; k++) begin
       expect_errors(k, 0, ERR_ALL);
       expect_frames(k, 2);
     end
+
+    // back to high mode, so that the mux switches in both directions
+    set_mode(1'b0);
+    expect_read(REG_ID, ID_VALUE);
+    #100;
+    if (cfg_phase_ns > 1.01)
+      fail($sformatf("clk_cfg_out phase is %0.3f ns after switching back to high mode", cfg_phase_ns));
+    $display("rate switch: shortest clk_cfg_out phase %0.3f ns", min_cfg_phase_ns);
   endtask
 
   task automatic run_backpressure();
