@@ -25,7 +25,7 @@ SELFTEST_TAP_VIEWS ?= build/flow/dms_top/views
 	check-clocks check-flat check-mux selftest-checks
 
 checks: check-reset check-scan-tap check-scan-top check-util-tap check-util-top check-slvt check-clocks check-flat check-mux \
-	check-rate-switch
+	check-rate-switch prove-mutants
 
 check-reset:
 	scripts/four_state_reset
@@ -105,7 +105,7 @@ check-mux:
 
 # each check must fail on its bad input, with the failure that the input plants
 SELFTEST = $(CHECKS)/selftest
-SELFTESTS = reset scan-tap scan-top util-tap util-top slvt clocks mux flat rate-switch
+SELFTESTS = reset scan-tap scan-top util-tap util-top slvt clocks mux flat rate-switch prove-mutants
 
 selftest-checks: $(addprefix selftest-,$(SELFTESTS))
 	@echo "PASS selftest-checks: every check failed on its bad input"
@@ -202,3 +202,42 @@ selftest-rate-switch: $(SELFTEST)/rate_switch/dms_clock_root.v
 rate-switch-planted:
 	$(call rate_switch_run,$(SELFTEST)/rate_switch,$(filter-out rtl/dms_clock_root.v,$(wildcard rtl/*.v)) $(SELFTEST)/rate_switch/dms_clock_root.v)
 
+# surviving mutants of the sign-off draw that a proof shows to change no output: name and the source that
+# tests/mutants/NAME.sed mutates
+MUTANT_PROOFS = window_select:rtl/dms_tap_window.v overflow_sync:rtl/dms_sync.v
+
+# $(1) empty for the mutants, _planted for the changes that must fail
+define mutant_proofs
+	@mkdir -p $(CHECKS)/mutants; failed=0; \
+	for proof in $(MUTANT_PROOFS); do \
+	    name=$${proof%%:*}; source=$${proof#*:}; work=$(CHECKS)/mutants/$${name}$(1); mkdir -p $$work; \
+	    sed -f tests/mutants/$${name}$(1).sed $$source > $$work/mutant.v; \
+	    if [ "$$(diff $$source $$work/mutant.v | grep -c '^>')" != "$$(grep -c '^s' tests/mutants/$${name}$(1).sed)" ]; then \
+	        echo "FAIL $$name: tests/mutants/$${name}$(1).sed no longer matches $$source"; failed=1; continue; \
+	    fi; \
+	    MUTANT=$$work/mutant.v yosys -q -l $$work/proof.log -c tests/mutants/$$name.tcl || failed=1; \
+	done; \
+	exit $$failed
+endef
+
+.PHONY: prove-mutants
+
+prove-mutants:
+	$(call mutant_proofs,)
+
+# each proof must fail on its planted change that is not equivalent
+selftest-prove-mutants:
+	@mkdir -p $(SELFTEST)
+	@if $(MAKE) --no-print-directory prove-mutants-planted > $(SELFTEST)/prove-mutants.log 2>&1; then \
+	    echo "FAIL selftest-prove-mutants: a planted change passed, see $(SELFTEST)/prove-mutants.log"; exit 1; \
+	fi; \
+	for proof in $(MUTANT_PROOFS); do \
+	    if ! grep -q "^FAIL $${proof%%:*}: .*differ" $(SELFTEST)/prove-mutants.log; then \
+	        echo "FAIL selftest-prove-mutants: $${proof%%:*} did not fail on its planted change"; exit 1; \
+	    fi; \
+	done; \
+	echo "selftest-prove-mutants: every planted change failed"; grep '^FAIL' $(SELFTEST)/prove-mutants.log
+
+.PHONY: prove-mutants-planted
+prove-mutants-planted:
+	$(call mutant_proofs,_planted)
