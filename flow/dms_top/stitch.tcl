@@ -31,6 +31,41 @@ proc clock_source_port {inst} {
     return ""
 }
 
+# the partitions block every horizontal layer below M7, so a scan link between two channels at their height has no
+# path across: with the library's bands across the die, five such links stayed over the partitions on a trial global
+# route, 700 overflows in all (run top-p8). Units in the channels go channel by channel, each from bottom to top, so
+# that a chain passes to the next channel once, near the partitions' top edge; units above the partitions follow in
+# bands across the die.
+proc serpentine_order {units band_height} {
+    set taps {}
+    set top_edge 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq "dms_tap"} {
+            set box [$inst getBBox]
+            lappend taps [$box xMax]
+            set top_edge [expr {max($top_edge, [$box yMax])}]
+        }
+    }
+    set keyed {}
+    foreach unit $units {
+        lassign [[lindex $unit 0] getLocation] x y
+        if {$y < $top_edge} {
+            set zone 0
+            foreach right $taps {
+                if {$right <= $x} {
+                    incr zone
+                }
+            }
+            lappend keyed [list $zone $y $x $unit]
+        } else {
+            set band [expr {int($y / $band_height)}]
+            lappend keyed [list [expr {5 + $band}] [expr {$band % 2 ? -$x : $x}] 0 $unit]
+        }
+    }
+    set sorted [lsort -index 0 -integer [lsort -index 1 -integer [lsort -index 2 -integer $keyed]]]
+    return [lmap item $sorted {lindex $item 3}]
+}
+
 stitch_scan_chains $::top_scan_ins $::top_scan_outs $::scan_max_length
 
 # port buffers go in once the chains hold the scan ports; the new chain nets need fresh parasitics first
