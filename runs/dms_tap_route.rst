@@ -170,3 +170,72 @@ which no sign-off mode has. Utilization is 63.1% against the specification's
 58%: the core was sized for 6% of growth after placement, and the clock tree,
 hold repair and ECO added 10%. The next partition run sizes the core for that
 growth, which moves its outline and therefore the top's floorplan.
+
+Run tap-r5: the core sized for the routed cell area
+---------------------------------------------------
+
+Run tap-r4 ended at 5,255.9 um2 of cells in a 74.63 x 112.32 um core, 62.7%
+against 58%. Its cells grew 1.046 times from the synthesized area (4,073.2 um2
+without buffers, plus 486.1 um2 of scan swap) to the end of placement, and
+another 1.102 times through the clock tree, hold repair and the ECO stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of run tap-r4 after routing
+     - Count
+     - um2
+   * - logic from synthesis, resized
+     - 28,845
+     - 4,635.8
+   * - clock tree buffers
+     - 642
+     - 280.8
+   * - the tree builder's dummy loads
+     - 461
+     - 57.6
+   * - hold buffers
+     - 1,987
+     - 144.9
+   * - port, placement and repair buffers, clones
+     - 1,558
+     - 137.4
+
+The tree, dummy loads and hold buffers were kept as the flow builds them: no
+group of them was found that the design does not need, and they were not
+examined cell by cell.
+The floorplan now sizes the core from the synthesized area times the measured
+growth of 1.153 (flow/dms_tap/setup.tcl), which gives 77.76 x 116.64 um on the
+site and row grid and a die of 79.92 x 118.80 um (9,494.5 um2). The check at
+placement holds the placed figure to 58% divided by 1.102.
+
+Run tap-r5 went through the same flow on that outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - placement
+     - 4,764.9 um2 of cells, 52.5% (check at placement: 52.6 +- 3, passes)
+   * - clock tree and repair
+     - setup +0.6 ps, hold +6.0 ps
+   * - detailed routing, 6 threads
+     - 75.6 minutes, peak 8.8 GB; 10,513 violations in the first pass, 0
+       after the seventh
+   * - ECO stage
+     - repair rounds to +10.6 ps of setup and +8.0 ps of hold in their own
+       timing; 0 violations after the two routes
+   * - routed
+     - 33,991 cells, 5,295.4 um2, 58.4% (``make check-util-tap`` passes)
+
+``signoff run signoff/dms_tap.toml --record`` on that layout gave::
+
+    PASS  slack        45 of 45 items passed
+    PASS  goals        1 of 1 items passed
+    SIGNOFF PASS dms_tap: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    figures: ... die_area_um2=9494.5 core_area_um2=9069.9 cell_area_um2=5295.4 ... setup_slack_ns=0.010439 hold_slack_ns=0.000682
+
+Setup is +10.4 ps and hold +0.7 ps at their worst corners and modes, and the
+die is under its 9,500 um2 goal. The partition's timing model at SS now gives
+clk_core 205.0 to 267.3 ps and clk_tap 164.4 to 198.5 ps inside the partition.

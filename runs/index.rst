@@ -275,6 +275,17 @@ global and detailed routing on.
      - 488 after the second pass
      - n/a
      - n/a
+   * - tap-r5
+     - 418e908 (flow of commit 74e745d)
+     - dms_tap
+     - routed, ECO stage, GDS, views, sign-off (all modes, recorded): SIGNOFF PASS
+     - +10.4 ps
+     - 0
+     - +0.7 ps
+     - 0
+     - 0
+     - 5,295.4
+     - 33,991
 
 Records: the partition's size against its FIFO depth (synthesis_counts.rst),
 the placement of the partition (dms_tap_placement.rst) and of the top
