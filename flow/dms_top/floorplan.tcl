@@ -51,7 +51,7 @@ set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
 set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
 
 # partitions in a row on the south edge, each over its own tap pins
-set tap_bottom [expr {$core_bottom + $::tap_offset}]
+set tap_bottom [expr {$core_bottom + $::tap_lift}]
 set tap_pitch [expr {round(($tap_width + $::tap_channel) / $site_width) * $site_width}]
 set row_width [expr {3 * $tap_pitch + $tap_width}]
 set first_tap [expr {round((($core_left + $core_right - $row_width) / 2) / $site_width) * $site_width}]

@@ -9,7 +9,7 @@ set sram_height [ord::dbu_to_microns [$sram getHeight]]
 
 # four partitions and their channels set the width, the aspect ratio the height
 set width [expr {4 * $tap_width + 3 * $::tap_channel + 2 * $::tap_offset}]
-set stack [expr {$::tap_offset + $tap_height + $::sram_gap + $sram_height + $::output_band}]
+set stack [expr {$::tap_lift + $tap_height + $::sram_gap + $sram_height + $::output_band}]
 set height [expr {max($stack, ($width + 2 * $::core_margin) / $::top_aspect - 2 * $::core_margin)}]
 lassign [core_size [expr {$width * $height}] [expr {$height / $width}]] width height
 puts [format "partition %.3f x %.3f um, stack %.3f um" $tap_width $tap_height $stack]

@@ -5,8 +5,12 @@ foreach library {floorplan scan checks report} {
 # outline
 set ::core_margin 1.08
 set ::top_aspect 1.75
-# partitions stand this far above the core edge, leaving rows for the tap port buffers
+# partitions stand this far from the core's sides and above its south edge, leaving rows for the tap port buffers.
+# With 3.24 um above it, each partition's north edge fell on a global routing cell boundary, the cell row under it
+# had no free track for the pins on that edge, and the trial global route did not converge (run top-p8); one row
+# more leaves that cell row half free.
 set ::tap_offset 3.24
+set ::tap_lift 3.51
 # the partitions land on the placement grid, which took 12.0 um channels of run top-p6 to 12.06 um, over the 12 um limit
 set ::tap_channel 11.8
 # the strip between partitions and srams takes the seam matching, about 430 um2 at each seam, and is a channel too
