@@ -649,3 +649,58 @@ it is signed off. The stream port registers' round found none more than 35
 ps early in its own timing (mean 606.5 ps), while sign-off counted 51 of 294
 more than 50 ps early; the round's window and pins-only timing of the new
 leaf clock nets need to be checked against sign-off's.
+
+Run top-p8: the top on the partition of run tap-r5
+--------------------------------------------------
+
+Run top-p8 takes the top's RTL with eleven chains of its own (commit 725e9f8),
+the partition of run tap-r5 (79.92 x 118.80 um) and a floorplan of 363.744 x
+207.900 um (75,622 um2 of die). Its tree stage now does the leaf work that run
+top-p7 left to its ECO stage (the stream port's gate at its leaves, each leaf
+gate and SRAM behind a clock buffer of its own, far leaf buffers moved to their
+registers, gated branches delayed to their module's plain registers, early
+stream port registers behind a delay buffer), ahead of the trial global route
+whose repairs now see those nets. The ECO sessions read the clock gates
+without their ``scan_en`` condition. Placement gave +2.0 ps of setup at SS in
+the flow's merged mode, and the eleven chains hold 16, 910 and nine of 873 to
+881 flops.
+
+Three trial global routes in the tree's balancing step did not converge, and
+each was stopped. A global route of its own on the same database, with a
+congestion report, showed where:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Overflow
+     - Cause
+   * - chains restitched by clock leaf after the tree
+     - 728 (700 on M2, five nets)
+     - scan links between seam stores in different channels, at partition
+       height, where the partitions block every horizontal layer
+   * - chains in the placement's order
+     - 771 (700 on M2, five nets)
+     - the same links: the placement's stitching orders flops in bands that
+       run across the die, so the bands cross the partitions
+   * - chains by channel, each from bottom to top
+     - 0 at placement and after the tree; the balancing step's trial did not
+       converge in 83 passes
+     - every partition's north edge (123.120 um) fell on a global routing
+       cell boundary, and the cell row under it had no horizontal track
+       (``capacity:0 usage:201 overflow:201`` beside u_tap3's clk_core pin)
+
+The five links of the first two trials ran, for example, from
+``u_seam_store_1_w`` at x = 184 um to ``u_seam_store_2_e`` at x = 270 um at
+y = 68 um. The stitching at the top now orders the flops in the channels
+channel by channel, each from bottom to top, and those above the partitions
+in bands (flow/dms_top/stitch.tcl); a single chain through all 8,847 flops in
+that order has two links between channels below the partitions' north edge.
+The partitions now stand 3.51 um above the core's south edge, which puts the
+north edge 0.27 um into a cell row. The die stays 363.744 x 207.900 um, since
+the aspect ratio and not the stack sets its height.
+
+In the balancing step on the placement's parasitics the worst setup path was
+an AXI4-Lite read, ``s_axil_araddr[5]`` to ``u_regs.s_axil_rdata[4]``, at
+-126.7 ps after repair, through the read multiplexer that gathers every
+tap's configuration registers along the north band.
