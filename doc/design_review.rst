@@ -264,9 +264,12 @@ passed, among them the bench (12 of 12 runs) and gate-level simulation.
        port registers, and the derivation in the specification
      - Open. The top's sign-off gave -159.4 ps on the stream enable at SS
        (31 endpoints, ``m_axis_tready`` into the twelve leaf gates), and 51 of
-       294 port registers were up to 60.1 ps from their mean against 50 ps. The
-       flow still places the stream pins in name order, and neither the
-       planned buffer tree nor the comparison at global route is built yet.
+       294 port registers were up to 60.1 ps from their mean against 50 ps
+       (run top-p7). The flow now places ``m_axis_tready`` in the middle of
+       the stream pins and builds the leaf gates before the trial global
+       route, whose repairs buffer their enable. No routed layout shows it
+       yet, and the comparison with enable muxes at global route is not
+       built.
    * - 20
      - A partition core sized for 58% on the routed layout is at about 52.7%
        when placed, so a placement check held to 58% +- 3 fails in CI.
@@ -276,9 +279,8 @@ passed, among them the bench (12 of 12 runs) and gate-level simulation.
        placement (52.6% +- 3).
      - ``make check-util-tap`` on the routed partition, and on the placed
        partition in CI
-     - Open. No partition has been placed on the 77.76 x 116.64 um core yet.
-       The routed partition of run tap-r4 reads 62.7% of its smaller core
-       (signoff/pending).
+     - Closed. Run tap-r5 read 52.5% placed against 52.6% +- 3 and 58.4%
+       after routing and its ECO stage (``make check-util-tap``).
    * - 21
      - The outlines missed their own goals: a 78 x 117 um core gives a
        9,552 um2 die against 9,500, and the first plan's top outline with
@@ -291,10 +293,11 @@ passed, among them the bench (12 of 12 runs) and gate-level simulation.
        and is set to 11.88 um.
      - The die area goals in sign-off (9,500 and 76,000 um2), the channel
        check of ``make check-util-top``
-     - Open. Neither outline is built yet. On the previous outlines the die
-       of run tap-r4 is 8,790.7 um2 and that of run top-p7 71,367.8 um2
-       (runs/signoff.csv). The channel check measures the channels between
-       partitions and between SRAM groups but not the strip below the SRAMs.
+     - Open for the top. The partition of run tap-r5 has a die of
+       9,494.5 um2 and passes its goal in sign-off. The top of run top-p8 is
+       floorplanned at 363.744 x 207.900 um (75,622 um2) with 11.8 um
+       channels and 11.88 um from the partitions to the SRAMs, which the
+       channel check now measures too, but it has no routed layout yet.
    * - 22
      - A 14-entry FIFO's pointers count 0 to 27, and a plain Gray code of that
        count changes three bits at the wrap.
