@@ -704,3 +704,32 @@ In the balancing step on the placement's parasitics the worst setup path was
 an AXI4-Lite read, ``s_axil_araddr[5]`` to ``u_regs.s_axil_rdata[4]``, at
 -126.7 ps after repair, through the read multiplexer that gathers every
 tap's configuration registers along the north band.
+
+With the partitions lifted, the balancing step's trial global route converged
+in 13 passes and the flow's own global route in 27, with no overflow (flow of
+commit 156dcad):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run top-p8, flow's merged mode at SS
+     - Result
+   * - balancing step on placement parasitics
+     - clk_core top registers 574.8 to 724.0 ps (mean 638.5), clk_cfg 802.5
+       to 922.2 ps; 87 clk_core and 54 clk_cfg gates delayed by 100 and 60
+       buffers; no stream port register more than 35 ps early
+   * - after the trial global route and its repairs
+     - setup -135.0 ps (``u_regs.s_axil_rdata``), hold -434.9 ps
+   * - global route
+     - overflow 0; setup -123.7 ps, TNS -2,039 ps, hold -434.3 ps
+   * - clock trees at global route
+     - clk_cfg 679.8 to 770.9 ps (mean 701.6); clk_core registers up to
+       649.2 ps (mean 574.7, the divider at 175.3 ps among them)
+
+A timing session of the merged mode on the global route's parasitics
+(without the flow's repair settings) read the stream leaf gates' enables at
++39.6 to +93.4 ps, against -159.4 ps in sign-off of run top-p7, and its worst
+path at -51.3 ps from ``u_seam_match_2.state[2]`` to
+``u_seam_match_2.step_down``. The run was stopped there: its detailed routing
+(about an hour on 8 threads), ECO stage and sign-off did not run in this
+session, so none of the top's misses in signoff/pending is closed.

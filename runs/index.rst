@@ -286,6 +286,17 @@ global and detailed routing on.
      - 0
      - 5,295.4
      - 33,991
+   * - top-p8
+     - 725e9f8 (flow of commit 156dcad)
+     - dms_top
+     - global route (three earlier trials stopped in overflow removal, causes in dms_top_route.rst); detailed routing not run
+     - -123.7 ps
+     - -2,039 ps
+     - -434.3 ps (before hold repair)
+     - 0
+     - n/a
+     - n/a
+     - n/a
 
 Records: the partition's size against its FIFO depth (synthesis_counts.rst),
 the placement of the partition (dms_tap_placement.rst) and of the top

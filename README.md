@@ -22,7 +22,7 @@ The top `dms_top` is not signed off. Its last routed layout, run top-p7 after it
 tap-r4 (76.79 x 114.48 um) with eight top chains, and sign-off gave SIGNOFF OPEN on it (26 checks passed; slack, clocks and electrical
 rules open, signoff/pending). This checkout builds the top on the partition of run tap-r5, in a 363.744 x 207.900 um die, with eleven top
 chains of at most 1,000 flops, the stream port's leaf gates and the other leaf work in the tree stage ahead of global routing, and ECO
-sessions that read the clock gates without their `scan_en` condition. That build, run top-p8, has TOP_P8_STATE (runs/dms_top_route.rst).
+sessions that read the clock gates without their `scan_en` condition. That build, run top-p8, reached global routing with no overflow (setup -123.7 ps and hold -434.3 ps at the flow's own report, before the hold repair of the ECO stage), and neither its detailed routing nor its ECO stage has run (runs/dms_top_route.rst).
 The figures below name their runs, which are listed in runs/index.rst; the text describes commit `HEAD` of this landing.
 
 RTL freeze is declared at commit 025e80b. Every later RTL change names its reason from a report, a review row or a failing test:
@@ -60,7 +60,7 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 
 ## Open items
 
-- The top is not signed off. Run top-p8, the first top on the partition of run tap-r5, has TOP_P8_STATE. Each class of miss that sign-off
+- The top is not signed off. Run top-p8, the first top on the partition of run tap-r5, stopped after global routing (no overflow, setup -123.7 ps in the flow's merged mode at SS) to land this work; detailed routing, the ECO stage and sign-off of it are still to run. On that global route the twelve stream leaf gates' enables read +39.6 to +93.4 ps in a timing session of the merged mode on global-route parasitics, against -159.4 ps in sign-off of run top-p7. Each class of miss that sign-off
   found on run top-p7 has a change in this checkout that its next routed layout has to show: shift-mode hold (-297.7 ps at SS, the ECO
   sessions now read the clock gates as sign-off does), the stream port's enable (-159.4 ps, the leaf gates and their enable nets now come
   before the trial global route, where repair_design and setup repair see them; `m_axis_tready` stands in the middle of the stream pins),
