@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
 
-.PHONY: all test model-test cases bench mutants early signoff clean check-floorplan-tap check-floorplan-top selftest-floorplan top-early-synth
+.PHONY: all test model-test cases bench mutants early signoff clean check-floorplan-tap check-floorplan-top selftest-floorplan selftest-floorplan-top top-early-synth
 
 all: test
 
@@ -82,8 +82,8 @@ signoff:
 	failed=0; \
 	signoff run signoff/dms_tap.toml --out build/signoff/dms_tap || failed=1; \
 	signoff run signoff/dms_top.toml --out build/signoff/dms_top || failed=1; \
-	$(MAKE) -k checks || failed=1; \
-	$(MAKE) -k selftest-checks selftest-floorplan CHECK_TAP_ODB=$(TAP_PLACED) || failed=1; \
+	$(MAKE) -k checks check-floorplan-top || failed=1; \
+	$(MAKE) -k selftest-checks selftest-floorplan selftest-floorplan-top CHECK_TAP_ODB=$(TAP_PLACED) || failed=1; \
 	exit $$failed
 
 clean:
@@ -108,6 +108,19 @@ selftest-floorplan:
 	    echo "selftest-floorplan: the bad setting failed as it must"; \
 	else \
 	    echo "selftest-floorplan: FAIL, the bad setting was not caught"; exit 1; \
+	fi
+
+# a register in the gap between two SRAM groups must fail the top's check
+selftest-floorplan-top:
+	@mkdir -p build/checks/floorplan; \
+	GOOD_ODB=$(SELFTEST_TOP_ODB) BAD_ODB=build/checks/floorplan/top_cell_in_gap.odb \
+	    openroad -no_init -no_splash -threads 1 -exit tests/cases/checks/top_cell_in_gap.tcl > build/checks/floorplan/top_cell_in_gap.log 2>&1; \
+	LEVEL=dms_top ODB=build/checks/floorplan/top_cell_in_gap.odb CONFIG_MK=flow/dms_top/config.mk \
+	    openroad -no_init -no_splash -exit scripts/floorplan_targets.tcl > build/checks/floorplan/selftest_top.log 2>&1; \
+	if grep -q '^FAIL floorplan_targets: the gap between the SRAM groups of taps 0 and 1 holds 1 cells' build/checks/floorplan/selftest_top.log; then \
+	    echo "selftest-floorplan-top: the register in the gap failed as it must"; \
+	else \
+	    echo "selftest-floorplan-top: FAIL, the register in the gap was not caught"; exit 1; \
 	fi
 
 top-early-synth: top-synth

@@ -55,8 +55,24 @@ if {$level eq "dms_tap"} {
         {tap*_data* tap*_valid tap*_sof tap*_sol tap*_eof clk_tap* rst_tap*} south {}
         {m_axis_*} north {}
         {s_axil_* irq clk_cfg_out clk_hi clk_lo clk_scan rst_n rate_sel test_mode scan_en} west {}
-        {scan_in* scan_out*} east {}
     }
+
+    # the partitions' chains, bits 31 to 0, leave on the south edge beside their partitions, the top's own on the east
+    set partition_scan {}
+    set top_scan {}
+    foreach bterm [$block getBTerms] {
+        if {[regexp {^scan_(in|out)\[([0-9]+)\]$} [$bterm getName] -> direction bit]} {
+            if {$bit < 32} {
+                lappend partition_scan [$bterm getName]
+            } else {
+                lappend top_scan [$bterm getName]
+            }
+        }
+    }
+    if {[llength $partition_scan] != 64 || [llength $top_scan] == 0} {
+        lappend failures "[llength $partition_scan] partition and [llength $top_scan] top scan ports, not 64 and some"
+    }
+    lappend sides [string map {[ ? ] ?} $partition_scan] south {} [string map {[ ? ] ?} $top_scan] east {}
 }
 
 proc pin_edge {box die} {
@@ -249,20 +265,53 @@ if {$level eq "dms_top"} {
         }
         set group_right([expr {$tap}]) [[[lindex $group 3 1] getBBox] xMax]
         set group_left([expr {$tap}]) [[[lindex $group 0 1] getBBox] xMin]
+        foreach entry $group {
+            set box [[lindex $entry 1] getBBox]
+            if {![info exists sram_bottom] || [$box yMin] < $sram_bottom} {
+                set sram_bottom [$box yMin]
+            }
+            if {![info exists sram_top] || [$box yMax] > $sram_top} {
+                set sram_top [$box yMax]
+            }
+        }
     }
     for {set tap 0} {$tap < 3} {incr tap} {
         if {![info exists group_right($tap)] || ![info exists group_left([expr {$tap + 1}])]} {
             continue
         }
+        set gap_left $group_right($tap)
+        set gap_right $group_left([expr {$tap + 1}])
         set covered 0
         foreach blockage [$block getBlockages] {
             set box [$blockage getBBox]
-            if {![$blockage isSoft] && [$box xMin] <= $group_right($tap) && [$box xMax] >= $group_left([expr {$tap + 1}])} {
+            if {![$blockage isSoft] && [$box xMin] <= $gap_left && [$box xMax] >= $gap_right} {
                 set covered 1
             }
         }
-        if {!$covered} {
-            lappend failures "the gap between the SRAM groups of taps $tap and [expr {$tap + 1}] has no placement blockage"
+
+        # the flow takes the rows out of the gap instead of blocking it
+        set rows 0
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box xMin] < $gap_right && [$box xMax] > $gap_left && [$box yMax] > $sram_bottom && [$box yMin] < $sram_top} {
+                incr rows
+            }
+        }
+        if {!$covered && $rows > 0} {
+            lappend failures "the gap between the SRAM groups of taps $tap and [expr {$tap + 1}] has $rows rows and no placement blockage"
+        }
+        set cells 0
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] in {ENDCAP CORE_WELLTAP}} {
+                continue
+            }
+            set box [$inst getBBox]
+            if {[$box xMin] < $gap_right && [$box xMax] > $gap_left && [$box yMax] > $sram_bottom && [$box yMin] < $sram_top} {
+                incr cells
+            }
+        }
+        if {$cells > 0} {
+            lappend failures "the gap between the SRAM groups of taps $tap and [expr {$tap + 1}] holds $cells cells"
         }
     }
 }
