@@ -23,7 +23,7 @@ TOP_ORFS = $(TOP_ORFS_COMMON) TAP_VIEWS=$(TOP_ABSTRACT)
 TOP_LATE_ORFS = $(TOP_ORFS_COMMON) TAP_VIEWS=$(TOP_VIEWS)
 
 .PHONY: top-views top-synth top-floorplan top-place top-early top-image top-times top-clean
-.PHONY: top-cts top-grt top-route top-final top-eco top-handoff top-picture
+.PHONY: top-cts top-grt top-route top-final top-eco top-handoff top-picture compare-enable
 
 top-views: $(TOP_ABSTRACT)/dms_tap.lef
 
@@ -138,6 +138,22 @@ top-image: top-place
 	IMAGE_DB=$(TOP_PLACED) IMAGE_SHAPES=$(TOP_WORK)/placed_shapes.txt \
 		openroad -no_init -no_splash -exit flow/dms_top/picture.tcl > $(TOP_WORK)/picture.log 2>&1
 	python3 flow/dms_top/picture.py $(TOP_WORK)/placed_shapes.txt runs/dms_top_placed.png 900
+
+# the stream port's leaf clock gates against an enable mux at each port register, in one session at SS in high mode on
+# a globally routed database, which is read and never written
+COMPARE_ODB ?= $(TOP_RESULTS)/5_1_grt.odb
+COMPARE_TAP_LIB ?= $(TOP_VIEWS)/dms_tap_slow.lib
+COMPARE_DIR ?= $(CURDIR)/build/compare/enable
+
+compare-enable:
+	@mkdir -p $(COMPARE_DIR); \
+	log=$(COMPARE_DIR)/enable_compare.log; \
+	COMPARE_ODB=$(COMPARE_ODB) TAP_LIB=$(COMPARE_TAP_LIB) COMPARE_DIR=$(COMPARE_DIR) \
+	    openroad -threads 4 -no_init -no_splash -exit flow/dms_top/enable_compare.tcl > $$log 2>&1; \
+	status=$$?; \
+	grep -E '^(FAIL|compare:|equivalence:|enable_compare:)' $$log; \
+	if [ $$status -ne 0 ] && ! grep -q '^FAIL' $$log; then echo "FAIL enable_compare: openroad stopped with status $$status, see $$log"; fi; \
+	[ $$status -eq 0 ] && grep -q '^enable_compare: done' $$log
 
 top-times:
 	@grep -H "Elapsed time" $(TOP_WORK)/logs/asap7/dms_top/base/*.log
