@@ -303,5 +303,6 @@ the placement of the partition (dms_tap_placement.rst) and of the top
 (dms_top_placement.rst), the partition's clock tree, routing and first sign-off
 (dms_tap_route.rst), the top's clock tree and global routing
 (dms_top_clock.rst), the top's floorplan, tree and routing fixes of runs
-top-p4 to top-p7 (dms_top_route.rst), and the testbench runs that found the
-tap-reset faults (bench_tap_reset.rst).
+top-p4 to top-p7 (dms_top_route.rst), the stream port's leaf gates against
+enable muxes on run top-p8 (dms_top_enable_compare.rst), and the testbench
+runs that found the tap-reset faults (bench_tap_reset.rst).

@@ -317,7 +317,7 @@ foreach gate $gates {
 # cluster's buffer and inverter at its centre, driven from the nearest former gate. A buffer for each gate's registers
 # is not enough: on run top-p8 one gate's registers lay far apart behind repair buffers on its leaf, and their enable
 # net took 83 fF and about 200 ps. Clusters hung straight on the gates' enable nets loaded their buffer with 52 fF
-# along the band, and the enable reached the cluster inverters 137 ps later.
+# along the band, and the enable left the cluster inverters 137 ps after that buffer.
 set registers [lsort -integer -index 1 [lmap register [concat {*}[dict values $gated]] {
     list $register {*}[$register getLocation]
 }]]
