@@ -127,13 +127,18 @@ module dms_tb;
     end
   end
 
-  for (genvar k = 0; k < TAPS; k++) begin : tap_clock
+  // taps 2 and 3 run in antiphase to taps 0 and 1, so that every tap edge is another tap's edge as well
+  // and the simulator visits half as many edge times
+  for (genvar k = 0; k < TAPS / 2; k++) begin : tap_clock
     initial begin
       clk_tap[k] = 1'b0;
+      clk_tap[k + 2] = 1'b1;
       #(0.3 + 0.7 * k);
       forever begin
         wait (!test_mode);
-        #(tap_half_ns) clk_tap[k] = ~clk_tap[k];
+        #(tap_half_ns);
+        clk_tap[k] = ~clk_tap[k];
+        clk_tap[k + 2] = ~clk_tap[k + 2];
       end
     end
   end
@@ -347,9 +352,9 @@ module dms_tb;
   end
 
   for (genvar k = 0; k < TAPS; k++) begin : link
+    // words change on the falling edge, which costs no extra time step
     task automatic drive(input logic valid, input logic [95:0] data, input logic sof, input logic sol, input logic eof);
-      @(posedge link_clock[k]);
-      #0.3;
+      @(negedge link_clock[k]);
       tap_valid[k] = valid;
       tap_sof[k] = valid & sof;
       tap_sol[k] = valid & sol;
@@ -583,10 +588,11 @@ module dms_tb;
   int stall_period = 0;
   bit hold_low = 1'b0;
 
-  // in test mode clk_cfg_out is clk_scan itself, whose falling edge is no core edge
+  // sampled on the falling edge of clk_hi or clk_lo, half a core period after the edge
+  // in test mode clk_cfg_out is clk_scan itself, whose falling edge is no core edge, so the wait stays short
   always @(clk_cfg_out) begin
     logic ready;
-    #0.1;
+    #(test_mode ? 0.1 : rate_sel ? 0.625 : 0.5);
     if (!test_mode || clk_cfg_out) begin
       core_cycles++;
       if (stall_period > 0 && core_cycles % stall_period == 0)
