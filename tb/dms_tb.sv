@@ -82,9 +82,9 @@ module dms_tb;
   // in test mode the reset chain counts clk_scan periods, so it is held far longer
   localparam real TEST_RESET_NS = 400.0;
 
-  // update race sweep, tuned so that the write meets the frame start near its middle
+  // update race sweep, tuned so that two writes land before the frame start and two after it
   localparam int RACE_LINES = 5;
-  localparam int RACE_STEPS = 6;
+  localparam int RACE_STEPS = 4;
   localparam real RACE_FIRST_NS = 2.0;
   localparam real RACE_STEP_NS = 1.0;
 
@@ -1117,12 +1117,13 @@ module dms_tb;
     clear_errors();
 
     // each tap reset alone in mid-line at its minimum length, and tap 2 once in every core cycle of a beat
+    // six lines leave one line after the reset and two output lines in the clean frame
     for (int round = 0; round < TAPS + 3; round++) begin
       int tap;
       int delay;
       tap = round < TAPS ? round : 2;
       delay = round < TAPS ? round : (round + 3) % 4;
-      plan_frames(IMAGE_SCENE, 8, SET_BASE);
+      plan_frames(IMAGE_SCENE, 6, SET_BASE);
       fork
         send_frames();
         begin
@@ -1143,7 +1144,7 @@ module dms_tb;
         if (k >= 0 && k < TAPS)
           expect_errors(k, ERR_SEAM, ERR_SEAM);
       clear_errors();
-      frame(IMAGE_SCENE, 8, SET_BASE);
+      frame(IMAGE_SCENE, 6, SET_BASE);
     end
 
     // the core reset alone, in mid-frame
@@ -1277,7 +1278,7 @@ module dms_tb;
         fail("irq low with every tap flagged");
       clear_errors();
       expect_read(REG_IRQ_STATUS, 0);
-      frame(IMAGE_SCENE, 8, SET_BASE);
+      frame(IMAGE_SCENE, 6, SET_BASE);
     end
 
     // a short line on tap 2 alone leaves tap 0 exact
@@ -1293,7 +1294,7 @@ module dms_tb;
     expect_errors(3, ERR_SEAM, ERR_ALL);
     expect_read(REG_IRQ_STATUS, 32'he);
     clear_errors();
-    frame(IMAGE_SCENE, 8, SET_BASE);
+    frame(IMAGE_SCENE, 6, SET_BASE);
     wait_outputs(4 * line_ns);
     if (irq !== 1'b0)
       fail("irq still high after the flags were cleared");
