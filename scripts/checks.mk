@@ -238,7 +238,7 @@ rate-switch-planted:
 
 # surviving mutants of the sign-off draw that a proof shows to change no output: name and the source that
 # tests/mutants/NAME.sed mutates
-MUTANT_PROOFS = window_select:rtl/dms_tap_window.v overflow_sync:rtl/dms_sync.v
+MUTANT_PROOFS = window_select:rtl/dms_tap_window.v overflow_sync:rtl/dms_sync.v seam_sums_reset:rtl/dms_seam_sums.v
 
 # $(1) empty for the mutants, _planted for the changes that must fail
 define mutant_proofs
