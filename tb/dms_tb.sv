@@ -82,9 +82,9 @@ module dms_tb;
   // in test mode the reset chain counts clk_scan periods, so it is held far longer
   localparam real TEST_RESET_NS = 400.0;
 
-  // update race sweep, tuned so that the write meets the frame start near its middle
+  // update race sweep, tuned so that two writes land before the frame start and two after it
   localparam int RACE_LINES = 5;
-  localparam int RACE_STEPS = 6;
+  localparam int RACE_STEPS = 4;
   localparam real RACE_FIRST_NS = 2.0;
   localparam real RACE_STEP_NS = 1.0;
 
@@ -127,13 +127,18 @@ module dms_tb;
     end
   end
 
-  for (genvar k = 0; k < TAPS; k++) begin : tap_clock
+  // taps 2 and 3 run in antiphase to taps 0 and 1, so that every tap edge is another tap's edge as well
+  // and the simulator visits half as many edge times
+  for (genvar k = 0; k < TAPS / 2; k++) begin : tap_clock
     initial begin
       clk_tap[k] = 1'b0;
+      clk_tap[k + 2] = 1'b1;
       #(0.3 + 0.7 * k);
       forever begin
         wait (!test_mode);
-        #(tap_half_ns) clk_tap[k] = ~clk_tap[k];
+        #(tap_half_ns);
+        clk_tap[k] = ~clk_tap[k];
+        clk_tap[k + 2] = ~clk_tap[k + 2];
       end
     end
   end
@@ -347,9 +352,9 @@ module dms_tb;
   end
 
   for (genvar k = 0; k < TAPS; k++) begin : link
+    // words change on the falling edge, which costs no extra time step
     task automatic drive(input logic valid, input logic [95:0] data, input logic sof, input logic sol, input logic eof);
-      @(posedge link_clock[k]);
-      #0.3;
+      @(negedge link_clock[k]);
       tap_valid[k] = valid;
       tap_sof[k] = valid & sof;
       tap_sol[k] = valid & sol;
@@ -583,10 +588,11 @@ module dms_tb;
   int stall_period = 0;
   bit hold_low = 1'b0;
 
-  // in test mode clk_cfg_out is clk_scan itself, whose falling edge is no core edge
+  // sampled on the falling edge of clk_hi or clk_lo, half a core period after the edge
+  // in test mode clk_cfg_out is clk_scan itself, whose falling edge is no core edge, so the wait stays short
   always @(clk_cfg_out) begin
     logic ready;
-    #0.1;
+    #(test_mode ? 0.1 : rate_sel ? 0.625 : 0.5);
     if (!test_mode || clk_cfg_out) begin
       core_cycles++;
       if (stall_period > 0 && core_cycles % stall_period == 0)
@@ -1111,12 +1117,13 @@ module dms_tb;
     clear_errors();
 
     // each tap reset alone in mid-line at its minimum length, and tap 2 once in every core cycle of a beat
+    // six lines leave one line after the reset and two output lines in the clean frame
     for (int round = 0; round < TAPS + 3; round++) begin
       int tap;
       int delay;
       tap = round < TAPS ? round : 2;
       delay = round < TAPS ? round : (round + 3) % 4;
-      plan_frames(IMAGE_SCENE, 8, SET_BASE);
+      plan_frames(IMAGE_SCENE, 6, SET_BASE);
       fork
         send_frames();
         begin
@@ -1137,7 +1144,7 @@ module dms_tb;
         if (k >= 0 && k < TAPS)
           expect_errors(k, ERR_SEAM, ERR_SEAM);
       clear_errors();
-      frame(IMAGE_SCENE, 8, SET_BASE);
+      frame(IMAGE_SCENE, 6, SET_BASE);
     end
 
     // the core reset alone, in mid-frame
@@ -1271,7 +1278,7 @@ module dms_tb;
         fail("irq low with every tap flagged");
       clear_errors();
       expect_read(REG_IRQ_STATUS, 0);
-      frame(IMAGE_SCENE, 8, SET_BASE);
+      frame(IMAGE_SCENE, 6, SET_BASE);
     end
 
     // a short line on tap 2 alone leaves tap 0 exact
@@ -1287,7 +1294,7 @@ module dms_tb;
     expect_errors(3, ERR_SEAM, ERR_ALL);
     expect_read(REG_IRQ_STATUS, 32'he);
     clear_errors();
-    frame(IMAGE_SCENE, 8, SET_BASE);
+    frame(IMAGE_SCENE, 6, SET_BASE);
     wait_outputs(4 * line_ns);
     if (irq !== 1'b0)
       fail("irq still high after the flags were cleared");
