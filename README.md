@@ -35,7 +35,7 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
 | 8 Gpx/s sustained in high mode (`bench_gpx_per_s` >= 8.0) | 8.000 | sign-off bench, tap-r5 and top-p7 |
-| Testbench on the RTL, 12 runs, the rate switch among them | 12 of 12 pass | sign-off bench, tap-r5 |
+| Testbench on the RTL, 12 runs, the rate switch among them, under 40 s together | 12 of 12 pass in 30.9 s | sign-off bench, commit 0d9d279 |
 | Glitch-free mux output phases at least 500 ps through a rate switch | shortest high and low phase 0.500 ns over 44,007 phases (passes) | `make check-rate-switch`, commit 79a8571 |
 | Coverage, lines and branches >= 90% | top 99.3% and 99.1%, partition 98.6% and 98.6% | sign-off coverage, top-p7 and tap-r5 |
 | Mutants caught >= 85% of 30, >= 70% of 20 in control | top 96.7% and 95%, partition 93.3% and 85% | sign-off mutants, top-p7 and tap-r5 |
@@ -80,19 +80,21 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
   high and low models the AXI4-Lite ports and `irq` have no arcs, because `write_timing_model` relates arcs only to clocks defined on
   ports and those ports run on clk_cfg, which is generated inside the block. The views of this checkout were built from the layouts of
   runs tap-r4 and top-p7 only; the top's flow and sign-off read the partition's views of the flow's merged mode.
-- Mutants: two are proved equivalent by `make prove-mutants` (the top's `remaining[0]` in the window's column select, the partition's
-  inverted second stage of the overflow synchronizer), each seen to fail on a planted change. Five survive with readings that are not
-  proved: the `rst_n` term of `dms_seam_sums` (the sums are read only after a frame start that clears them; a PDR proof timed out after
-  25 minutes), `u_gain.tag3[11]` (needs a frame of more than 2,048 lines, about 150 s of simulation), the framer's reset of the
-  line-buffer read enable (one extra SRAM read in the first cycle of a reset, visible at the partition's port but not at the top's),
-  the framer's `padding` term (changes only a faulty frame's pixels, which the specification leaves undefined) and `gain_adjust` loaded
-  every cycle (a probe of 1,615 stall and link-delay settings found no correction change inside the stall window).
+- Mutants: three are proved to change no output by `make prove-mutants` (the top's `remaining[0]` in the window's column select, the
+  top's `rst_n` term of `dms_seam_sums`, and the partition's inverted second stage of the overflow synchronizer), each seen to fail on a
+  planted change. Four partition mutants survive and are not killed: `u_gain.tag3[11]` (bit 11 of the line number, which changes the
+  line-buffer line and seam tags only from line 2,048 on; a frame that long needs over 1.3 ms of simulation, beyond the bench's 40 s),
+  the framer's reset of the line-buffer read and write enables (one extra SRAM access in the first cycle of a reset, which lines 0 to 3
+  of the next frame overwrite before any window reads them, so no port of the top shows it), the framer's `padding` term (an
+  instrumented copy padded for 3,400 cycles over the bench's runs and never held a plain word at the FIFO's head, the only case where the
+  mutant differs; not proved) and `gain_adjust` loaded on every cycle (it differs only if the frame-start pair is held between loading
+  and applying its values while an UPDATE lands, which no run produces and which was neither found nor ruled out).
 - A probe with the frame length register one line above the lines sent let a gain step land 14 cycles after a frame start and still
   apply to that frame, and the step engine read colours after the new frame had cleared its sums. The specification does not say when a
   correction is sampled for a frame whose length register disagrees with its lines; no run covers it.
-- `scripts/floorplan_targets.tcl` still expects every top scan port on the east edge, while the partitions' scan ports stand on the south
-  edge since run top-p7; that check runs on the partition only (CI), not on the top.
-- The bench's twelve runs take about 42 s of simulation against the 40 s of design.json.
+- The partitions' scan ports stand on the top's south edge, in the channel east of each partition, where the plan puts every scan port
+  on the east edge: from the east edge, tap 0's chains crossed the die through the strips above and below the partitions (run top-p6).
+  `make check-floorplan-top` holds the ports to that arrangement and the top's own chains to the east edge.
 - signoff/pending lists each miss with its figure.
 
 ## Layout
@@ -112,7 +114,7 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 ## Tools
 
 The flow needs OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`) and the ASAP7 platform shipped with it, Yosys, Verilator, Icarus Verilog,
-KLayout and Python 3 with numpy. The installed `signoff` command is the project's sign-off, and only its SIGNOFF PASS counts as signed off.
+KLayout, SymbiYosys with z3 (for `make prove-mutants`) and Python 3 with numpy. The installed `signoff` command is the project's sign-off, and only its SIGNOFF PASS counts as signed off.
 
 ## Sign-off
 
