@@ -1182,12 +1182,14 @@ gates or muxes through a planned buffer tree from the ``m_axis_tready`` pin in
 the middle of the north edge, and the port registers sit on balanced leaves of
 their own, within 5% of the period (50 ps) of their mean arrival.
 
-The ECO stage of run top-p7 replaced the port's single gate by twelve SLVT leaf
-gates on the old enable net. That net now runs 220 um, and the ECO rounds still
-timed it with the extracted parasitics of the old short net, so sign-off read
--159.4 ps at the leaf gates' enables with slews up to 583.6 ps, and 51 of the
-294 port registers were up to 60.1 ps from their mean. Neither the pin order nor
-the planned tree is built yet.
+Leaf clock gates are used. On the global route of run top-p8, at SS in high mode,
+the ten leaf gates' enables had +17.8 ps and an enable mux at each of the 292
+gated port registers, built in place of the gates on an enable tree of 19
+clusters, had -56.9 ps, because the mux needs two more buffer levels to reach
+its 584 select pins along the north band (``make compare-enable``, record
+"Stream port enable: leaf gates against enable muxes" in runs/). The flow builds
+the leaf gates in its tree stage, gives each its own clock buffer and buffers
+their enable ahead of the trial global route.
 
 
 Port budgets

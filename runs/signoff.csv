@@ -17,13 +17,13 @@ dms_top,bench_gpx_per_s,8
 dms_top,cell_area_um2,6556.23
 dms_top,core_area_um2,70173
 dms_top,die_area_um2,71367.8
-dms_top,excepted_endpoints,18050
+dms_top,excepted_endpoints,18068
 dms_top,exceptions,18
-dms_top,hold_slack_ns,-0.297683
+dms_top,hold_slack_ns,-0.346586
 dms_top,max_delays_ns,1
 dms_top,period_ns,1
-dms_top,power_mw,113.376
-dms_top,setup_slack_ns,-0.159366
-dms_top,synth_cells,32321
+dms_top,power_mw,177.132
+dms_top,setup_slack_ns,-0.031636
+dms_top,synth_cells,32324
 dms_top,timed_endpoints,48648
 dms_top,wire_length_um,550690
