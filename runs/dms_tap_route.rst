@@ -239,3 +239,12 @@ Run tap-r5 went through the same flow on that outline:
 Setup is +10.4 ps and hold +0.7 ps at their worst corners and modes, and the
 die is under its 9,500 um2 goal. The partition's timing model at SS now gives
 clk_core 205.0 to 267.3 ps and clk_tap 164.4 to 198.5 ps inside the partition.
+
+``signoff run signoff/dms_tap.toml --release`` on the same layout (commit
+d0c6c66) passed the release bars too, with every check judged::
+
+    SIGNOFF PASS dms_tap: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The partition's hand-off views (``make views``) were written from this layout:
+GDS, LEF, netlist, SPEF at SS, TT and FF, the SDC of each mode and a Liberty
+model for each mode and corner, each in a session of its own.

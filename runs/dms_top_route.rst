@@ -733,3 +733,101 @@ path at -51.3 ps from ``u_seam_match_2.state[2]`` to
 ``u_seam_match_2.step_down``. The run was stopped there: its detailed routing
 (about an hour on 8 threads), ECO stage and sign-off did not run in this
 session, so none of the top's misses in signoff/pending is closed.
+
+Detailed route and sign-off of run top-p8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Detailed routing of run top-p8 on 8 threads took 63.5 minutes with a peak of
+21.6 GB and ended with no violation::
+
+    violations by pass: 11,726  2,490  1,491  68  16  2  2  0
+
+The flow's final report in its merged mode at SS read setup -107.6 ps on the
+AXI4-Lite read data registers (``u_regs.s_axil_rdata``) and -82.2 ps from the
+frame height register to ``u_seam_match_2.low_result``, and hold -407.3 ps.
+Sign-off of the routed layout before the ECO stage (``signoff run
+signoff/dms_top.toml``, flow of commit 156dcad, partition of run tap-r5) gave
+25 checks passed, among them DRC, LVS, IR drop (0.40% VDD, 0.36% VSS with 4 mW
+for each SRAM), gate-level simulation, equivalence and the bench, and these
+results, which the ECO stage is meant to repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run top-p7 after its ECO stage
+     - Run top-p8 before its ECO stage
+   * - Setup, high SS
+     - -159.4 ps (``m_axis_tready`` into the leaf gates)
+     - -29.4 ps (19 endpoints, ``u_seam_match_1.product`` to ``step_down``);
+       the stream enable passes (+95.6 ps at TT), and so does the AXI4-Lite
+       read
+   * - Setup, low SS and shift SS
+     - -79.4 ps and +14.3 ps
+     - +107.0 ps and -31.6 ps (``scan_in[32]``, one endpoint)
+   * - Hold, high and low
+     - -35.3 ps SS, -64.8 ps FF
+     - -244.4 ps SS (421 endpoints, ``cfg_release_n`` into the clk_cfg reset
+       synchronizer), -148.3 ps FF (1,210)
+   * - Hold, shift
+     - -297.7 ps SS (1,067 endpoints)
+     - -346.6 ps SS (1,510), -235.7 ps FF (4,223), from the divider's scan
+       output; ``scan_out[32]`` output hold -99.6 ps
+   * - Signal slew
+     - 163 pins over 320 ps at SS
+     - 210 pins over at SS (worst 401.2 ps), ``scan_en`` at the seam stores
+   * - Clock slew at TT
+     - 108.7 ps at 17 pins
+     - 141.5 ps at 83 pins (``u_out_packer.skid_data`` leaf)
+   * - Stream port registers from their mean, SS
+     - 60.1 ps (51 of 294)
+     - 62.4 ps (65 of 294)
+
+The crossing check failed once more on that run, because the top chain of
+the clock root's own flops now ends on the clk_lo reset synchronizer, which
+high mode times against clk_hi at ``scan_out[32]``; its entry in
+signoff/dms_top.toml named the clk_hi synchronizer, which ended that chain in
+run top-p7. With the entry naming the new end, ``signoff run --only
+crossings`` passes on the same layout.
+
+ECO stage of run top-p8
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The repair rounds (``TOP_ECO_STEPS``) read the routed layout's parasitics and
+ended with setup +3.5 ps in high mode and hold -9.8 ps in their own timing.
+The hold rounds added 7,350 buffers: 1,836 at FF in high mode, 5,232 in shift
+mode and 283 in the later SS rounds. Their detailed route, with every signal
+wire removed, the flow's guides on untouched nets and one box over the pins of
+each of the 22,727 touched nets, did not converge and was stopped in its
+fourth pass, after 105 minutes on 8 threads::
+
+    violations by pass: 98,078  33,743  26,732  (22,668 at 70% of the fourth)
+
+Run top-p7's ECO route had started at 29,606, with few hold buffers, since its
+rounds left every register behind a clock gate untimed in shift mode. A
+second try on the same repaired database kept the untouched nets' wires and
+guides and gave the 22,727 touched nets a global route of their own. That
+route was still removing overflow after 28 extra passes (17 minutes on 4
+threads) and was stopped, and its script was not kept. Neither route reached
+a routed layout, so sign-off judges the routed layout before the ECO stage,
+whose figures stand in signoff/pending.
+
+Most of the buffers repair shift-mode hold on links between flops whose
+clk_scan arrivals differ. The top's chains follow the channels from bottom to
+top and pass between leaves, gated branches and the clock root's flops, with
+1,510 hold misses at SS and 4,223 at FF before repair. Fewer crossings
+between tree depths, or a lockup latch at each, would need fewer buffers, and
+a global route of the repaired database in the ECO stage, with its overflow
+passes allowed to end, would give the router real guides.
+
+The own checks on the routed layout before the ECO stage (``make checks`` with
+sign-off's parasitics of that run): four-state reset, scan shift of both
+levels (43 chains, 35,519 flops), SLVT (7.4% at the top), the partition's
+clocks and utilization pass. ``make check-clocks`` fails at the top: clk_core
+580.7 to 733.8 ps (skew 153.1 ps, the latest the ``skid_data`` registers'
+leaf, which also gives the clock slew miss) and clk_cfg 786.5 to 873.3 ps,
+about 100 ps later than at global route. ``make check-util-top`` fails at
+12.144 um from the partitions to the SRAMs, because the lift of the
+partitions left their top edge 0.264 um above a row boundary and the SRAMs
+were rounded up to the next row. The floorplan now rounds them down (11.904 um
+on a trial floorplan of this checkout).

@@ -297,12 +297,34 @@ global and detailed routing on.
      - n/a
      - n/a
      - n/a
+   * - top-p8
+     - 725e9f8 (flow of commit 156dcad)
+     - dms_top
+     - routed (0 violations, 63.5 min on 8 threads), GDS, sign-off before the ECO stage: open on slack, clocks, electrical; crossings passes with the entry of commit 7b53e8c
+     - -29.4 ps (high SS, sign-off)
+     - -279 ps
+     - -346.6 ps (shift SS, sign-off)
+     - 0
+     - 0
+     - 55,574
+     - 37,291
+   * - top-p8
+     - 725e9f8 (flow of commit 156dcad)
+     - dms_top
+     - ECO rounds (7,350 hold buffers); ECO detailed route stopped in its fourth pass, and a second try's global route of the touched nets stopped in overflow removal
+     - +3.5 ps (high SS, the rounds' own timing)
+     - n/a
+     - -9.8 ps (the rounds' own timing)
+     - n/a
+     - 22,668 (stopped)
+     - 56,327
+     - 44,682
 
 Records: the partition's size against its FIFO depth (synthesis_counts.rst),
 the placement of the partition (dms_tap_placement.rst) and of the top
 (dms_top_placement.rst), the partition's clock tree, routing and first sign-off
 (dms_tap_route.rst), the top's clock tree and global routing
 (dms_top_clock.rst), the top's floorplan, tree and routing fixes of runs
-top-p4 to top-p7 (dms_top_route.rst), the stream port's leaf gates against
+top-p4 to top-p8 (dms_top_route.rst), the stream port's leaf gates against
 enable muxes on run top-p8 (dms_top_enable_compare.rst), and the testbench
 runs that found the tap-reset faults (bench_tap_reset.rst).
