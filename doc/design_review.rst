@@ -14,8 +14,10 @@ Runs named ``test=...`` are runs of the top-level testbench. The other checks
 are sign-off checks or the project's own scripts. The state of each row is that
 of the records in runs/, README.md and signoff/pending. Unless a row says
 otherwise, "the top's sign-off" is ``signoff run signoff/dms_top.toml`` on the
-layout of run top-p7 after its ECO stage, which gave SIGNOFF OPEN with 26 checks
-passed, among them the bench (12 of 12 runs) and gate-level simulation.
+routed layout of run top-p8 before its ECO stage, which passed 25 checks, among
+them the bench (12 of 12 runs), gate-level simulation, DRC and LVS, and left
+slack, clocks and electrical rules open. Its crossing check passes with the
+configuration of this checkout.
 
 .. list-table::
    :header-rows: 1
@@ -98,9 +100,9 @@ passed, among them the bench (12 of 12 runs) and gate-level simulation.
        sequence in low mode.
      - The four-state reset simulation, ``test=resets`` and ``test=reset_all``
        at the minimum length, the phase check of ``test=rate_switch``
-     - Open in the records. The three testbench runs pass in the top's
-       sign-off, but no result of the four-state reset simulation
-       (``make check-reset``) is recorded in runs/.
+     - Closed. The three testbench runs pass in the top's sign-off, and
+       ``make check-reset`` passes in high and low mode (the own checks on run
+       top-p8, runs/dms_top_route.rst).
    * - 7
      - AXI4-Lite is timed to clk_cfg, which no port carries. A master that
        divides by two itself is in the wrong phase half the time, which leaves
@@ -125,12 +127,13 @@ passed, among them the bench (12 of 12 runs) and gate-level simulation.
        and OR cells.
      - Shift-mode hold at FF in sign-off, the scan shift simulation through
        every chain
-     - Open. The top's sign-off misses shift-mode hold by 297.7 ps at SS
-       (1,067 endpoints). The ECO stage's repair sessions hold ``scan_en`` at 1
-       in shift mode, so the same fault returns there, and every register behind
-       a clock gate is untimed in them. The partition's shift-mode hold passes
-       (+3.1 ps at FF, run tap-r4). The scan shift simulation passed through
-       all 40 chains of the final netlists of run top-p6.
+     - Open. The ECO sessions now read the clock gates without their
+       ``scan_en`` condition, and the shift-mode rounds of run top-p8 repaired
+       4,631 endpoints with 5,232 buffers, but that repair did not route. The
+       top's sign-off, before the ECO stage, misses shift-mode hold by
+       346.6 ps at SS (1,510 endpoints). The partition's shift-mode hold
+       passes (run tap-r5), and the scan shift simulation passes through all
+       43 chains of both levels of run top-p8.
    * - 9
      - In shift mode the glitch-free mux's synchronizer flops sit ahead of the
        root scan mux, so they have no clock, fail the constraint check and are
@@ -160,9 +163,7 @@ passed, among them the bench (12 of 12 runs) and gate-level simulation.
        channels and the strip below the SRAMs, and the gaps between SRAM
        groups stay free of cells.
      - The floorplan script (``make check-floorplan-top``)
-     - Open as a check. Every top floorplan from run top-p1 on leaves the gaps
-       without rows. The script checks them on the top, but it runs neither in
-       CI nor in ``make checks``, and no result of it is recorded.
+     - CHECKFP
    * - 12
      - Gain and offset take several register writes, and a tap whose frame
        starts between them runs a frame with mixed values.
@@ -217,8 +218,7 @@ passed, among them the bench (12 of 12 runs) and gate-level simulation.
        AND cells.
      - ``make check-mux`` (scripts/mux_enable_sta.tcl), at SS and FF, on the
        routed top
-     - Closed. On run top-p7 after its ECO stage the check passed with
-       285.6 ps of setup slack and 59.8 ps of hold slack.
+     - MUXROW
    * - 17
      - ``rst_n`` cleared only the read side of the ingress FIFOs. With both
        pointers at 25, a pulse of ``rst_n`` alone sets the read pointer to 0,
@@ -262,14 +262,12 @@ passed, among them the bench (12 of 12 runs) and gate-level simulation.
        of the period of their mean arrival.
      - Sign-off setup at SS in high mode on the stream port, port skew at the
        port registers, and the derivation in the specification
-     - Open. The top's sign-off gave -159.4 ps on the stream enable at SS
-       (31 endpoints, ``m_axis_tready`` into the twelve leaf gates), and 51 of
-       294 port registers were up to 60.1 ps from their mean against 50 ps
-       (run top-p7). The flow now places ``m_axis_tready`` in the middle of
-       the stream pins and builds the leaf gates before the trial global
-       route, whose repairs buffer their enable. No routed layout shows it
-       yet, and the comparison with enable muxes at global route is not
-       built.
+     - Open for the port skew. At global route of run top-p8 the leaf gates'
+       enables had +17.8 ps and enable muxes -56.9 ps at SS in high mode
+       (``make compare-enable``), so the leaf gates stay. In the top's
+       sign-off no path from ``m_axis_tready`` misses setup (+95.6 ps at TT,
+       against -159.4 ps in run top-p7), but 65 of 294 port registers are up
+       to 62.4 ps from their mean against 50 ps.
    * - 20
      - A partition core sized for 58% on the routed layout is at about 52.7%
        when placed, so a placement check held to 58% +- 3 fails in CI.
@@ -293,11 +291,13 @@ passed, among them the bench (12 of 12 runs) and gate-level simulation.
        and is set to 11.88 um.
      - The die area goals in sign-off (9,500 and 76,000 um2), the channel
        check of ``make check-util-top``
-     - Open for the top. The partition of run tap-r5 has a die of
-       9,494.5 um2 and passes its goal in sign-off. The top of run top-p8 is
-       floorplanned at 363.744 x 207.900 um (75,622 um2) with 11.8 um
-       channels and 11.88 um from the partitions to the SRAMs, which the
-       channel check now measures too, but it has no routed layout yet.
+     - Open for the top's channel. Both dies pass their goals in sign-off
+       (9,494.5 um2, run tap-r5, and 75,622.4 um2, run top-p8). The routed
+       top of run top-p8 has 12.144 um from the partitions to the SRAMs,
+       because the SRAM row was rounded up after the partitions were lifted
+       off the core's edge. Rounding it down gives 11.904 um on a trial
+       floorplan, a change made after release 1.0 that no routed layout has
+       yet.
    * - 22
      - A 14-entry FIFO's pointers count 0 to 27, and a plain Gray code of that
        count changes three bits at the wrap.
@@ -307,7 +307,7 @@ passed, among them the bench (12 of 12 runs) and gate-level simulation.
      - The crossing check in sign-off, ``test=workload`` and the overflow part
        of ``test=backpressure``
      - Closed. The crossing check passes in the partition's sign-off of run
-       tap-r4 (SIGNOFF PASS) and in the top's sign-off, and both runs pass
+       tap-r5 (SIGNOFF PASS) and in the top's sign-off, and both runs pass
        there.
    * - 23
      - ``clk_cfg_out`` forwarded from the clock root would lead the AXI4-Lite
@@ -335,11 +335,11 @@ The review at RTL freeze covered the new sizes and outlines, the top's scan
 chains, the divider at the root of the clk_core tree and the stream port's load
 enable. The top's chain count was changed in the plan at the same time to as
 many chains as its flops need at 1,000 flops a chain, and the review found
-eleven chains enough for the 8,847 scan flops of run top-p7. That run still has
-eight chains of up to 1,321 flops, and the flow now stitches eleven. The review
-also reported that shift-mode sign-off leaves the registers behind clock gates
-unclocked when ``scan_en`` is held at 1. Sign-off does time them, but the
-flow's repair sessions do not, which row 8 records. It found these budgets to
+eleven chains enough for the 8,847 scan flops of run top-p7. Run top-p7 still
+had eight chains of up to 1,321 flops, and run top-p8 has eleven of at most 910.
+The review also reported that shift-mode sign-off leaves the registers behind
+clock gates unclocked when ``scan_en`` is held at 1. Sign-off does time them,
+and the flow's repair sessions now do too, which row 8 records. It found these budgets to
 hold: the partition die of 9,494 um2 at 58.0% and the top die of about
 75,600 um2, both under their goals, clk_cfg's 715 ps with the divider at the
 root, setup and hold between clk_core and clk_cfg, 265 ps for the stream

@@ -10,9 +10,10 @@ control bus on its west edge. One layout serves the high, low and shift modes.
 The ports and registers are given in the Elkora-DMS interface document, and the
 design in the Elkora-DMS specification.
 
-The outline planned at RTL freeze is 363.74 x 207.90 um (75,622 um2). The latest
-routed top, run top-p7, is 353.4 x 202.0 um, because it holds the smaller
-partitions of run tap-r4, and it is not signed off.
+The top's outline is 363.744 x 207.900 um (75,622 um2) and the partition's
+79.92 x 118.80 um. The partition is signed off (run tap-r5). The routed top of
+run top-p8 has that outline and holds the partition of run tap-r5, but it is
+not signed off.
 
 
 Clocks
@@ -77,10 +78,10 @@ master must run on ``clk_cfg_out`` or on a copy that the chip balances against
 it, because the control port's budgets count from that port. In shift mode
 ``clk_cfg_out`` carries ``clk_scan``.
 
-The latest routed top, run top-p7 after its ECO stage, meets the tap clocks'
-targets but not those of clk_core and clk_cfg. Its figures are in the
-Elkora-DMS specification, section Clock tree and timing budgets. The insertion
-of ``clk_cfg_out`` at its own port is not reported by any run.
+The routed top of run top-p8 meets the tap clocks' targets (583.3 to 613.3 ps,
+skew 29.3 ps) but not those of clk_core (580.7 to 733.8 ps over both levels)
+and clk_cfg (786.5 to 873.3 ps), at SS in high mode (``make check-clocks``).
+The insertion of ``clk_cfg_out`` at its own port is not reported by any run.
 
 
 Resets
@@ -228,17 +229,17 @@ counted at 4 mW, so the sixteen take 64 mW.
      - Power on the workload at TT
      - Run
    * - ``dms_tap``
-     - 0.46% on VDD (1%)
-     - 12.99 mW
-     - tap-r4
+     - 0.83% (1%)
+     - 12.89 mW
+     - tap-r5
    * - ``dms_top``
-     - 0.53% on VDD, 0.47% on VSS (2%)
-     - 113.4 mW
-     - top-p7 after its ECO stage
+     - 0.40% on VDD, 0.36% on VSS (2%)
+     - 177.1 mW, of which 64 mW in the SRAMs
+     - top-p8
 
-The top's figures take the SRAMs' power from their typical-only Liberty view,
-because the sign-off configuration adds no power for them, so they are estimates
-and do not yet apply the 4 mW of each SRAM.
+The top's figures count 4 mW for each SRAM and each partition with the power of
+its own run. They are estimates, because the SRAMs' Liberty view is typical
+only and carries no power of its own.
 
 
 Port budgets
@@ -401,7 +402,7 @@ to the register nearest the mean clock arrival at SS.
 
 The clock tree figures of the partition's models (``min_clock_tree_path`` and
 ``max_clock_tree_path``, rising edge at the port, from ``make views`` on the
-layout of run tap-r4) are the same in all three modes:
+layout of run tap-r5) are the same in all three modes:
 
 .. list-table::
    :header-rows: 1
@@ -410,14 +411,14 @@ layout of run tap-r4) are the same in all three modes:
      - ``clk_core``
      - ``clk_tap``
    * - SS
-     - 201.9 to 248.9 ps
-     - 163.8 to 198.6 ps
+     - 205.0 to 267.3 ps
+     - 164.4 to 198.5 ps
    * - TT
-     - 153.8 to 190.1 ps
-     - 125.1 to 148.8 ps
+     - 155.4 to 212.8 ps
+     - 125.8 to 149.1 ps
    * - FF
-     - 126.5 to 162.0 ps
-     - 103.7 to 121.6 ps
+     - 127.6 to 183.0 ps
+     - 104.6 to 126.6 ps
 
 The top's models have the following limits:
 
@@ -441,12 +442,11 @@ stages of the synchronizers behind ``link_rst_n`` (partition) and behind
 What is not signed off
 ----------------------
 
-The partition is signed off in all three modes (run tap-r4). The top is routed,
-repaired by its ECO stage and has a GDS (run top-p7). Its sign-off gave SIGNOFF
-OPEN with 26 checks passed, and slack, the clock checks and the electrical rules
-stay open with their figures in signoff/pending. The design as a whole is
-therefore not signed off, and the top's outline is not yet the one planned at
-RTL freeze. Sign-off covers the function on RTL and netlists, equivalence,
+The partition is signed off in all three modes (run tap-r5). The top is routed
+and has a GDS (run top-p8), but its ECO stage's repairs did not route, so its
+sign-off judged the layout before them: 25 checks passed, and slack, the clock
+checks and the electrical rules stay open with their figures in
+signoff/pending. The design as a whole is therefore not signed off. Sign-off covers the function on RTL and netlists, equivalence,
 clock-domain crossings, setup and hold in every mode at SS and FF with extracted
 parasitics and 5% OCV, port budgets, electrical rules, the power grid with
 static IR drop, DRC and LVS. The following are not covered and remain with the
@@ -465,8 +465,7 @@ figures rest on it and are estimates:
 
 - the SRAM read path to its capture register (240 ps at SS) and every setup and
   hold check at an SRAM pin, among them the hold misses on the partitions'
-  outputs to the SRAM address pins (-64.8 ps at FF, run top-p7 after its ECO
-  stage)
+  outputs to the SRAM address pins
 - the SRAM clock pins' share of clk_core's insertion and skew
 - the top's power and static IR drop, and the SRAM power of about 3.3 mW
   against the 4 mW allowed

@@ -587,15 +587,15 @@ it, so a chain of an odd number of flops returns the data inverted.
    * - 42 to 34
      - top
      - clk_core
-     - at most 1,000, about 880 each for the flop counts of run top-p7
+     - at most 1,000, 873 to 881 each after the placement of run top-p8
 
-The partition's chains are those of run tap-r2, whose netlist the signed-off
-partition of run tap-r4 keeps. The top's chains follow from the flow's
-stitching rule (Elkora-DMS specification, section Scan) and the flop counts of
-run top-p7, which was itself stitched with eight top chains of up to 1,321
-flops. No top with eleven chains has been built yet, so the length and order of
-the flops in each top chain are those of the stitch report of the delivered
-layout. The RTL ties every ``scan_out`` bit low, and the chains exist only in
+The partition's chains are those of the signed-off partition of run tap-r5.
+The top's chains follow from the flow's stitching rule (Elkora-DMS
+specification, section Scan). Run top-p8 is the first top with eleven chains,
+and its placement stitched them with 16, 910 and nine of 873 to 881 flops. The
+scan shift simulation shifts 128 bits through each of the 43 chains of its
+routed netlists. The order of the flops in each top chain is that of the
+stitch report of the delivered layout. The RTL ties every ``scan_out`` bit low, and the chains exist only in
 the netlists from placement on.
 
 

@@ -791,7 +791,7 @@ back to back at four valid words in five clk_tap cycles. It is printed only when
 the output matched the model, no tap flagged an error, and no FIFO's high-water
 mark grew after the first line of the measured window. A core that loses even
 one cycle per line therefore cannot print it. The target is at least 8.0 in
-high mode, and the sign-off bench of run top-p7 printed 8.000.
+high mode, and the sign-off bench of run top-p8 printed 8.000.
 
 
 Floorplan
@@ -799,9 +799,9 @@ Floorplan
 
 The data runs from the south edge to the north edge at both levels. Routing uses
 M1 to M6 in the partition and M1 to M7 at the top. SLVT cells are at most 25% of
-the cells of each level (6.3% in run tap-r4 and 7.0% in run top-p7 after its ECO
-stage). The outlines below were set at RTL freeze from the first routed layouts,
-and no run has built them yet.
+the cells of each level (6.3% in run tap-r5 and 7.4% in run top-p8). The outlines
+below were set at RTL freeze from the first routed layouts. Run tap-r5 built the
+partition's, and run top-p8 the top's.
 
 
 Partition
@@ -956,7 +956,10 @@ between the partitions and the SRAMs. The flow asks for 11.8 um between
 partitions, because the partitions land on the placement grid. Run top-p6 asked
 for 12.0 um and got 12.06, 11.92 and 12.06 um, and run top-p7 asked for 11.8 um
 and got 11.92, 11.77 and 11.77 um. The strip is set to 11.88 um (44 rows) and
-holds seam matching.
+holds seam matching. The partitions stand 3.51 um above the core's south edge,
+so that their north edge does not fall on a global routing cell boundary, and
+the SRAMs are placed on the first row at least 11.88 um above them. That row is
+12.144 um above the partitions in run top-p8, over the limit.
 
 Above each partition its four SRAMs (16.72 x 42 um, pins on the west edge on
 M4) form two facing pairs. The west SRAM of each pair is mirrored so that both
@@ -985,8 +988,7 @@ block only M1 to M4.
 
 The stream pins are ordered by their port registers, with ``m_axis_tready`` in
 the middle of the north edge, so that the load enable reaches every register
-over the shortest tree (section Stream port load enable). The flow of run top-p7
-still places them in name order.
+over the shortest tree (section Stream port load enable), as in run top-p8.
 
 .. list-table::
    :header-rows: 1
@@ -1085,8 +1087,8 @@ Each insertion delay lies within half its skew budget, so that the chip can
 match the neighbouring blocks. clk_core's insertion counts from the ``clk_hi``
 or ``clk_lo`` port through the glitch-free mux to every clk_core register and
 SRAM clock pin of both levels. The partition's own share comes from its timing
-model (clk_core 220.6 to 261.3 ps and clk_tap 178.6 to 208.5 ps from its ports
-at SS, run tap-r4), and the top's tree is balanced against it with delay chains
+model (clk_core 205.0 to 267.3 ps and clk_tap 164.4 to 198.5 ps from its ports
+at SS, run tap-r5), and the top's tree is balanced against it with delay chains
 ahead of each partition's clock pin (flow/dms_top/balance.tcl). A flat timing
 run of both levels checks the result.
 
@@ -1100,7 +1102,7 @@ x4 cells, because at x1 they took 296 ps at SS and clk_cfg reached its registers
 at 934 ps (run top-p6). Paths between clk_cfg and clk_core registers see the
 115 ps between their insertion targets as skew, which is timed.
 
-.. list-table:: Clock trees at SS in high mode, run top-p7 after its ECO stage
+.. list-table:: Clock trees at SS in high mode, run top-p8 before its ECO stage
    :header-rows: 1
    :widths: 30 45 25
 
@@ -1108,31 +1110,33 @@ at 934 ps (run top-p6). Paths between clk_cfg and clk_core registers see the
      - Result
      - Target
    * - clk_core
-     - partitions' registers 608.7 to 670.9 ps, top registers up to 720.3 ps
+     - 580.7 to 733.8 ps over every register and SRAM clock pin of both
+       levels, skew 153.1 ps
      - not met
    * - clk_cfg
-     - 710.8 to 771.6 ps, skew 60.8 ps
-     - not met, 6.6 ps late
+     - 786.5 to 873.3 ps
+     - not met
    * - clk_tap0 to clk_tap3
-     - 583.6 to 614.6 ps, skew 29.9 ps each
+     - 583.3 to 613.3 ps, skew 29.3 ps each
      - met
    * - Clock slew at TT
-     - 108.7 ps at 17 pins against 60 ps (26.5 ps in the partition of run
-       tap-r4)
+     - 141.5 ps at 83 pins against 60 ps (31.2 ps in the partition of run
+       tap-r5)
      - not met
 
 ``make check-clocks`` reports the divider (register ``divider`` in
 ``u_clock_root``) on a line of its own and leaves it out of clk_core's window
-and skew. On that layout it read clk_core at 580.1 to 720.3 ps (skew 140.3 ps)
-over 7,920 top registers, 16 SRAM clock pins and the partitions' registers.
+and skew; on run top-p8 it reads 232.2 ps. The latest clk_core registers are the
+output packer's skid buffer, on the same leaf as the clock slew miss. clk_cfg
+arrives about 100 ps later than the global route's estimate of 679.8 to
+770.9 ps.
 
 The glitch-free mux needs its enable flops beside their AND cells. Each enable
 flop is placed next to its AND cell and is excluded from balancing, so that the
 enable changes while the AND cell's clock is low. The functional modes fix the
 enables by case analysis, which hides this check. A separate timing run of the
 top without that case analysis therefore checks the enable setup and hold at
-both AND cells at SS and FF. On run top-p7 after its ECO stage
-``make check-mux`` read 285.6 ps of setup slack and 59.8 ps of hold slack.
+both AND cells at SS and FF. MUXSPEC
 
 
 Stream port load enable
@@ -1248,9 +1252,9 @@ In shift mode every flop runs on clk_scan, but through trees of different
 depth: the clock root's own flops sit at the root, and gated branches and the
 partitions sit lower. The flow adds no lockup latches. Every link between flops
 of different depth is repaired for hold in shift mode, which sign-off times like
-every other mode. On run top-p7 after its ECO stage that repair is incomplete,
-and shift-mode hold misses by 297.7 ps at SS, because the ECO's repair sessions
-leave the registers behind clock gates untimed.
+every other mode. The ECO stage of run top-p8 repaired 4,631 such endpoints
+with 5,232 buffers, but that repair did not route, and its routed layout before
+the ECO stage misses shift-mode hold by 346.6 ps at SS (1,510 endpoints).
 
 
 Verification
@@ -1307,6 +1311,5 @@ four-state reset simulation in Icarus in which no control output is unknown
 after reset, flat timing across both levels, insertion and skew, utilization,
 SLVT share, clock slew and the enable check of the glitch-free mux. Sign-off
 runs every mode at SS and FF from one routed layout. The twelve testbench runs
-pass on the RTL and in gate-level simulation in the sign-off of run top-p7 after
-its ECO stage. The state of every other check is kept in the design review and
+pass on the RTL and in gate-level simulation in the sign-off of run top-p8. The state of every other check is kept in the design review and
 in signoff/pending.

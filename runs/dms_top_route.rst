@@ -829,5 +829,5 @@ leaf, which also gives the clock slew miss) and clk_cfg 786.5 to 873.3 ps,
 about 100 ps later than at global route. ``make check-util-top`` fails at
 12.144 um from the partitions to the SRAMs, because the lift of the
 partitions left their top edge 0.264 um above a row boundary and the SRAMs
-were rounded up to the next row. The floorplan now rounds them down (11.904 um
-on a trial floorplan of this checkout).
+were rounded up to the next row. Rounding them down gives 11.904 um on a trial
+run of the floorplan stage alone.

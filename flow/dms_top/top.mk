@@ -120,8 +120,17 @@ top-eco: $(TOP_ECO)/6_final.gds
 
 TOP_HANDOFF = $(CURDIR)/build/dms_top
 
+# the hand-off takes the routed layout before the ECO stage, since the ECO route of run top-p8 did not converge;
+# TOP_HANDOFF_SOURCE=eco takes the ECO stage's result instead
+TOP_HANDOFF_SOURCE ?= final
+
+ifeq ($(TOP_HANDOFF_SOURCE),eco)
 top-handoff: top-eco
 	$(call handoff_copy,$(TOP_RESULTS),$(TOP_ECO),$(TOP_HANDOFF))
+else
+top-handoff: top-final
+	$(call handoff_copy,$(TOP_RESULTS),$(TOP_RESULTS),$(TOP_HANDOFF))
+endif
 
 # the hand-off copy is drawn, which is the layout that sign-off reads; the layers above M4 are left out, since the
 # M7 straps would cover the partitions and SRAMs

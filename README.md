@@ -8,22 +8,24 @@ and it runs in three modes on one layout: `high` (1.0 GHz core), `low` (800 MHz)
 
 ![dms_top routed](runs/dms_top_routed.png)
 
-The picture is the routed top of run top-p7 after its ECO stage (flow/lib/image.tcl, as `make top-picture` draws it), with the four
-partitions along the south edge, the SRAM groups over them and the M7 supply straps. The routed partition of run tap-r5 is
-runs/dms_tap_routed.png.
+The picture is the routed top of run top-p8 (flow/lib/image.tcl, as `make top-picture` draws the hand-off copy), with the four partitions
+along the south edge, the SRAM pairs over them and the cell regions in the channels and the north band; the layers above M4, among them
+the M7 supply straps, are left out. The routed partition of run tap-r5 is runs/dms_tap_routed.png.
 
 ## Status
 
 The partition `dms_tap` is signed off on its RTL-freeze outline: `signoff run signoff/dms_tap.toml --record` gave SIGNOFF PASS in the
 modes high, low and shift on the routed and ECO-repaired layout of run tap-r5 (79.92 x 118.80 um, 9,494.5 um2 of die, 58.4% of its core
-after routing, setup +10.4 ps, hold +0.7 ps).
+after routing, setup +10.4 ps, hold +0.7 ps), and `signoff run signoff/dms_tap.toml --release` passed on it as well.
 
-The top `dms_top` is not signed off. Its last routed layout, run top-p7 after its ECO stage, was built on the earlier partition of run
-tap-r4 (76.79 x 114.48 um) with eight top chains, and sign-off gave SIGNOFF OPEN on it (26 checks passed; slack, clocks and electrical
-rules open, signoff/pending). This checkout builds the top on the partition of run tap-r5, in a 363.744 x 207.900 um die, with eleven top
-chains of at most 1,000 flops, the stream port's leaf gates and the other leaf work in the tree stage ahead of global routing, and ECO
-sessions that read the clock gates without their `scan_en` condition. That build, run top-p8, reached global routing with no overflow (setup -123.7 ps and hold -434.3 ps at the flow's own report, before the hold repair of the ECO stage), and neither its detailed routing nor its ECO stage has run (runs/dms_top_route.rst).
-The figures below name their runs, which are listed in runs/index.rst; the text describes commit `HEAD` of this landing.
+**The top `dms_top`, and with it the design, is not signed off.** Its best routed layout is run top-p8 (RTL 725e9f8, flow of commit
+156dcad, the partition of run tap-r5, 363.744 x 207.900 um): detailed routing ended with no violation, and `signoff run
+signoff/dms_top.toml` on it gave SIGNOFF OPEN (slack, clocks and electrical rules open, signoff/pending). That layout is from before the
+ECO stage: the repair rounds added 7,350 hold buffers and reached setup +3.5 ps and hold -9.8 ps in their own timing, but the ECO route
+of the repaired database did not converge (22,668 violations in its fourth pass) and was stopped, so the hold, slew and clock misses that
+those rounds repair stand in sign-off. The stream port's enable (-159.4 ps in run top-p7) and the AXI4-Lite read (-107.6 ps in the
+flow's merged mode) both meet setup in sign-off of run top-p8. The figures below name their runs, which are listed in runs/index.rst;
+the text describes commit `HEAD` of this landing.
 
 RTL freeze is declared at commit 025e80b. Every later RTL change names its reason from a report, a review row or a failing test:
 
@@ -34,52 +36,63 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
-| 8 Gpx/s sustained in high mode (`bench_gpx_per_s` >= 8.0) | 8.000 | sign-off bench, tap-r5 and top-p7 |
+| 8 Gpx/s sustained in high mode (`bench_gpx_per_s` >= 8.0) | 8.000 | sign-off bench, tap-r5 and top-p8 |
 | Testbench on the RTL, 12 runs, the rate switch among them, under 40 s together | 12 of 12 pass in 30.9 s | sign-off bench, commit 0d9d279 |
 | Glitch-free mux output phases at least 500 ps through a rate switch | shortest high and low phase 0.500 ns over 44,007 phases (passes) | `make check-rate-switch`, commit 79a8571 |
-| Coverage, lines and branches >= 90% | top 99.3% and 99.1%, partition 98.6% and 98.6% | sign-off coverage, top-p7 and tap-r5 |
-| Mutants caught >= 85% of 30, >= 70% of 20 in control | top 96.7% and 95%, partition 93.3% and 85% | sign-off mutants, top-p7 and tap-r5 |
+| Coverage, lines and branches >= 90% | top 99.3% and 99.1%, partition 98.6% and 98.6% | sign-off coverage, top-p8 and tap-r5 |
+| Mutants caught >= 85% of 30, >= 70% of 20 in control | top 96.7% and 95%, partition 93.3% and 85% | sign-off mutants, top-p8 and tap-r5 |
 | Partition about 25,000 cells | 30,910 synthesized (FIFO depth 14), 33,991 after routing and ECO | tap-r5 |
-| Top about 16,000 cells of its own | 32,321 synthesized (30,665 logic), 39,070 after the ECO stage | top-p7 |
+| Top about 16,000 cells of its own | 32,324 synthesized (30,665 logic), 37,291 after routing | top-p8 |
 | Partition die at most 9,500 um2 | 9,494.5 um2 (79.92 x 118.80 um) | sign-off goals, tap-r5 |
-| Top die at most 76,000 um2 | 75,622 um2 (363.744 x 207.900 um) in this checkout's floorplan; top-p7 had 71,367.8 um2 on the earlier partition | top-p8 floorplan |
+| Top die at most 76,000 um2 | 75,622.4 um2 (363.744 x 207.900 um) | sign-off goals, top-p8 |
 | Partition utilization 58% after routing, aspect 1:1.5 | 58.4% (52.5% placed, against 52.6 +- 3); 1:1.500 | tap-r5, `make check-util-tap` |
-| Top aspect about 1.75:1, channels at most 12 um | 1.750:1; 11.8 um between partitions, 11.88 um between partitions and SRAM groups and between SRAM groups, as floorplanned | top-p8 floorplan |
-| Setup at SS with OCV, every mode | partition +10.4 ps; top -159.4 ps (high, 31 endpoints, the stream port's leaf gates), -79.4 ps (low), +14.3 ps (shift), **not met** | tap-r5, top-p7 after ECO |
-| Hold at every corner, every mode | partition +0.7 ps; top -297.7 ps (shift SS, 1,067 endpoints behind clock gates that the repair sessions left untimed), -64.8 ps (high and low FF, partition outputs to SRAM address pins), -35.3 ps (high and low SS), **not met** | tap-r5, top-p7 after ECO |
-| Top scan chains at most 1,000 flops | eleven chains of 16, 910 and 873 to 881 flops after placement | top-p8 placement |
-| SLVT at most 25% of cells per level | partition 6.3%, top 7.0% | tap-r5, top-p7 after ECO, `make check-slvt` |
-| clk_core insertion 600 ps through the mux, skew 100 ps over both levels | 580.1 to 720.3 ps over every register and SRAM clock pin of both levels (skew 140.3 ps), the clk_cfg divider at the root (239.9 ps) reported apart, **not met** | top-p7 after ECO, `make check-clocks` |
-| clk_cfg insertion 715 ps | 710.8 to 771.6 ps (skew 60.8 ps), **not met** by 6.6 ps | top-p7 after ECO, `make check-clocks` |
-| Tap clock insertion 600 ps, skew 80 ps | 583.6 to 614.6 ps over the four taps, skew 29.9 ps each (passes) | top-p7 after ECO, `make check-clocks` |
-| Glitch-free mux enables timed without case analysis | setup 285.6 ps, hold 59.8 ps (passes) | top-p7 after ECO, `make check-mux` |
-| Clock slew within the SDC's limit (60 ps at TT) | partition 31.2 ps; top 108.7 ps at 17 of 8,847 pins (a clk_cfg leaf 100 um from its buffer), **not met** | tap-r5, top-p7 after ECO |
-| Port registers within 5% of the period of the mean arrival | partition passes; top stream port registers 60.1 ps from their mean at SS in high mode (51 of 294), **not met** | tap-r5, top-p7 after ECO |
-| Static IR drop, 1% in the partition, 2% at the top | partition 0.83%; top 0.53% (VDD) and 0.47% (VSS) without the 4 mW for each SRAM, which sign-off now adds | tap-r5, top-p7 after ECO |
-| DRC, LVS | partition and top pass both | tap-r5, top-p7 after ECO |
+| Top aspect about 1.75:1, channels at most 12 um | 1.750:1; 11.8 um between partitions; 12.144 um from the partitions up to the SRAMs, **not met** (11.904 um on a trial floorplan with the SRAM row rounded down, a change made after release 1.0 and not routed) | top-p8, `make check-util-top` |
+| Setup at SS with OCV, every mode | partition +10.4 ps; top -29.4 ps (high, 19 endpoints in seam matching), +107.0 ps (low), -31.6 ps (shift, `scan_in[32]`), **not met** | tap-r5, top-p8 before ECO |
+| Hold at every corner, every mode | partition +0.7 ps; top -244.4 ps (high and low SS, the clk_cfg reset synchronizer), -148.3 ps (FF), -346.6 ps (shift SS, 1,510 endpoints), **not met**; the ECO stage's repair did not route | tap-r5, top-p8 before ECO |
+| Top scan chains at most 1,000 flops, each shifted | eleven top chains of 16 to 910 flops; 43 chains of both levels (35,519 flops) shift 128 bits each | top-p8, `make check-scan-top` |
+| SLVT at most 25% of cells per level | partition 6.3%, top 7.4% | tap-r5, top-p8, `make check-slvt` |
+| clk_core insertion 600 ps through the mux, skew 100 ps over both levels | 580.7 to 733.8 ps over every register and SRAM clock pin of both levels (skew 153.1 ps), the divider at the root (232.2 ps) reported apart, **not met** | top-p8, `make check-clocks` |
+| clk_cfg insertion 715 ps | 786.5 to 873.3 ps, **not met** | top-p8, `make check-clocks` |
+| Tap clock insertion 600 ps, skew 80 ps | 583.3 to 613.3 ps over the four taps, skew 29.3 ps each (passes) | top-p8, `make check-clocks` |
+| Glitch-free mux enables timed without case analysis | MUXX | top-p8, `make check-mux` |
+| Flat timing across both levels | FLATX | top-p8, `make check-flat` |
+| Stream port enable, leaf gates or enable muxes, whichever has more slack | leaf gates: +17.8 ps at global route against -56.9 ps for enable muxes; no miss on `m_axis_tready` in sign-off (+95.6 ps at TT) | top-p8, `make compare-enable` and sign-off |
+| Clock slew within the SDC's limit (60 ps at TT) | partition 31.2 ps; top 141.5 ps at 83 of 8,847 pins (the `skid_data` registers' leaf), **not met** | tap-r5, top-p8 before ECO |
+| Port registers within 5% of the period of the mean arrival | partition passes; top stream port registers 62.4 ps from their mean at SS in high mode (65 of 294), **not met** | tap-r5, top-p8 before ECO |
+| Static IR drop, 1% in the partition, 2% at the top | partition 0.83%; top 0.40% (VDD) and 0.36% (VSS) with 4 mW for each SRAM | tap-r5, top-p8 |
+| DRC, LVS | partition and top pass both | tap-r5, top-p8 |
+| Signal slew at most 320 ps | partition passes; top 401.2 ps, 210 pins over at SS, **not met** | tap-r5, top-p8 before ECO |
 
 ## Open items
 
-- The top is not signed off. Run top-p8, the first top on the partition of run tap-r5, stopped after global routing (no overflow, setup -123.7 ps in the flow's merged mode at SS) to land this work; detailed routing, the ECO stage and sign-off of it are still to run. On that global route the twelve stream leaf gates' enables read +39.6 to +93.4 ps in a timing session of the merged mode on global-route parasitics, against -159.4 ps in sign-off of run top-p7. Each class of miss that sign-off
-  found on run top-p7 has a change in this checkout that its next routed layout has to show: shift-mode hold (-297.7 ps at SS, the ECO
-  sessions now read the clock gates as sign-off does), the stream port's enable (-159.4 ps, the leaf gates and their enable nets now come
-  before the trial global route, where repair_design and setup repair see them; `m_axis_tready` stands in the middle of the stream pins),
-  SRAM input and reset path hold (-64.8 ps at FF and -35.3 ps at SS, the SRAM clock buffers and the gated branches' delay buffers now
-  come before routing, so the ECO rounds time them on extracted parasitics), clock slew at a far clk_cfg leaf (the far leaf buffers move
-  to their registers in the tree stage) and the stream port registers' skew. None of these is measured yet. Leaf clock gates were not
-  compared against an enable mux at each port register at global route.
-- In run top-p8's tree stage on placement parasitics, an AXI4-Lite read (`s_axil_araddr[5]` to `u_regs.s_axil_rdata[4]`) missed setup by
-  126.7 ps after repair, through the read multiplexer that gathers every tap's configuration registers along the north band.
-- Clocks (`make check-clocks` on run top-p7): clk_core 580.1 to 720.3 ps over both levels without the divider, clk_cfg 710.8 to 771.6 ps.
-- Flat timing (`make check-flat` on run top-p7): the same classes as sign-off's slack. The crash of its high-mode SS session came from the
-  script reading a path end after the next `find_timing_paths` had freed it; the script now reads it first and all six sessions complete.
-- The top's ECO stage routes every net again on the flow's own guides; the second pass on a routed ECO result (`high_leafclock`, `patch`)
-  is removed, its leaf work moved into the tree stage. No ECO detailed route of this checkout keeps wires, so the DRT-1231 case that
-  stopped that pass cannot arise here, and no retry for it is written.
+- The top is not signed off. Its ECO stage on run top-p8 repaired hold in every mode, but the 7,350 hold buffers (5,232 of them in shift
+  mode) did not route: the ECO route, which removes every signal wire and guides each touched net by a box over its pins, fell from
+  98,078 to 22,668 violations in three and a half passes and was stopped after 105 minutes, and a second try that kept the untouched
+  nets' wires and gave the 22,727 touched nets a global route of their own was still removing overflow after 28 passes and was stopped
+  too (runs/dms_top_route.rst). Fewer shift-mode crossings between tree depths (or lockup latches at them) and a global route of the
+  repaired database in the ECO stage are the next steps; neither is built.
+- Sign-off of run top-p8 before its ECO stage: setup -29.4 ps in high mode at SS (seam matching, `u_seam_match_1.product` to
+  `step_down`) and -31.6 ps in shift mode (`scan_in[32]`); hold -244.4 ps at SS and -148.3 ps at FF in high and low mode and -346.6 ps
+  in shift mode; signal slew 401.2 ps (210 pins); clock slew 141.5 ps at TT on the `skid_data` registers' leaf; stream port registers up
+  to 62.4 ps from their mean against 50 ps.
+- Clocks (`make check-clocks` on run top-p8): clk_core 580.7 to 733.8 ps (skew 153.1 ps) and clk_cfg 786.5 to 873.3 ps, about 100 ps
+  later than the global route's estimate (679.8 to 770.9 ps).
+- Flat timing (`make check-flat` on run top-p8): FLATY
+- The channel from the partitions up to the SRAMs is 12.144 um in run top-p8, because the partitions' lift left their top edge off the
+  row grid and the SRAMs were rounded up to the next row. Rounding them down gives 11.904 um on a trial floorplan. That change moves
+  the top's layout, so it is made after release 1.0, and no routed layout has it yet.
 - `make views` writes timing models of both levels for each mode at SS, TT and FF (integration notes, section Hand-off views). In the top's
   high and low models the AXI4-Lite ports and `irq` have no arcs, because `write_timing_model` relates arcs only to clocks defined on
-  ports and those ports run on clk_cfg, which is generated inside the block. The views of this checkout were built from the layouts of
-  runs tap-r4 and top-p7 only; the top's flow and sign-off read the partition's views of the flow's merged mode.
+  ports and those ports run on clk_cfg, which is generated inside the block. The views were built from the layouts of runs tap-r5 and
+  top-p8 (before its ECO stage). The top's flow and sign-off read the partition's views of the flow's merged mode. The extraction gives
+  the same SPEF at all three corners, since the kit has one set of extraction rules.
+- The top's second ECO pass on a routed ECO result (`high_leafclock`, `patch`) is removed, its leaf work moved into the tree stage. No ECO
+  detailed route of this checkout keeps wires, so the DRT-1231 case that stopped that pass cannot arise here, and no retry for it is
+  written.
+- `make signoff` was not run from a clean checkout for release 1.0: the top's run from synthesis to sign-off takes about five hours
+  with its ECO stage. The layouts of the release were built stage by stage from the committed scripts over two sessions (run tap-r5;
+  run top-p8 from synthesis to global route at commit 156dcad, then detailed routing and final stages at commit d0c6c66, whose flow
+  differs from 156dcad only in records).
 - Mutants: three are proved to change no output by `make prove-mutants` (the top's `remaining[0]` in the window's column select, the
   top's `rst_n` term of `dms_seam_sums`, and the partition's inverted second stage of the overflow synchronizer), each seen to fail on a
   planted change. Four partition mutants survive and are not killed: `u_gain.tag3[11]` (bit 11 of the line number, which changes the
@@ -131,7 +144,19 @@ planted fault. It takes hours and fails wherever one part fails. Misses that are
 
 writes the GDS, LEF, final netlist, SPEF at SS, TT and FF, the SDC of each mode and a Liberty model for each mode and corner of both levels
 into build/views, from the hand-off copies of the routed layouts in build/dms_tap and build/dms_top. It runs the flow only where a copy is
-missing. On the layouts of runs tap-r4 and top-p7 it took 7 min 51 s in four single-thread openroad sessions.
+missing. `make top-picture` draws the top's hand-off copy into runs/dms_top_routed.png. The integration notes list every view and what
+it rests on.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`, the landing commit of this work. **It is not signed off as a whole.** The partition `dms_tap`
+(run tap-r5) gives SIGNOFF PASS, and `signoff run signoff/dms_tap.toml --release` passes on it. The top `dms_top` is released from its
+best routed layout, run top-p8 before its ECO stage, whose sign-off is OPEN with the misses in signoff/pending, so `signoff run --release`
+was not run on the top. Its views were written by `make views` from the hand-off copies build/dms_tap (run tap-r5) and build/dms_top
+(run top-p8). The hand-off targets are `make tap-handoff`, `make top-handoff` (the top's routed layout before its ECO stage;
+`TOP_HANDOFF_SOURCE=eco` takes the ECO stage's result, whose route did not converge on run top-p8), `make views` and `make top-picture`;
+`make signoff` rebuilds and judges both levels. `make signoff` was not run
+from a clean checkout for this release (Open items).
 
 ## Test
 
