@@ -115,22 +115,8 @@ foreach key [array names ::clock_arrival::chosen clk_core,*] {
     puts "clk_core port budgets count from [lindex [split $key ,] 1]"
 }
 
-# port registers as the balancing step finds them: stream outputs and m_axis_tready
-set port_registers {}
-foreach port [get_ports m_axis_t*] {
-    if {[get_property $port direction] eq "output"} {
-        set cells [get_fanin -to $port -startpoints_only -only_cells]
-    } else {
-        set cells [get_fanout -from $port -endpoints_only -only_cells]
-    }
-    foreach cell $cells {
-        set inst [sta::sta_to_db_inst $cell]
-        if {[is_register $inst]} {
-            lappend port_registers $inst
-        }
-    }
-}
-set port_registers [lsort -unique $port_registers]
+# port registers as the balancing step finds them
+set port_registers [stream_port_registers]
 if {[llength $port_registers] < $gated_count} {
     fail "[llength $port_registers] port registers found, fewer than the $gated_count gated ones"
 }
@@ -216,6 +202,21 @@ proc cell_area {} {
     return [expr {$area / 1e6}]
 }
 
+# worst enable and register slack of one form, with its path reports, clock spread, cell count and area
+proc report_form {label tag noun enable_pins} {
+    set enable [worst_slack_at $enable_pins]
+    set data [worst_slack_at [data_pins]]
+    puts [format "%s: worst %s slack %.1f ps at %s" $label $noun {*}$enable]
+    puts [format "%s: worst port register slack %.1f ps at %s" $label {*}$data]
+    path_report $::report_dir/${tag}_tready.rpt -from [get_ports m_axis_tready] -through [timing_pin [lindex $enable 1]]
+    path_report $::report_dir/${tag}_register.rpt -to [timing_pin [lindex $data 1]]
+    set spread [clock_spread $label]
+    set cells [llength [[ord::get_db_block] getInsts]]
+    set area [cell_area]
+    report_worst_slack -max
+    return [list $enable $data $spread $cells $area]
+}
+
 # leaf gates as built
 puts "leaf gates: enable slack at each gate"
 set enable_pins {}
@@ -224,16 +225,7 @@ foreach gate $gates {
     lappend enable_pins $pin
     puts [format "  %s %.1f ps" $pin [slack_of $pin]]
 }
-set gate_enable [worst_slack_at $enable_pins]
-set gate_data [worst_slack_at [data_pins]]
-puts [format "leaf gates: worst enable slack %.1f ps at %s" {*}$gate_enable]
-puts [format "leaf gates: worst port register slack %.1f ps at %s" {*}$gate_data]
-path_report $report_dir/leaf_gates_tready.rpt -from [get_ports m_axis_tready] -through [timing_pin [lindex $gate_enable 1]]
-path_report $report_dir/leaf_gates_register.rpt -to [timing_pin [lindex $gate_data 1]]
-set gate_spread [clock_spread "leaf gates"]
-set gate_cells [llength [$block getInsts]]
-set gate_area [cell_area]
-report_worst_slack -max
+lassign [report_form "leaf gates" leaf_gates enable $enable_pins] gate_enable gate_data gate_spread gate_cells gate_area
 
 # enable muxes: each gate becomes a buffer of its clock driver's master, and each register's D takes
 # AO22(enable, data, inverted enable, held value). The register has only QN, so the held value comes from an inverter
@@ -439,16 +431,8 @@ dict for {group pins} $select_pins {
     puts [format "  u_out_packer.port_enable%d: %d registers, worst select slack %.1f ps" $group [expr {[llength $pins] / 2}] \
         [lindex [worst_slack_at $pins] 0]]
 }
-set mux_select [worst_slack_at [concat {*}[dict values $select_pins]]]
-set mux_data [worst_slack_at [data_pins]]
-puts [format "enable muxes: worst select slack %.1f ps at %s" {*}$mux_select]
-puts [format "enable muxes: worst port register slack %.1f ps at %s" {*}$mux_data]
-path_report $report_dir/enable_muxes_tready.rpt -from [get_ports m_axis_tready] -through [timing_pin [lindex $mux_select 1]]
-path_report $report_dir/enable_muxes_register.rpt -to [timing_pin [lindex $mux_data 1]]
-set mux_spread [clock_spread "enable muxes"]
-set mux_cells [llength [$block getInsts]]
-set mux_area [cell_area]
-report_worst_slack -max
+lassign [report_form "enable muxes" enable_muxes select [concat {*}[dict values $select_pins]]] \
+    mux_select mux_data mux_spread mux_cells mux_area
 
 puts "compare: figure | leaf gates | enable muxes"
 puts [format "compare: worst enable slack (gate ENA, mux select) | %.1f ps | %.1f ps" [lindex $gate_enable 0] [lindex $mux_select 0]]

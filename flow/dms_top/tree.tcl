@@ -576,10 +576,8 @@ proc balance_gated_branches {clock root window} {
     puts "$clock: $gates gates later by $buffers delay buffers"
 }
 
-# sign-off wants every port register within 50 ps of the mean clock arrival over the port registers, and the stream
-# registers on the nearest leaves of the output gate's subtree were 59 ps early (run top-p6), so each early group on
-# a leaf gets a delay buffer of its own
-proc align_port_registers {clock window} {
+# registers behind the stream's output ports and in front of m_axis_tready
+proc stream_port_registers {} {
     set registers {}
     foreach port [get_ports m_axis_t*] {
         if {[get_property $port direction] eq "output"} {
@@ -590,11 +588,18 @@ proc align_port_registers {clock window} {
         foreach cell $cells {
             set inst [sta::sta_to_db_inst $cell]
             if {[is_register $inst]} {
-                lappend registers [$inst findITerm CLK]
+                lappend registers $inst
             }
         }
     }
-    set registers [lsort -unique $registers]
+    return [lsort -unique $registers]
+}
+
+# sign-off wants every port register within 50 ps of the mean clock arrival over the port registers, and the stream
+# registers on the nearest leaves of the output gate's subtree were 59 ps early (run top-p6), so each early group on
+# a leaf gets a delay buffer of its own
+proc align_port_registers {clock window} {
+    set registers [lsort -unique [lmap inst [stream_port_registers] {$inst findITerm CLK}]]
     set target [mean [lmap pin $registers {late_arrival $pin $clock}]]
     set leaves [dict create]
     foreach pin $registers {

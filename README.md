@@ -20,7 +20,9 @@ after routing, setup +10.4 ps, hold +0.7 ps), and `signoff run signoff/dms_tap.t
 
 **The top `dms_top`, and with it the design, is not signed off.** Its best routed layout is run top-p8 (RTL 725e9f8, flow of commit
 156dcad, the partition of run tap-r5, 363.744 x 207.900 um): detailed routing ended with no violation, and `signoff run
-signoff/dms_top.toml` on it gave SIGNOFF OPEN (slack, clocks and electrical rules open, signoff/pending). That layout is from before the
+signoff/dms_top.toml` on it passed 25 checks and left slack, clocks and electrical rules open (signoff/pending). Two more checks failed
+there: crossings, on an entry that named the chain end of run top-p7 and is corrected in this checkout (`--only crossings` then passes
+on the same layout), and the record, which held run top-p7's figures and now holds run top-p8's. That layout is from before the
 ECO stage: the repair rounds added 7,350 hold buffers and reached setup +3.5 ps and hold -9.8 ps in their own timing, but the ECO route
 of the repaired database did not converge (22,668 violations in its fourth pass) and was stopped, so the hold, slew and clock misses that
 those rounds repair stand in sign-off. The stream port's enable (-159.4 ps in run top-p7) and the AXI4-Lite read (-107.6 ps in the
@@ -135,8 +137,8 @@ KLayout, SymbiYosys with z3 (for `make prove-mutants`) and Python 3 with numpy. 
 
 rebuilds both levels from this checkout to GDS, runs `signoff run` on `dms_tap` and then on `dms_top` (each in the modes high, low and
 shift), and then the project's own checks (`make checks`: four-state reset, scan shift of the final netlists, utilization and aspect, SLVT
-share, clock insertion, skew and slew, flat timing across the hierarchy, the mux-enable timing) and their self-tests, which must each fail on a
-planted fault. It takes hours and fails wherever one part fails. Misses that are known stand in signoff/pending with their figures.
+share, clock insertion, skew and slew, flat timing across the hierarchy, the mux-enable timing, the glitch-free mux's phases and the
+mutant proofs), the top's floorplan targets, and their self-tests, which must each fail on a planted fault. It takes hours and fails wherever one part fails. Misses that are known stand in signoff/pending with their figures.
 
 ## Hand-off
 
