@@ -140,3 +140,8 @@ path report. On the placed database of run top-p8, which has no leaf gates
 yet, it stopped as it must::
 
     FAIL enable_compare: no leaf clock gate u_out_packer.u_port_gate.u_icg_leaf* in .../3_place.odb
+
+After the register search moved into the tree script and both forms' reports
+into one procedure (commit 1f088bc), the same command on the same database gave
+the same figures: +17.8 ps against -56.9 ps of enable slack, and 78.9 ps against
+92.9 ps from the mean.

@@ -107,6 +107,9 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 - A probe with the frame length register one line above the lines sent let a gain step land 14 cycles after a frame start and still
   apply to that frame, and the step engine read colours after the new frame had cleared its sums. The specification does not say when a
   correction is sampled for a frame whose length register disagrees with its lines; no run covers it.
+- The floorplan check traces scan chains through at most twelve buffers between flops, which serves the placed layouts that CI checks;
+  on routed layouts, where hold repair strings longer chains of buffers into the scan links, its trace stops early, so chain lengths
+  on routed layouts come from the placement's stitching and the scan shift simulation, not from that trace.
 - The partitions' scan ports stand on the top's south edge, in the channel east of each partition, where the plan puts every scan port
   on the east edge: from the east edge, tap 0's chains crossed the die through the strips above and below the partitions (run top-p6).
   `make check-floorplan-top` holds the ports to that arrangement and the top's own chains to the east edge.
