@@ -167,27 +167,30 @@ proc clock_root {iterm} {
     return ""
 }
 
-# the SI pin that a net reaches, through buffers and inverters that repair added
+# the SI pin that a net reaches, through buffers and inverters that repair added; every branch is followed, since a
+# flop's QN can feed a hold buffer towards the next SI and a functional inverter beside it
 proc next_scan_pin {net} {
-    for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
-        set onward "NULL"
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            if {[[$iterm getMTerm] getName] eq "SI"} {
-                return $iterm
-            }
-            set master [[$iterm getInst] getMaster]
-            if {[regexp {^(BUF|INV|HB|CKINV)} [$master getName]]} {
-                foreach output [[$iterm getInst] getITerms] {
-                    if {[$output isOutputSignal]} {
-                        set onward [$output getNet]
+    set frontier [list $net]
+    for {set depth 0} {$depth < 12 && [llength $frontier] > 0} {incr depth} {
+        set onward {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                if {[[$iterm getMTerm] getName] eq "SI"} {
+                    return $iterm
+                }
+                if {[regexp {^(BUF|INV|HB|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+                    foreach output [[$iterm getInst] getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend onward [$output getNet]
+                        }
                     }
                 }
             }
         }
-        set net $onward
+        set frontier $onward
     }
     return ""
 }

@@ -107,9 +107,10 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 - A probe with the frame length register one line above the lines sent let a gain step land 14 cycles after a frame start and still
   apply to that frame, and the step engine read colours after the new frame had cleared its sums. The specification does not say when a
   correction is sampled for a frame whose length register disagrees with its lines; no run covers it.
-- The floorplan check traces scan chains through at most twelve buffers between flops, which serves the placed layouts that CI checks;
-  on routed layouts, where hold repair strings longer chains of buffers into the scan links, its trace stops early, so chain lengths
-  on routed layouts come from the placement's stitching and the scan shift simulation, not from that trace.
+- The floorplan check's scan trace followed only the last buffer or inverter on a flop's output, so on routed layouts, where a hold
+  buffer towards the next SI and a functional inverter share that output, it lost the chain after a few flops and still passed (6 to
+  174 flops a chain on run tap-r5). It now follows every branch and reads the routed partition of run tap-r5 as five chains of 857
+  flops, one of 854 and two of 765 and 764. CI runs it on the placed partition, where the old trace was right.
 - The partitions' scan ports stand on the top's south edge, in the channel east of each partition, where the plan puts every scan port
   on the east edge: from the east edge, tap 0's chains crossed the die through the strips above and below the partitions (run top-p6).
   `make check-floorplan-top` holds the ports to that arrangement and the top's own chains to the east edge.
