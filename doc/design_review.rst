@@ -163,7 +163,10 @@ configuration of this checkout.
        channels and the strip below the SRAMs, and the gaps between SRAM
        groups stay free of cells.
      - The floorplan script (``make check-floorplan-top``)
-     - CHECKFP
+     - Closed. ``make check-floorplan-top`` runs in ``make signoff`` and
+       passes on run top-p8: the gaps between SRAM groups have no rows and
+       no cells. A register planted in a gap fails it
+       (``make selftest-floorplan-top``).
    * - 12
      - Gain and offset take several register writes, and a tap whose frame
        starts between them runs a frame with mixed values.
@@ -218,7 +221,8 @@ configuration of this checkout.
        AND cells.
      - ``make check-mux`` (scripts/mux_enable_sta.tcl), at SS and FF, on the
        routed top
-     - MUXROW
+     - Closed. On run top-p8 the check passes with 288.9 ps of setup slack
+       and 58.6 ps of hold slack at SS and FF.
    * - 17
      - ``rst_n`` cleared only the read side of the ingress FIFOs. With both
        pointers at 25, a pulse of ``rst_n`` alone sets the read pointer to 0,

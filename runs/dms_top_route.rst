@@ -820,10 +820,15 @@ between tree depths, or a lockup latch at each, would need fewer buffers, and
 a global route of the repaired database in the ECO stage, with its overflow
 passes allowed to end, would give the router real guides.
 
-The own checks on the routed layout before the ECO stage (``make checks`` with
-sign-off's parasitics of that run): four-state reset, scan shift of both
-levels (43 chains, 35,519 flops), SLVT (7.4% at the top), the partition's
-clocks and utilization pass. ``make check-clocks`` fails at the top: clk_core
+The own checks on the routed layout before the ECO stage (``make checks
+check-floorplan-top`` with sign-off's parasitics of that run): four-state
+reset, scan shift of both levels (43 chains, 35,519 flops), SLVT (7.4% at the
+top), the partition's clocks and utilization, the mux enables (setup 288.9 ps,
+hold 58.6 ps), the glitch-free mux's phases (at least 0.500 ns), the three
+mutant proofs and the top's floorplan targets pass. ``make check-flat`` fails
+with the classes of sign-off's slack: setup -29.4 ps (high SS) and -14.9 ps
+(shift SS), hold -244.3 ps (SS), -148.3 ps (FF, 1,295 endpoints) and
+-346.6 ps (shift SS, 1,517 endpoints). ``make check-clocks`` fails at the top: clk_core
 580.7 to 733.8 ps (skew 153.1 ps, the latest the ``skid_data`` registers'
 leaf, which also gives the clock slew miss) and clk_cfg 786.5 to 873.3 ps,
 about 100 ps later than at global route. ``make check-util-top`` fails at

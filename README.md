@@ -56,8 +56,8 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 | clk_core insertion 600 ps through the mux, skew 100 ps over both levels | 580.7 to 733.8 ps over every register and SRAM clock pin of both levels (skew 153.1 ps), the divider at the root (232.2 ps) reported apart, **not met** | top-p8, `make check-clocks` |
 | clk_cfg insertion 715 ps | 786.5 to 873.3 ps, **not met** | top-p8, `make check-clocks` |
 | Tap clock insertion 600 ps, skew 80 ps | 583.3 to 613.3 ps over the four taps, skew 29.3 ps each (passes) | top-p8, `make check-clocks` |
-| Glitch-free mux enables timed without case analysis | MUXX | top-p8, `make check-mux` |
-| Flat timing across both levels | FLATX | top-p8, `make check-flat` |
+| Glitch-free mux enables timed without case analysis | setup 288.9 ps, hold 58.6 ps (passes) | top-p8, `make check-mux` |
+| Flat timing across both levels | setup -29.4 ps (high SS), -14.9 ps (shift SS); hold -244.3 ps (high and low SS), -148.3 ps (high and low FF, 1,295 endpoints), -346.6 ps (shift SS), -235.7 ps (shift FF, 4,461 endpoints), **not met** | top-p8 before ECO, `make check-flat` |
 | Stream port enable, leaf gates or enable muxes, whichever has more slack | leaf gates: +17.8 ps at global route against -56.9 ps for enable muxes; no miss on `m_axis_tready` in sign-off (+95.6 ps at TT) | top-p8, `make compare-enable` and sign-off |
 | Clock slew within the SDC's limit (60 ps at TT) | partition 31.2 ps; top 141.5 ps at 83 of 8,847 pins (the `skid_data` registers' leaf), **not met** | tap-r5, top-p8 before ECO |
 | Port registers within 5% of the period of the mean arrival | partition passes; top stream port registers 62.4 ps from their mean at SS in high mode (65 of 294), **not met** | tap-r5, top-p8 before ECO |
@@ -79,7 +79,9 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
   to 62.4 ps from their mean against 50 ps.
 - Clocks (`make check-clocks` on run top-p8): clk_core 580.7 to 733.8 ps (skew 153.1 ps) and clk_cfg 786.5 to 873.3 ps, about 100 ps
   later than the global route's estimate (679.8 to 770.9 ps).
-- Flat timing (`make check-flat` on run top-p8): FLATY
+- Flat timing (`make check-flat` on run top-p8): the same classes as sign-off's slack, with the partitions' netlists and parasitics in
+  place of their models. Setup -29.4 ps in high mode at SS and -14.9 ps in shift mode; hold -346.6 ps in shift mode at SS, -244.3 ps
+  in high and low mode at SS. All six sessions complete.
 - The channel from the partitions up to the SRAMs is 12.144 um in run top-p8, because the partitions' lift left their top edge off the
   row grid and the SRAMs were rounded up to the next row. Rounding them down gives 11.904 um on a trial floorplan. That change moves
   the top's layout, so it is made after release 1.0, and no routed layout has it yet.
