@@ -269,8 +269,8 @@ configuration of this checkout.
      - Open for the port skew. At global route of run top-p8 the leaf gates'
        enables had +17.8 ps and enable muxes -56.9 ps at SS in high mode
        (``make compare-enable``), so the leaf gates stay. In the top's
-       sign-off no path from ``m_axis_tready`` misses setup (+95.6 ps at TT,
-       against -159.4 ps in run top-p7), but 65 of 294 port registers are up
+       sign-off their enables have +27.0 to +77.1 ps at SS in high mode
+       (against -159.4 ps in run top-p7), but 65 of 294 port registers are up
        to 62.4 ps from their mean against 50 ps.
    * - 20
      - A partition core sized for 58% on the routed layout is at about 52.7%

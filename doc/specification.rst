@@ -1194,7 +1194,8 @@ clusters, had -56.9 ps, because the mux needs two more buffer levels to reach
 its 584 select pins along the north band (``make compare-enable``, record
 "Stream port enable: leaf gates against enable muxes" in runs/). The flow builds
 the leaf gates in its tree stage, gives each its own clock buffer and buffers
-their enable ahead of the trial global route.
+their enable ahead of the trial global route. In sign-off of run top-p8 the
+enables have +27.0 to +77.1 ps at SS in high mode.
 
 
 Port budgets

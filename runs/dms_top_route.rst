@@ -760,8 +760,8 @@ results, which the ECO stage is meant to repair:
    * - Setup, high SS
      - -159.4 ps (``m_axis_tready`` into the leaf gates)
      - -29.4 ps (19 endpoints, ``u_seam_match_1.product`` to ``step_down``);
-       the stream enable passes (+95.6 ps at TT), and so does the AXI4-Lite
-       read
+       the stream enable passes (+27.0 ps at the leaf gates), and so does the
+       AXI4-Lite read (+147.2 ps)
    * - Setup, low SS and shift SS
      - -79.4 ps and +14.3 ps
      - +107.0 ps and -31.6 ps (``scan_in[32]``, one endpoint)

@@ -25,8 +25,8 @@ there: crossings, on an entry that named the chain end of run top-p7 and is corr
 on the same layout), and the record, which held run top-p7's figures and now holds run top-p8's. That layout is from before the
 ECO stage: the repair rounds added 7,350 hold buffers and reached setup +3.5 ps and hold -9.8 ps in their own timing, but the ECO route
 of the repaired database did not converge (22,668 violations in its fourth pass) and was stopped, so the hold, slew and clock misses that
-those rounds repair stand in sign-off. The stream port's enable (-159.4 ps in run top-p7) and the AXI4-Lite read (-107.6 ps in the
-flow's merged mode) both meet setup in sign-off of run top-p8. The figures below name their runs, which are listed in runs/index.rst;
+those rounds repair stand in sign-off. The stream port's enable (-159.4 ps in run top-p7, +27.0 ps now) and the AXI4-Lite read (-107.6 ps in the
+flow's merged mode, +147.2 ps now) both meet setup at SS in high mode in sign-off of run top-p8. The figures below name their runs, which are listed in runs/index.rst;
 the text describes commit `HEAD` of this landing.
 
 RTL freeze is declared at commit 025e80b. Every later RTL change names its reason from a report, a review row or a failing test:
@@ -58,7 +58,7 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 | Tap clock insertion 600 ps, skew 80 ps | 583.3 to 613.3 ps over the four taps, skew 29.3 ps each (passes) | top-p8, `make check-clocks` |
 | Glitch-free mux enables timed without case analysis | setup 288.9 ps, hold 58.6 ps (passes) | top-p8, `make check-mux` |
 | Flat timing across both levels | setup -29.4 ps (high SS), -14.9 ps (shift SS); hold -244.3 ps (high and low SS), -148.3 ps (high and low FF, 1,295 endpoints), -346.6 ps (shift SS), -235.7 ps (shift FF, 4,461 endpoints), **not met** | top-p8 before ECO, `make check-flat` |
-| Stream port enable, leaf gates or enable muxes, whichever has more slack | leaf gates: +17.8 ps at global route against -56.9 ps for enable muxes; no miss on `m_axis_tready` in sign-off (+95.6 ps at TT) | top-p8, `make compare-enable` and sign-off |
+| Stream port enable, leaf gates or enable muxes, whichever has more slack | leaf gates: +17.8 ps at global route against -56.9 ps for enable muxes; in sign-off the ten leaf gates' enables have +27.0 to +77.1 ps at SS in high mode | top-p8, `make compare-enable` and sign-off |
 | Clock slew within the SDC's limit (60 ps at TT) | partition 31.2 ps; top 141.5 ps at 83 of 8,847 pins (the `skid_data` registers' leaf), **not met** | tap-r5, top-p8 before ECO |
 | Port registers within 5% of the period of the mean arrival | partition passes; top stream port registers 62.4 ps from their mean at SS in high mode (65 of 294), **not met** | tap-r5, top-p8 before ECO |
 | Static IR drop, 1% in the partition, 2% at the top | partition 0.83%; top 0.40% (VDD) and 0.36% (VSS) with 4 mW for each SRAM | tap-r5, top-p8 |
