@@ -173,3 +173,6 @@ from a clean checkout for this release (Open items).
 runs what CI runs: the model's self-test; sign-off's lock, design, bench, coverage and mutants checks on the RTL; the partition's flow through placement
 with its utilization, scan-shift and floorplan-target checks (one of them also on a deliberately bad setting); `signoff run --early` on the placed partition
 and on the top's synthesized netlist.
+
+`.ci/run` installs what the test needs and runs `make test`. From a clean clone with an empty HOME it passed at commit 53b8576 in
+about 23 minutes; the commits after it change only documents, records and signoff/pending up to release 1.0.
