@@ -831,8 +831,14 @@ with the classes of sign-off's slack: setup -29.4 ps (high SS) and -14.9 ps
 -346.6 ps (shift SS, 1,517 endpoints). ``make check-clocks`` fails at the top: clk_core
 580.7 to 733.8 ps (skew 153.1 ps, the latest the ``skid_data`` registers'
 leaf, which also gives the clock slew miss) and clk_cfg 786.5 to 873.3 ps,
-about 100 ps later than at global route. ``make check-util-top`` fails at
-12.144 um from the partitions to the SRAMs, because the lift of the
+about 100 ps later than at global route. The latest clk_core register and the clock slew miss share one leaf: the
+split leaf ``clknet_leaf_9_u_out_packer.skid_clk_part1`` reaches six
+``skid_data`` registers spread over 143 um of the north band (x = 173.6 to
+316.2 um) through a wire repeater that repair put on it (``wire9814``,
+BUFx16f), and both buffers stand at the west end of that span. The leaf
+split's groups have no limit on their span, and repair treats the split net
+as a signal. ``make check-util-top`` fails at 12.144 um from the partitions to
+the SRAMs, because the lift of the
 partitions left their top edge 0.264 um above a row boundary and the SRAMs
 were rounded up to the next row. Rounding them down gives 11.904 um on a trial
 run of the floorplan stage alone.

@@ -78,7 +78,8 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
   in shift mode; signal slew 401.2 ps (210 pins); clock slew 141.5 ps at TT on the `skid_data` registers' leaf; stream port registers up
   to 62.4 ps from their mean against 50 ps.
 - Clocks (`make check-clocks` on run top-p8): clk_core 580.7 to 733.8 ps (skew 153.1 ps) and clk_cfg 786.5 to 873.3 ps, about 100 ps
-  later than the global route's estimate (679.8 to 770.9 ps).
+  later than the global route's estimate (679.8 to 770.9 ps). The latest clk_core registers and the clock slew miss are six `skid_data`
+  registers spread over 143 um of the north band on one split leaf, which repair buffered as a signal net from its west end.
 - Flat timing (`make check-flat` on run top-p8): the same classes as sign-off's slack, with the partitions' netlists and parasitics in
   place of their models. Setup -29.4 ps in high mode at SS and -14.9 ps in shift mode; hold -346.6 ps in shift mode at SS, -244.3 ps
   in high and low mode at SS. All six sessions complete.
