@@ -813,7 +813,13 @@ a routed layout, so sign-off judges the routed layout before the ECO stage,
 whose figures stand in signoff/pending.
 
 Most of the buffers repair shift-mode hold on links between flops whose
-clk_scan arrivals differ. The top's chains follow the channels from bottom to
+clk_scan arrivals differ. In sign-off's tables of the routed layout at SS, the
+1,511 shift-mode hold misses have a median of -12.2 ps, and 138 are worse than
+-50 ps. The worst is one link from the clock root, the divider's scan output
+into ``u_reset_control.released`` (-346.6 ps). By module they lie in the
+output packer (587), the seam stores (631), seam matching (152) and the
+register file (103, among them ``s_axil_wdata`` into its write data
+registers, about -100 ps). The top's chains follow the channels from bottom to
 top and pass between leaves, gated branches and the clock root's flops, with
 1,510 hold misses at SS and 4,223 at FF before repair. Fewer crossings
 between tree depths, or a lockup latch at each, would need fewer buffers, and
