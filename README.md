@@ -158,7 +158,7 @@ it rests on.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`, the landing commit of this work. **It is not signed off as a whole.** The partition `dms_tap`
+Release 1.0 is the commit tagged `v1.0`. **It is not signed off as a whole.** The partition `dms_tap`
 (run tap-r5) gives SIGNOFF PASS, and `signoff run signoff/dms_tap.toml --release` passes on it. The top `dms_top` is released from its
 best routed layout, run top-p8 before its ECO stage, whose sign-off is OPEN with the misses in signoff/pending, so `signoff run --release`
 was not run on the top. Its views were written by `make views` from the hand-off copies build/dms_tap (run tap-r5) and build/dms_top
