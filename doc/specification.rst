@@ -958,8 +958,9 @@ for 12.0 um and got 12.06, 11.92 and 12.06 um, and run top-p7 asked for 11.8 um
 and got 11.92, 11.77 and 11.77 um. The strip is set to 11.88 um (44 rows) and
 holds seam matching. The partitions stand 3.51 um above the core's south edge,
 so that their north edge does not fall on a global routing cell boundary, and
-the SRAMs are placed on the first row at least 11.88 um above them. That row is
-12.144 um above the partitions in run top-p8, over the limit.
+the SRAMs are placed on the row at or below 11.88 um above them (11.904 um on a
+trial floorplan). Run top-p8 rounded that row up and has 12.144 um, over the
+limit.
 
 Above each partition its four SRAMs (16.72 x 42 um, pins on the west edge on
 M4) form two facing pairs. The west SRAM of each pair is mirrored so that both

@@ -69,7 +69,8 @@ for {set k 0} {$k < 4} {incr k} {
 
 # four srams over each partition as two facing pairs
 # the left sram of a pair is mirrored, so that both pin edges face the capture channel between them
-set sram_bottom [expr {ceil(($tap_top + $::sram_gap) / $row_height - 1e-6) * $row_height}]
+# the srams go down to the row grid, since rounding up put them 12.144 um over the lifted partitions (run top-p8)
+set sram_bottom [expr {floor(($tap_top + $::sram_gap) / $row_height + 1e-6) * $row_height}]
 set sram_top [expr {$sram_bottom + $sram_height}]
 set pair_width [expr {2 * $sram_width + $::capture_channel}]
 set group_width [expr {2 * $pair_width}]

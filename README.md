@@ -85,7 +85,8 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
   in high and low mode at SS. All six sessions complete.
 - The channel from the partitions up to the SRAMs is 12.144 um in run top-p8, because the partitions' lift left their top edge off the
   row grid and the SRAMs were rounded up to the next row. Rounding them down gives 11.904 um on a trial floorplan. That change moves
-  the top's layout, so it is made after release 1.0, and no routed layout has it yet.
+  the top's layout, so it is made after release 1.0, and no routed layout has it yet: from the commit after the tag on, `make` builds
+  the top with it, while the tag `v1.0` rebuilds the released layout of run top-p8.
 - `make views` writes timing models of both levels for each mode at SS, TT and FF (integration notes, section Hand-off views). In the top's
   high and low models the AXI4-Lite ports and `irq` have no arcs, because `write_timing_model` relates arcs only to clocks defined on
   ports and those ports run on clk_cfg, which is generated inside the block. The views were built from the layouts of runs tap-r5 and
