@@ -108,7 +108,7 @@ puts "[$buffer getName] on [$leaf getName]"
 
 # leaves that the tree builder left long or shared with a branch
 move_branch_sinks
-split_wide_leaves 60.0 20.0
+split_wide_leaves 40.0
 
 # subtrees below clock gates route at the default rule: the output packer's 32 gated subtrees overlap along one
 # stretch of the north band, and with double spacing one row of it needed 214 tracks for 24 (run top-p6)

@@ -206,6 +206,31 @@ proc pad_clock {loads location probe clock shift name} {
         if {$count > 60} {
             utl::error FLW 916 "$name: 60 delay buffers do not add $shift ps"
         }
+        # the delay cell on a heavily loaded net can add far more than asked: the clk_cfg root's buffer added 120.5
+        # ps for 44.1 asked, and clk_cfg reached its registers at 825.8 ps against 728.3 aimed (run top-p8). A single
+        # buffer that overshoots by half again becomes the drive cell, and where that still leaves the loads further
+        # from their target than none, it is taken out again
+        if {$count == 1 && $later > 1.5 * $shift} {
+            $buffer swapMaster [[ord::get_db] findMaster $::clock_drive_cell]
+            estimate_parasitics -placement
+            set later [expr {[late_arrival $probe $clock] - $start}]
+            puts [format "%s: the delay buffer becomes %s, %.1f ps later (asked %.1f)" $name $::clock_drive_cell $later $shift]
+        }
+        if {$count == 1 && $later > 2 * $shift} {
+            set input [[$buffer findITerm A] getNet]
+            set output [[$buffer findITerm Y] getNet]
+            foreach iterm [$output getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm disconnect
+                    $iterm connect $input
+                }
+            }
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output
+            estimate_parasitics -placement
+            puts [format "%s: one delay buffer adds %.1f ps for %.1f asked and is removed" $name $later $shift]
+            return
+        }
     }
     puts [format "%s: %d delay buffers, %.1f ps later (asked %.1f)" $name $count $later $shift]
 }
@@ -231,12 +256,39 @@ proc merge_root_copies {name} {
     }
 }
 
-# a leaf of the tree builder's that gathers registers far apart gets a copy of its buffer for each group of
-# registers more than a cluster apart, on the same parent net, so that no register waits behind a long leaf wire
-# (in run top-p4 one leaf of the output registers spanned 216 um with 24 loads, and its slew was 180 ps at SS); leaves
-# are named clknet_leaf_N, or clknet_..._leaf_ below a root of their own, which run top-p7 missed (a clk_cfg leaf
-# over 100 um, 111 ps of clock slew at TT)
-proc split_wide_leaves {span gap} {
+# load places {x y iterm} in groups whose box has a half perimeter of at most span (dbu), each cut along the longer side
+# of its box at the widest gap between neighbouring loads
+proc cluster_places {places span} {
+    set xs [lmap place $places {lindex $place 0}]
+    set ys [lmap place $places {lindex $place 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $places] < 2 || $width + $height <= $span} {
+        return [list $places]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $places]
+    set cut 1
+    set widest -1
+    for {set index 1} {$index < [llength $sorted]} {incr index} {
+        set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set cut $index
+        }
+    }
+    return [concat [cluster_places [lrange $sorted 0 [expr {$cut - 1}]] $span] \
+        [cluster_places [lrange $sorted $cut end] $span]]
+}
+
+# a leaf of the tree builder's that gathers registers far apart gets a copy of its buffer for each cluster of
+# registers, on the same parent net, so that no register waits behind a long leaf wire (in run top-p4 one leaf of the
+# output registers spanned 216 um with 24 loads, and its slew was 180 ps at SS). Leaves are named clknet_leaf_N, or
+# clknet_..._leaf_ below a root of their own, which run top-p7 missed (a clk_cfg leaf over 100 um, 111 ps of clock
+# slew at TT). Loads are clustered by location, each cluster's box at most span um in half perimeter: cut only at gaps
+# along x, one group of six skid registers ran over 143 um of the north band on one buffer and read 141.5 ps of clock
+# slew at TT (run top-p8)
+proc split_wide_leaves {span} {
     set block [ord::get_db_block]
     set split 0
     foreach net [$block getNets] {
@@ -250,29 +302,17 @@ proc split_wide_leaves {span gap} {
                 lappend places [list $x $y $iterm]
             }
         }
-        set xs [lmap place $places {lindex $place 0}]
-        set ys [lmap place $places {lindex $place 1}]
-        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        if {$width < $span * 1000} continue
-        set groups {}
-        set group {}
-        set last ""
-        foreach place [lsort -integer -index 0 $places] {
-            if {$last ne "" && [lindex $place 0] - $last > $gap * 1000} {
-                lappend groups $group
-                set group {}
-            }
-            lappend group $place
-            set last [lindex $place 0]
-        }
-        lappend groups $group
+        if {[llength $places] < 2} continue
+        set groups [cluster_places $places [expr {round($span * 1000)}]]
         if {[llength $groups] < 2} continue
         set buffer [$driver getInst]
         lassign [$buffer getLocation] driver_x driver_y
         set input [[$buffer findITerm A] getNet]
         set master [$buffer getMaster]
         set nearest [lindex [lsort -integer -index 1 [lmap group $groups {
-            list $group [expr {abs([lindex $group 0 0] - $driver_x)}]
+            set gx [expr {[tcl::mathop::+ {*}[lmap place $group {lindex $place 0}]] / [llength $group]}]
+            set gy [expr {[tcl::mathop::+ {*}[lmap place $group {lindex $place 1}]] / [llength $group]}]
+            list $group [expr {abs($gx - $driver_x) + abs($gy - $driver_y)}]
         }]] 0 0]
         set index 0
         foreach group $groups {
@@ -297,8 +337,11 @@ proc split_wide_leaves {span gap} {
             }
             incr index
         }
-        puts [format "split %s (%d loads over %.0f um) into %d leaves" [$net getName] [llength $places] \
-            [expr {$width / 1000.0}] [llength $groups]]
+        set xs [lmap place $places {lindex $place 0}]
+        set ys [lmap place $places {lindex $place 1}]
+        puts [format "split %s (%d loads over %.0f x %.0f um) into %d leaves" [$net getName] [llength $places] \
+            [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / 1000.0}] \
+            [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}] [llength $groups]]
         incr split
     }
     global_connect
