@@ -3,8 +3,8 @@ source $::env(FLOW_LIB_DIR)/report.tcl
 source $::env(FLOW_LIB_DIR)/floorplan.tcl
 source [file join [file dirname [info script]] tree.tcl]
 
-# a step is a mode and a kind of edit (high_setup, shift_hold, high_sshold) or a plain stage (legalize, guide, route,
-# mend)
+# a step is a mode and a kind of edit (high_setup, shift_hold, high_sshold) or a plain stage (legalize, guide or keep,
+# route, mend)
 set step $::env(ECO_STEP)
 lassign [split $step _] mode kind
 
@@ -192,6 +192,27 @@ switch $step {
         puts "guide: $crossing touched nets reach into a partition or an SRAM and get a global route of their own"
         set_thread_count 4
         route_added_nets $crossing
+        pin_access
+    }
+    keep {
+        # for a small repair on a routed layout: the untouched nets keep their wires, and each touched net (the box
+        # over its pins that unroute_touched_nets gives) gets a global route of its own. On the 22,727 touched nets of
+        # the ECO stage of run top-p8 that global route did not clear its overflow, which is why guide removes every
+        # wire; after the global-route stage's hold repair, the rounds on the routed layout touch far fewer nets
+        set touched 0
+        foreach net [[ord::get_db_block] getNets] {
+            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            if {[box_guided $net]} {
+                foreach guide [$net getGuides] {
+                    odb::dbGuide_destroy $guide
+                }
+                grt::add_net_to_route $net
+                incr touched
+            }
+        }
+        puts "keep: $touched touched nets get a global route of their own, the others keep their wires"
+        set_thread_count 4
+        route_added_nets $touched
         pin_access
     }
     route {

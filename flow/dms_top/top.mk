@@ -61,12 +61,39 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
 top-cts: $(TOP_RESULTS)/4_cts.odb
 
 $(TOP_STAMPS)/grt: $(TOP_RESULTS)/4_cts.odb FORCE
-	$(call content_stamp,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc flow/dms_top/balance.tcl flow/dms_top/routed.tcl $(TOP_SCRIPTS) flow/dms_top/config.mk constraints/dms_top.sdc $(TOP_LIBS))
+	$(call content_stamp,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc flow/dms_top/balance.tcl flow/dms_top/routed.tcl flow/dms_top/grt_repair.tcl flow/lib/eco.tcl $(TOP_SCRIPTS) flow/dms_top/config.mk constraints/dms_top.sdc constraints/dms_top_functional.sdc $(TOP_LIBS))
 
 # the constraints that global routing writes define clk_cfg ahead of its master clk_core, which the tree creates,
 # and read back they stop at STA-0378; the later stages read the project's own with the tree built instead
+# the flow's global route is kept as 5_1_grt_flow.odb, and repair steps on the globally routed design write the
+# 5_1_grt.odb that detailed routing reads: the ECO stage of run top-p8 added 7,350 hold buffers to the routed layout
+# and its ECO route did not converge, so hold is repaired here, ahead of detailed routing, one mode a session
+# (flow/dms_top/grt_repair.tcl), on placement parasitics after the first step: design on the flow's global route, then
+# hold in high and shift mode at FF and SS together, setup at SS, and hold at SS alone for the clk_core to clk_cfg paths
+# that the two-corner session leaves. A global route of the whole design ends the stage. Low mode shares every clock
+# path behind the root mux with high mode, so its hold is left to sign-off
+TOP_GRT_STEPS ?= high_design_gr high_hold_pl shift_hold_pl high_setup_pl high_sshold_pl high_route
+TOP_GRT_HOLD_MARGIN ?= 10
+# the last global route may end with overflow in the channels between the partitions, for detailed routing to clear
+TOP_GRT_ALLOW_CONGESTION ?= 1
+TOP_GRT_LOGS = $(TOP_WORK)/logs/asap7/dms_top/base/grt_repair
+
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt
 	$(TOP_LATE_ORFS) do-5_1_grt
+	mv $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_flow.odb
+	mkdir -p $(TOP_GRT_LOGS)
+	in=$(TOP_RESULTS)/5_1_grt_flow.odb; \
+	round=0; \
+	for step in $(TOP_GRT_STEPS); do \
+		round=$$((round + 1)); \
+		out=$(TOP_RESULTS)/5_1_grt_$${round}_$$step.odb; \
+		GRT_STEP=$$step GRT_IN=$$in GRT_OUT=$$out GRT_SDC=$(CURDIR)/constraints/dms_top.sdc \
+			GRT_HOLD_MARGIN=$(TOP_GRT_HOLD_MARGIN) GRT_ALLOW_CONGESTION=$(TOP_GRT_ALLOW_CONGESTION) TAP_VIEWS=$(TOP_VIEWS) NUM_CORES=4 FLOW_LIB_DIR=$(CURDIR)/flow/lib \
+			openroad -no_init -no_splash -exit flow/dms_top/grt_repair.tcl > $(TOP_GRT_LOGS)/$${round}_$$step.log 2>&1 || exit 1; \
+		grep -E '^(worst slack|tns|.* cells added)' $(TOP_GRT_LOGS)/$${round}_$$step.log | sed "s/^/$$step: /"; \
+		in=$$out; \
+	done; \
+	cp $$in $(TOP_RESULTS)/5_1_grt.odb
 	printf 'set ::clock_tree_built 1\nsource %s\n' $(CURDIR)/constraints/dms_top.sdc > $(TOP_RESULTS)/5_1_grt.sdc
 
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
