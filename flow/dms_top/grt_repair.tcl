@@ -2,11 +2,11 @@
 # database. The ECO stage of run top-p8 repaired hold on the routed layout with 7,350 buffers, whose ECO route did not
 # converge; here the buffers go in while the design is only globally routed, a global route of the whole design ends
 # the stage, and detailed routing then routes the new cells with the rest.
-# A step is a mode, a kind (design, setup and sshold at SS, hold at FF and SS together, route) and the parasitics that repair
-# reads: pl, estimated from placement, or gr, from the global route. Only the first step after a global route has a
-# route for every net: in the next, repair on global-route parasitics found routes missing for the previous step's
-# nets at every trial and inserted 242 buffers in 800 iterations against 6,909 hold misses (trial on run top-p8), so
-# steps after the first read placement parasitics
+# A step is a mode, a kind (design, setup and sshold at SS, hold at FF and SS together, route) and the parasitics
+# that repair reads: pl, estimated from placement, or gr, from the global route. Only the first step after a global
+# route has a route for every net: in the next, repair on global-route parasitics found routes missing for the
+# previous step's nets at every trial and inserted 242 buffers in 800 iterations against 6,909 hold misses (trial on
+# run top-p8), so steps after the first read placement parasitics
 source $::env(FLOW_LIB_DIR)/eco.tcl
 source $::env(FLOW_LIB_DIR)/report.tcl
 source $::env(FLOW_LIB_DIR)/floorplan.tcl
@@ -114,15 +114,8 @@ switch $kind {
         # the new cells' nets have no global route yet: the whole design is routed again as the flow routes it, with
         # its antenna repair (global routing in incremental mode stopped in repair_timing with GRT-0183, heap
         # underflow in maze routing, on a signal net)
-        # the channels between the partitions hold the seam stores with their hold buffers (741 of them between
-        # taps 1 and 2, beside 426 registers, in run top-p9), and there the global route kept over 2,000 overflowed
-        # cells after 20 passes and then released the clock nets' spacing rule and started over (run top-p9). A region
-        # adjustment of 0 over the channels multiplied the layers' resources forty times in the router's own table and
-        # left the overflow as it was. GRT_ALLOW_CONGESTION=1 ends the global route after its passes with the overflow
-        # that remains, for detailed routing to clear
         pin_access
-        set allow [expr {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
-        global_route -congestion_iterations 20 -congestion_report_iter_step 5 -verbose {*}$allow \
+        global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
             -congestion_report_file [file rootname $::env(GRT_OUT)]_congestion.rpt
         repair_antennas -iterations 5
         check_placement -verbose

@@ -61,21 +61,23 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
 top-cts: $(TOP_RESULTS)/4_cts.odb
 
 $(TOP_STAMPS)/grt: $(TOP_RESULTS)/4_cts.odb FORCE
-	$(call content_stamp,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc flow/dms_top/balance.tcl flow/dms_top/routed.tcl flow/dms_top/grt_repair.tcl flow/lib/eco.tcl $(TOP_SCRIPTS) flow/dms_top/config.mk constraints/dms_top.sdc constraints/dms_top_functional.sdc $(TOP_LIBS))
+	@mkdir -p $(TOP_STAMPS); echo '$(TOP_GRT_STEPS) margin $(TOP_GRT_HOLD_MARGIN)' > $(TOP_STAMPS)/grt_settings
+	$(call content_stamp,$(TOP_STAMPS)/grt_settings $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc flow/dms_top/balance.tcl flow/dms_top/routed.tcl flow/dms_top/grt_repair.tcl flow/lib/eco.tcl $(TOP_SCRIPTS) flow/dms_top/config.mk constraints/dms_top.sdc constraints/dms_top_functional.sdc $(TOP_LIBS))
 
 # the constraints that global routing writes define clk_cfg ahead of its master clk_core, which the tree creates,
 # and read back they stop at STA-0378; the later stages read the project's own with the tree built instead
-# the flow's global route is kept as 5_1_grt_flow.odb, and repair steps on the globally routed design write the
+# the flow's global route is kept as 5_1_grt_flow.odb, and repair steps on the globally routed design may write the
 # 5_1_grt.odb that detailed routing reads: the ECO stage of run top-p8 added 7,350 hold buffers to the routed layout
-# and its ECO route did not converge, so hold is repaired here, ahead of detailed routing, one mode a session
+# and its ECO route did not converge, so TOP_GRT_HOLD_STEPS repairs hold ahead of detailed routing, one mode a session
 # (flow/dms_top/grt_repair.tcl), on placement parasitics after the first step: design on the flow's global route, then
 # hold in high and shift mode at FF and SS together, setup at SS, and hold at SS alone for the clk_core to clk_cfg paths
-# that the two-corner session leaves. A global route of the whole design ends the stage. Low mode shares every clock
-# path behind the root mux with high mode, so its hold is left to sign-off
-TOP_GRT_STEPS ?= high_design_gr high_hold_pl shift_hold_pl high_setup_pl high_sshold_pl high_route
+# that the two-corner session leaves; a global route of the whole design ends them. Low mode shares every clock path
+# behind the root mux with high mode, so its hold is left to sign-off. In run top-p9 that last global route did not
+# converge in the channels between the partitions (runs/dms_top_route.rst), so the steps are not run unless asked for
+# (make top-grt TOP_GRT_STEPS='$(TOP_GRT_HOLD_STEPS)'), and detailed routing reads the flow's own global route
+TOP_GRT_HOLD_STEPS = high_design_gr high_hold_pl shift_hold_pl high_setup_pl high_sshold_pl high_route
+TOP_GRT_STEPS ?=
 TOP_GRT_HOLD_MARGIN ?= 10
-# the last global route may end with overflow in the channels between the partitions, for detailed routing to clear
-TOP_GRT_ALLOW_CONGESTION ?= 1
 TOP_GRT_LOGS = $(TOP_WORK)/logs/asap7/dms_top/base/grt_repair
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt
@@ -88,7 +90,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt
 		round=$$((round + 1)); \
 		out=$(TOP_RESULTS)/5_1_grt_$${round}_$$step.odb; \
 		GRT_STEP=$$step GRT_IN=$$in GRT_OUT=$$out GRT_SDC=$(CURDIR)/constraints/dms_top.sdc \
-			GRT_HOLD_MARGIN=$(TOP_GRT_HOLD_MARGIN) GRT_ALLOW_CONGESTION=$(TOP_GRT_ALLOW_CONGESTION) TAP_VIEWS=$(TOP_VIEWS) NUM_CORES=4 FLOW_LIB_DIR=$(CURDIR)/flow/lib \
+			GRT_HOLD_MARGIN=$(TOP_GRT_HOLD_MARGIN) TAP_VIEWS=$(TOP_VIEWS) NUM_CORES=4 FLOW_LIB_DIR=$(CURDIR)/flow/lib \
 			openroad -no_init -no_splash -exit flow/dms_top/grt_repair.tcl > $(TOP_GRT_LOGS)/$${round}_$$step.log 2>&1 || exit 1; \
 		grep -E '^(worst slack|tns|.* cells added)' $(TOP_GRT_LOGS)/$${round}_$$step.log | sed "s/^/$$step: /"; \
 		in=$$out; \

@@ -177,6 +177,18 @@ proc pin_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# the loads of a cell's output net move to another net, and the cell and its output net go
+proc bypass_cell {inst output target} {
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $target
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
 # a chain of delay buffers in front of some loads of one net, placed at a location in um, grown until the probe pin
 # is later by the shift less half a buffer's delay; each timing update is slow, so the chain grows in batches
 proc pad_clock {loads location probe clock shift name} {
@@ -189,7 +201,7 @@ proc pad_clock {loads location probe clock shift name} {
         for {set index 0} {$index < $batch} {incr index} {
             set net [[lindex $loads 0] getNet]
             insert_buffer -buffer_cell $::clock_delay_cell -net [$net getName] \
-                -load_pins [get_pins [lmap iterm $loads {pin_name $iterm}]] -location $location \
+                -load_pins [lmap iterm $loads {sta_pin $iterm}] -location $location \
                 -buffer_name ${name}_delay -net_name ${name}_delay
             foreach iterm [[[lindex $loads 0] getNet] getITerms] {
                 if {[$iterm isOutputSignal]} {
@@ -217,16 +229,7 @@ proc pad_clock {loads location probe clock shift name} {
             puts [format "%s: the delay buffer becomes %s, %.1f ps later (asked %.1f)" $name $::clock_drive_cell $later $shift]
         }
         if {$count == 1 && $later > 2 * $shift} {
-            set input [[$buffer findITerm A] getNet]
-            set output [[$buffer findITerm Y] getNet]
-            foreach iterm [$output getITerms] {
-                if {[$iterm isInputSignal]} {
-                    $iterm disconnect
-                    $iterm connect $input
-                }
-            }
-            odb::dbInst_destroy $buffer
-            odb::dbNet_destroy $output
+            bypass_cell $buffer [[$buffer findITerm Y] getNet] [[$buffer findITerm A] getNet]
             estimate_parasitics -placement
             puts [format "%s: one delay buffer adds %.1f ps for %.1f asked and is removed" $name $later $shift]
             return
@@ -475,14 +478,7 @@ proc gate_at_leaves {name master} {
             }
         }
     }
-    foreach iterm [$gated getITerms] {
-        if {[$iterm isInputSignal]} {
-            $iterm disconnect
-            $iterm connect $clock_net
-        }
-    }
-    odb::dbInst_destroy $gate
-    odb::dbNet_destroy $gated
+    bypass_cell $gate $gated $clock_net
     set cell [[ord::get_db] findMaster $master]
     set index 0
     foreach buffer $leaves {
@@ -656,7 +652,7 @@ proc align_port_registers {clock window} {
         set ys [lmap pin $pins {lindex [[$pin getInst] getLocation] 1}]
         set location [list [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] \
             [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
-        insert_buffer -buffer_cell $::clock_delay_cell -net $leaf -load_pins [get_pins [lmap pin $pins {pin_name $pin}]] \
+        insert_buffer -buffer_cell $::clock_delay_cell -net $leaf -load_pins [lmap pin $pins {sta_pin $pin}] \
             -location $location -buffer_name ${leaf}_port -net_name ${leaf}_port
         incr moved [llength $pins]
     }
