@@ -133,7 +133,11 @@ configuration of this checkout.
        top's sign-off, before the ECO stage, misses shift-mode hold by
        346.6 ps at SS (1,510 endpoints). The partition's shift-mode hold
        passes (run tap-r5), and the scan shift simulation passes through all
-       43 chains of both levels of run top-p8.
+       43 chains of both levels of run top-p8. Run top-p9 repaired shift-mode
+       hold on the globally routed design instead (5,118 cells, +10.0 ps at
+       FF and SS in the repair's own timing), but the global route of the
+       repaired design did not converge, so no routed layout has that
+       repair.
    * - 9
      - In shift mode the glitch-free mux's synchronizer flops sit ahead of the
        root scan mux, so they have no clock, fail the constraint check and are

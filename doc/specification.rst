@@ -1257,7 +1257,11 @@ partitions sit lower. The flow adds no lockup latches. Every link between flops
 of different depth is repaired for hold in shift mode, which sign-off times like
 every other mode. The ECO stage of run top-p8 repaired 4,631 such endpoints
 with 5,232 buffers, but that repair did not route, and its routed layout before
-the ECO stage misses shift-mode hold by 346.6 ps at SS (1,510 endpoints).
+the ECO stage misses shift-mode hold by 346.6 ps at SS (1,510 endpoints). Run
+top-p9 repaired them on the globally routed design with 5,118 cells, and the
+global route of the repaired design did not converge in the channels between
+the partitions, where the seam stores' chains pass between leaves that arrive
+20 to 30 ps apart at FF.
 
 
 Verification

@@ -848,3 +848,135 @@ the SRAMs, because the lift of the
 partitions left their top edge 0.264 um above a row boundary and the SRAMs
 were rounded up to the next row. Rounding them down gives 11.904 um on a trial
 run of the floorplan stage alone.
+
+Run top-p9: hold repair ahead of detailed routing
+--------------------------------------------------
+
+Run top-p9 rebuilds the top from its floorplan with the RTL of commit 725e9f8
+and the partition of run tap-r5: the SRAM rows rounded down onto the row grid
+(commit dcd6517), leaves clustered by location (commit 9a0b16c) and hold
+repaired on the globally routed design before detailed routing (commit
+ed14976), all on 4 threads but the detailed route.
+
+Placement gave 35,061 cells at 73.8% of the core (partitions and SRAMs
+counted). The tree stage split 52 leaves, each cluster's box at most 40 um in
+half perimeter, among them the skid registers' leaves of 44 to 68 um and a
+clk_cfg leaf over 147 x 77 um. The root delay buffer of clk_cfg added 123.2 ps
+for 62.7 asked and became the drive cell (72.8 ps). On placement parasitics at
+SS the balancing step then read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Balancing step
+     - Run top-p8
+     - Run top-p9
+   * - clk_core top registers
+     - 574.8 to 724.0 ps (mean 638.5)
+     - 590.5 to 719.6 ps (mean 664.2)
+   * - clk_cfg registers
+     - 802.5 to 922.2 ps (mean 825.8)
+     - 747.0 to 849.4 ps (mean 765.4)
+   * - worst clock pin slew at global route (SS)
+     - 164.4 ps (``u_out_packer.skid_data[282]``)
+     - 91.5 ps (the divider)
+
+The flow's global route (37.9 minutes) ended with no overflow. The repair
+steps of flow/dms_top/grt_repair.tcl followed, each a session of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Before
+     - After
+   * - design, SS, global-route parasitics
+     - setup -33.5 ps, hold -182.7 ps
+     - 5 buffers
+   * - hold in high mode, FF and SS, placement parasitics
+     - hold -372.3 ps, 2,216 endpoints
+     - 2,750 cells; stopped at -242.6 ps on clk_core to clk_cfg paths
+       (RSZ-0064)
+   * - hold in shift mode, FF and SS
+     - hold -362.6 ps, 4,778 endpoints
+     - 5,118 cells, hold +10.0 ps
+   * - setup in high mode, SS
+     - setup -283.9 ps
+     - +12.4 ps (13 resized, 6 buffers removed, 2 added)
+   * - hold in high mode, SS alone
+     - hold +6.6 ps (the -242.6 ps of the two-corner session was the slow
+       corner's divider latency read at FF)
+     - 2 cells, hold +15.0 ps
+
+That took the top to 45,256 cells (75.9% of the core). Three trials on the
+global route of run top-p8 chose this order:
+
+- Hold repair on global-route parasitics in a session of FF alone added 2,562
+  cells and reached +15.0 ps; a global route of the whole design then read
+  setup -113.4 ps at SS, so hold is repaired with both corners loaded.
+- In a second session on global-route parasitics, repair found the previous
+  step's nets without routes at every trial (GRT-0304, EST-0026) and inserted
+  242 buffers in 800 iterations against 6,909 hold misses, so the steps after
+  the first read placement parasitics.
+- Global routing in incremental mode stopped inside repair_timing with
+  GRT-0183 (heap underflow in maze routing) on ``u_seam_match_2.right_data[9]``.
+
+The global route of the whole design after the steps did not converge. With
+the flow's layer adjustment of 0.25 it read 4,238, 2,731, 3,563 and 2,211
+overflowed cells after 5, 10, 15 and 20 passes and more than the report's
+20,000 after 25, then after 30 passes released one clock net's spacing rule
+(GRT-0273) and started over, and was stopped. The overflow lies at x = 160
+to 200 um and y = 50 to 80 um, in the channel between taps 1 and 2 and the
+partitions' edge cells beside it, and in the channel between taps 2 and 3:
+the channel between taps 1 and 2 holds 426 seam store registers, and 741 of
+the new delay cells (HB4xp67) stand among them, 369 from high mode and 372
+from shift mode. A timing session at FF on the flow's global route showed
+why: the seam store's gated branches reach their registers at 421 to 434 ps
+and its plain leaves at 427 to 453 ps, so short paths from a gated branch to a
+plain leaf miss hold. Two more tries of the last step did not
+help, and neither is kept. A region adjustment of 0 over the three channels
+multiplied each layer's resources forty times in the router's own table and
+left the overflow at 4,599 and 2,916 cells after 5 and 10 passes. Releasing
+the clock nets' spacing rules (34 nets) ahead of a route allowed to end in
+congestion gave 2,171 overflowed cells after 20 passes, and then::
+
+    Total          4156231       1493321           35.93%            33 / 30 / 64614
+    [INFO GRT-0018] Total wirelength: 991853 um
+    [WARNING GRT-0115] Global routing finished with congestion.
+    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+so no global route of the repaired design exists, and run top-p9 was not
+routed. The cause to remove is the seam stores' skew between their own
+leaves.
+
+A trial on the same placement (run top-p9b) added one more step to the
+balancing: each leaf whose seam store registers came more than 20 ps before
+the module's upper decile on placement parasitics at SS got delay buffers in
+front of them. It padded 36 of about 200 leaves (against 202 on the tree
+stage's database before the gated branches were delayed), and changed
+nothing that mattered at global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seam store between taps 1 and 2, FF, flow's global route
+     - Run top-p9
+     - Trial top-p9b
+   * - gated branches (shift, low, tag, in)
+     - 421 to 434 ps
+     - 414 to 428 ps
+   * - plain and padded leaves
+     - 427 to 453 ps
+     - 429 to 447 ps
+   * - hold repair, high mode (FF and SS)
+     - 2,750 cells
+     - 2,712 cells
+   * - hold repair, shift mode (FF and SS)
+     - 5,118 cells
+     - 5,127 cells
+
+The balancing step reads the seam stores as balanced within 20 ps at SS on
+placement parasitics, while the global route's parasitics put the gated
+branches 20 to 30 ps ahead of the plain leaves at FF, so its estimate of the
+gated subtrees' wires is the part to replace: the step would have to balance
+on a global route. The leaf padding is not kept.

@@ -319,12 +319,23 @@ global and detailed routing on.
      - 22,668 (stopped)
      - 56,327
      - 44,682
+   * - top-p9
+     - 725e9f8 (flow of commit ed14976)
+     - dms_top
+     - global-route repair steps (7,875 cells added); the global route of the whole design after them did not converge (2,171 overflowed cells after 20 passes in the seam store channels) and was stopped; not routed
+     - +12.4 ps (high SS, placement parasitics, the steps' own timing)
+     - 0
+     - +15.0 ps (high SS), +10.0 ps (shift, FF and SS), the steps' own timing
+     - 2,171 (stopped)
+     - n/a
+     - 56,481
+     - 45,256
 
 Records: the partition's size against its FIFO depth (synthesis_counts.rst),
 the placement of the partition (dms_tap_placement.rst) and of the top
 (dms_top_placement.rst), the partition's clock tree, routing and first sign-off
 (dms_tap_route.rst), the top's clock tree and global routing
 (dms_top_clock.rst), the top's floorplan, tree and routing fixes of runs
-top-p4 to top-p8 (dms_top_route.rst), the stream port's leaf gates against
+top-p4 to top-p9 (dms_top_route.rst), the stream port's leaf gates against
 enable muxes on run top-p8 (dms_top_enable_compare.rst), and the testbench
 runs that found the tap-reset faults (bench_tap_reset.rst).

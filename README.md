@@ -26,8 +26,16 @@ on the same layout), and the record, which held run top-p7's figures and now hol
 ECO stage: the repair rounds added 7,350 hold buffers and reached setup +3.5 ps and hold -9.8 ps in their own timing, but the ECO route
 of the repaired database did not converge (22,668 violations in its fourth pass) and was stopped, so the hold, slew and clock misses that
 those rounds repair stand in sign-off. The stream port's enable (-159.4 ps in run top-p7, +27.0 ps now) and the AXI4-Lite read (-107.6 ps in the
-flow's merged mode, +147.2 ps now) both meet setup at SS in high mode in sign-off of run top-p8. The figures below name their runs, which are listed in runs/index.rst;
-the text describes commit `HEAD` of this landing.
+flow's merged mode, +147.2 ps now) both meet setup at SS in high mode in sign-off of run top-p8.
+
+Run top-p9 rebuilt the top from its floorplan (flow of commits dcd6517 to ed14976) with the SRAM rows rounded down, the tree's leaves
+clustered by location, and hold repaired on the globally routed design ahead of detailed routing instead of on the routed layout. Its
+repair steps added 7,875 cells and reached hold +10.0 ps in shift mode and +15.0 ps in high mode at SS in their own timing, but the global
+route of the repaired design did not converge: the overflow lies in the channels between the partitions, where the seam stores stand
+and where 741 of the new delay cells went beside 426 seam store registers between taps 1 and 2. Run top-p9 therefore has no routed
+layout, and run top-p8 stays the top's best routed layout (runs/dms_top_route.rst, section Run top-p9). A trial that padded the seam stores' early leaves on placement
+parasitics (run top-p9b) changed the repair by under 1% and is not kept. The figures
+below name their runs, which are listed in runs/index.rst; the text describes commit `HEAD` of this landing.
 
 RTL freeze is declared at commit 025e80b. Every later RTL change names its reason from a report, a review row or a failing test:
 
@@ -48,7 +56,7 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 | Partition die at most 9,500 um2 | 9,494.5 um2 (79.92 x 118.80 um) | sign-off goals, tap-r5 |
 | Top die at most 76,000 um2 | 75,622.4 um2 (363.744 x 207.900 um) | sign-off goals, top-p8 |
 | Partition utilization 58% after routing, aspect 1:1.5 | 58.4% (52.5% placed, against 52.6 +- 3); 1:1.500 | tap-r5, `make check-util-tap` |
-| Top aspect about 1.75:1, channels at most 12 um | 1.750:1; 11.8 um between partitions; 12.144 um from the partitions up to the SRAMs, **not met** (11.904 um on a trial floorplan with the SRAM row rounded down, a change made after release 1.0 and not routed) | top-p8, `make check-util-top` |
+| Top aspect about 1.75:1, channels at most 12 um | 1.750:1; 11.8 um between partitions; 12.144 um from the partitions up to the SRAMs, **not met** on the routed layout (11.904 um and a pass on the placed top of run top-p9, with the SRAM row rounded down at commit dcd6517; not routed) | top-p8 and top-p9, `make check-util-top` |
 | Setup at SS with OCV, every mode | partition +10.4 ps; top -29.4 ps (high, 19 endpoints in seam matching), +107.0 ps (low), -31.6 ps (shift, `scan_in[32]`), **not met** | tap-r5, top-p8 before ECO |
 | Hold at every corner, every mode | partition +0.7 ps; top -244.4 ps (high and low SS, the clk_cfg reset synchronizer), -148.3 ps (FF), -346.6 ps (shift SS, 1,510 endpoints), **not met**; the ECO stage's repair did not route | tap-r5, top-p8 before ECO |
 | Top scan chains at most 1,000 flops, each shifted | eleven top chains of 16 to 910 flops; 43 chains of both levels (35,519 flops) shift 128 bits each | top-p8, `make check-scan-top` |
@@ -67,34 +75,42 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 
 ## Open items
 
-- The top is not signed off. Its ECO stage on run top-p8 repaired hold in every mode, but the 7,350 hold buffers (5,232 of them in shift
-  mode) did not route: the ECO route, which removes every signal wire and guides each touched net by a box over its pins, fell from
-  98,078 to 22,668 violations in three and a half passes and was stopped after 105 minutes, and a second try that kept the untouched
-  nets' wires and gave the 22,727 touched nets a global route of their own was still removing overflow after 28 passes and was stopped
-  too (runs/dms_top_route.rst). Fewer shift-mode crossings between tree depths (or lockup latches at them) and a global route of the
-  repaired database in the ECO stage are the next steps; neither is built.
+- The top is not signed off. Its hold repair needs about 7,900 delay cells (2,750 in high mode and 5,118 in shift mode in run top-p9),
+  and neither place to put them has routed: on the routed layout, the ECO route of run top-p8 fell from 98,078 to 22,668 violations in
+  three and a half passes and was stopped, and a second try that kept the untouched nets' wires was still removing overflow after 28
+  passes; on the globally routed design (run top-p9, `make top-grt TOP_GRT_STEPS='$(TOP_GRT_HOLD_STEPS)'`) the global route of the
+  repaired design kept some 2,200 overflowed cells in the channels between the partitions after 20 passes (runs/dms_top_route.rst). The
+  delay cells in those channels repair short paths inside the seam stores, whose leaves reach them 20 to 30 ps apart at FF (gated
+  branches at 421 to 434 ps, plain leaves at 427 to 453 ps on the flow's global route of run top-p9), in high mode and in shift mode
+  alike; the balancing step works on placement parasitics, where those leaves look balanced within 20 ps at SS. A seam store tree
+  balanced on global-route parasitics, and chains through the seam stores ordered by clock arrival, are the next steps; neither is built.
+  By default this checkout routes the flow's own global route, as run top-p8 did, and repairs hold in its ECO stage.
 - Sign-off of run top-p8 before its ECO stage: setup -29.4 ps in high mode at SS (seam matching, `u_seam_match_1.product` to
   `step_down`) and -31.6 ps in shift mode (`scan_in[32]`); hold -244.4 ps at SS and -148.3 ps at FF in high and low mode and -346.6 ps
   in shift mode; signal slew 401.2 ps (210 pins); clock slew 141.5 ps at TT on the `skid_data` registers' leaf; stream port registers up
   to 62.4 ps from their mean against 50 ps.
 - Clocks (`make check-clocks` on run top-p8): clk_core 580.7 to 733.8 ps (skew 153.1 ps) and clk_cfg 786.5 to 873.3 ps, about 100 ps
   later than the global route's estimate (679.8 to 770.9 ps). The latest clk_core registers and the clock slew miss are six `skid_data`
-  registers spread over 143 um of the north band on one split leaf, which repair buffered as a signal net from its west end.
+  registers spread over 143 um of the north band on one split leaf, which repair buffered as a signal net from its west end. Leaves are
+  split into clusters of at most 40 um in half perimeter since commit 9a0b16c (52 leaves in run top-p9, whose worst clock pin slew at
+  global route was 91.5 ps at SS against 164.4 ps in run top-p8), and the clk_cfg root's delay buffer no longer overshoots (clk_cfg
+  747.0 to 849.4 ps on placement parasitics in run top-p9 against 802.5 to 922.2 ps in run top-p8); no routed layout has either yet.
 - Flat timing (`make check-flat` on run top-p8): the same classes as sign-off's slack, with the partitions' netlists and parasitics in
   place of their models. Setup -29.4 ps in high mode at SS and -14.9 ps in shift mode; hold -346.6 ps in shift mode at SS, -244.3 ps
   in high and low mode at SS. All six sessions complete.
 - The channel from the partitions up to the SRAMs is 12.144 um in run top-p8, because the partitions' lift left their top edge off the
-  row grid and the SRAMs were rounded up to the next row. Rounding them down gives 11.904 um on a trial floorplan. That change moves
-  the top's layout, so it is made after release 1.0, and no routed layout has it yet: from the commit after the tag on, `make` builds
-  the top with it, while the tag `v1.0` rebuilds the released layout of run top-p8.
+  row grid and the SRAMs were rounded up to the next row. Rounding them down (commit dcd6517, after release 1.0) gives 11.904 um, and
+  `make check-util-top` passes on the placed top of run top-p9; no routed layout has it yet. The tag `v1.0` rebuilds the released
+  layout of run top-p8.
 - `make views` writes timing models of both levels for each mode at SS, TT and FF (integration notes, section Hand-off views). In the top's
   high and low models the AXI4-Lite ports and `irq` have no arcs, because `write_timing_model` relates arcs only to clocks defined on
   ports and those ports run on clk_cfg, which is generated inside the block. The views were built from the layouts of runs tap-r5 and
   top-p8 (before its ECO stage). The top's flow and sign-off read the partition's views of the flow's merged mode. The extraction gives
   the same SPEF at all three corners, since the kit has one set of extraction rules.
 - The top's second ECO pass on a routed ECO result (`high_leafclock`, `patch`) is removed, its leaf work moved into the tree stage. No ECO
-  detailed route of this checkout keeps wires, so the DRT-1231 case that stopped that pass cannot arise here, and no retry for it is
-  written.
+  detailed route in the default steps keeps wires, so the DRT-1231 case that stopped that pass cannot arise there. The ECO stage's
+  `keep` step, for small repairs, keeps the untouched nets' wires and gives the touched nets a global route of their own; it is in
+  no default step list, has not run, and has no retry for DRT-1231.
 - `make signoff` was not run from a clean checkout for release 1.0: the top's run from synthesis to sign-off takes about five hours
   with its ECO stage. The layouts of the release were built stage by stage from the committed scripts over two sessions (run tap-r5;
   run top-p8 from synthesis to global route at commit 156dcad, then detailed routing and final stages at commit d0c6c66, whose flow
@@ -177,4 +193,4 @@ with its utilization, scan-shift and floorplan-target checks (one of them also o
 and on the top's synthesized netlist.
 
 `.ci/run` installs what the test needs and runs `make test`. From a clean clone with an empty HOME it passed at commit 53b8576 in
-about 23 minutes; the commits after it change only documents, records and signoff/pending up to release 1.0.
+about 23 minutes, and at commit ed14976 (the global-route repair steps) in about 25 minutes; CI_LATEST
