@@ -905,8 +905,8 @@ steps of flow/dms_top/grt_repair.tcl followed, each a session of its own:
      - +12.4 ps (13 resized, 6 buffers removed, 2 added)
    * - hold in high mode, SS alone
      - hold +6.6 ps (the -242.6 ps of the two-corner session was the slow
-       corner's divider latency read at FF)
-     - 2 cells, hold +15.0 ps
+       corner's divider latency read at FF), setup -0.6 ps
+     - 2 cells, hold +15.0 ps, setup -0.6 ps
 
 That took the top to 45,256 cells (75.9% of the core). Three trials on the
 global route of run top-p8 chose this order:
@@ -975,8 +975,38 @@ nothing that mattered at global route:
      - 5,118 cells
      - 5,127 cells
 
+Its global route of the repaired design read 3,833, 2,364, 3,131, 1,719 and
+19,551 overflowed cells after 5, 10, 15, 20 and 25 passes and was stopped.
 The balancing step reads the seam stores as balanced within 20 ps at SS on
 placement parasitics, while the global route's parasitics put the gated
 branches 20 to 30 ps ahead of the plain leaves at FF, so its estimate of the
 gated subtrees' wires is the part to replace: the step would have to balance
 on a global route. The leaf padding is not kept.
+
+Two more trials, each a single shift-mode hold step (FF and SS, placement
+parasitics) on the flow's global route of top-p9b, weigh the remaining
+levers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shift-mode hold step on the flow's global route of top-p9b
+     - Endpoints under the margin
+     - Cells added
+   * - margin 10 ps, chains as stitched
+     - 6,508
+     - 6,069
+   * - margin 10 ps, each run of seam store flops on a chain (236 runs,
+       1,304 flops) ordered by clock arrival on global-route parasitics,
+       latest first
+     - 6,259
+     - 5,857
+   * - margin 0, chains as stitched
+     - 4,171
+     - 3,896
+
+A direct scan link at FF has so little clock-to-output delay that with the
+constraints' 10 ps of hold uncertainty and the step's 10 ps of margin it misses hold
+whatever the order of its flops, so ordering the seam stores' runs saves 3.5%
+of the cells, while the margin alone costs a third of them. The ordering is
+not kept.

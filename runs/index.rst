@@ -322,8 +322,8 @@ global and detailed routing on.
    * - top-p9
      - 725e9f8 (flow of commit ed14976)
      - dms_top
-     - global-route repair steps (7,875 cells added); the global route of the whole design after them did not converge (2,171 overflowed cells after 20 passes in the seam store channels) and was stopped; not routed
-     - +12.4 ps (high SS, placement parasitics, the steps' own timing)
+     - global-route repair steps (7,872 cells added); the global route of the whole design after them did not converge (2,171 overflowed cells after 20 passes in the seam store channels) and was stopped; not routed
+     - -0.6 ps (high SS, placement parasitics, after the last repair step)
      - 0
      - +15.0 ps (high SS), +10.0 ps (shift, FF and SS), the steps' own timing
      - 2,171 (stopped)
@@ -331,6 +331,17 @@ global and detailed routing on.
      - 56,481
      - 45,256
 
+   * - top-p9b
+     - 725e9f8 (flow of commit ed14976 with a seam store leaf padding, not kept)
+     - dms_top
+     - the same placement; tree and flow's global route again, repair steps (7,849 cells added); the global route after them read 1,719 overflowed cells after 20 passes and 19,551 after 25 and was stopped; not routed
+     - -0.8 ps (high SS, placement parasitics, after the last repair step)
+     - 0
+     - +15.0 ps (high SS), +10.0 ps (shift, FF and SS), the steps' own timing
+     - 19,551 (stopped)
+     - n/a
+     - n/a
+     - n/a
 Records: the partition's size against its FIFO depth (synthesis_counts.rst),
 the placement of the partition (dms_tap_placement.rst) and of the top
 (dms_top_placement.rst), the partition's clock tree, routing and first sign-off

@@ -30,11 +30,11 @@ flow's merged mode, +147.2 ps now) both meet setup at SS in high mode in sign-of
 
 Run top-p9 rebuilt the top from its floorplan (flow of commits dcd6517 to ed14976) with the SRAM rows rounded down, the tree's leaves
 clustered by location, and hold repaired on the globally routed design ahead of detailed routing instead of on the routed layout. Its
-repair steps added 7,875 cells and reached hold +10.0 ps in shift mode and +15.0 ps in high mode at SS in their own timing, but the global
+repair steps added 7,872 cells and reached hold +10.0 ps in shift mode and +15.0 ps in high mode at SS in their own timing, but the global
 route of the repaired design did not converge: the overflow lies in the channels between the partitions, where the seam stores stand
 and where 741 of the new delay cells went beside 426 seam store registers between taps 1 and 2. Run top-p9 therefore has no routed
 layout, and run top-p8 stays the top's best routed layout (runs/dms_top_route.rst, section Run top-p9). A trial that padded the seam stores' early leaves on placement
-parasitics (run top-p9b) changed the repair by under 1% and is not kept. The figures
+parasitics (run top-p9b) changed the repair by under 1%, its global route did not converge either, and it is not kept. The figures
 below name their runs, which are listed in runs/index.rst; the text describes commit `HEAD` of this landing.
 
 RTL freeze is declared at commit 025e80b. Every later RTL change names its reason from a report, a review row or a failing test:
@@ -82,8 +82,10 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
   repaired design kept some 2,200 overflowed cells in the channels between the partitions after 20 passes (runs/dms_top_route.rst). The
   delay cells in those channels repair short paths inside the seam stores, whose leaves reach them 20 to 30 ps apart at FF (gated
   branches at 421 to 434 ps, plain leaves at 427 to 453 ps on the flow's global route of run top-p9), in high mode and in shift mode
-  alike; the balancing step works on placement parasitics, where those leaves look balanced within 20 ps at SS. A seam store tree
-  balanced on global-route parasitics, and chains through the seam stores ordered by clock arrival, are the next steps; neither is built.
+  alike; the balancing step works on placement parasitics, where those leaves look balanced within 20 ps at SS. On trials, ordering the
+  seam stores' chain runs by clock arrival saved 3.5% of the shift-mode cells, while the steps' 10 ps hold margin costs a third of them
+  (3,896 cells at no margin against 6,069). Balancing the seam stores' leaves on global-route parasitics, and a smaller margin with the
+  rest left to a small ECO, are the next steps; neither is built.
   By default this checkout routes the flow's own global route, as run top-p8 did, and repairs hold in its ECO stage.
 - Sign-off of run top-p8 before its ECO stage: setup -29.4 ps in high mode at SS (seam matching, `u_seam_match_1.product` to
   `step_down`) and -31.6 ps in shift mode (`scan_in[32]`); hold -244.4 ps at SS and -148.3 ps at FF in high and low mode and -346.6 ps
@@ -193,4 +195,5 @@ with its utilization, scan-shift and floorplan-target checks (one of them also o
 and on the top's synthesized netlist.
 
 `.ci/run` installs what the test needs and runs `make test`. From a clean clone with an empty HOME it passed at commit 53b8576 in
-about 23 minutes, and at commit ed14976 (the global-route repair steps) in about 25 minutes; CI_LATEST
+about 23 minutes, at commit ed14976 (the global-route repair steps) in about 25 minutes and at commit 6e5daf0 in about 16 minutes;
+the commits after 6e5daf0 change only documents and records.
