@@ -1010,3 +1010,17 @@ constraints' 10 ps of hold uncertainty and the step's 10 ps of margin it misses 
 whatever the order of its flops, so ordering the seam stores' runs saves 3.5%
 of the cells, while the margin alone costs a third of them. The ordering is
 not kept.
+
+A last trial (top-p9c) ran the repair steps at no hold margin on the same
+global route (high-mode hold, shift-mode hold, setup and SS hold, without the
+design step, on 8 threads): 2,050 cells
+in high mode, 3,226 in shift mode and 4 more, 5,280 in all against 7,849 at
+10 ps, with setup +8.6 ps and hold +9.4 ps at SS in the last step's session.
+Its global route of the whole design held 132, 132, 139, 129 and 138
+overflowed cells after 5 to 25 passes, every one of them in the channel
+between taps 1 and 2 at y = 60 to 70 um, where 320 of the delay cells stand
+beside 164 seam store registers in a band 14 um tall; after 30 passes it
+released a clock net's spacing rule (GRT-0273) and was stopped. The overflow
+is down from some 2,000 cells to some 130 in one place, so the next run can
+take the margin to 0 on the global route and spread or avoid the delay cells
+of that band.

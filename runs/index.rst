@@ -342,6 +342,17 @@ global and detailed routing on.
      - n/a
      - n/a
      - n/a
+   * - top-p9c
+     - 725e9f8 (flow of commit 21bce50 at TOP_GRT_HOLD_MARGIN=0, on the flow's global route of top-p9b)
+     - dms_top
+     - repair steps at no hold margin, the design step left out (5,280 cells added); the global route after them held about 130 overflowed cells, all in one band of the channel between taps 1 and 2, and was stopped after 30 passes; not routed
+     - +8.6 ps (high SS, placement parasitics, after the last repair step)
+     - 0
+     - +9.4 ps (high SS), 0.0 ps (shift, FF and SS), the steps' own timing
+     - 138 (stopped)
+     - n/a
+     - n/a
+     - n/a
 Records: the partition's size against its FIFO depth (synthesis_counts.rst),
 the placement of the partition (dms_tap_placement.rst) and of the top
 (dms_top_placement.rst), the partition's clock tree, routing and first sign-off

@@ -84,8 +84,10 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
   branches at 421 to 434 ps, plain leaves at 427 to 453 ps on the flow's global route of run top-p9), in high mode and in shift mode
   alike; the balancing step works on placement parasitics, where those leaves look balanced within 20 ps at SS. On trials, ordering the
   seam stores' chain runs by clock arrival saved 3.5% of the shift-mode cells, while the steps' 10 ps hold margin costs a third of them
-  (3,896 cells at no margin against 6,069). Balancing the seam stores' leaves on global-route parasitics, and a smaller margin with the
-  rest left to a small ECO, are the next steps; neither is built.
+  (3,896 cells at no margin against 6,069). With no margin, all the steps added 5,280 cells, and the global route after them kept about
+  130 overflowed cells, all in one 14 um band of the channel between taps 1 and 2 where 320 delay cells stand. Balancing the seam
+  stores' leaves on global-route parasitics, the steps at no margin with the rest left to a small ECO, and room for that band are the
+  next steps; none is built, and `TOP_GRT_HOLD_MARGIN` stays at the 10 ps of run top-p9.
   By default this checkout routes the flow's own global route, as run top-p8 did, and repairs hold in its ECO stage.
 - Sign-off of run top-p8 before its ECO stage: setup -29.4 ps in high mode at SS (seam matching, `u_seam_match_1.product` to
   `step_down`) and -31.6 ps in shift mode (`scan_in[32]`); hold -244.4 ps at SS and -148.3 ps at FF in high and low mode and -346.6 ps
