@@ -1021,8 +1021,8 @@ overflowed cells after 5 to 25 passes, every one of them in the channel
 between taps 1 and 2 at y = 60 to 70 um, where 320 of the delay cells stand
 beside 164 seam store registers in a band 14 um tall; after 30 passes it
 released a clock net's spacing rule (GRT-0273) and was stopped. Those 320 cells
-drive seam store registers of that band: 174 of them scan inputs
-(``seam_data``, ``g_position``, ``newest_high``, ``newest_low``) and 57 the
+drive seam store registers of that band: 172 scan inputs
+(``seam_data``, ``g_position``, ``newest_high``, ``newest_low``) and 57
 ``seam_data`` registers' data inputs, the short paths between the seam
 stores' gated and plain leaves. The overflow is down from some 2,000 cells
 to some 130 in one place, so the next run can take the margin to 0 on the
