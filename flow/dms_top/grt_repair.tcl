@@ -51,8 +51,12 @@ if {$mode in {high low}} {
     source [file join [file dirname $::env(GRT_SDC)] dms_top_functional.sdc]
 }
 
-# the flow's own global routing settings (the platform's fastroute.tcl with this design's layers)
-set_global_routing_layer_adjustment M2-M7 0.25
+# the flow's layers, with less reserve on the upper layers than the flow's 0.25: after the hold steps of trial top-p9c
+# about 130 gcells of the channel between taps 1 and 2 stayed overflowed vertically at 0.25 after 30 passes, and the
+# wide-pitch layers above M4 carry few pins, so they need little room for pin access
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4 0.2
+set_global_routing_layer_adjustment M5-M7 0.1
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 if {$kind ne "route"} {
@@ -94,8 +98,8 @@ foreach inst [$block getInsts] {
 switch $kind {
     hold - sshold {
         # the kit's delay cells hold several buffers' delay each: plain hold buffers crowded the middle channel in
-        # run top-p6. Global-route parasitics came out optimistic against the routed layout, so the margin is wider
-        # than the ECO rounds' 8 ps
+        # run top-p6. A margin of 10 ps took 7,849 cells against 5,280 at none (trial top-p9c), and the seam store
+        # channels did not route, so what the routed layout still misses is left to the ECO stage
         unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
         repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -verbose
         legalize_new_cells $masters

@@ -60,9 +60,13 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
 
 top-cts: $(TOP_RESULTS)/4_cts.odb
 
-$(TOP_STAMPS)/grt: $(TOP_RESULTS)/4_cts.odb FORCE
+# the flow's global route is a stage of its own, so that a change to the repair steps after it starts from its result
+$(TOP_STAMPS)/grt_flow: $(TOP_RESULTS)/4_cts.odb FORCE
+	$(call content_stamp,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc flow/dms_top/balance.tcl flow/dms_top/routed.tcl $(TOP_SCRIPTS) flow/dms_top/config.mk constraints/dms_top.sdc $(TOP_LIBS))
+
+$(TOP_STAMPS)/grt: $(TOP_RESULTS)/5_1_grt_flow.odb FORCE
 	@mkdir -p $(TOP_STAMPS); echo '$(TOP_GRT_STEPS) margin $(TOP_GRT_HOLD_MARGIN)' > $(TOP_STAMPS)/grt_settings
-	$(call content_stamp,$(TOP_STAMPS)/grt_settings $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc flow/dms_top/balance.tcl flow/dms_top/routed.tcl flow/dms_top/grt_repair.tcl flow/lib/eco.tcl $(TOP_SCRIPTS) flow/dms_top/config.mk constraints/dms_top.sdc constraints/dms_top_functional.sdc $(TOP_LIBS))
+	$(call content_stamp,$(TOP_STAMPS)/grt_settings $(TOP_RESULTS)/5_1_grt_flow.odb flow/dms_top/grt_repair.tcl flow/lib/eco.tcl $(TOP_SCRIPTS) flow/dms_top/config.mk constraints/dms_top.sdc constraints/dms_top_functional.sdc $(TOP_LIBS))
 
 # the constraints that global routing writes define clk_cfg ahead of its master clk_core, which the tree creates,
 # and read back they stop at STA-0378; the later stages read the project's own with the tree built instead
@@ -72,17 +76,19 @@ $(TOP_STAMPS)/grt: $(TOP_RESULTS)/4_cts.odb FORCE
 # (flow/dms_top/grt_repair.tcl), on placement parasitics after the first step: design on the flow's global route, then
 # hold in high and shift mode at FF and SS together, setup at SS, and hold at SS alone for the clk_core to clk_cfg paths
 # that the two-corner session leaves; a global route of the whole design ends them. Low mode shares every clock path
-# behind the root mux with high mode, so its hold is left to sign-off. In run top-p9 that last global route did not
-# converge in the channels between the partitions (runs/dms_top_route.rst), so the steps are not run unless asked for
-# (make top-grt TOP_GRT_STEPS='$(TOP_GRT_HOLD_STEPS)'), and detailed routing reads the flow's own global route
+# behind the root mux with high mode, so its hold is left to sign-off. At a margin of 10 ps the last global route did
+# not converge in the channels between the partitions (run top-p9); with no margin and less reserve on the upper
+# layers it ended with no overflow (runs/dms_top_route.rst)
 TOP_GRT_HOLD_STEPS = high_design_gr high_hold_pl shift_hold_pl high_setup_pl high_sshold_pl high_route
-TOP_GRT_STEPS ?=
-TOP_GRT_HOLD_MARGIN ?= 10
+TOP_GRT_STEPS ?= $(TOP_GRT_HOLD_STEPS)
+TOP_GRT_HOLD_MARGIN ?= 0
 TOP_GRT_LOGS = $(TOP_WORK)/logs/asap7/dms_top/base/grt_repair
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt
+$(TOP_RESULTS)/5_1_grt_flow.odb: $(TOP_STAMPS)/grt_flow
 	$(TOP_LATE_ORFS) do-5_1_grt
 	mv $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_flow.odb
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt
 	mkdir -p $(TOP_GRT_LOGS)
 	in=$(TOP_RESULTS)/5_1_grt_flow.odb; \
 	round=0; \
