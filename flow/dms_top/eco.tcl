@@ -103,7 +103,32 @@ proc route_signal_nets {label} {
         set_thread_count $::env(ECO_ROUTE_THREADS)
     }
     file delete $::env(ECO_DRC)
-    detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+
+    # a kept wire can leave an untouched net's pin without an access point (DRT-1231, seen in the top's ECO rounds
+    # of runs top-p6 and top-p7): that net loses its wires and guides, gets a global route of its own, and the router
+    # starts again, up to five times
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1} message]} {
+            break
+        }
+        if {$attempt == 5 || ![regexp {DRT-1231} $message] || ![regexp {Pin (\S+)/(\S+) does not have access point} $message -> instance pin]} {
+            error $message
+        }
+        set instance [string map {\\ {}} $instance]
+        set iterm [[[ord::get_db_block] findInst $instance] findITerm $pin]
+        set net [$iterm getNet]
+        puts "$label: DRT-1231 on $instance/$pin, net [$net getName] routed again"
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        foreach guide [$net getGuides] {
+            odb::dbGuide_destroy $guide
+        }
+        grt::add_net_to_route $net
+        route_added_nets 1
+        pin_access
+    }
     lassign [route_report $::env(ECO_DRC)] nets violations open
     puts "$label: $violations violations on [llength $nets] signal nets, $open nets without wires"
 }

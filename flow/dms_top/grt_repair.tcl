@@ -118,13 +118,30 @@ switch $kind {
         # the new cells' nets have no global route yet: the whole design is routed again as the flow routes it, with
         # its antenna repair (global routing in incremental mode stopped in repair_timing with GRT-0183, heap
         # underflow in maze routing, on a signal net)
+
+        # the band of the channel between taps 1 and 2 where the hold steps' delay cells meet the seam stores stays
+        # overflowed however the layers are reserved: after 20 passes 316 cells with the clock trunks' spacing rules
+        # and 318 without, with 9,551 left after a route that keeps them and ends in congestion, against 188 without
+        # (trials on run top-p10). The rules come off, the route may end congested, and the detailed router resolves
+        # the rest with the reserve that the adjustment holds back
+        foreach net [[ord::get_db_block] getNets] {
+            if {[$net getNonDefaultRule] ne "NULL"} {
+                puts "route: spacing rule of [$net getName] released"
+                $net setNonDefaultRule NULL
+            }
+        }
         pin_access
-        global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+        global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion \
             -congestion_report_file [file rootname $::env(GRT_OUT)]_congestion.rpt
         repair_antennas -iterations 5
         check_placement -verbose
         check_antennas
-        estimate_parasitics -global_routing
+
+        # a route that ends congested gives no parasitics (EST-0005), and the step then reports on placement ones
+        if {[catch {estimate_parasitics -global_routing} message]} {
+            puts "route: no global-route parasitics ($message), timing below on placement parasitics"
+            estimate_parasitics -placement
+        }
     }
     default {
         utl::error FLW 920 "unknown step $step"
