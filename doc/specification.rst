@@ -1313,6 +1313,12 @@ against the model. The order between taps is free.
      - Seam matching over five frames with a fixed gain mismatch, then tap 2
        held in reset across its neighbours' frame start
 
+A thirteenth run, ``test=full_frame``, sends one still frame of the full 4,916
+lines, so that the line numbers reach bits 11 and 12, which no other run sets.
+It takes about 3.3 ms of simulated time, far beyond the bench's 40 s, so
+``make check-full-frame`` runs it outside sign-off, on the RTL and on a copy
+whose gain stage clears bit 11 of the line tag, which must fail.
+
 The project's own scripts run the scan shift simulation through every chain, a
 four-state reset simulation in Icarus in which no control output is unknown
 after reset, flat timing across both levels, insertion and skew, utilization,

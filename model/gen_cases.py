@@ -74,8 +74,8 @@ def ramp_image(lines=8):
     return ((3 * cols + 37 * rows) & 0xFFF).astype(np.int64)
 
 
-def still_image(patch=False):
-    image = np.full((STILL_LINES, m.SENSOR_COLUMNS), STILL_LEVEL, dtype=np.int64)
+def still_image(patch=False, lines=STILL_LINES):
+    image = np.full((lines, m.SENSOR_COLUMNS), STILL_LEVEL, dtype=np.int64)
     if patch:
         for k in range(m.TAPS):
             first, last = (m.TAP_PITCH * k + column for column in PATCH_COLUMNS)
@@ -188,6 +188,11 @@ def expected_sets():
     patch = single(still_image(patch=True), "defaults")
     for k in range(m.TAPS):
         assert still[k] != patch[k], f"the patch does not reach the output of tap {k}"
+
+    # the full_frame run compares every output line of its still frame with this set's only line
+    tall = single(still_image(lines=SET_LINES), "defaults")
+    for k in range(m.TAPS):
+        assert all(line == still[k][0] for line in tall[k]), f"the output lines of a still frame differ on tap {k}"
     sets += [("still", still), ("patch", patch)]
     return sets, adjust
 

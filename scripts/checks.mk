@@ -25,7 +25,7 @@ SELFTEST_TAP_VIEWS ?= build/flow/dms_top/views
 	check-clocks check-flat check-mux selftest-checks
 
 checks: check-reset check-scan-tap check-scan-top check-util-tap check-util-top check-slvt check-clocks check-flat check-mux \
-	check-rate-switch prove-mutants
+	check-rate-switch check-full-frame prove-mutants
 
 check-reset:
 	scripts/four_state_reset
@@ -235,6 +235,36 @@ selftest-rate-switch: $(SELFTEST)/rate_switch/dms_clock_root.v
 .PHONY: rate-switch-planted
 rate-switch-planted:
 	$(call rate_switch_run,$(SELFTEST)/rate_switch,$(filter-out rtl/dms_clock_root.v,$(wildcard rtl/*.v)) $(SELFTEST)/rate_switch/dms_clock_root.v)
+
+# the full_frame run of the bench takes minutes, so it stays out of sign-off's bench; it must pass on the RTL and fail
+# on a copy whose gain stage clears bit 11 of the line tag, a mutant that sign-off's draw keeps
+FULL_FRAME_BENCH = tb/models/*.v tb/dms_tb.sv
+FULL_FRAME_MUTANT = $(CHECKS)/full_frame/mutant/dms_tap_gain.v
+
+# folder, RTL files
+define full_frame_run
+	mkdir -p $(1)
+	verilator --binary --timing -Wno-fatal -j 4 --timescale 1ns/1ps --top-module dms_tb -Itb -Irtl \
+	    --Mdir $(1)/obj -o bench $(2) $(FULL_FRAME_BENCH) > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+	cd $(CURDIR) && $(1)/obj/bench +test=full_frame +period_ns=1 > $(1)/run.log 2>&1; \
+	grep -E '^(ERROR|run full_frame|BENCH)' $(1)/run.log | head -12
+endef
+
+$(FULL_FRAME_MUTANT): rtl/dms_tap_gain.v tests/mutants/line_tag_bit11.sed
+	mkdir -p $(dir $@)
+	sed -f tests/mutants/line_tag_bit11.sed $< > $@
+	test "$$(diff $< $@ | grep -c '^>')" = 1
+
+.PHONY: check-full-frame
+
+check-full-frame: $(FULL_FRAME_MUTANT)
+	$(call full_frame_run,$(CHECKS)/full_frame/rtl,rtl/*.v)
+	@grep -q '^BENCH PASS' $(CHECKS)/full_frame/rtl/run.log || \
+	    { echo "FAIL check-full-frame: the frame failed on the RTL, see $(CHECKS)/full_frame/rtl/run.log"; exit 1; }
+	$(call full_frame_run,$(CHECKS)/full_frame/mutant,$(filter-out rtl/dms_tap_gain.v,$(wildcard rtl/*.v)) $(FULL_FRAME_MUTANT))
+	@grep -q '^BENCH FAIL' $(CHECKS)/full_frame/mutant/run.log || \
+	    { echo "FAIL check-full-frame: the frame was not failed with bit 11 of the line tag cleared"; exit 1; }
+	@echo "PASS check-full-frame: the full frame passes on the RTL and fails with bit 11 of the line tag cleared"
 
 # surviving mutants of the sign-off draw that a proof shows to change no output: name and the source that
 # tests/mutants/NAME.sed mutates

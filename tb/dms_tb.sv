@@ -82,6 +82,10 @@ module dms_tb;
   // in test mode the reset chain counts clk_scan periods, so it is held far longer
   localparam real TEST_RESET_NS = 400.0;
 
+  // the full frame height sets bits 11 and 12 of the line number, which no shorter frame reaches
+  localparam int FULL_FRAME_LINES = 4916;
+  localparam real FULL_FRAME_WATCHDOG_NS = 3600000.0;
+
   // update race sweep, tuned so that two writes land before the frame start and two after it
   localparam int RACE_LINES = 5;
   localparam int RACE_STEPS = 4;
@@ -327,7 +331,7 @@ module dms_tb;
     if (image == IMAGE_RAMP)
       return ramp_words[(tap * RAMP_LINES + line) * WORDS + word];
     if (image == IMAGE_STILL)
-      return still_words[(tap * STILL_LINES + line) * WORDS + word];
+      return still_words[(tap * STILL_LINES + line % STILL_LINES) * WORDS + word];
     if (image == IMAGE_PATCH)
       return patch_words[(tap * STILL_LINES + line) * WORDS + word];
     return scene_words[(tap * SCENE_LINES + line) * WORDS + word];
@@ -394,7 +398,8 @@ module dms_tb;
             end
             first_line_word = (w == 0) && !(fault_kind[k] == FAULT_NO_SOL && line == fault_line[k]);
             if (w == 0) begin
-              sol_time[k][line] = $realtime;
+              if (line < MAX_LINES)
+                sol_time[k][line] = $realtime;
               if (line == 0)
                 push_entry(k, send_lines[k] - 4 - (fault_kind[k] == FAULT_NO_SOL ? 1 : 0), send_mode[k]);
             end
@@ -479,7 +484,10 @@ module dms_tb;
       state[tap] = SHAPE;
   endfunction
 
+  // every output line of a still frame is its first one, which model/gen_cases.py checks
   function automatic int expected_index(int set, int tap, int line, int beat);
+    if (set == SET_STILL)
+      line = 0;
     return ((set * TAPS + tap) * SET_LINES + line) * BEATS + beat;
   endfunction
 
@@ -1651,10 +1659,23 @@ module dms_tb;
       expect_frames(k, SEAM_FRAMES + 2);
   endtask
 
+  // a still frame of the full height, under the reset values
+  task automatic run_full_frame();
+    power_up(1'b0);
+    frame(IMAGE_STILL, FULL_FRAME_LINES, SET_STILL);
+    wait_outputs(4 * line_ns);
+    for (int k = 0; k < TAPS; k++) begin
+      expect_errors(k, 0, ERR_ALL);
+      expect_frames(k, 1);
+    end
+  endtask
+
   // watchdog
   real watchdog_ns = 150000.0;
 
   initial begin
+    if ($test$plusargs("test=full_frame"))
+      watchdog_ns = FULL_FRAME_WATCHDOG_NS;
     #(watchdog_ns);
     fail("watchdog");
     $display("BENCH FAIL");
@@ -1680,6 +1701,7 @@ module dms_tb;
       "silent": run_silent();
       "registers": run_registers();
       "seam": run_seam();
+      "full_frame": run_full_frame();
       default: fail($sformatf("no run named %s", test));
     endcase
     for (int k = 0; k < TAPS; k++)
