@@ -359,5 +359,7 @@ the placement of the partition (dms_tap_placement.rst) and of the top
 (dms_tap_route.rst), the top's clock tree and global routing
 (dms_top_clock.rst), the top's floorplan, tree and routing fixes of runs
 top-p4 to top-p9 (dms_top_route.rst), the stream port's leaf gates against
-enable muxes on run top-p8 (dms_top_enable_compare.rst), and the testbench
-runs that found the tap-reset faults (bench_tap_reset.rst).
+enable muxes on run top-p8 (dms_top_enable_compare.rst), the testbench
+runs that found the tap-reset faults (bench_tap_reset.rst), and those on the
+partition's surviving mutants and on overflow in consecutive lines
+(bench_mutants.rst).

@@ -1,0 +1,109 @@
+Testbench: partition mutants that survive
+=========================================
+
+Sign-off's mutants check of the partition (``signoff run signoff/dms_tap.toml
+--only mutants``) met its bars on commit 267ef46 and again on commit 56237c3,
+with 28 of 30 mutants and 17 of 20 control mutants caught, in 267 s and
+256 s. It reported the same five survivors both times::
+
+    note: survivor 5 (all): rtl/dms_tap_gain.v:141: u_gain.tag3[11] stuck at 0 (Yosys's $dff, pin Q, bit 11 of 17)
+    note: survivor 13 (all): rtl/dms_sync.v:12: u_fifo.u_sync_overflow.stage2 inverted
+    note: survivor 91 (control): rtl/dms_tap_linebuf.v:116: u_fifo.u_framer.rst_n stuck at 1 in 'if (!rst_n) begin', in the logic of u_linebuf.lb_rd
+    note: survivor 99 (control): rtl/dms_tap_framer.v:66: u_fifo.u_framer.padding stuck at 0 in '!padding', in the logic of u_fifo.u_framer.take_word
+    note: survivor 107 (control): rtl/dms_tap_gain.v:65: u_gain.frame_load stuck at 1 as the condition of 'end else if (frame_load) begin', in the logic of u_gain.gain_adjust
+
+Survivor 13 is proved to change no output by ``make prove-mutants``. Survivors
+91 and 107 were worked out from the RTL alone, and the README gives the
+reasons why no stimulus within the specification shows them at the top's
+ports. Survivors 5 and 99 were run on copies of the bench that are not
+committed, built with Verilator as ``make check-rate-switch`` builds the bench,
+with the mutant edited into a copy of its source file. The copies for survivor
+99 also probed signals inside the design, which the committed bench may not do.
+
+Line tag bit 11
+---------------
+
+Every line takes at least 640 core cycles, because the framer closes each line
+at 160 words and serializes four pairs a word, so no frame reaches line 2,048
+in less than 1.3 ms of simulated time. A copy of the bench with a still frame
+of 2,049 lines passed on the RTL in 91.8 s and failed with the mutant in 69.6 s,
+every tap one output line short::
+
+    ERROR at 1386321.9 ns: tap 0 frame 0 (set still) incomplete: 2044 of 2045 lines
+
+The twelve runs of sign-off's bench took 18.1 s together on commit 56237c3
+(the limit is 40 s), so the frame cannot join them. It went into the bench as
+``test=full_frame`` at the full height of 4,916 lines, and ``make
+check-full-frame`` runs it on the RTL and on a copy with the mutant::
+
+    run full_frame: 4 frames matched per tap (1 1 1 1), 3124032 beats taken, shortest clk_cfg_out phase 1.000 ns
+    BENCH PASS
+    ERROR at 1385664.0 ns: tap 0 frame 0 (set still) output line 2044 (frame line 2046) beat 0: tuser 1
+    ERROR at 3322120.3 ns: tap 0 frame 0 (set still) incomplete: 4908 of 4912 lines
+    PASS check-full-frame: the full frame passes on the RTL and fails with bit 11 of the line tag cleared
+
+The RTL run took 164.6 s, the mutated one 168.0 s, and the check 8 min 4 s
+with both builds.
+
+Padding term
+------------
+
+The mutant differs only while the framer pads a line with a plain word at the
+FIFO's head. That needs the write side to take a ``sol`` while the overflow
+marker is still pending and then to write more words behind the marker. About
+1,200 stalls of ``m_axis_tready`` were tried, most of 90 to 180 core cycles,
+started at up to 24 core-cycle offsets around the end of a normal line, of a
+line 24 words too long, and of lines sent back to back. On taps 0 and 2, whose
+FIFOs were probed, the write side took a ``sol`` with the marker pending 83
+times. In the one case traced, the FIFO filled again two words after the
+``sol``, so every word behind the marker was dropped up to the next start word.
+No plain word ever reached the head of a FIFO while its line was padded, so the
+mutant was not run.
+
+Overflow in consecutive lines
+-----------------------------
+
+The same copies showed two things that the committed runs do not reach. Once a
+FIFO had overflowed near the end of a line, the later lines of that frame
+overflowed as well, each about 54 ns after its ``sol``. The frame kept its
+marks but lost whole lines: with stalls of 143 to 154 core cycles, 30 words
+before the end of every third line of a 40-line frame, taps 0 to 3 sent 36, 27,
+28 and 27 of their 36 output lines.
+
+After that frame, seam 0 stayed in fallback through the next frame, which the
+model expects to be exact, so taps 0 and 1 failed at the seam in every line::
+
+    ERROR at 33464.0 ns: tap 0 frame 1 (set base) output line 0 (frame line 2) beat 158: crc 48a6a30f, expected 46cc4fbe
+    ERROR at 33465.0 ns: tap 1 frame 1 (set base) output line 0 (frame line 2) beat 158: crc 79803b6a, expected 64d95583
+
+Tap 1's window still requested the last line it had of the old frame, two
+lines behind tap 0's newest entry in the west store of seam 0. The store flagged
+tap 0 as running ahead in the cycle of tap 1's frame start and the one after,
+and that error cleared the crossbar's record of tap 1's start, so the seam
+never saw both starts. Stalls of 100 to 111 cycles in every second line, with
+the lines back to back, left seam 1 in fallback in the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Sign-off's bench (commit 56237c3)
+     - Outside sign-off
+   * - 5, ``u_gain.tag3[11]``
+     - survives
+     - killed by ``make check-full-frame``
+   * - 13, overflow synchronizer
+     - survives
+     - proved equivalent by ``make prove-mutants``
+   * - 91, ``lb_rd`` and ``lb_we`` reset
+     - survives
+     - reasoned from the RTL, not run
+   * - 99, ``padding`` in ``take_word``
+     - survives
+     - its condition was not reached in about 1,200 stalls
+   * - 107, ``gain_adjust`` enable
+     - survives
+     - reasoned from the RTL, not run
+
+Not checked: whether the seam fallback after the overflowing frame lasts beyond
+one frame, and whether the specification counts that frame as started cleanly.

@@ -47,7 +47,7 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
 | 8 Gpx/s sustained in high mode (`bench_gpx_per_s` >= 8.0) | 8.000 | sign-off bench, tap-r5 and top-p8 |
-| Testbench on the RTL, 12 runs, the rate switch among them, under 40 s together | 12 of 12 pass in 30.9 s | sign-off bench, commit 0d9d279 |
+| Testbench on the RTL, 12 runs, the rate switch among them, under 40 s together | 12 of 12 pass in 18.1 s | sign-off bench of both levels, commit 56237c3 |
 | Glitch-free mux output phases at least 500 ps through a rate switch | shortest high and low phase 0.500 ns over 44,007 phases (passes) | `make check-rate-switch`, commit 79a8571 |
 | Coverage, lines and branches >= 90% | top 99.3% and 99.1%, partition 98.6% and 98.6% | sign-off coverage, top-p8 and tap-r5 |
 | Mutants caught >= 85% of 30, >= 70% of 20 in control | top 96.7% and 95%, partition 93.3% and 85% | sign-off mutants, top-p8 and tap-r5 |
@@ -119,18 +119,45 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
   with its ECO stage. The layouts of the release were built stage by stage from the committed scripts over two sessions (run tap-r5;
   run top-p8 from synthesis to global route at commit 156dcad, then detailed routing and final stages at commit d0c6c66, whose flow
   differs from 156dcad only in records).
-- Mutants: three are proved to change no output by `make prove-mutants` (the top's `remaining[0]` in the window's column select, the
-  top's `rst_n` term of `dms_seam_sums`, and the partition's inverted second stage of the overflow synchronizer), each seen to fail on a
-  planted change. Four partition mutants survive and are not killed: `u_gain.tag3[11]` (bit 11 of the line number, which changes the
-  line-buffer line and seam tags only from line 2,048 on; a frame that long needs over 1.3 ms of simulation, beyond the bench's 40 s),
-  the framer's reset of the line-buffer read and write enables (one extra SRAM access in the first cycle of a reset, which lines 0 to 3
-  of the next frame overwrite before any window reads them, so no port of the top shows it), the framer's `padding` term (an
-  instrumented copy padded for 3,400 cycles over the bench's runs and never held a plain word at the FIFO's head, the only case where the
-  mutant differs; not proved) and `gain_adjust` loaded on every cycle (it differs only if the frame-start pair is held between loading
-  and applying its values while an UPDATE lands, which no run produces and which was neither found nor ruled out).
+- Mutants: sign-off's draw leaves five partition mutants that its bench does not catch (`signoff run signoff/dms_tap.toml --only
+  mutants` at commit 56237c3, 256 s: 28 of 30 and 17 of 20 in control, against bars of 85% and 70%). Three mutants are proved to change no
+  output by `make prove-mutants` (the top's `remaining[0]` in the window's column select, the top's `rst_n` term of `dms_seam_sums`,
+  and the partition's inverted second stage of the overflow synchronizer), each seen to fail on a planted change. The other four are
+  not proved equivalent, and sign-off's bench kills none of them:
+  - `u_gain.tag3[11]` stuck at 0 clears bit 11 of the line tag, which is 0 below line 2,048. The framer closes every line at 160 words
+    of four pairs whatever the link sends, so each line takes at least 640 core cycles and the shortest frame that shows the mutant
+    (2,049 lines) takes about 1.3 ms of simulated time. That is about 90 s in Verilator, against 40 s for all twelve sign-off runs
+    (18.1 s at commit 56237c3). The bench's `test=full_frame` run sends one still frame of the full 4,916 lines, and `make
+    check-full-frame` runs it outside sign-off: it passes on the RTL in 165 s and fails on a copy with the mutant (tuser in mid-frame
+    at output line 2,044, four lines short), in 8 minutes for both builds and runs.
+  - The reset term of `lb_rd` and `lb_we` in `dms_tap_linebuf` stuck at 1 (sign-off names the net `u_fifo.u_framer.rst_n`) gives one
+    more line-buffer access in the first cycle of a reset. It writes the word that was being issued, at its own address and into the
+    SRAM of its own line, and its read is never taken, because the partition's read delay is then in reset. Lines 0 to 3 of the next
+    frame rewrite every address before line 4, the first whose window reaches the output. The seam stores that take the write are
+    emptied while their producer is in reset, and the seam sums that take it skip the frame, because the seam falls back before the
+    sums can close. The access shows only on the partition's `lb_rd` and `lb_we` pins, which the top's bench cannot see. This rests on
+    reading the RTL and was not simulated.
+  - `padding` stuck at 0 in the framer's `take_word` takes a plain word at the FIFO's head while a line is padded. The write side puts
+    a plain word behind the overflow marker only if the FIFO stays full from the overflow until the next `sol`, takes that `sol`, and
+    then has room for more words than the marker. A sweep of about 1,200 stalls of `m_axis_tready` on a copy of the bench
+    (runs/bench_mutants.rst) wrote a `sol` with the marker still pending 83 times on the two taps that were probed, but no plain word
+    reached the head while a line was padded. If it happens, the mutant changes only pixel values of a frame with an overflow, which
+    the specification leaves undefined.
+  - `frame_load` stuck at 1 in the enable of `gain_adjust` applies the gain correction of the cycle before the frame-start pair leaves
+    gain stage 1 instead of the one it found on entering. The two differ only if a seam-matching step lands while that pair is held
+    there. A step starts when the sums close after line H-2 of both taps and is complete about 140 core cycles later, while the
+    right-hand tap reaches its next frame start only after line H-1 (640 core cycles), because the seam columns keep its window within
+    a few words of its neighbour's writes. With `FRAME_LINES` at the frame's height, which seam matching requires, no stimulus reaches
+    this mutant; with a larger value the step can land near a frame start (next item). This too rests on reading the RTL.
 - A probe with the frame length register one line above the lines sent let a gain step land 14 cycles after a frame start and still
   apply to that frame, and the step engine read colours after the new frame had cleared its sums. The specification does not say when a
   correction is sampled for a frame whose length register disagrees with its lines; no run covers it.
+- On a copy of the bench, a 40-line frame with `m_axis_tready` low for 143 to 154 core cycles near the end of every third line
+  overflowed every FIFO, and tap 1 lost more lines than tap 0. Seam 0 then stayed in fallback through the next frame, so taps 0 and 1
+  differed from the model at the seam (beat 158 of every line) although both started that frame with no link fault. The west store of
+  seam 0 still compared tap 1's last request of the old frame with tap 0's newer lines, flagged tap 0 as running ahead for two cycles
+  after tap 1's frame start, and that store error cleared the crossbar's record of tap 1's start. The specification does not say
+  whether such a frame counts as started cleanly, and no run of the bench covers it (runs/bench_mutants.rst).
 - The floorplan check's scan trace followed only the last buffer or inverter on a flop's output, so on routed layouts, where a hold
   buffer towards the next SI and a functional inverter share that output, it lost the chain after a few flops and still passed (6 to
   174 flops a chain on run tap-r5). It now follows every branch and reads the routed partition of run tap-r5 as five chains of 857
@@ -165,8 +192,8 @@ KLayout, SymbiYosys with z3 (for `make prove-mutants`) and Python 3 with numpy. 
 
 rebuilds both levels from this checkout to GDS, runs `signoff run` on `dms_tap` and then on `dms_top` (each in the modes high, low and
 shift), and then the project's own checks (`make checks`: four-state reset, scan shift of the final netlists, utilization and aspect, SLVT
-share, clock insertion, skew and slew, flat timing across the hierarchy, the mux-enable timing, the glitch-free mux's phases and the
-mutant proofs), the top's floorplan targets, and their self-tests, which must each fail on a planted fault. It takes hours and fails wherever one part fails. Misses that are known stand in signoff/pending with their figures.
+share, clock insertion, skew and slew, flat timing across the hierarchy, the mux-enable timing, the glitch-free mux's phases, the
+full-height frame and the mutant proofs), the top's floorplan targets, and their self-tests, which must each fail on a planted fault. It takes hours and fails wherever one part fails. Misses that are known stand in signoff/pending with their figures.
 
 ## Hand-off
 
