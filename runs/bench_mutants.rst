@@ -105,5 +105,6 @@ the lines back to back, left seam 1 in fallback in the same way.
      - survives
      - reasoned from the RTL, not run
 
-Not checked: whether the seam fallback after the overflowing frame lasts beyond
-one frame, and whether the specification counts that frame as started cleanly.
+A second clean frame after it matched the model on every tap, so the fallback
+lasts one frame. Whether the specification counts that frame as started cleanly
+is not settled, and no committed run covers the case.

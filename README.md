@@ -148,16 +148,17 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
     there. A step starts when the sums close after line H-2 of both taps and is complete about 140 core cycles later, while the
     right-hand tap reaches its next frame start only after line H-1 (640 core cycles), because the seam columns keep its window within
     a few words of its neighbour's writes. With `FRAME_LINES` at the frame's height, which seam matching requires, no stimulus reaches
-    this mutant; with a larger value the step can land near a frame start (next item). This too rests on reading the RTL.
+    this mutant. With a larger value the step can land near a frame start (next item). This too rests on reading the RTL.
 - A probe with the frame length register one line above the lines sent let a gain step land 14 cycles after a frame start and still
   apply to that frame, and the step engine read colours after the new frame had cleared its sums. The specification does not say when a
   correction is sampled for a frame whose length register disagrees with its lines; no run covers it.
 - On a copy of the bench, a 40-line frame with `m_axis_tready` low for 143 to 154 core cycles near the end of every third line
   overflowed every FIFO, and tap 1 lost more lines than tap 0. Seam 0 then stayed in fallback through the next frame, so taps 0 and 1
-  differed from the model at the seam (beat 158 of every line) although both started that frame with no link fault. The west store of
-  seam 0 still compared tap 1's last request of the old frame with tap 0's newer lines, flagged tap 0 as running ahead for two cycles
-  after tap 1's frame start, and that store error cleared the crossbar's record of tap 1's start. The specification does not say
-  whether such a frame counts as started cleanly, and no run of the bench covers it (runs/bench_mutants.rst).
+  differed from the model at the seam (beat 158 of every line) although both started that frame with no link fault. The frame after
+  it matched. The west store of seam 0 still compared tap 1's last request of the old frame with tap 0's newer lines, flagged tap 0
+  as running ahead for two cycles after tap 1's frame start, and that store error cleared the crossbar's record of tap 1's start. The
+  specification does not say whether such a frame counts as started cleanly, and no run of the bench covers it
+  (runs/bench_mutants.rst).
 - The floorplan check's scan trace followed only the last buffer or inverter on a flop's output, so on routed layouts, where a hold
   buffer towards the next SI and a functional inverter share that output, it lost the chain after a few flops and still passed (6 to
   174 flops a chain on run tap-r5). It now follows every branch and reads the routed partition of run tap-r5 as five chains of 857
