@@ -12,13 +12,43 @@ with 28 of 30 mutants and 17 of 20 control mutants caught, in 267 s and
     note: survivor 99 (control): rtl/dms_tap_framer.v:66: u_fifo.u_framer.padding stuck at 0 in '!padding', in the logic of u_fifo.u_framer.take_word
     note: survivor 107 (control): rtl/dms_tap_gain.v:65: u_gain.frame_load stuck at 1 as the condition of 'end else if (frame_load) begin', in the logic of u_gain.gain_adjust
 
-Survivor 13 is proved to change no output by ``make prove-mutants``. Survivors
-91 and 107 were worked out from the RTL alone, and the README gives the
-reasons why no stimulus within the specification shows them at the top's
-ports. Survivors 5 and 99 were run on copies of the bench that are not
-committed, built with Verilator as ``make check-rate-switch`` builds the bench,
-with the mutant edited into a copy of its source file. The copies for survivor
-99 also probed signals inside the design, which the committed bench may not do.
+Survivor 13 is proved to change no output by ``make prove-mutants``. For the
+other four the README gives the reasons, worked out from the RTL, why no
+stimulus within the specification shows them at the top's ports, or why the
+bench cannot afford it. They were studied on copies of the bench that are not
+committed, built with Verilator as ``make check-rate-switch`` builds the bench.
+Some copies probed signals inside the design, which the committed bench may not
+do, and survivor 5 was run with the mutant edited into a copy of its source
+file.
+
+Line-buffer enables and gain correction
+---------------------------------------
+
+A probe over the twelve runs counted the resets whose first cycle has a word
+issued to the line buffer, the cycles in which a frame-start pair waits in gain
+stage 1, and the distance from each change of a tap's gain correction to that
+tap's next frame load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Runs
+     - Count
+   * - Reset starting with an issued word (survivor 91 makes an extra access)
+     - ``test=resets``, ``test=reset_all`` seeds 1 and 2
+     - 4, 2, 1
+   * - Frame-start pair held in gain stage 1 (survivor 107 can differ)
+     - all twelve
+     - 0
+   * - Core cycles from a correction change to the tap's next frame load
+     - ``test=seam``
+     - 563 at least
+
+Sign-off's mutants check therefore applies survivor 91's extra access seven
+times, and every run passes with it. Survivor 107 would need a step to land
+while a frame-start pair is held, and the steps land more than 500 core cycles
+before the pair arrives.
 
 Line tag bit 11
 ---------------
@@ -96,14 +126,14 @@ the lines back to back, left seam 1 in fallback in the same way.
      - survives
      - proved equivalent by ``make prove-mutants``
    * - 91, ``lb_rd`` and ``lb_we`` reset
-     - survives
-     - reasoned from the RTL, not run
+     - survives, with its extra access made seven times
+     - shows only on the partition's pins
    * - 99, ``padding`` in ``take_word``
      - survives
      - its condition was not reached in about 1,200 stalls
    * - 107, ``gain_adjust`` enable
-     - survives
-     - reasoned from the RTL, not run
+     - survives, its condition never met
+     - not reached with ``FRAME_LINES`` at the frame height
 
 A second clean frame after it matched the model on every tap, so the fallback
 lasts one frame. Whether the specification counts that frame as started cleanly

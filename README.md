@@ -135,8 +135,9 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
     SRAM of its own line, and its read is never taken, because the partition's read delay is then in reset. Lines 0 to 3 of the next
     frame rewrite every address before line 4, the first whose window reaches the output. The seam stores that take the write are
     emptied while their producer is in reset, and the seam sums that take it skip the frame, because the seam falls back before the
-    sums can close. The access shows only on the partition's `lb_rd` and `lb_we` pins, which the top's bench cannot see. This rests on
-    reading the RTL and was not simulated.
+    sums can close. The access shows only on the partition's `lb_rd` and `lb_we` pins, which the top's bench cannot see. A probe on a copy
+    of the bench found seven resets that start in a cycle with an issued word (four in `test=resets`, three in `test=reset_all`), so
+    sign-off's runs do make the extra access and pass with it.
   - `padding` stuck at 0 in the framer's `take_word` takes a plain word at the FIFO's head while a line is padded. The write side puts
     a plain word behind the overflow marker only if the FIFO stays full from the overflow until the next `sol`, takes that `sol`, and
     then has room for more words than the marker. A sweep of about 1,200 stalls of `m_axis_tready` on a copy of the bench
@@ -148,7 +149,9 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
     there. A step starts when the sums close after line H-2 of both taps and is complete about 140 core cycles later, while the
     right-hand tap reaches its next frame start only after line H-1 (640 core cycles), because the seam columns keep its window within
     a few words of its neighbour's writes. With `FRAME_LINES` at the frame's height, which seam matching requires, no stimulus reaches
-    this mutant. With a larger value the step can land near a frame start (next item). This too rests on reading the RTL.
+    this mutant. With a larger value the step can land near a frame start (next item). On a copy of the bench, the corrections of
+    `test=seam` changed 563 core cycles or more before the right-hand tap's next frame load, and no run held a frame-start pair in
+    gain stage 1 for even one cycle.
 - A probe with the frame length register one line above the lines sent let a gain step land 14 cycles after a frame start and still
   apply to that frame, and the step engine read colours after the new frame had cleared its sums. The specification does not say when a
   correction is sampled for a frame whose length register disagrees with its lines; no run covers it.
