@@ -1,0 +1,2 @@
+s/    wire take_word = need_word \& line_open \& !padding \& head_valid/    wire take_word = need_word \& line_open \& head_valid/
+s/    assign pop = take_word | take_cut/    assign pop = take_word | take_short | take_cut/
