@@ -12,9 +12,9 @@ with 28 of 30 mutants and 17 of 20 control mutants caught, in 267 s and
     note: survivor 99 (control): rtl/dms_tap_framer.v:66: u_fifo.u_framer.padding stuck at 0 in '!padding', in the logic of u_fifo.u_framer.take_word
     note: survivor 107 (control): rtl/dms_tap_gain.v:65: u_gain.frame_load stuck at 1 as the condition of 'end else if (frame_load) begin', in the logic of u_gain.gain_adjust
 
-Survivor 13 is proved to change no output by ``make prove-mutants``. For the
-other four the README gives the reasons, worked out from the RTL, why no
-stimulus within the specification shows them at the top's ports, or why the
+Survivors 13 and 99 are proved to change no output by ``make prove-mutants``.
+For the other three the README gives the reasons, worked out from the RTL, why
+no stimulus within the specification shows them at the top's ports, or why the
 bench cannot afford it. They were studied on copies of the bench that are not
 committed, built with Verilator as ``make check-rate-switch`` builds the bench.
 Some copies probed signals inside the design, which the committed bench may not
@@ -79,16 +79,25 @@ Padding term
 ------------
 
 The mutant differs only while the framer pads a line with a plain word at the
-FIFO's head. That needs the write side to take a ``sol`` while the overflow
-marker is still pending and then to write more words behind the marker. About
-1,200 stalls of ``m_axis_tready`` were tried, most of 90 to 180 core cycles,
-started at up to 24 core-cycle offsets around the end of a normal line, of a
-line 24 words too long, and of lines sent back to back. On taps 0 and 2, whose
-FIFOs were probed, the write side took a ``sol`` with the marker pending 83
-times. In the one case traced, the FIFO filled again two words after the
-``sol``, so every word behind the marker was dropped up to the next start word.
-No plain word ever reached the head of a FIFO while its line was padded, so the
-mutant was not run.
+FIFO's head. About 2,900 stalls of ``m_axis_tready`` were tried, most of 90 to
+300 core cycles, started at up to 24 core-cycle offsets around the end of a
+normal line, of a line 24 words too long, of a frame followed by words without
+marks, and of lines sent back to back. On taps 0 and 2, whose FIFOs were
+probed, the write side took a start word with an overflow marker still pending
+416 times, and no plain word ever reached the head while a line was
+padded.
+
+The RTL gives the reason. Any write clears a pending marker, so the marker
+goes in only before the next start word, and after the marker the write side
+drops plain words until a start word is written. The entry after a marker is
+therefore always a start word, and the framer pads only with a start word or
+nothing at the head. ``make prove-mutants`` now proves both halves (commit
+0a49a7f): the FIFO's write side, with the read pointer free, writes a start
+word next after every marker, and the mutated framer, fed in that order, never
+pads with a plain word at the head. A cover shows a padded line after a reset
+within 11 steps, and a planted change that also pops the start word of a short
+line fails the read proof. The proofs take as given that the FIFO returns its
+entries in the order written.
 
 Overflow in consecutive lines
 -----------------------------
@@ -130,7 +139,7 @@ the lines back to back, left seam 1 in fallback in the same way.
      - shows only on the partition's pins
    * - 99, ``padding`` in ``take_word``
      - survives
-     - its condition was not reached in about 1,200 stalls
+     - proved equivalent by ``make prove-mutants``, given FIFO order
    * - 107, ``gain_adjust`` enable
      - survives, its condition never met
      - not reached with ``FRAME_LINES`` at the frame height

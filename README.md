@@ -120,10 +120,14 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
   run top-p8 from synthesis to global route at commit 156dcad, then detailed routing and final stages at commit d0c6c66, whose flow
   differs from 156dcad only in records).
 - Mutants: sign-off's draw leaves five partition mutants that its bench does not catch (`signoff run signoff/dms_tap.toml --only
-  mutants` at commit 56237c3, 256 s: 28 of 30 and 17 of 20 in control, against bars of 85% and 70%). Three mutants are proved to change no
-  output by `make prove-mutants` (the top's `remaining[0]` in the window's column select, the top's `rst_n` term of `dms_seam_sums`,
-  and the partition's inverted second stage of the overflow synchronizer), each seen to fail on a planted change. The other four are
-  not proved equivalent, and sign-off's bench kills none of them:
+  mutants` at commit 56237c3, 256 s: 28 of 30 and 17 of 20 in control, against bars of 85% and 70%). Four mutants are proved to change
+  no output by `make prove-mutants`, each seen to fail on a planted change: the top's `remaining[0]` in the window's column select, the
+  top's `rst_n` term of `dms_seam_sums`, the partition's inverted second stage of the overflow synchronizer, and the partition's
+  `padding` stuck at 0 in the framer's `take_word`. That mutant differs only while a line is padded with a plain word at the FIFO's
+  head. One proof shows that the FIFO writes a start word next after every overflow marker, and the other that the mutated framer,
+  fed in that order, never pads with a plain word at the head. Both take as given that the FIFO returns its entries in the order
+  written. A sweep of about 2,900 stalls of `m_axis_tready` on a copy of the bench never reached that case either
+  (runs/bench_mutants.rst). The other three are not proved equivalent, and sign-off's bench kills none of them:
   - `u_gain.tag3[11]` stuck at 0 clears bit 11 of the line tag, which is 0 below line 2,048. The framer closes every line at 160 words
     of four pairs whatever the link sends, so each line takes at least 640 core cycles and the shortest frame that shows the mutant
     (2,049 lines) takes about 1.3 ms of simulated time. That is about 90 s in Verilator, against 40 s for all twelve sign-off runs
@@ -135,15 +139,9 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
     SRAM of its own line, and its read is never taken, because the partition's read delay is then in reset. Lines 0 to 3 of the next
     frame rewrite every address before line 4, the first whose window reaches the output. The seam stores that take the write are
     emptied while their producer is in reset, and the seam sums that take it skip the frame, because the seam falls back before the
-    sums can close. The access shows only on the partition's `lb_rd` and `lb_we` pins, which the top's bench cannot see. A probe on a copy
-    of the bench found seven resets that start in a cycle with an issued word (four in `test=resets`, three in `test=reset_all`), so
-    sign-off's runs do make the extra access and pass with it.
-  - `padding` stuck at 0 in the framer's `take_word` takes a plain word at the FIFO's head while a line is padded. The write side puts
-    a plain word behind the overflow marker only if the FIFO stays full from the overflow until the next `sol`, takes that `sol`, and
-    then has room for more words than the marker. A sweep of about 1,200 stalls of `m_axis_tready` on a copy of the bench
-    (runs/bench_mutants.rst) wrote a `sol` with the marker still pending 83 times on the two taps that were probed, but no plain word
-    reached the head while a line was padded. If it happens, the mutant changes only pixel values of a frame with an overflow, which
-    the specification leaves undefined.
+    sums can close. The access shows only on the partition's `lb_rd` and `lb_we` pins, which the top's bench cannot see. A probe on a
+    copy of the bench found seven resets that start in a cycle with an issued word (four in `test=resets`, three in
+    `test=reset_all`), so sign-off's runs do make the extra access and pass with it.
   - `frame_load` stuck at 1 in the enable of `gain_adjust` applies the gain correction of the cycle before the frame-start pair leaves
     gain stage 1 instead of the one it found on entering. The two differ only if a seam-matching step lands while that pair is held
     there. A step starts when the sums close after line H-2 of both taps and is complete about 140 core cycles later, while the
