@@ -65,7 +65,7 @@ set models "$root/rtl/dms_clock_gate.v\n$root/tb/models/ICGx1_ASAP7_75t_R.v"
 # the FIFO's head select leaves x past its last entry, which the proof may take as zero
 proc job {name mode engine script files} {
     set handle [open $::absolute/$name.sby w]
-    puts $handle "\[options\]\nmode $mode\nmulticlock on\ndepth 40\ntimeout 900\n"
+    puts $handle "\[options\]\nmode $mode\nmulticlock on\ndepth 40\ntimeout 900\n[expr {$mode eq "prove" ? "aigsmt z3\n" : ""}]"
     puts $handle "\[engines\]\n$engine\n"
     puts $handle "\[script\]\n$script\nproc\nflatten\nsetundef -zero -init\ntechmap t:\$shiftx\nopt_clean\nsetundef -zero\n"
     puts $handle "\[files\]\n$files"
