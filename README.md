@@ -127,7 +127,8 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
   head. One proof shows that the FIFO writes a start word next after every overflow marker, and the other that the mutated framer,
   fed in that order, never pads with a plain word at the head. Both take as given that the FIFO returns its entries in the order
   written. A sweep of about 2,900 stalls of `m_axis_tready` on a copy of the bench never reached that case either
-  (runs/bench_mutants.rst). The other three are not proved equivalent, and sign-off's bench kills none of them:
+  (runs/bench_mutants.rst). The other three are not proved equivalent. Sign-off's bench kills none of
+  them, and only the first is killed at all, by the new `test=full_frame` run outside sign-off:
   - `u_gain.tag3[11]` stuck at 0 clears bit 11 of the line tag, which is 0 below line 2,048. The framer closes every line at 160 words
     of four pairs whatever the link sends, so each line takes at least 640 core cycles and the shortest frame that shows the mutant
     (2,049 lines) takes about 1.3 ms of simulated time. That is about 90 s in Verilator, against 40 s for all twelve sign-off runs
@@ -138,8 +139,8 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
     more line-buffer access in the first cycle of a reset. It writes the word that was being issued, at its own address and into the
     SRAM of its own line, and its read is never taken, because the partition's read delay is then in reset. Lines 0 to 3 of the next
     frame rewrite every address before line 4, the first whose window reaches the output. The seam stores that take the write are
-    emptied while their producer is in reset, and the seam sums that take it skip the frame, because the seam falls back before the
-    sums can close. The access shows only on the partition's `lb_rd` and `lb_we` pins, which the top's bench cannot see. A probe on a
+    emptied while their producer is in reset, and the seam sums that take it are reset or skip the frame, because the seam falls
+    back before they can close. The access shows only on the partition's `lb_rd` and `lb_we` pins, which the top's bench cannot see. A probe on a
     copy of the bench found seven resets that start in a cycle with an issued word (four in `test=resets`, three in
     `test=reset_all`), so sign-off's runs do make the extra access and pass with it.
   - `frame_load` stuck at 1 in the enable of `gain_adjust` applies the gain correction of the cycle before the frame-start pair leaves
