@@ -12,6 +12,11 @@ with 28 of 30 mutants and 17 of 20 control mutants caught, in 267 s and
     note: survivor 99 (control): rtl/dms_tap_framer.v:66: u_fifo.u_framer.padding stuck at 0 in '!padding', in the logic of u_fifo.u_framer.take_word
     note: survivor 107 (control): rtl/dms_tap_gain.v:65: u_gain.frame_load stuck at 1 as the condition of 'end else if (frame_load) begin', in the logic of u_gain.gain_adjust
 
+The top's check on commit 56237c3 (``signoff run signoff/dms_top.toml --only
+mutants``, 545 s) caught 30 of 30 mutants, three more being proved equivalent
+by sign-off, and 19 of 20 control mutants. Its one survivor is the ``rst_n``
+term of ``dms_seam_sums``, which ``make prove-mutants`` proves.
+
 Survivors 13 and 99 are proved to change no output by ``make prove-mutants``.
 For the other three the README gives the reasons, worked out from the RTL, why
 no stimulus within the specification shows them at the top's ports, or why the

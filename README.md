@@ -50,7 +50,7 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 | Testbench on the RTL, 12 runs, the rate switch among them, under 40 s together | 12 of 12 pass in 18.1 s | sign-off bench of both levels, commit 56237c3 |
 | Glitch-free mux output phases at least 500 ps through a rate switch | shortest high and low phase 0.500 ns over 44,007 phases (passes) | `make check-rate-switch`, commit 79a8571 |
 | Coverage, lines and branches >= 90% | top 99.3% and 99.1%, partition 98.6% and 98.6% | sign-off coverage, top-p8 and tap-r5 |
-| Mutants caught >= 85% of 30, >= 70% of 20 in control | top 96.7% and 95%, partition 93.3% and 85% | sign-off mutants, top-p8 and tap-r5 |
+| Mutants caught >= 85% of 30, >= 70% of 20 in control | top 100% and 95%, partition 93.3% and 85% | sign-off mutants, commit 56237c3 |
 | Partition about 25,000 cells | 30,910 synthesized (FIFO depth 14), 33,991 after routing and ECO | tap-r5 |
 | Top about 16,000 cells of its own | 32,324 synthesized (30,665 logic), 37,291 after routing | top-p8 |
 | Partition die at most 9,500 um2 | 9,494.5 um2 (79.92 x 118.80 um) | sign-off goals, tap-r5 |
