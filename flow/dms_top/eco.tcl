@@ -45,6 +45,11 @@ if {$kind in {ports design setup hold sshold}} {
     report_worst_slack -max
     report_worst_slack -min
     write_footprints $::env(ECO_FOOTPRINTS)
+    set stream [open $::env(ECO_FOOTPRINTS).masters w]
+    foreach inst [[ord::get_db_block] getInsts] {
+        puts $stream [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    close $stream
 }
 # a net whose guides are the box over its pins that unroute_touched_nets gives
 proc box_guided {net} {
@@ -89,11 +94,11 @@ proc reaches_into {net boxes margin} {
 }
 
 # global routes for the nets given to grt::add_net_to_route, at the flow's layer adjustment
-proc route_added_nets {count} {
+proc route_added_nets {count {congestion ""}} {
     set_global_routing_layer_adjustment M2-M7 0.25
     set_routing_layers -signal M2-M7 -clock M4-M7
     if {$count > 0} {
-        global_route -verbose
+        global_route -verbose {*}$congestion
     }
 }
 
@@ -171,16 +176,40 @@ switch $kind {
     }
     hold - sshold {
         # the kit's delay cells hold several buffers' delay each: run top-p6 put 2,180 plain hold buffers into the
-        # middle channel, whose global routing then overflowed
+        # middle channel, whose global routing then overflowed. On trial top-p9c's routed layout a margin of 8 ps
+        # found 637 and 1,561 endpoints at FF in high and shift mode against 239 and 465 that missed, and the global
+        # route of the nets that its 2,100 cells touched ended with 1,664 overflowed gcells, so the margin is 2 ps
         unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-        repair_timing -hold -hold_margin 8 -verbose
+        repair_timing -hold -hold_margin 2 -verbose
     }
 }
 switch $step {
     legalize {
+        # cells that the round left where they were stay there, so that only new and resized cells move and few nets
+        # lose their wires: with every cell free to move, the dry run of these rounds on trial top-p9c's routed
+        # layout touched 11,904 nets, whose own global route then ended congested
+        set footprints [read_footprints $::env(ECO_FOOTPRINTS)]
+        set places [dict create]
+        set stream [open $::env(ECO_FOOTPRINTS).masters]
+        while {[gets $stream line] >= 0} {
+            dict set places [lindex $line 0] [lrange $line 1 end]
+        }
+        close $stream
+        set locked {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            set name [$inst getName]
+            if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name]
+                    && [dict get $places $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
         detailed_placement -max_displacement {200 100}
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
         check_placement -verbose
-        unroute_touched_nets [read_footprints $::env(ECO_FOOTPRINTS)]
+        unroute_touched_nets $footprints
     }
     guide {
         # every signal wire is removed, since in run top-p6 the router stopped at DRT-1231 on a net that had kept its
@@ -237,7 +266,9 @@ switch $step {
         }
         puts "keep: $touched touched nets get a global route of their own, the others keep their wires"
         set_thread_count 4
-        route_added_nets $touched
+
+        # a few overflowed gcells among the kept wires are left to the detailed router
+        route_added_nets $touched -allow_congestion
         pin_access
     }
     route {

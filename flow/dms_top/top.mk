@@ -139,12 +139,15 @@ TOP_ECO_LOGS = $(TOP_WORK)/logs/asap7/dms_top/eco
 # never ended while reading the access points stored in the database
 # the rounds run on 4 threads and the detailed route on TOP_ROUTE_THREADS. Hold rounds see one corner each, so the
 # delay cells of the FF rounds can cost setup at SS (-80.6 ps after them, run top-p7): setup is repaired again last
-TOP_ECO_STEPS ?= high_design legalize high_ports legalize high_setup legalize high_hold legalize low_hold \
-	legalize shift_hold legalize high_sshold legalize low_sshold legalize shift_sshold legalize high_setup legalize low_setup \
-	legalize guide route mend
+# With hold repaired ahead of detailed routing, the rounds touch few nets, so those keep their wires (keep) instead of
+# the whole design being routed again on the flow's guides (guide, as in run top-p8). Low mode shares the clock paths
+# behind the root mux with high mode and is left to sign-off
+TOP_ECO_STEPS ?= high_design legalize high_ports legalize high_hold legalize shift_hold legalize high_sshold legalize \
+	shift_sshold legalize high_setup legalize keep route mend
 
 $(TOP_STAMPS)/eco: $(TOP_RESULTS)/6_final.gds FORCE
-	$(call content_stamp,$(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/6_final.spef flow/dms_top/eco.tcl flow/lib/eco.tcl $(TOP_SCRIPTS) constraints/dms_top.sdc constraints/dms_top_functional.sdc $(TOP_LIBS))
+	@mkdir -p $(TOP_STAMPS); echo '$(TOP_ECO_STEPS)' > $(TOP_STAMPS)/eco_settings
+	$(call content_stamp,$(TOP_STAMPS)/eco_settings $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/6_final.spef flow/dms_top/eco.tcl flow/lib/eco.tcl $(TOP_SCRIPTS) constraints/dms_top.sdc constraints/dms_top_functional.sdc $(TOP_LIBS))
 
 $(TOP_ECO)/6_final.gds: $(TOP_STAMPS)/eco
 	$(call eco_rounds,dms_top,$(TOP_RESULTS),$(TOP_ECO),$(TOP_ECO_LOGS),$(TOP_ECO_STEPS),4,TAP_VIEWS=$(TOP_VIEWS) ECO_ROUTE_THREADS=$(TOP_ROUTE_THREADS))
