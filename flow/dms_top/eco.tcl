@@ -113,25 +113,30 @@ proc route_signal_nets {label} {
     # of runs top-p6 and top-p7): that net loses its wires and guides, gets a global route of its own, and the router
     # starts again, up to five times
     for {set attempt 1} {1} {incr attempt} {
-        if {![catch {detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1} message]} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} {
             break
         }
-        if {$attempt == 5 || ![regexp {DRT-1231} $message] || ![regexp {Pin (\S+)/(\S+) does not have access point} $message -> instance pin]} {
+        set pins [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $log]
+        if {$attempt == 5 || [llength $pins] == 0} {
             error $message
         }
-        set instance [string map {\\ {}} $instance]
-        set iterm [[[ord::get_db_block] findInst $instance] findITerm $pin]
-        set net [$iterm getNet]
-        puts "$label: DRT-1231 on $instance/$pin, net [$net getName] routed again"
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
+        foreach {match instance pin} $pins {
+            # the router prints the database's own name, brackets escaped
+            set net [[[[ord::get_db_block] findInst $instance] findITerm $pin] getNet]
+            puts "$label: DRT-1231 on $instance/$pin, net [$net getName] routed again"
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            foreach guide [$net getGuides] {
+                odb::dbGuide_destroy $guide
+            }
+            grt::add_net_to_route $net
         }
-        foreach guide [$net getGuides] {
-            odb::dbGuide_destroy $guide
-        }
-        grt::add_net_to_route $net
-        route_added_nets 1
+        route_added_nets [expr {[llength $pins] / 3}]
         pin_access
     }
     lassign [route_report $::env(ECO_DRC)] nets violations open

@@ -51,12 +51,13 @@ if {$mode in {high low}} {
     source [file join [file dirname $::env(GRT_SDC)] dms_top_functional.sdc]
 }
 
-# the flow's layers, with less reserve on the upper layers than the flow's 0.25: after the hold steps of trial top-p9c
-# about 130 gcells of the channel between taps 1 and 2 stayed overflowed vertically at 0.25 after 30 passes, and the
-# wide-pitch layers above M4 carry few pins, so they need little room for pin access
+# the flow's layers, with less reserve above M3 than the flow's 0.25: after the hold steps the band of the channel
+# between taps 1 and 2 where their delay cells meet the seam stores stayed overflowed vertically at 0.25 (about 130
+# gcells after 30 passes, trial top-p9c) and at 0.2 on M4 and 0.1 above (316 after 20, run top-p10), while the
+# wide-pitch layers above M4 carry few pins and need little room for pin access
 set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4 0.2
-set_global_routing_layer_adjustment M5-M7 0.1
+set_global_routing_layer_adjustment M4 0.1
+set_global_routing_layer_adjustment M5-M7 0
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 if {$kind ne "route"} {
@@ -118,30 +119,13 @@ switch $kind {
         # the new cells' nets have no global route yet: the whole design is routed again as the flow routes it, with
         # its antenna repair (global routing in incremental mode stopped in repair_timing with GRT-0183, heap
         # underflow in maze routing, on a signal net)
-
-        # the band of the channel between taps 1 and 2 where the hold steps' delay cells meet the seam stores stays
-        # overflowed however the layers are reserved: after 20 passes 316 cells with the clock trunks' spacing rules
-        # and 318 without, with 9,551 left after a route that keeps them and ends in congestion, against 188 without
-        # (trials on run top-p10). The rules come off, the route may end congested, and the detailed router resolves
-        # the rest with the reserve that the adjustment holds back
-        foreach net [[ord::get_db_block] getNets] {
-            if {[$net getNonDefaultRule] ne "NULL"} {
-                puts "route: spacing rule of [$net getName] released"
-                $net setNonDefaultRule NULL
-            }
-        }
         pin_access
-        global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion \
+        global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
             -congestion_report_file [file rootname $::env(GRT_OUT)]_congestion.rpt
         repair_antennas -iterations 5
         check_placement -verbose
         check_antennas
-
-        # a route that ends congested gives no parasitics (EST-0005), and the step then reports on placement ones
-        if {[catch {estimate_parasitics -global_routing} message]} {
-            puts "route: no global-route parasitics ($message), timing below on placement parasitics"
-            estimate_parasitics -placement
-        }
+        estimate_parasitics -global_routing
     }
     default {
         utl::error FLW 920 "unknown step $step"
