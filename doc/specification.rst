@@ -1261,7 +1261,9 @@ the ECO stage misses shift-mode hold by 346.6 ps at SS (1,510 endpoints). Run
 top-p9 repaired them on the globally routed design with 5,118 cells, and the
 global route of the repaired design did not converge in the channels between
 the partitions, where the seam stores' chains pass between leaves that arrive
-20 to 30 ps apart at FF.
+20 to 30 ps apart at FF. At no hold margin run top-p10 took 3,241 cells for
+shift mode, and the band of the channel between taps 1 and 2 where they stand
+still did not route at the flow's layer reserve.
 
 
 Verification

@@ -353,6 +353,40 @@ global and detailed routing on.
      - n/a
      - n/a
      - n/a
+   * - top-p9d
+     - 725e9f8 (trial: top-p9c's steps, last route at 0.2 on M4 and 0.1 above)
+     - dms_top
+     - global route with no overflow after 10 passes; routed (41.4 min on 8 threads, 0 violations); ECO rounds ran dry at 8 ps and their route stopped by hand
+     - -36.0 ps (shift SS, routed, one mode and corner a session)
+     - n/a
+     - -30.6 ps (shift FF, 465 endpoints)
+     - 0
+     - 0
+     - n/a
+     - n/a
+   * - top-p10
+     - 725e9f8 (flow of commit 25c344a)
+     - dms_top
+     - the placement of top-p9; tree, flow's global route and repair steps at no margin (5,345 cells); last route with the clock spacing rules released, ended congested; routed (51.6 min on 8 threads); not kept
+     - -4,531.5 ps (high SS, routed, detoured nets)
+     - -43,040 ps
+     - -220.8 ps (shift FF, 899 endpoints)
+     - 188
+     - 8
+     - n/a
+     - 42,729
+   * - top-p10b
+     - 725e9f8 (flow of commit 87cf78f)
+     - dms_top
+     - top-p10's repair steps, last route with no reserve above M4: no overflow after 30 passes; detailed route at 63 violations after 10 passes, still running when this row was written
+     - -39.1 ps (high SS, global-route parasitics)
+     - n/a
+     - -112.9 ps (high SS, global-route parasitics)
+     - 0
+     - 63 (running)
+     - n/a
+     - 42,729
+
 Records: the partition's size against its FIFO depth (synthesis_counts.rst),
 the placement of the partition (dms_tap_placement.rst) and of the top
 (dms_top_placement.rst), the partition's clock tree, routing and first sign-off

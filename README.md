@@ -30,11 +30,13 @@ flow's merged mode, +147.2 ps now) both meet setup at SS in high mode in sign-of
 
 Run top-p9 rebuilt the top from its floorplan (flow of commits dcd6517 to ed14976) with the SRAM rows rounded down, the tree's leaves
 clustered by location, and hold repaired on the globally routed design ahead of detailed routing instead of on the routed layout. Its
-repair steps added 7,872 cells and reached hold +10.0 ps in shift mode and +15.0 ps in high mode at SS in their own timing, but the global
-route of the repaired design did not converge: the overflow lies in the channels between the partitions, where the seam stores stand
-and where 741 of the new delay cells went beside 426 seam store registers between taps 1 and 2. Run top-p9 therefore has no routed
-layout, and run top-p8 stays the top's best routed layout (runs/dms_top_route.rst, section Run top-p9). A trial that padded the seam stores' early leaves on placement
-parasitics (run top-p9b) changed the repair by under 1%, its global route did not converge either, and it is not kept. The figures
+repair steps at a 10 ps hold margin added 7,872 cells, and the global route of the repaired design did not converge in the channels
+between the partitions, where the seam stores stand. Run top-p10 (flow of commits 56b8d51 to 87cf78f) took the same placement with the
+steps at no margin (5,345 cells). Its last global route still overflowed in one band of the channel between taps 1 and 2, where the
+legalizer put the delay cells on the lower edge of the seam stores' crowd. Left congested, that route detoured the band's nets, and the
+routed layout read setup -4,531.5 ps, so it is not kept. With no layer reserve above M4 the same database routed globally with no
+overflow (run top-p10b), and its detailed route was still removing 63 violations in that band when this text was written. Run top-p8
+stays the top's best routed layout (runs/dms_top_route.rst, sections Run top-p9 and Run top-p10). The figures
 below name their runs, which are listed in runs/index.rst; the text describes commit `HEAD` of this landing.
 
 RTL freeze is declared at commit 025e80b. Every later RTL change names its reason from a report, a review row or a failing test:
@@ -75,20 +77,18 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 
 ## Open items
 
-- The top is not signed off. Its hold repair needs about 7,900 delay cells (2,750 in high mode and 5,118 in shift mode in run top-p9),
-  and neither place to put them has routed: on the routed layout, the ECO route of run top-p8 fell from 98,078 to 22,668 violations in
-  three and a half passes and was stopped, and a second try that kept the untouched nets' wires was still removing overflow after 28
-  passes; on the globally routed design (run top-p9, `make top-grt TOP_GRT_STEPS='$(TOP_GRT_HOLD_STEPS)'`) the global route of the
-  repaired design kept some 2,200 overflowed cells in the channels between the partitions after 20 passes (runs/dms_top_route.rst). The
-  delay cells in those channels repair short paths inside the seam stores, whose leaves reach them 20 to 30 ps apart at FF (gated
-  branches at 421 to 434 ps, plain leaves at 427 to 453 ps on the flow's global route of run top-p9), in high mode and in shift mode
-  alike; the balancing step works on placement parasitics, where those leaves look balanced within 20 ps at SS. On trials, ordering the
-  seam stores' chain runs by clock arrival saved 3.5% of the shift-mode cells, while the steps' 10 ps hold margin costs a third of them
-  (3,896 cells at no margin against 6,069). With no margin, all the steps added 5,280 cells, and the global route after them kept about
-  130 overflowed cells, all in one 14 um band of the channel between taps 1 and 2 where 320 delay cells stand. Balancing the seam
-  stores' leaves on global-route parasitics, the steps at no margin with the rest left to a small ECO, and room for that band are the
-  next steps; none is built, and `TOP_GRT_HOLD_MARGIN` stays at the 10 ps of run top-p9.
-  By default this checkout routes the flow's own global route, as run top-p8 did, and repairs hold in its ECO stage.
+- The top is not signed off. Its hold repair needs about 5,300 delay cells at no margin (2,095 in high mode and 3,241 in shift mode in
+  run top-p10), which `make top-grt` puts in ahead of detailed routing (flow/dms_top/grt_repair.tcl, steps at no hold margin by default
+  since commit 56b8d51). Where they go is the open problem: in the channel between taps 1 and 2 the seam stores fill the rows from y = 56
+  to 112 um and leave the lower half of the channel empty, so the legalizer stacks some 340 delay cells on the crowd's lower edge, and
+  the global route of that band does not clear at the flow's layer reserve (runs/dms_top_route.rst, section Run top-p10). The cells
+  repair short paths inside the seam stores, between gated branches and plain leaves that are 10 to 16 ps apart at SS on global-route
+  parasitics, less than one delay buffer adds, so a step that delays the gated branches padded few of them. Placing the seam stores over
+  the whole channel, so that the delay cells find room beside their loads, is the next step and is not built. Trial top-p9d, whose global
+  route did clear, routed with no violation and left hold -20.3 ps (high, FF, 239 endpoints) and -30.6 ps (shift, FF, 465 endpoints) for
+  the ECO stage, whose short default list (commit 50a92ee) keeps untouched wires, moves only new and resized cells and retries after
+  DRT-1231; it has run dry on that trial's layout, and its route has not completed.
+  `make top-handoff` takes the routed layout before the ECO stage (`TOP_HANDOFF_SOURCE=eco` takes the ECO stage's result).
 - Sign-off of run top-p8 before its ECO stage: setup -29.4 ps in high mode at SS (seam matching, `u_seam_match_1.product` to
   `step_down`) and -31.6 ps in shift mode (`scan_in[32]`); hold -244.4 ps at SS and -148.3 ps at FF in high and low mode and -346.6 ps
   in shift mode; signal slew 401.2 ps (210 pins); clock slew 141.5 ps at TT on the `skid_data` registers' leaf; stream port registers up
@@ -111,10 +111,11 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
   ports and those ports run on clk_cfg, which is generated inside the block. The views were built from the layouts of runs tap-r5 and
   top-p8 (before its ECO stage). The top's flow and sign-off read the partition's views of the flow's merged mode. The extraction gives
   the same SPEF at all three corners, since the kit has one set of extraction rules.
-- The top's second ECO pass on a routed ECO result (`high_leafclock`, `patch`) is removed, its leaf work moved into the tree stage. No ECO
-  detailed route in the default steps keeps wires, so the DRT-1231 case that stopped that pass cannot arise there. The ECO stage's
-  `keep` step, for small repairs, keeps the untouched nets' wires and gives the touched nets a global route of their own; it is in
-  no default step list, has not run, and has no retry for DRT-1231.
+- The top's second ECO pass on a routed ECO result (`high_leafclock`, `patch`) is removed, its leaf work moved into the tree stage. The
+  ECO stage's default steps now end in `keep`, `route` and `mend`: untouched nets keep their wires, touched nets get a global route of
+  their own, and where the router stops at DRT-1231 on a pin without access, that pin's net loses its wires and guides, is routed
+  globally again and the router restarts (up to five times). On the dry run of trial top-p9d the retry fired once and the router
+  restarted; that route was stopped in its first pass to free memory, so no ECO route has completed with these steps.
 - `make signoff` was not run from a clean checkout for release 1.0: the top's run from synthesis to sign-off takes about five hours
   with its ECO stage. The layouts of the release were built stage by stage from the committed scripts over two sessions (run tap-r5;
   run top-p8 from synthesis to global route at commit 156dcad, then detailed routing and final stages at commit d0c6c66, whose flow
