@@ -102,6 +102,18 @@ proc route_added_nets {count {congestion ""}} {
     }
 }
 
+# a net without wires or guides, queued for a global route of its own
+proc release_net {net} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+    }
+    grt::add_net_to_route $net
+}
+
 # detailed routing of the design on its guides, with the router's report in ECO_DRC
 proc route_signal_nets {label} {
     if {[info exists ::env(ECO_ROUTE_THREADS)]} {
@@ -127,14 +139,7 @@ proc route_signal_nets {label} {
             # the router prints the database's own name, brackets escaped
             set net [[[[ord::get_db_block] findInst $instance] findITerm $pin] getNet]
             puts "$label: DRT-1231 on $instance/$pin, net [$net getName] routed again"
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-            foreach guide [$net getGuides] {
-                odb::dbGuide_destroy $guide
-            }
-            grt::add_net_to_route $net
+            release_net $net
         }
         route_added_nets [expr {[llength $pins] / 3}]
         pin_access
@@ -292,15 +297,7 @@ switch $step {
         if {$violations > 0 || $open > 0} {
             set block [ord::get_db_block]
             foreach name $nets {
-                set net [$block findNet $name]
-                set wire [$net getWire]
-                if {$wire ne "NULL"} {
-                    odb::dbWire_destroy $wire
-                }
-                foreach guide [$net getGuides] {
-                    odb::dbGuide_destroy $guide
-                }
-                grt::add_net_to_route $net
+                release_net [$block findNet $name]
                 puts "mend: $name routed again"
             }
             route_added_nets [llength $nets]
