@@ -378,7 +378,7 @@ global and detailed routing on.
    * - top-p10b
      - 725e9f8 (flow of commit 87cf78f)
      - dms_top
-     - top-p10's repair steps, last route with no reserve above M4: no overflow after 30 passes; detailed route at 10 violations after 41 passes (1 h 55 min on 8 threads), stopped when the session ended
+     - top-p10's repair steps, last route with no reserve above M4: no overflow after 30 passes; detailed route at 10 violations after 42 passes (1 h 55 min on 8 threads), stopped when the session ended
      - -39.1 ps (high SS, global-route parasitics)
      - n/a
      - -112.9 ps (high SS, global-route parasitics)

@@ -35,7 +35,7 @@ between the partitions, where the seam stores stand. Run top-p10 (flow of commit
 steps at no margin (5,345 cells). Its last global route still overflowed in one band of the channel between taps 1 and 2, where the
 legalizer put the delay cells on the lower edge of the seam stores' crowd. Left congested, that route detoured the band's nets, and the
 routed layout read setup -4,531.5 ps, so it is not kept. With no layer reserve above M4 the same database routed globally with no
-overflow (run top-p10b), but its detailed route still had 10 violations in that band after 41 passes and was stopped. Run top-p8
+overflow (run top-p10b), but its detailed route still had 10 violations in that band after 42 passes and was stopped. Run top-p8
 stays the top's best routed layout (runs/dms_top_route.rst, sections Run top-p9 and Run top-p10). The figures
 below name their runs, which are listed in runs/index.rst; the text describes commit `HEAD` of this landing.
 
