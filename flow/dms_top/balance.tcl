@@ -191,16 +191,19 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
 
+# the incremental routes serve only the repairs' parasitics, and the flow routes the whole design again after this
+# script: with the seam stores spread down their channels, the incremental route after the setup repair ended with
+# overflow (GRT-0116) where the flow's own route of the same design then converged, so they may end congested
 global_route -start_incremental
 repair_design -verbose
 detailed_placement -max_displacement {200 100}
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 detailed_placement -max_displacement {200 100}
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 check_placement -verbose
 global_connect
 

@@ -66,6 +66,53 @@ proc serpentine_order {units band_height} {
     return [lmap item $sorted {lindex $item 3}]
 }
 
+# The seam stores follow their partition pins, and 138 of the 156 pins on a partition's east edge lie in the upper half
+# of the edge, so global placement filled each seam fence from about y = 56 um up to some 92% of its rows and left
+# its lower half empty. The hold repair after the tree then found no row beside the stores' loads and stacked its
+# delay cells on the crowd's lower edge, where the global route overflowed (run top-p10). Each seam fence's cells are
+# therefore stretched downwards, in order, from the crowd's top edge until their rows are filled to seam_fill, before
+# the chains are stitched by location and the design is repaired and legalized. At global placement the fences' own
+# cells fill 58% of the rows that they span, and repair, the tree and the hold steps took the band to about 75% (run
+# top-p10), so 45% leaves the band under 60% after the same growth.
+set ::seam_fill 0.45
+proc spread_seam_fences {fill} {
+    set block [ord::get_db_block]
+    foreach region [$block getRegions] {
+        if {![string match seam_* [$region getName]]} continue
+        set box [lindex [$region getBoundaries] 0]
+        set bottom [$box yMin]
+        set width [ord::dbu_to_microns [$box getDX]]
+        set insts [[lindex [$region getGroups] 0] getInsts]
+        set area 0.0
+        set low [$box yMax]
+        set high [$box yMin]
+        foreach inst $insts {
+            set area [expr {$area + [master_area [$inst getMaster]]}]
+            lassign [$inst getLocation] x y
+            set low [expr {min($low, $y)}]
+            set high [expr {max($high, $y + [[$inst getMaster] getHeight])}]
+        }
+        set span [expr {$high - $low}]
+        set needed [expr {round([ord::microns_to_dbu [expr {$area / ($width * $fill)}]])}]
+        set needed [expr {min($needed, $high - $bottom)}]
+        if {$span <= 0 || $needed <= $span} {
+            puts [format "spread_seam_fences: %s keeps %d cells (%.1f um2) in y %.2f to %.2f um" [$region getName] \
+                [llength $insts] $area [ord::dbu_to_microns $low] [ord::dbu_to_microns $high]]
+            continue
+        }
+        set scale [expr {double($needed) / $span}]
+        foreach inst $insts {
+            lassign [$inst getLocation] x y
+            set top_gap [expr {$high - $y}]
+            $inst setLocation $x [expr {round($high - $top_gap * $scale)}]
+        }
+        puts [format "spread_seam_fences: %s moves %d cells (%.1f um2) from y %.2f to %.2f um down to %.2f um" \
+            [$region getName] [llength $insts] $area [ord::dbu_to_microns $low] [ord::dbu_to_microns $high] \
+            [ord::dbu_to_microns [expr {$high - $needed}]]]
+    }
+}
+spread_seam_fences $::seam_fill
+
 stitch_scan_chains $::top_scan_ins $::top_scan_outs $::scan_max_length
 
 # port buffers go in once the chains hold the scan ports; the new chain nets need fresh parasitics first
