@@ -78,9 +78,9 @@ reason = "a partition's link reset is the AND of rst_n and its rst_tapK_n, and t
 
 [[crossing]]
 scheme = "other"
-from = ["scan_in", "u_tap*.scan_out", "u_reset_sync_lo.stage2"]
+from = ["scan_in", "u_tap*.scan_out", "u_reset_sync_hi.stage2"]
 modes = ["high", "low"]
-reason = "scan ports serve only shift mode; in high and low scan_en is held low, so no flop takes scan_in, and scan_out is not sampled outside (the top chain of the clock root's own flops ends on the clk_lo reset synchronizer and drives scan_out[32], which high mode times against clk_hi)"
+reason = "scan ports serve only shift mode; in high and low scan_en is held low, so no flop takes scan_in, and scan_out is not sampled outside (the top chain of the clock root's own flops is stitched by location, ends on the clk_hi reset synchronizer in run top-p11 and drives scan_out[32], which low mode times against clk_lo)"
 
 # ports that the register map leaves without function
 [[allow]]
