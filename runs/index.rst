@@ -386,6 +386,50 @@ global and detailed routing on.
      - 10 (stopped)
      - n/a
      - 42,729
+   * - tap-r6
+     - 418e908 (flow of commit 5725b1a, the partition's flow as in run tap-r5)
+     - dms_tap
+     - run tap-r5 rebuilt from a clean build folder on a new machine: routed, ECO stage, GDS, views, sign-off (all modes): SIGNOFF PASS, every recorded figure equal to run tap-r5's
+     - +10.4 ps
+     - 0
+     - +0.7 ps
+     - 0
+     - 0
+     - 5,295.4
+     - 33,991
+   * - top-p11a
+     - 725e9f8 (flow of commit 5725b1a)
+     - dms_top
+     - trial on the partition's clock-tree views: seam fences spread, tree, flow's global route (no overflow), repair steps at no hold margin (5,121 cells), last route with no overflow; detailed route at 78 violations after five passes, stopped to free memory
+     - -56.8 ps (high SS, global-route parasitics)
+     - -167 ps
+     - -14.4 ps (high SS, global-route parasitics)
+     - 0
+     - 78 (stopped)
+     - n/a
+     - n/a
+   * - top-p11b
+     - 725e9f8 (flow of commit 5725b1a)
+     - dms_top
+     - as trial top-p11a with the repair steps at a hold margin of 10 ps (7,715 cells); last route with no overflow; not routed
+     - -26.2 ps (high SS, global-route parasitics)
+     - -51 ps
+     - +6.7 ps (high SS, global-route parasitics)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+   * - top-p11
+     - 725e9f8 (flow of commit 5725b1a)
+     - dms_top
+     - seam fences spread, tree, flow's global route, repair steps at no hold margin (4,774 cells), last route with no overflow, detailed route with no violation after 8 passes (54.6 min on 8 threads), GDS, sign-off (OPEN: slack, clocks, electrical)
+     - -36.5 ps (high SS, sign-off)
+     - n/a
+     - -35.6 ps (shift FF, sign-off, 694 endpoints)
+     - 0
+     - 0
+     - 56,174.0
+     - 42,081
 
 Records: the partition's size against its FIFO depth (synthesis_counts.rst),
 the placement of the partition (dms_tap_placement.rst) and of the top

@@ -8,7 +8,7 @@ and it runs in three modes on one layout: `high` (1.0 GHz core), `low` (800 MHz)
 
 ![dms_top routed](runs/dms_top_routed.png)
 
-The picture is the routed top of run top-p8 (flow/lib/image.tcl, as `make top-picture` draws the hand-off copy), with the four partitions
+The picture is the routed top of run top-p11 before its ECO stage (flow/lib/image.tcl, as `make top-picture` draws the hand-off copy; commit 5725b1a), with the four partitions
 along the south edge, the SRAM pairs over them and the cell regions in the channels and the north band; the layers above M4, among them
 the M7 supply straps, are left out. The routed partition of run tap-r5 is runs/dms_tap_routed.png.
 
@@ -16,28 +16,25 @@ the M7 supply straps, are left out. The routed partition of run tap-r5 is runs/d
 
 The partition `dms_tap` is signed off on its RTL-freeze outline: `signoff run signoff/dms_tap.toml --record` gave SIGNOFF PASS in the
 modes high, low and shift on the routed and ECO-repaired layout of run tap-r5 (79.92 x 118.80 um, 9,494.5 um2 of die, 58.4% of its core
-after routing, setup +10.4 ps, hold +0.7 ps), and `signoff run signoff/dms_tap.toml --release` passed on it as well.
+after routing, setup +10.4 ps, hold +0.7 ps), and `signoff run signoff/dms_tap.toml --release` passed on it as well. Run tap-r6 rebuilt
+the partition from a clean build folder on a new machine with the flow of commit 5725b1a (`make tap-handoff`), and `signoff run
+signoff/dms_tap.toml` on it gave SIGNOFF PASS again, its record check finding every figure equal to run tap-r5's.
 
-**The top `dms_top`, and with it the design, is not signed off.** Its best routed layout is run top-p8 (RTL 725e9f8, flow of commit
-156dcad, the partition of run tap-r5, 363.744 x 207.900 um): detailed routing ended with no violation, and `signoff run
-signoff/dms_top.toml` on it passed 25 checks and left slack, clocks and electrical rules open (signoff/pending). Two more checks failed
-there: crossings, on an entry that named the chain end of run top-p7 and is corrected in this checkout (`--only crossings` then passes
-on the same layout), and the record, which held run top-p7's figures and now holds run top-p8's. That layout is from before the
-ECO stage: the repair rounds added 7,350 hold buffers and reached setup +3.5 ps and hold -9.8 ps in their own timing, but the ECO route
-of the repaired database did not converge (22,668 violations in its fourth pass) and was stopped, so the hold, slew and clock misses that
-those rounds repair stand in sign-off. The stream port's enable (-159.4 ps in run top-p7, +27.0 ps now) and the AXI4-Lite read (-107.6 ps in the
-flow's merged mode, +147.2 ps now) both meet setup at SS in high mode in sign-off of run top-p8.
-
-Run top-p9 rebuilt the top from its floorplan (flow of commits dcd6517 to ed14976) with the SRAM rows rounded down, the tree's leaves
-clustered by location, and hold repaired on the globally routed design ahead of detailed routing instead of on the routed layout. Its
-repair steps at a 10 ps hold margin added 7,872 cells, and the global route of the repaired design did not converge in the channels
-between the partitions, where the seam stores stand. Run top-p10 (flow of commits 56b8d51 to 87cf78f) took the same placement with the
-steps at no margin (5,345 cells). Its last global route still overflowed in one band of the channel between taps 1 and 2, where the
-legalizer put the delay cells on the lower edge of the seam stores' crowd. Left congested, that route detoured the band's nets, and the
-routed layout read setup -4,531.5 ps, so it is not kept. With no layer reserve above M4 the same database routed globally with no
-overflow (run top-p10b), but its detailed route still had 10 violations in that band after 42 passes and was stopped. Run top-p8
-stays the top's best routed layout (runs/dms_top_route.rst, sections Run top-p9 and Run top-p10). The figures
-below name their runs, which are listed in runs/index.rst; the text describes commit `HEAD` of this landing.
+**The top `dms_top`, and with it the design, is not signed off.** Its best routed layout is now run top-p11 (RTL 725e9f8, flow of
+commit 5725b1a, the partition of run tap-r6, 363.744 x 207.900 um), built from a clean build folder with `make top-handoff` and taken
+before its ECO stage. Runs top-p9 and top-p10 had moved hold repair ahead of detailed routing, and the band of the channel between taps 1
+and 2 where the delay cells met the seam stores did not route. Run top-p11 stretches each seam fence's cells down their channel to 45% of
+its rows before the chains are stitched (flow/dms_top/stitch.tcl): its repair steps at no margin added 4,774 cells, the last global
+route had no overflow, and the detailed route ended with no violation after 8 passes (54.6 minutes on 8 threads). `signoff run
+signoff/dms_top.toml` on it passed 25 checks, drc, lvs, routing, ir, power, bench, gatesim and mutants among them, and left slack,
+clocks and electrical open: setup -36.5 ps in high mode at SS (35 endpoints in seam matching; low and shift mode meet setup), hold
+-25.5 ps at FF (310 endpoints) and -8.4 ps at TT in high and low mode, -22.1, -27.3 and -35.6 ps at SS, TT and FF in shift mode;
+191 pins over the signal slew limit (424.3 ps); clock slew 89.5 ps at TT at 5 pins. Hold at SS in high and low mode, which was
+-244.4 ps in run top-p8, now passes, and so does the stream port registers' arrival spread. Two checks failed: crossings, on the entry
+that named the end of the clock root's chain of run top-p8 (the chain now ends on the clk_hi reset synchronizer, and the entry names
+it), and the record, which holds run top-p8's figures (runs/dms_top_route.rst, section Run top-p11). The ECO stage ran on that
+layout in the same session (its detailed route stopped at a router error, so no repaired layout was finished or signed off; see Open items). The figures below name their runs, which are listed in runs/index.rst; the text describes
+commit `HEAD` of this landing.
 
 RTL freeze is declared at commit 025e80b. Every later RTL change names its reason from a report, a review row or a failing test:
 
@@ -48,78 +45,64 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
-| 8 Gpx/s sustained in high mode (`bench_gpx_per_s` >= 8.0) | 8.000 | sign-off bench, tap-r5 and top-p8 |
+| 8 Gpx/s sustained in high mode (`bench_gpx_per_s` >= 8.0) | 8.000 | sign-off bench, tap-r6 and top-p11 |
 | Testbench on the RTL, 12 runs, the rate switch among them, under 40 s together | 12 of 12 pass in 18.1 s | sign-off bench of both levels, commit 56237c3 |
 | Glitch-free mux output phases at least 500 ps through a rate switch | shortest high and low phase 0.500 ns over 44,007 phases (passes) | `make check-rate-switch`, commit 79a8571 |
-| Coverage, lines and branches >= 90% | top 99.3% and 99.1%, partition 98.6% and 98.6% | sign-off coverage, top-p8 and tap-r5 |
-| Mutants caught >= 85% of 30, >= 70% of 20 in control | top 100% and 95%, partition 93.3% and 85% | sign-off mutants, commit 56237c3 |
+| Coverage, lines and branches >= 90% | top 99.3% and 99.1%, partition 98.6% and 98.6% | sign-off coverage, top-p11 and tap-r6 |
+| Mutants caught >= 85% of 30, >= 70% of 20 in control | top 96.7% and 95%, partition 93.3% and 85% | sign-off mutants, top-p11 and tap-r6 |
 | Partition about 25,000 cells | 30,910 synthesized (FIFO depth 14), 33,991 after routing and ECO | tap-r5 |
-| Top about 16,000 cells of its own | 32,324 synthesized (30,665 logic), 37,291 after routing | top-p8 |
+| Top about 16,000 cells of its own | 32,324 synthesized (30,665 logic), 42,081 after routing | top-p11 |
 | Partition die at most 9,500 um2 | 9,494.5 um2 (79.92 x 118.80 um) | sign-off goals, tap-r5 |
-| Top die at most 76,000 um2 | 75,622.4 um2 (363.744 x 207.900 um) | sign-off goals, top-p8 |
+| Top die at most 76,000 um2 | 75,622.4 um2 (363.744 x 207.900 um) | sign-off goals, top-p11 |
 | Partition utilization 58% after routing, aspect 1:1.5 | 58.4% (52.5% placed, against 52.6 +- 3); 1:1.500 | tap-r5, `make check-util-tap` |
-| Top aspect about 1.75:1, channels at most 12 um | 1.750:1; 11.8 um between partitions; 12.144 um from the partitions up to the SRAMs, **not met** on the routed layout (11.904 um and a pass on the placed top of run top-p9, with the SRAM row rounded down at commit dcd6517; not routed) | top-p8 and top-p9, `make check-util-top` |
-| Setup at SS with OCV, every mode | partition +10.4 ps; top -29.4 ps (high, 19 endpoints in seam matching), +107.0 ps (low), -31.6 ps (shift, `scan_in[32]`), **not met** | tap-r5, top-p8 before ECO |
-| Hold at every corner, every mode | partition +0.7 ps; top -244.4 ps (high and low SS, the clk_cfg reset synchronizer), -148.3 ps (FF), -346.6 ps (shift SS, 1,510 endpoints), **not met**; the ECO stage's repair did not route | tap-r5, top-p8 before ECO |
-| Top scan chains at most 1,000 flops, each shifted | eleven top chains of 16 to 910 flops; 43 chains of both levels (35,519 flops) shift 128 bits each | top-p8, `make check-scan-top` |
-| SLVT at most 25% of cells per level | partition 6.3%, top 7.4% | tap-r5, top-p8, `make check-slvt` |
-| clk_core insertion 600 ps through the mux, skew 100 ps over both levels | 580.7 to 733.8 ps over every register and SRAM clock pin of both levels (skew 153.1 ps), the divider at the root (232.2 ps) reported apart, **not met** | top-p8, `make check-clocks` |
-| clk_cfg insertion 715 ps | 786.5 to 873.3 ps, **not met** | top-p8, `make check-clocks` |
-| Tap clock insertion 600 ps, skew 80 ps | 583.3 to 613.3 ps over the four taps, skew 29.3 ps each (passes) | top-p8, `make check-clocks` |
-| Glitch-free mux enables timed without case analysis | setup 288.9 ps, hold 58.6 ps (passes) | top-p8, `make check-mux` |
-| Flat timing across both levels | setup -29.4 ps (high SS), -14.9 ps (shift SS); hold -244.3 ps (high and low SS), -148.3 ps (high and low FF, 1,295 endpoints), -346.6 ps (shift SS), -235.7 ps (shift FF, 4,461 endpoints), **not met** | top-p8 before ECO, `make check-flat` |
+| Top aspect about 1.75:1, channels at most 12 um | 1.750:1; 11.808 um between partitions, 11.904 um from the partitions up to the SRAMs, 11.852 to 11.906 um between SRAM groups (passes) | top-p11, `make check-util-top` |
+| Setup at SS with OCV, every mode | partition +10.4 ps; top -36.5 ps (high, 35 endpoints in seam matching), +72.5 ps (low), +29.4 ps (shift), **not met** | tap-r6, top-p11 before ECO |
+| Hold at every corner, every mode | partition +0.7 ps; top +14.4 ps (high and low SS), -8.4 ps (TT, 7 endpoints), -25.5 ps (FF, 310 endpoints), -22.1 ps (shift SS), -27.3 ps (shift TT), -35.6 ps (shift FF, 694 endpoints), **not met** | tap-r6, top-p11 before ECO |
+| Top scan chains at most 1,000 flops, each shifted | eleven top chains of 16 to 910 flops; 43 chains of both levels (35,519 flops) shift 128 bits each | top-p11, `make check-scan-top` |
+| SLVT at most 25% of cells per level | partition 6.3%, top 7.0% | tap-r6, top-p11, `make check-slvt` |
+| clk_core insertion 600 ps through the mux, skew 100 ps over both levels | 554.6 to 721.0 ps over every register and SRAM clock pin of both levels in high mode at SS (skew 166.5 ps; earliest a `u_seam_store_0_w` register, latest a `u_seam_match_1` register), the divider at the root (233.1 ps) reported apart, **not met** | top-p11, `make check-clocks` |
+| clk_cfg insertion 715 ps | 669.3 to 746.1 ps, skew 76.8 ps (passes) | top-p11, `make check-clocks` |
+| Tap clock insertion 600 ps, skew 80 ps | 583.5 to 613.3 ps over the four taps, skew 29.3 ps each (passes) | top-p11, `make check-clocks` |
+| Glitch-free mux enables timed without case analysis | setup 284.2 ps, hold 58.8 ps (passes) | top-p11, `make check-mux` |
+| Flat timing across both levels | setup -43.1 ps (high SS, 49 endpoints), passes in low mode; hold -51.2 ps (high and low FF, 391 endpoints, at `u_out_packer.g_tap[1].first_flag[1]`), -19.3 ps (shift SS, 6), -51.2 ps (shift FF, 801), **not met** | top-p11 before ECO, `make check-flat` |
 | Stream port enable, leaf gates or enable muxes, whichever has more slack | leaf gates: +17.8 ps at global route against -56.9 ps for enable muxes; in sign-off the ten leaf gates' enables have +27.0 to +77.1 ps at SS in high mode | top-p8, `make compare-enable` and sign-off |
-| Clock slew within the SDC's limit (60 ps at TT) | partition 31.2 ps; top 141.5 ps at 83 of 8,847 pins (the `skid_data` registers' leaf), **not met** | tap-r5, top-p8 before ECO |
-| Port registers within 5% of the period of the mean arrival | partition passes; top stream port registers 62.4 ps from their mean at SS in high mode (65 of 294), **not met** | tap-r5, top-p8 before ECO |
-| Static IR drop, 1% in the partition, 2% at the top | partition 0.83%; top 0.40% (VDD) and 0.36% (VSS) with 4 mW for each SRAM | tap-r5, top-p8 |
-| DRC, LVS | partition and top pass both | tap-r5, top-p8 |
-| Signal slew at most 320 ps | partition passes; top 401.2 ps, 210 pins over at SS, **not met** | tap-r5, top-p8 before ECO |
+| Clock slew within the SDC's limit (60 ps at TT) | partition 31.2 ps; top 89.5 ps at 5 of 8,847 pins (the `m_axis_tdata` registers), **not met** | tap-r6, top-p11 before ECO |
+| Port registers within 5% of the period of the mean arrival | partition and top pass | tap-r6, top-p11 before ECO |
+| Static IR drop, 1% in the partition, 2% at the top | partition 0.83%; top 0.41% with 4 mW for each SRAM | tap-r6, top-p11 |
+| DRC, LVS | partition and top pass both | tap-r6, top-p11 |
+| Signal slew at most 320 ps | partition passes; top 424.3 ps, 191 pins over at SS, **not met** | tap-r6, top-p11 before ECO |
 
 ## Open items
 
-- The top is not signed off. Its hold repair needs about 5,300 delay cells at no margin (2,095 in high mode and 3,241 in shift mode in
-  run top-p10), which `make top-grt` puts in ahead of detailed routing (flow/dms_top/grt_repair.tcl, steps at no hold margin by default
-  since commit 56b8d51). Where they go is the open problem: in the channel between taps 1 and 2 the seam stores fill the rows from y = 56
-  to 112 um and leave the lower half of the channel empty, so the legalizer stacks some 340 delay cells on the crowd's lower edge, and
-  the global route of that band does not clear at the flow's layer reserve (runs/dms_top_route.rst, section Run top-p10). The cells
-  repair short paths inside the seam stores, between gated branches and plain leaves that are 10 to 16 ps apart at SS on global-route
-  parasitics, less than one delay buffer adds, so a step that delays the gated branches padded few of them. Placing the seam stores over
-  the whole channel, so that the delay cells find room beside their loads, is the next step and is not built. Trial top-p9d, whose global
-  route did clear, routed with no violation and left hold -20.3 ps (high, FF, 239 endpoints) and -30.6 ps (shift, FF, 465 endpoints) for
-  the ECO stage, whose short default list (commit 50a92ee) keeps untouched wires, moves only new and resized cells and retries after
-  DRT-1231; it has run dry on that trial's layout, and its route has not completed.
-  `make top-handoff` takes the routed layout before the ECO stage (`TOP_HANDOFF_SOURCE=eco` takes the ECO stage's result).
-- Sign-off of run top-p8 before its ECO stage: setup -29.4 ps in high mode at SS (seam matching, `u_seam_match_1.product` to
-  `step_down`) and -31.6 ps in shift mode (`scan_in[32]`); hold -244.4 ps at SS and -148.3 ps at FF in high and low mode and -346.6 ps
-  in shift mode; signal slew 401.2 ps (210 pins); clock slew 141.5 ps at TT on the `skid_data` registers' leaf; stream port registers up
-  to 62.4 ps from their mean against 50 ps.
-- Clocks (`make check-clocks` on run top-p8): clk_core 580.7 to 733.8 ps (skew 153.1 ps) and clk_cfg 786.5 to 873.3 ps, about 100 ps
-  later than the global route's estimate (679.8 to 770.9 ps). The latest clk_core registers and the clock slew miss are six `skid_data`
-  registers spread over 143 um of the north band on one split leaf, which repair buffered as a signal net from its west end. Leaves are
-  split into clusters of at most 40 um in half perimeter since commit 9a0b16c (52 leaves in run top-p9, whose worst clock pin slew at
-  global route was 91.5 ps at SS against 164.4 ps in run top-p8), and the clk_cfg root's delay buffer no longer overshoots (clk_cfg
-  747.0 to 849.4 ps on placement parasitics in run top-p9 against 802.5 to 922.2 ps in run top-p8); no routed layout has either yet.
-- Flat timing (`make check-flat` on run top-p8): the same classes as sign-off's slack, with the partitions' netlists and parasitics in
-  place of their models. Setup -29.4 ps in high mode at SS and -14.9 ps in shift mode; hold -346.6 ps in shift mode at SS, -244.3 ps
-  in high and low mode at SS. All six sessions complete.
-- The channel from the partitions up to the SRAMs is 12.144 um in run top-p8, because the partitions' lift left their top edge off the
-  row grid and the SRAMs were rounded up to the next row. Rounding them down (commit dcd6517, after release 1.0) gives 11.904 um, and
-  `make check-util-top` passes on the placed top of run top-p9; no routed layout has it yet. The tag `v1.0` rebuilds the released
-  layout of run top-p8.
+- The top is not signed off. Run top-p11's routed layout leaves, in sign-off, setup -36.5 ps in high mode at SS (35 endpoints,
+  `u_seam_match_2.state` to `step_down`), hold at TT and FF in every mode (worst -35.6 ps in shift mode at FF, 694 endpoints, most of
+  them in the seam stores and seam matching), 191 pins over the signal slew limit and clock slew of 89.5 ps at 5 pins of the stream
+  port's `m_axis_tdata` registers. These are what the ECO stage's rounds repair on the routed layout: on run top-p11 they added 1,106
+  hold buffers (415 in high mode at FF, 690 in shift mode at FF, 1 at SS) and resized 50 cells, and reached setup +11.5 ps and hold
+  +2.0 ps or more in their own sessions, one mode and corner each. The ECO route (8 threads) went 2,669 and 226 violations after two passes and stopped at DRT-1231 on `u_seam_match_0.u_right.g_sum[2].sum_high[11]`/SI; the retry routed that net again and restarted the router, which went 2,670, 226 and 164 violations after three passes and then stopped with `[ERROR DRT-0206] checkConnectivity error` on net14459, a net in the north band with one pin that its kept wires no longer reach. Releasing such a net as the DRT-1231 retry does is the next step. `make top-handoff` takes the routed layout before the ECO
+  stage (`TOP_HANDOFF_SOURCE=eco` takes the ECO stage's result).
+- Clocks (`make check-clocks` on run top-p11): clk_core 554.6 to 721.0 ps over every register and SRAM clock pin of both levels in high
+  mode at SS (skew 166.5 ps against 100; 557.9 to 724.3 ps in low mode), from a `u_seam_store_0_w` register to a `u_seam_match_1`
+  register. clk_cfg (669.3 to 746.1 ps) and the four tap clocks (583.5 to 613.3 ps) pass.
+- Flat timing (`make check-flat` on run top-p11, both levels' netlists and extracted parasitics, one mode and corner a session): setup
+  -43.1 ps in high mode at SS (49 endpoints); hold -51.2 ps at FF in every mode (391 endpoints in high and low, 801 in shift), the worst
+  at `u_out_packer.g_tap[1].first_flag[1]`, and -19.3 ps in shift mode at SS. The FF hold is 25.7 ps worse than sign-off's through the
+  partition's views (-25.5 ps in high mode); where that gap comes from was not examined.
+- The channels now meet the 12 um limit on a routed layout: `make check-util-top` passes on run top-p11 (11.808 um between partitions,
+  11.904 um up to the SRAMs). The tag `v1.0` rebuilds the released layout of run top-p8, whose 12.144 um did not.
 - `make views` writes timing models of both levels for each mode at SS, TT and FF (integration notes, section Hand-off views). In the top's
   high and low models the AXI4-Lite ports and `irq` have no arcs, because `write_timing_model` relates arcs only to clocks defined on
   ports and those ports run on clk_cfg, which is generated inside the block. The views were built from the layouts of runs tap-r5 and
   top-p8 (before its ECO stage). The top's flow and sign-off read the partition's views of the flow's merged mode. The extraction gives
   the same SPEF at all three corners, since the kit has one set of extraction rules.
-- The top's second ECO pass on a routed ECO result (`high_leafclock`, `patch`) is removed, its leaf work moved into the tree stage. The
-  ECO stage's default steps now end in `keep`, `route` and `mend`: untouched nets keep their wires, touched nets get a global route of
+- The ECO stage's default steps end in `keep`, `route` and `mend`: untouched nets keep their wires, touched nets get a global route of
   their own, and where the router stops at DRT-1231 on a pin without access, that pin's net loses its wires and guides, is routed
-  globally again and the router restarts (up to five times). On the dry run of trial top-p9d the retry fired once and the router
-  restarted; that route was stopped in its first pass to free memory, so no ECO route has completed with these steps.
-- `make signoff` was not run from a clean checkout for release 1.0: the top's run from synthesis to sign-off takes about five hours
-  with its ECO stage. The layouts of the release were built stage by stage from the committed scripts over two sessions (run tap-r5;
-  run top-p8 from synthesis to global route at commit 156dcad, then detailed routing and final stages at commit d0c6c66, whose flow
-  differs from 156dcad only in records).
+  globally again and the router restarts (up to five times).
+- `make signoff` has not run as one command from a clean checkout. In this landing's session the build folder started empty on a new
+  machine, and `make tap-handoff`, `make top-handoff TOP_VIEWS=build/dms_tap`, both `signoff run`s and the own checks ran one after
+  another from commit 5725b1a, which `make signoff` chains (runs tap-r6 and top-p11): the partition to its views in 2 h 10 min, the top's
+  placement in 8 minutes beside it, and the top from its tree to GDS in 1 h 46 min once the partition's views existed; the top's
+  sign-off took 27 minutes.
 - Mutants: sign-off's draw leaves five partition mutants that its bench does not catch (`signoff run signoff/dms_tap.toml --only
   mutants` at commit 56237c3, 256 s: 28 of 30 and 17 of 20 in control, against bars of 85% and 70%). Four mutants are proved to change
   no output by `make prove-mutants`, each seen to fail on a planted change: the top's `remaining[0]` in the window's column select, the
@@ -228,5 +211,5 @@ with its utilization, scan-shift and floorplan-target checks (one of them also o
 and on the top's synthesized netlist.
 
 `.ci/run` installs what the test needs and runs `make test`. From a clean clone with an empty HOME it passed at commit 53b8576 in
-about 23 minutes, at commit ed14976 (the global-route repair steps) in about 25 minutes and at commit 6e5daf0 in about 16 minutes;
-the commits after 6e5daf0 change only documents and records.
+about 23 minutes, at commit ed14976 (the global-route repair steps) in about 25 minutes, at commit 6e5daf0 in about 16 minutes, at
+commit 87cf78f in about 17 minutes and at commit 71859ea (the seam fences spread, the crossing entry) in about 20 minutes.
