@@ -32,7 +32,7 @@ clocks and electrical open: setup -36.5 ps in high mode at SS (35 endpoints in s
 191 pins over the signal slew limit (424.3 ps); clock slew 89.5 ps at TT at 5 pins. Hold at SS in high and low mode, which was
 -244.4 ps in run top-p8, now passes, and so does the stream port registers' arrival spread. Two checks failed: crossings, on the entry
 that named the end of the clock root's chain of run top-p8 (the chain now ends on the clk_hi reset synchronizer, and the entry names
-it), and the record, which holds run top-p8's figures (runs/dms_top_route.rst, section Run top-p11). The ECO stage ran on that
+it), and the record, which held run top-p8's figures. With the entry corrected, `signoff run signoff/dms_top.toml --record` on the same layout gave SIGNOFF OPEN (26 checks pass; slack, clocks and electrical open, with the same figures) and wrote run top-p11's figures to runs/signoff.csv (runs/dms_top_route.rst, section Run top-p11). The ECO stage ran on that
 layout in the same session (its detailed route stopped at a router error, so no repaired layout was finished or signed off; see Open items). The figures below name their runs, which are listed in runs/index.rst; the text describes
 commit `HEAD` of this landing.
 
