@@ -105,6 +105,7 @@ TAP_HANDOFF = $(CURDIR)/build/dms_tap
 tap-handoff: tap-views
 	$(call handoff_copy,$(TAP_RESULTS),$(TAP_ECO),$(TAP_HANDOFF))
 	cp $(TAP_VIEWS)/dms_tap.lef $(TAP_VIEWS)/dms_tap_slow.lib $(TAP_VIEWS)/dms_tap_fast.lib $(TAP_VIEWS)/dms_tap_typical.lib $(TAP_HANDOFF)/
+	cp $(TAP_VIEWS)/dms_tap_slow_early.txt $(TAP_VIEWS)/dms_tap_fast_early.txt $(TAP_VIEWS)/dms_tap_typical_early.txt $(TAP_HANDOFF)/
 
 tap-picture: tap-final
 	mkdir -p runs

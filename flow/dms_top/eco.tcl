@@ -2,6 +2,7 @@ source $::env(FLOW_LIB_DIR)/eco.tcl
 source $::env(FLOW_LIB_DIR)/report.tcl
 source $::env(FLOW_LIB_DIR)/floorplan.tcl
 source [file join [file dirname [info script]] tree.tcl]
+source [file join [file dirname [info script]] eco_procs.tcl]
 
 # a step is a mode and a kind of edit (high_setup, shift_hold, high_sshold) or a plain stage (legalize, guide or keep,
 # route, mend)
@@ -12,7 +13,7 @@ lassign [split $step _] mode kind
 # at the fast one too, and repair saw hold misses that no sign-off corner has. Hold is repaired at FF (hold) and
 # then at SS (sshold): sign-off of run top-p7 before its ECO stage also missed hold at SS, on a clk_core to clk_cfg
 # reset path (-124.1 ps in high and low mode) and on scan paths in shift mode (-298.8 ps)
-if {$kind in {ports design setup hold sshold}} {
+if {$kind in {ports design setup hold sshold slew leaves}} {
     set corner [expr {$kind eq "hold" ? "fast" : "slow"}]
     set tag [dict get {slow SS fast FF} $corner]
     set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -30,9 +31,42 @@ if {$kind in {ports design setup hold sshold}} {
 read_db $::env(ECO_IN)
 set_thread_count $::env(NUM_CORES)
 
+# a partition view has one arc for each output, taken from the latest register behind it, and the top's hold was 58.8
+# ps better through the views than in flat timing at px_sof (run top-p11); the hold rounds assign each copy's output
+# arcs the earliest arrivals that flow/dms_tap/views.tcl found in the partition's own timing at the same corner.
+# Sign-off reads the views as they are
+proc assign_partition_early_arcs {corner} {
+    set file [file join $::env(TAP_VIEWS) dms_tap_${corner}_early.txt]
+    set stream [open $file]
+    set count 0
+    while {[gets $stream line] >= 0} {
+        if {[string match #* $line]} continue
+        if {[llength $line] != 4} {
+            utl::error FLW 920 "$file: unparsed line: $line"
+        }
+        lassign $line pin clock rise fall
+        foreach inst [get_cells -filter "ref_name == dms_tap" *] {
+            set name [get_full_name $inst]
+            set from [sta::find_pin $name/$clock]
+            set to [sta::find_pin $name/$pin]
+            if {$from eq "NULL" || $to eq "NULL" || $from eq "" || $to eq ""} {
+                utl::error FLW 921 "no pin $name/$pin or $name/$clock"
+            }
+            set_assigned_delay -cell -min -rise -from $from -to $to $rise
+            set_assigned_delay -cell -min -fall -from $from -to $to $fall
+            incr count
+        }
+    }
+    close $stream
+    if {$count == 0} {
+        utl::error FLW 922 "$file assigns no arc"
+    }
+    puts "earliest arrivals assigned to $count partition output arcs from $file"
+}
+
 # repairs of one mode on the extracted parasitics of the routed database; nets that a round adds or splits
 # are short and are timed on their pins alone until the next extraction
-if {$kind in {ports design setup hold sshold}} {
+if {$kind in {ports design setup hold sshold slew leaves}} {
     set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}]
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
     set ::env(SIGNOFF_MODE) $mode
@@ -42,6 +76,9 @@ if {$kind in {ports design setup hold sshold}} {
         source [file join [file dirname $::env(ECO_SDC)] dms_top_functional.sdc]
     }
     read_spef -corner $corner $::env(ECO_SPEF)
+    if {$kind in {hold sshold}} {
+        assign_partition_early_arcs $corner
+    }
     report_worst_slack -max
     report_worst_slack -min
     write_footprints $::env(ECO_FOOTPRINTS)
@@ -122,8 +159,11 @@ proc route_signal_nets {label} {
     file delete $::env(ECO_DRC)
 
     # a kept wire can leave an untouched net's pin without an access point (DRT-1231, seen in the top's ECO rounds
-    # of runs top-p6 and top-p7): that net loses its wires and guides, gets a global route of its own, and the router
-    # starts again, up to five times
+    # of runs top-p6 and top-p7), and the router's closing connectivity check can find a net whose pin its wires do not
+    # reach (DRT-0206, run top-p11, on a setup buffer's output net in the north band after the last pass had cleared
+    # every violation): that net loses its wires and guides, gets a global route of its own, and the router starts
+    # again, up to five times
+    set block [ord::get_db_block]
     for {set attempt 1} {1} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1} message]
@@ -131,17 +171,31 @@ proc route_signal_nets {label} {
         if {!$failed} {
             break
         }
-        set pins [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $log]
-        if {$attempt == 5 || [llength $pins] == 0} {
+        set nets {}
+        foreach {match instance pin} [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $log] {
+            # the router prints the database's own name, brackets escaped
+            set net [[[$block findInst $instance] findITerm $pin] getNet]
+            puts "$label: DRT-1231 on $instance/$pin, net [$net getName] routed again"
+            lappend nets $net
+        }
+        foreach {match name} [regexp -all -inline -line {^Error: checkConnectivity break, net (\S+)$} $log] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {\\ {}} $name]]
+            }
+            if {$net eq "NULL"} {
+                utl::error FLW 919 "the router's connectivity check names net $name, which the design lacks"
+            }
+            puts "$label: DRT-0206 on net [$net getName], routed again"
+            lappend nets $net
+        }
+        if {$attempt == 5 || [llength $nets] == 0} {
             error $message
         }
-        foreach {match instance pin} $pins {
-            # the router prints the database's own name, brackets escaped
-            set net [[[[ord::get_db_block] findInst $instance] findITerm $pin] getNet]
-            puts "$label: DRT-1231 on $instance/$pin, net [$net getName] routed again"
+        foreach net [lsort -unique $nets] {
             release_net $net
         }
-        route_added_nets [expr {[llength $pins] / 3}]
+        route_added_nets [llength $nets]
         pin_access
     }
     lassign [route_report $::env(ECO_DRC)] nets violations open
@@ -180,6 +234,15 @@ switch $kind {
     design {
         # nets that routing made longer than placement promised reach 560 ps of slew and 90 fF (run top-p6)
         repair_design -verbose
+    }
+    slew {
+        # on the routed layout of run top-p11, repair_design found 24 slew violations where its sign-off counted 191
+        # pins over 320 ps at SS (up to 424.3 ps), most at the end of a 60 to 160 um wire from a single-strength
+        # register or buffer in the north band
+        repeat_slow_nets 280 16 BUFx4_ASAP7_75t_R
+    }
+    leaves {
+        move_far_register_drivers 40.0
     }
     setup {
         repair_timing -setup -setup_margin 10 -verbose
@@ -313,7 +376,7 @@ switch $step {
         }
     }
 }
-if {$kind in {design setup hold sshold}} {
+if {$kind in {design setup hold sshold slew}} {
     report_worst_slack -max
     report_worst_slack -min
 }

@@ -141,13 +141,18 @@ TOP_ECO_LOGS = $(TOP_WORK)/logs/asap7/dms_top/eco
 # delay cells of the FF rounds can cost setup at SS (-80.6 ps after them, run top-p7): setup is repaired again last
 # With hold repaired ahead of detailed routing, the rounds touch few nets, so those keep their wires (keep) instead of
 # the whole design being routed again on the flow's guides (guide, as in run top-p8). Low mode shares the clock paths
-# behind the root mux with high mode and is left to sign-off
-TOP_ECO_STEPS ?= high_design legalize high_ports legalize high_hold legalize shift_hold legalize high_sshold legalize \
-	shift_sshold legalize high_setup legalize keep route mend
+# behind the root mux with high mode and is left to sign-off. Leaf drivers far from their registers move to them
+# (leaves) and nets with slow loads at the end of long wires get repeaters (slew) ahead of the hold rounds, since
+# sign-off of run top-p11 before its ECO stage found clock slew at five stream port registers and 191 slow pins.
+# The hold rounds read the partition's earliest output arrivals beside its views (flow/dms_tap/views.tcl), which the
+# partition's hand-off folder holds: the ECO stage runs on TOP_VIEWS=build/dms_tap, as make signoff sets it
+TOP_EARLY = $(TOP_VIEWS)/dms_tap_slow_early.txt $(TOP_VIEWS)/dms_tap_fast_early.txt
+TOP_ECO_STEPS ?= high_design legalize high_leaves legalize high_slew legalize high_ports legalize high_hold legalize \
+	shift_hold legalize high_sshold legalize shift_sshold legalize high_setup legalize keep route mend
 
 $(TOP_STAMPS)/eco: $(TOP_RESULTS)/6_final.gds FORCE
 	@mkdir -p $(TOP_STAMPS); echo '$(TOP_ECO_STEPS)' > $(TOP_STAMPS)/eco_settings
-	$(call content_stamp,$(TOP_STAMPS)/eco_settings $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/6_final.spef flow/dms_top/eco.tcl flow/lib/eco.tcl $(TOP_SCRIPTS) constraints/dms_top.sdc constraints/dms_top_functional.sdc $(TOP_LIBS))
+	$(call content_stamp,$(TOP_STAMPS)/eco_settings $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/6_final.spef flow/dms_top/eco.tcl flow/dms_top/eco_procs.tcl flow/lib/eco.tcl $(TOP_SCRIPTS) constraints/dms_top.sdc constraints/dms_top_functional.sdc $(TOP_LIBS) $(TOP_EARLY))
 
 $(TOP_ECO)/6_final.gds: $(TOP_STAMPS)/eco
 	$(call eco_rounds,dms_top,$(TOP_RESULTS),$(TOP_ECO),$(TOP_ECO_LOGS),$(TOP_ECO_STEPS),4,TAP_VIEWS=$(TOP_VIEWS) ECO_ROUTE_THREADS=$(TOP_ROUTE_THREADS))
