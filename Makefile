@@ -32,10 +32,11 @@ define eco_rounds
 	for step in $(5); do \
 		round=$$((round + 1)); \
 		out=$(3)/5_2_eco_$${round}_$$step.odb; \
+		log=$(4)/5_2_eco_$${round}_$$step.log; \
 		ECO_STEP=$$step ECO_IN=$$in ECO_OUT=$$out ECO_SDC=$(CURDIR)/constraints/$(1).sdc \
 			ECO_SPEF=$(2)/6_final.spef ECO_DRC=$(4)/5_2_eco_drc.rpt ECO_FOOTPRINTS=$(3)/footprints.txt $(7) \
-			NUM_CORES=$(6) FLOW_LIB_DIR=$(CURDIR)/flow/lib \
-			openroad -no_init -no_splash -exit flow/$(1)/eco.tcl > $(4)/5_2_eco_$${round}_$$step.log 2>&1 || exit 1; \
+			ECO_LOG=$$log NUM_CORES=$(6) FLOW_LIB_DIR=$(CURDIR)/flow/lib \
+			openroad -no_init -no_splash -exit flow/$(1)/eco.tcl > $$log 2>&1 || exit 1; \
 		in=$$out; \
 	done; \
 	cp $$in $(3)/5_2_route.odb

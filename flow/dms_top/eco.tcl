@@ -162,8 +162,29 @@ proc route_signal_nets {label} {
     # of runs top-p6 and top-p7), and the router's closing connectivity check can find a net whose pin its wires do not
     # reach (DRT-0206, run top-p11, on a setup buffer's output net in the north band after the last pass had cleared
     # every violation): that net loses its wires and guides, gets a global route of its own, and the router starts
-    # again, up to five times
+    # again, up to five times. The router writes its wires back only when it succeeds, so each attempt starts from the
+    # database as the step read it, with the nets named so far released. The connectivity check prints the net outside
+    # the logger, so it is read from the step's own log (ECO_LOG). The nets go to a file beside the step's result, and
+    # a later run of the step on the same database releases them before its first attempt, which then starts where
+    # the last attempt of the earlier run started
     set block [ord::get_db_block]
+    set released_file [file rootname $::env(ECO_OUT)]_released.txt
+    set released {}
+    if {[file exists $released_file]} {
+        set stream [open $released_file]
+        set released [split [string trim [read $stream]] \n]
+        close $stream
+        foreach name $released {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                utl::error FLW 923 "$released_file names net $name, which the design lacks"
+            }
+            release_net $net
+        }
+        puts "$label: [llength $released] nets released as an earlier run of this step named them: $released"
+        route_added_nets [llength $released]
+        pin_access
+    }
     for {set attempt 1} {1} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1} message]
@@ -178,23 +199,36 @@ proc route_signal_nets {label} {
             puts "$label: DRT-1231 on $instance/$pin, net [$net getName] routed again"
             lappend nets $net
         }
-        foreach {match name} [regexp -all -inline -line {^Error: checkConnectivity break, net (\S+)$} $log] {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} {
-                set net [$block findNet [string map {\\ {}} $name]]
+        if {[string match *DRT-0206* $message] || [string match *DRT-0206* $log]} {
+            if {![info exists ::env(ECO_LOG)]} {
+                utl::error FLW 924 "DRT-0206 names its net only in the step's log, and ECO_LOG is not set"
             }
-            if {$net eq "NULL"} {
-                utl::error FLW 919 "the router's connectivity check names net $name, which the design lacks"
+            set stream [open $::env(ECO_LOG)]
+            set text [read $stream]
+            close $stream
+            foreach {match name} [regexp -all -inline -line {^Error: checkConnectivity break, net (\S+)$} $text] {
+                set net [$block findNet $name]
+                if {$net eq "NULL"} {
+                    set net [$block findNet [string map {\\ {}} $name]]
+                }
+                if {$net eq "NULL"} {
+                    utl::error FLW 919 "the router's connectivity check names net $name, which the design lacks"
+                }
+                if {[$net getName] in $released} continue
+                puts "$label: DRT-0206 on net [$net getName], routed again"
+                lappend nets $net
             }
-            puts "$label: DRT-0206 on net [$net getName], routed again"
-            lappend nets $net
         }
         if {$attempt == 5 || [llength $nets] == 0} {
             error $message
         }
         foreach net [lsort -unique $nets] {
             release_net $net
+            lappend released [$net getName]
         }
+        set stream [open $released_file w]
+        puts $stream [join $released \n]
+        close $stream
         route_added_nets [llength $nets]
         pin_access
     }
