@@ -378,6 +378,24 @@ switch $step {
         route_added_nets $touched -allow_congestion
         pin_access
     }
+    release {
+        # nets that sign-off's routing and LVS checks found open on a finished ECO layout, where the router had
+        # reported no violation (net7815 and _00297_ in the north band after the ECO stage of run top-p11f), lose their
+        # wires and guides and get a global route of their own; the route step then routes them again
+        set block [ord::get_db_block]
+        set names $::env(ECO_RELEASE_NETS)
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                utl::error FLW 925 "ECO_RELEASE_NETS names net $name, which the design lacks"
+            }
+            release_net $net
+            puts "release: $name routed again"
+        }
+        set_thread_count 4
+        route_added_nets [llength $names]
+        pin_access
+    }
     route {
         route_signal_nets route
     }
