@@ -430,6 +430,39 @@ global and detailed routing on.
      - 0
      - 56,174.0
      - 42,081
+   * - top-p11e
+     - 725e9f8 (flow of commit 93b02b8)
+     - dms_top
+     - ECO stage on run top-p11 with the steps leaves and slew (43,333 cells); route at 297 violations after two passes, stopped at a DRT-1231 restart to free memory
+     - +11.5 ps (high SS, the rounds' own timing)
+     - n/a
+     - +2.0 ps (the rounds' own timing)
+     - n/a
+     - 297 (stopped)
+     - 56,300.6
+     - 43,333
+   * - top-p11f
+     - 725e9f8 (flow of commit 4fe77de)
+     - dms_top
+     - as top-p11e with the partition's earliest output arrivals in the hold rounds; route restarted on DRT-1231 and DRT-0206, then 0 violations, mend, GDS, sign-off (FAIL: 2 open nets; slack and electrical open)
+     - -22.6 ps (high SS, sign-off, 6 endpoints)
+     - n/a
+     - -11.2 ps (FF, sign-off, 2 endpoints)
+     - 0
+     - 0 (2 nets open in sign-off)
+     - 56,329.4
+     - 43,615
+   * - top-p11g
+     - 725e9f8 (flow of commit 2f91099)
+     - dms_top
+     - step release on top-p11f's mend database for its three open or partial nets, route (0 violations), mend, GDS
+     - see text
+     - n/a
+     - see text
+     - 0
+     - 0
+     - 56,329.4
+     - 43,615
 
 Records: the partition's size against its FIFO depth (synthesis_counts.rst),
 the placement of the partition (dms_tap_placement.rst) and of the top

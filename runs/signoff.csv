@@ -14,16 +14,16 @@ dms_tap,synth_cells,30910
 dms_tap,timed_endpoints,40767
 dms_tap,wire_length_um,193444
 dms_top,bench_gpx_per_s,8
-dms_top,cell_area_um2,6960.21
+dms_top,cell_area_um2,7115.62
 dms_top,core_area_um2,74392.3
 dms_top,die_area_um2,75622.4
 dms_top,excepted_endpoints,18076
 dms_top,exceptions,18
-dms_top,hold_slack_ns,-0.035567
+dms_top,hold_slack_ns,-0.011242
 dms_top,max_delays_ns,1
 dms_top,period_ns,1
-dms_top,power_mw,177.981
-dms_top,setup_slack_ns,-0.036528
+dms_top,power_mw,178.086
+dms_top,setup_slack_ns,-0.022585
 dms_top,synth_cells,32324
 dms_top,timed_endpoints,48693
-dms_top,wire_length_um,559018
+dms_top,wire_length_um,566662

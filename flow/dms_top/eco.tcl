@@ -151,6 +151,20 @@ proc release_net {net} {
     grt::add_net_to_route $net
 }
 
+# nets named in a list from source lose their wires and guides and get a global route of their own, ahead of the router
+proc release_named_nets {names source} {
+    set block [ord::get_db_block]
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            utl::error FLW 923 "$source names net $name, which the design lacks"
+        }
+        release_net $net
+    }
+    route_added_nets [llength $names]
+    pin_access
+}
+
 # detailed routing of the design on its guides, with the router's report in ECO_DRC
 proc route_signal_nets {label} {
     if {[info exists ::env(ECO_ROUTE_THREADS)]} {
@@ -174,16 +188,8 @@ proc route_signal_nets {label} {
         set stream [open $released_file]
         set released [split [string trim [read $stream]] \n]
         close $stream
-        foreach name $released {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} {
-                utl::error FLW 923 "$released_file names net $name, which the design lacks"
-            }
-            release_net $net
-        }
         puts "$label: [llength $released] nets released as an earlier run of this step named them: $released"
-        route_added_nets [llength $released]
-        pin_access
+        release_named_nets $released $released_file
     }
     for {set attempt 1} {1} {incr attempt} {
         utl::teeStringBegin
@@ -382,19 +388,9 @@ switch $step {
         # nets that sign-off's routing and LVS checks found open on a finished ECO layout, where the router had
         # reported no violation (net7815 and _00297_ in the north band after the ECO stage of run top-p11f), lose their
         # wires and guides and get a global route of their own; the route step then routes them again
-        set block [ord::get_db_block]
-        set names $::env(ECO_RELEASE_NETS)
-        foreach name $names {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} {
-                utl::error FLW 925 "ECO_RELEASE_NETS names net $name, which the design lacks"
-            }
-            release_net $net
-            puts "release: $name routed again"
-        }
+        puts "release: $::env(ECO_RELEASE_NETS) routed again"
         set_thread_count 4
-        route_added_nets [llength $names]
-        pin_access
+        release_named_nets $::env(ECO_RELEASE_NETS) ECO_RELEASE_NETS
     }
     route {
         route_signal_nets route

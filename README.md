@@ -8,7 +8,7 @@ and it runs in three modes on one layout: `high` (1.0 GHz core), `low` (800 MHz)
 
 ![dms_top routed](runs/dms_top_routed.png)
 
-The picture is the routed top of run top-p11 before its ECO stage (flow/lib/image.tcl, as `make top-picture` draws the hand-off copy; commit 5725b1a), with the four partitions
+The picture is the routed top of run top-p11f, after its ECO stage (flow/lib/image.tcl, as `make top-picture` draws the hand-off copy; commit 4fe77de), with the four partitions
 along the south edge, the SRAM pairs over them and the cell regions in the channels and the north band; the layers above M4, among them
 the M7 supply straps, are left out. The routed partition of run tap-r5 is runs/dms_tap_routed.png.
 
@@ -20,21 +20,17 @@ after routing, setup +10.4 ps, hold +0.7 ps), and `signoff run signoff/dms_tap.t
 the partition from a clean build folder on a new machine with the flow of commit 5725b1a (`make tap-handoff`), and `signoff run
 signoff/dms_tap.toml` on it gave SIGNOFF PASS again, its record check finding every figure equal to run tap-r5's.
 
-**The top `dms_top`, and with it the design, is not signed off.** Its best routed layout is now run top-p11 (RTL 725e9f8, flow of
-commit 5725b1a, the partition of run tap-r6, 363.744 x 207.900 um), built from a clean build folder with `make top-handoff` and taken
-before its ECO stage. Runs top-p9 and top-p10 had moved hold repair ahead of detailed routing, and the band of the channel between taps 1
-and 2 where the delay cells met the seam stores did not route. Run top-p11 stretches each seam fence's cells down their channel to 45% of
-its rows before the chains are stitched (flow/dms_top/stitch.tcl): its repair steps at no margin added 4,774 cells, the last global
-route had no overflow, and the detailed route ended with no violation after 8 passes (54.6 minutes on 8 threads). `signoff run
-signoff/dms_top.toml` on it passed 25 checks, drc, lvs, routing, ir, power, bench, gatesim and mutants among them, and left slack,
-clocks and electrical open: setup -36.5 ps in high mode at SS (35 endpoints in seam matching; low and shift mode meet setup), hold
--25.5 ps at FF (310 endpoints) and -8.4 ps at TT in high and low mode, -22.1, -27.3 and -35.6 ps at SS, TT and FF in shift mode;
-191 pins over the signal slew limit (424.3 ps); clock slew 89.5 ps at TT at 5 pins. Hold at SS in high and low mode, which was
--244.4 ps in run top-p8, now passes, and so does the stream port registers' arrival spread. Two checks failed: crossings, on the entry
-that named the end of the clock root's chain of run top-p8 (the chain now ends on the clk_hi reset synchronizer, and the entry names
-it), and the record, which held run top-p8's figures. With the entry corrected, `signoff run signoff/dms_top.toml --record` on the same layout gave SIGNOFF OPEN (26 checks pass; slack, clocks and electrical open, with the same figures) and wrote run top-p11's figures to runs/signoff.csv (runs/dms_top_route.rst, section Run top-p11). The ECO stage ran on that
-layout in the same session (its detailed route stopped at a router error, so no repaired layout was finished or signed off; see Open items). The figures below name their runs, which are listed in runs/index.rst; the text describes
-commit `HEAD` of this landing.
+**The top `dms_top`, and with it the design, is not signed off.** Its routed layout is run top-p11 (RTL 725e9f8, flow of commit
+5725b1a, the partition of run tap-r6, 363.744 x 207.900 um, built from a clean build folder with `make top-handoff`), repaired by the
+ECO stage of commit 4fe77de as run top-p11f: far leaf drivers moved to their registers, repeaters on 89 nets whose loads sat at the end
+of long wires, hold rounds that read the partition's earliest output arrivals as well as its views (the views alone hid up to 58.8 ps
+of hold at partition outputs), and a detailed route that keeps the untouched nets' wires and restarts on DRT-1231 and DRT-0206.
+`signoff run signoff/dms_top.toml --record` on run top-p11f gave SIGNOFF FAIL with 23 checks passing: setup -22.6 ps in high mode at
+SS (6 endpoints, against -36.5 ps and 35 before the stage), hold -11.2 ps at FF (2 endpoints, a partition's SRAM address, against
+-35.6 ps and 694), hold at SS and TT now met, 29 pins over the signal slew limit (against 191), clock slew met; routing, LVS and
+parasitics failed on two nets that the router had reported connected (net7815 and `_00297_`, north band). Run top-p11g routed those
+nets again (step `release`, commit 2f91099) with no violation; its sign-off is in Open items. The figures below name their runs,
+which are listed in runs/index.rst (records in runs/dms_top_route.rst); the text describes commit `HEAD` of this landing.
 
 RTL freeze is declared at commit 025e80b. Every later RTL change names its reason from a report, a review row or a failing test:
 
@@ -51,53 +47,57 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 | Coverage, lines and branches >= 90% | top 99.3% and 99.1%, partition 98.6% and 98.6% | sign-off coverage, top-p11 and tap-r6 |
 | Mutants caught >= 85% of 30, >= 70% of 20 in control | top 96.7% and 95%, partition 93.3% and 85% | sign-off mutants, top-p11 and tap-r6 |
 | Partition about 25,000 cells | 30,910 synthesized (FIFO depth 14), 33,991 after routing and ECO | tap-r5 |
-| Top about 16,000 cells of its own | 32,324 synthesized (30,665 logic), 42,081 after routing | top-p11 |
+| Top about 16,000 cells of its own | 32,324 synthesized (30,665 logic), 42,081 after routing, 43,615 after the ECO stage | top-p11, top-p11f |
 | Partition die at most 9,500 um2 | 9,494.5 um2 (79.92 x 118.80 um) | sign-off goals, tap-r5 |
 | Top die at most 76,000 um2 | 75,622.4 um2 (363.744 x 207.900 um) | sign-off goals, top-p11 |
 | Partition utilization 58% after routing, aspect 1:1.5 | 58.4% (52.5% placed, against 52.6 +- 3); 1:1.500 | tap-r5, `make check-util-tap` |
 | Top aspect about 1.75:1, channels at most 12 um | 1.750:1; 11.808 um between partitions, 11.904 um from the partitions up to the SRAMs, 11.852 to 11.906 um between SRAM groups (passes) | top-p11, `make check-util-top` |
-| Setup at SS with OCV, every mode | partition +10.4 ps; top -36.5 ps (high, 35 endpoints in seam matching), +72.5 ps (low), +29.4 ps (shift), **not met** | tap-r6, top-p11 before ECO |
-| Hold at every corner, every mode | partition +0.7 ps; top +14.4 ps (high and low SS), -8.4 ps (TT, 7 endpoints), -25.5 ps (FF, 310 endpoints), -22.1 ps (shift SS), -27.3 ps (shift TT), -35.6 ps (shift FF, 694 endpoints), **not met** | tap-r6, top-p11 before ECO |
+| Setup at SS with OCV, every mode | partition +10.4 ps; top -22.6 ps (high, 6 endpoints in seam matching), low and shift mode met, **not met** | tap-r6, top-p11f sign-off |
+| Hold at every corner, every mode | partition +0.7 ps; top -11.2 ps at FF in every mode (2 endpoints, `u_tap2/lb_addr[1]` to an SRAM address pin), met at SS and TT, **not met** | tap-r6, top-p11f sign-off |
 | Top scan chains at most 1,000 flops, each shifted | eleven top chains of 16 to 910 flops; 43 chains of both levels (35,519 flops) shift 128 bits each | top-p11, `make check-scan-top` |
-| SLVT at most 25% of cells per level | partition 6.3%, top 7.0% | tap-r6, top-p11, `make check-slvt` |
-| clk_core insertion 600 ps through the mux, skew 100 ps over both levels | 554.6 to 721.0 ps over every register and SRAM clock pin of both levels in high mode at SS (skew 166.5 ps; earliest a `u_seam_store_0_w` register, latest a `u_seam_match_1` register), the divider at the root (233.1 ps) reported apart, **not met** | top-p11, `make check-clocks` |
-| clk_cfg insertion 715 ps | 669.3 to 746.1 ps, skew 76.8 ps (passes) | top-p11, `make check-clocks` |
+| SLVT at most 25% of cells per level | partition 6.3%, top 6.9% | tap-r6, top-p11f, `make check-slvt` |
+| clk_core insertion 600 ps through the mux, skew 100 ps over both levels | 557.1 to 725.9 ps over every register and SRAM clock pin of both levels in high mode at SS (skew 168.8 ps; earliest a `u_seam_store_0_w` register, latest a `u_seam_match_1` register below a long-wire buffer of the tree), the divider at the root reported apart, **not met** | top-p11f, `make check-clocks` |
+| clk_cfg insertion 715 ps | 671.2 to 746.9 ps, skew 75.7 ps (passes) | top-p11f, `make check-clocks` |
 | Tap clock insertion 600 ps, skew 80 ps | 583.5 to 613.3 ps over the four taps, skew 29.3 ps each (passes) | top-p11, `make check-clocks` |
 | Glitch-free mux enables timed without case analysis | setup 284.2 ps, hold 58.8 ps (passes) | top-p11, `make check-mux` |
-| Flat timing across both levels | setup -43.1 ps (high SS, 49 endpoints), passes in low mode; hold -51.2 ps (high and low FF, 391 endpoints, at `u_out_packer.g_tap[1].first_flag[1]`), -19.3 ps (shift SS, 6), -51.2 ps (shift FF, 801), **not met** | top-p11 before ECO, `make check-flat` |
+| Flat timing across both levels | setup -26.8 ps (high SS, 20 endpoints, stream port leaf gate enable), met in low and shift mode; hold -19.6 ps at FF (2 endpoints in high and low mode, 73 in shift mode, at an SRAM address pin), met at SS, **not met** | top-p11f, `make check-flat` |
 | Stream port enable, leaf gates or enable muxes, whichever has more slack | leaf gates: +17.8 ps at global route against -56.9 ps for enable muxes; in sign-off the ten leaf gates' enables have +27.0 to +77.1 ps at SS in high mode | top-p8, `make compare-enable` and sign-off |
-| Clock slew within the SDC's limit (60 ps at TT) | partition 31.2 ps; top 89.5 ps at 5 of 8,847 pins (the `m_axis_tdata` registers), **not met** | tap-r6, top-p11 before ECO |
-| Port registers within 5% of the period of the mean arrival | partition and top pass | tap-r6, top-p11 before ECO |
-| Static IR drop, 1% in the partition, 2% at the top | partition 0.83%; top 0.41% with 4 mW for each SRAM | tap-r6, top-p11 |
-| DRC, LVS | partition and top pass both | tap-r6, top-p11 |
-| Signal slew at most 320 ps | partition passes; top 424.3 ps, 191 pins over at SS, **not met** | tap-r6, top-p11 before ECO |
+| Clock slew within the SDC's limit (60 ps at TT) | partition 31.2 ps; top passes | tap-r6, top-p11f sign-off |
+| Port registers within 5% of the period of the mean arrival | partition and top pass | tap-r6, top-p11f sign-off |
+| Static IR drop, 1% in the partition, 2% at the top | partition 0.83%; top passes with 4 mW for each SRAM | tap-r6, top-p11f sign-off |
+| DRC, LVS | partition passes both; top: DRC passes, LVS fails on 2 open nets (top-p11f; top-p11g reroutes them) | tap-r6, top-p11f sign-off |
+| Signal slew at most 320 ps | partition passes; top 442.4 ps, 29 pins over at SS and 8 at FF, **not met** | tap-r6, top-p11f sign-off |
 
 ## Open items
 
-- The top is not signed off. Run top-p11's routed layout leaves, in sign-off, setup -36.5 ps in high mode at SS (35 endpoints,
-  `u_seam_match_2.state` to `step_down`), hold at TT and FF in every mode (worst -35.6 ps in shift mode at FF, 694 endpoints, most of
-  them in the seam stores and seam matching), 191 pins over the signal slew limit and clock slew of 89.5 ps at 5 pins of the stream
-  port's `m_axis_tdata` registers. These are what the ECO stage's rounds repair on the routed layout: on run top-p11 they added 1,106
-  hold buffers (415 in high mode at FF, 690 in shift mode at FF, 1 at SS) and resized 50 cells, and reached setup +11.5 ps and hold
-  +2.0 ps or more in their own sessions, one mode and corner each. The ECO route (8 threads) went 2,669 and 226 violations after two passes and stopped at DRT-1231 on `u_seam_match_0.u_right.g_sum[2].sum_high[11]`/SI; the retry routed that net again and restarted the router, which went 2,670, 226 and 164 violations after three passes and then stopped with `[ERROR DRT-0206] checkConnectivity error` on net14459, a net in the north band with one pin that its kept wires no longer reach. Releasing such a net as the DRT-1231 retry does is the next step. `make top-handoff` takes the routed layout before the ECO
-  stage (`TOP_HANDOFF_SOURCE=eco` takes the ECO stage's result).
-- Clocks (`make check-clocks` on run top-p11): clk_core 554.6 to 721.0 ps over every register and SRAM clock pin of both levels in high
-  mode at SS (skew 166.5 ps against 100; 557.9 to 724.3 ps in low mode), from a `u_seam_store_0_w` register to a `u_seam_match_1`
-  register. clk_cfg (669.3 to 746.1 ps) and the four tap clocks (583.5 to 613.3 ps) pass.
-- Flat timing (`make check-flat` on run top-p11, both levels' netlists and extracted parasitics, one mode and corner a session): setup
-  -43.1 ps in high mode at SS (49 endpoints); hold -51.2 ps at FF in every mode (391 endpoints in high and low, 801 in shift), the worst
-  at `u_out_packer.g_tap[1].first_flag[1]`, and -19.3 ps in shift mode at SS. The FF hold is 25.7 ps worse than sign-off's through the
-  partition's views (-25.5 ps in high mode); where that gap comes from was not examined.
+- The top is not signed off. Run top-p11f (sign-off above) leaves setup -22.6 ps in high mode at SS at `u_seam_match_1.state` to
+  `step_down` (the same path class as before the ECO stage, where the setup round's own timing read +11.5 ps with its new nets timed on
+  their pins), hold -11.2 ps at FF at two SRAM address pins behind `u_tap2/lb_addr`, and 29 pins over the signal slew limit. Its
+  routing, LVS and parasitics checks fail on two nets open in the north band that the router had reported connected. Run top-p11g routed
+  those nets and their neighbour again on run top-p11f's database (step `release`, `route` with no violation, `mend`, GDS); a check of
+  its routing, LVS and parasitics was started in this session and its result, if any, is in runs/dms_top_route.rst; it has no full
+  sign-off. The step `release` takes its nets from `ECO_RELEASE_NETS`, which a person or a later script fills from sign-off's report:
+  `make top-eco` does not run it. `make top-handoff` takes the routed layout before the ECO stage by default; this landing's hand-off
+  copy and views were made from the ECO variant folders (eco3, eco4) by hand with the committed scripts.
+- Clocks (`make check-clocks` on run top-p11f): clk_core 557.1 to 725.9 ps in high mode at SS (skew 168.8 ps against 100; 553.1 to
+  722.0 ps in low mode). The latest registers hang below `max_length9260`, a long-wire buffer that the tree builder's repair added after
+  it had balanced the tree, and the earliest are five `u_seam_store_0` leaves; the tree stage's own estimate already read 542.4 to
+  700.6 ps (runs/dms_top_route.rst, section on clk_core skew). No run has changed the tree for it. clk_cfg and the tap clocks pass.
+- Flat timing (`make check-flat` on run top-p11f): setup -26.8 ps in high mode at SS at the stream port's leaf gate `u_icg_leaf5`/ENA (20
+  endpoints), which sign-off through the views reads as met; hold -19.6 ps at FF at `u_sram_2_0` `addr_in[1]`. The hold gap between flat
+  timing and the views (58.8 ps at `px_sof`) was the views' single arc per output; the ECO stage's hold rounds now read the earliest
+  arrivals beside the views, while sign-off and the flow's hold steps before routing still read the views alone.
 - The channels now meet the 12 um limit on a routed layout: `make check-util-top` passes on run top-p11 (11.808 um between partitions,
   11.904 um up to the SRAMs). The tag `v1.0` rebuilds the released layout of run top-p8, whose 12.144 um did not.
 - `make views` writes timing models of both levels for each mode at SS, TT and FF (integration notes, section Hand-off views). In the top's
   high and low models the AXI4-Lite ports and `irq` have no arcs, because `write_timing_model` relates arcs only to clocks defined on
-  ports and those ports run on clk_cfg, which is generated inside the block. The views were built from the layouts of runs tap-r5 and
-  top-p8 (before its ECO stage). The top's flow and sign-off read the partition's views of the flow's merged mode. The extraction gives
+  ports and those ports run on clk_cfg, which is generated inside the block. In this landing's session `make views` wrote them from run tap-r6 and from the
+  top's ECO layout (run top-p11f, then run top-p11g; runs/dms_top_route.rst says which finished). The top's flow and sign-off read the partition's views of the flow's merged mode. The extraction gives
   the same SPEF at all three corners, since the kit has one set of extraction rules.
 - The ECO stage's default steps end in `keep`, `route` and `mend`: untouched nets keep their wires, touched nets get a global route of
-  their own, and where the router stops at DRT-1231 on a pin without access, that pin's net loses its wires and guides, is routed
-  globally again and the router restarts (up to five times).
+  their own, and where the router stops at DRT-1231 on a pin without access or at DRT-0206 on a net that its wires do not connect, that
+  net loses its wires and guides, is routed globally again and the router restarts (up to five times); the nets named so far are kept
+  beside the step's result for a rerun of the step. Each attempt takes 25 to 30 minutes on 8 threads.
 - `make signoff` has not run as one command from a clean checkout. In this landing's session the build folder started empty on a new
   machine, and `make tap-handoff`, `make top-handoff TOP_VIEWS=build/dms_tap`, both `signoff run`s and the own checks ran one after
   another from commit 5725b1a, which `make signoff` chains (runs tap-r6 and top-p11): the partition to its views in 2 h 10 min, the top's
