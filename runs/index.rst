@@ -455,7 +455,7 @@ global and detailed routing on.
    * - top-p11g
      - 725e9f8 (flow of commit 2f91099)
      - dms_top
-     - step release on top-p11f's mend database for its three open or partial nets, route (0 violations), mend, GDS
+     - step release on top-p11f's mend database for its three open or partial nets, route (0 violations), mend, GDS; sign-off's routing, lvs and parasitics checks pass; hand-off copy
      - see text
      - n/a
      - see text

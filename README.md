@@ -29,7 +29,9 @@ of hold at partition outputs), and a detailed route that keeps the untouched net
 SS (6 endpoints, against -36.5 ps and 35 before the stage), hold -11.2 ps at FF (2 endpoints, a partition's SRAM address, against
 -35.6 ps and 694), hold at SS and TT now met, 29 pins over the signal slew limit (against 191), clock slew met; routing, LVS and
 parasitics failed on two nets that the router had reported connected (net7815 and `_00297_`, north band). Run top-p11g routed those
-nets again (step `release`, commit 2f91099) with no violation; its sign-off is in Open items. The figures below name their runs,
+nets again (step `release`, commit 2f91099) with no violation, and sign-off's routing, LVS and parasitics checks pass on it
+(`signoff run --only routing,lvs,parasitics`); run top-p11g is the hand-off copy build/dms_top and the source of the top's views. Its
+timing differs from run top-p11f only on those three nets, and its full sign-off is in Open items. The figures below name their runs,
 which are listed in runs/index.rst (records in runs/dms_top_route.rst); the text describes commit `HEAD` of this landing.
 
 RTL freeze is declared at commit 025e80b. Every later RTL change names its reason from a report, a review row or a failing test:
@@ -65,7 +67,7 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 | Clock slew within the SDC's limit (60 ps at TT) | partition 31.2 ps; top passes | tap-r6, top-p11f sign-off |
 | Port registers within 5% of the period of the mean arrival | partition and top pass | tap-r6, top-p11f sign-off |
 | Static IR drop, 1% in the partition, 2% at the top | partition 0.83%; top passes with 4 mW for each SRAM | tap-r6, top-p11f sign-off |
-| DRC, LVS | partition passes both; top: DRC passes, LVS fails on 2 open nets (top-p11f; top-p11g reroutes them) | tap-r6, top-p11f sign-off |
+| DRC, LVS | partition passes both; top: DRC passes (top-p11f), LVS passes on top-p11g (it failed on 2 open nets of top-p11f) | tap-r6, top-p11f and top-p11g sign-off |
 | Signal slew at most 320 ps | partition passes; top 442.4 ps, 29 pins over at SS and 8 at FF, **not met** | tap-r6, top-p11f sign-off |
 
 ## Open items
@@ -73,12 +75,12 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 - The top is not signed off. Run top-p11f (sign-off above) leaves setup -22.6 ps in high mode at SS at `u_seam_match_1.state` to
   `step_down` (the same path class as before the ECO stage, where the setup round's own timing read +11.5 ps with its new nets timed on
   their pins), hold -11.2 ps at FF at two SRAM address pins behind `u_tap2/lb_addr`, and 29 pins over the signal slew limit. Its
-  routing, LVS and parasitics checks fail on two nets open in the north band that the router had reported connected. Run top-p11g routed
-  those nets and their neighbour again on run top-p11f's database (step `release`, `route` with no violation, `mend`, GDS); a check of
-  its routing, LVS and parasitics was started in this session and its result, if any, is in runs/dms_top_route.rst; it has no full
-  sign-off. The step `release` takes its nets from `ECO_RELEASE_NETS`, which a person or a later script fills from sign-off's report:
-  `make top-eco` does not run it. `make top-handoff` takes the routed layout before the ECO stage by default; this landing's hand-off
-  copy and views were made from the ECO variant folders (eco3, eco4) by hand with the committed scripts.
+  routing, LVS and parasitics checks failed on two nets open in the north band that the router had reported connected. Run top-p11g
+  routed those nets and their neighbour again on run top-p11f's database (step `release`, `route` with no violation, `mend`, GDS), and
+  those three checks pass on it. A full `signoff run` of run top-p11g was started at the end of the session and had not been read when
+  this landing was written. The step `release` takes its nets from `ECO_RELEASE_NETS`, filled here from sign-off's report: `make
+  top-eco` does not run it. `make top-handoff` takes the routed layout before the ECO stage by default; this landing's hand-off copy
+  and views were made from the ECO variant folders (eco3, eco4) by hand with the committed scripts.
 - Clocks (`make check-clocks` on run top-p11f): clk_core 557.1 to 725.9 ps in high mode at SS (skew 168.8 ps against 100; 553.1 to
   722.0 ps in low mode). The latest registers hang below `max_length9260`, a long-wire buffer that the tree builder's repair added after
   it had balanced the tree, and the earliest are five `u_seam_store_0` leaves; the tree stage's own estimate already read 542.4 to
@@ -212,4 +214,5 @@ and on the top's synthesized netlist.
 
 `.ci/run` installs what the test needs and runs `make test`. From a clean clone with an empty HOME it passed at commit 53b8576 in
 about 23 minutes, at commit ed14976 (the global-route repair steps) in about 25 minutes, at commit 6e5daf0 in about 16 minutes, at
-commit 87cf78f in about 17 minutes and at commit 71859ea (the seam fences spread, the crossing entry) in about 20 minutes.
+commit 87cf78f in about 17 minutes, at commit 71859ea (the seam fences spread, the crossing entry) in about 20 minutes and at
+commit 0db314c (the ECO stage's new steps) in about 17 minutes.
