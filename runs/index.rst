@@ -455,10 +455,10 @@ global and detailed routing on.
    * - top-p11g
      - 725e9f8 (flow of commit 2f91099)
      - dms_top
-     - step release on top-p11f's mend database for its three open or partial nets, route (0 violations), mend, GDS; sign-off's routing, lvs and parasitics checks pass; hand-off copy
-     - see text
+     - step release on top-p11f's mend database for its three open or partial nets, route (0 violations), mend, GDS; sign-off OPEN (27 pass; slack and electrical open); hand-off copy
+     - -22.7 ps (high SS, sign-off, 6 endpoints)
      - n/a
-     - see text
+     - -11.0 ps (FF, sign-off, 2 endpoints)
      - 0
      - 0
      - 56,329.4
