@@ -615,6 +615,331 @@ proc balance_gated_branches {clock root window} {
     puts "$clock: $gates gates later by $buffers delay buffers"
 }
 
+# the tree below a clock root as a dict of its cells: for each buffer, inverter or clock gate, its driving tree cell
+# ("" at the root), its child cells and the register and macro clock pins that it drives directly; the pins in skip
+# (the partitions' clock pins, the divider) and the cells that lead only to them are left out
+proc clock_tree_cells {root skip} {
+    set cells [dict create]
+    set pending [list $root ""]
+    while {[llength $pending]} {
+        set pending [lassign $pending net parent]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [dict exists $skip [pin_name $iterm]]} continue
+            set inst [$iterm getInst]
+            set name [$inst getName]
+            if {[[$inst getMaster] isBlock] || ([is_register $inst] && [[$iterm getMTerm] getName] eq "CLK")} {
+                if {$parent ne ""} {
+                    dict set cells $parent sinks [concat [dict get $cells $parent sinks] [list $iterm]]
+                }
+            } elseif {[is_tree_cell $inst] && ([[$iterm getMTerm] getName] in {A CLK})} {
+                dict set cells $name [dict create inst $inst input $iterm parent $parent children {} sinks {}]
+                if {$parent ne ""} {
+                    dict set cells $parent children [concat [dict get $cells $parent children] [list $name]]
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet] $name
+                    }
+                }
+            }
+        }
+    }
+    return $cells
+}
+
+# every sink pin below a cell of clock_tree_cells
+proc clock_cell_sinks {cells name} {
+    set sinks [dict get $cells $name sinks]
+    foreach child [dict get $cells $name children] {
+        lappend sinks {*}[clock_cell_sinks $cells $child]
+    }
+    return $sinks
+}
+
+# earliest, mean and latest arrival of each cell's sinks at the slow corner, from one timing update
+proc clock_cell_spread {cells clock} {
+    set arrival [dict create]
+    set spread [dict create]
+    dict for {name cell} $cells {
+        set values {}
+        foreach pin [clock_cell_sinks $cells $name] {
+            set key [pin_name $pin]
+            if {![dict exists $arrival $key]} {
+                dict set arrival $key [expr {[catch {late_arrival $pin $clock} value] ? "" : $value}]
+            }
+            if {[dict get $arrival $key] ne ""} {
+                lappend values [dict get $arrival $key]
+            }
+        }
+        if {[llength $values]} {
+            dict set spread $name [list [tcl::mathfunc::min {*}$values] [mean $values] [tcl::mathfunc::max {*}$values] \
+                [llength $values]]
+        }
+    }
+    return $spread
+}
+
+# highest cells of a tree that pass a test on their {earliest mean latest count}: a cell whose driving cell passes
+# too is left to it
+proc highest_cells {cells spread test} {
+    set found {}
+    dict for {name cell} $cells {
+        if {![dict exists $spread $name] || ![apply [list {earliest mean latest count} $test] {*}[dict get $spread $name]]} continue
+        set parent [dict get $cell parent]
+        if {$parent ne "" && [dict exists $spread $parent] \
+                && [apply [list {earliest mean latest count} $test] {*}[dict get $spread $parent]]} continue
+        lappend found $name
+    }
+    return $found
+}
+
+# a buffer whose output drives nothing goes, and with it each buffer above it that then drives nothing; returns the
+# names of the cells removed
+proc remove_idle_buffers {inst} {
+    set removed {}
+    while {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+            foreach iterm [$output getITerms] {
+                if {[$iterm isInputSignal]} {
+                    return $removed
+                }
+            }
+        }
+        set input [[$inst findITerm A] getNet]
+        lappend removed [$inst getName]
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} {
+            odb::dbNet_destroy $output
+        }
+        if {$input eq "NULL" || [$input getFirstOutput] eq "NULL"} break
+        set inst [[$input getFirstOutput] getInst]
+    }
+    return $removed
+}
+
+# cells of clock_tree_cells whose path from the root passes buffers only, no clock gate and no inverter
+proc ungated_cells {cells} {
+    set ungated [dict create]
+    dict for {name cell} $cells {
+        set path $name
+        set plain 1
+        while {$path ne ""} {
+            if {![string match BUF* [[[dict get $cells $path inst] getMaster] getName]]} {
+                set plain 0
+                break
+            }
+            set path [dict get $cells $path parent]
+        }
+        if {$plain} {
+            dict set ungated $name 1
+        }
+    }
+    return $ungated
+}
+
+# the tree builder balances on its own estimate and repairs long wires after balancing: on run top-p11 the branch
+# below the long-wire buffer max_length9260 reached its registers at up to 700.6 ps at SS and the gated seam matching
+# and capture branches, behind the builder's delay buffers, at up to 690 ps, against a mean of 591.6 ps over the top's
+# registers (tree stage's estimate; 725.9 ps once routed, where the check allows 650). Each highest branch whose sinks
+# lie within a span that fits the window but whose latest sink is past target + window takes its clock from the
+# nearest net of the same clock that is early enough, within reach um: for a branch behind a clock gate, a net
+# further up its own branch below that gate; for one that passes only buffers from the root, any net of the tree
+# that passes only buffers. pad_branches then brings it back to the target. Where the new wire is longer than
+# 20 um, a clock buffer at the near end of it takes the wire off the net, whose other loads would otherwise come
+# later (on a trial of run top-p11's tree, leaves on the nets that took 60 to 97 um wires came 10 to 20 ps later)
+proc lift_late_branches {clock root skip target window reach} {
+    set cells [clock_tree_cells $root $skip]
+    set spread [clock_cell_spread $cells $clock]
+    set ungated [ungated_cells $cells]
+    set limit [expr {$target + $window}]
+    set span [expr {2 * $window - 10}]
+    set late [highest_cells $cells $spread "expr {\$latest > $limit && \$latest - \$earliest <= $span}"]
+    set lifted {}
+    set removed [dict create]
+    set buffers 0
+    foreach name $late {
+        if {[dict exists $removed $name]} continue
+        set cell [dict get $cells $name]
+        set inst [dict get $cell inst]
+        set input [dict get $cell input]
+        lassign [dict get $spread $name] earliest average latest count
+        # earlier by at least what brings the mean to the target and the latest sink inside the window
+        set shift [expr {max($average - $target, $latest - $limit + 5.0)}]
+        set need [expr {[late_arrival $input $clock] - $shift}]
+        lassign [$inst getLocation] x y
+        set below [dict create $name 1]
+        set pending [list $name]
+        while {[llength $pending]} {
+            set pending [lassign $pending next]
+            foreach child [dict get $cells $next children] {
+                dict set below $child 1
+                lappend pending $child
+            }
+        }
+        # the cells whose output nets may carry the branch
+        set sources {}
+        if {[dict exists $ungated $name]} {
+            dict for {other entry} $ungated {
+                if {![dict exists $below $other] && ![dict exists $removed $other] && [dict exists $spread $other]} {
+                    lappend sources $other
+                }
+            }
+        } else {
+            set above [dict get $cell parent]
+            while {$above ne "" && [string match BUF* [[[dict get $cells $above inst] getMaster] getName]]} {
+                set above [dict get $cells $above parent]
+                if {$above ne ""} {
+                    lappend sources $above
+                }
+            }
+        }
+        # nearest pin of each source's output net, then the nearest net whose pin there is early enough
+        set choices {}
+        foreach source $sources {
+            set net [[[dict get $cells $source inst] findITerm [expr {[string match ICG* \
+                [[[dict get $cells $source inst] getMaster] getName]] ? "GCLK" : "Y"}]] getNet]
+            if {$net eq "NULL" || $net eq [$input getNet]} continue
+            set nearest ""
+            foreach iterm [$net getITerms] {
+                lassign [[$iterm getInst] getLocation] px py
+                set distance [expr {(abs($px - $x) + abs($py - $y)) / 1000.0}]
+                if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+                    set nearest [list $iterm $distance]
+                }
+            }
+            if {[lindex $nearest 1] <= $reach} {
+                lappend choices [list $net {*}$nearest]
+            }
+        }
+        set best ""
+        foreach choice [lsort -real -index 2 $choices] {
+            lassign $choice net pin distance
+            if {[catch {late_arrival $pin $clock} arrival]} continue
+            if {$arrival <= $need - ($distance > 20.0 ? 25.0 : 0.0)} {
+                set best $choice
+                break
+            }
+        }
+        if {$best eq ""} {
+            puts [format "%s: %d sinks at %.1f to %.1f ps, no net of its clock early enough within %.0f um" $name $count \
+                $earliest $latest $reach]
+            continue
+        }
+        lassign $best net pin distance
+        set old [[$input getNet] getFirstOutput]
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $input disconnect
+        $input connect $net
+        $inst setDoNotTouch $kept
+        if {$distance > 20.0} {
+            lassign [[$pin getInst] getLocation] px py
+            insert_buffer -buffer_cell $::clock_drive_cell -net [$net getName] -load_pins [list [sta_pin $input]] \
+                -location [list [ord::dbu_to_microns $px] [ord::dbu_to_microns $py]] \
+                -buffer_name [string map {. _ [ _ ] _ \\ {}} $name]_lift -net_name [string map {. _ [ _ ] _ \\ {}} $name]_lift
+            incr buffers
+        }
+        puts [format "%s: %d sinks at %.1f to %.1f ps, now on %s, %.0f um away%s" $name $count $earliest $latest \
+            [$net getName] $distance [expr {$distance > 20.0 ? ", behind a clock buffer there" : ""}]]
+        foreach gone [remove_idle_buffers [$old getInst]] {
+            dict set removed $gone 1
+            puts "  $gone drives nothing and goes"
+        }
+        lappend lifted $name
+    }
+    estimate_parasitics -placement
+    puts "$clock: [llength $lifted] late branches lifted, $buffers clock buffers added"
+    return $lifted
+}
+
+# delay buffers ahead of named branches of a tree, each as many as bring its mean nearest the target at an estimate
+# of step ps a buffer while its latest sink stays inside target + window, and a second pass that adds or takes one
+# where the first missed by more than tolerance
+proc pad_branches {clock root skip names target window tolerance step} {
+    set high [expr {$target + $window}]
+    set cells [clock_tree_cells $root $skip]
+    set spread [clock_cell_spread $cells $clock]
+    set padded [dict create]
+    foreach name $names {
+        if {![dict exists $spread $name]} continue
+        lassign [dict get $spread $name] earliest average latest count
+        set buffers [expr {int(round(($target - $average) / $step))}]
+        while {$buffers > 0 && $latest + $buffers * $step > $high} {
+            incr buffers -1
+        }
+        if {$buffers <= 0} continue
+        set inst [dict get $cells $name inst]
+        set input [dict get $cells $name input]
+        lassign [$inst getLocation] x y
+        set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        set added {}
+        for {set index 0} {$index < $buffers} {incr index} {
+            lappend added [clock_delay_ahead $input $location [string map {. _ [ _ ] _ \\ {}} $name]_early]
+        }
+        dict set padded $name $added
+        puts [format "%s: %d sinks at %.1f to %.1f ps (mean %.1f), %d delay buffers" $name $count $earliest $latest \
+            $average $buffers]
+    }
+    estimate_parasitics -placement
+    set cells [clock_tree_cells $root $skip]
+    set spread [clock_cell_spread $cells $clock]
+    dict for {name added} $padded {
+        if {![dict exists $spread $name]} continue
+        lassign [dict get $spread $name] earliest average latest count
+        set inst [dict get $cells $name inst]
+        set input [dict get $cells $name input]
+        if {$average < $target - $tolerance && $latest + $step <= $high} {
+            lassign [$inst getLocation] x y
+            clock_delay_ahead $input [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                [string map {. _ [ _ ] _ \\ {}} $name]_early
+            puts [format "%s: mean %.1f ps, one delay buffer more" $name $average]
+        } elseif {$average > $target + $tolerance && [llength $added]} {
+            set buffer [lindex $added end]
+            bypass_cell $buffer [[$buffer findITerm Y] getNet] [[$buffer findITerm A] getNet]
+            puts [format "%s: mean %.1f ps, one delay buffer less" $name $average]
+        }
+    }
+    estimate_parasitics -placement
+    puts "$clock: [dict size $padded] branches padded"
+}
+
+# the highest branches with a sink before target - window, whose mean is more than tolerance early and whose latest
+# sink leaves room for a delay buffer, are padded
+proc pad_early_branches {clock root skip target window tolerance step} {
+    set cells [clock_tree_cells $root $skip]
+    set spread [clock_cell_spread $cells $clock]
+    set low [expr {$target - $window}]
+    set high [expr {$target + $window}]
+    set span [expr {2 * $window - 10}]
+    set test "expr {\$earliest < $low && \$mean < $target - $tolerance && \$latest - \$earliest <= $span && \$latest + $step <= $high}"
+    pad_branches $clock $root $skip [highest_cells $cells $spread $test] $target $window $tolerance $step
+}
+
+# one delay buffer ahead of an input pin, beside it; returns the buffer
+proc clock_delay_ahead {input location name} {
+    insert_buffer -buffer_cell $::clock_delay_cell -net [[$input getNet] getName] -load_pins [list [sta_pin $input]] \
+        -location $location -buffer_name $name -net_name $name
+    return [[[$input getNet] getFirstOutput] getInst]
+}
+
+# where a clock's sinks end: earliest, mean and latest, and how many lie outside target +- window
+proc report_clock_window {label clock root skip target window} {
+    set values {}
+    foreach pin [tree_sinks $root] {
+        if {[dict exists $skip [pin_name $pin]] || [catch {late_arrival $pin $clock} arrival]} continue
+        lappend values $arrival
+    }
+    set outside 0
+    foreach value $values {
+        if {$value < $target - $window || $value > $target + $window} {
+            incr outside
+        }
+    }
+    puts [format "%s: %d sinks, %.1f ps mean (%.1f to %.1f), %d outside %.1f +- %.0f ps" $label [llength $values] \
+        [mean $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $outside $target $window]
+}
+
 # registers behind the stream's output ports and in front of m_axis_tready
 proc stream_port_registers {} {
     set registers {}
