@@ -11,9 +11,9 @@ The ports and registers are given in the Elkora-DMS interface document, and the
 design in the Elkora-DMS specification.
 
 The top's outline is 363.744 x 207.900 um (75,622 um2) and the partition's
-79.92 x 118.80 um. The partition is signed off (run tap-r5). The routed top of
-run top-p8 has that outline and holds the partition of run tap-r5, but it is
-not signed off.
+79.92 x 118.80 um. The partition is signed off (runs tap-r5 and tap-r6). The
+routed top of run top-p11g has that outline and holds the partition of run
+tap-r6, but it is not signed off.
 
 
 Clocks
@@ -78,9 +78,10 @@ master must run on ``clk_cfg_out`` or on a copy that the chip balances against
 it, because the control port's budgets count from that port. In shift mode
 ``clk_cfg_out`` carries ``clk_scan``.
 
-The routed top of run top-p8 meets the tap clocks' targets (583.3 to 613.3 ps,
-skew 29.3 ps) but not those of clk_core (580.7 to 733.8 ps over both levels)
-and clk_cfg (786.5 to 873.3 ps), at SS in high mode (``make check-clocks``).
+The routed top of run top-p11f, whose tree run top-p11g keeps, meets the tap
+clocks' targets (583.5 to 613.3 ps, skew 29.3 ps each) and clk_cfg's (671.2 to
+746.9 ps, skew 75.7 ps) but not clk_core's (557.1 to 725.9 ps over both levels,
+skew 168.8 ps), at SS in high mode (``make check-clocks``).
 The insertion of ``clk_cfg_out`` at its own port is not reported by any run.
 
 
@@ -233,9 +234,9 @@ counted at 4 mW, so the sixteen take 64 mW.
      - 12.89 mW
      - tap-r5
    * - ``dms_top``
-     - 0.40% on VDD, 0.36% on VSS (2%)
-     - 177.1 mW, of which 64 mW in the SRAMs
-     - top-p8
+     - 0.41%, 2.9 mV at worst (2%)
+     - 178.1 mW, of which 64 mW in the SRAMs
+     - top-p11g
 
 The top's figures count 4 mW for each SRAM and each partition with the power of
 its own run. They are estimates, because the SRAMs' Liberty view is typical
@@ -442,11 +443,12 @@ stages of the synchronizers behind ``link_rst_n`` (partition) and behind
 What is not signed off
 ----------------------
 
-The partition is signed off in all three modes (run tap-r5). The top is routed
-and has a GDS (run top-p8), but its ECO stage's repairs did not route, so its
-sign-off judged the layout before them: 25 checks passed, and slack, the clock
-checks and the electrical rules stay open with their figures in
-signoff/pending. The design as a whole is therefore not signed off. Sign-off covers the function on RTL and netlists, equivalence,
+The partition is signed off in all three modes (runs tap-r5 and tap-r6). The
+top is routed, repaired by its ECO stage and has a GDS (run top-p11g): its
+sign-off passed 27 checks, and slack (setup -22.7 ps, hold -11.0 ps) and the
+electrical rules (29 pins over the signal slew limit) stay open with their
+figures in signoff/pending, as do the project's own clock and flat timing
+checks. The design as a whole is therefore not signed off. Sign-off covers the function on RTL and netlists, equivalence,
 clock-domain crossings, setup and hold in every mode at SS and FF with extracted
 parasitics and 5% OCV, port budgets, electrical rules, the power grid with
 static IR drop, DRC and LVS. The following are not covered and remain with the

@@ -1090,8 +1090,21 @@ or ``clk_lo`` port through the glitch-free mux to every clk_core register and
 SRAM clock pin of both levels. The partition's own share comes from its timing
 model (clk_core 205.0 to 267.3 ps and clk_tap 164.4 to 198.5 ps from its ports
 at SS, run tap-r5), and the top's tree is balanced against it with delay chains
-ahead of each partition's clock pin (flow/dms_top/balance.tcl). A flat timing
-run of both levels checks the result.
+ahead of each partition's clock pin (flow/dms_top/balance.tcl). Inside the
+routed partition check-clocks reads 229.5 to 280.7 ps (run tap-r6), 18.9 ps
+later on the mean than the model, so the pins are aimed with that figure. A
+flat timing run of both levels checks the result.
+
+The tree builder balances its register tree against its tree of clock gates
+with delay buffers on its own estimate, and repairs long wires afterwards: on
+run top-p11 the top's registers reached 542.4 to 700.6 ps at SS on placement
+parasitics, and 557.1 to 725.9 ps once routed. The tree stage therefore trims
+clk_core towards the tree's centre within +- 42 ps, which leaves about 8 ps on
+each side of the window once routing adds its 15 to 17 ps: a late branch takes
+its clock from the nearest earlier net of the same clock, never past a clock
+gate or an inverter, and is padded back with delay cells, and an early branch
+is padded. On run top-p11's tree that gave 539.8 to 625.1 ps (trial top-p12t);
+no routed layout has it yet.
 
 The divider that makes clk_cfg is clocked at the root of the clk_core tree,
 beside the glitch-free mux, so that clk_cfg starts early enough to reach its
@@ -1103,7 +1116,7 @@ x4 cells, because at x1 they took 296 ps at SS and clk_cfg reached its registers
 at 934 ps (run top-p6). Paths between clk_cfg and clk_core registers see the
 115 ps between their insertion targets as skew, which is timed.
 
-.. list-table:: Clock trees at SS in high mode, run top-p8 before its ECO stage
+.. list-table:: Clock trees at SS in high mode, routed run top-p11f
    :header-rows: 1
    :widths: 30 45 25
 
@@ -1111,26 +1124,27 @@ at 934 ps (run top-p6). Paths between clk_cfg and clk_core registers see the
      - Result
      - Target
    * - clk_core
-     - 580.7 to 733.8 ps over every register and SRAM clock pin of both
-       levels, skew 153.1 ps
+     - 557.1 to 725.9 ps over every register and SRAM clock pin of both
+       levels, skew 168.8 ps
      - not met
    * - clk_cfg
-     - 786.5 to 873.3 ps
-     - not met
+     - 671.2 to 746.9 ps, skew 75.7 ps
+     - met
    * - clk_tap0 to clk_tap3
-     - 583.3 to 613.3 ps, skew 29.3 ps each
+     - 583.5 to 613.3 ps, skew 29.3 ps each
      - met
    * - Clock slew at TT
-     - 141.5 ps at 83 pins against 60 ps (31.2 ps in the partition of run
-       tap-r5)
-     - not met
+     - within 60 ps (sign-off of runs top-p11f and top-p11g; 31.2 ps in the
+       partition of run tap-r6)
+     - met
 
 ``make check-clocks`` reports the divider (register ``divider`` in
 ``u_clock_root``) on a line of its own and leaves it out of clk_core's window
-and skew; on run top-p8 it reads 232.2 ps. The latest clk_core registers are the
-output packer's skid buffer, on the same leaf as the clock slew miss. clk_cfg
-arrives about 100 ps later than the global route's estimate of 679.8 to
-770.9 ps.
+and skew; on run top-p11f it reads 234.2 ps. The latest clk_core registers
+there hang below the tree builder's long-wire buffer ``max_length9260`` in
+the north band, and the earliest are leaves of ``u_seam_store_0_w``. clk_cfg
+reaches its registers at 667.8 to 766.0 ps in the tree stage's estimate and
+at 671.2 to 746.9 ps once routed.
 
 The glitch-free mux needs its enable flops beside their AND cells. Each enable
 flop is placed next to its AND cell and is excluded from balancing, so that the

@@ -463,7 +463,28 @@ global and detailed routing on.
      - 0
      - 56,329.4
      - 43,615
-
+   * - top-p12t
+     - 725e9f8 (flow of commit 14f9bf7)
+     - dms_top
+     - trial: the tree stage's clock steps up to its clock summary on run top-p11's tree database, in a session of their own; clk_core's top sinks 539.8 to 625.1 ps at SS on placement parasitics (542.4 to 700.6 before the trimming)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - top-p12
+     - 725e9f8 (flow of commit 14f9bf7)
+     - dms_top
+     - run top-p11's placement, tree with the trimming of trial top-p12t, flow's global route, repair steps at no hold margin (4,438 cells), last route with no overflow; not routed in detail (the session ended its work there)
+     - +9.1 ps (high SS, global-route parasitics)
+     - 0 ps
+     - +14.7 ps (high SS, global-route parasitics)
+     - 0
+     - n/a
+     - n/a
+     - n/a
 Records: the partition's size against its FIFO depth (synthesis_counts.rst),
 the placement of the partition (dms_tap_placement.rst) and of the top
 (dms_top_placement.rst), the partition's clock tree, routing and first sign-off
