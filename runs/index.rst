@@ -477,7 +477,7 @@ global and detailed routing on.
    * - top-p12
      - 725e9f8 (flow of commit 14f9bf7)
      - dms_top
-     - run top-p11's placement, tree with the trimming of trial top-p12t, flow's global route, repair steps at no hold margin (4,438 cells), last route with no overflow; not routed in detail (the session ended its work there)
+     - run top-p11's placement, tree with the trimming of trial top-p12t, flow's global route, repair steps at no hold margin (4,440 cells), last route with no overflow; not routed in detail
      - +9.1 ps (high SS, global-route parasitics)
      - 0 ps
      - +14.7 ps (high SS, global-route parasitics)
@@ -485,6 +485,7 @@ global and detailed routing on.
      - n/a
      - n/a
      - n/a
+
 Records: the partition's size against its FIFO depth (synthesis_counts.rst),
 the placement of the partition (dms_tap_placement.rst) and of the top
 (dms_top_placement.rst), the partition's clock tree, routing and first sign-off
