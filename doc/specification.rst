@@ -647,6 +647,11 @@ pointer reaches the link side after three more clk_tap periods (15.75 ns). The
 minimum length of ``rst_tapK_n`` is 20 ns, which leaves 3 ns of margin in low
 mode (13.6 ns is needed in high mode).
 
+A tap holds ``lb_rd`` and ``lb_we`` low while its core side is in reset, from
+the clk_core edge at which the reset acts (the third after ``rst_n`` or
+``rst_tapK_n`` falls), so its four SRAMs see neither a read nor a write until
+the reset ends.
+
 After a reset the link side accepts words from the fourth rising edge of
 clk_tap after both ``rst_n`` and ``rst_tapK_n`` are high, and the link must send
 nothing earlier. Words that arrive while the core side is still in reset wait in

@@ -152,3 +152,95 @@ the lines back to back, left seam 1 in fallback in the same way.
 A second clean frame after it matched the model on every tap, so the fallback
 lasts one frame. Whether the specification counts that frame as started cleanly
 is not settled, and no committed run covers the case.
+
+Line-buffer access in reset
+---------------------------
+
+Survivor 91 lets a tap make one more line-buffer access in the first clk_core
+cycle of its core reset, and the access writes consistent data, so no output
+shows it. The specification, section Resets, now states the rule that it
+breaks. A tap holds ``lb_rd`` and ``lb_we`` low while its core side is in
+reset, from the clk_core edge at which the reset acts (the third after
+``rst_n`` or ``rst_tapK_n`` falls), so its four SRAMs see neither a read nor a
+write until the reset ends.
+
+The bench checks the rule on the pins of its own SRAM model
+(``tb/models/fakeram_256x64.v``), which the bench file lists of both levels now
+name, so sign-off simulates it in place of the kit's model. Every instance
+counts its clock edges and notes the edge of its latest access, a chip enable
+or write enable that is not low. When a tap's reset input (``rst_n`` and
+``rst_tapK_n`` together) falls, the bench notes the edge count of each of the
+tap's four SRAMs, and when it rises, an access after the third edge fails the
+run. The bench finds a tap's SRAMs by the instance names that the model reports
+(``u_sram_K_J``, also part of the names in the top's netlists), and fails if it
+does not find exactly four. It reads no signal inside the design, so the
+partition's ``stat_busy``, which the top uses as its copy of the same reset, is
+not needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``signoff run signoff/dms_tap.toml --only bench``
+     - PASS, 16 of 16 items, 22.7 s and 29.2 s of simulation for the twelve
+       runs in two checks
+   * - ``signoff run signoff/dms_top.toml --only bench``
+     - PASS, 21 of 21 items, 27.0 s and 28.1 s of simulation
+   * - ``signoff run signoff/dms_tap.toml --only design``
+     - PASS, 14 of 14 items, the bench reaches nothing inside the design
+   * - ``signoff run signoff/dms_tap.toml --only mutants``
+     - PASS, 28 of 30 and 18 of 20 in control, 296 s
+   * - Twelve runs on a copy of the RTL with survivor 91 edited in
+     - ``test=resets`` and ``test=reset_all`` seeds 1 and 2 fail, in 4, 2
+       and 1 resets
+   * - ``test=resets`` with the check one edge early, on the RTL, the
+       partition's synthesized netlist and the top's routed netlist
+     - fails in the same six resets at all three, on the legal access at
+       the third edge
+   * - ``test=resets`` and ``test=reset_all`` at gate level, both netlists,
+       from all ones and from a random start
+     - pass
+
+The simulation times were taken on a machine loaded by other runs, against
+18.1 s on commit 56237c3. Twelve runs of the bench before and after the change
+took 27.0 to 28.2 s and 20.8 to 27.6 s of CPU time side by side, so the check
+costs no measurable time. The mutants check names the first failing run::
+
+    91,control,caught,"test=reset_all,seed=2","rtl/dms_tap_linebuf.v:116: u_fifo.u_framer.rst_n stuck at 1 in 'if (!rst_n) begin', in the logic of u_linebuf.lb_rd"
+    ERROR at 1295.5 ns: tap 1: dms_tb.dut.u_sram_1_0.u_ram accessed at clk_core edge 4 of a core reset, which acts at edge 3
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Before the check (commit 56237c3)
+     - With the check
+   * - 5, ``u_gain.tag3[11]``
+     - survives
+     - survives
+   * - 13, overflow synchronizer
+     - survives
+     - survives
+   * - 91, ``lb_rd`` and ``lb_we`` reset
+     - survives
+     - caught by ``test=reset_all,seed=2``
+   * - 99, ``padding`` in ``take_word``
+     - survives
+     - survives
+   * - 107, ``gain_adjust`` enable
+     - survives
+     - survives
+
+Survivors 5 and 107 have no such check. Bit 11 of the line tag needs a frame
+of 2,049 lines, about 90 s of simulation, and the gain step of survivor 107
+lands more than 500 core cycles before the frame-start pair that it could
+change, unless ``FRAME_LINES`` differs from the lines sent, where the
+specification does not say which correction applies.
+
+The gate-level runs above were built as sign-off builds them, from the
+flattened netlists of its last gate-level runs, and sign-off's own gatesim
+check was not run. ``make check-full-frame``, ``make check-rate-switch`` and
+the scan shift simulation, which compile the same model, were not run again.
+The four-state reset simulation compiles the model with its new package in
+Icarus and passes in both modes.

@@ -3,6 +3,7 @@
 module dms_tb;
 
   localparam int TAPS = 4;
+  localparam int LINE_SRAMS = 4;
   localparam int WORDS = 160;
   localparam int BEATS = 159;
   localparam int SET_LINES = 12;
@@ -76,6 +77,7 @@ module dms_tb;
   localparam int TREADY_LOW_CYCLES = 24;
   localparam int TREADY_WINDOW_CYCLES = 680;
   localparam int LINK_RELEASE_EDGES = 4;
+  localparam int CORE_RESET_EDGES = 3;
   localparam int LINE_GAP = 12;
   localparam real SCAN_HALF_NS = 5.0;
 
@@ -421,6 +423,74 @@ module dms_tb;
           idle();
         sent_line[k] = send_lines[k];
         frame_sent[k]++;
+      end
+    end
+  end
+
+  // line buffers idle through each core reset of a tap (specification, section Resets)
+  // the reset acts at the third clk_core edge after rst_n or rst_tapK_n falls, so the SRAM models, which count
+  // their own clock edges, must see neither a read nor a write from the fourth edge until the reset input rises
+  int quiet_sram [TAPS][LINE_SRAMS];
+  int unsigned quiet_start [TAPS][LINE_SRAMS];
+  bit quiet_open [TAPS] = '{default: 0};
+  int quiet_resets = 0;
+
+  function automatic bit names_tap(string name, int tap);
+    string part;
+    part = $sformatf("u_sram_%0d_", tap);
+    for (int i = 0; i + part.len() <= name.len(); i++)
+      if (name.substr(i, i + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void find_srams(int tap);
+    int found;
+    found = 0;
+    for (int i = 0; i < fakeram_256x64_pins::count; i++)
+      if (names_tap(fakeram_256x64_pins::names[i], tap)) begin
+        if (found < LINE_SRAMS)
+          quiet_sram[tap][found] = i;
+        found++;
+      end
+    if (found != LINE_SRAMS)
+      fail($sformatf("tap %0d: %0d line-buffer SRAMs found by name, %0d expected", tap, found, LINE_SRAMS));
+  endfunction
+
+  function automatic void open_quiet(int tap);
+    for (int j = 0; j < LINE_SRAMS; j++)
+      quiet_start[tap][j] = fakeram_256x64_pins::edges[quiet_sram[tap][j]];
+    quiet_open[tap] = 1'b1;
+  endfunction
+
+  function automatic void close_quiet(int tap);
+    int unsigned last;
+    if (!quiet_open[tap])
+      return;
+    quiet_open[tap] = 1'b0;
+    quiet_resets++;
+    for (int j = 0; j < LINE_SRAMS; j++) begin
+      last = fakeram_256x64_pins::last_access[quiet_sram[tap][j]];
+      if (last > quiet_start[tap][j] + CORE_RESET_EDGES) begin
+        fail($sformatf("tap %0d: %s accessed at clk_core edge %0d of a core reset, which acts at edge %0d", tap,
+                       fakeram_256x64_pins::names[quiet_sram[tap][j]], last - quiet_start[tap][j], CORE_RESET_EDGES));
+        return;
+      end
+    end
+  endfunction
+
+  for (genvar k = 0; k < TAPS; k++) begin : reset_quiet
+    wire reset_n = rst_n & rst_tap_n[k];
+
+    // the models enroll at time 0
+    initial begin
+      #1;
+      find_srams(k);
+      forever begin
+        @(negedge reset_n);
+        open_quiet(k);
+        @(posedge reset_n);
+        close_quiet(k);
       end
     end
   end
@@ -1704,6 +1774,9 @@ module dms_tb;
       "full_frame": run_full_frame();
       default: fail($sformatf("no run named %s", test));
     endcase
+    for (int k = 0; k < TAPS; k++)
+      close_quiet(k);
+    $display("line buffers idle through %0d core resets of the taps", quiet_resets);
     for (int k = 0; k < TAPS; k++)
       for (int e = 0; e < entry_count[k]; e++)
         if (wrong_beats[k][e] > 0)

@@ -1,4 +1,33 @@
-module fakeram_256x64 (
+// clock edges and accesses that each instance sees on its pins, read by the testbench
+package fakeram_256x64_pins;
+
+    localparam int INSTANCES = 64;
+
+    int          count = 0;
+    string       names [INSTANCES];
+    int unsigned edges [INSTANCES];
+    int unsigned last_access [INSTANCES];
+
+    // entries are cleared here, since gate-level runs fill uninitialised variables at random
+    function automatic int enroll(string name);
+        names[count] = name;
+        edges[count] = 0;
+        last_access[count] = 0;
+        count++;
+        return count - 1;
+    endfunction
+
+    function automatic void note_edge(int index, bit access);
+        edges[index] = edges[index] + 1;
+        if (access)
+            last_access[index] = edges[index];
+    endfunction
+
+endpackage
+
+module fakeram_256x64
+    import fakeram_256x64_pins::*;
+(
     output reg  [63:0] rd_out,
     input  wire [7:0]  addr_in,
     input  wire        we_in,
@@ -9,6 +38,7 @@ module fakeram_256x64 (
 
     reg [63:0] memory [0:255];
     integer    index;
+    int        pins_index;
 
     // read before write, and a write replaces the word
     always @(posedge clk) begin
@@ -29,5 +59,12 @@ module fakeram_256x64 (
             end
         end
     end
+
+    // access record
+    initial
+        pins_index = enroll($sformatf("%m"));
+
+    always @(posedge clk)
+        note_edge(pins_index, ce_in !== 1'b0 || we_in !== 1'b0);
 
 endmodule
