@@ -20,7 +20,7 @@
   ],
   "bench": {
     "top": "dms_tb",
-    "files": ["tb/models/fakeram_256x64.v", "tb/dms_tb.sv"],
+    "files": ["tb/dms_tb.sv"],
     "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,

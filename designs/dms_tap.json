@@ -12,7 +12,7 @@
   ],
   "bench": {
     "top": "dms_tb",
-    "files": ["rtl/dms_top.v", "rtl/dms_line_sram.v", "rtl/dms_seam_*.v", "rtl/dms_out_packer.v", "rtl/dms_regs.v", "rtl/dms_clock_*.v", "tb/models/fakeram_256x64.v", "tb/dms_tb.sv"],
+    "files": ["rtl/dms_top.v", "rtl/dms_line_sram.v", "rtl/dms_seam_*.v", "rtl/dms_out_packer.v", "rtl/dms_regs.v", "rtl/dms_clock_*.v", "tb/dms_tb.sv"],
     "inc": ["tb"],
     "data": ["tests/cases"],
     "instance": "dut.u_tap0",

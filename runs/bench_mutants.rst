@@ -165,8 +165,11 @@ reset, from the clk_core edge at which the reset acts (the third after
 write until the reset ends.
 
 The bench checks the rule on the pins of its own SRAM model
-(``tb/models/fakeram_256x64.v``), which the bench file lists of both levels now
-name, so sign-off simulates it in place of the kit's model. Every instance
+(``tb/models/fakeram_256x64.v``), which both sign-off configurations now give as
+the macro's model, so sign-off simulates it in place of the kit's. The model
+spoils its whole array on an unknown write enable or address while it is
+enabled, as the kit's model does, and also spoils the addressed word on an
+unknown enable, so it is never more lenient with unknown inputs. Every instance
 counts its clock edges and notes the edge of its latest access, a chip enable
 or write enable that is not low. When a tap's reset input (``rst_n`` and
 ``rst_tapK_n`` together) falls, the bench notes the edge count of each of the
@@ -182,15 +185,15 @@ not needed.
 
    * - Run
      - Result
-   * - ``signoff run signoff/dms_tap.toml --only bench``
-     - PASS, 16 of 16 items, 22.7 s and 29.2 s of simulation for the twelve
-       runs in two checks
-   * - ``signoff run signoff/dms_top.toml --only bench``
-     - PASS, 21 of 21 items, 27.0 s and 28.1 s of simulation
-   * - ``signoff run signoff/dms_tap.toml --only design``
-     - PASS, 14 of 14 items, the bench reaches nothing inside the design
+   * - ``signoff run signoff/dms_tap.toml --only design,bench``
+     - PASS, 14 of 14 and 16 of 16 items (the bench reaches nothing inside
+       the design), 42 s for the bench check with its build
+   * - ``signoff run signoff/dms_top.toml --only design,bench``
+     - PASS, 14 of 14 and 21 of 21 items, 43 s for the bench check with its build
    * - ``signoff run signoff/dms_tap.toml --only mutants``
-     - PASS, 28 of 30 and 18 of 20 in control, 296 s
+     - PASS, 28 of 30 and 18 of 20 in control
+   * - ``make check-rate-switch``
+     - PASS, every clk_core phase at least 0.500 ns over 44,007 phases
    * - Twelve runs on a copy of the RTL with survivor 91 edited in
      - ``test=resets`` and ``test=reset_all`` seeds 1 and 2 fail, in 4, 2
        and 1 resets
@@ -202,10 +205,12 @@ not needed.
        from all ones and from a random start
      - pass
 
-The simulation times were taken on a machine loaded by other runs, against
-18.1 s on commit 56237c3. Twelve runs of the bench before and after the change
-took 27.0 to 28.2 s and 20.8 to 27.6 s of CPU time side by side, so the check
-costs no measurable time. The mutants check names the first failing run::
+The checks ran on a machine loaded by routing runs. On a first version of the
+change, which named the model in the bench file lists instead, the twelve runs
+took 22.7 s and 29.2 s of simulation in the partition's bench check and 27.0 s
+and 28.1 s in the top's, against 18.1 s on commit 56237c3 and a limit of 40 s.
+Twelve runs of the bench before and after the change took 27.0 to 28.2 s and
+20.8 to 27.6 s of CPU time side by side, so the check costs no measurable time. The mutants check names the first failing run::
 
     91,control,caught,"test=reset_all,seed=2","rtl/dms_tap_linebuf.v:116: u_fifo.u_framer.rst_n stuck at 1 in 'if (!rst_n) begin', in the logic of u_linebuf.lb_rd"
     ERROR at 1295.5 ns: tap 1: dms_tb.dut.u_sram_1_0.u_ram accessed at clk_core edge 4 of a core reset, which acts at edge 3
@@ -240,7 +245,8 @@ specification does not say which correction applies.
 
 The gate-level runs above were built as sign-off builds them, from the
 flattened netlists of its last gate-level runs, and sign-off's own gatesim
-check was not run. ``make check-full-frame``, ``make check-rate-switch`` and
-the scan shift simulation, which compile the same model, were not run again.
+check was not run here; the top's full sign-off runs it. ``make
+check-full-frame`` and the scan shift simulation, which compile the same model,
+were not run again.
 The four-state reset simulation compiles the model with its new package in
 Icarus and passes in both modes.

@@ -10,6 +10,8 @@ gds = "build/dms_tap/final.gds"
 # the bench is the top's, whose line buffers are this macro
 [[macro]]
 name = "fakeram_256x64"
+# the testbench's own model, which records the accesses on its pins for the reset check
+model = ["tb/models/fakeram_256x64.v"]
 
 [[mode]]
 name = "high"

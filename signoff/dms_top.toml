@@ -21,6 +21,8 @@ sdc = ["constraints/dms_top.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
+# the testbench's own model, which records the accesses on its pins for the reset check
+model = ["tb/models/fakeram_256x64.v"]
 
 [[macro]]
 name = "dms_tap"

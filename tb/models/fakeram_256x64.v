@@ -47,8 +47,12 @@ module fakeram_256x64
         else
             rd_out <= {64{1'bx}};
 
-        // an unknown enable or address spoils what it may have written
-        if (ce_in !== 1'b0 && we_in !== 1'b0) begin
+        // an unknown enable or address spoils what it may have written, and with the macro enabled an unknown write
+        // enable or address spoils the whole array, as in the kit's model
+        if (ce_in === 1'b1 && ((we_in !== 1'b0 && we_in !== 1'b1) || ^addr_in === 1'bx)) begin
+            for (index = 0; index < 256; index = index + 1)
+                memory[index] <= {64{1'bx}};
+        end else if (ce_in !== 1'b0 && we_in !== 1'b0) begin
             if (^addr_in === 1'bx) begin
                 for (index = 0; index < 256; index = index + 1)
                     memory[index] <= {64{1'bx}};
