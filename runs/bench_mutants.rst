@@ -190,8 +190,11 @@ not needed.
        the design), 42 s for the bench check with its build
    * - ``signoff run signoff/dms_top.toml --only design,bench``
      - PASS, 14 of 14 and 21 of 21 items, 43 s for the bench check with its build
-   * - ``signoff run signoff/dms_tap.toml --only mutants``
-     - PASS, 28 of 30 and 18 of 20 in control
+   * - ``signoff run signoff/dms_tap.toml --only design,bench,mutants``
+     - PASS, 28 of 30 and 18 of 20 in control, 472 s
+   * - ``signoff run signoff/dms_top.toml --only design,bench,mutants``
+     - PASS, the same two survivors as on commit 56237c3 (both proved by
+       ``make prove-mutants``), 878 s
    * - ``make check-rate-switch``
      - PASS, every clk_core phase at least 0.500 ns over 44,007 phases
    * - Twelve runs on a copy of the RTL with survivor 91 edited in
@@ -205,7 +208,10 @@ not needed.
        from all ones and from a random start
      - pass
 
-The checks ran on a machine loaded by routing runs. On a first version of the
+The model reaches its package by name rather than through an import in its
+header, because sign-off's mutants check of the top reads that header into
+Yosys as the SRAM's black box, and an import there stopped it with a syntax
+error. The checks ran on a machine loaded by routing runs. On a first version of the
 change, which named the model in the bench file lists instead, the twelve runs
 took 22.7 s and 29.2 s of simulation in the partition's bench check and 27.0 s
 and 28.1 s in the top's, against 18.1 s on commit 56237c3 and a limit of 40 s.

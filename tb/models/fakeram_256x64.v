@@ -25,9 +25,7 @@ package fakeram_256x64_pins;
 
 endpackage
 
-module fakeram_256x64
-    import fakeram_256x64_pins::*;
-(
+module fakeram_256x64 (
     output reg  [63:0] rd_out,
     input  wire [7:0]  addr_in,
     input  wire        we_in,
@@ -66,9 +64,9 @@ module fakeram_256x64
 
     // access record
     initial
-        pins_index = enroll($sformatf("%m"));
+        pins_index = fakeram_256x64_pins::enroll($sformatf("%m"));
 
     always @(posedge clk)
-        note_edge(pins_index, ce_in !== 1'b0 || we_in !== 1'b0);
+        fakeram_256x64_pins::note_edge(pins_index, ce_in !== 1'b0 || we_in !== 1'b0);
 
 endmodule

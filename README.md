@@ -49,7 +49,7 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 | Testbench on the RTL, 12 runs, the rate switch among them, under 40 s together | 12 of 12 pass in 18.1 s | sign-off bench of both levels, commit 56237c3 |
 | Glitch-free mux output phases at least 500 ps through a rate switch | shortest high and low phase 0.500 ns over 44,007 phases (passes) | `make check-rate-switch`, commit 79a8571 |
 | Coverage, lines and branches >= 90% | top 99.3% and 99.1%, partition 98.6% and 98.6% | sign-off coverage, top-p11 and tap-r6 |
-| Mutants caught >= 85% of 30, >= 70% of 20 in control | top 96.7% and 95%, partition 93.3% and 85% | sign-off mutants, top-p11 and tap-r6 |
+| Mutants caught >= 85% of 30, >= 70% of 20 in control | top 96.7% and 95%, partition 93.3% and 90% | sign-off mutants, top-p11 and commit d100287 |
 | Partition about 25,000 cells | 30,910 synthesized (FIFO depth 14), 33,991 after routing and ECO | tap-r5 |
 | Top about 16,000 cells of its own | 32,324 synthesized (30,665 logic), 42,081 after routing, 43,615 after the ECO stage | top-p11, top-p11f |
 | Partition die at most 9,500 um2 | 9,494.5 um2 (79.92 x 118.80 um) | sign-off goals, tap-r5 |
@@ -114,30 +114,26 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
   another from commit 5725b1a, which `make signoff` chains (runs tap-r6 and top-p11): the partition to its views in 2 h 10 min, the top's
   placement in 8 minutes beside it, and the top from its tree to GDS in 1 h 46 min once the partition's views existed; the top's
   sign-off took 27 minutes.
-- Mutants: sign-off's draw leaves five partition mutants that its bench does not catch (`signoff run signoff/dms_tap.toml --only
-  mutants` at commit 56237c3, 256 s: 28 of 30 and 17 of 20 in control, against bars of 85% and 70%). Four mutants are proved to change
+- Mutants: sign-off's draw leaves four partition mutants that its bench does not catch (`signoff run signoff/dms_tap.toml --only
+  mutants` at commit d100287: 28 of 30 and 18 of 20 in control, against bars of 85% and 70%). The reset term of `lb_rd` and `lb_we` in
+  `dms_tap_linebuf` stuck at 1 (sign-off names the net `u_fifo.u_framer.rst_n`), which survived at commit 56237c3, is now caught by
+  `test=reset_all,seed=2`: the bench checks on the pins of its own SRAM model, which both sign-off configurations give as the macro's
+  model, that a tap's line buffers see no access while its core side is in reset (specification, section Resets; runs/bench_mutants.rst,
+  section Line-buffer access in reset). Four mutants are proved to change
   no output by `make prove-mutants`, each seen to fail on a planted change: the top's `remaining[0]` in the window's column select, the
   top's `rst_n` term of `dms_seam_sums`, the partition's inverted second stage of the overflow synchronizer, and the partition's
   `padding` stuck at 0 in the framer's `take_word`. That mutant differs only while a line is padded with a plain word at the FIFO's
   head. One proof shows that the FIFO writes a start word next after every overflow marker, and the other that the mutated framer,
   fed in that order, never pads with a plain word at the head. Both take as given that the FIFO returns its entries in the order
   written. A sweep of about 2,900 stalls of `m_axis_tready` on a copy of the bench never reached that case either
-  (runs/bench_mutants.rst). The other three are not proved equivalent. Sign-off's bench kills none of
-  them, and only the first is killed at all, by the new `test=full_frame` run outside sign-off:
+  (runs/bench_mutants.rst). The other two are not proved equivalent. Sign-off's bench kills neither of
+  them, and only the first is killed at all, by the `test=full_frame` run outside sign-off:
   - `u_gain.tag3[11]` stuck at 0 clears bit 11 of the line tag, which is 0 below line 2,048. The framer closes every line at 160 words
     of four pairs whatever the link sends, so each line takes at least 640 core cycles and the shortest frame that shows the mutant
     (2,049 lines) takes about 1.3 ms of simulated time. That is about 90 s in Verilator, against 40 s for all twelve sign-off runs
     (18.1 s at commit 56237c3). The bench's `test=full_frame` run sends one still frame of the full 4,916 lines, and `make
     check-full-frame` runs it outside sign-off: it passes on the RTL in 165 s and fails on a copy with the mutant (tuser in mid-frame
     at output line 2,044, four lines short), in 8 minutes for both builds and runs.
-  - The reset term of `lb_rd` and `lb_we` in `dms_tap_linebuf` stuck at 1 (sign-off names the net `u_fifo.u_framer.rst_n`) gives one
-    more line-buffer access in the first cycle of a reset. It writes the word that was being issued, at its own address and into the
-    SRAM of its own line, and its read is never taken, because the partition's read delay is then in reset. Lines 0 to 3 of the next
-    frame rewrite every address before line 4, the first whose window reaches the output. The seam stores that take the write are
-    emptied while their producer is in reset, and the seam sums that take it are reset or skip the frame, because the seam falls
-    back before they can close. The access shows only on the partition's `lb_rd` and `lb_we` pins, which the top's bench cannot see. A probe on a
-    copy of the bench found seven resets that start in a cycle with an issued word (four in `test=resets`, three in
-    `test=reset_all`), so sign-off's runs do make the extra access and pass with it.
   - `frame_load` stuck at 1 in the enable of `gain_adjust` applies the gain correction of the cycle before the frame-start pair leaves
     gain stage 1 instead of the one it found on entering. The two differ only if a seam-matching step lands while that pair is held
     there. A step starts when the sums close after line H-2 of both taps and is complete about 140 core cycles later, while the
