@@ -9,20 +9,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set block [ord::get_db_block]
 
-# insertion targets from the ports at the slow corner, in ps; clk_core is aimed at this stage's estimate, which read
-# the top's registers 15 to 17 ps earlier than the routed layout did (run top-p11: 542.4 to 700.6 ps here, 557.1 to
-# 725.9 ps in check-clocks), so 17 ps before the 600 ps of the specification
-set core_target 583.0
+# insertion targets from the ports at the slow corner, in ps
+set core_target 600.0
 set cfg_target 715.0
 set tap_target 600.0
 
 # partition latency from its view, earliest and latest register
-# the routed partition's registers read 229.5 to 280.7 ps from its clock pin in check-clocks (run tap-r6), against
-# the view's clock tree paths of 205.0 to 267.3 ps, 18.9 ps later on their means; the partition's pin is aimed with the
-# check's figure, since with the view's taps 1 and 2 took a delay buffer and their registers came 22 to 28 ps after
-# those of taps 0 and 3, up to 662.8 ps (run top-p11)
 set view $::env(TAP_VIEWS)/dms_tap_slow.lib
-set core_inside [expr {[mean [view_clock_latency $view clk_core]] + 18.9}]
+set core_inside [mean [view_clock_latency $view clk_core]]
 set tap_inside [mean [view_clock_latency $view clk_tap]]
 puts "partition view $view: clk_core [join [view_clock_latency $view clk_core] { to }] ps,\
     clk_tap [join [view_clock_latency $view clk_tap] { to }] ps inside"
@@ -145,20 +139,6 @@ move_far_leaf_drivers 40.0
 estimate_parasitics -placement
 balance_gated_branches clk_core u_clock_root.u_mux_core.u_ao22 25.0
 balance_gated_branches clk_cfg u_clock_root.u_mux_cfg.u_ao22 25.0
-# clk_core's sinks at the top, apart from the partitions and the divider, into core_centre +- 42 ps, which leaves the
-# routed layout 8 ps on each side of the check's window and the skew limit with the partitions' registers
-set skip [dict create]
-foreach pin [concat $tap_pins [list $divider_clock]] {
-    dict set skip [pin_name $pin] 1
-}
-report_clock_window "clk_core before trimming" clk_core $core_root $skip $core_centre 42.0
-# two rounds, since a lifted branch's new wire can make its net's other loads later; a BUFx4 delay cell adds about 36 ps
-foreach round {1 2} {
-    set lifted [lift_late_branches clk_core $core_root $skip $core_centre 42.0 100.0]
-    pad_branches clk_core $core_root $skip $lifted $core_centre 42.0 20.0 36.0
-    pad_early_branches clk_core $core_root $skip $core_centre 42.0 20.0 36.0
-    report_clock_window "clk_core after round $round" clk_core $core_root $skip $core_centre 42.0
-}
 align_port_registers clk_core 35.0
 estimate_parasitics -placement
 
@@ -168,7 +148,6 @@ proc report_spread {label arrivals} {
         [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 report_spread "clk_core top registers" [lmap pin $top_pins {late_arrival $pin clk_core}]
-report_clock_window "clk_core after trimming" clk_core $core_root $skip $core_centre 42.0
 foreach pin $tap_pins {
     puts [format "%s clk_core registers about %.1f ps" [[$pin getInst] getName] [expr {[late_arrival $pin clk_core] + $core_inside}]]
 }
