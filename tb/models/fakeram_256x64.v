@@ -34,6 +34,8 @@ module fakeram_256x64 (
     input  wire        ce_in
 );
 
+    import fakeram_256x64_pins::*;
+
     reg [63:0] memory [0:255];
     integer    index;
     int        pins_index;
@@ -64,9 +66,9 @@ module fakeram_256x64 (
 
     // access record
     initial
-        pins_index = fakeram_256x64_pins::enroll($sformatf("%m"));
+        pins_index = enroll($sformatf("%m"));
 
     always @(posedge clk)
-        fakeram_256x64_pins::note_edge(pins_index, ce_in !== 1'b0 || we_in !== 1'b0);
+        note_edge(pins_index, ce_in !== 1'b0 || we_in !== 1'b0);
 
 endmodule
