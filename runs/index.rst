@@ -477,7 +477,7 @@ global and detailed routing on.
    * - top-p12
      - 725e9f8 (flow of commit 14f9bf7)
      - dms_top
-     - run top-p11's placement, tree with the trimming of trial top-p12t, flow's global route, repair steps at no hold margin (4,440 cells), last route with no overflow; not routed in detail
+     - run top-p11's placement, tree with the trimming of trial top-p12t, flow's global route, repair steps at no hold margin (4,440 cells), last route with no overflow; detailed route in run top-p12e
      - +9.1 ps (high SS, global-route parasitics)
      - 0 ps
      - +14.7 ps (high SS, global-route parasitics)
@@ -485,6 +485,17 @@ global and detailed routing on.
      - n/a
      - n/a
      - n/a
+   * - top-p12e
+     - 725e9f8 (flow of commit 4b27b0d)
+     - dms_top
+     - detailed route of top-p12 (no violation), ECO stage's default steps (1,423 hold buffers, setup repair from -148.0 ps), route restarted twice, GDS; sign-off FAIL (slack and electrical open; routing, LVS and parasitics on 2 open nets; mutants on the bench model's header); clk_core 454.8 to 652.3 ps
+     - -90.7 ps (high SS, sign-off, 19 endpoints)
+     - -760.1 ps
+     - -14.0 ps (FF shift, sign-off, 3 endpoints)
+     - 0
+     - 0
+     - 56,295.8
+     - 43,277
 
 Records: the partition's size against its FIFO depth (synthesis_counts.rst),
 the placement of the partition (dms_tap_placement.rst) and of the top

@@ -33,7 +33,11 @@ nets again (step `release`, commit 2f91099) with no violation, and sign-off's ro
 (`signoff run --only routing,lvs,parasitics`); run top-p11g is the hand-off copy build/dms_top and the source of the top's views. Its
 full `signoff run signoff/dms_top.toml -j 12 --record` on it (1,393 s) gave **SIGNOFF OPEN**: 27 checks pass, drc, lvs, routing,
 parasitics, clocks, ir, power, bench, gatesim and mutants among them, and only slack (setup -22.7 ps, 6 endpoints; hold -11.0 ps at
-FF, 2 endpoints) and electrical (29 pins over the signal slew limit at SS, 8 at FF) stay open; runs/signoff.csv holds its figures. The figures below name their runs,
+FF, 2 endpoints) and electrical (29 pins over the signal slew limit at SS, 8 at FF) stay open; runs/signoff.csv holds its figures. Run top-p12, the top rebuilt from its clock tree with
+the trimming of commit 14f9bf7 and taken through the same ECO stage (run top-p12e), gave SIGNOFF FAIL (setup -90.7 ps, hold -14.0 ps
+at FF in shift mode, 62 slow pins, two open nets) and a wider clk_core skew, so the trimming is taken out and the hand-off copy stays
+run top-p11g. Since the bench's SRAM model changed (commit 9fd4d5c), sign-off's design, bench and mutants checks have been run again
+at both levels with `--only` and pass; the full sign-off of run top-p11g predates it. The figures below name their runs,
 which are listed in runs/index.rst (records in runs/dms_top_route.rst); the text describes commit `HEAD` of this landing.
 
 RTL freeze is declared at commit 025e80b. Every later RTL change names its reason from a report, a review row or a failing test:
@@ -60,7 +64,7 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 | Hold at every corner, every mode | partition +0.7 ps; top -11.2 ps at FF in every mode (2 endpoints, `u_tap2/lb_addr[1]` to an SRAM address pin), met at SS and TT, **not met** | tap-r6, top-p11f and top-p11g sign-off |
 | Top scan chains at most 1,000 flops, each shifted | eleven top chains of 16 to 910 flops; 43 chains of both levels (35,519 flops) shift 128 bits each | top-p11, `make check-scan-top` |
 | SLVT at most 25% of cells per level | partition 6.3%, top 6.9% | tap-r6, top-p11f, `make check-slvt` |
-| clk_core insertion 600 ps through the mux, skew 100 ps over both levels | 557.1 to 725.9 ps over every register and SRAM clock pin of both levels in high mode at SS (skew 168.8 ps; earliest a `u_seam_store_0_w` register, latest a `u_seam_match_1` register below a long-wire buffer of the tree), the divider at the root reported apart, **not met**; the tree stage of commit 14f9bf7 estimates 539.8 to 625.1 ps for the top's registers on the same tree (not routed) | top-p11f, `make check-clocks`; trial top-p12t |
+| clk_core insertion 600 ps through the mux, skew 100 ps over both levels | 557.1 to 725.9 ps over every register and SRAM clock pin of both levels in high mode at SS (skew 168.8 ps; earliest a `u_seam_store_0_w` register, latest a `u_seam_match_1` register below a long-wire buffer of the tree), the divider at the root reported apart, **not met**; the clk_core trimming of commit 14f9bf7 routed worse, 454.8 to 652.3 ps (skew 197.5 ps), and was taken out | top-p11f and top-p12e, `make check-clocks` |
 | clk_cfg insertion 715 ps | 671.2 to 746.9 ps, skew 75.7 ps (passes) | top-p11f, `make check-clocks` |
 | Tap clock insertion 600 ps, skew 80 ps | 583.5 to 613.3 ps over the four taps, skew 29.3 ps each (passes) | top-p11, `make check-clocks` |
 | Glitch-free mux enables timed without case analysis | setup 284.2 ps, hold 58.8 ps (passes) | top-p11, `make check-mux` |
@@ -85,14 +89,12 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 - Clocks (`make check-clocks` on run top-p11f): clk_core 557.1 to 725.9 ps in high mode at SS (skew 168.8 ps against 100; 553.1 to
   722.0 ps in low mode). The latest registers hang below `max_length9260`, a long-wire buffer that the tree builder's repair added after
   it had balanced the tree, and the earliest are five `u_seam_store_0` leaves; the tree stage's own estimate already read 542.4 to
-  700.6 ps (runs/dms_top_route.rst, section on clk_core skew). Since commit 14f9bf7 the tree stage trims clk_core: each late branch
-  takes its clock from the nearest earlier net of the same clock (never past a clock gate) and is padded back with delay cells, early
-  branches are padded, and the partitions' pins are aimed with the routed partition's latency. On run top-p11's tree database that
-  step took the estimate to 539.8 to 625.1 ps (trial top-p12t; 9 of 7,936 sinks outside the tree's centre +- 42 ps, against 656).
-  Run top-p12, the top from its tree with that stage (`make top-grt`, commit 14f9bf7), reached global route with no overflow and setup
-  +9.1 ps at SS in high mode on global-route parasitics, where run top-p11 read -11.6 ps at the same step (runs/dms_top_route.rst,
-  section Trial top-p12t and run top-p12). It is not routed in detail, so no routed layout has the new tree yet and the check's
-  figures above still come from run top-p11f; the next run starts from its global route.
+  700.6 ps (runs/dms_top_route.rst, section on clk_core skew). Commit 14f9bf7 trimmed clk_core at the tree stage (late branches
+  taken from an earlier net of the same clock and padded back with delay cells, early branches padded), which its own estimate read
+  as 539.8 to 625.1 ps on run top-p11's tree (trial top-p12t). Run top-p12 built that tree, routed it and went through the ECO stage
+  (run top-p12e), and there `make check-clocks` read 454.8 to 652.3 ps (skew 197.5 ps): a lifted branch cut to one delay cell on its
+  placement estimate reached its registers at about 475 ps. Commit 43b47e6 takes the trimming out again, so the tree stage is run
+  top-p11's (runs/dms_top_route.rst, section Run top-p12 routed, its ECO stage and sign-off).
   clk_cfg and the tap clocks pass.
 - Flat timing (`make check-flat` on run top-p11f): setup -26.8 ps in high mode at SS at the stream port's leaf gate `u_icg_leaf5`/ENA (20
   endpoints), which sign-off through the views reads as met; hold -19.6 ps at FF at `u_sram_2_0` `addr_in[1]`. The hold gap between flat
