@@ -496,6 +496,17 @@ global and detailed routing on.
      - 0
      - 56,295.8
      - 43,277
+   * - top-p12f
+     - 725e9f8 (recipe not committed)
+     - dms_top
+     - trial: second ECO pass on top-p12e's routed layout and extraction (SRAM input nets split first, 55 hold buffers, 455 nets routed again, no violation), GDS; dropped
+     - -134.1 ps (high SS, flow's timing on its extraction)
+     - -2,018.2 ps
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - n/a
 
 Records: the partition's size against its FIFO depth (synthesis_counts.rst),
 the placement of the partition (dms_tap_placement.rst) and of the top

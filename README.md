@@ -85,7 +85,12 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
   routed those nets and their neighbour again on run top-p11f's database (step `release`, `route` with no violation, `mend`, GDS), and
   its full sign-off is SIGNOFF OPEN with slack and electrical open at run top-p11f's figures (setup -22.7 ps, hold -11.0 ps). The step `release` takes its nets from `ECO_RELEASE_NETS`, filled here from sign-off's report: `make
   top-eco` does not run it. `make top-handoff` takes the routed layout before the ECO stage by default; this landing's hand-off copy
-  and views were made from the ECO variant folders (eco3, eco4) by hand with the committed scripts.
+  and views were made from the ECO variant folders (eco3, eco4) by hand with the committed scripts. The ECO rounds time the nets that
+  they add on their pins alone: on run top-p12e their setup repair read +10.8 ps, the flow's timing of the routed result -65.2 ps and
+  sign-off -90.7 ps, through a gate that the repair had cloned. A second pass on the extracted layout (trial top-p12f) read -134.1 ps,
+  because its split of the SRAM input nets hung 19 loads on a hold cell. At FF every hold miss before the rounds is at an SRAM input,
+  and on the 241 SRAM input pins whose net also feeds logic the hold buffers delay the seam stores as well (setup -148.0 ps after the
+  hold rounds of run top-p12e); the fix belongs at the net's driver, ahead of the hold rounds (runs/dms_top_route.rst).
 - Clocks (`make check-clocks` on run top-p11f): clk_core 557.1 to 725.9 ps in high mode at SS (skew 168.8 ps against 100; 553.1 to
   722.0 ps in low mode). The latest registers hang below `max_length9260`, a long-wire buffer that the tree builder's repair added after
   it had balanced the tree, and the earliest are five `u_seam_store_0` leaves; the tree stage's own estimate already read 542.4 to
