@@ -499,10 +499,10 @@ global and detailed routing on.
    * - top-p12f
      - 725e9f8 (recipe not committed)
      - dms_top
-     - trial: second ECO pass on top-p12e's routed layout and extraction (SRAM input nets split first, 55 hold buffers, 455 nets routed again, no violation), GDS; dropped
-     - -134.1 ps (high SS, flow's timing on its extraction)
-     - -2,018.2 ps
-     - n/a
+     - trial: second ECO pass on top-p12e's routed layout and extraction (SRAM input nets split first, 55 hold buffers, 455 nets routed again, no violation), GDS; sign-off stopped after timing, routing and LVS (18 open nets); dropped
+     - -134.1 ps (high SS, sign-off, 55 endpoints)
+     - -2,472 ps
+     - -0.7 ps (SS shift, sign-off)
      - 0
      - 0
      - n/a
