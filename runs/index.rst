@@ -507,6 +507,17 @@ global and detailed routing on.
      - 0
      - n/a
      - n/a
+   * - top-p13t
+     - 725e9f8 (script not committed)
+     - dms_top
+     - trial: top-p11's global-route stage from its first step, with the 131 SRAM input nets that also feed logic split first; hold steps 2,028 and 2,725 cells; last route with no overflow; not taken
+     - -26.9 ps (high SS, global-route parasitics)
+     - -27.7 ps
+     - +13.3 ps (high SS, global-route parasitics)
+     - 0
+     - n/a
+     - n/a
+     - n/a
 
 Records: the partition's size against its FIFO depth (synthesis_counts.rst),
 the placement of the partition (dms_tap_placement.rst) and of the top
