@@ -518,6 +518,17 @@ global and detailed routing on.
      - n/a
      - n/a
      - n/a
+   * - top-p13e
+     - 725e9f8 (script not committed)
+     - dms_top
+     - trial: top-p11's global-route stage from its first step, with the partition's earliest output arrivals in the hold steps; hold steps 2,234 and 2,725 cells; last route with no overflow; not taken before a routed run
+     - -3.8 ps (high SS, global-route parasitics)
+     - -8.7 ps
+     - +0.8 ps (high SS, global-route parasitics)
+     - 0
+     - n/a
+     - n/a
+     - n/a
 
 Records: the partition's size against its FIFO depth (synthesis_counts.rst),
 the placement of the partition (dms_tap_placement.rst) and of the top

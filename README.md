@@ -104,7 +104,9 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 - Flat timing (`make check-flat` on run top-p11f): setup -26.8 ps in high mode at SS at the stream port's leaf gate `u_icg_leaf5`/ENA (20
   endpoints), which sign-off through the views reads as met; hold -19.6 ps at FF at `u_sram_2_0` `addr_in[1]`. The hold gap between flat
   timing and the views (58.8 ps at `px_sof`) was the views' single arc per output; the ECO stage's hold rounds now read the earliest
-  arrivals beside the views, while sign-off and the flow's hold steps before routing still read the views alone.
+  arrivals beside the views, while sign-off and the flow's hold steps before routing still read the views alone (trial top-p13e
+  gave those steps the earliest arrivals at global route: 195 more hold cells and setup -3.8 ps at the last global route, not yet
+  routed; runs/dms_top_route.rst).
 - The channels now meet the 12 um limit on a routed layout: `make check-util-top` passes on run top-p11 (11.808 um between partitions,
   11.904 um up to the SRAMs). The tag `v1.0` rebuilds the released layout of run top-p8, whose 12.144 um did not.
 - `make views` writes timing models of both levels for each mode at SS, TT and FF (integration notes, section Hand-off views). In the top's
