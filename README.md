@@ -53,7 +53,7 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 | Testbench on the RTL, 12 runs, the rate switch among them, under 40 s together | 12 of 12 pass in 18.1 s | sign-off bench of both levels, commit 56237c3 |
 | Glitch-free mux output phases at least 500 ps through a rate switch | shortest high and low phase 0.500 ns over 44,007 phases (passes) | `make check-rate-switch`, commit 79a8571 |
 | Coverage, lines and branches >= 90% | top 99.3% and 99.1%, partition 98.6% and 98.6% | sign-off coverage, top-p11 and tap-r6 |
-| Mutants caught >= 85% of 30, >= 70% of 20 in control | top 96.7% and 95%, partition 93.3% and 90% | sign-off mutants, top-p11 and commit d100287 |
+| Mutants caught >= 85% of 30, >= 70% of 20 in control | top 96.7% and 95%, partition 93.3% and 90% | sign-off mutants, top-p11 and commit 9fd4d5c |
 | Partition about 25,000 cells | 30,910 synthesized (FIFO depth 14), 33,991 after routing and ECO | tap-r5 |
 | Top about 16,000 cells of its own | 32,324 synthesized (30,665 logic), 42,081 after routing, 43,615 after the ECO stage | top-p11, top-p11f |
 | Partition die at most 9,500 um2 | 9,494.5 um2 (79.92 x 118.80 um) | sign-off goals, tap-r5 |
@@ -124,7 +124,7 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
   placement in 8 minutes beside it, and the top from its tree to GDS in 1 h 46 min once the partition's views existed; the top's
   sign-off took 27 minutes.
 - Mutants: sign-off's draw leaves four partition mutants that its bench does not catch (`signoff run signoff/dms_tap.toml --only
-  mutants` at commit d100287: 28 of 30 and 18 of 20 in control, against bars of 85% and 70%). The reset term of `lb_rd` and `lb_we` in
+  mutants` at commit 9fd4d5c: 28 of 30 and 18 of 20 in control, against bars of 85% and 70%). The reset term of `lb_rd` and `lb_we` in
   `dms_tap_linebuf` stuck at 1 (sign-off names the net `u_fifo.u_framer.rst_n`), which survived at commit 56237c3, is now caught by
   `test=reset_all,seed=2`: the bench checks on the pins of its own SRAM model, which both sign-off configurations give as the macro's
   model, that a tap's line buffers see no access while its core side is in reset (specification, section Resets; runs/bench_mutants.rst,
