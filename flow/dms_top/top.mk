@@ -23,7 +23,7 @@ TOP_ORFS = $(TOP_ORFS_COMMON) TAP_VIEWS=$(TOP_ABSTRACT)
 TOP_LATE_ORFS = $(TOP_ORFS_COMMON) TAP_VIEWS=$(TOP_VIEWS)
 
 .PHONY: top-views top-synth top-floorplan top-place top-early top-image top-times top-clean
-.PHONY: top-cts top-grt top-route top-final top-eco top-handoff top-picture compare-enable
+.PHONY: top-cts top-grt top-route top-final top-eco top-vt top-handoff top-picture compare-enable
 
 top-views: $(TOP_ABSTRACT)/dms_tap.lef
 
@@ -147,27 +147,70 @@ TOP_ECO_LOGS = $(TOP_WORK)/logs/asap7/dms_top/eco
 # The hold rounds read the partition's earliest output arrivals beside its views (flow/dms_tap/views.tcl), which the
 # partition's hand-off folder holds: the ECO stage runs on TOP_VIEWS=build/dms_tap, as make signoff sets it
 TOP_EARLY = $(TOP_VIEWS)/dms_tap_slow_early.txt $(TOP_VIEWS)/dms_tap_fast_early.txt
+# Sign-off of run top-p11f found three nets of the north band open or partly extracted (net7815, _00297_, net7780)
+# that the route and mend steps had reported connected; the steps release, route and mend after them give those
+# nets a global route of their own and route them again, as run top-p11g did (runs/dms_top_route.rst)
+TOP_RELEASE_NETS ?= net7815 _00297_ net7780
 TOP_ECO_STEPS ?= high_design legalize high_leaves legalize high_slew legalize high_ports legalize high_hold legalize \
-	shift_hold legalize high_sshold legalize shift_sshold legalize high_setup legalize keep route mend
+	shift_hold legalize high_sshold legalize shift_sshold legalize high_setup legalize keep route mend \
+	release route mend
 
 $(TOP_STAMPS)/eco: $(TOP_RESULTS)/6_final.gds FORCE
-	@mkdir -p $(TOP_STAMPS); echo '$(TOP_ECO_STEPS)' > $(TOP_STAMPS)/eco_settings
+	@mkdir -p $(TOP_STAMPS); echo '$(TOP_ECO_STEPS) release $(TOP_RELEASE_NETS)' > $(TOP_STAMPS)/eco_settings
 	$(call content_stamp,$(TOP_STAMPS)/eco_settings $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/6_final.spef flow/dms_top/eco.tcl flow/dms_top/eco_procs.tcl flow/lib/eco.tcl $(TOP_SCRIPTS) constraints/dms_top.sdc constraints/dms_top_functional.sdc $(TOP_LIBS) $(TOP_EARLY))
 
 $(TOP_ECO)/6_final.gds: $(TOP_STAMPS)/eco
-	$(call eco_rounds,dms_top,$(TOP_RESULTS),$(TOP_ECO),$(TOP_ECO_LOGS),$(TOP_ECO_STEPS),4,TAP_VIEWS=$(TOP_VIEWS) ECO_ROUTE_THREADS=$(TOP_ROUTE_THREADS))
+	$(call eco_rounds,dms_top,$(TOP_RESULTS),$(TOP_ECO),$(TOP_ECO_LOGS),$(TOP_ECO_STEPS),4,TAP_VIEWS=$(TOP_VIEWS) ECO_ROUTE_THREADS=$(TOP_ROUTE_THREADS) ECO_RELEASE_NETS="$(TOP_RELEASE_NETS)")
 	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_ECO)/5_1_grt.sdc
 	$(TOP_LATE_ORFS) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 top-eco: $(TOP_ECO)/6_final.gds
 
+# threshold-voltage swaps on the ECO stage's finished layout, timed on its own extraction one corner a session
+# (flow/dms_top/vt_swap.tcl): every cell keeps its outline and pins, so no wire changes, and the flow's finishing
+# extracts and streams the result in the variant vt. TOP_VT_SOURCE names another finished layout to start from
+TOP_VT = $(TOP_WORK)/results/asap7/dms_top/vt
+TOP_VT_LOGS = $(TOP_WORK)/logs/asap7/dms_top/vt
+TOP_VT_SOURCE ?= $(TOP_ECO)
+TOP_VT_STEPS ?= high_slew high_slew_fast high_setup high_hold shift_hold high_setup high_hold shift_hold
+TOP_VT_SETUP_MARGIN ?= 5
+TOP_VT_HOLD_MARGIN ?= 3
+
+$(TOP_STAMPS)/vt: $(TOP_VT_SOURCE)/6_final.gds FORCE
+	@mkdir -p $(TOP_STAMPS); echo '$(TOP_VT_STEPS) margins $(TOP_VT_SETUP_MARGIN) $(TOP_VT_HOLD_MARGIN)' > $(TOP_STAMPS)/vt_settings
+	$(call content_stamp,$(TOP_STAMPS)/vt_settings $(TOP_VT_SOURCE)/6_final.odb $(TOP_VT_SOURCE)/6_final.spef flow/dms_top/vt_swap.tcl flow/lib/eco.tcl constraints/dms_top.sdc constraints/dms_top_functional.sdc $(TOP_LIBS) $(TOP_EARLY))
+
+$(TOP_VT)/6_final.gds: $(TOP_STAMPS)/vt
+	mkdir -p $(TOP_VT) $(TOP_VT_LOGS)
+	rm -f $(TOP_VT)/swaps.txt
+	in=$(TOP_VT_SOURCE)/6_final.odb; \
+	round=0; \
+	for step in $(TOP_VT_STEPS); do \
+		round=$$((round + 1)); \
+		out=$(TOP_VT)/6_vt_$${round}_$$step.odb; \
+		VT_STEP=$$step VT_IN=$$in VT_OUT=$$out VT_SPEF=$(TOP_VT_SOURCE)/6_final.spef VT_SDC=$(CURDIR)/constraints/dms_top.sdc \
+			VT_RECORD=$(TOP_VT)/swaps.txt VT_SETUP_MARGIN=$(TOP_VT_SETUP_MARGIN) VT_HOLD_MARGIN=$(TOP_VT_HOLD_MARGIN) \
+			TAP_VIEWS=$(TOP_VIEWS) NUM_CORES=4 FLOW_LIB_DIR=$(CURDIR)/flow/lib \
+			openroad -no_init -no_splash -exit flow/dms_top/vt_swap.tcl > $(TOP_VT_LOGS)/6_vt_$${round}_$$step.log 2>&1 || exit 1; \
+		grep '^vt_swap' $(TOP_VT_LOGS)/6_vt_$${round}_$$step.log; \
+		in=$$out; \
+	done; \
+	cp $$in $(TOP_VT)/5_route.odb
+	cp $(TOP_VT_SOURCE)/5_route.sdc $(TOP_VT)/5_route.sdc
+	$(TOP_LATE_ORFS) FLOW_VARIANT=vt do-finish do-gds
+
+top-vt: $(TOP_VT)/6_final.gds
+
 TOP_HANDOFF = $(CURDIR)/build/dms_top
 
-# the hand-off takes the routed layout before the ECO stage, since the ECO route of run top-p8 did not converge;
-# TOP_HANDOFF_SOURCE=eco takes the ECO stage's result instead
-TOP_HANDOFF_SOURCE ?= final
+# the hand-off takes the layout after the threshold-voltage swaps (vt); TOP_HANDOFF_SOURCE=eco takes the ECO stage's
+# result and TOP_HANDOFF_SOURCE=final the routed layout before it
+TOP_HANDOFF_SOURCE ?= vt
 
-ifeq ($(TOP_HANDOFF_SOURCE),eco)
+ifeq ($(TOP_HANDOFF_SOURCE),vt)
+top-handoff: top-vt
+	$(call handoff_copy,$(TOP_RESULTS),$(TOP_VT),$(TOP_HANDOFF))
+else ifeq ($(TOP_HANDOFF_SOURCE),eco)
 top-handoff: top-eco
 	$(call handoff_copy,$(TOP_RESULTS),$(TOP_ECO),$(TOP_HANDOFF))
 else
