@@ -172,7 +172,7 @@ top-eco: $(TOP_ECO)/6_final.gds
 TOP_VT = $(TOP_WORK)/results/asap7/dms_top/vt
 TOP_VT_LOGS = $(TOP_WORK)/logs/asap7/dms_top/vt
 TOP_VT_SOURCE ?= $(TOP_ECO)
-TOP_VT_STEPS ?= high_slew high_slew_fast high_setup high_hold shift_hold high_setup high_hold shift_hold
+TOP_VT_STEPS ?= high_slew high_slew_fast high_setup high_hold shift_hold high_setup high_hold shift_hold high_setup high_hold shift_hold
 TOP_VT_SETUP_MARGIN ?= 5
 TOP_VT_HOLD_MARGIN ?= 3
 

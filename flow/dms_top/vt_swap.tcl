@@ -38,13 +38,16 @@ read_liberty -corner $corner $library_dir/fakeram_256x64.lib
 read_liberty -corner $corner $::env(TAP_VIEWS)/dms_tap_$corner.lib
 read_db $::env(VT_IN)
 set_thread_count $::env(NUM_CORES)
+# the parasitics come first, as in sign-off's timing: the SDC sets each port's budget from its registers' mean clock
+# arrival when it is read, and read before the parasitics that arrival lacked the wires (589.2 against sign-off's
+# 609.0 ps at m_axis_tready in high mode at SS on run top-p11g's layout)
+read_spef -corner $corner $::env(VT_SPEF)
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 source $::env(VT_SDC)
 if {$mode in {high low}} {
     source [file join [file dirname $::env(VT_SDC)] dms_top_functional.sdc]
 }
-read_spef -corner $corner $::env(VT_SPEF)
 
 # the hold kind reads each partition output's earliest arrival from the partition's own timing, as the ECO stage's
 # hold rounds do (flow/dms_top/eco.tcl), since the views give every output the latest register's arrival
@@ -101,11 +104,12 @@ proc flavor_of {master} {
     return {}
 }
 
-# a standard cell of the data path that may change flavor, a launching register among them: no clock gate, latch,
-# macro or partition
+# a standard cell of the data path that may change flavor: no register, clock gate, latch, macro or partition. A
+# register's clock-to-output also times its scan path to the next register, which has no cell between them to slow:
+# a register made faster for setup in a trial on run top-p11g's layout missed hold by 0.4 ps there in shift mode
 proc swappable {inst} {
     set master [[sta::sta_to_db_inst $inst] getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE"} {
+    if {[$master isBlock] || [$master getType] ne "CORE" || [$master isSequential]} {
         return 0
     }
     set cell [get_property $inst ref_name]
@@ -276,14 +280,6 @@ switch $kind {
                     }
                 }
                 if {$best eq {}} {
-                    # the capturing register itself, whose setup time falls with its threshold
-                    set inst [$pin instance]
-                    if {$inst ne "NULL" && [swappable $inst] && [neighbour_master $inst 1] ne {}
-                        && !([dict exists $changed [get_full_name $inst]]
-                             && [dict get $changed [get_full_name $inst]] eq "slower")} {
-                        swap $inst [neighbour_master $inst 1] faster
-                        continue
-                    }
                     # then the launching register's leaf clock buffer faster and the capturing register's slower,
                     # each once: the misses of run top-p11g launch below the latest leaves of clk_core and capture
                     # on early ones (runs/dms_top_route.rst, section on clk_core skew)
