@@ -104,12 +104,13 @@ proc flavor_of {master} {
     return {}
 }
 
-# a standard cell of the data path that may change flavor: no register, clock gate, latch, macro or partition. A
-# register's clock-to-output also times its scan path to the next register, which has no cell between them to slow:
-# a register made faster for setup in a trial on run top-p11g's layout missed hold by 0.4 ps there in shift mode
-proc swappable {inst} {
+# a standard cell of the data path that may change flavor: no clock gate, latch, macro or partition, and a register
+# only where registers is 1. A register's clock-to-output also times its scan path to the next register, which has
+# no cell between them: a register made faster for setup missed hold by 0.4 ps there in shift mode (run top-p11v),
+# so only the hold kind changes registers, and makes them slower, where no other cell of the path is left
+proc swappable {inst {registers 0}} {
     set master [[sta::sta_to_db_inst $inst] getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE" || [$master isSequential]} {
+    if {[$master isBlock] || [$master getType] ne "CORE" || ([$master isSequential] && !$registers)} {
         return 0
     }
     set cell [get_property $inst ref_name]
@@ -143,8 +144,8 @@ proc swap {inst master direction} {
     incr ::swaps
 }
 
-# data-path cells of a path, with the delay of each from its input pin to its output pin
-proc path_cells {path_end} {
+# data-path cells of a path, each with its fanout and whether it is a register
+proc path_cells {path_end {registers 0}} {
     set pins [[$path_end path] pins]
     set cells {}
     # the pins run from the endpoint back to the startpoint: an output pin follows its cell's input pin
@@ -153,10 +154,10 @@ proc path_cells {path_end} {
         set in [lindex $pins [expr {$i + 1}]]
         if {[sta::is_clock $out] || [get_property $out direction] ne "output"} continue
         set inst [$out instance]
-        if {$inst eq "NULL" || [$in instance] ne $inst || ![swappable $inst]} continue
+        if {$inst eq "NULL" || [$in instance] ne $inst || ![swappable $inst $registers]} continue
         set net [get_nets -of_objects $out]
         set fanout [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-        lappend cells [list $inst $fanout]
+        lappend cells [list $inst $fanout [[[sta::sta_to_db_inst $inst] getMaster] isSequential]]
     }
     return $cells
 }
@@ -305,7 +306,7 @@ switch $kind {
     }
     hold {
         # each endpoint below the margin: a cell of its earliest path made slower one flavor at a time, those that
-        # drive this path alone first, then the largest delay
+        # drive this path alone first, then the others, and the launching register last
         foreach pin [ends_below min $hold_margin] {
             set tries 0
             while {[get_property $pin slack_min] < $hold_margin && $tries < 20} {
@@ -313,12 +314,12 @@ switch $kind {
                 set path_end [lindex [find_timing_paths -path_delay min -to $pin -group_path_count 1] 0]
                 set best {}
                 set best_key {}
-                foreach entry [path_cells $path_end] {
-                    lassign $entry inst fanout
+                foreach entry [path_cells $path_end 1] {
+                    lassign $entry inst fanout register
                     set name [get_full_name $inst]
                     if {[dict exists $changed $name] && [dict get $changed $name] eq "faster"} continue
                     if {[neighbour_master $inst -1] eq {}} continue
-                    set key [expr {$fanout == 1 ? 1 : 0}]
+                    set key [expr {$register ? 0 : ($fanout == 1 ? 2 : 1)}]
                     if {$best eq {} || $key > $best_key} {
                         set best $inst
                         set best_key $key
