@@ -529,6 +529,61 @@ global and detailed routing on.
      - n/a
      - n/a
      - n/a
+   * - top-p11v
+     - 725e9f8 (flow of commit 14bab6a)
+     - dms_top
+     - threshold-voltage swap stage (make top-vt) on top-p11g's finished layout, 303 swaps, no wire changed, finishing and GDS; sign-off FAIL (27 pass; slack open; electrical passes, failed on its stale pending row)
+     - -8.7 ps (high SS, sign-off, 5 endpoints at m_axis_tready)
+     - n/a
+     - -0.4 ps (FF shift, sign-off, 1 endpoint)
+     - 0
+     - 0
+     - 56,329.4
+     - 43,615
+   * - top-p11w
+     - 725e9f8 (flow of commit a12e9fc)
+     - dms_top
+     - swap stage with the parasitics read before the SDC, registers kept, 57 swaps; sign-off --only parasitics,slack,electrical (electrical passes, hold open)
+     - +5.7 ps (high SS, sign-off)
+     - 0 ps
+     - -6.6 ps (FF shift, sign-off, 1 endpoint)
+     - 0
+     - 0
+     - 56,329.4
+     - 43,615
+   * - top-p11x
+     - 725e9f8 (flow of commit d7bf3b7)
+     - dms_top
+     - swap stage whose hold pass may make a launching register slower, 302 swaps; hand-off copy; sign-off PASS (29 pass)
+     - +5.7 ps (high SS, sign-off)
+     - 0 ps
+     - +1.5 ps (FF, sign-off)
+     - 0
+     - 0
+     - 56,329.4
+     - 43,615
+   * - tap-r7
+     - 725e9f8 (commit a5c46af)
+     - dms_tap
+     - clean checkout in an empty build folder, make tap-handoff (1 h 59 min); Liberty views equal to tap-r6's, netlist equal but for names that carry the checkout's path
+     - as tap-r6
+     - as tap-r6
+     - as tap-r6
+     - 0
+     - 0
+     - as tap-r6
+     - as tap-r6
+   * - top-p14
+     - 725e9f8 (commit a5c46af)
+     - dms_top
+     - clean checkout, make top-final on tap-r7's views (1 h 25 min after tap-r7); final DEF and netlist equal to top-p11's; ECO and swap stages not run
+     - as top-p11
+     - as top-p11
+     - as top-p11
+     - 0
+     - 0
+     - as top-p11
+     - as top-p11
 
 Records: the partition's size against its FIFO depth (synthesis_counts.rst),
 the placement of the partition (dms_tap_placement.rst) and of the top
