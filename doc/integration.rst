@@ -12,8 +12,9 @@ design in the Elkora-DMS specification.
 
 The top's outline is 363.744 x 207.900 um (75,622 um2) and the partition's
 79.92 x 118.80 um. The partition is signed off (runs tap-r5 and tap-r6). The
-routed top of run top-p11g has that outline and holds the partition of run
-tap-r6, but it is not signed off.
+routed top of run top-p11x has that outline, holds the partition of run tap-r6
+and passes sign-off in all three modes; the project's own clock-skew and flat
+timing checks still fail on it (section What is not signed off).
 
 
 Clocks
@@ -78,10 +79,10 @@ master must run on ``clk_cfg_out`` or on a copy that the chip balances against
 it, because the control port's budgets count from that port. In shift mode
 ``clk_cfg_out`` carries ``clk_scan``.
 
-The routed top of run top-p11f, whose tree run top-p11g keeps, meets the tap
-clocks' targets (583.5 to 613.3 ps, skew 29.3 ps each) and clk_cfg's (671.2 to
-746.9 ps, skew 75.7 ps) but not clk_core's (557.1 to 725.9 ps over both levels,
-skew 168.8 ps), at SS in high mode (``make check-clocks``).
+The routed top of run top-p11x meets clk_cfg's target (671.3 to 747.4 ps, skew
+76.1 ps) but not clk_core's (557.2 to 719.2 ps over both levels, skew 162.0 ps),
+at SS in high mode (``make check-clocks``); the tap clocks met theirs on run
+top-p11f (583.5 to 613.3 ps, skew 29.3 ps each), whose tree run top-p11x keeps.
 The insertion of ``clk_cfg_out`` at its own port is not reported by any run.
 
 
@@ -236,7 +237,7 @@ counted at 4 mW, so the sixteen take 64 mW.
    * - ``dms_top``
      - 0.41%, 2.9 mV at worst (2%)
      - 178.1 mW, of which 64 mW in the SRAMs
-     - top-p11g
+     - top-p11x
 
 The top's figures count 4 mW for each SRAM and each partition with the power of
 its own run. They are estimates, because the SRAMs' Liberty view is typical
@@ -443,12 +444,14 @@ stages of the synchronizers behind ``link_rst_n`` (partition) and behind
 What is not signed off
 ----------------------
 
-The partition is signed off in all three modes (runs tap-r5 and tap-r6). The
-top is routed, repaired by its ECO stage and has a GDS (run top-p11g): its
-sign-off passed 27 checks, and slack (setup -22.7 ps, hold -11.0 ps) and the
-electrical rules (29 pins over the signal slew limit) stay open with their
-figures in signoff/pending, as do the project's own clock and flat timing
-checks. The design as a whole is therefore not signed off. Sign-off covers the function on RTL and netlists, equivalence,
+The partition is signed off in all three modes (runs tap-r5 and tap-r6), and
+so is the top (run top-p11x: its ECO stage, the step that routed three open
+nets again, and the threshold-voltage swaps of its last stage; setup +5.7 ps,
+hold +1.5 ps). The project's own checks still fail on clk_core's skew across
+both levels (162.0 ps against 100) and on flat timing across both levels
+(setup -8.4 ps at the stream port's leaf gate enable, hold -7.7 ps at FF),
+which sign-off, timing the partitions by their Liberty models, reads as met;
+the figures stand in signoff/pending. The design as a whole is therefore not closed. Sign-off covers the function on RTL and netlists, equivalence,
 clock-domain crossings, setup and hold in every mode at SS and FF with extracted
 parasitics and 5% OCV, port budgets, electrical rules, the power grid with
 static IR drop, DRC and LVS. The following are not covered and remain with the
