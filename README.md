@@ -31,7 +31,7 @@ own extraction, one corner and mode a session: it made the drivers of the slow p
 setup misses faster or slower, and cells and registers on hold misses slower (302 swaps, 247 of them registers from LVT to RVT; runs/dms_top_route.rst,
 section Runs top-p11v to top-p11x). `signoff run signoff/dms_top.toml -j 10 --record` on run top-p11x at commit d7bf3b7 gave
 **SIGNOFF PASS** with 29 checks passing: setup +5.7 ps (high, SS), hold +1.5 ps (FF), no pin over the slew limit, against setup -22.7
-ps, hold -11.0 ps and 29 slow pins on run top-p11g; runs/signoff.csv holds its figures. RELEASE_LINE
+ps, hold -11.0 ps and 29 slow pins on run top-p11g; runs/signoff.csv holds its figures. `signoff run --release` passes on both levels (section Release 1.0), and
 run top-p11x is the hand-off copy build/dms_top. The two earlier layouts of the stage failed sign-off on its own faults: run top-p11v
 read the SDC before the parasitics, so the port budgets lacked their wires (setup -8.7 ps at `m_axis_tready`), and run top-p11w
 missed hold by 6.6 ps in shift mode on a scan path with no cell between its registers. A clean checkout of commit a5c46af, built in
@@ -110,8 +110,7 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
   11.904 um up to the SRAMs). The tag `v1.0` rebuilds the released layout of run top-p8, whose 12.144 um did not.
 - `make views` writes timing models of both levels for each mode at SS, TT and FF (integration notes, section Hand-off views). In the top's
   high and low models the AXI4-Lite ports and `irq` have no arcs, because `write_timing_model` relates arcs only to clocks defined on
-  ports and those ports run on clk_cfg, which is generated inside the block. In this landing's session `make views` wrote them from run tap-r6 and from the
-  top's ECO layout (run top-p11f, then run top-p11g; runs/dms_top_route.rst says which finished). The top's flow and sign-off read the partition's views of the flow's merged mode. The extraction gives
+  ports and those ports run on clk_cfg, which is generated inside the block. In this landing's session `make views` wrote them from run tap-r6 and from run top-p11x. The top's flow and sign-off read the partition's views of the flow's merged mode. The extraction gives
   the same SPEF at all three corners, since the kit has one set of extraction rules.
 - The ECO stage's default steps end in `keep`, `route` and `mend`: untouched nets keep their wires, touched nets get a global route of
   their own, and where the router stops at DRT-1231 on a pin without access or at DRT-0206 on a net that its wires do not connect, that
@@ -208,14 +207,17 @@ it rests on.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. **It is not signed off as a whole.** The partition `dms_tap`
-(run tap-r5) gives SIGNOFF PASS, and `signoff run signoff/dms_tap.toml --release` passes on it. The top `dms_top` is released from its
-best routed layout, run top-p8 before its ECO stage, whose sign-off is OPEN with the misses in signoff/pending, so `signoff run --release`
-was not run on the top. Its views were written by `make views` from the hand-off copies build/dms_tap (run tap-r5) and build/dms_top
-(run top-p8). The hand-off targets are `make tap-handoff`, `make top-handoff` (the top's routed layout before its ECO stage;
-`TOP_HANDOFF_SOURCE=eco` takes the ECO stage's result, whose route did not converge on run top-p8), `make views` and `make top-picture`;
-`make signoff` rebuilds and judges both levels. `make signoff` was not run
-from a clean checkout for this release (Open items).
+The tag `v1.0` (commit b597125) marks the first hand-off: the partition of run tap-r5, signed off, and the top's routed layout of run
+top-p8, whose sign-off was OPEN. It is kept as it was.
+
+This landing's hand-off is signed off at both levels: `signoff run signoff/dms_tap.toml --release` passes on the partition of run tap-r6
+(SIGNOFF PASS, 28 checks) and `signoff run signoff/dms_top.toml --release` passes on the top of run top-p11x (SIGNOFF PASS, 30 checks),
+both in this landing's session at commit 9e2af88, whose flow is that of commit d7bf3b7. `make views` wrote both levels' views from these
+hand-off copies (build/dms_tap, build/dms_top) in the same session. It is not yet tagged as release 1.0: the project's own clock-skew
+and flat-timing checks fail on it, and `make signoff` has not run from a clean checkout through the top's ECO and swap stages (Open
+items). The hand-off targets are `make tap-handoff`, `make top-handoff` (the swap stage's result by default; `TOP_HANDOFF_SOURCE=eco`
+or `final` take the ECO stage's result or the routed layout before it), `make views` and `make top-picture`; `make signoff` rebuilds
+and judges both levels.
 
 ## Test
 
