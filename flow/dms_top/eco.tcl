@@ -15,54 +15,10 @@ lassign [split $step _] mode kind
 # reset path (-124.1 ps in high and low mode) and on scan paths in shift mode (-298.8 ps)
 if {$kind in {ports design setup hold sshold slew leaves}} {
     set corner [expr {$kind eq "hold" ? "fast" : "slow"}]
-    set tag [dict get {slow SS fast FF} $corner]
-    set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-    define_corners $corner
-    foreach vt {LVT RVT SLVT} {
-        foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-            read_liberty -corner $corner $library_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$date.lib.gz
-        }
-        read_liberty -corner $corner [unconditional_gate_library $library_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib \
-            [file join [file dirname $::env(ECO_OUT)] liberty]]
-    }
-    read_liberty -corner $corner $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
-    read_liberty -corner $corner $::env(TAP_VIEWS)/dms_tap_$corner.lib
+    read_corner_libraries $corner [file join [file dirname $::env(ECO_OUT)] liberty]
 }
 read_db $::env(ECO_IN)
 set_thread_count $::env(NUM_CORES)
-
-# a partition view has one arc for each output, taken from the latest register behind it, and the top's hold was 58.8
-# ps better through the views than in flat timing at px_sof (run top-p11); the hold rounds assign each copy's output
-# arcs the earliest arrivals that flow/dms_tap/views.tcl found in the partition's own timing at the same corner.
-# Sign-off reads the views as they are
-proc assign_partition_early_arcs {corner} {
-    set file [file join $::env(TAP_VIEWS) dms_tap_${corner}_early.txt]
-    set stream [open $file]
-    set count 0
-    while {[gets $stream line] >= 0} {
-        if {[string match #* $line]} continue
-        if {[llength $line] != 4} {
-            utl::error FLW 920 "$file: unparsed line: $line"
-        }
-        lassign $line pin clock rise fall
-        foreach inst [get_cells -filter "ref_name == dms_tap" *] {
-            set name [get_full_name $inst]
-            set from [sta::find_pin $name/$clock]
-            set to [sta::find_pin $name/$pin]
-            if {$from eq "NULL" || $to eq "NULL" || $from eq "" || $to eq ""} {
-                utl::error FLW 921 "no pin $name/$pin or $name/$clock"
-            }
-            set_assigned_delay -cell -min -rise -from $from -to $to $rise
-            set_assigned_delay -cell -min -fall -from $from -to $to $fall
-            incr count
-        }
-    }
-    close $stream
-    if {$count == 0} {
-        utl::error FLW 922 "$file assigns no arc"
-    }
-    puts "earliest arrivals assigned to $count partition output arcs from $file"
-}
 
 # repairs of one mode on the extracted parasitics of the routed database; nets that a round adds or splits
 # are short and are timed on their pins alone until the next extraction

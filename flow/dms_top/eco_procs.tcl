@@ -134,3 +134,54 @@ proc repeat_slow_nets {limit size buffer_cell} {
     }
     puts "repeat_slow_nets: $repeated nets, $buffers buffers"
 }
+
+# one corner's libraries: the kit's three flavors, the clock gates' arcs as sign-off reads them (scripts/timing_setup.tcl;
+# the copies go to folder), the SRAM and the partition's view from TAP_VIEWS
+proc read_corner_libraries {corner folder} {
+    set tag [dict get {slow SS fast FF} $corner]
+    set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+    define_corners $corner
+    foreach vt {LVT RVT SLVT} {
+        foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+            read_liberty -corner $corner $library_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$date.lib.gz
+        }
+        read_liberty -corner $corner [unconditional_gate_library $library_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib \
+            $folder]
+    }
+    read_liberty -corner $corner $library_dir/fakeram_256x64.lib
+    read_liberty -corner $corner $::env(TAP_VIEWS)/dms_tap_$corner.lib
+}
+
+# a partition view has one arc for each output, taken from the latest register behind it, and the top's hold was 58.8
+# ps better through the views than in flat timing at px_sof (run top-p11); the hold rounds assign each copy's output
+# arcs the earliest arrivals that flow/dms_tap/views.tcl found in the partition's own timing at the same corner.
+# Sign-off reads the views as they are
+proc assign_partition_early_arcs {corner} {
+    set file [file join $::env(TAP_VIEWS) dms_tap_${corner}_early.txt]
+    set stream [open $file]
+    set count 0
+    while {[gets $stream line] >= 0} {
+        if {[string match #* $line]} continue
+        if {[llength $line] != 4} {
+            utl::error FLW 920 "$file: unparsed line: $line"
+        }
+        lassign $line pin clock rise fall
+        foreach inst [get_cells -filter "ref_name == dms_tap" *] {
+            set name [get_full_name $inst]
+            set from [sta::find_pin $name/$clock]
+            set to [sta::find_pin $name/$pin]
+            if {$from eq "NULL" || $to eq "NULL" || $from eq "" || $to eq ""} {
+                utl::error FLW 921 "no pin $name/$pin or $name/$clock"
+            }
+            set_assigned_delay -cell -min -rise -from $from -to $to $rise
+            set_assigned_delay -cell -min -fall -from $from -to $to $fall
+            incr count
+        }
+    }
+    close $stream
+    if {$count == 0} {
+        utl::error FLW 922 "$file assigns no arc"
+    }
+    puts "earliest arrivals assigned to $count partition output arcs from $file"
+}
+

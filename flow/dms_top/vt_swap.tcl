@@ -18,24 +18,13 @@ if {$corner eq ""} {
 if {$mode ni {high low shift} || $kind ni {slew setup hold} || $corner ni {slow fast}} {
     utl::error FLW 940 "VT_STEP $step is not a mode (high, low, shift), a kind (slew, setup, hold) and a corner (slow, fast)"
 }
-set tag [dict get {slow SS fast FF} $corner]
 # margins in ps, the SDC's unit
 set setup_margin $::env(VT_SETUP_MARGIN)
 set hold_margin $::env(VT_HOLD_MARGIN)
 
 source $::env(FLOW_LIB_DIR)/eco.tcl
-set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-define_corners $corner
-foreach vt {LVT RVT SLVT} {
-    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-        read_liberty -corner $corner $library_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$date.lib.gz
-    }
-    # the clock gates' arcs as sign-off reads them (scripts/timing_setup.tcl)
-    read_liberty -corner $corner [unconditional_gate_library $library_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib \
-        [file join [file dirname $::env(VT_OUT)] liberty]]
-}
-read_liberty -corner $corner $library_dir/fakeram_256x64.lib
-read_liberty -corner $corner $::env(TAP_VIEWS)/dms_tap_$corner.lib
+source [file join [file dirname [info script]] eco_procs.tcl]
+read_corner_libraries $corner [file join [file dirname $::env(VT_OUT)] liberty]
 read_db $::env(VT_IN)
 set_thread_count $::env(NUM_CORES)
 # the parasitics come first, as in sign-off's timing: the SDC sets each port's budget from its registers' mean clock
@@ -50,33 +39,9 @@ if {$mode in {high low}} {
 }
 
 # the hold kind reads each partition output's earliest arrival from the partition's own timing, as the ECO stage's
-# hold rounds do (flow/dms_top/eco.tcl), since the views give every output the latest register's arrival
+# hold rounds do, since the views give every output the latest register's arrival
 if {$kind eq "hold"} {
-    set file [file join $::env(TAP_VIEWS) dms_tap_${corner}_early.txt]
-    set stream [open $file]
-    set count 0
-    while {[gets $stream line] >= 0} {
-        if {[string match #* $line]} continue
-        if {[llength $line] != 4} {
-            utl::error FLW 941 "$file: unparsed line: $line"
-        }
-        lassign $line pin clock rise fall
-        foreach inst [get_cells -filter "ref_name == dms_tap" *] {
-            set name [get_full_name $inst]
-            set from [sta::find_pin $name/$clock]
-            set to [sta::find_pin $name/$pin]
-            if {$from in {NULL {}} || $to in {NULL {}}} {
-                utl::error FLW 942 "no pin $name/$pin or $name/$clock"
-            }
-            set_assigned_delay -cell -min -rise -from $from -to $to $rise
-            set_assigned_delay -cell -min -fall -from $from -to $to $fall
-            incr count
-        }
-    }
-    close $stream
-    if {$count == 0} {
-        utl::error FLW 943 "$file assigns no arc"
-    }
+    assign_partition_early_arcs $corner
 }
 
 # earlier rounds' swaps: the direction in which each instance was last changed
