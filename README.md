@@ -230,5 +230,6 @@ and on the top's synthesized netlist.
 `.ci/run` installs what the test needs and runs `make test`. From a clean clone with an empty HOME it passed at commit 53b8576 in
 about 23 minutes, at commit ed14976 (the global-route repair steps) in about 25 minutes, at commit 6e5daf0 in about 16 minutes, at
 commit 87cf78f in about 17 minutes, at commit 71859ea (the seam fences spread, the crossing entry) in about 20 minutes and at
-commit 0db314c (the ECO stage's new steps) in about 17 minutes and at commit 14f9bf7 (the tree stage's clk_core trimming) in about 20 minutes, and at commit 524d13e (the bench's SRAM model with its
-reset check; the trimming taken out) in about 20 minutes. Later commits change records only.
+commit 0db314c (the ECO stage's new steps) in about 17 minutes and at commit 14f9bf7 (the tree stage's clk_core trimming) in about 20 minutes, at commit 524d13e (the bench's SRAM model with its
+reset check; the trimming taken out) in about 20 minutes, and at commit d7bf3b7 (the top's threshold-voltage swap stage) in about 21
+minutes. Later commits change records and the top's ECO and swap scripts, which `make test` does not run.
