@@ -8,47 +8,13 @@ if {$mode ni {high low shift} || $corner ni {SS FF}} {
     fail "unknown mode or corner"
 }
 
-# both levels' netlists, the partition as four hierarchical copies
-read_corner_libraries $corner
-foreach netlist [list $::env(TOP_NETLIST) $::env(TAP_NETLIST)] {
-    need_file $netlist
-    read_verilog $netlist
-}
-link_design dms_top
-set copies [lsort [get_cells -filter "ref_name == dms_tap" u_tap*]]
-if {[llength $copies] != 4} {
-    fail "[llength $copies] copies of dms_tap in dms_top, expected 4"
-}
-
-proc read_flat_parasitics {} {
-    if {[info exists ::env(ESTIMATE)] && $::env(ESTIMATE)} {
-        return
-    }
-    need_env {TOP_SPEF TAP_SPEF}
-    read_spef_file $::env(TOP_SPEF)
-    foreach copy $::copies {
-        read_spef_file $::env(TAP_SPEF) [get_full_name $copy]
-    }
-}
-
 if {[info exists ::env(ESTIMATE)] && $::env(ESTIMATE)} {
     puts "note: no parasitics, wires are ideal"
+    read_flat_design $mode $corner $::env(TOP_NETLIST) $::env(TAP_NETLIST) {} {}
+} else {
+    need_env {TOP_SPEF TAP_SPEF}
+    read_flat_design $mode $corner $::env(TOP_NETLIST) $::env(TAP_NETLIST) $::env(TOP_SPEF) $::env(TAP_SPEF)
 }
-read_flat_parasitics
-read_mode_constraints [file join $project constraints dms_top.sdc] $mode
-
-# the partitions' own bounds on their FIFO crossings, which the top's constraints do not carry, because no path of
-# the top's own joins a tap clock and clk_core
-if {$mode ne "shift"} {
-    set core_period [get_property [get_clocks clk_core] period]
-    foreach k {0 1 2 3} {
-        set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_tap$k] -to [get_clocks clk_core]
-        set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_clocks clk_tap$k]
-        set_false_path -hold -from [get_clocks clk_tap$k] -to [get_clocks clk_core]
-        set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_tap$k]
-    }
-}
-read_flat_parasitics
 
 # worst paths of each kind into a report beside the log
 set report_dir [file join $project build checks flat]

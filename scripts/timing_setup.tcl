@@ -142,3 +142,42 @@ proc read_parasitics {} {
         fail "SPEF is not set"
     }
 }
+
+# both levels flat: the top's netlist with the partition's read in place of each of its four copies, each level with
+# its own extraction (none where top_spef is empty: ideal wires), and the mode's constraints. The flat check
+# (scripts/flat_sta.tcl) and the top's flat swap step (flow/dms_top/flat_step.tcl) read the design this way
+proc read_flat_design {mode corner top_netlist tap_netlist top_spef tap_spef} {
+    read_corner_libraries $corner
+    foreach netlist [list $top_netlist $tap_netlist] {
+        need_file $netlist
+        read_verilog $netlist
+    }
+    link_design dms_top
+    set copies [lsort [get_cells -filter "ref_name == dms_tap" u_tap*]]
+    if {[llength $copies] != 4} {
+        fail "[llength $copies] copies of dms_tap in dms_top, expected 4"
+    }
+    set read_parasitics {
+        if {$top_spef ne ""} {
+            read_spef_file $top_spef
+            foreach copy $copies {
+                read_spef_file $tap_spef [get_full_name $copy]
+            }
+        }
+    }
+    eval $read_parasitics
+    read_mode_constraints [file join $::project constraints dms_top.sdc] $mode
+
+    # the partitions' own bounds on their FIFO crossings, which the top's constraints do not carry, because no path
+    # of the top's own joins a tap clock and clk_core
+    if {$mode ne "shift"} {
+        set core_period [get_property [get_clocks clk_core] period]
+        foreach k {0 1 2 3} {
+            set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_tap$k] -to [get_clocks clk_core]
+            set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_clocks clk_tap$k]
+            set_false_path -hold -from [get_clocks clk_tap$k] -to [get_clocks clk_core]
+            set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_tap$k]
+        }
+    }
+    eval $read_parasitics
+}

@@ -23,7 +23,7 @@ TOP_ORFS = $(TOP_ORFS_COMMON) TAP_VIEWS=$(TOP_ABSTRACT)
 TOP_LATE_ORFS = $(TOP_ORFS_COMMON) TAP_VIEWS=$(TOP_VIEWS)
 
 .PHONY: top-views top-synth top-floorplan top-place top-early top-image top-times top-clean
-.PHONY: top-cts top-grt top-route top-final top-eco top-vt top-handoff top-picture compare-enable
+.PHONY: top-cts top-grt top-route top-final top-eco top-vt top-flat top-handoff top-picture compare-enable
 
 top-views: $(TOP_ABSTRACT)/dms_tap.lef
 
@@ -201,13 +201,63 @@ $(TOP_VT)/6_final.gds: $(TOP_STAMPS)/vt
 
 top-vt: $(TOP_VT)/6_final.gds
 
+# threshold-voltage swaps decided on flat timing, on the vt stage's finished layout. A step flat_KIND decides its
+# swaps in sta with both levels' netlists and extractions read flat (flow/dms_top/flat_step.tcl, one mode and corner a
+# session, as make check-flat times them) and makes them in the layout (flow/dms_top/flat_apply.tcl); the other steps
+# are the vt stage's, which time the result on the partition's views again and repair what they miss there. The
+# stage's record starts from the vt stage's, so that no step reverses an earlier swap
+TOP_FLAT = $(TOP_WORK)/results/asap7/dms_top/flat
+TOP_FLAT_LOGS = $(TOP_WORK)/logs/asap7/dms_top/flat
+TOP_FLAT_STEPS ?= flat_sram flat_window high_setup high_hold shift_hold
+TOP_FLAT_HOLD_MARGIN ?= 3
+
+$(TOP_STAMPS)/flat: $(TOP_VT)/6_final.gds FORCE
+	@mkdir -p $(TOP_STAMPS); echo '$(TOP_FLAT_STEPS) margins $(TOP_VT_SETUP_MARGIN) $(TOP_VT_HOLD_MARGIN) $(TOP_FLAT_HOLD_MARGIN)' > $(TOP_STAMPS)/flat_settings
+	$(call content_stamp,$(TOP_STAMPS)/flat_settings $(TOP_VT)/6_final.odb $(TOP_VT)/6_final.v $(TOP_VT)/6_final.spef $(TOP_VT)/swaps.txt flow/dms_top/flat_step.tcl flow/dms_top/flat_apply.tcl flow/dms_top/vt_swap.tcl scripts/timing_setup.tcl flow/lib/eco.tcl constraints/dms_top.sdc constraints/dms_top_functional.sdc $(TOP_LIBS) $(TOP_EARLY) $(TOP_VIEWS)/final.v $(TOP_VIEWS)/final.spef)
+
+$(TOP_FLAT)/6_final.gds: $(TOP_STAMPS)/flat
+	mkdir -p $(TOP_FLAT) $(TOP_FLAT_LOGS)
+	cp $(TOP_VT)/swaps.txt $(TOP_FLAT)/swaps.txt
+	in=$(TOP_VT)/6_final.odb; \
+	round=0; \
+	for step in $(TOP_FLAT_STEPS); do \
+		round=$$((round + 1)); \
+		out=$(TOP_FLAT)/6_flat_$${round}_$$step.odb; \
+		log=$(TOP_FLAT_LOGS)/6_flat_$${round}_$$step.log; \
+		case $$step in \
+		flat_*) \
+			FLAT_STEP=$${step#flat_} TOP_NETLIST=$(TOP_VT)/6_final.v TAP_NETLIST=$(TOP_VIEWS)/final.v \
+				TOP_SPEF=$(TOP_VT)/6_final.spef TAP_SPEF=$(TOP_VIEWS)/final.spef FLAT_RECORD=$(TOP_FLAT)/swaps.txt \
+				FLAT_HOLD_MARGIN=$(TOP_FLAT_HOLD_MARGIN) \
+				sta -no_init -no_splash -threads 4 -exit flow/dms_top/flat_step.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+			FLAT_STEP=$${step#flat_} FLAT_IN=$$in FLAT_OUT=$$out FLAT_RECORD=$(TOP_FLAT)/swaps.txt \
+				openroad -no_init -no_splash -exit flow/dms_top/flat_apply.tcl >> $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+			grep -E '^flat_(step|apply)' $$log;; \
+		*) \
+			VT_STEP=$$step VT_IN=$$in VT_OUT=$$out VT_SPEF=$(TOP_VT)/6_final.spef VT_SDC=$(CURDIR)/constraints/dms_top.sdc \
+				VT_RECORD=$(TOP_FLAT)/swaps.txt VT_SETUP_MARGIN=$(TOP_VT_SETUP_MARGIN) VT_HOLD_MARGIN=$(TOP_VT_HOLD_MARGIN) \
+				TAP_VIEWS=$(TOP_VIEWS) NUM_CORES=4 FLOW_LIB_DIR=$(CURDIR)/flow/lib \
+				openroad -no_init -no_splash -exit flow/dms_top/vt_swap.tcl > $$log 2>&1 || exit 1; \
+			grep '^vt_swap' $$log;; \
+		esac; \
+		in=$$out; \
+	done; \
+	cp $$in $(TOP_FLAT)/5_route.odb
+	cp $(TOP_VT)/5_route.sdc $(TOP_FLAT)/5_route.sdc
+	$(TOP_LATE_ORFS) FLOW_VARIANT=flat do-finish do-gds
+
+top-flat: $(TOP_FLAT)/6_final.gds
+
 TOP_HANDOFF = $(CURDIR)/build/dms_top
 
-# the hand-off takes the layout after the threshold-voltage swaps (vt); TOP_HANDOFF_SOURCE=eco takes the ECO stage's
-# result and TOP_HANDOFF_SOURCE=final the routed layout before it
-TOP_HANDOFF_SOURCE ?= vt
+# the hand-off takes the layout after the swaps on flat timing (flat); TOP_HANDOFF_SOURCE=vt takes the layout before
+# them, eco the ECO stage's result and final the routed layout before it
+TOP_HANDOFF_SOURCE ?= flat
 
-ifeq ($(TOP_HANDOFF_SOURCE),vt)
+ifeq ($(TOP_HANDOFF_SOURCE),flat)
+top-handoff: top-flat
+	$(call handoff_copy,$(TOP_RESULTS),$(TOP_FLAT),$(TOP_HANDOFF))
+else ifeq ($(TOP_HANDOFF_SOURCE),vt)
 top-handoff: top-vt
 	$(call handoff_copy,$(TOP_RESULTS),$(TOP_VT),$(TOP_HANDOFF))
 else ifeq ($(TOP_HANDOFF_SOURCE),eco)
