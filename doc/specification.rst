@@ -1139,7 +1139,7 @@ at 934 ps (run top-p6). Paths between clk_cfg and clk_core registers see the
      - 583.5 to 613.3 ps, skew 29.3 ps each
      - met
    * - Clock slew at TT
-     - within 60 ps (sign-off of runs top-p11f, top-p11g and top-p11x; 31.2 ps in the
+     - within 60 ps (sign-off of runs top-p11f, top-p11g, top-p11x and top-p15; 31.2 ps in the
        partition of run tap-r6)
      - met
 

@@ -584,6 +584,17 @@ global and detailed routing on.
      - 0
      - as top-p11
      - as top-p11
+   * - top-p15
+     - 725e9f8 (flow of commit 2c45a49)
+     - dms_top
+     - make top-flat on top-p11x's layout: 12 clock buffers swapped on flat timing (shift-mode clk_tap chains, two SRAM clock buffers); hand-off copy; sign-off PASS (29 pass); flat hold -1.7 ps (against -7.7), flat setup -8.4 ps
+     - +5.7 ps (high SS, sign-off)
+     - 0 ps
+     - +3.0 ps (FF, sign-off)
+     - 0
+     - 0
+     - 56,329.4
+     - 43,615
 
 Records: the partition's size against its FIFO depth (synthesis_counts.rst),
 the placement of the partition (dms_tap_placement.rst) and of the top

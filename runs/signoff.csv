@@ -19,11 +19,11 @@ dms_top,core_area_um2,74392.3
 dms_top,die_area_um2,75622.4
 dms_top,excepted_endpoints,18076
 dms_top,exceptions,18
-dms_top,hold_slack_ns,0.001531
+dms_top,hold_slack_ns,0.003002
 dms_top,max_delays_ns,1
 dms_top,period_ns,1
-dms_top,power_mw,178.09
-dms_top,setup_slack_ns,0.005729
+dms_top,power_mw,178.116
+dms_top,setup_slack_ns,0.005728
 dms_top,synth_cells,32324
 dms_top,timed_endpoints,48693
 dms_top,wire_length_um,566689

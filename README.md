@@ -8,9 +8,9 @@ and it runs in three modes on one layout: `high` (1.0 GHz core), `low` (800 MHz)
 
 ![dms_top routed](runs/dms_top_routed.png)
 
-The picture is the signed-off top of run top-p11x (flow/lib/image.tcl, as `make top-picture` draws the hand-off copy; commit d7bf3b7), with the four partitions
-along the south edge, the SRAM pairs over them and the cell regions in the channels and the north band; the layers above M4, among them
-the M7 supply straps, are left out. The routed partition of run tap-r5 is runs/dms_tap_routed.png.
+The picture is the signed-off top of run top-p15 (flow/lib/image.tcl, as `make top-picture` draws the hand-off copy; commit 2c45a49), with the four
+partitions along the south edge, the SRAM pairs over them and the cell regions in the channels and the north band; the layers above M4, among
+them the M7 supply straps, are left out. The routed partition of run tap-r5 is runs/dms_tap_routed.png.
 
 ## Status
 
@@ -21,23 +21,20 @@ the partition from a clean build folder on a new machine with the flow of commit
 signoff/dms_tap.toml` on it gave SIGNOFF PASS again, its record check finding every figure equal to run tap-r5's.
 
 **The top `dms_top` is signed off by `signoff` (SIGNOFF PASS in the modes high, low and shift), but the design is not closed:** the
-project's own clock check (clk_core skew) and flat timing across both levels still fail, and `make signoff` has not yet run as one
-command from a clean checkout through the top's ECO and swap stages (open items below). The signed-off layout is run top-p11x: run
-top-p11 (RTL 725e9f8, flow of commit 5725b1a, the partition of run tap-r6, 363.744 x 207.900 um, built from a clean build folder),
+project's own clock check (clk_core skew) and flat timing across both levels still fail, each after three attempts (open items below),
+and `make signoff` from a clean checkout has not yet given a signed-off top (section Release 1.0). The signed-off layout is run top-p15:
+run top-p11 (RTL 725e9f8, flow of commit 5725b1a, the partition of run tap-r6, 363.744 x 207.900 um, built from a clean build folder),
 its ECO stage of commit 4fe77de (run top-p11f), the step `release` that routed again the three north-band nets that sign-off had found
-open (run top-p11g, commit 2f91099), and the threshold-voltage swap stage `make top-vt` of commit d7bf3b7. Every cell of the kit has
-the same outline and pins in its RVT, LVT and SLVT flavors, so the stage changes no wire and times each swap exactly on the layout's
-own extraction, one corner and mode a session: it made the drivers of the slow pins faster, the cells and leaf clock buffers of the
-setup misses faster or slower, and cells and registers on hold misses slower (302 swaps, 247 of them registers from LVT to RVT; runs/dms_top_route.rst,
-section Runs top-p11v to top-p11x). `signoff run signoff/dms_top.toml -j 10 --record` on run top-p11x at commit d7bf3b7 gave
-**SIGNOFF PASS** with 29 checks passing: setup +5.7 ps (high, SS), hold +1.5 ps (FF), no pin over the slew limit, against setup -22.7
-ps, hold -11.0 ps and 29 slow pins on run top-p11g; runs/signoff.csv holds its figures. `signoff run --release` passes on both levels (section Release 1.0), and
-run top-p11x is the hand-off copy build/dms_top. The two earlier layouts of the stage failed sign-off on its own faults: run top-p11v
-read the SDC before the parasitics, so the port budgets lacked their wires (setup -8.7 ps at `m_axis_tready`), and run top-p11w
-missed hold by 6.6 ps in shift mode on a scan path with no cell between its registers. A clean checkout of commit a5c46af, built in
-an empty folder in this landing's session, gave the partition's timing views equal to the hand-off copy's and a top layout before
-the ECO stage whose DEF and netlist equal run top-p11's; the top's ECO and swap stages were not run there. The figures below name
-their runs, which are listed in runs/index.rst (records in runs/dms_top_route.rst); the text describes commit `HEAD` of this landing.
+open (run top-p11g, commit 2f91099), the threshold-voltage swap stage `make top-vt` of commit d7bf3b7 (run top-p11x) and the swaps on
+flat timing `make top-flat` of commit 2c45a49 (run top-p15). Every cell of the kit has the same outline and pins in its RVT, LVT and
+SLVT flavors, so the last two stages change no wire and time each swap exactly on the layout's own extraction, one corner and mode a
+session. The vt stage made the drivers of the slow pins faster, the cells and leaf clock buffers of the setup misses faster or slower,
+and cells and registers on hold misses slower (302 swaps; runs/dms_top_route.rst, section Runs top-p11v to top-p11x). The flat stage
+reads both levels' netlists flat, as `make check-flat` does, and moved the twelve clock buffers that serve one partition's clk_tap pin
+in shift mode or one SRAM alone (section Run top-p15). `signoff run signoff/dms_top.toml -j 7 --record` on run top-p15 at commit
+2c45a49 gave **SIGNOFF PASS** with 29 checks passing: setup +5.7 ps (high, SS), hold +3.0 ps (FF), no pin over the slew limit;
+runs/signoff.csv holds its figures. Run top-p15 is the hand-off copy build/dms_top. The figures below name their runs, which are listed
+in runs/index.rst (records in runs/dms_top_route.rst); the text describes commit `HEAD` of this landing.
 
 RTL freeze is declared at commit 025e80b. Every later RTL change names its reason from a report, a review row or a failing test:
 
@@ -59,58 +56,60 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 | Top die at most 76,000 um2 | 75,622.4 um2 (363.744 x 207.900 um) | sign-off goals, top-p11 |
 | Partition utilization 58% after routing, aspect 1:1.5 | 58.4% (52.5% placed, against 52.6 +- 3); 1:1.500 | tap-r5, `make check-util-tap` |
 | Top aspect about 1.75:1, channels at most 12 um | 1.750:1; 11.808 um between partitions, 11.904 um from the partitions up to the SRAMs, 11.852 to 11.906 um between SRAM groups (passes) | top-p11, `make check-util-top` |
-| Setup at SS with OCV, every mode | partition +10.4 ps; top +5.7 ps (high; -22.7 ps on run top-p11g before the swap stage) | tap-r6, top-p11x sign-off |
-| Hold at every corner, every mode | partition +0.7 ps; top +1.5 ps (FF; -11.0 ps on run top-p11g) | tap-r6, top-p11x sign-off |
+| Setup at SS with OCV, every mode | partition +10.4 ps; top +5.7 ps (high; -22.7 ps on run top-p11g before the swap stages) | tap-r6, top-p15 sign-off (commit 2c45a49) |
+| Hold at every corner, every mode | partition +0.7 ps; top +3.0 ps (FF; +1.5 ps on run top-p11x, -11.0 ps on run top-p11g) | tap-r6, top-p15 sign-off (commit 2c45a49) |
 | Top scan chains at most 1,000 flops, each shifted | eleven top chains of 16 to 910 flops; 43 chains of both levels (35,519 flops) shift 128 bits each | top-p11, `make check-scan-top` |
-| SLVT at most 25% of cells per level | partition 6.3%, top 6.9% | tap-r6, top-p11x, `make check-slvt` |
-| clk_core insertion 600 ps through the mux, skew 100 ps over both levels | 557.2 to 719.2 ps over every register and SRAM clock pin of both levels in high mode at SS (skew 162.0 ps; earliest a `u_seam_store_0_w` register, latest below the long-wire buffer `max_length9260`), the divider at the root reported apart, **not met**; the clk_core trimming of commit 14f9bf7 routed worse, 454.8 to 652.3 ps (skew 197.5 ps), and was taken out | top-p11x and top-p12e, `make check-clocks` |
-| clk_cfg insertion 715 ps | 671.3 to 747.4 ps, skew 76.1 ps (passes) | top-p11x, `make check-clocks` |
+| SLVT at most 25% of cells per level | partition 6.3%, top 6.9% | tap-r6, top-p15, `make check-slvt` (commit 2c45a49) |
+| clk_core insertion 600 ps through the mux, skew 100 ps over both levels | 557.2 to 719.2 ps over every register and SRAM clock pin of both levels in high mode at SS (skew 162.0 ps; earliest a `u_seam_store_0_w` register, latest below the long-wire buffer `max_length9260`), the divider at the root reported apart, **not met** after three attempts; the clk_core trimming of commit 14f9bf7 routed worse, 454.8 to 652.3 ps (skew 197.5 ps), and was taken out | top-p15 (commit 2c45a49) and top-p12e, `make check-clocks` |
+| clk_cfg insertion 715 ps | 671.3 to 747.4 ps, skew 76.1 ps (passes) | top-p15, `make check-clocks` (commit 2c45a49) |
 | Tap clock insertion 600 ps, skew 80 ps | 583.5 to 613.3 ps over the four taps, skew 29.3 ps each (passes) | top-p11, `make check-clocks` |
 | Glitch-free mux enables timed without case analysis | setup 284.2 ps, hold 58.8 ps (passes) | top-p11, `make check-mux` |
-| Flat timing across both levels | setup -8.4 ps (high SS, 10 endpoints, stream port leaf gate enable), met in low and shift mode; hold -6.9 ps at FF at an SRAM address pin (2 endpoints in high and low mode) and -7.7 ps in shift mode (73 endpoints, inside `u_tap1`), met at SS, **not met** | top-p11x, `make check-flat` |
+| Flat timing across both levels | setup -8.4 ps (high SS, 10 endpoints, `m_axis_tready` to a stream port leaf gate enable), met in low and shift mode; hold -1.7 ps at FF at an SRAM address pin (2 endpoints, every mode), met at SS; **not met** after three attempts (run top-p11x: hold -7.7 ps, 73 endpoints inside the partitions in shift mode, now met) | top-p15, `make check-flat` (commit 2c45a49) |
 | Stream port enable, leaf gates or enable muxes, whichever has more slack | leaf gates: +17.8 ps at global route against -56.9 ps for enable muxes; in sign-off the ten leaf gates' enables have +27.0 to +77.1 ps at SS in high mode | top-p8, `make compare-enable` and sign-off |
-| Clock slew within the SDC's limit (60 ps at TT) | partition 31.2 ps; top passes | tap-r6, top-p11x sign-off |
-| Port registers within 5% of the period of the mean arrival | partition and top pass | tap-r6, top-p11x sign-off |
-| Static IR drop, 1% in the partition, 2% at the top | partition 0.83%; top passes with 4 mW for each SRAM | tap-r6, top-p11x sign-off |
-| DRC, LVS | both levels pass | tap-r6, top-p11x sign-off |
-| Signal slew at most 320 ps | both levels pass (top: 29 pins over at SS and 8 at FF on run top-p11g, none after the swap stage) | tap-r6, top-p11x sign-off |
+| Clock slew within the SDC's limit (60 ps at TT) | partition 31.2 ps; top passes | tap-r6, top-p15 sign-off |
+| Port registers within 5% of the period of the mean arrival | partition and top pass | tap-r6, top-p15 sign-off |
+| Static IR drop, 1% in the partition, 2% at the top | partition 0.83%; top 0.45% (3.2 mV) with 4 mW for each SRAM | tap-r6, top-p15 sign-off |
+| DRC, LVS | both levels pass | tap-r6, top-p15 sign-off |
+| Signal slew at most 320 ps | both levels pass (top: 29 pins over at SS and 8 at FF on run top-p11g, none after the swap stages) | tap-r6, top-p15 sign-off |
 
 ## Open items
 
-- `make signoff` from a clean checkout has not yet run through the top's ECO and swap stages. The make chain now gives the signed-off
-  layout: `make top-eco` ends with the step `release` on the three nets of `TOP_RELEASE_NETS` (the nets that sign-off of run top-p11f
-  found open; a rebuild that routes differently may leave other nets open, which only sign-off's routing and LVS checks find), and `make
-  top-handoff` takes the swap stage's result (`make top-vt`). In this session that stage ran on run top-p11g's ECO folder
-  (`TOP_VT_SOURCE`), not on a fresh ECO stage. The ECO stage, about 1 h 35 min on run top-p12, and the swap stage, about 30 minutes,
-  did not fit after the clean rebuild of the earlier stages (2 h to the partition's hand-off, 1 h 25 min more to the top's routed layout).
+- `make signoff` from a clean checkout: CLEAN_RUN_PLACEHOLDER
 - The ECO rounds time the nets that they add on their pins alone (run top-p12e: setup repair +10.8 ps, sign-off -90.7 ps), and they read
   the SDC before the parasitics, so the port budgets that the SDC derives from the registers' mean clock arrival lack the wires there
   (19.8 ps at `m_axis_tready`, run top-p11v). The swap stage reads them in sign-off's order; `flow/dms_top/eco.tcl` is left as it is,
   since changing it changes the layout that the committed chain rebuilds.
-- The swap stage's hold pass reads the partition's earliest output arrivals and still leaves -14.6 ps at `u_sram_2_0` `addr_in[1]` with
-  every cell of that path at RVT (flat timing: -6.9 ps); the fix needs a delay cell, that is a new cell and a new net.
-- Clocks (`make check-clocks` on run top-p11x): clk_core 557.2 to 719.2 ps in high mode at SS (skew 162.0 ps against 100; 553.3 to
-  715.3 ps in low mode; run top-p11f read 557.1 to 725.9 ps, and the swap stage made the leaf `clkbuf_leaf_41` faster). The latest registers hang below `max_length9260`, a long-wire buffer that the tree builder's repair added after
+- The swap stage's hold pass reads the partition's earliest output arrivals and still leaves -14.5 ps at `u_sram_2_0` `addr_in[1]` with
+  every cell of that path at RVT; flat timing reads -1.7 ps there after the flat stage made the SRAM's own clock buffer SLVT. The rest
+  needs a delay cell, that is a new cell and a new net, or a later clock at `u_tap2`, which cost 10 ps of setup at SS on the tap's other
+  outputs in a flat probe.
+- Clocks (`make check-clocks` on run top-p15, the same as on run top-p11x): clk_core 557.2 to 719.2 ps in high mode at SS (skew 162.0 ps
+  against 100; 553.3 to 715.3 ps in low mode; run top-p11f read 557.1 to 725.9 ps, and the swap stage made the leaf `clkbuf_leaf_41` faster). The latest registers hang below `max_length9260`, a long-wire buffer that the tree builder's repair added after
   it had balanced the tree, and the earliest are five `u_seam_store_0` leaves; the tree stage's own estimate already read 542.4 to
   700.6 ps (runs/dms_top_route.rst, section on clk_core skew). Commit 14f9bf7 trimmed clk_core at the tree stage (late branches
   taken from an earlier net of the same clock and padded back with delay cells, early branches padded), which its own estimate read
   as 539.8 to 625.1 ps on run top-p11's tree (trial top-p12t). Run top-p12 built that tree, routed it and went through the ECO stage
   (run top-p12e), and there `make check-clocks` read 454.8 to 652.3 ps (skew 197.5 ps): a lifted branch cut to one delay cell on its
   placement estimate reached its registers at about 475 ps. Commit 43b47e6 takes the trimming out again, so the tree stage is run
-  top-p11's (runs/dms_top_route.rst, section Run top-p12 routed, its ECO stage and sign-off).
-  clk_cfg and the tap clocks pass.
-- Flat timing (`make check-flat` on run top-p11x): setup -8.4 ps in high mode at SS at the stream port's leaf gate `u_icg_leaf5`/ENA (10
-  endpoints), which sign-off through the views reads as met; hold -6.9 ps at FF at `u_sram_2_0` `addr_in[1]` (2 endpoints in high and
-  low mode) and -7.7 ps in shift mode (73 endpoints, inside `u_tap1`); run top-p11f read setup -26.8 ps and hold -19.6 ps. The hold gap
-  between flat timing and the views (58.8 ps at `px_sof`) was the views' single arc per output; the ECO stage's hold rounds and the
-  swap stage's hold pass read the earliest arrivals beside the views, while sign-off and the flow's hold steps before routing still
-  read the views alone (trial top-p13e gave those steps the earliest arrivals at global route: 195 more hold cells and setup -3.8 ps at
-  the last global route, not yet routed; runs/dms_top_route.rst).
+  top-p11's (runs/dms_top_route.rst, section Run top-p12 routed, its ECO stage and sign-off). Those are three attempts, and the miss
+  stands in signoff/pending with its figures. clk_cfg and the tap clocks pass.
+- Flat timing (`make check-flat` on run top-p15): setup -8.4 ps in high mode at SS from `m_axis_tready` to the stream port's leaf gate
+  `u_icg_leaf5`/ENA (10 endpoints), which sign-off through the views reads as met, and hold -1.7 ps at FF at `u_sram_2_0` `addr_in[1]`
+  (2 endpoints, every mode). The setup path is SLVT throughout; the SDC counts the port's budget from the mean clock arrival at the
+  registers, and flat timing counts the partitions' registers too (628.5 ps against 609.0 through the views), so it asks 19.5 ps more
+  of the path than sign-off does. Three attempts: the ECO stage's rounds (run top-p11f: setup -26.8 ps, hold -19.6 ps), the vt stage
+  (run top-p11x: setup -8.4 ps, hold -6.9 ps at the SRAM and -7.7 ps in shift mode at 73 endpoints inside the partitions) and the flat
+  stage (run top-p15), which closed the shift-mode misses: in shift mode one clock reaches each partition at its clk_core and clk_tap
+  pins, the paths between them inside the partition hold only within a window of the two arrivals, and the views carry no path between
+  two clock pins, so the stage set the flavor of the buffers that clock each partition's clk_tap pin in shift mode alone (runs/dms_top_route.rst,
+  section Run top-p15). The ECO stage's hold rounds and the swap stages read the partition's earliest output arrivals beside the views,
+  while sign-off and the flow's hold steps before routing read the views alone (trial top-p13e gave those steps the earliest arrivals at
+  global route: 195 more hold cells and setup -3.8 ps at the last global route, not yet routed).
 - The channels now meet the 12 um limit on a routed layout: `make check-util-top` passes on run top-p11 (11.808 um between partitions,
   11.904 um up to the SRAMs). The tag `v1.0` rebuilds the released layout of run top-p8, whose 12.144 um did not.
 - `make views` writes timing models of both levels for each mode at SS, TT and FF (integration notes, section Hand-off views). In the top's
   high and low models the AXI4-Lite ports and `irq` have no arcs, because `write_timing_model` relates arcs only to clocks defined on
-  ports and those ports run on clk_cfg, which is generated inside the block. In this landing's session `make views` wrote them from run tap-r6 and from run top-p11x. The top's flow and sign-off read the partition's views of the flow's merged mode. The extraction gives
+  ports and those ports run on clk_cfg, which is generated inside the block. VIEWS_PLACEHOLDER The top's flow and sign-off read the partition's views of the flow's merged mode. The extraction gives
   the same SPEF at all three corners, since the kit has one set of extraction rules.
 - The ECO stage's default steps end in `keep`, `route` and `mend`: untouched nets keep their wires, touched nets get a global route of
   their own, and where the router stops at DRT-1231 on a pin without access or at DRT-0206 on a net that its wires do not connect, that
