@@ -74,7 +74,12 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 
 ## Open items
 
-- `make signoff` from a clean checkout: CLEAN_RUN_PLACEHOLDER
+- `make signoff` from a clean checkout has not yet given a signed-off top. A clean checkout of commit a5c46af, built in an empty
+  folder, gave the partition's timing views equal to the hand-off copy's (run tap-r7) and a top layout before the ECO stage whose DEF
+  and netlist equal run top-p11's (run top-p14). The same checkout, updated to this landing's commits, is going on through the ECO,
+  swap and flat stages (its ECO stage's router stopped at DRT-1231 and DRT-0206 four times and went on, as the step `mend` provides);
+  `TOP_RELEASE_NETS` names nets from one sign-off report, so a rebuild that routes differently may leave other nets open, which only
+  sign-off's routing and LVS checks find.
 - The ECO rounds time the nets that they add on their pins alone (run top-p12e: setup repair +10.8 ps, sign-off -90.7 ps), and they read
   the SDC before the parasitics, so the port budgets that the SDC derives from the registers' mean clock arrival lack the wires there
   (19.8 ps at `m_axis_tready`, run top-p11v). The swap stage reads them in sign-off's order; `flow/dms_top/eco.tcl` is left as it is,
@@ -109,7 +114,7 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
   11.904 um up to the SRAMs). The tag `v1.0` rebuilds the released layout of run top-p8, whose 12.144 um did not.
 - `make views` writes timing models of both levels for each mode at SS, TT and FF (integration notes, section Hand-off views). In the top's
   high and low models the AXI4-Lite ports and `irq` have no arcs, because `write_timing_model` relates arcs only to clocks defined on
-  ports and those ports run on clk_cfg, which is generated inside the block. VIEWS_PLACEHOLDER The top's flow and sign-off read the partition's views of the flow's merged mode. The extraction gives
+  ports and those ports run on clk_cfg, which is generated inside the block. `make views` last wrote them from run tap-r6 and run top-p11x; the hand-off copy is now run top-p15. The top's flow and sign-off read the partition's views of the flow's merged mode. The extraction gives
   the same SPEF at all three corners, since the kit has one set of extraction rules.
 - The ECO stage's default steps end in `keep`, `route` and `mend`: untouched nets keep their wires, touched nets get a global route of
   their own, and where the router stops at DRT-1231 on a pin without access or at DRT-0206 on a net that its wires do not connect, that
