@@ -12,12 +12,12 @@ specification describes the fixed design.
 
 Runs named ``test=...`` are runs of the top-level testbench. The other checks
 are sign-off checks or the project's own scripts. The state of each row is that
-of the records in runs/, README.md and signoff/pending. Unless a row says
-otherwise, "the top's sign-off" is ``signoff run signoff/dms_top.toml`` on the
-routed layout of run top-p8 before its ECO stage, which passed 25 checks, among
-them the bench (12 of 12 runs), gate-level simulation, DRC and LVS, and left
-slack, clocks and electrical rules open. Its crossing check passes with the
-configuration of this checkout.
+of the records in runs/, README.md and signoff/pending at release. Unless a row
+says otherwise, "the top's sign-off" is ``signoff run signoff/dms_top.toml`` on
+the routed layout of run top-p15, the hand-off copy, at commit 2c45a49: SIGNOFF
+PASS with 29 checks, among them the bench (21 items, the testbench runs named
+below among them), gate-level simulation, crossings, slack in every mode (setup
++5.7 ps, hold +3.0 ps), clocks, electrical rules, DRC and LVS.
 
 .. list-table::
    :header-rows: 1
@@ -113,9 +113,8 @@ configuration of this checkout.
      - Sign-off timing in high and low mode, a register access in the first
        cycle after each reset (``test=resets``) and after a rate switch
        (``test=rate_switch``)
-     - Open with the top's timing. Both runs pass in the top's sign-off, and
-       no failing endpoint listed for it in signoff/pending is on ``s_axil_``
-       or ``irq``, but its slack check is open on other paths.
+     - Closed. Both runs pass in the top's sign-off, whose slack check passes
+       in high and low mode.
    * - 8
      - Clock gates with their test enable on ``test_mode`` pass no clock edge
        in OpenSTA in shift mode. The flow then sees most flops unclocked and
@@ -127,17 +126,10 @@ configuration of this checkout.
        and OR cells.
      - Shift-mode hold at FF in sign-off, the scan shift simulation through
        every chain
-     - Open. The ECO sessions now read the clock gates without their
-       ``scan_en`` condition, and the shift-mode rounds of run top-p8 repaired
-       4,631 endpoints with 5,232 buffers, but that repair did not route. The
-       top's sign-off, before the ECO stage, misses shift-mode hold by
-       346.6 ps at SS (1,510 endpoints). The partition's shift-mode hold
-       passes (run tap-r5), and the scan shift simulation passes through all
-       43 chains of both levels of run top-p8. Run top-p9 repaired shift-mode
-       hold on the globally routed design instead (5,118 cells, +10.0 ps at
-       FF and SS in the repair's own timing), but the global route of the
-       repaired design did not converge, so no routed layout has that
-       repair.
+     - Closed. The top's sign-off passes shift-mode hold at SS and FF, and
+       the scan shift simulation passes through all 43 chains of both levels
+       on run top-p15 (``make check-scan-top``). The ECO and repair sessions
+       read the clock gates without their ``scan_en`` condition.
    * - 9
      - In shift mode the glitch-free mux's synchronizer flops sit ahead of the
        root scan mux, so they have no clock, fail the constraint check and are
@@ -168,7 +160,7 @@ configuration of this checkout.
        groups stay free of cells.
      - The floorplan script (``make check-floorplan-top``)
      - Closed. ``make check-floorplan-top`` runs in ``make signoff`` and
-       passes on run top-p8: the gaps between SRAM groups have no rows and
+       passes on run top-p15: the gaps between SRAM groups have no rows and
        no cells. A register planted in a gap fails it
        (``make selftest-floorplan-top``).
    * - 12
@@ -225,8 +217,9 @@ configuration of this checkout.
        AND cells.
      - ``make check-mux`` (scripts/mux_enable_sta.tcl), at SS and FF, on the
        routed top
-     - Closed. On run top-p8 the check passes with 288.9 ps of setup slack
-       and 58.6 ps of hold slack at SS and FF.
+     - Closed. On run top-p15 the check passes at SS and FF in high and low
+       mode (``make check-mux``); on run top-p8 it read 288.9 ps of setup
+       slack and 58.6 ps of hold slack.
    * - 17
      - ``rst_n`` cleared only the read side of the ingress FIFOs. With both
        pointers at 25, a pulse of ``rst_n`` alone sets the read pointer to 0,
@@ -270,12 +263,11 @@ configuration of this checkout.
        of the period of their mean arrival.
      - Sign-off setup at SS in high mode on the stream port, port skew at the
        port registers, and the derivation in the specification
-     - Open for the port skew. At global route of run top-p8 the leaf gates'
-       enables had +17.8 ps and enable muxes -56.9 ps at SS in high mode
-       (``make compare-enable``), so the leaf gates stay. In the top's
-       sign-off their enables have +27.0 to +77.1 ps at SS in high mode
-       (against -159.4 ps in run top-p7), but 65 of 294 port registers are up
-       to 62.4 ps from their mean against 50 ps.
+     - Closed. At global route of run top-p8 the leaf gates' enables had
+       +17.8 ps and enable muxes -56.9 ps at SS in high mode (``make
+       compare-enable``), so the leaf gates stay. The top's sign-off passes
+       setup on the stream port and the port registers' window (clocks
+       check).
    * - 20
      - A partition core sized for 58% on the routed layout is at about 52.7%
        when placed, so a placement check held to 58% +- 3 fails in CI.
@@ -299,13 +291,10 @@ configuration of this checkout.
        and is set to 11.88 um.
      - The die area goals in sign-off (9,500 and 76,000 um2), the channel
        check of ``make check-util-top``
-     - Open for the top's channel. Both dies pass their goals in sign-off
-       (9,494.5 um2, run tap-r5, and 75,622.4 um2, run top-p8). The routed
-       top of run top-p8 has 12.144 um from the partitions to the SRAMs,
-       because the SRAM row was rounded up after the partitions were lifted
-       off the core's edge. Rounding it down gives 11.904 um on a trial
-       floorplan, a change made after release 1.0 that no routed layout has
-       yet.
+     - Closed. Both dies pass their goals in sign-off (9,494.5 um2, run
+       tap-r5, and 75,622.4 um2, run top-p15), and ``make check-util-top``
+       passes on the routed top of runs top-p11 and top-p15: 11.808 um
+       between partitions and 11.904 um from the partitions up to the SRAMs.
    * - 22
      - A 14-entry FIFO's pointers count 0 to 27, and a plain Gray code of that
        count changes three bits at the wrap.
@@ -325,10 +314,8 @@ configuration of this checkout.
        arrival is nearest the mean of the AXI4-Lite port registers
        (flow/dms_top/balance.tcl).
      - Sign-off port budgets on ``s_axil_*`` and ``irq``
-     - Open with the top's timing. In the top's sign-off the AXI4-Lite port
-       registers lie within their window and no failing endpoint listed in
-       signoff/pending is on these ports, but its slack check is open on
-       other paths.
+     - Closed. The top's sign-off passes the port budgets and the port
+       registers' window on these ports.
 
 The first review recomputed these budgets and found that they hold: the
 outlines of the first plan at 57% utilization and 1.75:1 (withdrawn at RTL
