@@ -58,7 +58,7 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 | Top aspect about 1.75:1, channels at most 12 um | 1.750:1; 11.808 um between partitions, 11.904 um from the partitions up to the SRAMs, 11.852 to 11.906 um between SRAM groups (passes) | top-p11, `make check-util-top` |
 | Setup at SS with OCV, every mode | partition +10.4 ps; top +5.7 ps (high; -22.7 ps on run top-p11g before the swap stages) | tap-r6, top-p15 sign-off (commit 2c45a49) |
 | Hold at every corner, every mode | partition +0.7 ps; top +3.0 ps (FF; +1.5 ps on run top-p11x, -11.0 ps on run top-p11g) | tap-r6, top-p15 sign-off (commit 2c45a49) |
-| Top scan chains at most 1,000 flops, each shifted | eleven top chains of 16 to 910 flops; 43 chains of both levels (35,519 flops) shift 128 bits each | top-p11, `make check-scan-top` |
+| Top scan chains at most 1,000 flops, each shifted | eleven top chains of 16 to 910 flops; 43 chains of both levels (35,519 flops) shift 128 bits each | top-p11 and top-p15, `make check-scan-top` |
 | SLVT at most 25% of cells per level | partition 6.3%, top 6.9% | tap-r6, top-p15, `make check-slvt` (commit 2c45a49) |
 | clk_core insertion 600 ps through the mux, skew 100 ps over both levels | 557.2 to 719.2 ps over every register and SRAM clock pin of both levels in high mode at SS (skew 162.0 ps; earliest a `u_seam_store_0_w` register, latest below the long-wire buffer `max_length9260`), the divider at the root reported apart, **not met** after three attempts; the clk_core trimming of commit 14f9bf7 routed worse, 454.8 to 652.3 ps (skew 197.5 ps), and was taken out | top-p15 (commit 2c45a49) and top-p12e, `make check-clocks` |
 | clk_cfg insertion 715 ps | 671.3 to 747.4 ps, skew 76.1 ps (passes) | top-p15, `make check-clocks` (commit 2c45a49) |
@@ -114,7 +114,7 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
   11.904 um up to the SRAMs). The tag `v1.0` rebuilds the released layout of run top-p8, whose 12.144 um did not.
 - `make views` writes timing models of both levels for each mode at SS, TT and FF (integration notes, section Hand-off views). In the top's
   high and low models the AXI4-Lite ports and `irq` have no arcs, because `write_timing_model` relates arcs only to clocks defined on
-  ports and those ports run on clk_cfg, which is generated inside the block. `make views` last wrote them from run tap-r6 and run top-p11x; the hand-off copy is now run top-p15. The top's flow and sign-off read the partition's views of the flow's merged mode. The extraction gives
+  ports and those ports run on clk_cfg, which is generated inside the block. In this landing's session `make views` wrote them from run tap-r6 and run top-p15. The top's flow and sign-off read the partition's views of the flow's merged mode. The extraction gives
   the same SPEF at all three corners, since the kit has one set of extraction rules.
 - The ECO stage's default steps end in `keep`, `route` and `mend`: untouched nets keep their wires, touched nets get a global route of
   their own, and where the router stops at DRT-1231 on a pin without access or at DRT-0206 on a net that its wires do not connect, that
@@ -235,5 +235,6 @@ and on the top's synthesized netlist.
 about 23 minutes, at commit ed14976 (the global-route repair steps) in about 25 minutes, at commit 6e5daf0 in about 16 minutes, at
 commit 87cf78f in about 17 minutes, at commit 71859ea (the seam fences spread, the crossing entry) in about 20 minutes and at
 commit 0db314c (the ECO stage's new steps) in about 17 minutes and at commit 14f9bf7 (the tree stage's clk_core trimming) in about 20 minutes, at commit 524d13e (the bench's SRAM model with its
-reset check; the trimming taken out) in about 20 minutes, and at commit d7bf3b7 (the top's threshold-voltage swap stage) in about 21
-minutes. Later commits change records and the top's ECO and swap scripts, which `make test` does not run.
+reset check; the trimming taken out) in about 20 minutes, at commit d7bf3b7 (the top's threshold-voltage swap stage) in about 21
+minutes, and at commit 70e8c3c (the top's stage of swaps on flat timing, which shares the flat check's reading of the design) in about
+18 minutes. Later commits change records and documents.
