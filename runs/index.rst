@@ -595,6 +595,17 @@ global and detailed routing on.
      - 0
      - 56,329.4
      - 43,615
+   * - top-p16
+     - 725e9f8 (flow of commit 2c45a49)
+     - dms_top
+     - clean checkout (top-p14 onwards): make signoff through the ECO, vt and flat stages; ECO route restarted three times by step mend; sign-off PASS (29 pass), partition tap-r7 sign-off PASS (27 pass)
+     - +5.38 ps (high SS, sign-off)
+     - 0 ps
+     - +3.00 ps (FF, sign-off)
+     - 0
+     - 0
+     - not counted
+     - not counted
 
 Records: the partition's size against its FIFO depth (synthesis_counts.rst),
 the placement of the partition (dms_tap_placement.rst) and of the top

@@ -211,17 +211,21 @@ it rests on.
 
 ## Release 1.0
 
-The tag `v1.0` (commit b597125) marks the first hand-off: the partition of run tap-r5, signed off, and the top's routed layout of run
-top-p8, whose sign-off was OPEN. It is kept as it was.
+Release 1.0 is the commit that carries the tag `release-1.0`, the last commit of the landing that made it. Its hand-off is the routed
+partition of run tap-r6 and the routed top of run top-p15, both signed off: `signoff run signoff/dms_tap.toml --release` passed on
+the partition (SIGNOFF PASS, 28 checks, at commit 9e2af88, whose partition flow is unchanged since) and `signoff run
+signoff/dms_top.toml --release` on the top (SIGNOFF PASS, 30 checks, at commit 70e8c3c, whose flow is that of commit 2c45a49). `make
+views` wrote every view of both levels from these hand-off copies (build/dms_tap, build/dms_top) in the same session. **The design is
+not closed:** the project's own clock-skew check (clk_core 162.0 ps against 100) and flat timing across both levels (setup -8.4 ps,
+hold -1.7 ps) fail, each after three attempts, and stand in signoff/pending.
 
-This landing's hand-off is signed off at both levels: `signoff run signoff/dms_tap.toml --release` passes on the partition of run tap-r6
-(SIGNOFF PASS, 28 checks) and `signoff run signoff/dms_top.toml --release` passes on the top of run top-p11x (SIGNOFF PASS, 30 checks),
-both in this landing's session at commit 9e2af88, whose flow is that of commit d7bf3b7. `make views` wrote both levels' views from these
-hand-off copies (build/dms_tap, build/dms_top) in the same session. It is not yet tagged as release 1.0: the project's own clock-skew
-and flat-timing checks fail on it, and `make signoff` has not run from a clean checkout through the top's ECO and swap stages (Open
-items). The hand-off targets are `make tap-handoff`, `make top-handoff` (the swap stage's result by default; `TOP_HANDOFF_SOURCE=eco`
-or `final` take the ECO stage's result or the routed layout before it), `make views` and `make top-picture`; `make signoff` rebuilds
-and judges both levels.
+A clean checkout rebuilt both levels with `make signoff` in this session (runs tap-r7 and top-p16; runs/dms_top_route.rst, section Run top-p16): both gave SIGNOFF PASS; its own checks, its release runs and its views are recorded there.
+
+The hand-off targets are `make tap-handoff`, `make top-handoff` (the flat stage's result by default; `TOP_HANDOFF_SOURCE=vt`, `eco` or
+`final` take the earlier stages' results), `make views` and `make top-picture`; `make signoff` rebuilds and judges both levels.
+
+The older tag `v1.0` (commit b597125) marks the first hand-off: the partition of run tap-r5, signed off, and the top's routed layout of
+run top-p8, whose sign-off was OPEN. It is kept as it was.
 
 ## Test
 
