@@ -12,9 +12,12 @@ design in the Elkora-DMS specification.
 
 The top's outline is 363.744 x 207.900 um (75,622 um2) and the partition's
 79.92 x 118.80 um. The partition is signed off (runs tap-r5 and tap-r6). The
-routed top of run top-p15 has that outline, holds the partition of run tap-r6
-and passes sign-off in all three modes; the project's own clock-skew and flat
-timing checks still fail on it (section What is not signed off).
+routed top of run top-p16, which ``make signoff`` rebuilt from a clean
+checkout and which release 1.0 hands off, has that outline, holds the
+partition of run tap-r7 (whose timing views equal those of run tap-r6) and
+passes sign-off in all three modes, as does run top-p15, the same flow on an
+earlier ECO route; the project's own clock-skew and flat timing checks still
+fail on both (section What is not signed off).
 
 
 Clocks
@@ -79,10 +82,11 @@ master must run on ``clk_cfg_out`` or on a copy that the chip balances against
 it, because the control port's budgets count from that port. In shift mode
 ``clk_cfg_out`` carries ``clk_scan``.
 
-The routed top of run top-p15 meets clk_cfg's target (671.3 to 747.4 ps, skew
-76.1 ps) but not clk_core's (557.2 to 719.2 ps over both levels, skew 162.0 ps),
-at SS in high mode (``make check-clocks``); the tap clocks met theirs on run
-top-p11f (583.5 to 613.3 ps, skew 29.3 ps each), whose tree run top-p15 keeps.
+The routed top of run top-p16 meets clk_cfg's target (671.4 to 747.5 ps, skew
+76.1 ps) but not clk_core's (558.6 to 720.6 ps over both levels, skew 162.0 ps),
+at SS in high mode (``make check-clocks``; run top-p15: 557.2 to 719.2 ps); the
+tap clocks met theirs on run top-p11f (583.5 to 613.3 ps, skew 29.3 ps each),
+whose tree both keep.
 The insertion of ``clk_cfg_out`` at its own port is not reported by any run.
 
 In shift mode ``clk_scan`` reaches each partition at both its ``clk_core`` and
@@ -92,9 +96,9 @@ timed like any other. Their hold holds only while the two pins' arrivals stay
 within a window of each other, and the partition's Liberty models carry no path
 between two clock pins, so only flat timing sees it. The top sets that relation
 in shift mode through the buffers between the ``clk_scan`` tree and each tap's
-clock mux, which clock nothing else: on run top-p15 the worst hold inside the
-four partitions at FF in shift mode is +3.9, +3.4, +3.1 and +1.1 ps (flat
-sessions of ``make top-flat``), where run top-p11x read -7.7 ps in ``u_tap1``
+clock mux, which clock nothing else: on run top-p16 the worst hold inside the
+four partitions at FF in shift mode is +4.0, +3.4, +3.1 and +1.1 ps (flat
+sessions of ``make top-flat``; the same within 0.1 ps on run top-p15), where run top-p11x read -7.7 ps in ``u_tap1``
 and -6.3 ps in ``u_tap3``. A chip that places the partition elsewhere must
 keep the same relation between its two clock pins in shift mode.
 
@@ -250,7 +254,7 @@ counted at 4 mW, so the sixteen take 64 mW.
    * - ``dms_top``
      - 0.45%, 3.2 mV at worst (2%)
      - 178.1 mW, of which 64 mW in the SRAMs
-     - top-p15
+     - top-p15, top-p16
 
 The top's figures count 4 mW for each SRAM and each partition with the power of
 its own run. They are estimates, because the SRAMs' Liberty view is typical
@@ -458,14 +462,15 @@ What is not signed off
 ----------------------
 
 The partition is signed off in all three modes (runs tap-r5 and tap-r6), and
-so is the top (run top-p15: its ECO stage, the step that routed three open
-nets again, and the threshold-voltage swaps of its two last stages, the last
-one timed flat; setup +5.7 ps, hold +3.0 ps). The project's own checks still
-fail on clk_core's skew across both levels (162.0 ps against 100) and on flat
-timing across both levels (setup -8.4 ps from ``m_axis_tready`` to a stream
-port leaf gate enable, because flat timing counts the partitions' registers in
-the mean clock arrival from which the SDC sets that port's budget; hold -1.7
-ps at FF at one SRAM address pin), which sign-off, timing the partitions by
+so is the top (run top-p16, rebuilt by ``make signoff`` from a clean checkout:
+its ECO stage, the step that routed three open nets again, and the
+threshold-voltage swaps of its two last stages, the last one timed flat; setup
++5.4 ps, hold +3.0 ps). The project's own checks still fail on clk_core's skew
+across both levels (162.0 ps against 100) and on flat timing across both levels
+(setup -15.7 ps from ``m_axis_tready`` to a stream port leaf gate enable,
+because flat timing counts the partitions' registers in the mean clock arrival
+from which the SDC sets that port's budget; hold -2.8 ps at FF at one SRAM
+address pin; run top-p15 reads -8.4 and -1.7 ps), which sign-off, timing the partitions by
 their Liberty models, reads as met; the figures stand in signoff/pending. The design as a whole is therefore not closed. Sign-off covers the function on RTL and netlists, equivalence,
 clock-domain crossings, setup and hold in every mode at SS and FF with extracted
 parasitics and 5% OCV, port budgets, electrical rules, the power grid with

@@ -21,8 +21,8 @@ the partition from a clean build folder on a new machine with the flow of commit
 signoff/dms_tap.toml` on it gave SIGNOFF PASS again, its record check finding every figure equal to run tap-r5's.
 
 **The top `dms_top` is signed off by `signoff` (SIGNOFF PASS in the modes high, low and shift), but the design is not closed:** the
-project's own clock check (clk_core skew) and flat timing across both levels still fail, each after three attempts (open items below),
-and `make signoff` from a clean checkout has not yet given a signed-off top (section Release 1.0). The signed-off layout is run top-p15:
+project's own clock check (clk_core skew) and flat timing across both levels still fail, each after three attempts (open items below).
+The signed-off layout of this session's first run of the new stage is run top-p15:
 run top-p11 (RTL 725e9f8, flow of commit 5725b1a, the partition of run tap-r6, 363.744 x 207.900 um, built from a clean build folder),
 its ECO stage of commit 4fe77de (run top-p11f), the step `release` that routed again the three north-band nets that sign-off had found
 open (run top-p11g, commit 2f91099), the threshold-voltage swap stage `make top-vt` of commit d7bf3b7 (run top-p11x) and the swaps on
@@ -33,7 +33,10 @@ and cells and registers on hold misses slower (302 swaps; runs/dms_top_route.rst
 reads both levels' netlists flat, as `make check-flat` does, and moved the twelve clock buffers that serve one partition's clk_tap pin
 in shift mode or one SRAM alone (section Run top-p15). `signoff run signoff/dms_top.toml -j 7 --record` on run top-p15 at commit
 2c45a49 gave **SIGNOFF PASS** with 29 checks passing: setup +5.7 ps (high, SS), hold +3.0 ps (FF), no pin over the slew limit;
-runs/signoff.csv holds its figures. Run top-p15 is the hand-off copy build/dms_top. The figures below name their runs, which are listed
+runs/signoff.csv holds its figures. `make signoff` from a clean checkout rebuilt both levels with this flow (runs tap-r7 and
+top-p16, section Release 1.0) and gave SIGNOFF PASS at both: the top's ECO stage routed differently there, and run top-p16 reads setup
++5.38 ps and hold +3.00 ps. Release 1.0 hands off that rebuild, which the committed chain reproduces; run top-p15, whose ECO stage
+came from run top-p11g's folder, reads better on the project's flat check and is kept as the record of the stage's first run. The figures below name their runs, which are listed
 in runs/index.rst (records in runs/dms_top_route.rst); the text describes commit `HEAD` of this landing.
 
 RTL freeze is declared at commit 025e80b. Every later RTL change names its reason from a report, a review row or a failing test:
@@ -60,11 +63,11 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 | Hold at every corner, every mode | partition +0.7 ps; top +3.0 ps (FF; +1.5 ps on run top-p11x, -11.0 ps on run top-p11g) | tap-r6, top-p15 sign-off (commit 2c45a49) |
 | Top scan chains at most 1,000 flops, each shifted | eleven top chains of 16 to 910 flops; 43 chains of both levels (35,519 flops) shift 128 bits each | top-p11 and top-p15, `make check-scan-top` |
 | SLVT at most 25% of cells per level | partition 6.3%, top 6.9% | tap-r6, top-p15, `make check-slvt` (commit 2c45a49) |
-| clk_core insertion 600 ps through the mux, skew 100 ps over both levels | 557.2 to 719.2 ps over every register and SRAM clock pin of both levels in high mode at SS (skew 162.0 ps; earliest a `u_seam_store_0_w` register, latest below the long-wire buffer `max_length9260`), the divider at the root reported apart, **not met** after three attempts; the clk_core trimming of commit 14f9bf7 routed worse, 454.8 to 652.3 ps (skew 197.5 ps), and was taken out | top-p15 (commit 2c45a49) and top-p12e, `make check-clocks` |
+| clk_core insertion 600 ps through the mux, skew 100 ps over both levels | 557.2 to 719.2 ps over every register and SRAM clock pin of both levels in high mode at SS (skew 162.0 ps; earliest a `u_seam_store_0_w` register, latest below the long-wire buffer `max_length9260`), the divider at the root reported apart, **not met** after three attempts; the clk_core trimming of commit 14f9bf7 routed worse, 454.8 to 652.3 ps (skew 197.5 ps), and was taken out; run top-p16: 558.6 to 720.6 ps (skew 162.0 ps) | top-p15, top-p16 (commit 2c45a49) and top-p12e, `make check-clocks` |
 | clk_cfg insertion 715 ps | 671.3 to 747.4 ps, skew 76.1 ps (passes) | top-p15, `make check-clocks` (commit 2c45a49) |
 | Tap clock insertion 600 ps, skew 80 ps | 583.5 to 613.3 ps over the four taps, skew 29.3 ps each (passes) | top-p11, `make check-clocks` |
 | Glitch-free mux enables timed without case analysis | setup 284.2 ps, hold 58.8 ps (passes) | top-p11, `make check-mux` |
-| Flat timing across both levels | setup -8.4 ps (high SS, 10 endpoints, `m_axis_tready` to a stream port leaf gate enable), met in low and shift mode; hold -1.7 ps at FF at an SRAM address pin (2 endpoints, every mode), met at SS; **not met** after three attempts (run top-p11x: hold -7.7 ps, 73 endpoints inside the partitions in shift mode, now met) | top-p15, `make check-flat` (commit 2c45a49) |
+| Flat timing across both levels | setup -8.4 ps (high SS, 10 endpoints, `m_axis_tready` to a stream port leaf gate enable), met in low and shift mode; hold -1.7 ps at FF at an SRAM address pin (2 endpoints, every mode), met at SS; **not met** after three attempts (run top-p11x: hold -7.7 ps, 73 endpoints inside the partitions in shift mode, now met) ; run top-p16: setup -15.7 ps (12 endpoints), hold -2.8 ps | top-p15 and top-p16, `make check-flat` (commit 2c45a49) |
 | Stream port enable, leaf gates or enable muxes, whichever has more slack | leaf gates: +17.8 ps at global route against -56.9 ps for enable muxes; in sign-off the ten leaf gates' enables have +27.0 to +77.1 ps at SS in high mode | top-p8, `make compare-enable` and sign-off |
 | Clock slew within the SDC's limit (60 ps at TT) | partition 31.2 ps; top passes | tap-r6, top-p15 sign-off |
 | Port registers within 5% of the period of the mean arrival | partition and top pass | tap-r6, top-p15 sign-off |
@@ -74,12 +77,12 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 
 ## Open items
 
-- `make signoff` from a clean checkout has not yet given a signed-off top. A clean checkout of commit a5c46af, built in an empty
-  folder, gave the partition's timing views equal to the hand-off copy's (run tap-r7) and a top layout before the ECO stage whose DEF
-  and netlist equal run top-p11's (run top-p14). The same checkout, updated to this landing's commits, is going on through the ECO,
-  swap and flat stages (its ECO stage's router stopped at DRT-1231 and DRT-0206 four times and went on, as the step `mend` provides);
-  `TOP_RELEASE_NETS` names nets from one sign-off report, so a rebuild that routes differently may leave other nets open, which only
-  sign-off's routing and LVS checks find.
+- `make signoff` from a clean checkout gave SIGNOFF PASS at both levels (runs tap-r7 and top-p16), in two invocations: the first, at
+  commit 0abb1ad, went on from the stamps of the earlier stages through the ECO and vt stages and was stopped as it began sign-off, once
+  the checkout had been updated to commit 2c45a49; the second ran the flat stage, the hand-off, both sign-offs and the own checks.
+  Its ECO route stopped three times at DRT-1231 and DRT-0206, and step `mend` routed each net again (1 h 50 min); `TOP_RELEASE_NETS`
+  names nets from one sign-off report, and a rebuild that routes differently may leave other nets open, which only sign-off's routing
+  and LVS checks find (run top-p16 had none).
 - The ECO rounds time the nets that they add on their pins alone (run top-p12e: setup repair +10.8 ps, sign-off -90.7 ps), and they read
   the SDC before the parasitics, so the port budgets that the SDC derives from the registers' mean clock arrival lack the wires there
   (19.8 ps at `m_axis_tready`, run top-p11v). The swap stage reads them in sign-off's order; `flow/dms_top/eco.tcl` is left as it is,
@@ -211,15 +214,23 @@ it rests on.
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries the tag `release-1.0`, the last commit of the landing that made it. Its hand-off is the routed
-partition of run tap-r6 and the routed top of run top-p15, both signed off: `signoff run signoff/dms_tap.toml --release` passed on
-the partition (SIGNOFF PASS, 28 checks, at commit 9e2af88, whose partition flow is unchanged since) and `signoff run
-signoff/dms_top.toml --release` on the top (SIGNOFF PASS, 30 checks, at commit 70e8c3c, whose flow is that of commit 2c45a49). `make
-views` wrote every view of both levels from these hand-off copies (build/dms_tap, build/dms_top) in the same session. **The design is
-not closed:** the project's own clock-skew check (clk_core 162.0 ps against 100) and flat timing across both levels (setup -8.4 ps,
-hold -1.7 ps) fail, each after three attempts, and stand in signoff/pending.
+Release 1.0 is the commit that carries the tag `release-1.0`, the last commit of the landing that made it; its flow is that of commit
+2c45a49. `make signoff` from a clean checkout rebuilds and signs off its hand-off, and did so in this landing's session (runs tap-r7
+and top-p16; runs/dms_top_route.rst, section Run top-p16): the partition's timing views equal those of run tap-r6, and
 
-A clean checkout rebuilt both levels with `make signoff` in this session (runs tap-r7 and top-p16; runs/dms_top_route.rst, section Run top-p16): both gave SIGNOFF PASS; its own checks, its release runs and its views are recorded there.
+- `signoff run signoff/dms_tap.toml` on run tap-r7 gave SIGNOFF PASS (27 checks; setup +10.4 ps, hold +0.7 ps), and so did
+  `signoff run signoff/dms_top.toml` on run top-p16 (29 checks; setup +5.38 ps, hold +3.00 ps); the lock check does not apply in a
+  clone that lacks the lock's source;
+- `signoff run --release` passed on the top of run top-p16 (29 checks) and RELEASE_TAP_PLACEHOLDER;
+- `make views` in that checkout wrote every view of both levels from those hand-off copies;
+- the project's own checks there: four-state reset, scan shift of both levels (43 chains), utilization, SLVT, the tap clocks and
+  clk_cfg, the mux enables, the glitch-free mux's phases, the full-height frame, the four mutant proofs and the floorplan targets
+  pass; clk_core (558.6 to 720.6 ps, skew 162.0 ps) and flat timing (setup -15.7 ps, hold -2.8 ps at the SRAM address) fail.
+  SELFTEST_PLACEHOLDER
+
+**The design is not closed:** the project's own clock-skew check and flat timing across both levels fail, each after three attempts,
+and stand in signoff/pending. Run top-p15, the same flow with the ECO stage of run top-p11g, also passes sign-off and `--release` (30
+checks, at commit 70e8c3c) and reads flat setup -8.4 ps and hold -1.7 ps; its ECO route cannot be rebuilt by the committed chain.
 
 The hand-off targets are `make tap-handoff`, `make top-handoff` (the flat stage's result by default; `TOP_HANDOFF_SOURCE=vt`, `eco` or
 `final` take the earlier stages' results), `make views` and `make top-picture`; `make signoff` rebuilds and judges both levels.
