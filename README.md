@@ -22,8 +22,7 @@ signoff/dms_tap.toml` on it gave SIGNOFF PASS again, its record check finding ev
 
 **The top `dms_top` is signed off by `signoff` (SIGNOFF PASS in the modes high, low and shift), but the design is not closed:** the
 project's own clock check (clk_core skew) and flat timing across both levels still fail, each after three attempts (open items below).
-The signed-off layout of this session's first run of the new stage is run top-p15:
-run top-p11 (RTL 725e9f8, flow of commit 5725b1a, the partition of run tap-r6, 363.744 x 207.900 um, built from a clean build folder),
+Run top-p15 is the first signed-off layout of the current flow: run top-p11 (RTL 725e9f8, flow of commit 5725b1a, the partition of run tap-r6, 363.744 x 207.900 um, built from a clean build folder),
 its ECO stage of commit 4fe77de (run top-p11f), the step `release` that routed again the three north-band nets that sign-off had found
 open (run top-p11g, commit 2f91099), the threshold-voltage swap stage `make top-vt` of commit d7bf3b7 (run top-p11x) and the swaps on
 flat timing `make top-flat` of commit 2c45a49 (run top-p15). Every cell of the kit has the same outline and pins in its RVT, LVT and
@@ -221,12 +220,12 @@ and top-p16; runs/dms_top_route.rst, section Run top-p16): the partition's timin
 - `signoff run signoff/dms_tap.toml` on run tap-r7 gave SIGNOFF PASS (27 checks; setup +10.4 ps, hold +0.7 ps), and so did
   `signoff run signoff/dms_top.toml` on run top-p16 (29 checks; setup +5.38 ps, hold +3.00 ps); the lock check does not apply in a
   clone that lacks the lock's source;
-- `signoff run --release` passed on the top of run top-p16 (29 checks) and RELEASE_TAP_PLACEHOLDER;
+- `signoff run --release` passed on the top of run top-p16 (29 checks) and on the partition of run tap-r7 (27 checks);
 - `make views` in that checkout wrote every view of both levels from those hand-off copies;
 - the project's own checks there: four-state reset, scan shift of both levels (43 chains), utilization, SLVT, the tap clocks and
   clk_cfg, the mux enables, the glitch-free mux's phases, the full-height frame, the four mutant proofs and the floorplan targets
   pass; clk_core (558.6 to 720.6 ps, skew 162.0 ps) and flat timing (setup -15.7 ps, hold -2.8 ps at the SRAM address) fail.
-  SELFTEST_PLACEHOLDER
+  Every check's self-test failed on its planted fault, as it must, and `make signoff` ended with an error for the two failing checks.
 
 **The design is not closed:** the project's own clock-skew check and flat timing across both levels fail, each after three attempts,
 and stand in signoff/pending. Run top-p15, the same flow with the ECO stage of run top-p11g, also passes sign-off and `--release` (30
