@@ -1121,7 +1121,7 @@ x4 cells, because at x1 they took 296 ps at SS and clk_cfg reached its registers
 at 934 ps (run top-p6). Paths between clk_cfg and clk_core registers see the
 115 ps between their insertion targets as skew, which is timed.
 
-.. list-table:: Clock trees at SS in high mode, routed run top-p11f
+.. list-table:: Clock trees at SS in high mode, routed run top-p16 (release 1.0), with run top-p11f before the ECO and swap stages
    :header-rows: 1
    :widths: 30 45 25
 
@@ -1129,23 +1129,23 @@ at 934 ps (run top-p6). Paths between clk_cfg and clk_core registers see the
      - Result
      - Target
    * - clk_core
-     - 557.1 to 725.9 ps over every register and SRAM clock pin of both
-       levels, skew 168.8 ps
+     - 558.6 to 720.6 ps over every register and SRAM clock pin of both
+       levels, skew 162.0 ps (run top-p11f: 557.1 to 725.9 ps, skew 168.8 ps)
      - not met
    * - clk_cfg
-     - 671.2 to 746.9 ps, skew 75.7 ps
+     - 671.4 to 747.5 ps, skew 76.1 ps (run top-p11f: 671.2 to 746.9 ps)
      - met
    * - clk_tap0 to clk_tap3
      - 583.5 to 613.3 ps, skew 29.3 ps each
      - met
    * - Clock slew at TT
-     - within 60 ps (sign-off of runs top-p11f, top-p11g, top-p11x and top-p15; 31.2 ps in the
+     - within 60 ps (sign-off of runs top-p11f, top-p11g, top-p11x, top-p15 and top-p16; 31.2 ps in the
        partition of run tap-r6)
      - met
 
 ``make check-clocks`` reports the divider (register ``divider`` in
 ``u_clock_root``) on a line of its own and leaves it out of clk_core's window
-and skew; on run top-p11f it reads 234.2 ps. The latest clk_core registers
+and skew; on run top-p11f it reads 234.2 ps, and 234.3 ps on run top-p16. The latest clk_core registers
 there hang below the tree builder's long-wire buffer ``max_length9260`` in
 the north band, and the earliest are leaves of ``u_seam_store_0_w``. clk_cfg
 reaches its registers at 667.8 to 766.0 ps in the tree stage's estimate and
