@@ -214,7 +214,7 @@ it rests on.
 ## Release 1.0
 
 Release 1.0 is the commit that carries the tag `release-1.0`, the last commit of the landing that made it; its flow is that of commit
-2c45a49. `make signoff` from a clean checkout rebuilds and signs off its hand-off, and did so in this landing's session (runs tap-r7
+2c45a49. `make signoff` from a clean checkout rebuilds and signs off its hand-off, and did so in this landing's session, in two invocations (Open items) (runs tap-r7
 and top-p16; runs/dms_top_route.rst, section Run top-p16): the partition's timing views equal those of run tap-r6, and
 
 - `signoff run signoff/dms_tap.toml` on run tap-r7 gave SIGNOFF PASS (27 checks; setup +10.4 ps, hold +0.7 ps), and so did
