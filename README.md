@@ -113,7 +113,7 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
   while sign-off and the flow's hold steps before routing read the views alone (trial top-p13e gave those steps the earliest arrivals at
   global route: 195 more hold cells and setup -3.8 ps at the last global route, not yet routed).
 - The channels now meet the 12 um limit on a routed layout: `make check-util-top` passes on run top-p11 (11.808 um between partitions,
-  11.904 um up to the SRAMs). The tag `v1.0` rebuilds the released layout of run top-p8, whose 12.144 um did not.
+  11.904 um up to the SRAMs). The layout of run top-p8 (commit b597125) had 12.144 um there.
 - `make views` writes timing models of both levels for each mode at SS, TT and FF (integration notes, section Hand-off views). In the top's
   high and low models the AXI4-Lite ports and `irq` have no arcs, because `write_timing_model` relates arcs only to clocks defined on
   ports and those ports run on clk_cfg, which is generated inside the block. In this landing's session `make views` wrote them from run tap-r6 and run top-p15. The top's flow and sign-off read the partition's views of the flow's merged mode. The extraction gives
@@ -234,8 +234,8 @@ checks, at commit 70e8c3c) and reads flat setup -8.4 ps and hold -1.7 ps; its EC
 The hand-off targets are `make tap-handoff`, `make top-handoff` (the flat stage's result by default; `TOP_HANDOFF_SOURCE=vt`, `eco` or
 `final` take the earlier stages' results), `make views` and `make top-picture`; `make signoff` rebuilds and judges both levels.
 
-The older tag `v1.0` (commit b597125) marks the first hand-off: the partition of run tap-r5, signed off, and the top's routed layout of
-run top-p8, whose sign-off was OPEN. It is kept as it was.
+Commit b597125 was an earlier hand-off, named release 1.0 at the time: the partition of run tap-r5, signed off, and the top's routed
+layout of run top-p8, whose sign-off was OPEN. Its tag `v1.0` is not in this repository; the release is the tag `release-1.0`.
 
 ## Test
 
