@@ -20,7 +20,7 @@ after routing, setup +10.4 ps, hold +0.7 ps), and `signoff run signoff/dms_tap.t
 the partition from a clean build folder on a new machine with the flow of commit 5725b1a (`make tap-handoff`), and `signoff run
 signoff/dms_tap.toml` on it gave SIGNOFF PASS again, its record check finding every figure equal to run tap-r5's.
 
-**The top `dms_top` is signed off by `signoff` (SIGNOFF PASS in the modes high, low and shift), but the design is not closed:** the
+**The top `dms_top` passes `signoff` (SIGNOFF PASS in the modes high, low and shift), but the design is not signed off as a whole:** the
 project's own clock check (clk_core skew) and flat timing across both levels still fail, each after three attempts (open items below).
 Run top-p15 is the first signed-off layout of the current flow: run top-p11 (RTL 725e9f8, flow of commit 5725b1a, the partition of run tap-r6, 363.744 x 207.900 um, built from a clean build folder),
 its ECO stage of commit 4fe77de (run top-p11f), the step `release` that routed again the three north-band nets that sign-off had found
@@ -227,7 +227,7 @@ and top-p16; runs/dms_top_route.rst, section Run top-p16): the partition's timin
   pass; clk_core (558.6 to 720.6 ps, skew 162.0 ps) and flat timing (setup -15.7 ps, hold -2.8 ps at the SRAM address) fail.
   Every check's self-test failed on its planted fault, as it must, and `make signoff` ended with an error for the two failing checks.
 
-**The design is not closed:** the project's own clock-skew check and flat timing across both levels fail, each after three attempts,
+**The design is not signed off as a whole:** the project's own clock-skew check and flat timing across both levels fail, each after three attempts,
 and stand in signoff/pending. Run top-p15, the same flow with the ECO stage of run top-p11g, also passes sign-off and `--release` (30
 checks, at commit 70e8c3c) and reads flat setup -8.4 ps and hold -1.7 ps; its ECO route cannot be rebuilt by the committed chain.
 
