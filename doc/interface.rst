@@ -382,7 +382,7 @@ Register map
    * - W1C
      - Set by the hardware, cleared by writing 1
    * - RO, write clears
-     - Read only, and a write of any value clears it
+     - Read only, and a write of any value clears it, whatever its strobes
 
 .. list-table:: Global registers
    :header-rows: 1
@@ -493,7 +493,9 @@ Tap k has a block of registers at 0x100 + 0x40k.
 
 ``ERR`` bits 0 to 3 are set by the faults of the tap's link, bit 4 each time a
 seam of the tap enters fallback after reset, and bit 5 each time ``rst_tapK_n``
-resets the tap. Every register is cleared by ``rst_n``. A tap reset changes no
+resets the tap. A fault while the seam is already in fallback does not set bit 4
+again. Bits outside the fields read 0 and ignore writes. Every register is
+cleared by ``rst_n``. A tap reset changes no
 register except the tap's ``HWM``, which restarts, and the ``ERR`` bits 4 and 5
 that it sets.
 
@@ -816,7 +818,8 @@ and invalid 1.
      - out
      - 1
      - clk_core
-     - The tap is in reset, or has had a fault since its frame start
+     - The tap is in reset, or has had a fault since its frame start other
+       than a sync error flagged at that start
    * - ``stat_busy``
      - out
      - 1

@@ -53,7 +53,8 @@ The output line has 4 x 1,272 = 5,088 columns, and output column x is global
 column x+4. In a frame of H lines the first two and the last two lines are
 border lines, so the frame gives H-4 output lines (lines 2 to H-3). A frame
 must have at least five lines, and seam matching needs the ``FRAME_LINES``
-register to hold its height.
+register to hold its height. While ``SEAM_EN`` is 1, ``FRAME_LINES`` must not
+be one above the height, 0 or 1.
 
 Every output pixel is computed from a 5x5 window of the stitched image. Each
 pixel of the window is taken from the tap that owns its column, after that
@@ -178,7 +179,8 @@ and ``OFFSET_ADJ`` are 8-bit two's complement values. The loaded gain, offset
 and phase change only at the tap's frame start, where the tap loads the
 snapshot of the last ``UPDATE`` if it is pending for that tap. The corrections are sampled at every
 frame start. The loaded values and the frame parity survive a tap reset and are
-cleared only by ``rst_n``.
+cleared only by ``rst_n``, which sets the loaded gain, offset and phase to the
+registers' reset values (gain 1.0, offset 0, phase 0).
 
 
 Line buffer
@@ -403,10 +405,12 @@ to H-2 of a frame, taken from the write words of both taps::
     N[c]  = number of tap j's pixels of site c in those columns and lines
 
 H is ``FRAME_LINES``. The sums are cleared at each tap's frame start. They close
-after line H-2 of both taps, one line before the frame ends, so the step is in
-place before either tap starts its next frame. When they close, and if
-``SEAM_EN`` is 1 and the seam stayed valid from both frame starts on, each site
-is stepped once::
+a few cycles after both taps have written their shared columns of line H-2, one
+line before the frame ends, so the step is in place before either tap starts its
+next frame. A frame counts if the seam was valid from the later of its two taps'
+frame starts until the close, so the first frame after a seam leaves fallback
+counts and a fallback after the close does not stop its step. When the sums of
+such a frame close, and if ``SEAM_EN`` is 1, each site is stepped once::
 
     D = SR[c] - SL[c]
     if SL[c] >= N[c] * BRIGHT_LEVEL:
@@ -737,11 +741,13 @@ partition's ``stat_`` outputs, which sets the tap's sticky ``ERR`` flag.
    * - Overflow (0)
      - A valid word arrives while the FIFO is full, as the write side sees it
      - The word and every later word up to the next ``sol`` are dropped.
-       The line read so far is padded and flagged short as well.
+       The line read so far is padded to 160 words.
    * - Short line (1)
      - A word with ``sol`` or ``sof`` arrives before the line has 160 words
      - The line is padded with zero pixels to 160 words, then the word starts
-       the next line
+       the next line. Padding takes four core cycles a word, as a received
+       word does, so a line more than about six words short can also
+       overflow the FIFO.
    * - Long line (2)
      - A word without ``sol`` arrives after the 160th word of a line
      - Words are dropped up to the next ``sol``. A missing ``sol`` shows as a
@@ -760,7 +766,9 @@ partition's ``stat_`` outputs, which sets the tap's sticky ``ERR`` flag.
      - Both seams of the tap fall back
 
 A tap's ``stat_seam_bad`` is 1 while the tap is in reset and from any fault
-until the tap's next frame start. Seam j enters fallback when either of its taps
+until the tap's next frame start. A sync error flagged at a frame's first word
+belongs to the frame that ended and does not raise ``stat_seam_bad``.
+Seam j enters fallback when either of its taps
 reports a fault, is in reset, or its store finds that the producer ran more than
 one line ahead. It leaves fallback when both taps have started a frame with no
 fault since the fault. While a seam is in fallback both of its taps use their
