@@ -147,13 +147,13 @@ TOP_ECO_LOGS = $(TOP_WORK)/logs/asap7/dms_top/eco
 # The hold rounds read the partition's earliest output arrivals beside its views (flow/dms_tap/views.tcl), which the
 # partition's hand-off folder holds: the ECO stage runs on TOP_VIEWS=build/dms_tap, as make signoff sets it
 TOP_EARLY = $(TOP_VIEWS)/dms_tap_slow_early.txt $(TOP_VIEWS)/dms_tap_fast_early.txt
-# Sign-off of run top-p11f found three nets of the north band open or partly extracted (net7815, _00297_, net7780)
-# that the route and mend steps had reported connected; the steps release, route and mend after them give those
-# nets a global route of their own and route them again, as run top-p11g did (runs/dms_top_route.rst)
-TOP_RELEASE_NETS ?= net7815 _00297_ net7780
+# nets that sign-off's routing or LVS checks find open on a finished layout, where the router reported them connected,
+# are named in TOP_RELEASE_NETS and routed again by the steps release, route and mend appended to TOP_ECO_STEPS. The
+# names belong to one layout: run top-p11f's three north-band nets (net7815 _00297_ net7780) were routed again so at
+# commit 2c45a49 (runs/dms_top_route.rst)
+TOP_RELEASE_NETS ?=
 TOP_ECO_STEPS ?= high_design legalize high_leaves legalize high_slew legalize high_ports legalize high_hold legalize \
-	shift_hold legalize high_sshold legalize shift_sshold legalize high_setup legalize keep route mend \
-	release route mend
+	shift_hold legalize high_sshold legalize shift_sshold legalize high_setup legalize keep route mend
 
 $(TOP_STAMPS)/eco: $(TOP_RESULTS)/6_final.gds FORCE
 	@mkdir -p $(TOP_STAMPS); echo '$(TOP_ECO_STEPS) release $(TOP_RELEASE_NETS)' > $(TOP_STAMPS)/eco_settings
