@@ -38,9 +38,12 @@ module dms_clock_root (
     );
 
     // high side handshake
+    // only this side samples rate_sel and grants clk_lo to the other side,
+    // so both enables act on one request
     reg  enable_hi;
     reg  enable_lo;
     reg  armed_hi;
+    reg  grant;
     wire rate_hi;
     wire other_hi;
 
@@ -60,21 +63,31 @@ module dms_clock_root (
     // handshake selects the clock again while the reset is still held
     wire clear_hi = !rst_hi_n & armed_hi;
 
+    // the grant rises only once the clk_lo enable is seen off and falls only
+    // once it is seen on, so each request completes its handshake
+    // in reset the grant follows rate_hi, so that an unknown start state clears
+    wire grant_held = grant & (rate_hi | !other_hi);
+    wire grant_raised = rate_hi & !other_hi;
+
+    always @(posedge clk_hi_local) begin
+        grant <= rst_hi_n ? (grant_held | grant_raised) : rate_hi;
+    end
+
     always @(negedge clk_hi_local) begin
-        enable_hi <= !clear_hi & !rate_hi & !other_hi;
+        enable_hi <= !clear_hi & !grant & !other_hi;
     end
 
     // low side handshake
     reg  armed_lo;
-    wire rate_lo;
+    wire grant_lo;
     wire other_lo;
 
     dms_sync #(
         .WIDTH (2)
     ) u_sync_lo (
         .clk (clk_lo_local),
-        .d   ({enable_hi, rate_sel}),
-        .q   ({other_lo, rate_lo})
+        .d   ({enable_hi, grant}),
+        .q   ({other_lo, grant_lo})
     );
 
     always @(posedge clk_lo_local) begin
@@ -84,7 +97,7 @@ module dms_clock_root (
     wire clear_lo = !rst_lo_n & armed_lo;
 
     always @(negedge clk_lo_local) begin
-        enable_lo <= !clear_lo & rate_lo & !other_lo;
+        enable_lo <= !clear_lo & grant_lo & !other_lo;
     end
 
     // glitch-free mux

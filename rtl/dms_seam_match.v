@@ -11,6 +11,7 @@ module dms_seam_match #(
     input  wire [3:0]   left_write,
     input  wire [59:0]  left_data,
     input  wire [12:0]  left_line,
+    input  wire         left_frame,
     input  wire [1:0]   left_phase,
     input  wire         left_sof,
 
@@ -19,6 +20,7 @@ module dms_seam_match #(
     input  wire [3:0]   right_write,
     input  wire [59:0]  right_data,
     input  wire [12:0]  right_line,
+    input  wire         right_frame,
     input  wire [1:0]   right_phase,
     input  wire         right_sof,
 
@@ -45,6 +47,30 @@ module dms_seam_match #(
     wire [14:0] even_line_pixels = {1'b0, frame_lines[12:1], 2'b00};
     wire [14:0] odd_line_pixels = {1'b0, last_line[12:1], 2'b00};
 
+    // frame starts in the write words
+    // stat_sof comes while the last line of the previous frame is still
+    // being written, so the sums open on the first write of the new parity
+    reg  left_parity;
+    reg  right_parity;
+    wire left_written = left_read & (|left_write);
+    wire right_written = right_read & (|right_write);
+    wire left_start = left_written & (left_frame ^ left_parity);
+    wire right_start = right_written & (right_frame ^ right_parity);
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            left_parity <= 1'b0;
+        else if (left_written)
+            left_parity <= left_frame;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            right_parity <= 1'b0;
+        else if (right_written)
+            right_parity <= right_frame;
+    end
+
     // left tap local columns 1272..1279, right tap local columns 0..7
     wire [103:0] left_sums;
     wire         left_done;
@@ -64,7 +90,7 @@ module dms_seam_match #(
         .word_write   (left_write),
         .word_data    (left_data),
         .word_line    (left_line),
-        .frame_start  (left_sof),
+        .frame_start  (left_start),
         .closing_line (closing_line),
         .sums         (left_sums),
         .done         (left_done)
@@ -83,7 +109,7 @@ module dms_seam_match #(
         .word_write   (right_write),
         .word_data    (right_data),
         .word_line    (right_line),
-        .frame_start  (right_sof),
+        .frame_start  (right_start),
         .closing_line (closing_line),
         .sums         (right_sums),
         .done         (right_done)

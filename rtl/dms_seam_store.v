@@ -17,7 +17,8 @@ module dms_seam_store #(
     input  wire         request_frame,
     output reg  [119:0] seam_data,
     output reg          seam_hit,
-    output reg          seam_error
+    output reg          seam_error,
+    output reg          seam_error_frame
 );
 
     // input register
@@ -184,6 +185,7 @@ module dms_seam_store #(
 
     always @(posedge clk) begin
         seam_data <= lookup_data;
+        seam_error_frame <= request_frame;
     end
 
     always @(posedge clk) begin

@@ -25,7 +25,7 @@ module dms_seam_sums #(
     reg  open;
     wire second_word = word_address == FIRST_WORD + 1;
     wire shared = (word_address == FIRST_WORD) | second_word;
-    wire take = word_read & (|word_write) & shared & open;
+    wire take = word_read & (|word_write) & shared & (open | frame_start);
     wire closing = take & (word_address == CLOSING_WORD) & (word_line == closing_line);
 
     always @(posedge clk) begin

@@ -6,6 +6,8 @@ module dms_seam_xbar (
     input  wire [3:0]   tap_sof,
     input  wire [2:0]   east_error,
     input  wire [2:0]   west_error,
+    input  wire [2:0]   east_error_frame,
+    input  wire [2:0]   west_error_frame,
 
     input  wire [3:0]   tap_frame,
     input  wire [3:0]   tap_w_frame,
@@ -115,8 +117,10 @@ module dms_seam_xbar (
 
     // seam state
     // a tap still bad from its last frame leaves its neighbor's clean start
-    // standing, because the two starts of one frame come a few cycles apart,
-    // while a store error cancels both
+    // standing, because the two starts of one frame come a few cycles apart
+    // a store error cancels the start of each tap whose frame its request
+    // belongs to, so a consumer still reading the previous frame cancels no
+    // start of the new one
     wire [2:0] invalid;
 
     genvar seam;
@@ -127,8 +131,14 @@ module dms_seam_xbar (
             reg  right_started;
             wire store_fault = east_error[seam] | west_error[seam];
             wire fault = tap_bad[seam] | tap_bad[seam + 1] | store_fault;
-            wire left_seen = tap_sof[seam] | (left_started & !tap_bad[seam] & !store_fault);
-            wire right_seen = tap_sof[seam + 1] | (right_started & !tap_bad[seam + 1] & !store_fault);
+            wire east_left = east_error[seam] & (east_error_frame[seam] == tap_parity[seam]);
+            wire west_left = west_error[seam] & (west_error_frame[seam] == tap_parity[seam]);
+            wire east_right = east_error[seam] & (east_error_frame[seam] == tap_parity[seam + 1]);
+            wire west_right = west_error[seam] & (west_error_frame[seam] == tap_parity[seam + 1]);
+            wire left_cancel = tap_bad[seam] | east_left | west_left;
+            wire right_cancel = tap_bad[seam + 1] | east_right | west_right;
+            wire left_seen = tap_sof[seam] | (left_started & !left_cancel);
+            wire right_seen = tap_sof[seam + 1] | (right_started & !right_cancel);
 
             always @(posedge clk) begin
                 if (!rst_n) begin

@@ -609,6 +609,8 @@ module dms_top (
     wire [359:0] store_west_data;
     wire [2:0]   store_west_hit;
     wire [2:0]   store_west_error;
+    wire [2:0]   store_east_error_frame;
+    wire [2:0]   store_west_error_frame;
     wire [3:0]   aligned_frame;
     wire [3:0]   aligned_w_frame;
     wire [3:0]   aligned_e_frame;
@@ -630,7 +632,8 @@ module dms_top (
         .request_frame (aligned_e_frame[0]),
         .seam_data     (store_east_data[119:0]),
         .seam_hit      (store_east_hit[0]),
-        .seam_error    (store_east_error[0])
+        .seam_error       (store_east_error[0]),
+        .seam_error_frame (store_east_error_frame[0])
     );
 
     dms_seam_store #(
@@ -650,7 +653,8 @@ module dms_top (
         .request_frame (aligned_w_frame[1]),
         .seam_data     (store_west_data[119:0]),
         .seam_hit      (store_west_hit[0]),
-        .seam_error    (store_west_error[0])
+        .seam_error       (store_west_error[0]),
+        .seam_error_frame (store_west_error_frame[0])
     );
 
     dms_seam_store #(
@@ -670,7 +674,8 @@ module dms_top (
         .request_frame (aligned_e_frame[1]),
         .seam_data     (store_east_data[239:120]),
         .seam_hit      (store_east_hit[1]),
-        .seam_error    (store_east_error[1])
+        .seam_error       (store_east_error[1]),
+        .seam_error_frame (store_east_error_frame[1])
     );
 
     dms_seam_store #(
@@ -690,7 +695,8 @@ module dms_top (
         .request_frame (aligned_w_frame[2]),
         .seam_data     (store_west_data[239:120]),
         .seam_hit      (store_west_hit[1]),
-        .seam_error    (store_west_error[1])
+        .seam_error       (store_west_error[1]),
+        .seam_error_frame (store_west_error_frame[1])
     );
 
     dms_seam_store #(
@@ -710,7 +716,8 @@ module dms_top (
         .request_frame (aligned_e_frame[2]),
         .seam_data     (store_east_data[359:240]),
         .seam_hit      (store_east_hit[2]),
-        .seam_error    (store_east_error[2])
+        .seam_error       (store_east_error[2]),
+        .seam_error_frame (store_east_error_frame[2])
     );
 
     dms_seam_store #(
@@ -730,7 +737,8 @@ module dms_top (
         .request_frame (aligned_w_frame[3]),
         .seam_data     (store_west_data[359:240]),
         .seam_hit      (store_west_hit[2]),
-        .seam_error    (store_west_error[2])
+        .seam_error       (store_west_error[2]),
+        .seam_error_frame (store_west_error_frame[2])
     );
 
     wire [2:0] seam_invalid;
@@ -742,6 +750,8 @@ module dms_top (
         .tap_sof         (stat_sof),
         .east_error      (store_east_error),
         .west_error      (store_west_error),
+        .east_error_frame (store_east_error_frame),
+        .west_error_frame (store_west_error_frame),
         .tap_frame       (lb_frame),
         .tap_w_frame     (seam_w_frame),
         .tap_e_frame     (seam_e_frame),
@@ -806,6 +816,7 @@ module dms_top (
         .left_write    (lb_we[3:0]),
         .left_data     (lb_wdata[59:0]),
         .left_line     (lb_line[12:0]),
+        .left_frame    (lb_frame[0]),
         .left_phase    (loaded_phase[1:0]),
         .left_sof      (stat_sof[0]),
         .right_address (lb_addr[15:8]),
@@ -813,6 +824,7 @@ module dms_top (
         .right_write   (lb_we[7:4]),
         .right_data    (lb_wdata[119:60]),
         .right_line    (lb_line[25:13]),
+        .right_frame   (lb_frame[1]),
         .right_phase   (loaded_phase[3:2]),
         .right_sof     (stat_sof[1]),
         .seam_invalid  (seam_invalid[0]),
@@ -835,6 +847,7 @@ module dms_top (
         .left_write    (lb_we[7:4]),
         .left_data     (lb_wdata[119:60]),
         .left_line     (lb_line[25:13]),
+        .left_frame    (lb_frame[1]),
         .left_phase    (loaded_phase[3:2]),
         .left_sof      (stat_sof[1]),
         .right_address (lb_addr[23:16]),
@@ -842,6 +855,7 @@ module dms_top (
         .right_write   (lb_we[11:8]),
         .right_data    (lb_wdata[179:120]),
         .right_line    (lb_line[38:26]),
+        .right_frame   (lb_frame[2]),
         .right_phase   (loaded_phase[5:4]),
         .right_sof     (stat_sof[2]),
         .seam_invalid  (seam_invalid[1]),
@@ -864,6 +878,7 @@ module dms_top (
         .left_write    (lb_we[11:8]),
         .left_data     (lb_wdata[179:120]),
         .left_line     (lb_line[38:26]),
+        .left_frame    (lb_frame[2]),
         .left_phase    (loaded_phase[5:4]),
         .left_sof      (stat_sof[2]),
         .right_address (lb_addr[31:24]),
@@ -871,6 +886,7 @@ module dms_top (
         .right_write   (lb_we[15:12]),
         .right_data    (lb_wdata[239:180]),
         .right_line    (lb_line[51:39]),
+        .right_frame   (lb_frame[3]),
         .right_phase   (loaded_phase[7:6]),
         .right_sof     (stat_sof[3]),
         .seam_invalid  (seam_invalid[2]),

@@ -64,7 +64,7 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 [[crossing]]
 scheme = "synchroniser"
 from = ["rate_sel"]
-reason = "rate_sel is asynchronous and enters clk_hi and clk_lo through the glitch-free mux's two-stage synchronizers"
+reason = "rate_sel is asynchronous and enters clk_hi through the glitch-free mux's two-stage synchronizer, and only the grant that the clk_hi side derives from it crosses into clk_lo"
 
 [[crossing]]
 scheme = "reset"

@@ -14,7 +14,8 @@ set root [pwd]
 # The mutant keeps its sums through a reset and clears them only at the next frame start. The sums proof
 # shows that the mutated dms_seam_sums drives the same done, that done is 1 only after a frame start since
 # the reset, and that the sums agree from such a frame start on. The select proof shows that
-# dms_seam_match loads the sums only in state SELECT, after a frame start of both taps since the reset.
+# dms_seam_match loads the sums only in state SELECT, after a frame start of both taps since the reset, as
+# the sums see it in the write words (left_start and right_start).
 
 set source [read [open $root/rtl/dms_seam_match.v]]
 set monitor {
@@ -22,8 +23,8 @@ set monitor {
     reg proof_right_started;
 
     always @(posedge clk) begin
-        proof_left_started <= rst_n & (proof_left_started | left_sof);
-        proof_right_started <= rst_n & (proof_right_started | right_sof);
+        proof_left_started <= rst_n & (proof_left_started | left_start);
+        proof_right_started <= rst_n & (proof_right_started | right_start);
     end
 
     always @(*) begin
