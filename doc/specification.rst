@@ -402,9 +402,12 @@ to H-2 of a frame, taken from the write words of both taps::
     SR[c] = sum of tap j+1's pixels of site c, local columns 0 to 7
     N[c]  = number of tap j's pixels of site c in those columns and lines
 
-H is ``FRAME_LINES``. The sums are cleared at each tap's frame start. They close
-after line H-2 of both taps, one line before the frame ends, so the step is in
-place before either tap starts its next frame. When they close, and if
+H is ``FRAME_LINES``. Each tap's sums are cleared at its frame start as the
+write words show it, that is at the first write whose frame parity differs from
+the write before it. The framer's frame start (``stat_sof``) does not clear
+them, because the last line of the previous frame is still being written for a
+few cycles after it. The sums close after line H-2 of both taps, one line before
+the frame ends, so the step is in place before either tap starts its next frame. When they close, and if
 ``SEAM_EN`` is 1 and the seam stayed valid from both frame starts on, each site
 is stepped once::
 
@@ -466,10 +469,12 @@ at SS (run top-p6). The register map and the rules of
 Clock root
 ~~~~~~~~~~
 
-The glitch-free mux is built from kit AND and OR cells. Each enable is
-synchronized into its own clock by two flops and a falling-edge flop that drives
-the AND cell, and the enables are cross-coupled so that one clock is switched
-off before the other is switched on. The synchronizer flops take their clocks
+The glitch-free mux is built from kit AND and OR cells. Each AND cell is
+driven by a falling-edge enable flop of its own clock. Only the clk_hi side
+samples ``rate_sel``, and it grants clk_lo to the other side through a
+four-phase handshake, so both sides always act on the same request. Every
+crossing into either side (``rate_sel``, the grant and each enable) passes two
+synchronizer flops. The synchronizer flops take their clocks
 through scan muxes of their own, so they shift on clk_scan. clk_core is the
 mux output after its root scan mux. A flop toggling on clk_core divides it by
 two, and clk_cfg is defined after the divider on the output of its own scan
@@ -533,7 +538,7 @@ Clocks and modes
 
 The modes are named ``high``, ``low`` and ``shift`` in every SDC and
 configuration. ``rate_sel`` (0 for high, 1 for low) is an asynchronous input
-that the mux synchronizes into both PLL clocks. Both PLL clocks run in both
+that the mux synchronizes into clk_hi. Both PLL clocks run in both
 functional modes, so both are defined there and the mux's synchronizers are
 timed. Each functional mode selects its mux path by case analysis on the mux's
 inner enables.
@@ -553,11 +558,18 @@ The partition sees clk_core and clk_tap on its ports. Its SDC names its clocks
 Rate switch
 ~~~~~~~~~~~
 
-A change of ``rate_sel`` is synchronized into the running clock, whose enable
-falls on its falling edge, and the cleared enable is then synchronized into the
-new clock, whose enable rises on its falling edge. The switch completes within
-about 8 ns, clk_core stays low for a few nanoseconds of it, and no phase is
-shorter than half a period of clk_hi (500 ps). The core keeps its state, so a rate switch needs no
+A change of ``rate_sel`` is synchronized into clk_hi. The clk_hi side raises
+the grant only when it sees the clk_lo enable off, and it clears the clk_hi
+enable on its falling edge. The clk_lo side sets its enable on its falling edge
+once it sees the grant and the clk_hi enable off. The grant is withdrawn only
+after the clk_lo enable is seen on. The clk_lo side then clears its enable, and
+the clk_hi enable is set again only after it is seen off. A request is always
+completed before the next one is taken, so a ``rate_sel`` pulse of any length
+switches clk_core to clk_lo and back with whole phases, or not at all. Only
+while ``rst_n`` is low does the grant follow ``rate_sel`` without waiting, so
+that an unknown state after power-up clears. The switch completes within about
+8 ns, clk_core stays low for a few nanoseconds of it, and no phase is shorter
+than half a period of clk_hi (500 ps). The core keeps its state, so a rate switch needs no
 reset. It must fall between frames while the links are idle, because the link
 clocks change with the mode.
 
@@ -763,7 +775,10 @@ A tap's ``stat_seam_bad`` is 1 while the tap is in reset and from any fault
 until the tap's next frame start. Seam j enters fallback when either of its taps
 reports a fault, is in reset, or its store finds that the producer ran more than
 one line ahead. It leaves fallback when both taps have started a frame with no
-fault since the fault. While a seam is in fallback both of its taps use their
+fault since the fault. A store error counts against a tap's start only if the
+request that raised it belongs to the tap's current frame, so a neighbour that
+is still reading the last lines of the previous frame cancels no start of the
+new one. While a seam is in fallback both of its taps use their
 own copies of the shared columns, any pending wait for seam columns is
 released, and seam matching skips the frame. After ``rst_n`` every seam starts
 in fallback until both of its taps have started a frame.
