@@ -31,6 +31,19 @@ PATCH_COLUMNS = (400, 800)
 REJOIN_PATHS = [("all", (True, True, True)), ("west", (True, True, False)),
                 ("east", (True, False, True)), ("none", (True, False, False))]
 
+# two frames of six lines back to back, whose seam columns disagree only in the first frame's last line
+EDGE_LINES = 6
+EDGE_BRIGHT_LEVEL = 512
+
+# frames of nine lines, the second cut short on tap 0 (seam 0 falls back), the fourth on taps 0 and 2 (every seam
+# falls back); the right-hand tap of each seam reads its shared columns higher, so that a tap in fallback differs
+REJOIN_LINES = 9
+REJOIN_BRIGHT_LEVEL = 512
+REJOIN_SEAM_STEP = 64
+REJOIN_FRAMES = [("a", (True, True, True)), ("b", (False, True, True)), ("c", (True, True, True)),
+                 ("d", (False, False, False)), ("e", (True, True, True))]
+REJOIN_CHECKED = ("a", "b", "c", "e")
+
 
 def scene_image(lines=16):
     generator = random.Random(20261225)
@@ -81,6 +94,22 @@ def still_image(patch=False, lines=STILL_LINES):
             first, last = (m.TAP_PITCH * k + column for column in PATCH_COLUMNS)
             image[:STILL_LINES - 1, first:last] = PATCH_LEVEL
     return image
+
+
+def edge_raws(first_frame):
+    raws = m.split_taps(scene_image()[:EDGE_LINES])
+    if first_frame:
+        for seam in range(m.TAPS - 1):
+            raws[seam][EDGE_LINES - 1, m.TAP_PITCH:] = m.MAX_PIXEL
+            raws[seam + 1][EDGE_LINES - 1, :m.SEAM_OVERLAP] = 0
+    return raws
+
+
+def rejoin_raws():
+    raws = m.split_taps(scene_image()[:REJOIN_LINES])
+    for tap in range(1, m.TAPS):
+        raws[tap][:, :m.SEAM_OVERLAP] = np.minimum(raws[tap][:, :m.SEAM_OVERLAP] + REJOIN_SEAM_STEP, m.MAX_PIXEL)
+    return raws
 
 
 def config_set(gains, offsets, phases=SENSOR_PHASES):
@@ -194,6 +223,50 @@ def expected_sets():
     for k in range(m.TAPS):
         assert all(line == still[k][0] for line in tall[k]), f"the output lines of a still frame differ on tap {k}"
     sets += [("still", still), ("patch", patch)]
+    sets += edge_sets()
+    rejoin, rejoin_adjust = rejoin_sets()
+    sets += rejoin
+    return sets, adjust, rejoin_adjust
+
+
+def sensor_engine(frame_lines, bright_level):
+    engine = m.Engine()
+    for k, phase in enumerate(SENSOR_PHASES):
+        engine.write(m.TAP_BASE + m.TAP_STRIDE * k + m.TAP_PHASE, phase)
+    engine.write(m.REG_FRAME_LINES, frame_lines)
+    engine.write(m.REG_BRIGHT_LEVEL, bright_level)
+    engine.write(m.REG_CTRL, 3)
+    return engine
+
+
+def edge_sets():
+    engine = sensor_engine(EDGE_LINES, EDGE_BRIGHT_LEVEL)
+    first = engine.frame(edge_raws(True))
+    zero = [(0, 0)] * m.TAPS
+    assert adjustments(engine) == zero, "the first edge frame steps a correction"
+    clean = engine.frame(edge_raws(False))
+    assert adjustments(engine) == zero, "the second edge frame steps a correction"
+    assert engine.frame(edge_raws(False)) == clean, "the frame after the edge frames differs from the second"
+    for k in range(m.TAPS):
+        assert first[k] != clean[k], f"the last line of the first edge frame does not reach the output of tap {k}"
+    return [("edge_first", first), ("edge_clean", clean)]
+
+
+def rejoin_sets():
+    engine = sensor_engine(REJOIN_LINES, REJOIN_BRIGHT_LEVEL)
+    raws = rejoin_raws()
+    sets = []
+    adjust = []
+    for name, valid in REJOIN_FRAMES:
+        beats = engine.frame(raws, valid)
+        if name in REJOIN_CHECKED:
+            sets.append((f"rejoin_{name}", beats))
+        adjust.append(adjustments(engine))
+
+    # a frame in fallback must differ at the seam, or a seam left in fallback passes unseen
+    fallback = m.Engine.frame(copy.deepcopy(engine), raws, (False, False, False))
+    for k in range(m.TAPS):
+        assert fallback[k] != sets[-1][1][k], f"fallback does not change the output of tap {k}"
     return sets, adjust
 
 
@@ -220,7 +293,13 @@ def write_all():
             words = [f"{word:024x}" for line in m.link_words(raws[k], k) for word in line]
             write_file(f"{image_name}_tap{k}.hex", words)
 
-    sets, seam_adjust = expected_sets()
+    for k, raws in enumerate(zip(edge_raws(True), edge_raws(False))):
+        words = [f"{word:024x}" for raw in raws for line in m.link_words(raw, k) for word in line]
+        write_file(f"edge_tap{k}.hex", words)
+    for k, raw in enumerate(rejoin_raws()):
+        write_file(f"rejoin_tap{k}.hex", [f"{word:024x}" for line in m.link_words(raw, k) for word in line])
+
+    sets, seam_adjust, rejoin_adjust = expected_sets()
     for name, beats in sets:
         words = []
         for k in range(m.TAPS):
@@ -234,6 +313,7 @@ def write_all():
     adjust_words = [f"{value:08x}" for value in (SEAM_FRAME_LINES, *SEAM_BRIGHT_LEVELS, SEAM_ALL_BRIGHT_FRAME)]
     adjust_words += [f"{value:08x}" for frame in seam_adjust for tap in frame for value in tap]
     write_file("seam_adjust.hex", adjust_words)
+    write_file("rejoin_adjust.hex", [f"{value:08x}" for frame in rejoin_adjust for tap in frame for value in tap])
 
     config_words = []
     for name in CONFIG_ORDER:
@@ -249,7 +329,7 @@ def write_all():
 
 
 def show_beat(set_name, tap, line, beat):
-    sets, _ = expected_sets()
+    sets, _, _ = expected_sets()
     beats = dict(sets)[set_name]
     value = beats[tap][line][beat]
     first = m.FIRST_OWNED + 8 * (m.BEATS - 1 - beat if m.reverse(tap) else beat)

@@ -16,7 +16,7 @@ module dms_tb;
   localparam int CHOICES = 4;
 
   // expected sets and configurations, in the order that model/gen_cases.py writes them
-  localparam int SETS = 24;
+  localparam int SETS = 30;
   localparam int SET_BASE = 0;
   localparam int SET_RAMP = 1;
   localparam int SET_SILENT = 2;
@@ -32,6 +32,12 @@ module dms_tb;
   localparam int REJOIN_PATHS = 4;
   localparam int SET_STILL = 22;
   localparam int SET_PATCH = 23;
+  localparam int SET_EDGE_FIRST = 24;
+  localparam int SET_EDGE_CLEAN = 25;
+  localparam int SET_REJOIN_A = 26;
+  localparam int SET_REJOIN_B = 27;
+  localparam int SET_REJOIN_C = 28;
+  localparam int SET_REJOIN_E = 29;
   localparam int ADJUST_ROWS = SEAM_FRAMES + 2 + 2 * REJOIN_PATHS;
   localparam int CONFIG_COUNT = 7;
   localparam int CONFIG_BASE = 0;
@@ -45,6 +51,12 @@ module dms_tb;
   localparam int IMAGE_RAMP = 1;
   localparam int IMAGE_STILL = 2;
   localparam int IMAGE_PATCH = 3;
+  localparam int IMAGE_EDGE = 4;
+  localparam int IMAGE_REJOIN = 5;
+  localparam int EDGE_LINES = 6;
+  localparam int REJOIN_LINES = 9;
+  localparam int REJOIN_FRAMES = 5;
+  localparam int MAX_SPLIT = 4;
 
   // register map
   localparam logic [11:0] REG_ID = 12'h000;
@@ -99,6 +111,7 @@ module dms_tb;
   localparam int FAULT_LONG = 2;
   localparam int FAULT_NO_SOL = 3;
   localparam int FAULT_SILENT = 4;
+  localparam int FAULT_EARLY_EOF = 5;
 
   localparam int IDLE = 0;
   localparam int CHECK = 1;
@@ -109,7 +122,8 @@ module dms_tb;
   string set_names [SETS] = '{"base", "ramp", "silent", "staged_a", "staged_b", "defaults",
                               "seam0", "seam1", "seam2", "seam3", "seam4", "update", "seam5", "seam6",
                               "seam7_all", "seam7_west", "seam7_east", "seam7_none",
-                              "seam8_all", "seam8_west", "seam8_east", "seam8_none", "still", "patch"};
+                              "seam8_all", "seam8_west", "seam8_east", "seam8_none", "still", "patch",
+                              "edge_first", "edge_clean", "rejoin_a", "rejoin_b", "rejoin_c", "rejoin_e"};
 
   // clocks
   logic clk_hi = 1'b0;
@@ -135,6 +149,9 @@ module dms_tb;
 
   // taps 2 and 3 run in antiphase to taps 0 and 1, so that every tap edge is another tap's edge as well
   // and the simulator visits half as many edge times
+  // a shift stretches one phase of a clock pair once, so that its edges move against the other pair
+  real tap_shift_ns [TAPS / 2] = '{default: 0.0};
+
   for (genvar k = 0; k < TAPS / 2; k++) begin : tap_clock
     initial begin
       clk_tap[k] = 1'b0;
@@ -142,6 +159,10 @@ module dms_tb;
       #(0.3 + 0.7 * k);
       forever begin
         wait (!test_mode);
+        if (tap_shift_ns[k] != 0.0) begin
+          #(tap_shift_ns[k]);
+          tap_shift_ns[k] = 0.0;
+        end
         #(tap_half_ns);
         clk_tap[k] = ~clk_tap[k];
         clk_tap[k + 2] = ~clk_tap[k + 2];
@@ -264,6 +285,9 @@ module dms_tb;
   logic [95:0] ramp_words [TAPS * RAMP_LINES * WORDS];
   logic [95:0] still_words [TAPS * STILL_LINES * WORDS];
   logic [95:0] patch_words [TAPS * STILL_LINES * WORDS];
+  logic [95:0] edge_words [TAPS * 2 * EDGE_LINES * WORDS];
+  logic [95:0] rejoin_words [TAPS * REJOIN_LINES * WORDS];
+  logic [31:0] rejoin_adjust [REJOIN_FRAMES * TAPS * 2];
   logic [31:0] expected [SETS * SET_SIZE];
   logic [31:0] configs [CONFIG_COUNT * TAPS * 5];
   logic [31:0] seam_adjust [4 + ADJUST_ROWS * TAPS * 2];
@@ -274,11 +298,14 @@ module dms_tb;
       $readmemh($sformatf("tests/cases/ramp_tap%0d.hex", k), ramp_words, k * RAMP_LINES * WORDS);
       $readmemh($sformatf("tests/cases/still_tap%0d.hex", k), still_words, k * STILL_LINES * WORDS);
       $readmemh($sformatf("tests/cases/patch_tap%0d.hex", k), patch_words, k * STILL_LINES * WORDS);
+      $readmemh($sformatf("tests/cases/edge_tap%0d.hex", k), edge_words, k * 2 * EDGE_LINES * WORDS);
+      $readmemh($sformatf("tests/cases/rejoin_tap%0d.hex", k), rejoin_words, k * REJOIN_LINES * WORDS);
     end
     for (int s = 0; s < SETS; s++)
       $readmemh($sformatf("tests/cases/expect_%s.hex", set_names[s]), expected, s * SET_SIZE);
     $readmemh("tests/cases/configs.hex", configs);
     $readmemh("tests/cases/seam_adjust.hex", seam_adjust);
+    $readmemh("tests/cases/rejoin_adjust.hex", rejoin_adjust);
   end
 
   // failures
@@ -323,6 +350,14 @@ module dms_tb;
   bit pause_after_first [TAPS] = '{default: 0};
   int line_gap [TAPS] = '{default: 0};
   real start_delay_ns [TAPS] = '{default: 0.0};
+
+  // one send can carry several frames of split_lines lines each, frame_gap idle cycles apart
+  int split_lines [TAPS] = '{default: 0};
+  int split_image [TAPS][MAX_SPLIT] = '{default: '{default: 0}};
+  int split_image_line [TAPS][MAX_SPLIT] = '{default: '{default: 0}};
+  int split_set [TAPS][MAX_SPLIT] = '{default: '{default: 0}};
+  int split_mode [TAPS][MAX_SPLIT] = '{default: '{default: 0}};
+  int frame_gap [TAPS] = '{default: 0};
   int sent_line [TAPS] = '{default: 0};
   int sent_word [TAPS] = '{default: 0};
   bit link_stopped [TAPS] = '{default: 0};
@@ -336,6 +371,10 @@ module dms_tb;
       return still_words[(tap * STILL_LINES + line % STILL_LINES) * WORDS + word];
     if (image == IMAGE_PATCH)
       return patch_words[(tap * STILL_LINES + line) * WORDS + word];
+    if (image == IMAGE_EDGE)
+      return edge_words[(tap * 2 * EDGE_LINES + line) * WORDS + word];
+    if (image == IMAGE_REJOIN)
+      return rejoin_words[(tap * REJOIN_LINES + line) * WORDS + word];
     return scene_words[(tap * SCENE_LINES + line) * WORDS + word];
   endfunction
 
@@ -381,17 +420,30 @@ module dms_tb;
           #(start_delay_ns[k]);
         for (int line = 0; line < send_lines[k]; line++) begin
           int words;
+          int frame_lines;
+          int part;
+          int frame_line;
+          bit frame_end;
           words = WORDS;
           if (fault_kind[k] == FAULT_SHORT && line == fault_line[k])
             words = WORDS - 10;
           if (fault_kind[k] == FAULT_LONG && line == fault_line[k])
             words = WORDS + 10;
+          frame_lines = split_lines[k] > 0 ? split_lines[k] : send_lines[k];
+          part = line / frame_lines;
+          frame_line = line % frame_lines;
+          frame_end = frame_line == frame_lines - 1;
           sent_line[k] = line;
           sent_word[k] = -1;
           for (int w = 0; w < words; w++) begin
             logic first_line_word;
             // in test mode the link and the core share clk_scan, so one word in four cycles is the core's rate
             while (link_history[k] == 4'b1111 || (test_mode && link_history[k][2:0] != 3'b000))
+              idle();
+
+            // the link pattern would put an idle cycle between eof and the next sof, so one idle moves ahead of the
+            // last three words of the frame
+            if (split_lines[k] > 0 && frame_gap[k] == 0 && frame_end && line < send_lines[k] - 1 && w == words - 3)
               idle();
             if (fault_kind[k] == FAULT_SILENT && line == fault_line[k] && w == WORDS / 2) begin
               link_stopped[k] = 1'b1;
@@ -402,11 +454,17 @@ module dms_tb;
             if (w == 0) begin
               if (line < MAX_LINES)
                 sol_time[k][line] = $realtime;
-              if (line == 0)
+              if (split_lines[k] > 0 && frame_line == 0)
+                push_entry(k, frame_lines - 4, split_mode[k][part], split_set[k][part]);
+              else if (line == 0)
                 push_entry(k, send_lines[k] - 4 - (fault_kind[k] == FAULT_NO_SOL ? 1 : 0), send_mode[k]);
             end
             if (!rst_n || !rst_tap_n[k] || release_edges[k] < LINK_RELEASE_EDGES - 1)
               idle();
+            else if (split_lines[k] > 0)
+              drive(1'b1, link_word(split_image[k][part], k, split_image_line[k][part] + frame_line, w % WORDS),
+                    frame_line == 0 && w == 0, first_line_word,
+                    w == words - 1 && (frame_end || (fault_kind[k] == FAULT_EARLY_EOF && line == fault_line[k])));
             else
               drive(1'b1, link_word(send_image[k], k, line, w % WORDS), line == 0 && w == 0, first_line_word,
                     line == send_lines[k] - 1 && w == words - 1);
@@ -416,8 +474,12 @@ module dms_tb;
               idle();
             end
           end
-          repeat (line_gap[k])
-            idle();
+          if (split_lines[k] > 0 && frame_end && line < send_lines[k] - 1)
+            repeat (frame_gap[k])
+              idle();
+          else
+            repeat (line_gap[k])
+              idle();
         end
         if (line_gap[k] == 0)
           idle();
@@ -515,18 +577,19 @@ module dms_tb;
   int mismatches = 0;
   real line_ns = 680.0;
 
-  function automatic void push_entry(int tap, int lines, int mode);
+  // a frame of a split send names its own set, with no other choice
+  function automatic void push_entry(int tap, int lines, int mode, int set = -1);
     int e;
     e = entry_count[tap];
     if (e >= MAX_ENTRIES) begin
       fail("too many frames in one run");
       return;
     end
-    entry_set[tap][e] = send_set[tap];
+    entry_set[tap][e] = set < 0 ? send_set[tap] : set;
     for (int c = 0; c < CHOICES; c++)
-      entry_choices[tap][e][c] = send_choices[tap][c];
-    entry_choice_count[tap][e] = send_choice_count[tap];
-    entry_matching[tap][e] = (1 << send_choice_count[tap]) - 1;
+      entry_choices[tap][e][c] = set < 0 ? send_choices[tap][c] : set;
+    entry_choice_count[tap][e] = set < 0 ? send_choice_count[tap] : 1;
+    entry_matching[tap][e] = (1 << entry_choice_count[tap][e]) - 1;
     entry_lines[tap][e] = lines;
     entry_mode[tap][e] = mode;
     entry_done[tap][e] = 1'b0;
@@ -891,6 +954,16 @@ module dms_tb;
     pause_after_first[tap] = 1'b0;
     line_gap[tap] = LINE_GAP;
     start_delay_ns[tap] = 0.0;
+    split_lines[tap] = 0;
+    frame_gap[tap] = 0;
+  endtask
+
+  // several frames in one send, each with its own image, set and mode
+  task automatic split_frame(int tap, int part, int image, int image_line, int set, int mode);
+    split_image[tap][part] = image;
+    split_image_line[tap][part] = image_line;
+    split_set[tap][part] = set;
+    split_mode[tap][part] = mode;
   endtask
 
   task automatic plan_frames(int image, int lines, int set);
@@ -1740,26 +1813,304 @@ module dms_tb;
     end
   endtask
 
+  // link marks as the ports see them, to confirm the stimulus of the seam runs
+  real sof_word_ns [TAPS] = '{default: 0.0};
+  int eof_to_sof [TAPS] = '{default: 0};
+  int since_eof [TAPS] = '{default: 1000};
+
+  for (genvar k = 0; k < TAPS; k++) begin : link_marks
+    always @(posedge clk_tap[k])
+      if (tap_valid[k]) begin
+        since_eof[k] <= tap_eof[k] ? 0 : since_eof[k] + 1;
+        if (tap_sof[k]) begin
+          sof_word_ns[k] <= $realtime;
+          eof_to_sof[k] <= since_eof[k] + 1;
+        end
+      end else if (since_eof[k] < 1000) begin
+        since_eof[k] <= since_eof[k] + 1;
+      end
+  end
+
+  task automatic sensor_setup(int frame_lines, int bright_level);
+    for (int k = 0; k < TAPS; k++)
+      axi_write(tap_register(k, TAP_PHASE), k % 2);
+    axi_write(REG_FRAME_LINES, frame_lines);
+    axi_write(REG_BRIGHT_LEVEL, bright_level);
+    axi_write(REG_CTRL, CTRL_UPDATE | CTRL_SEAM_ENABLE);
+  endtask
+
+  task automatic expect_no_adjustment();
+    for (int k = 0; k < TAPS; k++) begin
+      expect_read(tap_register(k, TAP_ADJ_GAIN), 0);
+      expect_read(tap_register(k, TAP_ADJ_OFFSET), 0);
+    end
+  endtask
+
+  // taps 1 and 3 lag taps 0 and 2 by just under one clk_tap cycle
+  localparam real EDGE_LAG_NS = 3.0;
+  localparam int EDGE_BRIGHT_LEVEL = 512;
+
+  // the first frame's last line disagrees at every seam, and the second frame starts in the cycle after its eof,
+  // so that line must stay out of both frames' seam sums
+  task automatic run_seam_frame_start();
+    real edge_ns;
+    real lag_ns;
+    real shift_ns;
+    real sent_lag_ns [2];
+    set_mode(1'b0);
+    @(negedge clk_tap[0]);
+    edge_ns = $realtime;
+    @(negedge clk_tap[1]);
+    lag_ns = $realtime - edge_ns;
+    shift_ns = EDGE_LAG_NS - lag_ns;
+    if (shift_ns < 0.0)
+      shift_ns += 2.0 * tap_half_ns;
+    tap_shift_ns[1] = shift_ns;
+    power_up(1'b0);
+    sensor_setup(EDGE_LINES, EDGE_BRIGHT_LEVEL);
+    clear_errors();
+
+    // both frames in one send; taps 2 and 3 start half a cycle later, so that every pair keeps the lag on word 0
+    for (int k = 0; k < TAPS; k++) begin
+      set_frame(k, IMAGE_EDGE, 2 * EDGE_LINES, SET_EDGE_FIRST, CHECK);
+      split_lines[k] = EDGE_LINES;
+      split_frame(k, 0, IMAGE_EDGE, 0, SET_EDGE_FIRST, CHECK);
+      split_frame(k, 1, IMAGE_EDGE, EDGE_LINES, SET_EDGE_CLEAN, CHECK);
+      start_delay_ns[k] = k >= 2 ? tap_half_ns : 0.0;
+    end
+    @(negedge clk_tap[1]);
+    #0.05;
+    send_frames();
+    for (int k = 0; k < TAPS; k++)
+      if (eof_to_sof[k] != 1)
+        fail($sformatf("tap %0d: the second frame's sof came %0d clk_tap cycles after the first frame's eof", k,
+                       eof_to_sof[k]));
+    for (int k = 1; k < TAPS; k += 2) begin
+      sent_lag_ns[k / 2] = sof_word_ns[k] - sof_word_ns[k - 1];
+      if (sent_lag_ns[k / 2] < EDGE_LAG_NS - 0.01 || sent_lag_ns[k / 2] > EDGE_LAG_NS + 0.01)
+        fail($sformatf("tap %0d sent its sof %0.3f ns after tap %0d", k, sent_lag_ns[k / 2], k - 1));
+    end
+    $display("seam frame start: taps 1 and 3 sent the second frame %0.3f and %0.3f ns after taps 0 and 2, its sof %0d %0d %0d %0d clk_tap cycles after eof",
+             sent_lag_ns[0], sent_lag_ns[1], eof_to_sof[0], eof_to_sof[1], eof_to_sof[2], eof_to_sof[3]);
+
+    // the step of the second frame lands one line before its end
+    #(line_ns);
+    expect_no_adjustment();
+
+    // the next frame takes the corrections at its start
+    frame(IMAGE_SCENE, EDGE_LINES, SET_EDGE_CLEAN);
+    wait_outputs(4 * line_ns);
+    expect_no_adjustment();
+    for (int k = 0; k < TAPS; k++) begin
+      expect_errors(k, 0, ERR_ALL);
+      expect_frames(k, 3);
+    end
+
+    // back to the usual clock phases, a whole period later
+    tap_shift_ns[1] = 2.0 * tap_half_ns - shift_ns;
+    #(4.0 * tap_half_ns);
+  endtask
+
+  localparam int REJOIN_BRIGHT_LEVEL = 512;
+  localparam int REJOIN_LINE_GAP = 24;
+  localparam int REJOIN_FRAME_GAP = 100;
+
+  // corrections after frame A (0) to E (4)
+  task automatic expect_rejoin_adjustments(int after_frame);
+    logic [31:0] data;
+    for (int k = 1; k < TAPS; k++)
+      for (int i = 0; i < 2; i++) begin
+        axi_read(tap_register(k, i == 0 ? TAP_ADJ_GAIN : TAP_ADJ_OFFSET), data);
+        if (data !== rejoin_adjust[(after_frame * TAPS + k) * 2 + i])
+          fail($sformatf("after frame %s tap %0d %s reads %h, expected %h", frame_letter(after_frame), k,
+                         i == 0 ? "ADJ_GAIN" : "ADJ_OFFSET", data, rejoin_adjust[(after_frame * TAPS + k) * 2 + i]));
+      end
+  endtask
+
+  function automatic string frame_letter(int index);
+    string letters = "ABCDE";
+    return letters.substr(index, index);
+  endfunction
+
+  // the steps land one line before a frame ends, so the corrections are read in the next frame's line 3
+  task automatic read_rejoin_adjustments(int first_frame, int frames);
+    for (int f = first_frame; f < first_frame + frames - 1; f++) begin
+      wait_line(TAPS - 1, (f - first_frame + 1) * REJOIN_LINES + 3);
+      expect_rejoin_adjustments(f);
+    end
+  endtask
+
+  task automatic rejoin_frames(int frames);
+    for (int k = 0; k < TAPS; k++) begin
+      set_frame(k, IMAGE_REJOIN, frames * REJOIN_LINES, SET_REJOIN_A, CHECK);
+      split_lines[k] = REJOIN_LINES;
+      line_gap[k] = REJOIN_LINE_GAP;
+      frame_gap[k] = REJOIN_FRAME_GAP;
+    end
+  endtask
+
+  // a frame that eof cuts short on some taps, then clean frames, which must be exact again at every seam
+  task automatic run_seam_rejoin();
+    power_up(1'b0);
+    sensor_setup(REJOIN_LINES, REJOIN_BRIGHT_LEVEL);
+    clear_errors();
+
+    // tap 0 ends frame B after line 4 and sends lines 5 to 8 all the same
+    rejoin_frames(3);
+    for (int k = 0; k < TAPS; k++) begin
+      split_frame(k, 0, IMAGE_REJOIN, 0, SET_REJOIN_A, CHECK);
+      split_frame(k, 1, IMAGE_REJOIN, 0, SET_REJOIN_B, k == 0 ? SKIP : k == 1 ? SHAPE : CHECK);
+      split_frame(k, 2, IMAGE_REJOIN, 0, SET_REJOIN_C, CHECK);
+    end
+    fault_kind[0] = FAULT_EARLY_EOF;
+    fault_line[0] = REJOIN_LINES + 4;
+    fork
+      send_frames();
+      read_rejoin_adjustments(0, 3);
+    join
+    wait_outputs(4 * line_ns);
+    expect_errors(0, ERR_SYNC | ERR_SEAM, ERR_ALL & ~ERR_RESET);
+    expect_errors(1, ERR_SEAM, ERR_ALL & ~ERR_RESET);
+    expect_errors(2, 0, ERR_ALL);
+    expect_errors(3, 0, ERR_ALL);
+    expect_rejoin_adjustments(2);
+    clear_errors();
+
+    // taps 0 and 2 end frame D after line 5, so every seam falls back, and frame E must be exact
+    // frame D is judged by its shape alone, so the set it names is never compared
+    rejoin_frames(2);
+    for (int k = 0; k < TAPS; k++) begin
+      split_frame(k, 0, IMAGE_REJOIN, 0, SET_REJOIN_C, k % 2 == 0 ? SKIP : SHAPE);
+      split_frame(k, 1, IMAGE_REJOIN, 0, SET_REJOIN_E, CHECK);
+    end
+    for (int k = 0; k < TAPS; k += 2) begin
+      fault_kind[k] = FAULT_EARLY_EOF;
+      fault_line[k] = 5;
+    end
+    fork
+      send_frames();
+      read_rejoin_adjustments(3, 2);
+    join
+    wait_outputs(4 * line_ns);
+    for (int k = 0; k < TAPS; k++)
+      expect_errors(k, k % 2 == 0 ? ERR_SYNC | ERR_SEAM : ERR_SEAM, ERR_ALL & ~ERR_RESET);
+    expect_rejoin_adjustments(4);
+    for (int k = 0; k < TAPS; k++)
+      expect_frames(k, k < 2 ? 3 : 4);
+  endtask
+
+  // rate_sel pulses shorter than a rate switch, returned 1 to 6 ns later
+  localparam real PULSE_FIRST_NS = 1.0;
+  localparam real PULSE_STEP_NS = 0.25;
+  localparam int PULSE_STEPS = 21;
+  localparam real PULSE_SETTLE_NS = 50.0;
+  localparam real PULSE_WINDOW_NS = 12.0;
+  localparam real MUX_PHASE_MIN_NS = 0.5;
+
+  bit pulse_watch = 1'b0;
+  bit pulse_record = 1'b0;
+  real pulse_width_ns = 0.0;
+  real pulse_edge_ns = -1.0;
+  real pulse_high_ns = 1.0e9;
+  real pulse_low_ns = 1.0e9;
+  real pulse_edges [$];
+
+  function automatic string phase_name(logic level_after);
+    return level_after ? "low" : "high";
+  endfunction
+
+  // a clk_cfg_out phase spans one clk_core period, so it holds a high and a low phase of the mux output
+  always @(clk_cfg_out)
+    if (pulse_watch) begin
+      if (pulse_edge_ns >= 0.0) begin
+        real length;
+        length = $realtime - pulse_edge_ns;
+        if (clk_cfg_out && length < pulse_low_ns)
+          pulse_low_ns = length;
+        if (!clk_cfg_out && length < pulse_high_ns)
+          pulse_high_ns = length;
+        if (length < 2.0 * MUX_PHASE_MIN_NS - 0.001)
+          fail($sformatf("rate_sel pulse of %0.2f ns: clk_cfg_out %s phase of %0.3f ns, shorter than two clk_core phases of %0.3f ns",
+                         pulse_width_ns, phase_name(clk_cfg_out), length, MUX_PHASE_MIN_NS));
+      end
+      pulse_edge_ns = $realtime;
+      if (pulse_record)
+        pulse_edges.push_back($realtime);
+    end else begin
+      pulse_edge_ns = -1.0;
+    end
+
+  task automatic rate_pulse(bit low, real width);
+    real period;
+    period = low ? 1.25 : 1.0;
+    pulse_width_ns = width;
+    rate_sel = !low;
+    #(width);
+    rate_sel = low;
+    #(PULSE_SETTLE_NS);
+
+    // the core runs on the clock that rate_sel names
+    pulse_edges.delete();
+    pulse_record = 1'b1;
+    #(PULSE_WINDOW_NS);
+    pulse_record = 1'b0;
+    if (pulse_edges.size() < int'(PULSE_WINDOW_NS / period) - 1)
+      fail($sformatf("rate_sel pulse of %0.2f ns: %0d clk_cfg_out edges in %0.1f ns after it settled", width,
+                     pulse_edges.size(), PULSE_WINDOW_NS));
+    for (int i = 1; i < pulse_edges.size(); i++)
+      if (pulse_edges[i] - pulse_edges[i - 1] < period - 0.002 || pulse_edges[i] - pulse_edges[i - 1] > period + 0.002) begin
+        fail($sformatf("rate_sel pulse of %0.2f ns: clk_cfg_out phase of %0.3f ns after it settled, clk_%s gives %0.3f ns",
+                       width, pulse_edges[i] - pulse_edges[i - 1], low ? "lo" : "hi", period));
+        break;
+      end
+  endtask
+
+  task automatic run_rate_glitch();
+    power_up(1'b0);
+    pulse_watch = 1'b1;
+    for (int step = 0; step < PULSE_STEPS; step++)
+      rate_pulse(1'b0, PULSE_FIRST_NS + step * PULSE_STEP_NS);
+
+    // the same from low mode
+    set_mode(1'b1);
+    #100;
+    for (int step = 0; step < PULSE_STEPS; step++)
+      rate_pulse(1'b1, PULSE_FIRST_NS + step * PULSE_STEP_NS);
+    set_mode(1'b0);
+    #100;
+    pulse_watch = 1'b0;
+    $display("rate_sel pulses of %0.2f to %0.2f ns from each mode: shortest clk_cfg_out high phase %0.3f ns, low phase %0.3f ns",
+             PULSE_FIRST_NS, PULSE_FIRST_NS + (PULSE_STEPS - 1) * PULSE_STEP_NS, pulse_high_ns, pulse_low_ns);
+
+    // the core kept its state
+    expect_read(REG_ID, ID_VALUE);
+    frame(IMAGE_SCENE, 6, SET_DEFAULTS);
+    wait_outputs(4 * line_ns);
+    for (int k = 0; k < TAPS; k++) begin
+      expect_errors(k, 0, ERR_ALL);
+      expect_frames(k, 1);
+    end
+  endtask
+
   // watchdog
   real watchdog_ns = 150000.0;
+
+  // a run that follows another in the same simulation has a watchdog of its own from its start
+  real part_start_ns = 0.0;
 
   initial begin
     if ($test$plusargs("test=full_frame"))
       watchdog_ns = FULL_FRAME_WATCHDOG_NS;
     #(watchdog_ns);
+    while ($realtime < part_start_ns + watchdog_ns)
+      #(part_start_ns + watchdog_ns - $realtime);
     fail("watchdog");
     $display("BENCH FAIL");
     $finish;
   end
 
-  string test;
-
-  initial begin
-    for (int k = 0; k < TAPS; k++)
-      set_frame(k, IMAGE_SCENE, 8, SET_BASE, CHECK);
-    if (!$value$plusargs("test=%s", test))
-      test = "workload";
-    case (test)
+  task automatic run_test(string name);
+    case (name)
       "workload": run_workload();
       "low": run_low();
       "rate_switch": run_rate_switch();
@@ -1772,8 +2123,14 @@ module dms_tb;
       "registers": run_registers();
       "seam": run_seam();
       "full_frame": run_full_frame();
-      default: fail($sformatf("no run named %s", test));
+      "seam_frame_start": run_seam_frame_start();
+      "seam_rejoin": run_seam_rejoin();
+      "rate_glitch": run_rate_glitch();
+      default: fail($sformatf("no run named %s", name));
     endcase
+  endtask
+
+  task automatic report_run(string name);
     for (int k = 0; k < TAPS; k++)
       close_quiet(k);
     $display("line buffers idle through %0d core resets of the taps", quiet_resets);
@@ -1784,9 +2141,50 @@ module dms_tb;
                    k, e, set_names[entry_set[k][e]], wrong_beats[k][e], first_wrong[k][e] / BEATS, first_wrong[k][e] % BEATS,
                    last_wrong[k][e] / BEATS, last_wrong[k][e] % BEATS);
     $display("run %s: %0d frames matched per tap (%0d %0d %0d %0d), %0d beats taken, shortest clk_cfg_out phase %0.3f ns",
-             test, frames_checked[0] + frames_checked[1] + frames_checked[2] + frames_checked[3],
+             name, frames_checked[0] + frames_checked[1] + frames_checked[2] + frames_checked[3],
              frames_checked[0], frames_checked[1], frames_checked[2], frames_checked[3],
              beats_taken[0] + beats_taken[1] + beats_taken[2] + beats_taken[3], min_cfg_phase_ns);
+  endtask
+
+  // a following run starts from power-up with the bench's frame records empty; failures so far still count
+  task automatic clear_records();
+    for (int k = 0; k < TAPS; k++) begin
+      set_frame(k, IMAGE_SCENE, 8, SET_BASE, CHECK);
+      entry_count[k] = 0;
+      current[k] = -1;
+      state[k] = IDLE;
+      out_line[k] = 0;
+      out_beat[k] = 0;
+      frames_checked[k] = 0;
+      beats_taken[k] = 0;
+      fault_line[k] = 0;
+    end
+    mismatches = 0;
+    printed_errors = 0;
+    min_cfg_phase_ns = 1.0e9;
+    quiet_resets = 0;
+    stall_period = 0;
+    hold_low = 1'b0;
+  endtask
+
+  string test;
+  string next;
+
+  initial begin
+    for (int k = 0; k < TAPS; k++)
+      set_frame(k, IMAGE_SCENE, 8, SET_BASE, CHECK);
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    run_test(test);
+    report_run(test);
+
+    // sign-off takes twelve runs at most, so a run can carry a second one
+    if ($value$plusargs("then=%s", next)) begin
+      clear_records();
+      part_start_ns = $realtime;
+      run_test(next);
+      report_run(next);
+    end
     if (error_count == 0)
       $display("BENCH PASS");
     else
