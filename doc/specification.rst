@@ -1333,6 +1333,27 @@ against the model. The order between taps is free.
    * - ``test=seam``
      - Seam matching over five frames with a fixed gain mismatch, then tap 2
        held in reset across its neighbours' frame start
+   * - ``test=seam_frame_start``
+     - Two frames of six lines, the second's ``sof`` in the clk_tap cycle
+       after the first's ``eof``, taps 1 and 3 3.0 ns behind taps 0 and 2,
+       and every seam disagreeing only in the first frame's last line. The
+       corrections must stay 0 and the next frame must match the model.
+   * - ``test=seam_rejoin``
+     - Frames of nine lines in which ``eof`` cuts one frame short after line
+       4 on tap 0, and later after line 5 on taps 0 and 2. The right-hand tap
+       of each seam reads its shared columns 64 higher, so a seam in fallback
+       shows. The next frame must match the model, and the corrections must
+       follow it after every frame.
+   * - ``test=rate_glitch``
+     - With the links idle, ``rate_sel`` pulses of 1 to 6 ns in steps of
+       0.25 ns from each mode. No ``clk_cfg_out`` phase may be shorter than
+       1 ns (a high and a low clk_core phase), the core must run on the
+       selected clock 50 ns after each pulse, and a frame afterwards must
+       match the model.
+
+Sign-off takes twelve runs at most, so its bench runs the last three in the
+same simulations as ``test=rate_switch``, ``test=errors`` and ``test=seam``
+(plusarg ``+then=``), each from its own power-up.
 
 A thirteenth run, ``test=full_frame``, sends one still frame of the full 4,916
 lines, so that the line numbers reach bits 11 and 12, which no other run sets.
