@@ -116,15 +116,25 @@ module dms_seam_match #(
     );
 
     // a frame counts only if the seam stayed valid from both frame starts on
+    // the seam leaves fallback a cycle after the later start, so that cycle
+    // is not held against the frame
+    reg sof_delayed;
     reg spoiled;
     reg decided;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            sof_delayed <= 1'b0;
+        else
+            sof_delayed <= left_sof | right_sof;
+    end
 
     always @(posedge clk) begin
         if (!rst_n)
             spoiled <= 1'b1;
         else if (left_sof | right_sof)
             spoiled <= 1'b0;
-        else if (seam_invalid)
+        else if (seam_invalid & !sof_delayed)
             spoiled <= 1'b1;
     end
 

@@ -118,9 +118,9 @@ module dms_seam_xbar (
     // seam state
     // a tap still bad from its last frame leaves its neighbor's clean start
     // standing, because the two starts of one frame come a few cycles apart
-    // a store error cancels the start of each tap whose frame its request
-    // belongs to, so a consumer still reading the previous frame cancels no
-    // start of the new one
+    // a store error counts only against a tap whose frame its request
+    // belongs to, so an error of the previous frame neither cancels a start
+    // of the new one nor puts the seam in fallback once both taps started it
     wire [2:0] invalid;
 
     genvar seam;
@@ -129,12 +129,12 @@ module dms_seam_xbar (
             reg  seam_off;
             reg  left_started;
             reg  right_started;
-            wire store_fault = east_error[seam] | west_error[seam];
-            wire fault = tap_bad[seam] | tap_bad[seam + 1] | store_fault;
             wire east_left = east_error[seam] & (east_error_frame[seam] == tap_parity[seam]);
             wire west_left = west_error[seam] & (west_error_frame[seam] == tap_parity[seam]);
             wire east_right = east_error[seam] & (east_error_frame[seam] == tap_parity[seam + 1]);
             wire west_right = west_error[seam] & (west_error_frame[seam] == tap_parity[seam + 1]);
+            wire store_fault = east_left | west_left | east_right | west_right;
+            wire fault = tap_bad[seam] | tap_bad[seam + 1] | store_fault;
             wire left_cancel = tap_bad[seam] | east_left | west_left;
             wire right_cancel = tap_bad[seam + 1] | east_right | west_right;
             wire left_seen = tap_sof[seam] | (left_started & !left_cancel);
