@@ -155,16 +155,18 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
     this mutant. With a larger value the step can land near a frame start (next item). On a copy of the bench, the corrections of
     `test=seam` changed 563 core cycles or more before the right-hand tap's next frame load, and no run held a frame-start pair in
     gain stage 1 for even one cycle.
-- A probe with the frame length register one line above the lines sent let a gain step land 14 cycles after a frame start and still
-  apply to that frame, and the step engine read colours after the new frame had cleared its sums. The specification does not say when a
-  correction is sampled for a frame whose length register disagrees with its lines; no run covers it.
-- On a copy of the bench, a 40-line frame with `m_axis_tready` low for 143 to 154 core cycles near the end of every third line
-  overflowed every FIFO, and tap 1 lost more lines than tap 0. Seam 0 then stayed in fallback through the next frame, so taps 0 and 1
-  differed from the model at the seam (beat 158 of every line) although both started that frame with no link fault. The frame after
-  it matched. The west store of seam 0 still compared tap 1's last request of the old frame with tap 0's newer lines, flagged tap 0
-  as running ahead for two cycles after tap 1's frame start, and that store error cleared the crossbar's record of tap 1's start. The
-  specification does not say whether such a frame counts as started cleanly, and no run of the bench covers it
-  (runs/bench_mutants.rst).
+- An overflow that left seam 0 in fallback through the next, cleanly started frame (a 40-line frame with `m_axis_tready` low for 143
+  to 154 core cycles near the end of every third line, on a copy of the bench) has the cause that run `seam_rejoin` shows: a store
+  error of the old frame cleared the crossbar's record of a tap's start. Commits bdc49d0 and 6a002ad tag each store error with the
+  frame of its request, so it no longer counts against a tap that has started a newer frame. No run covers the overflow case itself:
+  the stalls were tried again on a copy of the bench with the RTL before those commits and did not reach it.
+- While `rst_n` is low, the glitch-free mux's grant follows `rate_sel` without the handshake, so that an unknown state after power-up
+  clears. A `rate_sel` change within a few nanoseconds while `rst_n` is low can then enable both clocks for a cycle. Outside reset no
+  `rate_sel` waveform can (run `rate_glitch` and `make check-rate-switch`); the reset case is reasoned from the RTL, not simulated.
+- The ingress FIFO drops its overflow marker when the first cycle with room on the write side carries the next line's `sol` word. The
+  framer then closes the cut line as a short line, so `stat_short` and `ERR` bit 1 are set as well as the overflow. A probe of the FIFO
+  and framer alone found it when the core resumed 153 to 156 ns after the stall began, in 1 ns steps from 100 to 200 ns. The
+  specification says nothing of bit 1 after an overflow, and the partition's RTL is unchanged.
 - The floorplan check's scan trace followed only the last buffer or inverter on a flop's output, so on routed layouts, where a hold
   buffer towards the next SI and a functional inverter share that output, it lost the chain after a few flops and still passed (6 to
   174 flops a chain on run tap-r5). It now follows every branch and reads the routed partition of run tap-r5 as five chains of 857
