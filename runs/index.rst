@@ -606,6 +606,17 @@ global and detailed routing on.
      - 0
      - not counted
      - not counted
+   * - tap-r8
+     - 725e9f8 (commit 6a002ad)
+     - dms_tap
+     - empty build folder on a new machine, make tap-handoff (2 h 0 min); sign-off PASS (28 pass, lock included), its record check finding every figure equal to tap-r6's
+     - +10.4 ps (high SS, sign-off)
+     - 0 ps
+     - +0.7 ps (FF, sign-off)
+     - 0
+     - 0
+     - as tap-r6
+     - as tap-r6
 
 Records: the partition's size against its FIFO depth (synthesis_counts.rst),
 the placement of the partition (dms_tap_placement.rst) and of the top
