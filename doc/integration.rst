@@ -482,6 +482,11 @@ chip team:
 - Dynamic IR drop, electromigration and crosstalk are not analysed.
 - The sign-off of the top times the partitions by their Liberty models. The
   timing across both levels is checked by the project's own flat timing run.
+- Neither level's SDC sets a clock-path slew limit, and the project's own
+  scripts check no clock slew. Sign-off's 60 ps at the register clock pins at
+  TT is the only clock slew limit that is checked. The root scan muxes, the
+  glitch-free mux's AND and OR cells, the divider's output, the clock gates and
+  the long-wire buffers are held only to the 320 ps signal slew limit.
 - The PLLs, the link layer, the frame-buffer writer and the chip's clock
   balancing are outside the block.
 

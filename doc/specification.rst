@@ -1138,7 +1138,7 @@ at 934 ps (run top-p6). Paths between clk_cfg and clk_core registers see the
    * - clk_tap0 to clk_tap3
      - 583.5 to 613.3 ps, skew 29.3 ps each
      - met
-   * - Clock slew at TT
+   * - Slew at register clock pins, TT
      - within 60 ps (sign-off of runs top-p11f, top-p11g, top-p11x, top-p15 and top-p16; 31.2 ps in the
        partition of run tap-r6)
      - met
@@ -1150,6 +1150,13 @@ there hang below the tree builder's long-wire buffer ``max_length9260`` in
 the north band, and the earliest are leaves of ``u_seam_store_0_w``. clk_cfg
 reaches its registers at 667.8 to 766.0 ps in the tree stage's estimate and
 at 671.2 to 746.9 ps once routed.
+
+Neither level's SDC sets a clock-path slew limit
+(``set_max_transition -clock_path``), and the project's own scripts check no
+clock slew. The only clock slew limit that is checked is sign-off's 60 ps at
+the register clock pins at TT. The other pins of the trees (the root scan
+muxes, the glitch-free mux's AND and OR cells, the divider's output, the clock
+gates and the long-wire buffers) are held only to the 320 ps signal slew limit.
 
 The glitch-free mux needs its enable flops beside their AND cells. Each enable
 flop is placed next to its AND cell and is excluded from balancing, so that the
@@ -1343,7 +1350,8 @@ whose gain stage clears bit 11 of the line tag, which must fail.
 The project's own scripts run the scan shift simulation through every chain, a
 four-state reset simulation in Icarus in which no control output is unknown
 after reset, flat timing across both levels, insertion and skew, utilization,
-SLVT share, clock slew and the enable check of the glitch-free mux. Sign-off
+SLVT share and the enable check of the glitch-free mux. They check no clock
+slew, which sign-off checks at the register clock pins only. Sign-off
 runs every mode at SS and FF from one routed layout. The twelve testbench runs
 pass on the RTL and in gate-level simulation in the sign-off of run top-p8. The state of every other check is kept in the design review and
 in signoff/pending.

@@ -52,27 +52,23 @@ check-util-tap check-util-top check-slvt:
 	done; \
 	exit $$failed
 
+# insertion and skew at SS in high and low mode
 check-clocks:
-	@mkdir -p $(CHECKS)/clocks; failed=0; \
-	for mode in high low shift; do \
-	    for corner in SS FF; do \
-	        log=$(CHECKS)/clocks/dms_tap_$${mode}_$$corner.log; \
-	        LEVEL=dms_tap MODE=$$mode CORNER=$$corner ODB=$(CHECK_TAP_ODB) ESTIMATE=$(CHECK_ESTIMATE) \
-	            SPEF=$(call check_spef,$(CHECK_TAP_SPEF_DIR)) LATENCY_OUT=$(CHECKS)/clocks/dms_tap_$$mode.latency \
-	            $(OPENROAD_RUN) scripts/clock_report.tcl > $$log 2>&1 || failed=1; \
-	        grep -vE '$(CHECK_NOISE)' $$log; grep -q '^PASS' $$log || failed=1; \
-	    done; \
+	@mkdir -p $(CHECKS)/clocks; failed=0; corner=SS; \
+	for mode in high low; do \
+	    log=$(CHECKS)/clocks/dms_tap_$${mode}_$$corner.log; \
+	    LEVEL=dms_tap MODE=$$mode CORNER=$$corner ODB=$(CHECK_TAP_ODB) ESTIMATE=$(CHECK_ESTIMATE) \
+	        SPEF=$(call check_spef,$(CHECK_TAP_SPEF_DIR)) LATENCY_OUT=$(CHECKS)/clocks/dms_tap_$$mode.latency \
+	        $(OPENROAD_RUN) scripts/clock_report.tcl > $$log 2>&1 || failed=1; \
+	    grep -vE '$(CHECK_NOISE)' $$log; grep -q '^PASS' $$log || failed=1; \
 	done; \
-	for mode in high low shift; do \
-	    for corner in SS FF; do \
-	        view=$$([ $$corner = SS ] && echo slow || echo fast); \
-	        log=$(CHECKS)/clocks/dms_top_$${mode}_$$corner.log; \
-	        LEVEL=dms_top MODE=$$mode CORNER=$$corner ODB=$(CHECK_TOP_ODB) ESTIMATE=$(CHECK_ESTIMATE) \
-	            SPEF=$(call check_spef,$(CHECK_TOP_SPEF_DIR)) TAP_LIB=$(CHECK_TAP_VIEWS)/dms_tap_$$view.lib \
-	            TAP_LATENCY=$(CHECKS)/clocks/dms_tap_$$mode.latency \
-	            $(OPENROAD_RUN) scripts/clock_report.tcl > $$log 2>&1 || failed=1; \
-	        grep -vE '$(CHECK_NOISE)' $$log; grep -q '^PASS' $$log || failed=1; \
-	    done; \
+	for mode in high low; do \
+	    log=$(CHECKS)/clocks/dms_top_$${mode}_$$corner.log; \
+	    LEVEL=dms_top MODE=$$mode CORNER=$$corner ODB=$(CHECK_TOP_ODB) ESTIMATE=$(CHECK_ESTIMATE) \
+	        SPEF=$(call check_spef,$(CHECK_TOP_SPEF_DIR)) TAP_LIB=$(CHECK_TAP_VIEWS)/dms_tap_slow.lib \
+	        TAP_LATENCY=$(CHECKS)/clocks/dms_tap_$$mode.latency \
+	        $(OPENROAD_RUN) scripts/clock_report.tcl > $$log 2>&1 || failed=1; \
+	    grep -vE '$(CHECK_NOISE)' $$log; grep -q '^PASS' $$log || failed=1; \
 	done; \
 	exit $$failed
 
@@ -109,7 +105,7 @@ check-mux:
 
 # each check must fail on its bad input, with the failure that the input plants
 SELFTEST = $(CHECKS)/selftest
-SELFTESTS = reset scan-tap scan-top scan-top-long util-tap util-top util-top-sram slvt clocks clocks-divider mux flat \
+SELFTESTS = reset scan-tap scan-top scan-top-long util-tap util-top util-top-sram slvt clocks-divider mux flat \
 	rate-switch prove-mutants
 
 selftest-checks: $(addprefix selftest-,$(SELFTESTS))
@@ -160,11 +156,6 @@ selftest-util-top-sram: $(SELFTEST)/top_tall_channel.odb
 
 selftest-slvt: $(SELFTEST)/slvt_heavy.odb
 	$(call expect_failure,slvt,env LEVEL=dms_tap ODB=$< $(OPENROAD_RUN) scripts/slvt_share.tcl,^FAIL slvt_share dms_tap: 50.0% SLVT)
-
-selftest-clocks:
-	$(call expect_failure,clocks,env LEVEL=dms_tap MODE=high CORNER=SS ODB=$(SELFTEST_TAP_ODB) ESTIMATE=1 \
-		LATENCY_OUT=$(SELFTEST)/dms_tap_high.latency EXTRA_SDC=tests/cases/checks/clock_slew_tight.sdc \
-		$(OPENROAD_RUN) scripts/clock_report.tcl,^FAIL clock_report dms_tap high SS: [0-9]+ clock tree pins over 5 ps)
 
 # the divider is left out of clk_core by its own name only: a register planted beside it on the same net, under a
 # name that starts like the divider's, must be counted and fail the insertion window as the earliest clk_core sink

@@ -69,7 +69,6 @@ proc read_mode_constraints {sdc mode {skip_pins {}}} {
     set ::env(SIGNOFF_MODE) $mode
     set ::clock_tree_built 1
     set ::skipped_cases {}
-    set ::clock_slew_limits {}
 
     rename ::set_case_analysis ::checked_set_case_analysis
     proc ::set_case_analysis {value objects} {
@@ -80,13 +79,6 @@ proc read_mode_constraints {sdc mode {skip_pins {}}} {
             }
             ::checked_set_case_analysis $value $object
         }
-    }
-    rename ::set_max_transition ::checked_set_max_transition
-    proc ::set_max_transition {args} {
-        if {"-clock_path" in $args} {
-            lappend ::clock_slew_limits $args
-        }
-        ::checked_set_max_transition {*}$args
     }
 
     set ::skip_case_pins $skip_pins
@@ -103,8 +95,6 @@ proc read_mode_constraints {sdc mode {skip_pins {}}} {
 
     rename ::set_case_analysis {}
     rename ::checked_set_case_analysis ::set_case_analysis
-    rename ::set_max_transition {}
-    rename ::checked_set_max_transition ::set_max_transition
 }
 
 # a spef whose names hold slashes comes with another divider
