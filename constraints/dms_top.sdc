@@ -201,13 +201,16 @@ if {$functional} {
     }
 }
 
-# the partition's crossings are seen only where its netlist is read in place of its timing model
-if {$functional && ![llength [get_cells -quiet -filter "ref_name == dms_tap" u_tap*]]} {
+# crossings inside the partitions
+# these bounds apply wherever the partitions' own cells are read, hierarchically or flattened, as in flat timing.
+# a dms_tap read as a Liberty macro (the flow and sign-off) holds no crossing, so there the block is left out
+set tap_macros [get_cells -quiet -filter "is_hierarchical == 0" {u_tap0 u_tap1 u_tap2 u_tap3}]
+if {$functional && ![llength $tap_macros]} {
     foreach k {0 1 2 3} {
         # link words cross to clk_core through Gray-coded FIFO pointers and synchronizers; the bound is one clk_core period
-        set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_tap$k] -to [get_clocks $core_clock]
+        set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_tap$k] -to [get_clocks $core_clock]
         # the read pointer returns to clk_tap through Gray code and synchronizers; the bound is one clk_core period
-        set_max_delay -ignore_clock_latency 1000 -from [get_clocks $core_clock] -to [get_clocks clk_tap$k]
+        set_max_delay -ignore_clock_latency $core_period -from [get_clocks $core_clock] -to [get_clocks clk_tap$k]
         # the synchronizers take any arrival, so there is no hold requirement
         set_false_path -hold -from [get_clocks clk_tap$k] -to [get_clocks $core_clock]
         # the synchronizers take any arrival, so there is no hold requirement

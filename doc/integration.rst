@@ -482,6 +482,12 @@ chip team:
 - Dynamic IR drop, electromigration and crosstalk are not analysed.
 - The sign-off of the top times the partitions by their Liberty models. The
   timing across both levels is checked by the project's own flat timing run.
+  constraints/dms_top.sdc bounds each partition's FIFO crossings between
+  ``clk_tapK`` and clk_core to one clk_core period, with no hold requirement,
+  wherever the partition's netlist is read in place of its model. The SDC views
+  are written with the partition as a macro and do not carry these bounds, so a
+  flat timing run of the chip must read constraints/dms_top.sdc (with
+  constraints/dms_top_functional.sdc in high and low mode).
 - Neither level's SDC sets a clock-path slew limit, and the project's own
   scripts check no clock slew. Sign-off's 60 ps at the register clock pins at
   TT is the only clock slew limit that is checked. The root scan muxes, the

@@ -1240,6 +1240,9 @@ directly over its link pins. Inputs from top registers (``lb_rdata``, the seam
 inputs, ``px_ready``, ``cfg_``) have 35% of the clk_core period. Outputs to top
 registers or SRAM pins (``lb_``, ``px_``, ``stat_``, seam requests) have 40%.
 The crossings between clk_tap and clk_core are bounded to one clk_core period.
+The top's constraints carry the same bounds for each partition wherever its
+netlist is read, as in flat timing, and leave them out where it is read as a
+Liberty macro, which has no path between its clock pins.
 
 In high and low modes the top's constraints make the scan ports and the scan
 inputs (SI) of the top's flops false paths. The mode holds ``scan_en`` low by

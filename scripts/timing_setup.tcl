@@ -134,8 +134,9 @@ proc read_parasitics {} {
 }
 
 # both levels flat: the top's netlist with the partition's read in place of each of its four copies, each level with
-# its own extraction (none where top_spef is empty: ideal wires), and the mode's constraints. The flat check
-# (scripts/flat_sta.tcl) and the top's flat swap step (flow/dms_top/flat_step.tcl) read the design this way
+# its own extraction (none where top_spef is empty: ideal wires), and the top's constraints of the mode, which bound the
+# partitions' FIFO crossings once their cells are read. The flat check (scripts/flat_sta.tcl) and the top's flat swap
+# step (flow/dms_top/flat_step.tcl) read the design this way
 proc read_flat_design {mode corner top_netlist tap_netlist top_spef tap_spef} {
     read_corner_libraries $corner
     foreach netlist [list $top_netlist $tap_netlist] {
@@ -157,17 +158,5 @@ proc read_flat_design {mode corner top_netlist tap_netlist top_spef tap_spef} {
     }
     eval $read_parasitics
     read_mode_constraints [file join $::project constraints dms_top.sdc] $mode
-
-    # the partitions' own bounds on their FIFO crossings, which the top's constraints do not carry, because no path
-    # of the top's own joins a tap clock and clk_core
-    if {$mode ne "shift"} {
-        set core_period [get_property [get_clocks clk_core] period]
-        foreach k {0 1 2 3} {
-            set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_tap$k] -to [get_clocks clk_core]
-            set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_clocks clk_tap$k]
-            set_false_path -hold -from [get_clocks clk_tap$k] -to [get_clocks clk_core]
-            set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_tap$k]
-        }
-    }
     eval $read_parasitics
 }
