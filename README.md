@@ -68,7 +68,8 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 | Glitch-free mux enables timed without case analysis | setup 284.2 ps, hold 58.8 ps (passes) | top-p11, `make check-mux` |
 | Flat timing across both levels | setup -8.4 ps (high SS, 10 endpoints, `m_axis_tready` to a stream port leaf gate enable), met in low and shift mode; hold -1.7 ps at FF at an SRAM address pin (2 endpoints, every mode), met at SS; **not met** after three attempts (run top-p11x: hold -7.7 ps, 73 endpoints inside the partitions in shift mode, now met) ; run top-p16: setup -15.7 ps (12 endpoints), hold -2.8 ps | top-p15 and top-p16, `make check-flat` (commit 2c45a49) |
 | Stream port enable, leaf gates or enable muxes, whichever has more slack | leaf gates: +17.8 ps at global route against -56.9 ps for enable muxes; in sign-off the ten leaf gates' enables have +27.0 to +77.1 ps at SS in high mode | top-p8, `make compare-enable` and sign-off |
-| Clock slew within the SDC's limit (60 ps at TT) | partition 31.2 ps; top passes | tap-r6, top-p15 sign-off |
+| Slew at register clock pins (sign-off, 60 ps at TT) | partition 31.2 ps; top passes | tap-r6, top-p15 sign-off |
+| Clock slew at every clock-tree pin at SS and FF | **not checked**: the project's own scripts check no clock slew (Open items) | none |
 | Port registers within 5% of the period of the mean arrival | partition and top pass | tap-r6, top-p15 sign-off |
 | Static IR drop, 1% in the partition, 2% at the top | partition 0.83%; top 0.45% (3.2 mV) with 4 mW for each SRAM | tap-r6, top-p15 sign-off |
 | DRC, LVS | both levels pass | tap-r6, top-p15 sign-off |
@@ -174,6 +175,10 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 - The partitions' scan ports stand on the top's south edge, in the channel east of each partition, where the plan puts every scan port
   on the east edge: from the east edge, tap 0's chains crossed the die through the strips above and below the partitions (run top-p6).
   `make check-floorplan-top` holds the ports to that arrangement and the top's own chains to the east edge.
+- The project's own scripts check no clock slew, and neither SDC sets a clock-path slew limit. Sign-off's 60 ps at register clock
+  pins at TT is the only clock slew limit checked. The root scan muxes, the glitch-free mux's AND and OR cells, the divider output,
+  the clock gates and the long-wire buffers are held only to the 320 ps signal limit, and signoff/pending lists this as
+  `check-clock-slew`. `make check-clocks` measures insertion and skew at SS in high and low mode.
 - signoff/pending lists each miss with its figure.
 
 ## Layout
@@ -201,7 +206,7 @@ KLayout, SymbiYosys with z3 (for `make prove-mutants`) and Python 3 with numpy. 
 
 rebuilds both levels from this checkout to GDS, runs `signoff run` on `dms_tap` and then on `dms_top` (each in the modes high, low and
 shift), and then the project's own checks (`make checks`: four-state reset, scan shift of the final netlists, utilization and aspect, SLVT
-share, clock insertion, skew and slew, flat timing across the hierarchy, the mux-enable timing, the glitch-free mux's phases, the
+share, clock insertion and skew, flat timing across the hierarchy, the mux-enable timing, the glitch-free mux's phases, the
 full-height frame and the mutant proofs), the top's floorplan targets, and their self-tests, which must each fail on a planted fault. It takes hours and fails wherever one part fails. Misses that are known stand in signoff/pending with their figures.
 
 ## Hand-off
@@ -212,6 +217,11 @@ writes the GDS, LEF, final netlist, SPEF at SS, TT and FF, the SDC of each mode 
 into build/views, from the hand-off copies of the routed layouts in build/dms_tap and build/dms_top. It runs the flow only where a copy is
 missing. `make top-picture` draws the top's hand-off copy into runs/dms_top_routed.png. The integration notes list every view and what
 it rests on.
+
+The top's SDC bounds each partition's FIFO crossings between clk_tapK and clk_core to one clk_core period, with no hold
+requirement, wherever the partition's netlist is read, hierarchically or flat. It leaves them out where `dms_tap` is a Liberty
+macro, as in the flow and sign-off. The flat check and the top's flat swap stage read these bounds from constraints/dms_top.sdc.
+A chip-level flat run reads that SDC, since the SDC views written by `make views` come from a session with the partition as a macro.
 
 ## Release 1.0
 
