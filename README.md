@@ -44,12 +44,14 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 | --- | --- | --- |
 | d12ff13 | the register file reads each tap's high-water mark through a clk_core register beside the tap's configuration registers | the read path from the partition's `stat_hwm` pin to the read data register missed setup by 137 ps at SS in sign-off of run top-p6 |
 | 725e9f8 | `scan_in` and `scan_out` widen from 40 to 43 bits, bits 42 to 32 for eleven top chains | the top's eight chains held up to 1,321 flops in run top-p7 against the specification's 1,000 (`make check-scan-top`) |
+| bdc49d0, 6a002ad | the seam sums open and clear at the frame start seen in the line-buffer writes; a seam store's error counts only against a tap in the frame of its request; the match unit does not count the cycle after a frame start against the frame | runs `seam_frame_start` (`ADJ_GAIN` of tap 1 read 0x01010000 after two frames that agree at the seams) and `seam_rejoin` (tap 0 beat 158 differed from the model in the first clean frame after a frame cut short on tap 0) failed |
+| bdc49d0 | the glitch-free mux's clk_hi side alone samples `rate_sel` and grants clk_lo by a four-phase handshake, so each request completes before the next is taken | run `rate_glitch` failed: a `rate_sel` pulse of 3.75 ns gave a `clk_cfg_out` low phase of 0.955 ns, that is clk_core periods under 1 ns with both clocks enabled |
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
 | 8 Gpx/s sustained in high mode (`bench_gpx_per_s` >= 8.0) | 8.000 | sign-off bench, tap-r6 and top-p11 |
-| Testbench on the RTL, 12 runs, the rate switch among them, under 40 s together | 12 of 12 pass in 18.1 s | sign-off bench of both levels, commit 56237c3 |
-| Glitch-free mux output phases at least 500 ps through a rate switch | shortest high and low phase 0.500 ns over 44,007 phases (passes) | `make check-rate-switch`, commit 79a8571 |
+| Testbench on the RTL, 12 runs, the rate switch among them, under 40 s together | 12 of 12 pass (three of them go on to `rate_glitch`, `seam_rejoin` and `seam_frame_start` in the same simulation), 27.1 s of simulation on a loaded machine | sign-off bench, commit 6a002ad |
+| Glitch-free mux output phases at least 500 ps through a rate switch | shortest high and low phase 0.500 ns over 44,007 phases (passes); `rate_sel` pulses of 1 to 6 ns in 0.25 ns steps: every clk_core period through `clk_cfg_out` 1.000 ns or more (run `rate_glitch`) | `make check-rate-switch` and sign-off bench, commit 6a002ad |
 | Coverage, lines and branches >= 90% | top 99.3% and 99.1%, partition 98.6% and 98.6% | sign-off coverage, top-p11 and tap-r6 |
 | Mutants caught >= 85% of 30, >= 70% of 20 in control | top 96.7% and 95%, partition 93.3% and 90% | sign-off mutants, top-p11 and commit 9fd4d5c |
 | Partition about 25,000 cells | 30,910 synthesized (FIFO depth 14), 33,991 after routing and ECO | tap-r5 |
