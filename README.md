@@ -18,7 +18,16 @@ The partition `dms_tap` is signed off on its RTL-freeze outline: `signoff run si
 modes high, low and shift on the routed and ECO-repaired layout of run tap-r5 (79.92 x 118.80 um, 9,494.5 um2 of die, 58.4% of its core
 after routing, setup +10.4 ps, hold +0.7 ps), and `signoff run signoff/dms_tap.toml --release` passed on it as well. Run tap-r6 rebuilt
 the partition from a clean build folder on a new machine with the flow of commit 5725b1a (`make tap-handoff`), and `signoff run
-signoff/dms_tap.toml` on it gave SIGNOFF PASS again, its record check finding every figure equal to run tap-r5's.
+signoff/dms_tap.toml` on it gave SIGNOFF PASS again, its record check finding every figure equal to run tap-r5's. Run tap-r8 rebuilt
+it once more on another new machine (`make tap-handoff`, 2 h 0 min) and gave SIGNOFF PASS with 28 checks, the lock check among them,
+every figure equal to the record.
+
+**The top's RTL changed at commits bdc49d0 and 6a002ad (the three repairs in the table below), and no routed layout of the changed top
+exists yet.** The top layouts of this section, runs top-p15 and top-p16 and the views of release 1.0, were built from RTL 725e9f8 and
+are signed off for that RTL only. Run top-p17, the changed top with the partition of run tap-r8, placed and built its clock tree, and
+the flow's global route then stopped at GRT-0116 with 99 overflowed gcells after 51 minutes. Commit 598f96b lets that first global
+route end congested, because the repair steps after it route the whole design again and their route must converge. The rerun with that commit had not reached a detailed route when this README was written, so no figure in the
+tables below comes from the changed top.
 
 **The top `dms_top` passes `signoff` (SIGNOFF PASS in the modes high, low and shift), but the design is not signed off as a whole:** the
 project's own clock check (clk_core skew) and flat timing across both levels still fail, each after three attempts (open items below).
