@@ -617,6 +617,17 @@ global and detailed routing on.
      - 0
      - as tap-r6
      - as tap-r6
+   * - top-p17
+     - 6a002ad
+     - dms_top
+     - make top-handoff on tap-r8's views: placed, tree built; the flow's global route stopped at GRT-0116 (99 overflowed gcells, 51 minutes); started again from the tree with commit 598f96b
+     - +0.4 ps (placement estimate)
+     - 0 ps
+     - not timed
+     - 99
+     - not routed
+     - not counted
+     - 32,814 synthesized
 
 Records: the partition's size against its FIFO depth (synthesis_counts.rst),
 the placement of the partition (dms_tap_placement.rst) and of the top
