@@ -784,10 +784,10 @@ belongs to the frame that ended and does not raise ``stat_seam_bad``.
 Seam j enters fallback when either of its taps
 reports a fault, is in reset, or its store finds that the producer ran more than
 one line ahead. It leaves fallback when both taps have started a frame with no
-fault since the fault. A store error counts against a tap's start only if the
-request that raised it belongs to the tap's current frame, so a neighbour that
-is still reading the last lines of the previous frame cancels no start of the
-new one. While a seam is in fallback both of its taps use their
+fault since the fault. A store error counts against a tap only if the request
+that raised it belongs to the tap's current frame, so a neighbour that is still
+reading the last lines of the previous frame neither cancels a start of the new
+one nor keeps the seam in fallback once both taps have started it. While a seam is in fallback both of its taps use their
 own copies of the shared columns, any pending wait for seam columns is
 released, and seam matching skips the frame. After ``rst_n`` every seam starts
 in fallback until both of its taps have started a frame.
