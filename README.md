@@ -273,5 +273,7 @@ about 23 minutes, at commit ed14976 (the global-route repair steps) in about 25 
 commit 87cf78f in about 17 minutes, at commit 71859ea (the seam fences spread, the crossing entry) in about 20 minutes and at
 commit 0db314c (the ECO stage's new steps) in about 17 minutes and at commit 14f9bf7 (the tree stage's clk_core trimming) in about 20 minutes, at commit 524d13e (the bench's SRAM model with its
 reset check; the trimming taken out) in about 20 minutes, at commit d7bf3b7 (the top's threshold-voltage swap stage) in about 21
-minutes, and at commit 70e8c3c (the top's stage of swaps on flat timing, which shares the flat check's reading of the design) in about
-18 minutes. Later commits change records and documents.
+minutes, at commit 70e8c3c (the top's stage of swaps on flat timing, which shares the flat check's reading of the design) in about
+18 minutes, and at commit d16cd2c (the repaired top RTL, its three new bench runs, the top SDC's crossing bounds and the clock check
+without slew) in about 15 minutes on a machine that was also running the top's flow. Later commits change the top's
+first global route, which CI does not reach, records and documents.
