@@ -59,10 +59,10 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
 | 8 Gpx/s sustained in high mode (`bench_gpx_per_s` >= 8.0) | 8.000 | sign-off bench, tap-r6 and top-p11 |
-| Testbench on the RTL, 12 runs, the rate switch among them, under 40 s together | 12 of 12 pass (three of them go on to `rate_glitch`, `seam_rejoin` and `seam_frame_start` in the same simulation), 27.1 s of simulation on a loaded machine | sign-off bench, commit 6a002ad |
+| Testbench on the RTL, 12 runs, the rate switch among them, under 40 s together | 12 of 12 pass (three of them go on to `rate_glitch`, `seam_rejoin` and `seam_frame_start` in the same simulation), 23.3 s of simulation | sign-off bench in CI, commit d16cd2c |
 | Glitch-free mux output phases at least 500 ps through a rate switch | shortest high and low phase 0.500 ns over 44,007 phases (passes); `rate_sel` pulses of 1 to 6 ns in 0.25 ns steps: every clk_core period through `clk_cfg_out` 1.000 ns or more (run `rate_glitch`) | `make check-rate-switch` and sign-off bench, commit 6a002ad |
-| Coverage, lines and branches >= 90% | top 99.3% and 99.1%, partition 98.6% and 98.6% | sign-off coverage, top-p11 and tap-r6 |
-| Mutants caught >= 85% of 30, >= 70% of 20 in control | top 96.7% and 95%, partition 93.3% and 90% | sign-off mutants, top-p11 and commit 9fd4d5c |
+| Coverage, lines and branches >= 90% | top 99.3% and 99.1% (99.26% and 99.07% at commit d16cd2c), partition 98.6% and 98.6% | sign-off coverage, top-p11, CI at d16cd2c and tap-r6 |
+| Mutants caught >= 85% of 30, >= 70% of 20 in control | top 100% and 95% (commit d16cd2c; 96.7% and 95% on top-p11), partition 93.3% and 90% | sign-off mutants, CI at d16cd2c and commit 9fd4d5c |
 | Partition about 25,000 cells | 30,910 synthesized (FIFO depth 14), 33,991 after routing and ECO | tap-r5 |
 | Top about 16,000 cells of its own | 32,324 synthesized (30,665 logic), 42,081 after routing, 43,615 after the ECO stage | top-p11, top-p11f |
 | Partition die at most 9,500 um2 | 9,494.5 um2 (79.92 x 118.80 um) | sign-off goals, tap-r5 |
