@@ -620,7 +620,7 @@ global and detailed routing on.
    * - top-p17
      - 6a002ad
      - dms_top
-     - make top-handoff on tap-r8's views: placed, tree built; the flow's global route stopped at GRT-0116 (99 overflowed gcells, 51 minutes); started again from the tree with commit 598f96b
+     - make top-handoff on tap-r8's views: placed, tree built; the flow's global route stopped at GRT-0116 (99 overflowed gcells, 51 minutes); again from the tree with commit 598f96b: first global route congested as allowed (99 gcells), setup -1,973.7 ps on its parasitics; stopped by the session's end in the flow's steps after it
      - +0.4 ps (placement estimate)
      - 0 ps
      - not timed

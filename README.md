@@ -26,8 +26,10 @@ every figure equal to the record.
 exists yet.** The top layouts of this section, runs top-p15 and top-p16 and the views of release 1.0, were built from RTL 725e9f8 and
 are signed off for that RTL only. Run top-p17, the changed top with the partition of run tap-r8, placed and built its clock tree, and
 the flow's global route then stopped at GRT-0116 with 99 overflowed gcells after 51 minutes. Commit 598f96b lets that first global
-route end congested, because the repair steps after it route the whole design again and their route must converge. The rerun with that commit had not reached a detailed route when this README was written, so no figure in the
-tables below comes from the changed top.
+route end congested, because the repair steps after it route the whole design again and their route must converge. The rerun with that commit ended its first global route congested, as allowed (the same 99 overflowed gcells, 42
+minutes), with setup at -1,973.7 ps on that route's parasitics, whose cause was not examined. It was still in the flow's steps after
+that route, in a further incremental global route, when this landing was made, and it ended with the landing. No detailed route,
+ECO stage or sign-off of the changed top exists, so no figure in the tables below comes from it.
 
 **The top `dms_top` passes `signoff` (SIGNOFF PASS in the modes high, low and shift), but the design is not signed off as a whole:** the
 project's own clock check (clk_core skew) and flat timing across both levels still fail, each after three attempts (open items below).
