@@ -186,6 +186,8 @@ report_worst_slack -min
 # 2.46 ns of slew once routed, run top-p6); slew, capacitance and setup are repaired again on a trial global route,
 # and hold waits for the routed layout, one corner a session. The repairs come before the flow's own pin access and
 # global route, because the router crashed on the access points of cells that changed after them (run top-p7).
+# the routing resources of every later global route, the flow's own after this script among them
+source [file join [file dirname [info script]] layers.tcl]
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 estimate_parasitics -global_routing
 report_worst_slack -max

@@ -51,14 +51,7 @@ if {$mode in {high low}} {
     source [file join [file dirname $::env(GRT_SDC)] dms_top_functional.sdc]
 }
 
-# the flow's layers, with less reserve above M3 than the flow's 0.25: after the hold steps the band of the channel
-# between taps 1 and 2 where their delay cells meet the seam stores stayed overflowed vertically at 0.25 (about 130
-# gcells after 30 passes, trial top-p9c) and at 0.2 on M4 and 0.1 above (316 after 20, run top-p10), while the
-# wide-pitch layers above M4 carry few pins and need little room for pin access
-set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4 0.1
-set_global_routing_layer_adjustment M5-M7 0
-set_routing_layers -signal M2-M7 -clock M4-M7
+source [file join [file dirname [info script]] layers.tcl]
 
 if {$kind ne "route"} {
     if {$source eq "gr"} {

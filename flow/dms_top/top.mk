@@ -62,11 +62,11 @@ top-cts: $(TOP_RESULTS)/4_cts.odb
 
 # the flow's global route is a stage of its own, so that a change to the repair steps after it starts from its result
 $(TOP_STAMPS)/grt_flow: $(TOP_RESULTS)/4_cts.odb FORCE
-	$(call content_stamp,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc flow/dms_top/balance.tcl flow/dms_top/routed.tcl $(TOP_SCRIPTS) flow/dms_top/config.mk constraints/dms_top.sdc $(TOP_LIBS))
+	$(call content_stamp,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc flow/dms_top/balance.tcl flow/dms_top/routed.tcl flow/dms_top/layers.tcl $(TOP_SCRIPTS) flow/dms_top/config.mk constraints/dms_top.sdc $(TOP_LIBS))
 
 $(TOP_STAMPS)/grt: $(TOP_RESULTS)/5_1_grt_flow.odb FORCE
 	@mkdir -p $(TOP_STAMPS); echo '$(TOP_GRT_STEPS) margin $(TOP_GRT_HOLD_MARGIN)' > $(TOP_STAMPS)/grt_settings
-	$(call content_stamp,$(TOP_STAMPS)/grt_settings $(TOP_RESULTS)/5_1_grt_flow.odb flow/dms_top/grt_repair.tcl flow/lib/eco.tcl $(TOP_SCRIPTS) flow/dms_top/config.mk constraints/dms_top.sdc constraints/dms_top_functional.sdc $(TOP_LIBS))
+	$(call content_stamp,$(TOP_STAMPS)/grt_settings $(TOP_RESULTS)/5_1_grt_flow.odb flow/dms_top/grt_repair.tcl flow/dms_top/layers.tcl flow/lib/eco.tcl $(TOP_SCRIPTS) flow/dms_top/config.mk constraints/dms_top.sdc constraints/dms_top_functional.sdc $(TOP_LIBS))
 
 # the constraints that global routing writes define clk_cfg ahead of its master clk_core, which the tree creates,
 # and read back they stop at STA-0378; the later stages read the project's own with the tree built instead
