@@ -183,7 +183,7 @@ report_worst_slack -min
 
 # over the partitions only M7 is free, so nets that cross the south half detour along the strips above and below the
 # partitions, and their global routes are far longer than placement's estimate (a seam store's scan enable reached
-# 2.46 ns of slew once routed, run top-p6); slew, capacitance and setup are repaired again on a trial global route,
+# 2.46 ns of slew once routed, run top-p6); slew and capacitance are repaired again on a trial global route,
 # and hold waits for the routed layout, one corner a session. The repairs come before the flow's own pin access and
 # global route, because the router crashed on the access points of cells that changed after them (run top-p7).
 # the routing resources of every later global route, the flow's own after this script among them
@@ -193,19 +193,17 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
 
-# the incremental routes serve only the repairs' parasitics, and the flow routes the whole design again after this
-# script: with the seam stores spread down their channels, the incremental route after the setup repair ended with
-# overflow (GRT-0116) where the flow's own route of the same design then converged, so they may end congested
+# the incremental route serves only the repair's parasitics, and the flow routes the whole design again after this
+# script: with the seam stores spread down their channels, an incremental route ended with overflow (GRT-0116) where
+# the flow's own route of the same design then converged (run top-p11), so it may end congested
 global_route -start_incremental
 repair_design -verbose
 detailed_placement -max_displacement {200 100}
 global_route -end_incremental -allow_congestion
 
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-detailed_placement -max_displacement {200 100}
-global_route -end_incremental -allow_congestion
+# setup is not repaired on this route: in incremental mode that repair stopped OpenROAD's global router with GRT-0229
+# (a vertical edge's usage of 65535, an underflow, run top-p18). The repair steps after the flow's route repair setup on
+# that route's parasitics instead (flow/dms_top/grt_repair.tcl, step high_setup_gr)
 check_placement -verbose
 global_connect
 

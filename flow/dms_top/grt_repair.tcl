@@ -6,7 +6,8 @@
 # that repair reads: pl, estimated from placement, or gr, from the global route. Only the first step after a global
 # route has a route for every net: in the next, repair on global-route parasitics found routes missing for the
 # previous step's nets at every trial and inserted 242 buffers in 800 iterations against 6,909 hold misses (trial on
-# run top-p8), so steps after the first read placement parasitics
+# run top-p8), so hold steps read placement parasitics. Setup on the flow's route follows the design step, which
+# adds a few buffers (5 on run top-p9), so only their nets lack a route there
 source $::env(FLOW_LIB_DIR)/eco.tcl
 source $::env(FLOW_LIB_DIR)/report.tcl
 source $::env(FLOW_LIB_DIR)/floorplan.tcl

@@ -73,13 +73,14 @@ $(TOP_STAMPS)/grt: $(TOP_RESULTS)/5_1_grt_flow.odb FORCE
 # the flow's global route is kept as 5_1_grt_flow.odb, and repair steps on the globally routed design may write the
 # 5_1_grt.odb that detailed routing reads: the ECO stage of run top-p8 added 7,350 hold buffers to the routed layout
 # and its ECO route did not converge, so TOP_GRT_HOLD_STEPS repairs hold ahead of detailed routing, one mode a session
-# (flow/dms_top/grt_repair.tcl), on placement parasitics after the first step: design on the flow's global route, then
-# hold in high and shift mode at FF and SS together, setup at SS, and hold at SS alone for the clk_core to clk_cfg paths
-# that the two-corner session leaves; a global route of the whole design ends them. Low mode shares every clock path
+# (flow/dms_top/grt_repair.tcl), on placement parasitics after the first two steps: design and setup on the flow's
+# global route (the few nets of the design step's buffers have no route there), then hold in high and shift mode at
+# FF and SS together, setup at SS, and hold at SS alone for the clk_core to clk_cfg paths that the two-corner session
+# leaves; a global route of the whole design ends them. Low mode shares every clock path
 # behind the root mux with high mode, so its hold is left to sign-off. At a margin of 10 ps the last global route did
 # not converge in the channels between the partitions (run top-p9); with no margin and less reserve on the upper
 # layers it ended with no overflow (runs/dms_top_route.rst)
-TOP_GRT_HOLD_STEPS = high_design_gr high_hold_pl shift_hold_pl high_setup_pl high_sshold_pl high_route
+TOP_GRT_HOLD_STEPS = high_design_gr high_setup_gr high_hold_pl shift_hold_pl high_setup_pl high_sshold_pl high_route
 TOP_GRT_STEPS ?= $(TOP_GRT_HOLD_STEPS)
 TOP_GRT_HOLD_MARGIN ?= 0
 TOP_GRT_LOGS = $(TOP_WORK)/logs/asap7/dms_top/base/grt_repair
