@@ -297,12 +297,17 @@ module dms_tap_fifo #(
         .stat_sync        (stat_sync)
     );
 
+    // the framer reads a drop's marker entry in the frame whose words the
+    // overflow dropped, so the marker marks that frame, even where the
+    // overflow event reached clk_core before the frame's start
+    wire marker_taken = pop & head_word[WORD_WIDTH-1];
+
     // a sync error found at a frame start belongs to the frame that ended,
     // so only an overflow can mark the new frame in that cycle
     always @(posedge clk_core) begin
         if (!rst_n)
             stat_seam_bad <= 1'b1;
-        else if (overflow_event | (error_event & !frame_start_event))
+        else if (overflow_event | marker_taken | (error_event & !frame_start_event))
             stat_seam_bad <= 1'b1;
         else if (frame_start_event)
             stat_seam_bad <= 1'b0;
