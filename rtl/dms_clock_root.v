@@ -39,46 +39,45 @@ module dms_clock_root (
 
     // high side handshake
     // only this side samples rate_sel and grants clk_lo to the other side,
-    // so both enables act on one request
+    // so both enables act on one request; while rst_hi_n is low the request
+    // is clk_hi
     reg  enable_hi;
     reg  enable_lo;
-    reg  armed_hi;
+    reg  hold_lo;
     reg  grant;
     wire rate_hi;
     wire other_hi;
+    wire held_hi;
 
     dms_sync #(
-        .WIDTH (2)
+        .WIDTH (3)
     ) u_sync_hi (
         .clk (clk_hi_local),
-        .d   ({enable_lo, rate_sel}),
-        .q   ({other_hi, rate_hi})
+        .d   ({hold_lo, enable_lo, rate_sel}),
+        .q   ({held_hi, other_hi, rate_hi})
     );
 
-    always @(posedge clk_hi_local) begin
-        armed_hi <= rst_hi_n;
-    end
-
-    // the first cycle of a reset clears the enable, then the normal
-    // handshake selects the clock again while the reset is still held
-    wire clear_hi = !rst_hi_n & armed_hi;
+    wire request_lo = rate_hi & rst_hi_n;
 
     // the grant rises only once the clk_lo enable is seen off and falls only
-    // once it is seen on, so each request completes its handshake
-    // in reset the grant follows rate_hi, so that an unknown start state clears
-    wire grant_held = grant & (rate_hi | !other_hi);
-    wire grant_raised = rate_hi & !other_hi;
+    // once it is seen on, so each request completes its handshake; while the
+    // clk_lo side is seen held off, the grant is withdrawn, which also clears
+    // an unknown state after power-up
+    wire grant_held = grant & (request_lo | !other_hi);
+    wire grant_raised = request_lo & !other_hi;
 
     always @(posedge clk_hi_local) begin
-        grant <= rst_hi_n ? (grant_held | grant_raised) : rate_hi;
+        grant <= !held_hi & (grant_held | grant_raised);
     end
 
     always @(negedge clk_hi_local) begin
-        enable_hi <= !clear_hi & !grant & !other_hi;
+        enable_hi <= !grant & !other_hi;
     end
 
     // low side handshake
-    reg  armed_lo;
+    // a reset holds the clk_lo enable off, and the hold ends only once the
+    // reset has ended and the grant is seen withdrawn, so the enable rises
+    // again only on a grant given after the hold
     wire grant_lo;
     wire other_lo;
 
@@ -90,14 +89,9 @@ module dms_clock_root (
         .q   ({other_lo, grant_lo})
     );
 
-    always @(posedge clk_lo_local) begin
-        armed_lo <= rst_lo_n;
-    end
-
-    wire clear_lo = !rst_lo_n & armed_lo;
-
     always @(negedge clk_lo_local) begin
-        enable_lo <= !clear_lo & grant_lo & !other_lo;
+        hold_lo <= !rst_lo_n | (hold_lo & grant_lo);
+        enable_lo <= rst_lo_n & !hold_lo & grant_lo & !other_lo;
     end
 
     // glitch-free mux

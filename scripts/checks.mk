@@ -217,7 +217,7 @@ check-rate-switch:
 $(SELFTEST)/rate_switch/dms_clock_root.v: rtl/dms_clock_root.v
 	mkdir -p $(dir $@)
 	sed -e 's/always @(negedge clk_hi_local) begin/always @(posedge clk_hi_local) begin/' \
-	    -e 's/enable_hi <= !clear_hi/enable_hi <= #0.2 !clear_hi/' $< > $@
+	    -e 's/enable_hi <= !grant/enable_hi <= #0.2 !grant/' $< > $@
 	test "$$(diff $< $@ | grep -c '^>')" = 2
 
 selftest-rate-switch: $(SELFTEST)/rate_switch/dms_clock_root.v
