@@ -121,7 +121,11 @@ module dms_seam_xbar (
     // a store error counts only against a tap whose frame its request
     // belongs to, so an error of the previous frame neither cancels a start
     // of the new one nor puts the seam in fallback once both taps started it
+    // requests still of the frame before a rejoin stay released, because
+    // that frame is the one whose seam data a faulty neighbor lost
     wire [2:0] invalid;
+    wire [2:0] east_invalid;
+    wire [2:0] west_invalid;
 
     genvar seam;
     generate
@@ -155,7 +159,39 @@ module dms_seam_xbar (
                 end
             end
 
+            // old requests after a rejoin
+            reg  east_stale;
+            reg  west_stale;
+            reg  east_rejoin_frame;
+            reg  west_rejoin_frame;
+            wire rejoin = seam_off & !fault & left_seen & right_seen;
+            wire left_frame = tap_sof[seam] ? start_parity : tap_parity[seam];
+            wire right_frame = tap_sof[seam + 1] ? start_parity : tap_parity[seam + 1];
+            wire east_request = aligned_e_frame[seam];
+            wire west_request = aligned_w_frame[seam + 1];
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    east_stale <= 1'b0;
+                    west_stale <= 1'b0;
+                    east_rejoin_frame <= 1'b0;
+                    west_rejoin_frame <= 1'b0;
+                end else if (rejoin) begin
+                    east_stale <= east_request != left_frame;
+                    west_stale <= west_request != right_frame;
+                    east_rejoin_frame <= left_frame;
+                    west_rejoin_frame <= right_frame;
+                end else begin
+                    if (east_request == east_rejoin_frame)
+                        east_stale <= 1'b0;
+                    if (west_request == west_rejoin_frame)
+                        west_stale <= 1'b0;
+                end
+            end
+
             assign invalid[seam] = seam_off;
+            assign east_invalid[seam] = seam_off | east_stale;
+            assign west_invalid[seam] = seam_off | west_stale;
         end
     endgenerate
 
@@ -167,25 +203,25 @@ module dms_seam_xbar (
     assign tap0_w_invalid = 1'b1;
     assign tap0_e_data = east_data0;
     assign tap0_e_hit = east_hit[0];
-    assign tap0_e_invalid = invalid[0];
+    assign tap0_e_invalid = east_invalid[0];
 
     assign tap1_w_data = west_data0;
     assign tap1_w_hit = west_hit[0];
-    assign tap1_w_invalid = invalid[0];
+    assign tap1_w_invalid = west_invalid[0];
     assign tap1_e_data = east_data1;
     assign tap1_e_hit = east_hit[1];
-    assign tap1_e_invalid = invalid[1];
+    assign tap1_e_invalid = east_invalid[1];
 
     assign tap2_w_data = west_data1;
     assign tap2_w_hit = west_hit[1];
-    assign tap2_w_invalid = invalid[1];
+    assign tap2_w_invalid = west_invalid[1];
     assign tap2_e_data = east_data2;
     assign tap2_e_hit = east_hit[2];
-    assign tap2_e_invalid = invalid[2];
+    assign tap2_e_invalid = east_invalid[2];
 
     assign tap3_w_data = west_data2;
     assign tap3_w_hit = west_hit[2];
-    assign tap3_w_invalid = invalid[2];
+    assign tap3_w_invalid = west_invalid[2];
     assign tap3_e_data = 120'd0;
     assign tap3_e_hit = 1'b0;
     assign tap3_e_invalid = 1'b1;
