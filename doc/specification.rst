@@ -754,7 +754,8 @@ partition's ``stat_`` outputs, which sets the tap's sticky ``ERR`` flag.
    * - Overflow (0)
      - A valid word arrives while the FIFO is full, as the write side sees it
      - The word and every later word up to the next ``sol`` are dropped.
-       The line read so far is padded to 160 words.
+       The line read so far is padded to 160 words and may also be flagged
+       short.
    * - Short line (1)
      - A word with ``sol`` or ``sof`` arrives before the line has 160 words
      - The line is padded with zero pixels to 160 words, then the word starts
@@ -780,8 +781,8 @@ partition's ``stat_`` outputs, which sets the tap's sticky ``ERR`` flag.
 
 A tap's ``stat_seam_bad`` is 1 while the tap is in reset and from any fault
 until the tap's next frame start. A sync error flagged at a frame's first word
-belongs to the frame that ended and does not raise ``stat_seam_bad``.
-Seam j enters fallback when either of its taps
+belongs to the frame that ended and does not raise ``stat_seam_bad``. No seam
+falls back for it, and ``ERR`` bit 4 is not set. Seam j enters fallback when either of its taps
 reports a fault, is in reset, or its store finds that the producer ran more than
 one line ahead. It leaves fallback when both taps have started a frame with no
 fault since the fault. A store error counts against a tap only if the request

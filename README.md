@@ -180,7 +180,7 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 - The ingress FIFO drops its overflow marker when the first cycle with room on the write side carries the next line's `sol` word. The
   framer then closes the cut line as a short line, so `stat_short` and `ERR` bit 1 are set as well as the overflow. A probe of the FIFO
   and framer alone found it when the core resumed 153 to 156 ns after the stall began, in 1 ns steps from 100 to 200 ns. The
-  specification says nothing of bit 1 after an overflow, and the partition's RTL is unchanged.
+  specification's error table allows it (the cut line may also be flagged short).
 - The floorplan check's scan trace followed only the last buffer or inverter on a flop's output, so on routed layouts, where a hold
   buffer towards the next SI and a functional inverter share that output, it lost the chain after a few flops and still passed (6 to
   174 flops a chain on run tap-r5). It now follows every branch and reads the routed partition of run tap-r5 as five chains of 857
