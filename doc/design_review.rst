@@ -92,9 +92,10 @@ below among them), gate-level simulation, crossings, slack in every mode (setup
        mode gives a 75 ps low phase, and clk_hi and clk_lo have no reset
        synchronizer.
      - serious
-     - ``rst_n`` is synchronized into clk_hi and clk_lo. The first reset cycle
-       clears each mux enable on its own clock's falling edge, and the mux then
-       selects through its normal handshake while ``rst_n`` is low. The
+     - ``rst_n`` is synchronized into clk_hi and clk_lo. The reset holds the
+       clk_lo enable off and the clk_hi side withdraws the grant through the
+       handshake, so clk_core runs on clk_hi during the reset, and the mux
+       selects the mode's clock through its handshake after it. The
        divider is cleared for one cycle and runs, and the clk_cfg reset spans
        several clk_cfg edges. The minimum length of ``rst_n`` covers the
        sequence in low mode.

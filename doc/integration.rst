@@ -132,7 +132,9 @@ Resets
 Both resets are asynchronous at the port and act through synchronizers, so
 every clock, the link clocks included, must run during ``rst_n``, and the link
 clock of tap K during ``rst_tapK_n``. The lengths are derived in the Elkora-DMS
-specification, section Resets. ``clk_cfg_out`` runs during ``rst_n``.
+specification, section Resets. ``clk_cfg_out`` runs during ``rst_n``, at
+500 MHz in both modes because clk_core runs on ``clk_hi`` while the reset is
+held. In low mode it moves to 400 MHz through a rate switch after the reset.
 
 1. Start ``clk_hi``, ``clk_lo`` and every link clock, and set ``rate_sel`` for
    the mode. Hold ``test_mode`` and ``scan_en`` at 0.

@@ -570,9 +570,8 @@ once it sees the grant and the clk_hi enable off. The grant is withdrawn only
 after the clk_lo enable is seen on. The clk_lo side then clears its enable, and
 the clk_hi enable is set again only after it is seen off. A request is always
 completed before the next one is taken, so a ``rate_sel`` pulse of any length
-switches clk_core to clk_lo and back with whole phases, or not at all. Only
-while ``rst_n`` is low does the grant follow ``rate_sel`` without waiting, so
-that an unknown state after power-up clears. The switch completes within about
+switches clk_core to clk_lo and back with whole phases, or not at all. A reset
+keeps the same order (section Resets). The switch completes within about
 8 ns, clk_core stays low for a few nanoseconds of it, and no phase is shorter
 than half a period of clk_hi (500 ps). The core keeps its state, so a rate switch needs no
 reset. It must fall between frames while the links are idle, because the link
@@ -604,10 +603,13 @@ port accepts a transfer while the logic behind it is in reset.
        and ERR bit 5 of tap K is set.
      - 20 ns
 
-``rst_n`` is synchronized into clk_hi and clk_lo. The first cycle of the reset
-clears each mux enable on its own clock's falling edge, and the mux then selects
-the clock that ``rate_sel`` names through its normal handshake while ``rst_n``
-is still low, so clk_core runs during the reset. After the synchronized reset
+``rst_n`` is synchronized into clk_hi and clk_lo. From the first reset cycle
+the clk_lo side holds its enable off, and the clk_hi side requests clk_hi and
+withdraws the grant once it sees the hold, so clk_core runs on clk_hi during the
+reset in both modes, whatever ``rate_sel`` does. This also clears an unknown
+state after power-up. The hold ends once the reset has ended and the clk_lo side
+sees the grant withdrawn, and the mux then selects the clock that ``rate_sel``
+names through its normal handshake. After the synchronized reset
 releases, the divider is cleared for one clk_core cycle, the clk_cfg domain
 leaves reset after eight clk_core cycles and its own synchronizer, and the core
 domain after sixteen. Each partition forms its link reset from ``link_rst_n``,
@@ -633,27 +635,28 @@ behind it acts.
    * - Reset reaches the clk_hi and clk_lo logic (three clk_lo periods)
      - 3.75 ns
      - 3.75 ns
-   * - First reset cycle clears both mux enables (one clk_lo period)
+   * - First reset cycle holds the clk_lo enable off (one clk_lo period)
      - 1.25 ns
      - 5.0 ns
-   * - Cleared clk_hi enable crosses into clk_lo and the clk_lo enable rises,
-       after a rate switch still in progress (three clk_lo periods)
-     - 3.75 ns
-     - 8.75 ns
-   * - clk_core runs, reset passes the core synchronizer and the core reset
-       register, and the read pointers clear (four clk_core periods)
-     - 5.0 ns
-     - 13.75 ns
+   * - The hold crosses into clk_hi, the grant is withdrawn and the clk_hi
+       enable rises, after a rate switch still in progress (three and a half
+       clk_hi periods)
+     - 3.5 ns
+     - 8.5 ns
+   * - clk_core runs on clk_hi, reset passes the core synchronizer and the
+       core reset register, and the read pointers clear (four clk_core periods)
+     - 4.0 ns
+     - 12.5 ns
    * - Cleared read pointer crosses into clk_tap (three clk_tap periods)
      - 12.0 ns
-     - 25.75 ns
+     - 24.5 ns
 
 In parallel, the link side of each tap is reset after three clk_tap periods
 (12 ns), and its cleared write pointer reaches the core side four clk_core
-periods later (17 ns), because the core side registers the converted pointer
-once more. The longest chain takes 25.75 ns in low mode and 21.6 ns in high
+periods later (16 ns), because the core side registers the converted pointer
+once more. The longest chain takes 24.5 ns in low mode and 21.6 ns in high
 mode. The minimum length of ``rst_n`` is 40 ns in both modes, which leaves
-14 ns of margin and does not rely on the synchronizers' release latency. Every
+15.5 ns of margin and does not rely on the synchronizers' release latency. Every
 clock, including each tap's link clock, must run during ``rst_n``.
 
 A tap reset acts on the link side through the clk_tap synchronizer (three
@@ -780,9 +783,12 @@ partition's ``stat_`` outputs, which sets the tap's sticky ``ERR`` flag.
      - Both seams of the tap fall back
 
 A tap's ``stat_seam_bad`` is 1 while the tap is in reset and from any fault
-until the tap's next frame start. A sync error flagged at a frame's first word
-belongs to the frame that ended and does not raise ``stat_seam_bad``. No seam
-falls back for it, and ``ERR`` bit 4 is not set. Seam j enters fallback when either of its taps
+until the tap's next frame start. An overflow also raises it again where the
+read side reaches the dropped words, so it counts against the frame that lost
+them even when the write side saw it before that frame's start. A sync error
+flagged at a frame's first word belongs to the frame that ended and does not
+raise ``stat_seam_bad``. No seam falls back for it, and ``ERR`` bit 4 is not
+set. Seam j enters fallback when either of its taps
 reports a fault, is in reset, or its store finds that the producer ran more than
 one line ahead. It leaves fallback when both taps have started a frame with no
 fault since the fault. A store error counts against a tap only if the request
@@ -790,7 +796,9 @@ that raised it belongs to the tap's current frame, so a neighbour that is still
 reading the last lines of the previous frame neither cancels a start of the new
 one nor keeps the seam in fallback once both taps have started it. While a seam is in fallback both of its taps use their
 own copies of the shared columns, any pending wait for seam columns is
-released, and seam matching skips the frame. After ``rst_n`` every seam starts
+released, and seam matching skips the frame. When the seam leaves fallback, a
+tap's requests that still belong to the frame before stay released, because
+that is the frame whose seam columns the neighbour may have lost. After ``rst_n`` every seam starts
 in fallback until both of its taps have started a frame.
 
 Fallback covers both directions of a seam, so no tap waits on a neighbour that

@@ -174,9 +174,6 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
   error of the old frame cleared the crossbar's record of a tap's start. Commits bdc49d0 and 6a002ad tag each store error with the
   frame of its request, so it no longer counts against a tap that has started a newer frame. No run covers the overflow case itself:
   the stalls were tried again on a copy of the bench with the RTL before those commits and did not reach it.
-- While `rst_n` is low, the glitch-free mux's grant follows `rate_sel` without the handshake, so that an unknown state after power-up
-  clears. A `rate_sel` change within a few nanoseconds while `rst_n` is low can then enable both clocks for a cycle. Outside reset no
-  `rate_sel` waveform can (run `rate_glitch` and `make check-rate-switch`); the reset case is reasoned from the RTL, not simulated.
 - The ingress FIFO drops its overflow marker when the first cycle with room on the write side carries the next line's `sol` word. The
   framer then closes the cut line as a short line, so `stat_short` and `ERR` bit 1 are set as well as the overflow. A probe of the FIFO
   and framer alone found it when the core resumed 153 to 156 ns after the stall began, in 1 ns steps from 100 to 200 ns. The
