@@ -628,6 +628,17 @@ global and detailed routing on.
      - not routed
      - not counted
      - 32,814 synthesized
+   * - top-p18
+     - 6a002ad
+     - dms_top
+     - top-p17 again from its tree with commits 7df7473 and 8a141b0: global route and repair steps with no overflow (678,708 um), detailed route at 16 to 21 violations after 25 iterations when the session ended
+     - -36.6 ps (last global route)
+     - not read
+     - +7.7 ps (last global route)
+     - 0
+     - not finished
+     - not counted
+     - 32,814 synthesized
 
 Records: the partition's size against its FIFO depth (synthesis_counts.rst),
 the placement of the partition (dms_tap_placement.rst) and of the top
