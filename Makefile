@@ -76,10 +76,13 @@ test: model-test
 	$(MAKE) top-early-synth
 
 # both levels to GDS from this checkout, sign-off of each in all three modes, then the project's own checks;
-# every part runs, and the target fails where any part failed
+# every part runs, and the target fails where any part failed. The top's tree and routes read views of the
+# partition's clock tree and run beside the partition's routing; its final and ECO stages read the routed partition
 signoff:
-	$(MAKE) tap-handoff
-	$(MAKE) top-handoff TOP_VIEWS=$(CURDIR)/build/dms_tap
+	$(MAKE) tap-cts
+	$(MAKE) top-place top-tree-views
+	$(MAKE) -j 2 tap-handoff top-route TOP_VIEWS=$(CURDIR)/build/dms_tap TOP_TREE_VIEWS=$(TOP_TREE_ABSTRACT)
+	$(MAKE) top-handoff TOP_VIEWS=$(CURDIR)/build/dms_tap TOP_TREE_VIEWS=$(TOP_TREE_ABSTRACT)
 	failed=0; \
 	signoff run signoff/dms_tap.toml --out build/signoff/dms_tap || failed=1; \
 	signoff run signoff/dms_top.toml --out build/signoff/dms_top || failed=1; \

@@ -22,7 +22,14 @@ TOP_ORFS_COMMON = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_ORFS = $(TOP_ORFS_COMMON) TAP_VIEWS=$(TOP_ABSTRACT)
 TOP_LATE_ORFS = $(TOP_ORFS_COMMON) TAP_VIEWS=$(TOP_VIEWS)
 
-.PHONY: top-views top-synth top-floorplan top-place top-early top-image top-times top-clean
+# the tree, the global routes and the detailed route read TOP_TREE_VIEWS, so that make signoff can start them from
+# views of the partition's clock tree while the partition is still being routed; the final stage, the ECO stage and
+# the swap stages read TOP_VIEWS, and the ECO stage repairs what the routed partition's views change
+TOP_TREE_VIEWS ?= $(TOP_VIEWS)
+TOP_TREE_ORFS = $(TOP_ORFS_COMMON) TAP_VIEWS=$(TOP_TREE_VIEWS)
+TOP_TREE_ABSTRACT = $(TOP_WORK)/views_tree
+
+.PHONY: top-views top-tree-views top-synth top-floorplan top-place top-early top-image top-times top-clean
 .PHONY: top-cts top-grt top-route top-final top-eco top-vt top-flat top-handoff top-picture compare-enable
 
 top-views: $(TOP_ABSTRACT)/dms_tap.lef
@@ -38,6 +45,17 @@ $(TOP_ABSTRACT)/dms_tap.lef: $(TOP_TAP_DB) flow/dms_top/abstract.tcl constraints
 			openroad -no_init -no_splash -exit flow/dms_top/abstract.tcl > $(TOP_ABSTRACT)/$$corner.log 2>&1 || exit 1; \
 	done
 
+# views of the partition's clock tree, timed through the tree on placement parasitics
+top-tree-views: $(TOP_TREE_ABSTRACT)/dms_tap.lef
+
+$(TOP_TREE_ABSTRACT)/dms_tap.lef: $(TAP_RESULTS)/4_cts.odb flow/dms_top/abstract.tcl constraints/dms_tap.sdc
+	mkdir -p $(TOP_TREE_ABSTRACT)
+	for corner in slow fast typical; do \
+		VIEW_CORNER=$$corner VIEW_DIR=$(TOP_TREE_ABSTRACT) TAP_DB=$(TAP_RESULTS)/4_cts.odb TAP_TREE=1 \
+			TAP_SDC=$(CURDIR)/constraints/dms_tap.sdc \
+			openroad -no_init -no_splash -exit flow/dms_top/abstract.tcl > $(TOP_TREE_ABSTRACT)/$$corner.log 2>&1 || exit 1; \
+	done
+
 top-synth: top-views
 	$(TOP_ORFS) synth
 
@@ -51,22 +69,23 @@ top-place: top-views
 TOP_STAMPS = $(TOP_WORK)/stamps
 TOP_SCRIPTS = flow/dms_top/setup.tcl flow/dms_top/tree.tcl $(addprefix flow/lib/,floorplan.tcl scan.tcl checks.tcl report.tcl)
 TOP_LIBS = $(TOP_VIEWS)/dms_tap_slow.lib $(TOP_VIEWS)/dms_tap_fast.lib
+TOP_TREE_LIBS = $(TOP_TREE_VIEWS)/dms_tap_slow.lib $(TOP_TREE_VIEWS)/dms_tap_fast.lib
 
 $(TOP_STAMPS)/cts: top-place FORCE
-	$(call content_stamp,$(TOP_PLACED) $(TOP_RESULTS)/3_place.sdc flow/dms_top/clock.tcl flow/dms_top/clocked.tcl $(TOP_SCRIPTS) flow/dms_top/config.mk constraints/dms_top.sdc $(TOP_LIBS))
+	$(call content_stamp,$(TOP_PLACED) $(TOP_RESULTS)/3_place.sdc flow/dms_top/clock.tcl flow/dms_top/clocked.tcl $(TOP_SCRIPTS) flow/dms_top/config.mk constraints/dms_top.sdc $(TOP_TREE_LIBS))
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
-	$(TOP_LATE_ORFS) do-cts
+	$(TOP_TREE_ORFS) do-cts
 
 top-cts: $(TOP_RESULTS)/4_cts.odb
 
 # the flow's global route is a stage of its own, so that a change to the repair steps after it starts from its result
 $(TOP_STAMPS)/grt_flow: $(TOP_RESULTS)/4_cts.odb FORCE
-	$(call content_stamp,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc flow/dms_top/balance.tcl flow/dms_top/routed.tcl flow/dms_top/layers.tcl $(TOP_SCRIPTS) flow/dms_top/config.mk constraints/dms_top.sdc $(TOP_LIBS))
+	$(call content_stamp,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc flow/dms_top/balance.tcl flow/dms_top/routed.tcl flow/dms_top/layers.tcl $(TOP_SCRIPTS) flow/dms_top/config.mk constraints/dms_top.sdc $(TOP_TREE_LIBS))
 
 $(TOP_STAMPS)/grt: $(TOP_RESULTS)/5_1_grt_flow.odb FORCE
 	@mkdir -p $(TOP_STAMPS); echo '$(TOP_GRT_STEPS) margin $(TOP_GRT_HOLD_MARGIN)' > $(TOP_STAMPS)/grt_settings
-	$(call content_stamp,$(TOP_STAMPS)/grt_settings $(TOP_RESULTS)/5_1_grt_flow.odb flow/dms_top/grt_repair.tcl flow/dms_top/layers.tcl flow/lib/eco.tcl $(TOP_SCRIPTS) flow/dms_top/config.mk constraints/dms_top.sdc constraints/dms_top_functional.sdc $(TOP_LIBS))
+	$(call content_stamp,$(TOP_STAMPS)/grt_settings $(TOP_RESULTS)/5_1_grt_flow.odb flow/dms_top/grt_repair.tcl flow/dms_top/layers.tcl flow/lib/eco.tcl $(TOP_SCRIPTS) flow/dms_top/config.mk constraints/dms_top.sdc constraints/dms_top_functional.sdc $(TOP_TREE_LIBS))
 
 # the constraints that global routing writes define clk_cfg ahead of its master clk_core, which the tree creates,
 # and read back they stop at STA-0378; the later stages read the project's own with the tree built instead
@@ -86,7 +105,7 @@ TOP_GRT_HOLD_MARGIN ?= 0
 TOP_GRT_LOGS = $(TOP_WORK)/logs/asap7/dms_top/base/grt_repair
 
 $(TOP_RESULTS)/5_1_grt_flow.odb: $(TOP_STAMPS)/grt_flow
-	$(TOP_LATE_ORFS) do-5_1_grt
+	$(TOP_TREE_ORFS) do-5_1_grt
 	mv $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_flow.odb
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt
@@ -97,7 +116,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt
 		round=$$((round + 1)); \
 		out=$(TOP_RESULTS)/5_1_grt_$${round}_$$step.odb; \
 		GRT_STEP=$$step GRT_IN=$$in GRT_OUT=$$out GRT_SDC=$(CURDIR)/constraints/dms_top.sdc \
-			GRT_HOLD_MARGIN=$(TOP_GRT_HOLD_MARGIN) TAP_VIEWS=$(TOP_VIEWS) NUM_CORES=4 FLOW_LIB_DIR=$(CURDIR)/flow/lib \
+			GRT_HOLD_MARGIN=$(TOP_GRT_HOLD_MARGIN) TAP_VIEWS=$(TOP_TREE_VIEWS) NUM_CORES=4 FLOW_LIB_DIR=$(CURDIR)/flow/lib \
 			openroad -no_init -no_splash -exit flow/dms_top/grt_repair.tcl > $(TOP_GRT_LOGS)/$${round}_$$step.log 2>&1 || exit 1; \
 		grep -E '^(worst slack|tns|.* cells added)' $(TOP_GRT_LOGS)/$${round}_$$step.log | sed "s/^/$$step: /"; \
 		in=$$out; \
@@ -108,7 +127,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 
 $(TOP_STAMPS)/route: $(TOP_RESULTS)/5_1_grt.odb FORCE
-	$(call content_stamp,$(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc flow/dms_top/config.mk $(TOP_LIBS))
+	$(call content_stamp,$(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc flow/dms_top/config.mk $(TOP_TREE_LIBS))
 
 # the router runs on the default allocator: with jemalloc preloaded and the libraries loaded, it crashed reading the
 # access points that pin access stored (signal 11 in setAccessPoints, run top-p7), and clearing those points instead
@@ -117,8 +136,8 @@ $(TOP_STAMPS)/route: $(TOP_RESULTS)/5_1_grt.odb FORCE
 TOP_ROUTE_THREADS = 8
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route
-	$(TOP_LATE_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route
-	$(TOP_LATE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_TREE_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route
+	$(TOP_TREE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-route: $(TOP_RESULTS)/5_route.odb
 
