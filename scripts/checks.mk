@@ -260,7 +260,7 @@ check-full-frame: $(FULL_FRAME_MUTANT)
 # surviving mutants of the sign-off draw that a proof shows to change no output: name and the source that
 # tests/mutants/NAME.sed mutates
 MUTANT_PROOFS = window_select:rtl/dms_tap_window.v overflow_sync:rtl/dms_sync.v seam_sums_reset:rtl/dms_seam_sums.v \
-	framer_padding:rtl/dms_tap_framer.v
+	framer_padding:rtl/dms_tap_framer.v xbar_rejoin_reset:rtl/dms_seam_xbar.v
 
 # $(1) empty for the mutants, _planted for the changes that must fail
 define mutant_proofs

@@ -39,10 +39,11 @@ if {$reached ne [list gate/stat_overflow gate/stat_seam_bad]} {
     fail "the synchronizer reaches the outputs {$reached}, not stat_overflow and stat_seam_bad alone"
 }
 
-# the toggle and the framer's events become inputs of both sides, so any sequence of them is covered
+# the toggle, the framer's events and the marker reads become inputs of both sides, so any sequence of them is covered
 design -copy-from gold_design -as gold gold
 foreach side {gold gate} {
-    expose -input $side/w:u_fifo.overflow_toggle $side/w:u_fifo.error_event $side/w:u_fifo.frame_start_event
+    expose -input $side/w:u_fifo.overflow_toggle $side/w:u_fifo.error_event $side/w:u_fifo.frame_start_event \
+        $side/w:u_fifo.marker_taken
     delete -port $side/o:* $side/o:stat_overflow $side/o:stat_seam_bad %u %d
 }
 opt_clean
