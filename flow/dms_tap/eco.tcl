@@ -45,7 +45,34 @@ switch $step {
         unroute_touched_nets [read_footprints $::env(ECO_FOOTPRINTS)]
     }
     route {
-        detailed_route -output_drc $::env(ECO_DRC) -verbose 1
+        # a cell that the rounds placed beside a kept wire can leave a pin without an access point (DRT-1231 on a
+        # scan flop's SE pin in run tap-r9); the router writes nothing back when it stops, so every signal net of
+        # that cell loses its wires, takes a guide over its pins, and the router starts again, up to five times
+        set block [ord::get_db_block]
+        for {set attempt 1} {1} {incr attempt} {
+            utl::teeStringBegin
+            set failed [catch {detailed_route -output_drc $::env(ECO_DRC) -verbose 1} message]
+            set log [utl::teeStringEnd]
+            if {!$failed} {
+                break
+            }
+            set cells [lsort -unique [lmap {match instance} [regexp -all -inline {Pin (\S+)/\S+ does not have access point} $log] \
+                {set instance}]]
+            if {$attempt == 5 || [llength $cells] == 0} {
+                error $message
+            }
+            foreach name $cells {
+                foreach iterm [[$block findInst $name] getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                    if {[$net getWire] ne "NULL"} {
+                        odb::dbWire_destroy [$net getWire]
+                    }
+                    guide_over_pins $net
+                    puts "route: DRT-1231 at $name, [$net getName] routed again"
+                }
+            }
+        }
     }
     reroute {
         # the router reported no violation but left pins A and B of this cell unreached (sign-off's routing

@@ -67,13 +67,15 @@ $(TAP_RESULTS)/6_final.gds: $(TAP_STAMPS)/final
 tap-final: $(TAP_RESULTS)/6_final.gds
 
 # repairs on the routed database, one mode a round against the extracted parasitics, then the router on the nets
-# that the rounds touched, and the flow's own fill, finishing and GDS in the variant eco
+# that the rounds touched, and the flow's own fill, finishing and GDS in the variant eco. The step reroute names a
+# cell of run tap-r4's layout and ran, followed by a second route, up to commit af3bde2
 TAP_ECO = $(TAP_WORK)/results/asap7/dms_tap/eco
 TAP_ECO_LOGS = $(TAP_WORK)/logs/asap7/dms_tap/eco
-TAP_ECO_STEPS = flow legalize shift legalize high legalize route reroute route
+TAP_ECO_STEPS = flow legalize shift legalize high legalize route
 
 $(TAP_STAMPS)/eco: $(TAP_RESULTS)/6_final.gds FORCE
-	$(call content_stamp,$(TAP_RESULTS)/5_2_route.odb $(TAP_RESULTS)/6_final.spef flow/dms_tap/eco.tcl flow/lib/eco.tcl constraints/dms_tap.sdc)
+	@mkdir -p $(TAP_STAMPS); echo '$(TAP_ECO_STEPS)' > $(TAP_STAMPS)/eco_settings
+	$(call content_stamp,$(TAP_STAMPS)/eco_settings $(TAP_RESULTS)/5_2_route.odb $(TAP_RESULTS)/6_final.spef flow/dms_tap/eco.tcl flow/lib/eco.tcl constraints/dms_tap.sdc)
 
 $(TAP_ECO)/6_final.gds: $(TAP_STAMPS)/eco
 	$(call eco_rounds,dms_tap,$(TAP_RESULTS),$(TAP_ECO),$(TAP_ECO_LOGS),$(TAP_ECO_STEPS),$(TAP_ROUTE_THREADS),)
