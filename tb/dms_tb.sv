@@ -2178,12 +2178,22 @@ module dms_tb;
     run_test(test);
     report_run(test);
 
-    // sign-off takes twelve runs at most, so a run can carry a second one
-    if ($value$plusargs("then=%s", next)) begin
+    // sign-off takes twelve runs at most, so a run can carry more, named in a comma-separated list
+    if (!$value$plusargs("then=%s", next))
+      next = "";
+    while (next.len() > 0) begin
+      int comma;
+      string name;
+      comma = next.len();
+      for (int i = next.len() - 1; i >= 0; i--)
+        if (next[i] == ",")
+          comma = i;
+      name = next.substr(0, comma - 1);
+      next = comma < next.len() - 1 ? next.substr(comma + 1, next.len() - 1) : "";
       clear_records();
       part_start_ns = $realtime;
-      run_test(next);
-      report_run(next);
+      run_test(name);
+      report_run(name);
     end
     if (error_count == 0)
       $display("BENCH PASS");
