@@ -2009,7 +2009,8 @@ module dms_tb;
 
   bit pulse_watch = 1'b0;
   bit pulse_record = 1'b0;
-  real pulse_width_ns = 0.0;
+  string glitch_case = "";
+  int short_phases = 0;
   real pulse_edge_ns = -1.0;
   real pulse_high_ns = 1.0e9;
   real pulse_low_ns = 1.0e9;
@@ -2029,9 +2030,11 @@ module dms_tb;
           pulse_low_ns = length;
         if (!clk_cfg_out && length < pulse_high_ns)
           pulse_high_ns = length;
-        if (length < 2.0 * MUX_PHASE_MIN_NS - 0.001)
-          fail($sformatf("rate_sel pulse of %0.2f ns: clk_cfg_out %s phase of %0.3f ns, shorter than two clk_core phases of %0.3f ns",
-                         pulse_width_ns, phase_name(clk_cfg_out), length, MUX_PHASE_MIN_NS));
+        if (length < 2.0 * MUX_PHASE_MIN_NS - 0.001) begin
+          short_phases++;
+          fail($sformatf("%s: clk_cfg_out %s phase of %0.3f ns, shorter than two clk_core phases of %0.3f ns",
+                         glitch_case, phase_name(clk_cfg_out), length, MUX_PHASE_MIN_NS));
+        end
       end
       pulse_edge_ns = $realtime;
       if (pulse_record)
@@ -2040,29 +2043,32 @@ module dms_tb;
       pulse_edge_ns = -1.0;
     end
 
-  task automatic rate_pulse(bit low, real width);
+  // the core runs on the clock that rate_sel names
+  task automatic expect_core_clock(bit low, real settle_ns);
     real period;
     period = low ? 1.25 : 1.0;
-    pulse_width_ns = width;
-    rate_sel = !low;
-    #(width);
-    rate_sel = low;
-    #(PULSE_SETTLE_NS);
-
-    // the core runs on the clock that rate_sel names
+    #(settle_ns);
     pulse_edges.delete();
     pulse_record = 1'b1;
     #(PULSE_WINDOW_NS);
     pulse_record = 1'b0;
     if (pulse_edges.size() < int'(PULSE_WINDOW_NS / period) - 1)
-      fail($sformatf("rate_sel pulse of %0.2f ns: %0d clk_cfg_out edges in %0.1f ns after it settled", width,
-                     pulse_edges.size(), PULSE_WINDOW_NS));
+      fail($sformatf("%s: %0d clk_cfg_out edges in %0.1f ns after it settled", glitch_case, pulse_edges.size(),
+                     PULSE_WINDOW_NS));
     for (int i = 1; i < pulse_edges.size(); i++)
       if (pulse_edges[i] - pulse_edges[i - 1] < period - 0.002 || pulse_edges[i] - pulse_edges[i - 1] > period + 0.002) begin
-        fail($sformatf("rate_sel pulse of %0.2f ns: clk_cfg_out phase of %0.3f ns after it settled, clk_%s gives %0.3f ns",
-                       width, pulse_edges[i] - pulse_edges[i - 1], low ? "lo" : "hi", period));
+        fail($sformatf("%s: clk_cfg_out phase of %0.3f ns after it settled, clk_%s gives %0.3f ns", glitch_case,
+                       pulse_edges[i] - pulse_edges[i - 1], low ? "lo" : "hi", period));
         break;
       end
+  endtask
+
+  task automatic rate_pulse(bit low, real width);
+    glitch_case = $sformatf("rate_sel pulse of %0.2f ns", width);
+    rate_sel = !low;
+    #(width);
+    rate_sel = low;
+    expect_core_clock(low, PULSE_SETTLE_NS);
   endtask
 
   task automatic run_rate_glitch();
@@ -2091,6 +2097,111 @@ module dms_tb;
       expect_frames(k, 1);
     end
   endtask
+
+  // rst_n falling near a rate_sel change, then rate_sel pulses while rst_n is held low
+  localparam real RESET_OFFSET_NS = 6.0;
+  localparam real RESET_OFFSET_STEP_NS = 0.25;
+  localparam int RESET_STEPS = 49;
+  localparam real RESET_SETTLE_NS = 30.0;
+  localparam real RESET_PULSE_GAP_NS = 30.0;
+
+  // clk_hi and clk_lo repeat their relative phase every 5 ns
+  localparam real CLOCK_PATTERN_NS = 5.0;
+  localparam real RESET_ALIGN_NS = 0.9;
+
+  // a negative offset lets rst_n fall first
+  task automatic reset_near_switch(bit from_low, real offset);
+    real phase;
+    glitch_case = $sformatf("rst_n falling %0.2f ns %s rate_sel %0d to %0d", offset < 0.0 ? -offset : offset,
+                            offset < 0.0 ? "before" : "after", from_low, !from_low);
+
+    // every step starts at the same phase of both clocks, so that only the offset moves
+    phase = $realtime - CLOCK_PATTERN_NS * $floor($realtime / CLOCK_PATTERN_NS);
+    #(CLOCK_PATTERN_NS - phase + RESET_ALIGN_NS);
+    if (offset < 0.0) begin
+      rst_n = 1'b0;
+      #(-offset);
+      rate_sel = !from_low;
+      #(RST_N_MIN_NS + offset);
+    end else begin
+      rate_sel = !from_low;
+      #(offset);
+      rst_n = 1'b0;
+      #(RST_N_MIN_NS);
+    end
+    rst_n = 1'b1;
+    expect_read(REG_ID, ID_VALUE);
+    expect_core_clock(!from_low, RESET_SETTLE_NS);
+
+    glitch_case = $sformatf("return to clk_%s after the step at %0.2f ns", from_low ? "lo" : "hi", offset);
+    rate_sel = from_low;
+    expect_core_clock(from_low, RESET_SETTLE_NS);
+  endtask
+
+  task automatic pulses_in_reset(bit low, output int failing);
+    int earlier;
+    failing = 0;
+    set_mode(low);
+    glitch_case = $sformatf("switch to clk_%s ahead of the pulses in reset", low ? "lo" : "hi");
+    expect_core_clock(low, RESET_SETTLE_NS);
+    rst_n = 1'b0;
+    #(RST_N_MIN_NS);
+    for (int step = 0; step < PULSE_STEPS; step++) begin
+      real width;
+      width = PULSE_FIRST_NS + step * PULSE_STEP_NS;
+      glitch_case = $sformatf("rate_sel pulse of %0.2f ns from %0d while rst_n is low", width, low);
+      earlier = short_phases;
+      rate_sel = !low;
+      #(width);
+      rate_sel = low;
+      #(RESET_PULSE_GAP_NS);
+      if (short_phases > earlier)
+        failing++;
+    end
+    rst_n = 1'b1;
+    glitch_case = $sformatf("release of rst_n after the pulses from %0d", low);
+    expect_read(REG_ID, ID_VALUE);
+    expect_core_clock(low, RESET_SETTLE_NS);
+  endtask
+
+  // during rst_n the core may run on either clock, so only phase lengths are judged until rst_n has risen
+  task automatic run_reset_glitch();
+    int failing [4];
+    power_up(1'b1);
+    pulse_high_ns = 1.0e9;
+    pulse_low_ns = 1.0e9;
+    pulse_watch = 1'b1;
+    for (int from_low = 1; from_low >= 0; from_low--) begin
+      set_mode(from_low);
+      glitch_case = $sformatf("switch to clk_%s ahead of the offset sweep", from_low ? "lo" : "hi");
+      expect_core_clock(from_low, RESET_SETTLE_NS);
+      failing[1 - from_low] = 0;
+      for (int step = 0; step < RESET_STEPS; step++) begin
+        int earlier;
+        earlier = short_phases;
+        reset_near_switch(from_low, -RESET_OFFSET_NS + step * RESET_OFFSET_STEP_NS);
+        if (short_phases > earlier)
+          failing[1 - from_low]++;
+      end
+    end
+    pulses_in_reset(1'b0, failing[2]);
+    pulses_in_reset(1'b1, failing[3]);
+    pulse_watch = 1'b0;
+    $display("rst_n at %0.2f to %0.2f ns from a rate switch: %0d of %0d offsets from low mode and %0d from high mode gave a short clk_cfg_out phase",
+             -RESET_OFFSET_NS, -RESET_OFFSET_NS + (RESET_STEPS - 1) * RESET_OFFSET_STEP_NS, failing[0], RESET_STEPS, failing[1]);
+    $display("rate_sel pulses of %0.2f to %0.2f ns in reset: %0d of %0d from high mode and %0d from low mode gave a short phase",
+             PULSE_FIRST_NS, PULSE_FIRST_NS + (PULSE_STEPS - 1) * PULSE_STEP_NS, failing[2], PULSE_STEPS, failing[3]);
+    $display("shortest clk_cfg_out high phase %0.3f ns, low phase %0.3f ns", pulse_high_ns, pulse_low_ns);
+
+    // a frame in low mode under the reset values
+    frame(IMAGE_SCENE, 6, SET_DEFAULTS);
+    wait_outputs(4 * line_ns);
+    for (int k = 0; k < TAPS; k++) begin
+      expect_errors(k, 0, ERR_ALL);
+      expect_frames(k, 1);
+    end
+  endtask
+
 
   // watchdog
   real watchdog_ns = 150000.0;
@@ -2126,6 +2237,7 @@ module dms_tb;
       "seam_frame_start": run_seam_frame_start();
       "seam_rejoin": run_seam_rejoin();
       "rate_glitch": run_rate_glitch();
+      "reset_glitch": run_reset_glitch();
       default: fail($sformatf("no run named %s", name));
     endcase
   endtask
