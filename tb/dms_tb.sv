@@ -2202,6 +2202,50 @@ module dms_tb;
     end
   endtask
 
+  // frames back to back, tap 1 reset in frame A and tap 3 in frame C
+  localparam int WAIT_LINES = 8;
+  localparam int WAIT_RESET_LINE = 5;
+  localparam int WAIT_FRAMES = 4;
+
+  task automatic run_seam_wait();
+    power_up(1'b0);
+    for (int k = 0; k < TAPS; k++)
+      write_config(CONFIG_BASE, k);
+    axi_write(REG_FRAME_LINES, WAIT_LINES);
+
+    // seam matching stays off, because the base gains differ at every seam and a step would move the frames off
+    // the base set
+    axi_write(REG_CTRL, CTRL_UPDATE);
+    clear_errors();
+
+    for (int k = 0; k < TAPS; k++) begin
+      set_frame(k, IMAGE_SCENE, WAIT_FRAMES * WAIT_LINES, SET_BASE, CHECK);
+      split_lines[k] = WAIT_LINES;
+      line_gap[k] = 0;
+      frame_gap[k] = 0;
+      split_frame(k, 0, IMAGE_SCENE, 0, SET_BASE, k == 1 ? SKIP : k == 0 || k == 2 ? SHAPE : CHECK);
+      split_frame(k, 1, IMAGE_SCENE, 0, SET_BASE, CHECK);
+      split_frame(k, 2, IMAGE_SCENE, 0, SET_BASE, k == 3 ? SKIP : k == 2 ? SHAPE : CHECK);
+      split_frame(k, 3, IMAGE_SCENE, 0, SET_BASE, CHECK);
+    end
+    fork
+      send_frames();
+      begin
+        wait_line(1, WAIT_RESET_LINE, 40);
+        pulse_tap_reset(1);
+        wait_line(3, 2 * WAIT_LINES + WAIT_RESET_LINE, 40);
+        pulse_tap_reset(3);
+      end
+    join
+    wait_outputs(4 * line_ns);
+    expect_errors(0, ERR_SEAM, ERR_ALL);
+    expect_errors(1, ERR_RESET | ERR_SEAM, ERR_ALL);
+    expect_errors(2, ERR_SEAM, ERR_ALL);
+    expect_errors(3, ERR_RESET | ERR_SEAM, ERR_ALL);
+    for (int k = 0; k < TAPS; k++)
+      expect_frames(k, 2);
+  endtask
+
 
   // watchdog
   real watchdog_ns = 150000.0;
@@ -2238,6 +2282,7 @@ module dms_tb;
       "seam_rejoin": run_seam_rejoin();
       "rate_glitch": run_rate_glitch();
       "reset_glitch": run_reset_glitch();
+      "seam_wait": run_seam_wait();
       default: fail($sformatf("no run named %s", name));
     endcase
   endtask
