@@ -26,7 +26,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=low", "+test=rate_switch +then=rate_glitch,reset_glitch",
-                  "+test=backpressure", "+test=stalls +then=seam_wait", "+test=resets",
+                  "+test=backpressure +then=overflow_frame", "+test=stalls +then=seam_wait", "+test=resets",
                   "+test=reset_all +seed=1", "+test=reset_all +seed=2", "+test=errors +then=seam_rejoin",
                   "+test=silent", "+test=registers", "+test=seam +then=seam_frame_start"]
   },

@@ -56,7 +56,7 @@ module dms_tb;
   localparam int EDGE_LINES = 6;
   localparam int REJOIN_LINES = 9;
   localparam int REJOIN_FRAMES = 5;
-  localparam int MAX_SPLIT = 4;
+  localparam int MAX_SPLIT = 6;
 
   // register map
   localparam logic [11:0] REG_ID = 12'h000;
@@ -357,6 +357,8 @@ module dms_tb;
   int split_image_line [TAPS][MAX_SPLIT] = '{default: '{default: 0}};
   int split_set [TAPS][MAX_SPLIT] = '{default: '{default: 0}};
   int split_mode [TAPS][MAX_SPLIT] = '{default: '{default: 0}};
+  // words lost from the end of a frame's last line, its eof with them
+  int split_cut [TAPS][MAX_SPLIT] = '{default: '{default: 0}};
   int frame_gap [TAPS] = '{default: 0};
   int sent_line [TAPS] = '{default: 0};
   int sent_word [TAPS] = '{default: 0};
@@ -461,7 +463,11 @@ module dms_tb;
             end
             if (!rst_n || !rst_tap_n[k] || release_edges[k] < LINK_RELEASE_EDGES - 1)
               idle();
-            else if (split_lines[k] > 0)
+            else if (split_lines[k] > 0 && frame_end && w >= words - split_cut[k][part]) begin
+              // a lost word keeps its slot in the link pattern, so the tap stays in step with its neighbours
+              idle();
+              link_history[k][0] = 1'b1;
+            end else if (split_lines[k] > 0)
               drive(1'b1, link_word(split_image[k][part], k, split_image_line[k][part] + frame_line, w % WORDS),
                     frame_line == 0 && w == 0, first_line_word,
                     w == words - 1 && (frame_end || (fault_kind[k] == FAULT_EARLY_EOF && line == fault_line[k])));
@@ -964,6 +970,7 @@ module dms_tb;
     split_image_line[tap][part] = image_line;
     split_set[tap][part] = set;
     split_mode[tap][part] = mode;
+    split_cut[tap][part] = 0;
   endtask
 
   task automatic plan_frames(int image, int lines, int set);
@@ -2246,6 +2253,71 @@ module dms_tb;
       expect_frames(k, 2);
   endtask
 
+  // tap 0 loses the end of a frame's last line with its eof, so the short line is found at the next sof and
+  // the padding overflows the FIFO in that frame's line 0
+  localparam int CUT_LINE_GAP = 24;
+  localparam int CUT_FRAME_GAP = 100;
+  localparam int CUT_POINTS = 3;
+  localparam int CUT_FRAMES = CUT_POINTS + 2;
+  int cut_words [CUT_POINTS] = '{29, 12, 40};
+
+  // corrections of every tap, and tap 0's flags, in line 2 of the frame after
+  task automatic check_cut(int frame_index);
+    logic [31:0] data;
+    string after;
+    after = $sformatf("after frame %0d", frame_index);
+    if (frame_index > 0)
+      after = {after, $sformatf(", line 0 after a cut of %0d words", cut_words[frame_index - 1])};
+    if (frame_index < CUT_POINTS)
+      after = {after, $sformatf(", last line cut by %0d words", cut_words[frame_index])};
+    for (int k = 0; k < TAPS; k++)
+      for (int i = 0; i < 2; i++) begin
+        axi_read(tap_register(k, i == 0 ? TAP_ADJ_GAIN : TAP_ADJ_OFFSET), data);
+        if (data !== 0)
+          fail($sformatf("%s: tap %0d %s reads %h", after, k, i == 0 ? "ADJ_GAIN" : "ADJ_OFFSET", data));
+      end
+    axi_read(tap_register(0, TAP_ERR), data);
+    $display("%s: tap 0 ERR %h", after, data);
+    if (frame_index < CUT_POINTS && !(data & ERR_SHORT))
+      fail($sformatf("%s: tap 0 flagged no short line, ERR %h", after, data));
+    if (frame_index == 0 && !(data & ERR_OVERFLOW))
+      fail($sformatf("%s: tap 0 did not overflow, so the case is not reached, ERR %h", after, data));
+    axi_write(tap_register(0, TAP_ERR), ERR_ALL);
+  endtask
+
+  // the clean frame of the edge image agrees at every seam, so it serves for every frame of the run
+  task automatic run_overflow_frame();
+    power_up(1'b0);
+    sensor_setup(EDGE_LINES, EDGE_BRIGHT_LEVEL);
+    clear_errors();
+    for (int k = 0; k < TAPS; k++) begin
+      set_frame(k, IMAGE_EDGE, CUT_FRAMES * EDGE_LINES, SET_EDGE_CLEAN, CHECK);
+      split_lines[k] = EDGE_LINES;
+      line_gap[k] = CUT_LINE_GAP;
+      frame_gap[k] = CUT_FRAME_GAP;
+      for (int f = 0; f < CUT_FRAMES; f++)
+        split_frame(k, f, IMAGE_EDGE, EDGE_LINES, SET_EDGE_CLEAN, k < 2 && f < CUT_FRAMES - 1 ? SHAPE : CHECK);
+    end
+    for (int f = 0; f < CUT_POINTS; f++)
+      split_cut[0][f] = cut_words[f];
+    fork
+      send_frames();
+      for (int f = 1; f < CUT_FRAMES; f++) begin
+        wait_line(TAPS - 1, f * EDGE_LINES + 2);
+        check_cut(f - 1);
+      end
+    join
+    wait_outputs(4 * line_ns);
+    expect_no_adjustment();
+    expect_errors(0, 0, ERR_ALL);
+    expect_errors(1, 0, ERR_ALL & ~ERR_SEAM);
+    expect_errors(2, 0, ERR_ALL);
+    expect_errors(3, 0, ERR_ALL);
+    expect_frames(0, 1);
+    expect_frames(1, 1);
+    expect_frames(2, CUT_FRAMES);
+    expect_frames(3, CUT_FRAMES);
+  endtask
 
   // watchdog
   real watchdog_ns = 150000.0;
@@ -2283,6 +2355,7 @@ module dms_tb;
       "rate_glitch": run_rate_glitch();
       "reset_glitch": run_reset_glitch();
       "seam_wait": run_seam_wait();
+      "overflow_frame": run_overflow_frame();
       default: fail($sformatf("no run named %s", name));
     endcase
   endtask
