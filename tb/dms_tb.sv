@@ -56,7 +56,7 @@ module dms_tb;
   localparam int EDGE_LINES = 6;
   localparam int REJOIN_LINES = 9;
   localparam int REJOIN_FRAMES = 5;
-  localparam int MAX_SPLIT = 4;
+  localparam int MAX_SPLIT = 6;
 
   // register map
   localparam logic [11:0] REG_ID = 12'h000;
@@ -357,6 +357,8 @@ module dms_tb;
   int split_image_line [TAPS][MAX_SPLIT] = '{default: '{default: 0}};
   int split_set [TAPS][MAX_SPLIT] = '{default: '{default: 0}};
   int split_mode [TAPS][MAX_SPLIT] = '{default: '{default: 0}};
+  // words lost from the end of a frame's last line, its eof with them
+  int split_cut [TAPS][MAX_SPLIT] = '{default: '{default: 0}};
   int frame_gap [TAPS] = '{default: 0};
   int sent_line [TAPS] = '{default: 0};
   int sent_word [TAPS] = '{default: 0};
@@ -461,7 +463,11 @@ module dms_tb;
             end
             if (!rst_n || !rst_tap_n[k] || release_edges[k] < LINK_RELEASE_EDGES - 1)
               idle();
-            else if (split_lines[k] > 0)
+            else if (split_lines[k] > 0 && frame_end && w >= words - split_cut[k][part]) begin
+              // a lost word keeps its slot in the link pattern, so the tap stays in step with its neighbours
+              idle();
+              link_history[k][0] = 1'b1;
+            end else if (split_lines[k] > 0)
               drive(1'b1, link_word(split_image[k][part], k, split_image_line[k][part] + frame_line, w % WORDS),
                     frame_line == 0 && w == 0, first_line_word,
                     w == words - 1 && (frame_end || (fault_kind[k] == FAULT_EARLY_EOF && line == fault_line[k])));
@@ -964,6 +970,7 @@ module dms_tb;
     split_image_line[tap][part] = image_line;
     split_set[tap][part] = set;
     split_mode[tap][part] = mode;
+    split_cut[tap][part] = 0;
   endtask
 
   task automatic plan_frames(int image, int lines, int set);
@@ -2009,7 +2016,8 @@ module dms_tb;
 
   bit pulse_watch = 1'b0;
   bit pulse_record = 1'b0;
-  real pulse_width_ns = 0.0;
+  string glitch_case = "";
+  int short_phases = 0;
   real pulse_edge_ns = -1.0;
   real pulse_high_ns = 1.0e9;
   real pulse_low_ns = 1.0e9;
@@ -2029,9 +2037,11 @@ module dms_tb;
           pulse_low_ns = length;
         if (!clk_cfg_out && length < pulse_high_ns)
           pulse_high_ns = length;
-        if (length < 2.0 * MUX_PHASE_MIN_NS - 0.001)
-          fail($sformatf("rate_sel pulse of %0.2f ns: clk_cfg_out %s phase of %0.3f ns, shorter than two clk_core phases of %0.3f ns",
-                         pulse_width_ns, phase_name(clk_cfg_out), length, MUX_PHASE_MIN_NS));
+        if (length < 2.0 * MUX_PHASE_MIN_NS - 0.001) begin
+          short_phases++;
+          fail($sformatf("%s: clk_cfg_out %s phase of %0.3f ns, shorter than two clk_core phases of %0.3f ns",
+                         glitch_case, phase_name(clk_cfg_out), length, MUX_PHASE_MIN_NS));
+        end
       end
       pulse_edge_ns = $realtime;
       if (pulse_record)
@@ -2040,29 +2050,32 @@ module dms_tb;
       pulse_edge_ns = -1.0;
     end
 
-  task automatic rate_pulse(bit low, real width);
+  // the core runs on the clock that rate_sel names
+  task automatic expect_core_clock(bit low, real settle_ns);
     real period;
     period = low ? 1.25 : 1.0;
-    pulse_width_ns = width;
-    rate_sel = !low;
-    #(width);
-    rate_sel = low;
-    #(PULSE_SETTLE_NS);
-
-    // the core runs on the clock that rate_sel names
+    #(settle_ns);
     pulse_edges.delete();
     pulse_record = 1'b1;
     #(PULSE_WINDOW_NS);
     pulse_record = 1'b0;
     if (pulse_edges.size() < int'(PULSE_WINDOW_NS / period) - 1)
-      fail($sformatf("rate_sel pulse of %0.2f ns: %0d clk_cfg_out edges in %0.1f ns after it settled", width,
-                     pulse_edges.size(), PULSE_WINDOW_NS));
+      fail($sformatf("%s: %0d clk_cfg_out edges in %0.1f ns after it settled", glitch_case, pulse_edges.size(),
+                     PULSE_WINDOW_NS));
     for (int i = 1; i < pulse_edges.size(); i++)
       if (pulse_edges[i] - pulse_edges[i - 1] < period - 0.002 || pulse_edges[i] - pulse_edges[i - 1] > period + 0.002) begin
-        fail($sformatf("rate_sel pulse of %0.2f ns: clk_cfg_out phase of %0.3f ns after it settled, clk_%s gives %0.3f ns",
-                       width, pulse_edges[i] - pulse_edges[i - 1], low ? "lo" : "hi", period));
+        fail($sformatf("%s: clk_cfg_out phase of %0.3f ns after it settled, clk_%s gives %0.3f ns", glitch_case,
+                       pulse_edges[i] - pulse_edges[i - 1], low ? "lo" : "hi", period));
         break;
       end
+  endtask
+
+  task automatic rate_pulse(bit low, real width);
+    glitch_case = $sformatf("rate_sel pulse of %0.2f ns", width);
+    rate_sel = !low;
+    #(width);
+    rate_sel = low;
+    expect_core_clock(low, PULSE_SETTLE_NS);
   endtask
 
   task automatic run_rate_glitch();
@@ -2090,6 +2103,220 @@ module dms_tb;
       expect_errors(k, 0, ERR_ALL);
       expect_frames(k, 1);
     end
+  endtask
+
+  // rst_n falling near a rate_sel change, then rate_sel pulses while rst_n is held low
+  localparam real RESET_OFFSET_NS = 6.0;
+  localparam real RESET_OFFSET_STEP_NS = 0.25;
+  localparam int RESET_STEPS = 49;
+  localparam real RESET_SETTLE_NS = 30.0;
+  localparam real RESET_PULSE_GAP_NS = 30.0;
+
+  // clk_hi and clk_lo repeat their relative phase every 5 ns
+  localparam real CLOCK_PATTERN_NS = 5.0;
+  localparam real RESET_ALIGN_NS = 0.9;
+
+  // a negative offset lets rst_n fall first
+  task automatic reset_near_switch(bit from_low, real offset);
+    real phase;
+    glitch_case = $sformatf("rst_n falling %0.2f ns %s rate_sel %0d to %0d", offset < 0.0 ? -offset : offset,
+                            offset < 0.0 ? "before" : "after", from_low, !from_low);
+
+    // every step starts at the same phase of both clocks, so that only the offset moves
+    phase = $realtime - CLOCK_PATTERN_NS * $floor($realtime / CLOCK_PATTERN_NS);
+    #(CLOCK_PATTERN_NS - phase + RESET_ALIGN_NS);
+    if (offset < 0.0) begin
+      rst_n = 1'b0;
+      #(-offset);
+      rate_sel = !from_low;
+      #(RST_N_MIN_NS + offset);
+    end else begin
+      rate_sel = !from_low;
+      #(offset);
+      rst_n = 1'b0;
+      #(RST_N_MIN_NS);
+    end
+    rst_n = 1'b1;
+    expect_read(REG_ID, ID_VALUE);
+    expect_core_clock(!from_low, RESET_SETTLE_NS);
+
+    glitch_case = $sformatf("return to clk_%s after the step at %0.2f ns", from_low ? "lo" : "hi", offset);
+    rate_sel = from_low;
+    expect_core_clock(from_low, RESET_SETTLE_NS);
+  endtask
+
+  task automatic pulses_in_reset(bit low, output int failing);
+    int earlier;
+    failing = 0;
+    set_mode(low);
+    glitch_case = $sformatf("switch to clk_%s ahead of the pulses in reset", low ? "lo" : "hi");
+    expect_core_clock(low, RESET_SETTLE_NS);
+    rst_n = 1'b0;
+    #(RST_N_MIN_NS);
+    for (int step = 0; step < PULSE_STEPS; step++) begin
+      real width;
+      width = PULSE_FIRST_NS + step * PULSE_STEP_NS;
+      glitch_case = $sformatf("rate_sel pulse of %0.2f ns from %0d while rst_n is low", width, low);
+      earlier = short_phases;
+      rate_sel = !low;
+      #(width);
+      rate_sel = low;
+      #(RESET_PULSE_GAP_NS);
+      if (short_phases > earlier)
+        failing++;
+    end
+    rst_n = 1'b1;
+    glitch_case = $sformatf("release of rst_n after the pulses from %0d", low);
+    expect_read(REG_ID, ID_VALUE);
+    expect_core_clock(low, RESET_SETTLE_NS);
+  endtask
+
+  // during rst_n the core may run on either clock, so only phase lengths are judged until rst_n has risen
+  task automatic run_reset_glitch();
+    int failing [4];
+    power_up(1'b1);
+    pulse_high_ns = 1.0e9;
+    pulse_low_ns = 1.0e9;
+    pulse_watch = 1'b1;
+    for (int from_low = 1; from_low >= 0; from_low--) begin
+      set_mode(from_low);
+      glitch_case = $sformatf("switch to clk_%s ahead of the offset sweep", from_low ? "lo" : "hi");
+      expect_core_clock(from_low, RESET_SETTLE_NS);
+      failing[1 - from_low] = 0;
+      for (int step = 0; step < RESET_STEPS; step++) begin
+        int earlier;
+        earlier = short_phases;
+        reset_near_switch(from_low, -RESET_OFFSET_NS + step * RESET_OFFSET_STEP_NS);
+        if (short_phases > earlier)
+          failing[1 - from_low]++;
+      end
+    end
+    pulses_in_reset(1'b0, failing[2]);
+    pulses_in_reset(1'b1, failing[3]);
+    pulse_watch = 1'b0;
+    $display("rst_n at %0.2f to %0.2f ns from a rate switch: %0d of %0d offsets from low mode and %0d from high mode gave a short clk_cfg_out phase",
+             -RESET_OFFSET_NS, -RESET_OFFSET_NS + (RESET_STEPS - 1) * RESET_OFFSET_STEP_NS, failing[0], RESET_STEPS, failing[1]);
+    $display("rate_sel pulses of %0.2f to %0.2f ns in reset: %0d of %0d from high mode and %0d from low mode gave a short phase",
+             PULSE_FIRST_NS, PULSE_FIRST_NS + (PULSE_STEPS - 1) * PULSE_STEP_NS, failing[2], PULSE_STEPS, failing[3]);
+    $display("shortest clk_cfg_out high phase %0.3f ns, low phase %0.3f ns", pulse_high_ns, pulse_low_ns);
+
+    // a frame in low mode under the reset values
+    frame(IMAGE_SCENE, 6, SET_DEFAULTS);
+    wait_outputs(4 * line_ns);
+    for (int k = 0; k < TAPS; k++) begin
+      expect_errors(k, 0, ERR_ALL);
+      expect_frames(k, 1);
+    end
+  endtask
+
+  // frames back to back, tap 1 reset in frame A and tap 3 in frame C
+  localparam int WAIT_LINES = 8;
+  localparam int WAIT_RESET_LINE = 5;
+  localparam int WAIT_FRAMES = 4;
+
+  task automatic run_seam_wait();
+    power_up(1'b0);
+    for (int k = 0; k < TAPS; k++)
+      write_config(CONFIG_BASE, k);
+    axi_write(REG_FRAME_LINES, WAIT_LINES);
+
+    // seam matching stays off, because the base gains differ at every seam and a step would move the frames off
+    // the base set
+    axi_write(REG_CTRL, CTRL_UPDATE);
+    clear_errors();
+
+    for (int k = 0; k < TAPS; k++) begin
+      set_frame(k, IMAGE_SCENE, WAIT_FRAMES * WAIT_LINES, SET_BASE, CHECK);
+      split_lines[k] = WAIT_LINES;
+      line_gap[k] = 0;
+      frame_gap[k] = 0;
+      split_frame(k, 0, IMAGE_SCENE, 0, SET_BASE, k == 1 ? SKIP : k == 0 || k == 2 ? SHAPE : CHECK);
+      split_frame(k, 1, IMAGE_SCENE, 0, SET_BASE, CHECK);
+      split_frame(k, 2, IMAGE_SCENE, 0, SET_BASE, k == 3 ? SKIP : k == 2 ? SHAPE : CHECK);
+      split_frame(k, 3, IMAGE_SCENE, 0, SET_BASE, CHECK);
+    end
+    fork
+      send_frames();
+      begin
+        wait_line(1, WAIT_RESET_LINE, 40);
+        pulse_tap_reset(1);
+        wait_line(3, 2 * WAIT_LINES + WAIT_RESET_LINE, 40);
+        pulse_tap_reset(3);
+      end
+    join
+    wait_outputs(4 * line_ns);
+    expect_errors(0, ERR_SEAM, ERR_ALL);
+    expect_errors(1, ERR_RESET | ERR_SEAM, ERR_ALL);
+    expect_errors(2, ERR_SEAM, ERR_ALL);
+    expect_errors(3, ERR_RESET | ERR_SEAM, ERR_ALL);
+    for (int k = 0; k < TAPS; k++)
+      expect_frames(k, 2);
+  endtask
+
+  // tap 0 loses the end of a frame's last line with its eof, so the short line is found at the next sof and
+  // the padding overflows the FIFO in that frame's line 0
+  localparam int CUT_LINE_GAP = 24;
+  localparam int CUT_FRAME_GAP = 100;
+  localparam int CUT_POINTS = 3;
+  localparam int CUT_FRAMES = CUT_POINTS + 2;
+  int cut_words [CUT_POINTS] = '{29, 12, 40};
+
+  // corrections of every tap, and tap 0's flags, in line 2 of the frame after
+  task automatic check_cut(int frame_index);
+    logic [31:0] data;
+    string after;
+    after = $sformatf("after frame %0d", frame_index);
+    if (frame_index > 0)
+      after = {after, $sformatf(", line 0 after a cut of %0d words", cut_words[frame_index - 1])};
+    if (frame_index < CUT_POINTS)
+      after = {after, $sformatf(", last line cut by %0d words", cut_words[frame_index])};
+    for (int k = 0; k < TAPS; k++)
+      for (int i = 0; i < 2; i++) begin
+        axi_read(tap_register(k, i == 0 ? TAP_ADJ_GAIN : TAP_ADJ_OFFSET), data);
+        if (data !== 0)
+          fail($sformatf("%s: tap %0d %s reads %h", after, k, i == 0 ? "ADJ_GAIN" : "ADJ_OFFSET", data));
+      end
+    axi_read(tap_register(0, TAP_ERR), data);
+    $display("%s: tap 0 ERR %h", after, data);
+    if (frame_index < CUT_POINTS && !(data & ERR_SHORT))
+      fail($sformatf("%s: tap 0 flagged no short line, ERR %h", after, data));
+    if (frame_index == 0 && !(data & ERR_OVERFLOW))
+      fail($sformatf("%s: tap 0 did not overflow, so the case is not reached, ERR %h", after, data));
+    axi_write(tap_register(0, TAP_ERR), ERR_ALL);
+  endtask
+
+  // the clean frame of the edge image agrees at every seam, so it serves for every frame of the run
+  task automatic run_overflow_frame();
+    power_up(1'b0);
+    sensor_setup(EDGE_LINES, EDGE_BRIGHT_LEVEL);
+    clear_errors();
+    for (int k = 0; k < TAPS; k++) begin
+      set_frame(k, IMAGE_EDGE, CUT_FRAMES * EDGE_LINES, SET_EDGE_CLEAN, CHECK);
+      split_lines[k] = EDGE_LINES;
+      line_gap[k] = CUT_LINE_GAP;
+      frame_gap[k] = CUT_FRAME_GAP;
+      for (int f = 0; f < CUT_FRAMES; f++)
+        split_frame(k, f, IMAGE_EDGE, EDGE_LINES, SET_EDGE_CLEAN, k < 2 && f < CUT_FRAMES - 1 ? SHAPE : CHECK);
+    end
+    for (int f = 0; f < CUT_POINTS; f++)
+      split_cut[0][f] = cut_words[f];
+    fork
+      send_frames();
+      for (int f = 1; f < CUT_FRAMES; f++) begin
+        wait_line(TAPS - 1, f * EDGE_LINES + 2);
+        check_cut(f - 1);
+      end
+    join
+    wait_outputs(4 * line_ns);
+    expect_no_adjustment();
+    expect_errors(0, 0, ERR_ALL);
+    expect_errors(1, 0, ERR_ALL & ~ERR_SEAM);
+    expect_errors(2, 0, ERR_ALL);
+    expect_errors(3, 0, ERR_ALL);
+    expect_frames(0, 1);
+    expect_frames(1, 1);
+    expect_frames(2, CUT_FRAMES);
+    expect_frames(3, CUT_FRAMES);
   endtask
 
   // watchdog
@@ -2126,6 +2353,9 @@ module dms_tb;
       "seam_frame_start": run_seam_frame_start();
       "seam_rejoin": run_seam_rejoin();
       "rate_glitch": run_rate_glitch();
+      "reset_glitch": run_reset_glitch();
+      "seam_wait": run_seam_wait();
+      "overflow_frame": run_overflow_frame();
       default: fail($sformatf("no run named %s", name));
     endcase
   endtask
@@ -2178,12 +2408,22 @@ module dms_tb;
     run_test(test);
     report_run(test);
 
-    // sign-off takes twelve runs at most, so a run can carry a second one
-    if ($value$plusargs("then=%s", next)) begin
+    // sign-off takes twelve runs at most, so a run can carry more, named in a comma-separated list
+    if (!$value$plusargs("then=%s", next))
+      next = "";
+    while (next.len() > 0) begin
+      int comma;
+      string name;
+      comma = next.len();
+      for (int i = next.len() - 1; i >= 0; i--)
+        if (next[i] == ",")
+          comma = i;
+      name = next.substr(0, comma - 1);
+      next = comma < next.len() - 1 ? next.substr(comma + 1, next.len() - 1) : "";
       clear_records();
       part_start_ns = $realtime;
-      run_test(next);
-      report_run(next);
+      run_test(name);
+      report_run(name);
     end
     if (error_count == 0)
       $display("BENCH PASS");
