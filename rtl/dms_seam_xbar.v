@@ -66,6 +66,18 @@ module dms_seam_xbar (
 
     wire [3:0] tap_bad = tap_seam_bad & ~tap_sof & ~sof_delayed;
 
+    // a rising bad flag is a new fault
+    reg [3:0] bad_delayed;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            bad_delayed <= 4'hf;
+        else
+            bad_delayed <= tap_bad;
+    end
+
+    wire [3:0] new_fault = tap_bad & ~bad_delayed;
+
     // frame parity
     // a tap held in reset over a frame start misses a toggle of its own
     // parity, so the stores take a parity that the top assigns: starts within
@@ -117,7 +129,8 @@ module dms_seam_xbar (
 
     // seam state
     // a tap still bad from its last frame leaves its neighbor's clean start
-    // standing, because the two starts of one frame come a few cycles apart
+    // standing, because the two starts of one frame come a few cycles apart,
+    // while a new fault of either tap cancels both starts
     // a store error counts only against a tap whose frame its request
     // belongs to, so an error of the previous frame neither cancels a start
     // of the new one nor puts the seam in fallback once both taps started it
@@ -139,8 +152,8 @@ module dms_seam_xbar (
             wire west_right = west_error[seam] & (west_error_frame[seam] == tap_parity[seam + 1]);
             wire store_fault = east_left | west_left | east_right | west_right;
             wire fault = tap_bad[seam] | tap_bad[seam + 1] | store_fault;
-            wire left_cancel = tap_bad[seam] | east_left | west_left;
-            wire right_cancel = tap_bad[seam + 1] | east_right | west_right;
+            wire left_cancel = tap_bad[seam] | east_left | west_left | new_fault[seam + 1];
+            wire right_cancel = tap_bad[seam + 1] | east_right | west_right | new_fault[seam];
             wire left_seen = tap_sof[seam] | (left_started & !left_cancel);
             wire right_seen = tap_sof[seam + 1] | (right_started & !right_cancel);
 
