@@ -1393,10 +1393,26 @@ against the model. The order between taps is free.
        1 ns (a high and a low clk_core phase), the core must run on the
        selected clock 50 ns after each pulse, and a frame afterwards must
        match the model.
+   * - ``test=reset_glitch``
+     - ``rst_n`` falling from 6 ns before to 6 ns after a ``rate_sel`` change,
+       in steps of 0.25 ns, from each mode, then ``rate_sel`` pulses of 1 to
+       6 ns while ``rst_n`` is low. No ``clk_cfg_out`` phase may be shorter
+       than 1 ns, the selected mode's period must show after each reset, and
+       a low-mode frame afterwards must match the model.
+   * - ``test=seam_wait``
+     - Frames of eight lines back to back, with ``rst_tap1_n`` low for 20 ns
+       in line 5 of one frame and ``rst_tap3_n`` in a later one. The next
+       frame must match the model on every tap, and no FIFO may overflow.
+   * - ``test=overflow_frame``
+     - Frames of six lines in which tap 0 loses the last 29, 12 and 40 words
+       of a frame's last line, ``eof`` included, so that padding overflows
+       the FIFO into the next frame. The corrections must stay 0 after every
+       frame, and the last frame must match the model.
 
-Sign-off takes twelve runs at most, so its bench runs the last three in the
-same simulations as ``test=rate_switch``, ``test=errors`` and ``test=seam``
-(plusarg ``+then=``), each from its own power-up.
+Sign-off takes twelve simulations at most, so its bench runs the last six in
+the simulations of ``test=rate_switch``, ``test=backpressure``,
+``test=stalls``, ``test=errors`` and ``test=seam`` (plusarg ``+then=``, a
+comma-separated list), each from its own power-up.
 
 A thirteenth run, ``test=full_frame``, sends one still frame of the full 4,916
 lines, so that the line numbers reach bits 11 and 12, which no other run sets.
