@@ -248,3 +248,59 @@ d0c6c66) passed the release bars too, with every check judged::
 The partition's hand-off views (``make views``) were written from this layout:
 GDS, LEF, netlist, SPEF at SS, TT and FF, the SDC of each mode and a Liberty
 model for each mode and corner, each in a session of its own.
+
+Run tap-r9: the partition with the overflow marker repair
+---------------------------------------------------------
+
+Run tap-r9 lays out the partition of commit a8f9143, whose FIFO raises
+``stat_seam_bad`` again when the framer reads an overflow's marker entry, in
+an empty build folder on a new machine (``make tap-handoff``), beside the
+top's placement and routes. Synthesis gave 30,593 cells (30,910 before the
+change, the difference being the mapper's), and the detailed route ended
+with 0 violations after its seventh iteration.
+
+The ECO stage's first route stopped at::
+
+    [ERROR DRT-1231] Pin u_fifo.port_data\[87\]$_DFF_P_/SE does not have access point
+
+after the repair rounds had placed cells beside that scan flop. The route
+step now releases every signal net of a cell that the router names, gives
+each a guide over its pins and starts the router again, up to five times
+(commit 955f7ad). The second attempt routed the flop's five nets again,
+among them a leaf net of the clk_tap tree, and ended with 0 violations. The
+same commit takes the step ``reroute``, which names a cell of run tap-r4's
+layout, out of the chain. The whole hand-off took 2 h 22 min for the first
+attempt and 1 h 7 min for the ECO stage again, on a machine that also ran the
+top.
+
+``signoff run signoff/dms_tap.toml -j 4 --record`` at commit 955f7ad gave::
+
+    SIGNOFF PASS dms_tap: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    figures: ... synth_cells=30593 die_area_um2=9481.7 core_area_um2=9057.3 cell_area_um2=5245.1 ...
+             setup_slack_ns=0.012365 hold_slack_ns=0.004849
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Runs tap-r6 to tap-r8
+     - Run tap-r9
+   * - Die
+     - 79.92 x 118.80 um, 9,494.5 um2
+     - 79.812 x 118.80 um, 9,481.7 um2
+   * - Cells after the ECO stage
+     - 33,991
+     - 33,236 (58.4% of the core)
+   * - Setup, hold
+     - +10.4 ps, +0.7 ps
+     - +12.4 ps (high, SS), +4.8 ps (shift, FF)
+   * - Mutants, all and control
+     - 93.3%, 90%
+     - 93.3%, 90%
+   * - Static IR drop
+     - 0.83%
+     - 0.87%
+
+``make check-util-tap``, ``make check-scan-tap`` (8 chains, 6,668 flops,
+128 bits through each) and ``make check-floorplan-tap`` pass on the
+hand-off copy. The release bars (``--release``) were not run on it.

@@ -639,6 +639,28 @@ global and detailed routing on.
      - not finished
      - not counted
      - 32,814 synthesized
+   * - tap-r9
+     - a8f9143
+     - dms_tap
+     - empty build folder on a new machine, make tap-handoff beside the top; ECO route again after DRT-1231 (commit 955f7ad); sign-off PASS (27 checks)
+     - +12.4 ps
+     - 0
+     - +4.8 ps
+     - 0
+     - 0
+     - 5,245
+     - 33,236
+   * - top-p19
+     - 8019bcc
+     - dms_top
+     - placed, tree and routes on views of tap-r9's tree (commit ddb90aa): last global route with no overflow (652,073 um); detailed route stopped in its second iteration (20,584 violations after the first) when the RTL changed again
+     - -95.0 ps (last global route)
+     - -532 ps
+     - -0.7 ps (last global route)
+     - 0
+     - not finished
+     - not counted
+     - 32,110 synthesized
 
 Records: the partition's size against its FIFO depth (synthesis_counts.rst),
 the placement of the partition (dms_tap_placement.rst) and of the top

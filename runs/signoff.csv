@@ -1,18 +1,18 @@
 name,figure,value
 dms_tap,bench_gpx_per_s,8
-dms_tap,cell_area_um2,5295.4
-dms_tap,core_area_um2,9069.93
-dms_tap,die_area_um2,9494.5
+dms_tap,cell_area_um2,5245.11
+dms_tap,core_area_um2,9057.33
+dms_tap,die_area_um2,9481.67
 dms_tap,excepted_endpoints,648
 dms_tap,exceptions,8
-dms_tap,hold_slack_ns,0.000682
+dms_tap,hold_slack_ns,0.004849
 dms_tap,max_delays_ns,12.25
 dms_tap,period_ns,1
-dms_tap,power_mw,12.8887
-dms_tap,setup_slack_ns,0.010439
-dms_tap,synth_cells,30910
+dms_tap,power_mw,13.0463
+dms_tap,setup_slack_ns,0.012365
+dms_tap,synth_cells,30593
 dms_tap,timed_endpoints,40767
-dms_tap,wire_length_um,193444
+dms_tap,wire_length_um,190955
 dms_top,bench_gpx_per_s,8
 dms_top,cell_area_um2,7115.62
 dms_top,core_area_um2,74392.3
