@@ -661,6 +661,17 @@ global and detailed routing on.
      - not finished
      - not counted
      - 32,110 synthesized
+   * - top-p20
+     - 69eb09b
+     - dms_top
+     - as top-p19 on the new RTL: last global route with no overflow (668,486 um); detailed route still running when the session's landing was made
+     - -22.4 ps (last global route)
+     - -200 ps
+     - +0.9 ps (last global route)
+     - 0
+     - not finished
+     - not counted
+     - 32,214 synthesized
 
 Records: the partition's size against its FIFO depth (synthesis_counts.rst),
 the placement of the partition (dms_tap_placement.rst) and of the top

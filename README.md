@@ -10,29 +10,33 @@ and it runs in three modes on one layout: `high` (1.0 GHz core), `low` (800 MHz)
 
 The picture is the signed-off top of run top-p15 (flow/lib/image.tcl, as `make top-picture` draws the hand-off copy; commit 2c45a49), with the four
 partitions along the south edge, the SRAM pairs over them and the cell regions in the channels and the north band; the layers above M4, among
-them the M7 supply straps, are left out. The routed partition of run tap-r5 is runs/dms_tap_routed.png.
+them the M7 supply straps, are left out. The routed partition of run tap-r9 (RTL a8f9143) is runs/dms_tap_routed.png.
 
 ## Status
 
-The partition `dms_tap` is signed off on its RTL-freeze outline: `signoff run signoff/dms_tap.toml --record` gave SIGNOFF PASS in the
-modes high, low and shift on the routed and ECO-repaired layout of run tap-r5 (79.92 x 118.80 um, 9,494.5 um2 of die, 58.4% of its core
-after routing, setup +10.4 ps, hold +0.7 ps), and `signoff run signoff/dms_tap.toml --release` passed on it as well. Run tap-r6 rebuilt
-the partition from a clean build folder on a new machine with the flow of commit 5725b1a (`make tap-handoff`), and `signoff run
-signoff/dms_tap.toml` on it gave SIGNOFF PASS again, its record check finding every figure equal to run tap-r5's. Run tap-r8 rebuilt
-it once more on another new machine (`make tap-handoff`, 2 h 0 min) and gave SIGNOFF PASS with 28 checks, the lock check among them,
-every figure equal to the record.
+The partition `dms_tap` of RTL a8f9143 is signed off: `signoff run signoff/dms_tap.toml -j 4 --record` at commit 955f7ad gave
+SIGNOFF PASS with 27 checks in the modes high, low and shift on run tap-r9, built from an empty build folder on a new machine with
+`make tap-handoff` (79.812 x 118.80 um, 9,481.7 um2 of die, 33,236 cells, 58.4% of its core, setup +12.4 ps at SS in high mode, hold
++4.8 ps at FF in shift mode). `make check-util-tap`, `make check-scan-tap` and `make check-floorplan-tap` pass on it; the release bars
+were not run on it. Runs tap-r5 to tap-r8 are the signed-off partition of RTL 725e9f8 (setup +10.4 ps, hold +0.7 ps).
 
-**The top's RTL changed at commits bdc49d0 and 6a002ad (the three repairs in the table below), and no routed layout of the changed top
-exists yet.** The top layouts of this section, runs top-p15 and top-p16 and the views of release 1.0, were built from RTL 725e9f8 and
-are signed off for that RTL only. Run top-p17, the changed top with the partition of run tap-r8, placed and built its clock tree, and
-the flow's global route then stopped at GRT-0116 with 99 overflowed gcells after 51 minutes. Commit 598f96b lets that first global
-route end congested, because the repair steps after it route the whole design again and their route must converge. The rerun with that commit ended its first global route congested, as allowed (the same 99 overflowed gcells, 42
-minutes), with setup at -1,973.7 ps on that route's parasitics, whose cause was not examined. It was still in the flow's steps after
-that route, in a further incremental global route, when this landing was made, and it ended with the landing. No detailed route,
-ECO stage or sign-off of the changed top exists, so no figure in the tables below comes from it.
+**The RTL changed after the last signed-off layouts, and no signed-off layout of the changed design exists yet.** The top changed at
+commits bdc49d0, 6a002ad, e20b9f5, 8019bcc and 69eb09b and the partition at commit a8f9143 (the repairs in the table below). The
+layouts of the rest of this section, runs top-p15 and top-p16, the partition's runs tap-r5 to tap-r8 and the views of release 1.0, were
+built from RTL 725e9f8 and are signed off for that RTL only. Runs top-p17 and top-p18 laid out the top of commit 6a002ad; run top-p18
+routed it globally with no overflow and ended in its detailed route with its session. Run top-p19 laid out commit 8019bcc with the
+partition of run tap-r9 (RTL a8f9143) and was stopped in its detailed route when run `seam_wait` found the crossbar repair incomplete.
+Run top-p20 lays out the top of commit 69eb09b with run tap-r9, from the same empty build folder and with the flow of commit ddb90aa:
+its tree, global routes and detailed route read views of tap-r9's clock tree (`make top-tree-views`), so that the top ran beside the
+partition's routing, while its final and ECO stages read tap-r9's hand-off views. It was placed (35,064 cells), its tree built, and its
+global route and repair steps ended with no overflow and setup -22.4 ps, hold +0.9 ps on the last global route's parasitics
+(runs/dms_top_route.rst, section Run top-p20). Its detailed route was still running when this landing was made, and it ended with the
+landing, so no routed layout, ECO stage or sign-off of the changed top exists, and no top figure in the tables below comes from it.
+On a machine that keeps the build folder, `make top-handoff TOP_VIEWS=$PWD/build/dms_tap TOP_TREE_VIEWS=$PWD/build/flow/dms_top/views_tree`
+goes on from the stamps of its finished stages; from an empty build folder `make signoff` rebuilds both levels in that order.
 
-**The top `dms_top` passes `signoff` (SIGNOFF PASS in the modes high, low and shift), but the design is not signed off as a whole:** the
-project's own clock check (clk_core skew) and flat timing across both levels still fail, each after three attempts (open items below).
+**On RTL 725e9f8 the top `dms_top` passed `signoff` (SIGNOFF PASS in the modes high, low and shift), but that design is not signed off as
+a whole:** the project's own clock check (clk_core skew) and flat timing across both levels still fail, each after three attempts (open items below).
 Run top-p15 is the first signed-off layout of the current flow: run top-p11 (RTL 725e9f8, flow of commit 5725b1a, the partition of run tap-r6, 363.744 x 207.900 um, built from a clean build folder),
 its ECO stage of commit 4fe77de (run top-p11f), the step `release` that routed again the three north-band nets that sign-off had found
 open (run top-p11g, commit 2f91099), the threshold-voltage swap stage `make top-vt` of commit d7bf3b7 (run top-p11x) and the swaps on
@@ -57,22 +61,25 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 | 725e9f8 | `scan_in` and `scan_out` widen from 40 to 43 bits, bits 42 to 32 for eleven top chains | the top's eight chains held up to 1,321 flops in run top-p7 against the specification's 1,000 (`make check-scan-top`) |
 | bdc49d0, 6a002ad | the seam sums open and clear at the frame start seen in the line-buffer writes; a seam store's error counts only against a tap in the frame of its request; the match unit does not count the cycle after a frame start against the frame | runs `seam_frame_start` (`ADJ_GAIN` of tap 1 read 0x01010000 after two frames that agree at the seams) and `seam_rejoin` (tap 0 beat 158 differed from the model in the first clean frame after a frame cut short on tap 0) failed |
 | bdc49d0 | the glitch-free mux's clk_hi side alone samples `rate_sel` and grants clk_lo by a four-phase handshake, so each request completes before the next is taken | run `rate_glitch` failed: a `rate_sel` pulse of 3.75 ns gave a `clk_cfg_out` low phase of 0.955 ns, that is clk_core periods under 1 ns with both clocks enabled |
+| a8f9143 | the partition's FIFO raises `stat_seam_bad` again when the framer reads an overflow's marker entry, so an overflow counts against the frame whose words it dropped | run `overflow_frame` failed: after a frame whose last line lost 29 words on tap 0, `ADJ_OFFSET` of tap 1 read 0000ffff though every seam agreed |
+| e20b9f5 | in reset the glitch-free mux holds the clk_lo enable off and withdraws the grant only through the handshake, so clk_core runs on clk_hi during `rst_n` | run `reset_glitch` failed: `rst_n` falling 2.5 ns before a `rate_sel` change from low mode gave a `clk_cfg_out` high phase of 0.705 ns |
+| 8019bcc, 69eb09b | a seam's requests of the frame before a rejoin stay released; a new fault of either tap cancels both taps' frame starts | run `seam_wait` failed: with frames back to back and tap 1 reset in mid-frame, tap 0 beat 13 of the next frame differed from the model and tap 0 overflowed in every line |
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
 | 8 Gpx/s sustained in high mode (`bench_gpx_per_s` >= 8.0) | 8.000 | sign-off bench, tap-r6 and top-p11 |
-| Testbench on the RTL, 12 runs, the rate switch among them, under 40 s together | 12 of 12 pass (three of them go on to `rate_glitch`, `seam_rejoin` and `seam_frame_start` in the same simulation), 23.3 s of simulation | sign-off bench in CI, commit d16cd2c |
-| Glitch-free mux output phases at least 500 ps through a rate switch | shortest high and low phase 0.500 ns over 44,007 phases (passes); `rate_sel` pulses of 1 to 6 ns in 0.25 ns steps: every clk_core period through `clk_cfg_out` 1.000 ns or more (run `rate_glitch`) | `make check-rate-switch` and sign-off bench, commit 6a002ad |
-| Coverage, lines and branches >= 90% | top 99.3% and 99.1% (99.26% and 99.07% at commit d16cd2c), partition 98.6% and 98.6% | sign-off coverage, top-p11, CI at d16cd2c and tap-r6 |
-| Mutants caught >= 85% of 30, >= 70% of 20 in control | top 100% and 95% (commit d16cd2c; 96.7% and 95% on top-p11), partition 93.3% and 90% | sign-off mutants, CI at d16cd2c and commit 9fd4d5c |
-| Partition about 25,000 cells | 30,910 synthesized (FIFO depth 14), 33,991 after routing and ECO | tap-r5 |
+| Testbench on the RTL, 12 runs, the rate switch among them, under 40 s together | 12 of 12 pass, six of them going on to `rate_glitch`, `reset_glitch`, `overflow_frame`, `seam_wait`, `seam_rejoin` and `seam_frame_start` in the same simulations; 66.0 s of simulation on a loaded machine, **over the 40 s** (23.3 s at commit d16cd2c, before the three new runs and on an idle machine) | sign-off bench, commit 69eb09b |
+| Glitch-free mux output phases at least 500 ps through a rate switch | shortest high and low phase 0.500 ns over 44,007 phases (passes); `rate_sel` pulses of 1 to 6 ns in 0.25 ns steps, `rst_n` falling within 6 ns of a `rate_sel` change and `rate_sel` pulses while `rst_n` is low: every clk_core period through `clk_cfg_out` 1.000 ns or more (runs `rate_glitch` and `reset_glitch`) | `make check-rate-switch` (commit e20b9f5) and sign-off bench, commit 69eb09b |
+| Coverage, lines and branches >= 90% | top 99.28% and 99.09%, partition 98.6% and 98.6% | sign-off coverage, commit 69eb09b (top) and tap-r6 (partition) |
+| Mutants caught >= 85% of 30, >= 70% of 20 in control | top 100% and 90% (survivors 92 and 104, both proved equivalent by `make prove-mutants`), partition 93.3% and 90% | sign-off mutants, commit 69eb09b (top) and commit 9fd4d5c (partition) |
+| Partition about 25,000 cells | 30,593 synthesized (FIFO depth 14), 33,236 after routing and ECO (run tap-r5 on RTL 725e9f8: 30,910 and 33,991) | tap-r9 |
 | Top about 16,000 cells of its own | 32,324 synthesized (30,665 logic), 42,081 after routing, 43,615 after the ECO stage | top-p11, top-p11f |
-| Partition die at most 9,500 um2 | 9,494.5 um2 (79.92 x 118.80 um) | sign-off goals, tap-r5 |
+| Partition die at most 9,500 um2 | 9,481.7 um2 (79.812 x 118.80 um) | sign-off goals, tap-r9 |
 | Top die at most 76,000 um2 | 75,622.4 um2 (363.744 x 207.900 um) | sign-off goals, top-p11 |
-| Partition utilization 58% after routing, aspect 1:1.5 | 58.4% (52.5% placed, against 52.6 +- 3); 1:1.500 | tap-r5, `make check-util-tap` |
+| Partition utilization 58% after routing, aspect 1:1.5 | 58.4% after routing (run tap-r5: 52.5% placed, against 52.6 +- 3); 1:1.5 | tap-r9 sign-off, `make check-util-tap` on tap-r9 |
 | Top aspect about 1.75:1, channels at most 12 um | 1.750:1; 11.808 um between partitions, 11.904 um from the partitions up to the SRAMs, 11.852 to 11.906 um between SRAM groups (passes) | top-p11, `make check-util-top` |
-| Setup at SS with OCV, every mode | partition +10.4 ps; top +5.7 ps (high; -22.7 ps on run top-p11g before the swap stages) | tap-r6, top-p15 sign-off (commit 2c45a49) |
-| Hold at every corner, every mode | partition +0.7 ps; top +3.0 ps (FF; +1.5 ps on run top-p11x, -11.0 ps on run top-p11g) | tap-r6, top-p15 sign-off (commit 2c45a49) |
+| Setup at SS with OCV, every mode | partition +12.4 ps; top +5.7 ps on RTL 725e9f8 (high; -22.7 ps on run top-p11g before the swap stages), the changed top not yet routed | tap-r9 sign-off (commit 955f7ad), top-p15 sign-off (commit 2c45a49) |
+| Hold at every corner, every mode | partition +4.8 ps; top +3.0 ps on RTL 725e9f8 (FF; +1.5 ps on run top-p11x, -11.0 ps on run top-p11g) | tap-r9 sign-off (commit 955f7ad), top-p15 sign-off (commit 2c45a49) |
 | Top scan chains at most 1,000 flops, each shifted | eleven top chains of 16 to 910 flops; 43 chains of both levels (35,519 flops) shift 128 bits each | top-p11 and top-p15, `make check-scan-top` |
 | SLVT at most 25% of cells per level | partition 6.3%, top 6.9% | tap-r6, top-p15, `make check-slvt` (commit 2c45a49) |
 | clk_core insertion 600 ps through the mux, skew 100 ps over both levels | 557.2 to 719.2 ps over every register and SRAM clock pin of both levels in high mode at SS (skew 162.0 ps; earliest a `u_seam_store_0_w` register, latest below the long-wire buffer `max_length9260`), the divider at the root reported apart, **not met** after three attempts; the clk_core trimming of commit 14f9bf7 routed worse, 454.8 to 652.3 ps (skew 197.5 ps), and was taken out; run top-p16: 558.6 to 720.6 ps (skew 162.0 ps) | top-p15, top-p16 (commit 2c45a49) and top-p12e, `make check-clocks` |
@@ -81,15 +88,32 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 | Glitch-free mux enables timed without case analysis | setup 284.2 ps, hold 58.8 ps (passes) | top-p11, `make check-mux` |
 | Flat timing across both levels | setup -8.4 ps (high SS, 10 endpoints, `m_axis_tready` to a stream port leaf gate enable), met in low and shift mode; hold -1.7 ps at FF at an SRAM address pin (2 endpoints, every mode), met at SS; **not met** after three attempts (run top-p11x: hold -7.7 ps, 73 endpoints inside the partitions in shift mode, now met) ; run top-p16: setup -15.7 ps (12 endpoints), hold -2.8 ps | top-p15 and top-p16, `make check-flat` (commit 2c45a49) |
 | Stream port enable, leaf gates or enable muxes, whichever has more slack | leaf gates: +17.8 ps at global route against -56.9 ps for enable muxes; in sign-off the ten leaf gates' enables have +27.0 to +77.1 ps at SS in high mode | top-p8, `make compare-enable` and sign-off |
-| Slew at register clock pins (sign-off, 60 ps at TT) | partition 31.2 ps; top passes | tap-r6, top-p15 sign-off |
+| Slew at register clock pins (sign-off, 60 ps at TT) | partition 40.8 ps; top passes on RTL 725e9f8 | tap-r9, top-p15 sign-off |
 | Clock slew at every clock-tree pin at SS and FF | **not checked**: the project's own scripts check no clock slew (Open items) | none |
-| Port registers within 5% of the period of the mean arrival | partition and top pass | tap-r6, top-p15 sign-off |
-| Static IR drop, 1% in the partition, 2% at the top | partition 0.83%; top 0.45% (3.2 mV) with 4 mW for each SRAM | tap-r6, top-p15 sign-off |
-| DRC, LVS | both levels pass | tap-r6, top-p15 sign-off |
-| Signal slew at most 320 ps | both levels pass (top: 29 pins over at SS and 8 at FF on run top-p11g, none after the swap stages) | tap-r6, top-p15 sign-off |
+| Port registers within 5% of the period of the mean arrival | partition and top pass | tap-r9, top-p15 sign-off |
+| Static IR drop, 1% in the partition, 2% at the top | partition 0.87%; top 0.45% (3.2 mV) with 4 mW for each SRAM on RTL 725e9f8 | tap-r9, top-p15 sign-off |
+| DRC, LVS | both levels pass (the top on RTL 725e9f8) | tap-r9, top-p15 sign-off |
+| Signal slew at most 320 ps | both levels pass (top on RTL 725e9f8: 29 pins over at SS and 8 at FF on run top-p11g, none after the swap stages) | tap-r9, top-p15 sign-off |
 
 ## Open items
 
+- The changed top (RTL 69eb09b) has no routed layout and no sign-off: run top-p20 ended in its detailed route (Status). Its final, ECO,
+  vt and flat stages, `signoff run signoff/dms_top.toml`, the own checks on it and a new picture are still to run. The top's open items
+  below and the pending rows for clk_core skew and flat timing describe the signed-off layouts of RTL 725e9f8.
+- `make signoff` now builds the top's tree and routes on views of the partition's clock tree beside the partition's routing
+  (commit ddb90aa). That order has run only in stages by hand (runs tap-r9 and top-p19 to top-p20), not as the one command, and the
+  difference between the tree views and the routed partition's views is left to the top's ECO stage, which has not yet run on it.
+- The sign-off bench's simulations take 66 s together (commit 69eb09b, on a machine running two layouts), over the 40 s at which
+  sign-off warns that gate-level simulation and mutants slow down; the three runs added at commits 0202b3e to 3434e45 cost about
+  2 s each.
+- Limits of the three new runs: the bench sees clk_core only through `clk_cfg_out`, so `reset_glitch` checks periods of at least 1 ns
+  there, and the 500 ps phases of clk_core itself under the reset sweep were seen only with the rate-switch monitor bound inside the
+  clock root in a local build, not in any committed check (`make check-rate-switch` binds it for `test=rate_switch` alone).
+  `overflow_frame` uses frames of six lines with `FRAME_LINES` 6 and three cut lengths (29, 12 and 40 words), not a sweep, because the
+  only expected set whose seams agree at gain 1.0 has six lines. `seam_wait` runs with seam matching off. Within the link rules the tap
+  that was reset always restarts before its neighbour, so the order in which the healthy tap starts first is not reached.
+- The partition's ECO route of run tap-r9 routed again every net of the scan flop that DRT-1231 named, a leaf net of the clk_tap tree
+  among them; sign-off passed on the result. The release bars (`signoff run --release`) were not run on run tap-r9.
 - `make signoff` from a clean checkout gave SIGNOFF PASS at both levels (runs tap-r7 and top-p16), in two invocations: the first, at
   commit 0abb1ad, went on from the stamps of the earlier stages through the ECO and vt stages and was stopped as it began sign-off, once
   the checkout had been updated to commit 2c45a49; the second ran the flat stage, the hand-off, both sign-offs and the own checks.
@@ -146,9 +170,10 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
   `dms_tap_linebuf` stuck at 1 (sign-off names the net `u_fifo.u_framer.rst_n`), which survived at commit 56237c3, is now caught by
   `test=reset_all,seed=2`: the bench checks on the pins of its own SRAM model, which both sign-off configurations give as the macro's
   model, that a tap's line buffers see no access while its core side is in reset (specification, section Resets; runs/bench_mutants.rst,
-  section Line-buffer access in reset). Four mutants are proved to change
+  section Line-buffer access in reset). Five mutants are proved to change
   no output by `make prove-mutants`, each seen to fail on a planted change: the top's `remaining[0]` in the window's column select, the
-  top's `rst_n` term of `dms_seam_sums`, the partition's inverted second stage of the overflow synchronizer, and the partition's
+  top's `rst_n` term of `dms_seam_sums`, the top's reset value of the seam crossbar's `west_rejoin_frame` (read only while a flag that
+  only a rejoin sets is up, and the rejoin loads it), the partition's inverted second stage of the overflow synchronizer, and the partition's
   `padding` stuck at 0 in the framer's `take_word`. That mutant differs only while a line is padded with a plain word at the FIFO's
   head. One proof shows that the FIFO writes a start word next after every overflow marker, and the other that the mutated framer,
   fed in that order, never pads with a plain word at the head. Both take as given that the FIFO returns its entries in the order
