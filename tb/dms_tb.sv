@@ -2078,6 +2078,16 @@ module dms_tb;
     expect_core_clock(low, PULSE_SETTLE_NS);
   endtask
 
+  // one frame under the reset values, matched and free of errors on every tap
+  task automatic clean_default_frame();
+    frame(IMAGE_SCENE, 6, SET_DEFAULTS);
+    wait_outputs(4 * line_ns);
+    for (int k = 0; k < TAPS; k++) begin
+      expect_errors(k, 0, ERR_ALL);
+      expect_frames(k, 1);
+    end
+  endtask
+
   task automatic run_rate_glitch();
     power_up(1'b0);
     pulse_watch = 1'b1;
@@ -2097,12 +2107,7 @@ module dms_tb;
 
     // the core kept its state
     expect_read(REG_ID, ID_VALUE);
-    frame(IMAGE_SCENE, 6, SET_DEFAULTS);
-    wait_outputs(4 * line_ns);
-    for (int k = 0; k < TAPS; k++) begin
-      expect_errors(k, 0, ERR_ALL);
-      expect_frames(k, 1);
-    end
+    clean_default_frame();
   endtask
 
   // rst_n falling near a rate_sel change, then rate_sel pulses while rst_n is held low
@@ -2201,12 +2206,7 @@ module dms_tb;
     $display("shortest clk_cfg_out high phase %0.3f ns, low phase %0.3f ns", pulse_high_ns, pulse_low_ns);
 
     // a frame in low mode under the reset values
-    frame(IMAGE_SCENE, 6, SET_DEFAULTS);
-    wait_outputs(4 * line_ns);
-    for (int k = 0; k < TAPS; k++) begin
-      expect_errors(k, 0, ERR_ALL);
-      expect_frames(k, 1);
-    end
+    clean_default_frame();
   endtask
 
   // frames back to back, tap 1 reset in frame A and tap 3 in frame C

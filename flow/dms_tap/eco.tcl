@@ -24,6 +24,19 @@ if {$step in {flow shift high}} {
     report_worst_slack -min
     write_footprints $::env(ECO_FOOTPRINTS)
 }
+# every signal net of a cell loses its wires and takes a guide over its pins
+proc release_cell_nets {name label} {
+    foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        guide_over_pins $net
+        puts "$label [$net getName] routed again"
+    }
+}
+
 switch $step {
     flow {
         # scan-enable nets of 160 loads on M1 to M3 reached 0.5 ns of slew once extracted, twice the placement
@@ -48,7 +61,6 @@ switch $step {
         # a cell that the rounds placed beside a kept wire can leave a pin without an access point (DRT-1231 on a
         # scan flop's SE pin in run tap-r9); the router writes nothing back when it stops, so every signal net of
         # that cell loses its wires, takes a guide over its pins, and the router starts again, up to five times
-        set block [ord::get_db_block]
         for {set attempt 1} {1} {incr attempt} {
             utl::teeStringBegin
             set failed [catch {detailed_route -output_drc $::env(ECO_DRC) -verbose 1} message]
@@ -62,15 +74,7 @@ switch $step {
                 error $message
             }
             foreach name $cells {
-                foreach iterm [[$block findInst $name] getITerms] {
-                    set net [$iterm getNet]
-                    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-                    if {[$net getWire] ne "NULL"} {
-                        odb::dbWire_destroy [$net getWire]
-                    }
-                    guide_over_pins $net
-                    puts "route: DRT-1231 at $name, [$net getName] routed again"
-                }
+                release_cell_nets $name "route: DRT-1231 at $name,"
             }
         }
     }
@@ -78,15 +82,7 @@ switch $step {
         # the router reported no violation but left pins A and B of this cell unreached (sign-off's routing
         # and lvs checks of run tap-r4), so the cell's nets lose their wires and are routed again
         foreach name {_32080_} {
-            foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-                if {[$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                }
-                guide_over_pins $net
-                puts "routing [$net getName] again"
-            }
+            release_cell_nets $name "reroute:"
         }
     }
 }
