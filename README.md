@@ -30,8 +30,8 @@ Run top-p20 lays out the top of commit 69eb09b with run tap-r9, from the same em
 its tree, global routes and detailed route read views of tap-r9's clock tree (`make top-tree-views`), so that the top ran beside the
 partition's routing, while its final and ECO stages read tap-r9's hand-off views. It was placed (35,064 cells), its tree built, and its
 global route and repair steps ended with no overflow and setup -22.4 ps, hold +0.9 ps on the last global route's parasitics
-(runs/dms_top_route.rst, section Run top-p20). Its detailed route was still running when this landing was made, and it ended with the
-landing, so no routed layout, ECO stage or sign-off of the changed top exists, and no top figure in the tables below comes from it.
+(runs/dms_top_route.rst, section Run top-p20). Its detailed route reached 20,757 violations after its first iteration and was stopped
+in its second before this landing, so no routed layout, ECO stage or sign-off of the changed top exists, and no top figure in the tables below comes from it.
 On a machine that keeps the build folder, `make top-handoff TOP_VIEWS=$PWD/build/dms_tap TOP_TREE_VIEWS=$PWD/build/flow/dms_top/views_tree`
 goes on from the stamps of its finished stages; from an empty build folder `make signoff` rebuilds both levels in that order.
 
@@ -97,7 +97,7 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 
 ## Open items
 
-- The changed top (RTL 69eb09b) has no routed layout and no sign-off: run top-p20 ended in its detailed route (Status). Its final, ECO,
+- The changed top (RTL 69eb09b) has no routed layout and no sign-off: run top-p20 was stopped in its detailed route (Status). Its final, ECO,
   vt and flat stages, `signoff run signoff/dms_top.toml`, the own checks on it and a new picture are still to run. The top's open items
   below and the pending rows for clk_core skew and flat timing describe the signed-off layouts of RTL 725e9f8.
 - `make signoff` now builds the top's tree and routes on views of the partition's clock tree beside the partition's routing
