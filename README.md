@@ -292,8 +292,9 @@ runs what CI runs: the model's self-test; sign-off's lock, design, bench, covera
 with its utilization, scan-shift and floorplan-target checks (one of them also on a deliberately bad setting); `signoff run --early` on the placed partition
 and on the top's synthesized netlist.
 
-`.ci/run` installs what the test needs and runs `make test`. From a clean clone with an empty HOME it passed at commit 243d829 (the
-repaired RTL of commit 69eb09b and its three new bench runs) in about 33 minutes beside two layout runs, and before that at commit 53b8576 in
+`.ci/run` installs what the test needs and runs `make test`. From a clean clone with an empty HOME it passed at commit d920318 (the
+repaired RTL of commit 69eb09b and its three new bench runs) in about 26 minutes, at commit 243d829 in about 33 minutes beside two layout
+runs, and before that at commit 53b8576 in
 about 23 minutes, at commit ed14976 (the global-route repair steps) in about 25 minutes, at commit 6e5daf0 in about 16 minutes, at
 commit 87cf78f in about 17 minutes, at commit 71859ea (the seam fences spread, the crossing entry) in about 20 minutes and at
 commit 0db314c (the ECO stage's new steps) in about 17 minutes and at commit 14f9bf7 (the tree stage's clk_core trimming) in about 20 minutes, at commit 524d13e (the bench's SRAM model with its
