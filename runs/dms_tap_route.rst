@@ -303,4 +303,9 @@ top.
 
 ``make check-util-tap``, ``make check-scan-tap`` (8 chains, 6,668 flops,
 128 bits through each) and ``make check-floorplan-tap`` pass on the
-hand-off copy. The release bars (``--release``) were not run on it.
+hand-off copy. ``signoff run signoff/dms_tap.toml --release -j 4`` on the
+same hand-off copy at commit 8ba88ab (the partition's RTL, SDC and flow
+unchanged since commit 955f7ad) took 46 minutes beside the top's detailed
+route and gave::
+
+    SIGNOFF PASS dms_tap: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults

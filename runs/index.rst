@@ -642,7 +642,7 @@ global and detailed routing on.
    * - tap-r9
      - a8f9143
      - dms_tap
-     - empty build folder on a new machine, make tap-handoff beside the top; ECO route again after DRT-1231 (commit 955f7ad); sign-off PASS (27 checks)
+     - empty build folder on a new machine, make tap-handoff beside the top; ECO route again after DRT-1231 (commit 955f7ad); sign-off PASS (27 checks), release bars PASS (28 checks, commit 8ba88ab)
      - +12.4 ps
      - 0
      - +4.8 ps

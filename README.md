@@ -17,8 +17,8 @@ them the M7 supply straps, are left out. The routed partition of run tap-r9 (RTL
 The partition `dms_tap` of RTL a8f9143 is signed off: `signoff run signoff/dms_tap.toml -j 4 --record` at commit 955f7ad gave
 SIGNOFF PASS with 27 checks in the modes high, low and shift on run tap-r9, built from an empty build folder on a new machine with
 `make tap-handoff` (79.812 x 118.80 um, 9,481.7 um2 of die, 33,236 cells, 58.4% of its core, setup +12.4 ps at SS in high mode, hold
-+4.8 ps at FF in shift mode). `make check-util-tap`, `make check-scan-tap` and `make check-floorplan-tap` pass on it; the release bars
-were not run on it. Runs tap-r5 to tap-r8 are the signed-off partition of RTL 725e9f8 (setup +10.4 ps, hold +0.7 ps).
++4.8 ps at FF in shift mode). `make check-util-tap`, `make check-scan-tap` and `make check-floorplan-tap` pass on it, and `signoff run signoff/dms_tap.toml --release` passed on it
+at commit 8ba88ab (28 checks). Runs tap-r5 to tap-r8 are the signed-off partition of RTL 725e9f8 (setup +10.4 ps, hold +0.7 ps).
 
 **The RTL changed after the last signed-off layouts, and no signed-off layout of the changed design exists yet.** The top changed at
 commits bdc49d0, 6a002ad, e20b9f5, 8019bcc and 69eb09b and the partition at commit a8f9143 (the repairs in the table below). The
@@ -113,7 +113,7 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
   only expected set whose seams agree at gain 1.0 has six lines. `seam_wait` runs with seam matching off. Within the link rules the tap
   that was reset always restarts before its neighbour, so the order in which the healthy tap starts first is not reached.
 - The partition's ECO route of run tap-r9 routed again every net of the scan flop that DRT-1231 named, a leaf net of the clk_tap tree
-  among them; sign-off passed on the result. The release bars (`signoff run --release`) were not run on run tap-r9.
+  among them; sign-off passed on the result.
 - `make signoff` from a clean checkout gave SIGNOFF PASS at both levels (runs tap-r7 and top-p16), in two invocations: the first, at
   commit 0abb1ad, went on from the stamps of the earlier stages through the ECO and vt stages and was stopped as it began sign-off, once
   the checkout had been updated to commit 2c45a49; the second ran the flat stage, the hand-off, both sign-offs and the own checks.
