@@ -664,7 +664,7 @@ global and detailed routing on.
    * - top-p20
      - 69eb09b
      - dms_top
-     - as top-p19 on the new RTL: last global route with no overflow (668,486 um); detailed route stopped in its second iteration before the landing (20,757 violations after the first)
+     - as top-p19 on the new RTL: last global route with no overflow (668,486 um); detailed route resumed from the stamps on the same build folder, 4 violations in iteration 53 of 64 and still running at the landing (20,757 after the first)
      - -22.4 ps (last global route)
      - -200 ps
      - +0.9 ps (last global route)

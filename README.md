@@ -30,8 +30,9 @@ Run top-p20 lays out the top of commit 69eb09b with run tap-r9, from the same em
 its tree, global routes and detailed route read views of tap-r9's clock tree (`make top-tree-views`), so that the top ran beside the
 partition's routing, while its final and ECO stages read tap-r9's hand-off views. It was placed (35,064 cells), its tree built, and its
 global route and repair steps ended with no overflow and setup -22.4 ps, hold +0.9 ps on the last global route's parasitics
-(runs/dms_top_route.rst, section Run top-p20). Its detailed route reached 20,757 violations after its first iteration and was stopped
-in its second before this landing, so no routed layout, ECO stage or sign-off of the changed top exists, and no top figure in the tables below comes from it.
+(runs/dms_top_route.rst, section Run top-p20). Its detailed route, resumed from the stamps in a later session at commit 8ba88ab, fell from
+20,757 violations after its first iteration to 4 in its 53rd of 64 and was still running at this landing, so no routed layout, ECO stage
+or sign-off of the changed top exists yet, and no top figure in the tables below comes from it.
 On a machine that keeps the build folder, `make top-handoff TOP_VIEWS=$PWD/build/dms_tap TOP_TREE_VIEWS=$PWD/build/flow/dms_top/views_tree`
 goes on from the stamps of its finished stages; from an empty build folder `make signoff` rebuilds both levels in that order.
 
@@ -97,7 +98,7 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 
 ## Open items
 
-- The changed top (RTL 69eb09b) has no routed layout and no sign-off: run top-p20 was stopped in its detailed route (Status). Its final, ECO,
+- The changed top (RTL 69eb09b) has no routed layout and no sign-off: run top-p20 was still in its detailed route at this landing (Status). Its final, ECO,
   vt and flat stages, `signoff run signoff/dms_top.toml`, the own checks on it and a new picture are still to run. The top's open items
   below and the pending rows for clk_core skew and flat timing describe the signed-off layouts of RTL 725e9f8.
 - `make signoff` now builds the top's tree and routes on views of the partition's clock tree beside the partition's routing
@@ -292,7 +293,8 @@ runs what CI runs: the model's self-test; sign-off's lock, design, bench, covera
 with its utilization, scan-shift and floorplan-target checks (one of them also on a deliberately bad setting); `signoff run --early` on the placed partition
 and on the top's synthesized netlist.
 
-`.ci/run` installs what the test needs and runs `make test`. From a clean clone with an empty HOME it passed at commit d920318 (the
+`.ci/run` installs what the test needs and runs `make test`. From a clean clone with an empty HOME it passed at commit bf346e9 in
+about 22 minutes beside the top's detailed route (later commits change README and runs records only), at commit d920318 (the
 repaired RTL of commit 69eb09b and its three new bench runs) in about 26 minutes, at commit 243d829 in about 33 minutes beside two layout
 runs, and before that at commit 53b8576 in
 about 23 minutes, at commit ed14976 (the global-route repair steps) in about 25 minutes, at commit 6e5daf0 in about 16 minutes, at
