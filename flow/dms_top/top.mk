@@ -127,16 +127,22 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 
 $(TOP_STAMPS)/route: $(TOP_RESULTS)/5_1_grt.odb FORCE
-	$(call content_stamp,$(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc flow/dms_top/config.mk $(TOP_TREE_LIBS))
+	@mkdir -p $(TOP_STAMPS); echo 'threads $(TOP_ROUTE_THREADS) passes $(TOP_ROUTE_PASSES)' > $(TOP_STAMPS)/route_settings
+	$(call content_stamp,$(TOP_STAMPS)/route_settings $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc flow/dms_top/config.mk $(TOP_TREE_LIBS))
 
 # the router runs on the default allocator: with jemalloc preloaded and the libraries loaded, it crashed reading the
 # access points that pin access stored (signal 11 in setAccessPoints, run top-p7), and clearing those points instead
 # crashed it when it wrote its own back, after 40 minutes of routing
 
-TOP_ROUTE_THREADS = 8
+# the router's result depends on its thread count, which is pinned. Run top-p20 on 8 threads had 13 violations left
+# after pass 16, 7 after pass 30 and 4 after pass 52, all at the partitions' edges, with single passes of up to 36
+# minutes from pass 44 on; the detailed route stops after TOP_ROUTE_PASSES passes, and the ECO stage's steps route
+# and mend route each net that a violation names again (runs/dms_top_route.rst)
+TOP_ROUTE_THREADS = 14
+TOP_ROUTE_PASSES = 30
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route
-	$(TOP_TREE_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route
+	$(TOP_TREE_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_PASSES) do-5_2_route
 	$(TOP_TREE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-route: $(TOP_RESULTS)/5_route.odb
