@@ -137,6 +137,13 @@ proc route_signal_nets {label} {
     # the logger, so it is read from the step's own log (ECO_LOG). The nets go to a file beside the step's result, and
     # a later run of the step on the same database releases them before its first attempt, which then starts where
     # the last attempt of the earlier run started
+    # the route step stops after ECO_ROUTE_PASSES passes (64 where unset): violations that it leaves are routed again
+    # by step mend, on a global route of their own, where stubborn passes at the partitions' edges took up to 36
+    # minutes each in the flow's detailed route of run top-p20
+    set passes 64
+    if {[info exists ::env(ECO_ROUTE_PASSES)]} {
+        set passes $::env(ECO_ROUTE_PASSES)
+    }
     set block [ord::get_db_block]
     set released_file [file rootname $::env(ECO_OUT)]_released.txt
     set released {}
@@ -149,7 +156,7 @@ proc route_signal_nets {label} {
     }
     for {set attempt 1} {1} {incr attempt} {
         utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1} message]
+        set failed [catch {detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter $passes -drc_report_iter_step 5 -verbose 1} message]
         set log [utl::teeStringEnd]
         if {!$failed} {
             break

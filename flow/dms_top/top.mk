@@ -182,11 +182,11 @@ TOP_ECO_STEPS ?= high_design legalize high_leaves legalize high_slew legalize hi
 	shift_hold legalize high_sshold legalize shift_sshold legalize high_setup legalize keep route mend
 
 $(TOP_STAMPS)/eco: $(TOP_RESULTS)/6_final.gds FORCE
-	@mkdir -p $(TOP_STAMPS); echo '$(TOP_ECO_STEPS) release $(TOP_RELEASE_NETS)' > $(TOP_STAMPS)/eco_settings
+	@mkdir -p $(TOP_STAMPS); echo '$(TOP_ECO_STEPS) release $(TOP_RELEASE_NETS) threads $(TOP_ROUTE_THREADS) passes $(TOP_ROUTE_PASSES)' > $(TOP_STAMPS)/eco_settings
 	$(call content_stamp,$(TOP_STAMPS)/eco_settings $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/6_final.spef flow/dms_top/eco.tcl flow/dms_top/eco_procs.tcl flow/lib/eco.tcl $(TOP_SCRIPTS) constraints/dms_top.sdc constraints/dms_top_functional.sdc $(TOP_LIBS) $(TOP_EARLY))
 
 $(TOP_ECO)/6_final.gds: $(TOP_STAMPS)/eco
-	$(call eco_rounds,dms_top,$(TOP_RESULTS),$(TOP_ECO),$(TOP_ECO_LOGS),$(TOP_ECO_STEPS),4,TAP_VIEWS=$(TOP_VIEWS) ECO_ROUTE_THREADS=$(TOP_ROUTE_THREADS) ECO_RELEASE_NETS="$(TOP_RELEASE_NETS)")
+	$(call eco_rounds,dms_top,$(TOP_RESULTS),$(TOP_ECO),$(TOP_ECO_LOGS),$(TOP_ECO_STEPS),4,TAP_VIEWS=$(TOP_VIEWS) ECO_ROUTE_THREADS=$(TOP_ROUTE_THREADS) ECO_ROUTE_PASSES=$(TOP_ROUTE_PASSES) ECO_RELEASE_NETS="$(TOP_RELEASE_NETS)")
 	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_ECO)/5_1_grt.sdc
 	$(TOP_LATE_ORFS) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
