@@ -122,7 +122,12 @@ proc repeat_slow_nets {limit size buffer_cell} {
                     set y [expr {($dy + ($cy - $dy) * $fraction) / 1000.0}]
                     insert_buffer -buffer_cell $buffer_cell -load_pins $loads -buffer_name ${base}${group}_$k \
                         -net_name ${base}${group}_${k}_net -location [list $x $y]
-                    set loads [list ${base}${group}_$k/A]
+                    # the buffer's name is a base that the resizer makes unique, so the next repeater's load is found
+                    # as the driver of the net that the loads now hang on (run top-p21 stopped at STA-0132 on
+                    # net6723_repeat0_2/A, the first net long enough for two repeaters)
+                    set repeater [get_cells -of_objects [get_pins -of_objects \
+                        [get_nets -of_objects [get_pins [lindex $loads 0]]] -filter "direction==output"]]
+                    set loads [list [get_full_name [get_pins -of_objects $repeater -filter "direction==input"]]]
                     incr buffers
                 }
             }
