@@ -30,11 +30,17 @@ Run top-p20 lays out the top of commit 69eb09b with run tap-r9, from the same em
 its tree, global routes and detailed route read views of tap-r9's clock tree (`make top-tree-views`), so that the top ran beside the
 partition's routing, while its final and ECO stages read tap-r9's hand-off views. It was placed (35,064 cells), its tree built, and its
 global route and repair steps ended with no overflow and setup -22.4 ps, hold +0.9 ps on the last global route's parasitics
-(runs/dms_top_route.rst, section Run top-p20). Its detailed route, resumed from the stamps in a later session at commit 8ba88ab, fell from
-20,757 violations after its first iteration to 4 in its 53rd of 64 and was still running at this landing, so no routed layout, ECO stage
-or sign-off of the changed top exists yet, and no top figure in the tables below comes from it.
+(runs/dms_top_route.rst, section Run top-p20). Its detailed route ended with its session in pass 53 of 64. Run top-p21 (commits
+1afd59d to fc65f7e, same build folder and stamps) routed it again on 14 threads with the pass limit of 30 that the flow now sets: the
+router repeated run top-p20's counts pass for pass and ended with 7 violations on 5 nets at the partitions' edges (3 h 19 min). The
+ECO stage's rounds then added 165 repeaters on 136 slow nets, repaired hold at FF on 2,392 endpoints in high mode and 482 in shift
+mode, and ended with setup +10.2 ps and hold +0.9 ps on the rounds' own parasitics; its step `route` ended after 30 passes with 4
+violations (M6 shorts of `_17684_` and `delaynet_44_clk_hi` with the grid at `u_tap1`'s east edge) and one net without wires, and
+step `mend` was routing those nets again at this landing. No routed layout of the changed top has passed the ECO stage, and no
+sign-off of it exists, so no top figure in the tables below comes from it.
 On a machine that keeps the build folder, `make top-handoff TOP_VIEWS=$PWD/build/dms_tap TOP_TREE_VIEWS=$PWD/build/flow/dms_top/views_tree`
-goes on from the stamps of its finished stages; from an empty build folder `make signoff` rebuilds both levels in that order.
+goes on from the stamps of its finished stages (the stages up to placement are the flow's own and judged by date, so a new checkout's
+files must be dated before the build folder's); from an empty build folder `make signoff` rebuilds both levels in that order.
 
 **On RTL 725e9f8 the top `dms_top` passed `signoff` (SIGNOFF PASS in the modes high, low and shift), but that design is not signed off as
 a whole:** the project's own clock check (clk_core skew) and flat timing across both levels still fail, each after three attempts (open items below).
@@ -69,7 +75,7 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
 | 8 Gpx/s sustained in high mode (`bench_gpx_per_s` >= 8.0) | 8.000 | sign-off bench, tap-r6 and top-p11 |
-| Testbench on the RTL, 12 runs, the rate switch among them, under 40 s together | 12 of 12 pass, six of them going on to `rate_glitch`, `reset_glitch`, `overflow_frame`, `seam_wait`, `seam_rejoin` and `seam_frame_start` in the same simulations; 66.0 s of simulation on a loaded machine, **over the 40 s** (23.3 s at commit d16cd2c, before the three new runs and on an idle machine) | sign-off bench, commit 69eb09b |
+| Testbench on the RTL, 12 runs, the rate switch among them, under 40 s together | 12 of 12 pass (21 items), six of them going on to `rate_glitch`, `reset_glitch`, `overflow_frame`, `seam_wait`, `seam_rejoin` and `seam_frame_start` in the same simulations; 61 s of simulation beside the top's 14-thread route, **over the 40 s** (66.0 s at commit 69eb09b beside two layouts; 23.3 s at commit d16cd2c, before the three new runs and on an idle machine) | sign-off bench (`--only lock,design,bench -j 1`), commit a1364c8 |
 | Glitch-free mux output phases at least 500 ps through a rate switch | shortest high and low phase 0.500 ns over 44,007 phases (passes); `rate_sel` pulses of 1 to 6 ns in 0.25 ns steps, `rst_n` falling within 6 ns of a `rate_sel` change and `rate_sel` pulses while `rst_n` is low: every clk_core period through `clk_cfg_out` 1.000 ns or more (runs `rate_glitch` and `reset_glitch`) | `make check-rate-switch` (commit e20b9f5) and sign-off bench, commit 69eb09b |
 | Coverage, lines and branches >= 90% | top 99.28% and 99.09%, partition 98.6% and 98.6% | sign-off coverage, commit 69eb09b (top) and tap-r6 (partition) |
 | Mutants caught >= 85% of 30, >= 70% of 20 in control | top 100% and 90% (survivors 92 and 104, both proved equivalent by `make prove-mutants`), partition 93.3% and 90% | sign-off mutants, commit 69eb09b (top) and commit 9fd4d5c (partition) |
@@ -98,13 +104,13 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 
 ## Open items
 
-- The changed top (RTL 69eb09b) has no routed layout and no sign-off: run top-p20 was still in its detailed route at this landing (Status). Its final, ECO,
-  vt and flat stages, `signoff run signoff/dms_top.toml`, the own checks on it and a new picture are still to run. The top's open items
+- The changed top (RTL 69eb09b) has no finished layout and no sign-off: run top-p21 was in step `mend` of its ECO stage at this landing (Status). The
+  rest of its ECO stage, its vt and flat stages, `signoff run signoff/dms_top.toml`, the own checks on it and a new picture are still to run. The top's open items
   below and the pending rows for clk_core skew and flat timing describe the signed-off layouts of RTL 725e9f8.
 - `make signoff` now builds the top's tree and routes on views of the partition's clock tree beside the partition's routing
-  (commit ddb90aa). That order has run only in stages by hand (runs tap-r9 and top-p19 to top-p20), not as the one command, and the
+  (commit ddb90aa). That order has run only in stages by hand (runs tap-r9 and top-p19 to top-p21), not as the one command, and the
   difference between the tree views and the routed partition's views is left to the top's ECO stage, which has not yet run on it.
-- The sign-off bench's simulations take 66 s together (commit 69eb09b, on a machine running two layouts), over the 40 s at which
+- The sign-off bench's simulations take 61 s together (commit a1364c8, beside the top's detailed route on 14 threads), over the 40 s at which
   sign-off warns that gate-level simulation and mutants slow down; the three runs added at commits 0202b3e to 3434e45 cost about
   2 s each.
 - Limits of the three new runs: the bench sees clk_core only through `clk_cfg_out`, so `reset_glitch` checks periods of at least 1 ns
@@ -160,7 +166,8 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 - The ECO stage's default steps end in `keep`, `route` and `mend`: untouched nets keep their wires, touched nets get a global route of
   their own, and where the router stops at DRT-1231 on a pin without access or at DRT-0206 on a net that its wires do not connect, that
   net loses its wires and guides, is routed globally again and the router restarts (up to five times); the nets named so far are kept
-  beside the step's result for a rerun of the step. Each attempt takes 25 to 30 minutes on 8 threads.
+  beside the step's result for a rerun of the step. Each attempt took 25 to 30 minutes on 8 threads on RTL 725e9f8; the step `route`
+  stops after `TOP_ROUTE_PASSES` (30) passes and leaves its violations to `mend`, and on run top-p21 it took 66 minutes on 14 threads.
 - `make signoff` has not run as one command from a clean checkout. In this landing's session the build folder started empty on a new
   machine, and `make tap-handoff`, `make top-handoff TOP_VIEWS=build/dms_tap`, both `signoff run`s and the own checks ran one after
   another from commit 5725b1a, which `make signoff` chains (runs tap-r6 and top-p11): the partition to its views in 2 h 10 min, the top's
@@ -293,7 +300,9 @@ runs what CI runs: the model's self-test; sign-off's lock, design, bench, covera
 with its utilization, scan-shift and floorplan-target checks (one of them also on a deliberately bad setting); `signoff run --early` on the placed partition
 and on the top's synthesized netlist.
 
-`.ci/run` installs what the test needs and runs `make test`. From a clean clone with an empty HOME it passed at commit bf346e9 in
+`.ci/run` installs what the test needs and runs `make test`. From a clean clone with an empty HOME it passed at commit 1658736 in
+about 27 minutes beside the top's ECO stage (later commits change the top's ECO procedures, which CI does not reach, and records and
+documents), at commit bf346e9 in
 about 22 minutes beside the top's detailed route (later commits change README and runs records only), at commit d920318 (the
 repaired RTL of commit 69eb09b and its three new bench runs) in about 26 minutes, at commit 243d829 in about 33 minutes beside two layout
 runs, and before that at commit 53b8576 in
