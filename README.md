@@ -168,6 +168,9 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
   net loses its wires and guides, is routed globally again and the router restarts (up to five times); the nets named so far are kept
   beside the step's result for a rerun of the step. Each attempt took 25 to 30 minutes on 8 threads on RTL 725e9f8; the step `route`
   stops after `TOP_ROUTE_PASSES` (30) passes and leaves its violations to `mend`, and on run top-p21 it took 66 minutes on 14 threads.
+  Step `mend` releases only the nets that a violation names: a net that the router leaves without wires and that no violation names
+  (one after the step `route` of run top-p21) is routed again only by mend's detailed route of the whole design on its kept guides,
+  and if it is still without wires the stage fails.
 - `make signoff` has not run as one command from a clean checkout. In this landing's session the build folder started empty on a new
   machine, and `make tap-handoff`, `make top-handoff TOP_VIEWS=build/dms_tap`, both `signoff run`s and the own checks ran one after
   another from commit 5725b1a, which `make signoff` chains (runs tap-r6 and top-p11): the partition to its views in 2 h 10 min, the top's
