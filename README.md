@@ -36,7 +36,7 @@ router repeated run top-p20's counts pass for pass and ended with 7 violations o
 ECO stage's rounds then added 165 repeaters on 136 slow nets, repaired hold at FF on 2,392 endpoints in high mode and 482 in shift
 mode, and ended with setup +10.2 ps and hold +0.9 ps on the rounds' own parasitics; its step `route` ended after 30 passes with 4
 violations (M6 shorts of `_17684_` and `delaynet_44_clk_hi` with the grid at `u_tap1`'s east edge) and one net without wires, and
-step `mend` was routing those nets again at this landing. No routed layout of the changed top has passed the ECO stage, and no
+step `mend` was routing those nets again at this landing (86 violations after its first pass, 10:10). No routed layout of the changed top has passed the ECO stage, and no
 sign-off of it exists, so no top figure in the tables below comes from it.
 On a machine that keeps the build folder, `make top-handoff TOP_VIEWS=$PWD/build/dms_tap TOP_TREE_VIEWS=$PWD/build/flow/dms_top/views_tree`
 goes on from the stamps of its finished stages (the stages up to placement are the flow's own and judged by date, so a new checkout's
