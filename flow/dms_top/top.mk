@@ -134,12 +134,15 @@ $(TOP_STAMPS)/route: $(TOP_RESULTS)/5_1_grt.odb FORCE
 # access points that pin access stored (signal 11 in setAccessPoints, run top-p7), and clearing those points instead
 # crashed it when it wrote its own back, after 40 minutes of routing
 
-# the router's result depends on its thread count, which is pinned. Run top-p20 on 8 threads had 13 violations left
-# after pass 16, 7 after pass 30 and 4 after pass 52, all at the partitions' edges, with single passes of up to 36
-# minutes from pass 44 on; the detailed route stops after TOP_ROUTE_PASSES passes, and the ECO stage's steps route
-# and mend route each net that a violation names again (runs/dms_top_route.rst)
+# the router's result depends on its thread count, which is pinned. Run top-p20 on 8 threads had 94 violations left
+# after pass 8, 13 after pass 16, 7 after pass 30 and 4 after pass 52, all at the partitions' edges, with single
+# passes of up to 36 minutes from pass 44 on, and run top-p21 on 14 threads took 3 h 19 min for 30 passes. The ECO
+# stage's step route routes the whole design again after its rounds (run top-p21: 12,317 violations after its first
+# pass, 11 after its fourth, then 4 to 7 up to pass 30), so the detailed route stops after TOP_ROUTE_PASSES passes and
+# leaves what is left to that step and to step mend, which routes each net that a violation names again
+# (runs/dms_top_route.rst)
 TOP_ROUTE_THREADS = 14
-TOP_ROUTE_PASSES = 30
+TOP_ROUTE_PASSES = 12
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route
 	$(TOP_TREE_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_PASSES) do-5_2_route
