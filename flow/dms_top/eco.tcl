@@ -205,7 +205,8 @@ proc route_signal_nets {label} {
     puts "$label: $violations violations on [llength $nets] signal nets, $open nets without wires"
 }
 
-# signal nets that the router's report names, its number of violations, and the signal nets with pins but no wires
+# signal nets that the router's report names, its number of violations, the number of signal nets with pins but no
+# wires, and those nets' names
 proc route_report {file} {
     set stream [open $file]
     set text [read $stream]
@@ -220,14 +221,14 @@ proc route_report {file} {
             lappend nets [$net getName]
         }
     }
-    set open 0
+    set open {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
         if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-            incr open
+            lappend open [$net getName]
         }
     }
-    return [list [lsort -unique $nets] [regexp -all -line {^violation type:} $text] $open]
+    return [list [lsort -unique $nets] [regexp -all -line {^violation type:} $text] [llength $open] $open]
 }
 
 switch $kind {
@@ -362,12 +363,15 @@ switch $step {
         # a touched net whose pins lie on both sides of a partition has no path inside the box over its pins, since
         # the partition blocks M1 to M6, and the router left shorts with the partition's blockage on such nets (run
         # top-p7). Each net that a violation names gets its own global route, which leaves the other nets' guides
-        # as they are, and the router routes those nets again; violations or open nets then fail the step.
+        # as they are, and the router routes those nets again; violations or open nets then fail the step. A signal
+        # net that the router left without wires and that no violation names (one after step route of run top-p21)
+        # is released in the same way.
         if {[info exists ::env(ECO_ROUTE_THREADS)]} {
             set_thread_count $::env(ECO_ROUTE_THREADS)
         }
-        lassign [route_report $::env(ECO_DRC)] nets violations open
-        puts "mend: $violations violations on [llength $nets] signal nets, $open nets without wires"
+        lassign [route_report $::env(ECO_DRC)] nets violations open open_nets
+        puts "mend: $violations violations on [llength $nets] signal nets, $open nets without wires: $open_nets"
+        set nets [lsort -unique [concat $nets $open_nets]]
         if {$violations > 0 || $open > 0} {
             set block [ord::get_db_block]
             foreach name $nets {
@@ -378,9 +382,9 @@ switch $step {
             set report [file rootname $::env(ECO_DRC)]_mend.rpt
             file delete $report
             detailed_route -output_drc $report -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
-            lassign [route_report $report] nets violations open
+            lassign [route_report $report] nets violations open open_nets
         }
-        puts "mend: $violations violations on [llength $nets] signal nets, $open nets without wires"
+        puts "mend: $violations violations on [llength $nets] signal nets, $open nets without wires: $open_nets"
         if {$violations > 0 || $open > 0} {
             write_db [file rootname $::env(ECO_OUT)]_failed.odb
             error "routing left $violations violations and $open nets without wires"
