@@ -3,6 +3,7 @@ source $::env(FLOW_LIB_DIR)/report.tcl
 source $::env(FLOW_LIB_DIR)/floorplan.tcl
 source [file join [file dirname [info script]] tree.tcl]
 source [file join [file dirname [info script]] eco_procs.tcl]
+set ::eco_dir [file dirname [file normalize [info script]]]
 
 # a step is a mode and a kind of edit (high_setup, shift_hold, high_sshold) or a plain stage (legalize, guide or keep,
 # route, mend)
@@ -90,6 +91,7 @@ proc reaches_into {net boxes margin} {
 proc route_added_nets {count {congestion ""}} {
     set_global_routing_layer_adjustment M2-M7 0.25
     set_routing_layers -signal M2-M7 -clock M4-M7
+    source [file join $::eco_dir edges.tcl]
     if {$count > 0} {
         global_route -verbose {*}$congestion
     }

@@ -114,6 +114,7 @@ switch $kind {
         # its antenna repair (global routing in incremental mode stopped in repair_timing with GRT-0183, heap
         # underflow in maze routing, on a signal net)
         pin_access
+        source [file join [file dirname [info script]] edges.tcl]
         global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
             -congestion_report_file [file rootname $::env(GRT_OUT)]_congestion.rpt
         repair_antennas -iterations 5

@@ -85,7 +85,7 @@ $(TOP_STAMPS)/grt_flow: $(TOP_RESULTS)/4_cts.odb FORCE
 
 $(TOP_STAMPS)/grt: $(TOP_RESULTS)/5_1_grt_flow.odb FORCE
 	@mkdir -p $(TOP_STAMPS); echo '$(TOP_GRT_STEPS) margin $(TOP_GRT_HOLD_MARGIN)' > $(TOP_STAMPS)/grt_settings
-	$(call content_stamp,$(TOP_STAMPS)/grt_settings $(TOP_RESULTS)/5_1_grt_flow.odb flow/dms_top/grt_repair.tcl flow/dms_top/layers.tcl flow/lib/eco.tcl $(TOP_SCRIPTS) flow/dms_top/config.mk constraints/dms_top.sdc constraints/dms_top_functional.sdc $(TOP_TREE_LIBS))
+	$(call content_stamp,$(TOP_STAMPS)/grt_settings $(TOP_RESULTS)/5_1_grt_flow.odb flow/dms_top/grt_repair.tcl flow/dms_top/layers.tcl flow/dms_top/edges.tcl flow/lib/eco.tcl $(TOP_SCRIPTS) flow/dms_top/config.mk constraints/dms_top.sdc constraints/dms_top_functional.sdc $(TOP_TREE_LIBS))
 
 # the constraints that global routing writes define clk_cfg ahead of its master clk_core, which the tree creates,
 # and read back they stop at STA-0378; the later stages read the project's own with the tree built instead
@@ -186,7 +186,7 @@ TOP_ECO_STEPS ?= high_design legalize high_leaves legalize high_slew legalize hi
 
 $(TOP_STAMPS)/eco: $(TOP_RESULTS)/6_final.gds FORCE
 	@mkdir -p $(TOP_STAMPS); echo '$(TOP_ECO_STEPS) release $(TOP_RELEASE_NETS) threads $(TOP_ROUTE_THREADS) passes $(TOP_ROUTE_PASSES)' > $(TOP_STAMPS)/eco_settings
-	$(call content_stamp,$(TOP_STAMPS)/eco_settings $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/6_final.spef flow/dms_top/eco.tcl flow/dms_top/eco_procs.tcl flow/lib/eco.tcl $(TOP_SCRIPTS) constraints/dms_top.sdc constraints/dms_top_functional.sdc $(TOP_LIBS) $(TOP_EARLY))
+	$(call content_stamp,$(TOP_STAMPS)/eco_settings $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/6_final.spef flow/dms_top/eco.tcl flow/dms_top/eco_procs.tcl flow/dms_top/edges.tcl flow/lib/eco.tcl $(TOP_SCRIPTS) constraints/dms_top.sdc constraints/dms_top_functional.sdc $(TOP_LIBS) $(TOP_EARLY))
 
 $(TOP_ECO)/6_final.gds: $(TOP_STAMPS)/eco
 	$(call eco_rounds,dms_top,$(TOP_RESULTS),$(TOP_ECO),$(TOP_ECO_LOGS),$(TOP_ECO_STEPS),4,TAP_VIEWS=$(TOP_VIEWS) ECO_ROUTE_THREADS=$(TOP_ROUTE_THREADS) ECO_ROUTE_PASSES=$(TOP_ROUTE_PASSES) ECO_RELEASE_NETS="$(TOP_RELEASE_NETS)")
