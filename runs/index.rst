@@ -675,7 +675,7 @@ global and detailed routing on.
    * - top-p21
      - 69eb09b
      - dms_top
-     - top-p20's build folder and stamps (commits 1afd59d to fc65f7e): detailed route again on 14 threads, stopped after 30 passes with 7 violations at the partitions' edges, the same counts as top-p20; ECO rounds (setup +10.2 ps, hold +0.9 ps on their own parasitics), step route with 4 violations left on 2 nets, step mend running at the landing
+     - top-p20's build folder and stamps (commits 1afd59d to fc65f7e): detailed route again on 14 threads, stopped after 30 passes with 7 violations at the partitions' edges, the same counts as top-p20; ECO rounds (setup +10.2 ps, hold +0.9 ps on their own parasitics), step route with 4 violations left on 2 nets; step mend stopped with the work and the build folder was lost, so no routed layout
      - +10.2 ps (ECO rounds)
      - not read
      - +0.9 ps (ECO rounds)

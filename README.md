@@ -31,13 +31,15 @@ its tree, global routes and detailed route read views of tap-r9's clock tree (`m
 partition's routing, while its final and ECO stages read tap-r9's hand-off views. It was placed (35,064 cells), its tree built, and its
 global route and repair steps ended with no overflow and setup -22.4 ps, hold +0.9 ps on the last global route's parasitics
 (runs/dms_top_route.rst, section Run top-p20). Its detailed route ended with its session in pass 53 of 64. Run top-p21 (commits
-1afd59d to fc65f7e, same build folder and stamps) routed it again on 14 threads with the pass limit of 30 that the flow now sets: the
+1afd59d to fc65f7e, same build folder and stamps) routed it again on 14 threads with a pass limit of 30 (the flow now sets 12): the
 router repeated run top-p20's counts pass for pass and ended with 7 violations on 5 nets at the partitions' edges (3 h 19 min). The
 ECO stage's rounds then added 165 repeaters on 136 slow nets, repaired hold at FF on 2,392 endpoints in high mode and 482 in shift
 mode, and ended with setup +10.2 ps and hold +0.9 ps on the rounds' own parasitics; its step `route` ended after 30 passes with 4
 violations (M6 shorts of `_17684_` and `delaynet_44_clk_hi` with the grid at `u_tap1`'s east edge) and one net without wires, and
-step `mend` was routing those nets again at this landing (86 violations after its first pass, 10:10). No routed layout of the changed top has passed the ECO stage, and no
-sign-off of it exists, so no top figure in the tables below comes from it.
+step `mend` was routing those nets again (86 violations after its first pass) when the work stopped and ended it. That build
+folder was not kept, so run top-p21 has no routed layout, and the top is laid out again from an empty build folder on a new
+machine (run top-p22, with the partition rebuilt from the same RTL and flow as run tap-r10). No routed layout of the
+changed top has passed the ECO stage, and no sign-off of it exists, so no top figure in the tables below comes from it.
 On a machine that keeps the build folder, `make top-handoff TOP_VIEWS=$PWD/build/dms_tap TOP_TREE_VIEWS=$PWD/build/flow/dms_top/views_tree`
 goes on from the stamps of its finished stages (the stages up to placement are the flow's own and judged by date, so a new checkout's
 files must be dated before the build folder's); from an empty build folder `make signoff` rebuilds both levels in that order.
@@ -104,8 +106,8 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 
 ## Open items
 
-- The changed top (RTL 69eb09b) has no finished layout and no sign-off: run top-p21 was in step `mend` of its ECO stage at this landing (Status). The
-  rest of its ECO stage, its vt and flat stages, `signoff run signoff/dms_top.toml`, the own checks on it and a new picture are still to run. The top's open items
+- The changed top (RTL 69eb09b) has no finished layout and no sign-off: run top-p21 stopped in step `mend` of its ECO stage and its
+  build folder was lost, and run top-p22 lays it out again from an empty build folder (Status). The ECO stage, the vt and flat stages, `signoff run signoff/dms_top.toml`, the own checks on it and a new picture are still to run. The top's open items
   below and the pending rows for clk_core skew and flat timing describe the signed-off layouts of RTL 725e9f8.
 - `make signoff` now builds the top's tree and routes on views of the partition's clock tree beside the partition's routing
   (commit ddb90aa). That order has run only in stages by hand (runs tap-r9 and top-p19 to top-p21), not as the one command, and the
@@ -167,10 +169,10 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
   their own, and where the router stops at DRT-1231 on a pin without access or at DRT-0206 on a net that its wires do not connect, that
   net loses its wires and guides, is routed globally again and the router restarts (up to five times); the nets named so far are kept
   beside the step's result for a rerun of the step. Each attempt took 25 to 30 minutes on 8 threads on RTL 725e9f8; the step `route`
-  stops after `TOP_ROUTE_PASSES` (30) passes and leaves its violations to `mend`, and on run top-p21 it took 66 minutes on 14 threads.
-  Step `mend` releases only the nets that a violation names: a net that the router leaves without wires and that no violation names
-  (one after the step `route` of run top-p21) is routed again only by mend's detailed route of the whole design on its kept guides,
-  and if it is still without wires the stage fails.
+  stops after `TOP_ROUTE_PASSES` (12; 30 in run top-p21) passes and leaves its violations to `mend`, and on run top-p21 its 30 passes took 66 minutes on 14 threads.
+  Step `mend` releases the nets that a violation names and the signal nets that the router left without wires (one after the step
+  `route` of run top-p21), each with a global route of its own; violations or open nets after its detailed route fail the stage.
+  Its detailed route runs up to 64 passes on the whole design, and its time has not been measured on the changed top.
 - `make signoff` has not run as one command from a clean checkout. In this landing's session the build folder started empty on a new
   machine, and `make tap-handoff`, `make top-handoff TOP_VIEWS=build/dms_tap`, both `signoff run`s and the own checks ran one after
   another from commit 5725b1a, which `make signoff` chains (runs tap-r6 and top-p11): the partition to its views in 2 h 10 min, the top's
