@@ -309,3 +309,25 @@ unchanged since commit 955f7ad) took 46 minutes beside the top's detailed
 route and gave::
 
     SIGNOFF PASS dms_tap: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Run tap-r10: run tap-r9 again in an empty build folder
+------------------------------------------------------
+
+Run tap-r10 rebuilds the partition of commit a8f9143 with the flow of run
+tap-r9 in an empty build folder on a new machine (``make tap-cts``, then
+``make tap-handoff`` beside the top's run top-p22). It repeated run tap-r9:
+the detailed route went 11,198, 1,309, 1,140, 23, 3, 3 and 0 violations
+(1 h 37 min on 6 threads beside the top), the ECO stage's route stopped at
+the same DRT-1231 at ``u_fifo.port_data[87]$_DFF_P_/SE`` and routed that
+flop's nets again, and the result has 33,236 cells, setup +12.36 ps and
+hold +4.95 ps in the ECO stage's final report. ``make check-util-tap``
+(57.9% of the core after routing, against 58.0 +- 3), ``make
+check-scan-tap`` (8 chains, 6,668 flops, 128 bits through each) and ``make
+check-floorplan-tap`` pass on its hand-off copy.
+
+``signoff run signoff/dms_tap.toml -j 1`` was started on run tap-r10's
+hand-off copy beside the top's detailed route. Its checks lock, size,
+structure, design, equiv, placement, lvs, grid, crossings, routing and
+power had passed when the work stopped; the rest had not finished, so run
+tap-r10 has no sign-off result of its own, and the partition's sign-off
+stands on run tap-r9.

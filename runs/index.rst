@@ -683,6 +683,28 @@ global and detailed routing on.
      - 4 router violations after the ECO step route
      - not counted
      - 32,214 synthesized
+   * - tap-r10
+     - a8f9143
+     - dms_tap
+     - tap-r9 again in an empty build folder on a new machine beside the top (make tap-cts, make tap-handoff): the same placement, routes, DRT-1231 in the ECO route and cell count; check-util-tap (57.9%), check-scan-tap and check-floorplan-tap pass
+     - +12.4 ps (ECO stage's final report)
+     - 0
+     - +5.0 ps (ECO stage's final report)
+     - 0
+     - 0
+     - 5,245
+     - 33,236
+   * - top-p22
+     - 69eb09b
+     - dms_top
+     - empty build folder on a new machine beside tap-r10: placement, tree and repair steps as top-p20; last global route with no room on M2 and M5 to M7 at the partitions' east and west edges (commit 16c5377), no overflow (668,806 um); detailed route stopped after iterations 0 to 12 (commit c3b1e36, 2 h 19 min) with 17 violations, none of them the M6 shorts of top-p20 and top-p21; final stage running at the landing
+     - -35.0 ps (last global route)
+     - -508 ps
+     - +0.9 ps (last global route)
+     - 0
+     - 17 router violations after the detailed route
+     - not counted
+     - 32,214 synthesized
 
 Records: the partition's size against its FIFO depth (synthesis_counts.rst),
 the placement of the partition (dms_tap_placement.rst) and of the top

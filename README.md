@@ -38,7 +38,12 @@ mode, and ended with setup +10.2 ps and hold +0.9 ps on the rounds' own parasiti
 violations (M6 shorts of `_17684_` and `delaynet_44_clk_hi` with the grid at `u_tap1`'s east edge) and one net without wires, and
 step `mend` was routing those nets again (86 violations after its first pass) when the work stopped and ended it. That build
 folder was not kept, so run top-p21 has no routed layout, and the top is laid out again from an empty build folder on a new
-machine (run top-p22, with the partition rebuilt from the same RTL and flow as run tap-r10). No routed layout of the
+machine (run top-p22, with the partition rebuilt from the same RTL and flow as run tap-r10, which repeated run tap-r9). Run
+top-p22 repeated run top-p20's placement, tree and repair steps; its last global route keeps the layer changes of the top's nets
+off the gcells that the partitions' east and west edges cut (commit 16c5377), where runs top-p20 and top-p21 had left M6 shorts
+with `u_tap1`, and its detailed route stops after 12 passes (commit c3b1e36). That route ended after 2 h 19 min with 17
+violations, none of them those shorts (runs/dms_top_route.rst, section Run top-p22); the final stage was running at this
+landing, and the ECO, vt and flat stages, the hand-off and sign-off of run top-p22 have not run. No routed layout of the
 changed top has passed the ECO stage, and no sign-off of it exists, so no top figure in the tables below comes from it.
 On a machine that keeps the build folder, `make top-handoff TOP_VIEWS=$PWD/build/dms_tap TOP_TREE_VIEWS=$PWD/build/flow/dms_top/views_tree`
 goes on from the stamps of its finished stages (the stages up to placement are the flow's own and judged by date, so a new checkout's
