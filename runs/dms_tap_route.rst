@@ -331,3 +331,48 @@ structure, design, equiv, placement, lvs, grid, crossings, routing and
 power had passed when the work stopped; the rest had not finished, so run
 tap-r10 has no sign-off result of its own, and the partition's sign-off
 stands on run tap-r9.
+
+Run tap-r11: run tap-r9 again in an empty build folder, signed off
+------------------------------------------------------------------
+
+Run tap-r11 rebuilds the partition of commit a8f9143 with the flow of
+commit 9d63d09 in an empty build folder on a new machine of 15 cores,
+beside the top's run top-p23 (``make tap-place``, ``make tap-cts``, then
+``make tap-handoff``). It repeated run tap-r9: the ECO stage's route
+stopped at the same DRT-1231 at ``u_fifo.port_data[87]$_DFF_P_/SE`` and
+routed that flop's five nets again, and the ECO stage's final report reads
+setup +12.36 ps and hold +4.95 ps. The stages' times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - synthesis to placement
+     - 9 min (22:22 to 22:31)
+   * - tree
+     - 2 min
+   * - global route
+     - 16 min
+   * - detailed route, 6 threads, beside the top's global route, repair
+       steps and detailed route (14 threads)
+     - 1 h 41 min (22:49 to 00:30)
+   * - final stage
+     - 5 min
+   * - ECO rounds
+     - 5.5 min (00:35 to 00:41)
+   * - ECO route, both attempts
+     - 1 h 12 min (00:41 to 01:53)
+   * - ECO stage's finishing and GDS, views of each corner
+     - 8 min (to 02:01)
+
+``signoff run signoff/dms_tap.toml -j 4 --out build/signoff/dms_tap`` at
+commit 9d63d09 on its hand-off copy, beside the top's ECO stage, took 46
+minutes and gave::
+
+    SIGNOFF PASS dms_tap: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    figures: ... synth_cells=30593 die_area_um2=9481.7 core_area_um2=9057.3 cell_area_um2=5245.1 ...
+             setup_slack_ns=0.012365 hold_slack_ns=0.004849
+
+The check ``record`` found every figure within its bound of runs/signoff.csv
+(run tap-r9), so the record was not renewed.

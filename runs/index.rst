@@ -697,7 +697,29 @@ global and detailed routing on.
    * - top-p22
      - 69eb09b
      - dms_top
-     - empty build folder on a new machine beside tap-r10: placement, tree and repair steps as top-p20; last global route with no room on M2 and M5 to M7 at the partitions' east and west edges (commit 16c5377), no overflow (668,806 um); detailed route stopped after iterations 0 to 12 (commit c3b1e36, 2 h 19 min) with 17 violations, none of them the M6 shorts of top-p20 and top-p21; final stage running at the landing
+     - empty build folder on a new machine beside tap-r10: placement, tree and repair steps as top-p20; last global route with no room on M2 and M5 to M7 at the partitions' east and west edges (commit 16c5377), no overflow (668,806 um); detailed route stopped after iterations 0 to 12 (commit c3b1e36, 2 h 19 min) with 17 violations, none of them the M6 shorts of top-p20 and top-p21; its final stage was stopped with its machine, and no later stage ran
+     - -35.0 ps (last global route)
+     - -508 ps
+     - +0.9 ps (last global route)
+     - 0
+     - 17 router violations after the detailed route
+     - not counted
+     - 32,214 synthesized
+   * - tap-r11
+     - a8f9143
+     - dms_tap
+     - tap-r9 again in an empty build folder on a new machine beside top-p23 (make tap-place, make tap-cts, make tap-handoff), stages timed: the same routes, DRT-1231 in the ECO route and cell count; signoff run at commit 9d63d09: SIGNOFF PASS, 28 checks
+     - +12.4 ps (sign-off)
+     - 0
+     - +4.8 ps (sign-off)
+     - 0
+     - 0
+     - 5,245
+     - 33,236
+   * - top-p23
+     - 69eb09b
+     - dms_top
+     - empty build folder on a new machine of 15 cores beside tap-r11, stages timed: placement, tree, repair steps and detailed route as top-p22 (17 violations after iteration 12, 2 h 04 min on 14 threads); final stage; ECO rounds (176 and 557 hold buffers at FF in high and shift mode, setup +10.0 ps in their own timing, 45,511 cells); ECO step route stopped at DRT-1231 on _10713_, started again, 20 violations after its iteration 6; stopped at the landing, no finished layout
      - -35.0 ps (last global route)
      - -508 ps
      - +0.9 ps (last global route)

@@ -14,58 +14,34 @@ them the M7 supply straps, are left out. The routed partition of run tap-r9 (RTL
 
 ## Status
 
+**The top of the current RTL is not signed off.** The last finished and signed-off layout of the top is that of release 1.0 (tag
+`release-1.0`, flow of commit 2c45a49, RTL 725e9f8; runs top-p15 and top-p16), and none of the RTL repairs in the table below is in
+it. The top of the current RTL (commit 69eb09b) on the partition of RTL a8f9143 has no finished layout: run top-p23 (flow of commit 9d63d09,
+from an empty build folder, with the partition rebuilt as run tap-r11) was routed and went through its final stage and its ECO stage's
+repair rounds, and its ECO stage's step `route` was still running at this landing, which stops it. Step `mend`, the vt and flat stages,
+the hand-off, sign-off and the own checks have not run on it (runs/dms_top_route.rst, section Run top-p23). No figure in this
+README comes from a layout of the current top.
+
 The partition `dms_tap` of RTL a8f9143 is signed off: `signoff run signoff/dms_tap.toml -j 4 --record` at commit 955f7ad gave
-SIGNOFF PASS with 27 checks in the modes high, low and shift on run tap-r9, built from an empty build folder on a new machine with
-`make tap-handoff` (79.812 x 118.80 um, 9,481.7 um2 of die, 33,236 cells, 58.4% of its core, setup +12.4 ps at SS in high mode, hold
-+4.8 ps at FF in shift mode). `make check-util-tap`, `make check-scan-tap` and `make check-floorplan-tap` pass on it, and `signoff run signoff/dms_tap.toml --release` passed on it
-at commit 8ba88ab (28 checks). Runs tap-r5 to tap-r8 are the signed-off partition of RTL 725e9f8 (setup +10.4 ps, hold +0.7 ps).
+SIGNOFF PASS with 27 checks in the modes high, low and shift on run tap-r9, built from an empty build folder with `make tap-handoff`
+(79.812 x 118.80 um, 9,481.7 um2 of die, 33,236 cells, 58.4% of its core, setup +12.4 ps at SS in high mode, hold +4.8 ps at FF in
+shift mode). `make check-util-tap`, `make check-scan-tap` and `make check-floorplan-tap` pass on it, and `signoff run
+signoff/dms_tap.toml --release` passed on it at commit 8ba88ab (28 checks). Run tap-r11 rebuilt it from the same RTL and flow in an empty
+build folder and repeated run tap-r9's figures, and `signoff run signoff/dms_tap.toml -j 4` at commit 9d63d09 gave SIGNOFF PASS on
+it too (28 checks, `record` among them). Runs tap-r5 to tap-r8 are the signed-off
+partition of RTL 725e9f8 (setup +10.4 ps, hold +0.7 ps).
 
-**The RTL changed after the last signed-off layouts, and no signed-off layout of the changed design exists yet.** The top changed at
-commits bdc49d0, 6a002ad, e20b9f5, 8019bcc and 69eb09b and the partition at commit a8f9143 (the repairs in the table below). The
-layouts of the rest of this section, runs top-p15 and top-p16, the partition's runs tap-r5 to tap-r8 and the views of release 1.0, were
-built from RTL 725e9f8 and are signed off for that RTL only. Runs top-p17 and top-p18 laid out the top of commit 6a002ad; run top-p18
-routed it globally with no overflow and ended in its detailed route with its session. Run top-p19 laid out commit 8019bcc with the
-partition of run tap-r9 (RTL a8f9143) and was stopped in its detailed route when run `seam_wait` found the crossbar repair incomplete.
-Run top-p20 lays out the top of commit 69eb09b with run tap-r9, from the same empty build folder and with the flow of commit ddb90aa:
-its tree, global routes and detailed route read views of tap-r9's clock tree (`make top-tree-views`), so that the top ran beside the
-partition's routing, while its final and ECO stages read tap-r9's hand-off views. It was placed (35,064 cells), its tree built, and its
-global route and repair steps ended with no overflow and setup -22.4 ps, hold +0.9 ps on the last global route's parasitics
-(runs/dms_top_route.rst, section Run top-p20). Its detailed route ended with its session in pass 53 of 64. Run top-p21 (commits
-1afd59d to fc65f7e, same build folder and stamps) routed it again on 14 threads with a pass limit of 30 (the flow now sets 12): the
-router repeated run top-p20's counts pass for pass and ended with 7 violations on 5 nets at the partitions' edges (3 h 19 min). The
-ECO stage's rounds then added 165 repeaters on 136 slow nets, repaired hold at FF on 2,392 endpoints in high mode and 482 in shift
-mode, and ended with setup +10.2 ps and hold +0.9 ps on the rounds' own parasitics; its step `route` ended after 30 passes with 4
-violations (M6 shorts of `_17684_` and `delaynet_44_clk_hi` with the grid at `u_tap1`'s east edge) and one net without wires, and
-step `mend` was routing those nets again (86 violations after its first pass) when the work stopped and ended it. That build
-folder was not kept, so run top-p21 has no routed layout, and the top is laid out again from an empty build folder on a new
-machine (run top-p22, with the partition rebuilt from the same RTL and flow as run tap-r10, which repeated run tap-r9). Run
-top-p22 repeated run top-p20's placement, tree and repair steps; its last global route keeps the layer changes of the top's nets
-off the gcells that the partitions' east and west edges cut (commit 16c5377), where runs top-p20 and top-p21 had left M6 shorts
-with `u_tap1`, and its detailed route stops after 12 passes (commit c3b1e36). That route ended after 2 h 19 min with 17
-violations, none of them those shorts (runs/dms_top_route.rst, section Run top-p22); the final stage was running at this
-landing, and the ECO, vt and flat stages, the hand-off and sign-off of run top-p22 have not run. No routed layout of the
-changed top has passed the ECO stage, and no sign-off of it exists, so no top figure in the tables below comes from it.
-On a machine that keeps the build folder, `make top-handoff TOP_VIEWS=$PWD/build/dms_tap TOP_TREE_VIEWS=$PWD/build/flow/dms_top/views_tree`
-goes on from the stamps of its finished stages (the stages up to placement are the flow's own and judged by date, so a new checkout's
-files must be dated before the build folder's); from an empty build folder `make signoff` rebuilds both levels in that order.
-
-**On RTL 725e9f8 the top `dms_top` passed `signoff` (SIGNOFF PASS in the modes high, low and shift), but that design is not signed off as
-a whole:** the project's own clock check (clk_core skew) and flat timing across both levels still fail, each after three attempts (open items below).
-Run top-p15 is the first signed-off layout of the current flow: run top-p11 (RTL 725e9f8, flow of commit 5725b1a, the partition of run tap-r6, 363.744 x 207.900 um, built from a clean build folder),
-its ECO stage of commit 4fe77de (run top-p11f), the step `release` that routed again the three north-band nets that sign-off had found
-open (run top-p11g, commit 2f91099), the threshold-voltage swap stage `make top-vt` of commit d7bf3b7 (run top-p11x) and the swaps on
-flat timing `make top-flat` of commit 2c45a49 (run top-p15). Every cell of the kit has the same outline and pins in its RVT, LVT and
-SLVT flavors, so the last two stages change no wire and time each swap exactly on the layout's own extraction, one corner and mode a
-session. The vt stage made the drivers of the slow pins faster, the cells and leaf clock buffers of the setup misses faster or slower,
-and cells and registers on hold misses slower (302 swaps; runs/dms_top_route.rst, section Runs top-p11v to top-p11x). The flat stage
-reads both levels' netlists flat, as `make check-flat` does, and moved the twelve clock buffers that serve one partition's clk_tap pin
-in shift mode or one SRAM alone (section Run top-p15). `signoff run signoff/dms_top.toml -j 7 --record` on run top-p15 at commit
-2c45a49 gave **SIGNOFF PASS** with 29 checks passing: setup +5.7 ps (high, SS), hold +3.0 ps (FF), no pin over the slew limit;
-runs/signoff.csv holds its figures. `make signoff` from a clean checkout rebuilt both levels with this flow (runs tap-r7 and
-top-p16, section Release 1.0) and gave SIGNOFF PASS at both: the top's ECO stage routed differently there, and run top-p16 reads setup
-+5.38 ps and hold +3.00 ps. Release 1.0 hands off that rebuild, which the committed chain reproduces; run top-p15, whose ECO stage
-came from run top-p11g's folder, reads better on the project's flat check and is kept as the record of the stage's first run. The figures below name their runs, which are listed
-in runs/index.rst (records in runs/dms_top_route.rst); the text describes commit `HEAD` of this landing.
+On RTL 725e9f8 the top passed sign-off, but that design is not signed off as a whole: the project's own clock check (clk_core skew)
+and flat timing across both levels fail, each after three attempts (Open items). `signoff run signoff/dms_top.toml -j 7 --record` on
+run top-p15 at commit 2c45a49 gave **SIGNOFF PASS** with 29 checks in the modes high, low and shift: setup +5.7 ps (high, SS), hold
++3.0 ps (FF), no pin over the slew limit (runs/signoff.csv). Run top-p15 is run top-p11 (flow of commit 5725b1a, the partition of run
+tap-r6, 363.744 x 207.900 um) after its ECO stage (run top-p11f), the step `release` of commit 2f91099 that routed again three
+north-band nets that sign-off had found open (run top-p11g), the threshold-voltage swap stage of commit d7bf3b7 (run top-p11x) and the
+swaps on flat timing of commit 2c45a49. Every cell of the kit has the same outline and pins in its RVT, LVT and SLVT flavors, so the
+two swap stages change no wire and time each swap on the layout's own extraction, one corner and mode a session. `make signoff` from a
+clean checkout rebuilt both levels with that flow (runs tap-r7 and top-p16, section Release 1.0) and gave SIGNOFF PASS at both; run
+top-p16 reads setup +5.38 ps and hold +3.00 ps. The figures below name their runs, which runs/index.rst lists (records in
+runs/dms_top_route.rst and runs/dms_tap_route.rst).
 
 RTL freeze is declared at commit 025e80b. Every later RTL change names its reason from a report, a review row or a failing test:
 
@@ -92,7 +68,7 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 | Top die at most 76,000 um2 | 75,622.4 um2 (363.744 x 207.900 um) | sign-off goals, top-p11 |
 | Partition utilization 58% after routing, aspect 1:1.5 | 58.4% after routing (run tap-r5: 52.5% placed, against 52.6 +- 3); 1:1.5 | tap-r9 sign-off, `make check-util-tap` on tap-r9 |
 | Top aspect about 1.75:1, channels at most 12 um | 1.750:1; 11.808 um between partitions, 11.904 um from the partitions up to the SRAMs, 11.852 to 11.906 um between SRAM groups (passes) | top-p11, `make check-util-top` |
-| Setup at SS with OCV, every mode | partition +12.4 ps; top +5.7 ps on RTL 725e9f8 (high; -22.7 ps on run top-p11g before the swap stages), the changed top not yet routed | tap-r9 sign-off (commit 955f7ad), top-p15 sign-off (commit 2c45a49) |
+| Setup at SS with OCV, every mode | partition +12.4 ps; top +5.7 ps on RTL 725e9f8 (high; -22.7 ps on run top-p11g before the swap stages); the current top has no finished layout | tap-r9 sign-off (commit 955f7ad), top-p15 sign-off (commit 2c45a49) |
 | Hold at every corner, every mode | partition +4.8 ps; top +3.0 ps on RTL 725e9f8 (FF; +1.5 ps on run top-p11x, -11.0 ps on run top-p11g) | tap-r9 sign-off (commit 955f7ad), top-p15 sign-off (commit 2c45a49) |
 | Top scan chains at most 1,000 flops, each shifted | eleven top chains of 16 to 910 flops; 43 chains of both levels (35,519 flops) shift 128 bits each | top-p11 and top-p15, `make check-scan-top` |
 | SLVT at most 25% of cells per level | partition 6.3%, top 6.9% | tap-r6, top-p15, `make check-slvt` (commit 2c45a49) |
@@ -111,15 +87,19 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 
 ## Open items
 
-- The changed top (RTL 69eb09b) has no finished layout and no sign-off: run top-p21 stopped in step `mend` of its ECO stage and its
-  build folder was lost, and run top-p22 lays it out again from an empty build folder (Status). The ECO stage, the vt and flat stages, `signoff run signoff/dms_top.toml`, the own checks on it and a new picture are still to run. The top's open items
-  below and the pending rows for clk_core skew and flat timing describe the signed-off layouts of RTL 725e9f8.
-- `make signoff` now builds the top's tree and routes on views of the partition's clock tree beside the partition's routing
-  (commit ddb90aa). That order has run only in stages by hand (runs tap-r9 and top-p19 to top-p21), not as the one command, and the
-  difference between the tree views and the routed partition's views is left to the top's ECO stage, which has not yet run on it.
-- The sign-off bench's simulations take 61 s together (commit a1364c8, beside the top's detailed route on 14 threads), over the 40 s at which
-  sign-off warns that gate-level simulation and mutants slow down; the three runs added at commits 0202b3e to 3434e45 cost about
-  2 s each.
+- The top of the current RTL has no finished layout and no sign-off (Status), so the top's items below and the pending rows for
+  clk_core skew and flat timing describe the layouts of RTL 725e9f8.
+  From an empty build folder on 15 cores, run top-p23 reached the top's routed layout 3 h 29 min after its start; its final stage
+  waited for the partition's hand-off views, which came at 3 h 39 min, and its ECO stage began at 3 h 49 min (stage times in
+  runs/dms_top_route.rst, section Run top-p23). The ECO, vt and flat stages, the hand-off and sign-off follow that. On a machine that keeps the build folder,
+  `make top-handoff TOP_VIEWS=$PWD/build/dms_tap TOP_TREE_VIEWS=$PWD/build/flow/dms_top/views_tree` goes on from the stamps of the
+  finished stages. The stages up to placement are the flow's own and judged by date, so a new checkout's files must be dated before
+  the build folder's.
+- `make signoff` builds the top's tree and routes on views of the partition's clock tree beside the partition's routing (commit
+  ddb90aa), and leaves the difference between those views and the routed partition's views to the top's ECO stage. That order has run
+  only in stages by hand, and the top's ECO stage has not finished on it.
+- The sign-off bench's simulations take 61 s together (commit a1364c8, beside the top's detailed route on 14 threads), over the 40 s at
+  which sign-off warns that gate-level simulation and mutants slow down.
 - Limits of the three new runs: the bench sees clk_core only through `clk_cfg_out`, so `reset_glitch` checks periods of at least 1 ns
   there, and the 500 ps phases of clk_core itself under the reset sweep were seen only with the rate-switch monitor bound inside the
   clock root in a local build, not in any committed check (`make check-rate-switch` binds it for `test=rate_switch` alone).
@@ -128,12 +108,11 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
   that was reset always restarts before its neighbour, so the order in which the healthy tap starts first is not reached.
 - The partition's ECO route of run tap-r9 routed again every net of the scan flop that DRT-1231 named, a leaf net of the clk_tap tree
   among them; sign-off passed on the result.
-- `make signoff` from a clean checkout gave SIGNOFF PASS at both levels (runs tap-r7 and top-p16), in two invocations: the first, at
-  commit 0abb1ad, went on from the stamps of the earlier stages through the ECO and vt stages and was stopped as it began sign-off, once
-  the checkout had been updated to commit 2c45a49; the second ran the flat stage, the hand-off, both sign-offs and the own checks.
-  Its ECO route stopped three times at DRT-1231 and DRT-0206, and step `mend` routed each net again (1 h 50 min); `TOP_RELEASE_NETS`
-  names nets from one sign-off report, and a rebuild that routes differently may leave other nets open, which only sign-off's routing
-  and LVS checks find (run top-p16 had none).
+- `make signoff` from a clean checkout gave SIGNOFF PASS at both levels of release 1.0 (runs tap-r7 and top-p16) in two invocations,
+  not as one command: the first went on from the stamps through the ECO and vt stages, and the second ran the flat stage, the hand-off,
+  both sign-offs and the own checks. Its ECO route stopped three times at DRT-1231 and DRT-0206, and each of those nets was routed again
+  (1 h 50 min). `TOP_RELEASE_NETS` names nets from one sign-off report; a rebuild that routes differently may leave other nets open,
+  which only sign-off's routing and LVS checks find (run top-p16 had none).
 - The ECO rounds time the nets that they add on their pins alone (run top-p12e: setup repair +10.8 ps, sign-off -90.7 ps), and they read
   the SDC before the parasitics, so the port budgets that the SDC derives from the registers' mean clock arrival lack the wires there
   (19.8 ps at `m_axis_tready`, run top-p11v). The swap stage reads them in sign-off's order; `flow/dms_top/eco.tcl` is left as it is,
@@ -142,47 +121,36 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
   every cell of that path at RVT; flat timing reads -1.7 ps there after the flat stage made the SRAM's own clock buffer SLVT. The rest
   needs a delay cell, that is a new cell and a new net, or a later clock at `u_tap2`, which cost 10 ps of setup at SS on the tap's other
   outputs in a flat probe.
-- Clocks (`make check-clocks` on run top-p15, the same as on run top-p11x): clk_core 557.2 to 719.2 ps in high mode at SS (skew 162.0 ps
-  against 100; 553.3 to 715.3 ps in low mode; run top-p11f read 557.1 to 725.9 ps, and the swap stage made the leaf `clkbuf_leaf_41` faster). The latest registers hang below `max_length9260`, a long-wire buffer that the tree builder's repair added after
-  it had balanced the tree, and the earliest are five `u_seam_store_0` leaves; the tree stage's own estimate already read 542.4 to
-  700.6 ps (runs/dms_top_route.rst, section on clk_core skew). Commit 14f9bf7 trimmed clk_core at the tree stage (late branches
-  taken from an earlier net of the same clock and padded back with delay cells, early branches padded), which its own estimate read
-  as 539.8 to 625.1 ps on run top-p11's tree (trial top-p12t). Run top-p12 built that tree, routed it and went through the ECO stage
-  (run top-p12e), and there `make check-clocks` read 454.8 to 652.3 ps (skew 197.5 ps): a lifted branch cut to one delay cell on its
-  placement estimate reached its registers at about 475 ps. Commit 43b47e6 takes the trimming out again, so the tree stage is run
-  top-p11's (runs/dms_top_route.rst, section Run top-p12 routed, its ECO stage and sign-off). Those are three attempts, and the miss
-  stands in signoff/pending with its figures. clk_cfg and the tap clocks pass.
-- Flat timing (`make check-flat` on run top-p15): setup -8.4 ps in high mode at SS from `m_axis_tready` to the stream port's leaf gate
-  `u_icg_leaf5`/ENA (10 endpoints), which sign-off through the views reads as met, and hold -1.7 ps at FF at `u_sram_2_0` `addr_in[1]`
-  (2 endpoints, every mode). The setup path is SLVT throughout; the SDC counts the port's budget from the mean clock arrival at the
-  registers, and flat timing counts the partitions' registers too (628.5 ps against 609.0 through the views), so it asks 19.5 ps more
-  of the path than sign-off does. Three attempts: the ECO stage's rounds (run top-p11f: setup -26.8 ps, hold -19.6 ps), the vt stage
-  (run top-p11x: setup -8.4 ps, hold -6.9 ps at the SRAM and -7.7 ps in shift mode at 73 endpoints inside the partitions) and the flat
-  stage (run top-p15), which closed the shift-mode misses: in shift mode one clock reaches each partition at its clk_core and clk_tap
-  pins, the paths between them inside the partition hold only within a window of the two arrivals, and the views carry no path between
-  two clock pins, so the stage set the flavor of the buffers that clock each partition's clk_tap pin in shift mode alone (runs/dms_top_route.rst,
-  section Run top-p15). The ECO stage's hold rounds and the swap stages read the partition's earliest output arrivals beside the views,
-  while sign-off and the flow's hold steps before routing read the views alone (trial top-p13e gave those steps the earliest arrivals at
-  global route: 195 more hold cells and setup -3.8 ps at the last global route, not yet routed).
-- The channels now meet the 12 um limit on a routed layout: `make check-util-top` passes on run top-p11 (11.808 um between partitions,
-  11.904 um up to the SRAMs). The layout of run top-p8 (commit b597125) had 12.144 um there.
-- `make views` writes timing models of both levels for each mode at SS, TT and FF (integration notes, section Hand-off views). In the top's
-  high and low models the AXI4-Lite ports and `irq` have no arcs, because `write_timing_model` relates arcs only to clocks defined on
-  ports and those ports run on clk_cfg, which is generated inside the block. In this landing's session `make views` wrote them from run tap-r6 and run top-p15. The top's flow and sign-off read the partition's views of the flow's merged mode. The extraction gives
-  the same SPEF at all three corners, since the kit has one set of extraction rules.
-- The ECO stage's default steps end in `keep`, `route` and `mend`: untouched nets keep their wires, touched nets get a global route of
-  their own, and where the router stops at DRT-1231 on a pin without access or at DRT-0206 on a net that its wires do not connect, that
+- Clocks (`make check-clocks` on run top-p15, RTL 725e9f8): clk_core 557.2 to 719.2 ps in high mode at SS (skew 162.0 ps against 100;
+  553.3 to 715.3 ps in low mode). The latest registers hang below `max_length9260`, a long-wire buffer that the tree builder's repair
+  added after it had balanced the tree, and the earliest are five `u_seam_store_0` leaves. Three attempts have not closed it: the tree
+  as built (run top-p11f), the clk_core trimming of commit 14f9bf7 (run top-p12e: 454.8 to 652.3 ps, skew 197.5 ps; taken out again at
+  commit 43b47e6) and the leaf swaps of the threshold-voltage stage (run top-p11x) (runs/dms_top_route.rst, sections on clk_core skew
+  and Run top-p12). The miss stands in signoff/pending with its figures. clk_cfg and the tap clocks pass.
+- Flat timing (`make check-flat` on run top-p15, RTL 725e9f8): setup -8.4 ps in high mode at SS from `m_axis_tready` to the stream
+  port's leaf gate `u_icg_leaf5`/ENA (10 endpoints), which sign-off through the views reads as met, and hold -1.7 ps at FF at
+  `u_sram_2_0` `addr_in[1]` (2 endpoints, every mode); run top-p16 reads setup -15.7 ps and hold -2.8 ps at the same pins. The setup
+  path is SLVT throughout; the SDC counts the port's budget from the mean clock arrival at the registers, and flat timing counts the
+  partitions' registers too (628.5 ps against 609.0 through the views), so it asks 19.5 ps more of the path than sign-off does. Three
+  attempts have not closed it: the ECO stage's rounds (run top-p11f), the vt stage (run top-p11x) and the flat stage (run top-p15),
+  which closed the shift-mode hold misses inside the partitions by setting the flavor of the buffers that clock each partition's
+  clk_tap pin in shift mode alone (runs/dms_top_route.rst, section Run top-p15). The ECO stage's hold rounds and the swap stages read
+  the partition's earliest output arrivals beside the views, while sign-off and the flow's hold steps before routing read the views
+  alone.
+- The channels meet the 12 um limit on a routed layout: `make check-util-top` passes on run top-p11 (11.808 um between partitions,
+  11.904 um up to the SRAMs).
+- `make views` writes timing models of both levels for each mode at SS, TT and FF (integration notes, section Hand-off views). In the
+  top's high and low models the AXI4-Lite ports and `irq` have no arcs, because `write_timing_model` relates arcs only to clocks defined
+  on ports and those ports run on clk_cfg, which is generated inside the block. The views of release 1.0 were written from runs tap-r6
+  and top-p15. The top's flow and sign-off read the partition's views of the flow's merged mode. The extraction gives the same SPEF at
+  all three corners, since the kit has one set of extraction rules.
+- The ECO stage's default steps end in `keep`, `route` and `mend`: untouched nets keep their wires and touched nets get a global route
+  of their own. Where the router stops at DRT-1231 on a pin without access or at DRT-0206 on a net that its wires do not connect, that
   net loses its wires and guides, is routed globally again and the router restarts (up to five times); the nets named so far are kept
-  beside the step's result for a rerun of the step. Each attempt took 25 to 30 minutes on 8 threads on RTL 725e9f8; the step `route`
-  stops after `TOP_ROUTE_PASSES` (12; 30 in run top-p21) passes and leaves its violations to `mend`, and on run top-p21 its 30 passes took 66 minutes on 14 threads.
-  Step `mend` releases the nets that a violation names and the signal nets that the router left without wires (one after the step
-  `route` of run top-p21), each with a global route of its own; violations or open nets after its detailed route fail the stage.
-  Its detailed route runs up to 64 passes on the whole design, and its time has not been measured on the changed top.
-- `make signoff` has not run as one command from a clean checkout. In this landing's session the build folder started empty on a new
-  machine, and `make tap-handoff`, `make top-handoff TOP_VIEWS=build/dms_tap`, both `signoff run`s and the own checks ran one after
-  another from commit 5725b1a, which `make signoff` chains (runs tap-r6 and top-p11): the partition to its views in 2 h 10 min, the top's
-  placement in 8 minutes beside it, and the top from its tree to GDS in 1 h 46 min once the partition's views existed; the top's
-  sign-off took 27 minutes.
+  beside the step's result for a rerun of the step. The step `route` stops after `TOP_ROUTE_PASSES` (12) passes. Step `mend` then
+  releases the nets that a violation names and the signal nets that the router left without wires, each with a global route of its
+  own, and routes again for up to 64 passes; violations or open nets after it fail the stage.
+  Its time on the current top has not been measured.
 - Mutants: sign-off's draw leaves four partition mutants that its bench does not catch (`signoff run signoff/dms_tap.toml --only
   mutants` at commit 9fd4d5c: 28 of 30 and 18 of 20 in control, against bars of 85% and 70%). The reset term of `lb_rd` and `lb_we` in
   `dms_tap_linebuf` stuck at 1 (sign-off names the net `u_fifo.u_framer.rst_n`), which survived at commit 56237c3, is now caught by
@@ -279,7 +247,7 @@ A chip-level flat run reads that SDC, since the SDC views written by `make views
 ## Release 1.0
 
 Release 1.0 is the commit that carries the tag `release-1.0`, the last commit of the landing that made it; its flow is that of commit
-2c45a49. `make signoff` from a clean checkout rebuilds and signs off its hand-off, and did so in this landing's session, in two invocations (Open items) (runs tap-r7
+2c45a49. `make signoff` from a clean checkout rebuilds and signs off its hand-off, and did so in two invocations (Open items; runs tap-r7
 and top-p16; runs/dms_top_route.rst, section Run top-p16): the partition's timing views equal those of run tap-r6, and
 
 - `signoff run signoff/dms_tap.toml` on run tap-r7 gave SIGNOFF PASS (27 checks; setup +10.4 ps, hold +0.7 ps), and so did
@@ -310,17 +278,5 @@ runs what CI runs: the model's self-test; sign-off's lock, design, bench, covera
 with its utilization, scan-shift and floorplan-target checks (one of them also on a deliberately bad setting); `signoff run --early` on the placed partition
 and on the top's synthesized netlist.
 
-`.ci/run` installs what the test needs and runs `make test`. From a clean clone with an empty HOME it passed at commit 1658736 in
-about 27 minutes beside the top's ECO stage (later commits change the top's ECO procedures, which CI does not reach, and records and
-documents), at commit bf346e9 in
-about 22 minutes beside the top's detailed route (later commits change README and runs records only), at commit d920318 (the
-repaired RTL of commit 69eb09b and its three new bench runs) in about 26 minutes, at commit 243d829 in about 33 minutes beside two layout
-runs, and before that at commit 53b8576 in
-about 23 minutes, at commit ed14976 (the global-route repair steps) in about 25 minutes, at commit 6e5daf0 in about 16 minutes, at
-commit 87cf78f in about 17 minutes, at commit 71859ea (the seam fences spread, the crossing entry) in about 20 minutes and at
-commit 0db314c (the ECO stage's new steps) in about 17 minutes and at commit 14f9bf7 (the tree stage's clk_core trimming) in about 20 minutes, at commit 524d13e (the bench's SRAM model with its
-reset check; the trimming taken out) in about 20 minutes, at commit d7bf3b7 (the top's threshold-voltage swap stage) in about 21
-minutes, at commit 70e8c3c (the top's stage of swaps on flat timing, which shares the flat check's reading of the design) in about
-18 minutes, and at commit d16cd2c (the repaired top RTL, its three new bench runs, the top SDC's crossing bounds and the clock check
-without slew) in about 15 minutes on a machine that was also running the top's flow. Later commits change the top's
-first global route, which CI does not reach, records and documents.
+`.ci/run` installs what the test needs and runs `make test`. From a clean clone with an empty HOME it passed at commit 9d63d09
+in about 30 minutes, beside the end of the top's detailed route and of the partition's ECO stage; later commits change README and runs records only.
