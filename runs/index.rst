@@ -719,7 +719,7 @@ global and detailed routing on.
    * - top-p23
      - 69eb09b
      - dms_top
-     - empty build folder on a new machine of 15 cores beside tap-r11, stages timed: placement, tree, repair steps and detailed route as top-p22 (17 violations after iteration 12, 2 h 04 min on 14 threads); final stage; ECO rounds (176 and 557 hold buffers at FF in high and shift mode, setup +10.0 ps in their own timing, 45,511 cells); ECO step route stopped at DRT-1231 on _10713_, started again, 20 violations after its iteration 6; stopped at the landing, no finished layout
+     - empty build folder on a new machine of 15 cores beside tap-r11, stages timed: placement, tree, repair steps and detailed route as top-p22 (17 violations after iteration 12, 2 h 04 min on 14 threads); final stage; ECO rounds (176 and 557 hold buffers at FF in high and shift mode, setup +10.0 ps in their own timing, 45,511 cells); ECO step route stopped at DRT-1231 on _10713_, started again and ended after 12 passes with 2 violations and one net without wires; step mend stopped at the landing in its first iteration, no finished layout
      - -35.0 ps (last global route)
      - -508 ps
      - +0.9 ps (last global route)

@@ -18,8 +18,8 @@ them the M7 supply straps, are left out. The routed partition of run tap-r9 (RTL
 `release-1.0`, flow of commit 2c45a49, RTL 725e9f8; runs top-p15 and top-p16), and none of the RTL repairs in the table below is in
 it. The top of the current RTL (commit 69eb09b) on the partition of RTL a8f9143 has no finished layout: run top-p23 (flow of commit 9d63d09,
 from an empty build folder, with the partition rebuilt as run tap-r11) was routed and went through its final stage and its ECO stage's
-repair rounds, and its ECO stage's step `route` was still running at this landing, which stops it. Step `mend`, the vt and flat stages,
-the hand-off, sign-off and the own checks have not run on it (runs/dms_top_route.rst, section Run top-p23). No figure in this
+repair rounds and step `route` (2 violations and one net without wires left to step `mend`), and step `mend` was still running at
+this landing, which stops it. The ECO stage's end, the vt and flat stages, the hand-off, sign-off and the own checks have not run on it (runs/dms_top_route.rst, section Run top-p23). No figure in this
 README comes from a layout of the current top.
 
 The partition `dms_tap` of RTL a8f9143 is signed off: `signoff run signoff/dms_tap.toml -j 4 --record` at commit 955f7ad gave
