@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
 
-.PHONY: all test model-test cases bench mutants early signoff clean check-floorplan-tap check-floorplan-top selftest-floorplan selftest-floorplan-top top-early-synth
+.PHONY: all test model-test cases bench mutants early signoff signoff-tap signoff-top clean check-floorplan-tap check-floorplan-top selftest-floorplan selftest-floorplan-top top-early-synth
 
 all: test
 
@@ -75,20 +75,29 @@ test: model-test
 	$(MAKE) tap-early
 	$(MAKE) top-early-synth
 
-# both levels to GDS from this checkout, sign-off of each in all three modes, then the project's own checks;
-# every part runs, and the target fails where any part failed. The top's tree and routes read views of the
-# partition's clock tree and run beside the partition's routing; its final and ECO stages read the routed partition
+# both levels to GDS from this checkout, sign-off of each in all three modes, then the project's own checks. The top's
+# tree and routes read views of the partition's clock tree and run beside the partition's routing; the partition's
+# sign-off starts once its hand-off is written, beside the top's final and ECO stages, which read the routed partition.
+# Every part whose inputs were built runs, and the target fails where any part failed
+SIGNOFF_TOP_VIEWS = TOP_VIEWS=$(CURDIR)/build/dms_tap TOP_TREE_VIEWS=$(TOP_TREE_ABSTRACT)
+
 signoff:
 	$(MAKE) tap-cts
 	$(MAKE) top-place top-tree-views
-	$(MAKE) -j 2 tap-handoff top-route TOP_VIEWS=$(CURDIR)/build/dms_tap TOP_TREE_VIEWS=$(TOP_TREE_ABSTRACT)
-	$(MAKE) top-handoff TOP_VIEWS=$(CURDIR)/build/dms_tap TOP_TREE_VIEWS=$(TOP_TREE_ABSTRACT)
 	failed=0; \
-	signoff run signoff/dms_tap.toml --out build/signoff/dms_tap || failed=1; \
-	signoff run signoff/dms_top.toml --out build/signoff/dms_top || failed=1; \
+	$(MAKE) -k -j 2 signoff-tap signoff-top $(SIGNOFF_TOP_VIEWS) || failed=1; \
 	$(MAKE) -k checks check-floorplan-top || failed=1; \
 	$(MAKE) -k selftest-checks selftest-floorplan selftest-floorplan-top CHECK_TAP_ODB=$(TAP_PLACED) || failed=1; \
 	exit $$failed
+
+# the partition's sign-off runs on 2 cores beside the top's stages (the ECO stage's detailed route takes 14), the
+# top's on 8
+signoff-tap: tap-handoff
+	signoff run signoff/dms_tap.toml -j 2 --out build/signoff/dms_tap
+
+signoff-top: tap-handoff top-route
+	$(MAKE) top-handoff
+	signoff run signoff/dms_top.toml -j 8 --out build/signoff/dms_top
 
 clean:
 	rm -rf build/*

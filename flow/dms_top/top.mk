@@ -14,7 +14,9 @@ TOP_TAP_TREE ?= 0
 
 # the platform sets DONT_USE_CELLS itself, so the list goes on the command line; DFFHQx4 and DFFLQx4 have no scan twin
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
-TOP_ORFS_COMMON = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# the flow's do- targets of one call share no prerequisites, so the call runs them in order with -j1 whatever the
+# caller's -j (make signoff runs the levels side by side)
+TOP_ORFS_COMMON = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/dms_top/config.mk \
 	WORK_HOME=$(TOP_WORK) \
 	NUM_CORES=4 \
