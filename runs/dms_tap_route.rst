@@ -376,3 +376,54 @@ minutes and gave::
 
 The check ``record`` found every figure within its bound of runs/signoff.csv
 (run tap-r9), so the record was not renewed.
+
+Run tap-r12: ``make signoff`` from a clean checkout
+---------------------------------------------------
+
+Run tap-r12 is the partition as ``make signoff`` builds it in a clean
+checkout of commit 0000f1e with an empty build folder on 15 cores, beside
+the top's run top-p24. Commit 0000f1e passes ``-j1`` to the flow's own
+make in both levels: under ``make signoff``'s ``-j 2`` that make had run
+``do-5_3_fillcell`` and ``do-5_route`` of one call side by side, and the
+copy of the ECO stage's ``5_3_fillcell.odb`` failed before the fill step
+had written it. In run tap-r12 the ECO stage's fill step wrote
+``5_3_fillcell.odb`` and the copy to ``5_route.odb`` followed it, and the
+finishing, GDS, views and hand-off ran in order.
+
+The partition's stages repeated run tap-r11: the ECO stage's route stopped
+at DRT-1231 at ``u_fifo.port_data[87]$_DFF_P_/SE`` and routed that flop's
+nets again, and the ECO stage's final report reads setup +12.36 ps and hold
++4.95 ps. The stages' times, from the files' times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - synthesis to placement
+     - 12 min (10:44 to 10:56)
+   * - tree
+     - 2.5 min
+   * - global route, after the top's placement
+     - to 11:29
+   * - detailed route, 6 threads, beside the top's global route, repair
+       steps and detailed route (14 threads)
+     - 1 h 54 min (11:29 to 13:23)
+   * - final stage
+     - 6 min
+   * - ECO rounds
+     - 7 min (13:29 to 13:36)
+   * - ECO route, both attempts
+     - 1 h 10 min (13:36 to 14:46)
+   * - ECO stage's fill, finishing and GDS, views of each corner, hand-off
+     - 6 min (to 14:52)
+
+``signoff run signoff/dms_tap.toml -j 2 --out build/signoff/dms_tap``,
+started by ``make signoff`` at 14:52 beside the top's final and ECO
+stages, passed the 25 groups that had ended by 16:30 (lock, placement,
+size, structure, design, grid, lvs, equiv, crossings, routing, parasitics,
+electrical, slack, corners, power, bench, coverage, exceptions,
+constrained, clocks, sdc, ir, drc, rtl and gatesim; drc ended after
+5,540 s) and none failed. It was in its mutants check at the landing,
+which stopped it, so run tap-r12 has no SIGNOFF line and is not signed off
+by this run.

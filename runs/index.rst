@@ -727,6 +727,28 @@ global and detailed routing on.
      - 17 router violations after the detailed route
      - not counted
      - 32,214 synthesized
+   * - tap-r12
+     - a8f9143
+     - dms_tap
+     - make signoff in a clean checkout of commit 0000f1e (the flow's make with -j1) from an empty build folder, beside top-p24: tap-r11's routes, DRT-1231 in the ECO route and figures; the ECO stage's fill, copy, finishing and GDS ran in order; signoff run from make signoff (2 cores): 25 groups passed, none failed, and the run was in its mutants check at the landing, which stopped it: not signed off by this run
+     - +12.4 ps (ECO stage's report)
+     - 0
+     - +5.0 ps (ECO stage's report)
+     - 0
+     - 0
+     - 5,245
+     - 33,236
+   * - top-p24
+     - 69eb09b
+     - dms_top
+     - make signoff as tap-r12: placement, tree, repair steps, detailed route (17 violations after iteration 12, 2 h 16 min on 14 threads) and ECO rounds as top-p23 (45,511 cells); ECO step route stopped at DRT-1231 on _10713_ in iteration 2 as in top-p23 and was in its second attempt at the landing, which stopped it; no finished layout
+     - -35.0 ps (last global route)
+     - -508 ps
+     - +0.9 ps (last global route)
+     - 0
+     - 17 router violations after the detailed route
+     - not counted
+     - 32,214 synthesized
 
 Records: the partition's size against its FIFO depth (synthesis_counts.rst),
 the placement of the partition (dms_tap_placement.rst) and of the top

@@ -16,11 +16,13 @@ them the M7 supply straps, are left out. The routed partition of run tap-r9 (RTL
 
 **The top of the current RTL is not signed off.** The last finished and signed-off layout of the top is that of release 1.0 (tag
 `release-1.0`, flow of commit 2c45a49, RTL 725e9f8; runs top-p15 and top-p16), and none of the RTL repairs in the table below is in
-it. The top of the current RTL (commit 69eb09b) on the partition of RTL a8f9143 has no finished layout: run top-p23 (flow of commit 9d63d09,
-from an empty build folder, with the partition rebuilt as run tap-r11) was routed and went through its final stage and its ECO stage's
-repair rounds and step `route` (2 violations and one net without wires left to step `mend`), and step `mend` was still running at
-this landing, which stops it. The ECO stage's end, the vt and flat stages, the hand-off, sign-off and the own checks have not run on it (runs/dms_top_route.rst, section Run top-p23). No figure in this
-README comes from a layout of the current top.
+it. The top of the current RTL (commit 69eb09b) on the partition of RTL a8f9143 has no finished layout. `make signoff` in a clean
+checkout of commit 0000f1e, from an empty build folder, ran as one command through the partition's stages and into its sign-off (run tap-r12,
+whose `signoff run signoff/dms_tap.toml -j 2` passed the 25 groups that had ended and was in its mutants check at this landing), and routed the top and ran its final stage and its ECO stage's repair rounds (run top-p24); its ECO stage was in
+step `route` at this landing, which stops it. Run top-p23 (flow of commit 9d63d09) had gone as far as step `mend` of the same stage, with
+the same figures up to step `route`. The ECO stage's end, the vt and flat stages, the hand-off, sign-off and the own checks have not
+run on the top of the current RTL (runs/dms_top_route.rst, sections Run top-p23 and Run top-p24). No figure in this README comes from a
+layout of the current top.
 
 The partition `dms_tap` of RTL a8f9143 is signed off: `signoff run signoff/dms_tap.toml -j 4 --record` at commit 955f7ad gave
 SIGNOFF PASS with 27 checks in the modes high, low and shift on run tap-r9, built from an empty build folder with `make tap-handoff`
@@ -28,7 +30,7 @@ SIGNOFF PASS with 27 checks in the modes high, low and shift on run tap-r9, buil
 shift mode). `make check-util-tap`, `make check-scan-tap` and `make check-floorplan-tap` pass on it, and `signoff run
 signoff/dms_tap.toml --release` passed on it at commit 8ba88ab (28 checks). Run tap-r11 rebuilt it from the same RTL and flow in an empty
 build folder and repeated run tap-r9's figures, and `signoff run signoff/dms_tap.toml -j 4` at commit 9d63d09 gave SIGNOFF PASS on
-it too (28 checks, `record` among them). Runs tap-r5 to tap-r8 are the signed-off
+it too (28 checks, `record` among them). `make signoff` at commit 0000f1e rebuilt it as run tap-r12 with the same ECO stage figures; its sign-off passed the 25 groups that had ended, and the landing stopped it in its mutants check, so run tap-r12 is not signed off. Runs tap-r5 to tap-r8 are the signed-off
 partition of RTL 725e9f8 (setup +10.4 ps, hold +0.7 ps).
 
 On RTL 725e9f8 the top passed sign-off, but that design is not signed off as a whole: the project's own clock check (clk_core skew)
@@ -89,15 +91,15 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
 
 - The top of the current RTL has no finished layout and no sign-off (Status), so the top's items below and the pending rows for
   clk_core skew and flat timing describe the layouts of RTL 725e9f8.
-  From an empty build folder on 15 cores, run top-p23 reached the top's routed layout 3 h 29 min after its start; its final stage
-  waited for the partition's hand-off views, which came at 3 h 39 min, and its ECO stage began at 3 h 49 min (stage times in
-  runs/dms_top_route.rst, section Run top-p23). The ECO, vt and flat stages, the hand-off and sign-off follow that. On a machine that keeps the build folder,
+  From an empty build folder on 15 cores, `make signoff` (run top-p24) reached the top's routed layout 3 h 50 min after its start;
+  its final stage waited for the partition's hand-off views, which came at 4 h 08 min, and its ECO stage began at 4 h 16 min (stage
+  times in runs/dms_top_route.rst, section Run top-p24; run top-p23, in stages by hand, took 3 h 29 min, 3 h 39 min and 3 h 49 min). The ECO, vt and flat stages, the hand-off and sign-off follow that. On a machine that keeps the build folder,
   `make top-handoff TOP_VIEWS=$PWD/build/dms_tap TOP_TREE_VIEWS=$PWD/build/flow/dms_top/views_tree` goes on from the stamps of the
   finished stages. The stages up to placement are the flow's own and judged by date, so a new checkout's files must be dated before
   the build folder's.
 - `make signoff` builds the top's tree and routes on views of the partition's clock tree beside the partition's routing (commit
-  ddb90aa), and leaves the difference between those views and the routed partition's views to the top's ECO stage. That order has run
-  only in stages by hand, and the top's ECO stage has not finished on it.
+  ddb90aa), and leaves the difference between those views and the routed partition's views to the top's ECO stage. That order ran as
+  one command at commit 0000f1e (runs tap-r12 and top-p24) as far as the top's ECO stage, which has not finished on it.
 - The sign-off bench's simulations take 61 s together (commit a1364c8, beside the top's detailed route on 14 threads), over the 40 s at
   which sign-off warns that gate-level simulation and mutants slow down.
 - Limits of the three new runs: the bench sees clk_core only through `clk_cfg_out`, so `reset_glitch` checks periods of at least 1 ns
@@ -225,10 +227,13 @@ KLayout, SymbiYosys with z3 (for `make prove-mutants`) and Python 3 with numpy. 
 
     make signoff
 
-rebuilds both levels from this checkout to GDS, runs `signoff run` on `dms_tap` and then on `dms_top` (each in the modes high, low and
-shift), and then the project's own checks (`make checks`: four-state reset, scan shift of the final netlists, utilization and aspect, SLVT
+rebuilds both levels from this checkout to GDS and runs `signoff run` on each in the modes high, low and shift: on `dms_tap` (2 cores) as
+soon as the partition's hand-off is written, beside the top's final and ECO stages, and on `dms_top` (8 cores) after the top's hand-off.
+Then it runs the project's own checks (`make checks`: four-state reset, scan shift of the final netlists, utilization and aspect, SLVT
 share, clock insertion and skew, flat timing across the hierarchy, the mux-enable timing, the glitch-free mux's phases, the
-full-height frame and the mutant proofs), the top's floorplan targets, and their self-tests, which must each fail on a planted fault. It takes hours and fails wherever one part fails. Misses that are known stand in signoff/pending with their figures.
+full-height frame and the mutant proofs), the top's floorplan targets, and their self-tests, which must each fail on a planted fault. It takes hours;
+every part whose inputs were built runs (a failure in the top's stages leaves the partition's sign-off and the own checks to run), and
+the target fails wherever one part fails. Misses that are known stand in signoff/pending with their figures.
 
 ## Hand-off
 
@@ -278,5 +283,5 @@ runs what CI runs: the model's self-test; sign-off's lock, design, bench, covera
 with its utilization, scan-shift and floorplan-target checks (one of them also on a deliberately bad setting); `signoff run --early` on the placed partition
 and on the top's synthesized netlist.
 
-`.ci/run` installs what the test needs and runs `make test`. From a clean clone with an empty HOME it passed at commit 9d63d09
-in about 30 minutes, beside the end of the top's detailed route and of the partition's ECO stage; later commits change README and runs records only.
+`.ci/run` installs what the test needs and runs `make test`. From a clean clone with an empty HOME it passed at commit 0000f1e
+in about 27 minutes, beside the start of `make signoff` (runs tap-r12 and top-p24); later commits change README and runs records only.
