@@ -233,6 +233,87 @@ proc route_report {file} {
     return [list [lsort -unique $nets] [regexp -all -line {^violation type:} $text] [llength $open] $open]
 }
 
+# the boxes (dbu) of the violations in a report of the router
+proc violation_boxes {file} {
+    set stream [open $file]
+    set text [read $stream]
+    close $stream
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set boxes {}
+    foreach {match x0 y0 x1 y1} [regexp -all -inline -line {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+        lappend boxes [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}]
+    }
+    if {[llength $boxes] != [regexp -all -line {^violation type:} $text]} {
+        utl::error FLW 925 "$file: [regexp -all -line {^violation type:} $text] violations but [llength $boxes] boxes read"
+    }
+    return $boxes
+}
+
+# signal nets with a wire shape within margin (dbu) of one of the boxes
+proc nets_near_boxes {boxes margin} {
+    set found {}
+    if {[llength $boxes] == 0} {
+        return $found
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set span [$net getTermBBox]
+        set near 0
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            # the router keeps a wire within four margins of the box over its pins, which screens the nets
+            if {[$span xMin] - 4 * $margin <= $x1 + $margin && [$span xMax] + 4 * $margin >= $x0 - $margin
+                && [$span yMin] - 4 * $margin <= $y1 + $margin && [$span yMax] + 4 * $margin >= $y0 - $margin} {
+                set near 1
+            }
+        }
+        if {!$near} continue
+        # the wire's segments run between consecutive points of a path; a via sits on a point
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        set hit 0
+        set last {}
+        while {!$hit} {
+            set op [$decoder next]
+            if {$op == $odb::dbWireDecoder_END_DECODE} break
+            if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+                set last {}
+            } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+                lassign [$decoder getPoint] x y
+                if {$last eq ""} {
+                    set last [list $x $y]
+                }
+                lassign $last px py
+                foreach box $boxes {
+                    lassign $box x0 y0 x1 y1
+                    if {min($x, $px) <= $x1 + $margin && max($x, $px) >= $x0 - $margin
+                        && min($y, $py) <= $y1 + $margin && max($y, $py) >= $y0 - $margin} {
+                        set hit 1
+                        break
+                    }
+                }
+                set last [list $x $y]
+            }
+        }
+        if {$hit} {
+            lappend found [$net getName]
+        }
+    }
+    return $found
+}
+
+# mend's rounds: the margins (um) of the nets released around each violation, and the router's passes in a round
+set ::mend_margins {1.0 3.0 6.0}
+if {[info exists ::env(ECO_MEND_MARGINS)]} {
+    set ::mend_margins $::env(ECO_MEND_MARGINS)
+}
+set ::mend_passes 24
+if {[info exists ::env(ECO_MEND_PASSES)]} {
+    set ::mend_passes $::env(ECO_MEND_PASSES)
+}
+
 switch $kind {
     ports {
         align_port_registers clk_core 35.0
@@ -365,28 +446,36 @@ switch $step {
         # a touched net whose pins lie on both sides of a partition has no path inside the box over its pins, since
         # the partition blocks M1 to M6, and the router left shorts with the partition's blockage on such nets (run
         # top-p7). Each net that a violation names gets its own global route, which leaves the other nets' guides
-        # as they are, and the router routes those nets again; violations or open nets then fail the step. A signal
-        # net that the router left without wires and that no violation names (one after step route of run top-p21)
-        # is released in the same way.
+        # as they are, and the router routes those nets again. A signal net that the router left without wires and
+        # that no violation names (one after step route of run top-p21) is released in the same way. With the
+        # named nets alone released, the router of run top-p24 left one M3 spacing violation of
+        # u_seam_match_0.left_line[7] to u_tap0's blockage at its north edge from pass 5 to pass 63, so each round
+        # also releases every signal net whose wires come within ECO_MEND_MARGINS of a violation, wider each round, and
+        # a round stops after ECO_MEND_PASSES passes. Violations or open nets after the last round fail the step.
         if {[info exists ::env(ECO_ROUTE_THREADS)]} {
             set_thread_count $::env(ECO_ROUTE_THREADS)
         }
-        lassign [route_report $::env(ECO_DRC)] nets violations open open_nets
+        set report $::env(ECO_DRC)
+        lassign [route_report $report] nets violations open open_nets
         puts "mend: $violations violations on [llength $nets] signal nets, $open nets without wires: $open_nets"
-        set nets [lsort -unique [concat $nets $open_nets]]
-        if {$violations > 0 || $open > 0} {
+        set round 0
+        foreach margin $::mend_margins {
+            if {$violations == 0 && $open == 0} break
+            incr round
             set block [ord::get_db_block]
-            foreach name $nets {
+            set near [nets_near_boxes [violation_boxes $report] [expr {round($margin * [$block getDbUnitsPerMicron])}]]
+            set names [lsort -unique [concat $nets $open_nets $near]]
+            foreach name $names {
                 release_net [$block findNet $name]
-                puts "mend: $name routed again"
             }
-            route_added_nets [llength $nets]
-            set report [file rootname $::env(ECO_DRC)]_mend.rpt
+            puts "mend: round $round, margin $margin um: [llength $names] nets routed again: $names"
+            route_added_nets [llength $names]
+            set report [file rootname $::env(ECO_DRC)]_mend_$round.rpt
             file delete $report
-            detailed_route -output_drc $report -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+            detailed_route -output_drc $report -droute_end_iter $::mend_passes -drc_report_iter_step 5 -verbose 1
             lassign [route_report $report] nets violations open open_nets
+            puts "mend: round $round: $violations violations on [llength $nets] signal nets, $open nets without wires: $open_nets"
         }
-        puts "mend: $violations violations on [llength $nets] signal nets, $open nets without wires: $open_nets"
         if {$violations > 0 || $open > 0} {
             write_db [file rootname $::env(ECO_OUT)]_failed.odb
             error "routing left $violations violations and $open nets without wires"
