@@ -449,9 +449,10 @@ switch $step {
         # as they are, and the router routes those nets again. A signal net that the router left without wires and
         # that no violation names (one after step route of run top-p21) is released in the same way. With the
         # named nets alone released, the router of run top-p24 left one M3 spacing violation of
-        # u_seam_match_0.left_line[7] to u_tap0's blockage at its north edge from pass 5 to pass 63, so each round
-        # also releases every signal net whose wires come within ECO_MEND_MARGINS of a violation, wider each round, and
-        # a round stops after ECO_MEND_PASSES passes. Violations or open nets after the last round fail the step.
+        # u_seam_match_0.left_line[7] to u_tap0's blockage at its north edge from pass 5 to its last, pass 60, so
+        # each round also releases every signal net whose wires come within ECO_MEND_MARGINS of a violation, wider
+        # each round, and a round stops after ECO_MEND_PASSES passes. Violations or open nets after the last round
+        # fail the step.
         if {[info exists ::env(ECO_ROUTE_THREADS)]} {
             set_thread_count $::env(ECO_ROUTE_THREADS)
         }
