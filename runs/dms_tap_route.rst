@@ -420,10 +420,22 @@ nets again, and the ECO stage's final report reads setup +12.36 ps and hold
 
 ``signoff run signoff/dms_tap.toml -j 2 --out build/signoff/dms_tap``,
 started by ``make signoff`` at 14:52 beside the top's final and ECO
-stages, passed the 25 groups that had ended by 16:30 (lock, placement,
-size, structure, design, grid, lvs, equiv, crossings, routing, parasitics,
-electrical, slack, corners, power, bench, coverage, exceptions,
-constrained, clocks, sdc, ir, drc, rtl and gatesim; drc ended after
-5,540 s) and none failed. It was in its mutants check at the landing,
-which stopped it, so run tap-r12 has no SIGNOFF line and is not signed off
-by this run.
+stages, passed the 25 groups that had ended by 16:30 (drc ended after
+5,540 s) and was in its mutants check at that working period's end, which
+stopped it.
+
+``make signoff`` in the same checkout, brought to commit d53f285 (records
+and README only after commit 0000f1e), with the same build folder and the
+checkout's files dated before it, went on from the stamps at 17:13: the
+partition's stages were all up to date, and its sign-off ran again from the
+start on 2 cores beside the top's ECO stage, from 17:13 to 19:01 (mutants
+ended after 6,495 s)::
+
+    SIGNOFF PASS dms_tap: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    figures: ... setup_slack_ns=0.012365 hold_slack_ns=0.004849 timed_endpoints=40767 ...
+
+so run tap-r12, as ``make signoff`` builds it, is signed off, with its
+``record`` check passing against the recorded figures. The own checks of
+the partition in the same command passed (``four_state_reset``, scan shift
+of 8 chains and 6,668 flops, utilization, SLVT share 6.4% of 33,236 cells,
+clock reports in high and low mode at SS).

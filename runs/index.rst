@@ -730,10 +730,10 @@ global and detailed routing on.
    * - tap-r12
      - a8f9143
      - dms_tap
-     - make signoff in a clean checkout of commit 0000f1e (the flow's make with -j1) from an empty build folder, beside top-p24: tap-r11's routes, DRT-1231 in the ECO route and figures; the ECO stage's fill, copy, finishing and GDS ran in order; signoff run from make signoff (2 cores): 25 groups passed, none failed, and the run was in its mutants check at the landing, which stopped it: not signed off by this run
-     - +12.4 ps (ECO stage's report)
+     - make signoff in a clean checkout of commit 0000f1e (the flow's make with -j1) from an empty build folder, beside top-p24: tap-r11's routes, DRT-1231 in the ECO route and figures; the ECO stage's fill, copy, finishing and GDS ran in order; its first sign-off (2 cores) was stopped in mutants by the working period's end; make signoff at commit d53f285 on the same build folder ran it again: SIGNOFF PASS, 28 checks
+     - +12.4 ps (sign-off)
      - 0
-     - +5.0 ps (ECO stage's report)
+     - +4.8 ps (sign-off)
      - 0
      - 0
      - 5,245
@@ -741,12 +741,23 @@ global and detailed routing on.
    * - top-p24
      - 69eb09b
      - dms_top
-     - make signoff as tap-r12: placement, tree, repair steps, detailed route (17 violations after iteration 12, 2 h 16 min on 14 threads) and ECO rounds as top-p23 (45,511 cells); ECO step route stopped at DRT-1231 on _10713_ in iteration 2 as in top-p23 and was in its second attempt at the landing, which stopped it; no finished layout
+     - make signoff as tap-r12: placement, tree, repair steps, detailed route (17 violations after iteration 12, 2 h 16 min on 14 threads) and ECO rounds as top-p23 (45,511 cells); ECO step route stopped at DRT-1231 on _10713_ as in top-p23; make signoff at commit d53f285 on the same build folder: ECO step route 2 violations and one net without wires after 12 passes, step mend 1 violation (M3 spacing of u_seam_match_0.left_line[7] to u_tap0 at its north edge) after its last pass, so the ECO stage failed and no top sign-off ran; make signoff exit status 2
      - -35.0 ps (last global route)
      - -508 ps
      - +0.9 ps (last global route)
      - 0
      - 17 router violations after the detailed route
+     - not counted
+     - 32,214 synthesized
+   * - top-p24m
+     - 69eb09b
+     - dms_top
+     - ECO stage of commit 137d1e6 (step mend releases the nets near each violation) on top-p24's routed layout, make top-eco in the same build folder: rounds, keep and route as top-p24; step mend's first round released 78 nets within 1 um of the violations and the net without wires, 0 violations after 6 passes; fill, finishing and GDS written; timing not read, vt and flat stages, hand-off and sign-off not run
+     - -35.0 ps (last global route)
+     - -508 ps
+     - +0.9 ps (last global route)
+     - 0
+     - 0 router violations after step mend
      - not counted
      - 32,214 synthesized
 

@@ -16,13 +16,16 @@ them the M7 supply straps, are left out. The routed partition of run tap-r9 (RTL
 
 **The top of the current RTL is not signed off.** The last finished and signed-off layout of the top is that of release 1.0 (tag
 `release-1.0`, flow of commit 2c45a49, RTL 725e9f8; runs top-p15 and top-p16), and none of the RTL repairs in the table below is in
-it. The top of the current RTL (commit 69eb09b) on the partition of RTL a8f9143 has no finished layout. `make signoff` in a clean
-checkout of commit 0000f1e, from an empty build folder, ran as one command through the partition's stages and into its sign-off (run tap-r12,
-whose `signoff run signoff/dms_tap.toml -j 2` passed the 25 groups that had ended and was in its mutants check at this landing), and routed the top and ran its final stage and its ECO stage's repair rounds (run top-p24); its ECO stage was in
-step `route` at this landing, which stops it. Run top-p23 (flow of commit 9d63d09) had gone as far as step `mend` of the same stage, with
-the same figures up to step `route`. The ECO stage's end, the vt and flat stages, the hand-off, sign-off and the own checks have not
-run on the top of the current RTL (runs/dms_top_route.rst, sections Run top-p23 and Run top-p24). No figure in this README comes from a
-layout of the current top.
+it. The top of the current RTL (commit 69eb09b) on the partition of RTL a8f9143 has no hand-off layout. `make signoff` in a clean
+checkout of commit 0000f1e, from an empty build folder, ran through the partition's stages, and, going on from the same build folder at
+commit d53f285, signed off the partition (run tap-r12) and took the top (run top-p24) through its ECO stage's step `route`. The stage's
+step `mend` then left one M3 spacing violation of `u_seam_match_0.left_line[7]` to `u_tap0` at its north edge after the router's last
+pass, so the stage failed, no sign-off of the top ran, and `make signoff` exited with status 2. Commit 137d1e6 has step `mend` also
+release every signal net whose wires come near a violation; on the failed database that cleared the violation in a trial (61 nets, 0
+violations after 6 passes), and the ECO stage of that commit on run top-p24's routed layout (run top-p24m) then routed with no violation
+(78 nets released, 0 violations after 6 passes) and wrote its layout and GDS; its timing has not been read.
+The vt and flat stages, the hand-off, sign-off and the own checks have not run on the top of the current RTL (runs/dms_top_route.rst, sections Run top-p24, Trial of the wider step mend on the failed database and Run
+top-p24m). No figure in this README comes from a layout of the current top.
 
 The partition `dms_tap` of RTL a8f9143 is signed off: `signoff run signoff/dms_tap.toml -j 4 --record` at commit 955f7ad gave
 SIGNOFF PASS with 27 checks in the modes high, low and shift on run tap-r9, built from an empty build folder with `make tap-handoff`
@@ -30,7 +33,7 @@ SIGNOFF PASS with 27 checks in the modes high, low and shift on run tap-r9, buil
 shift mode). `make check-util-tap`, `make check-scan-tap` and `make check-floorplan-tap` pass on it, and `signoff run
 signoff/dms_tap.toml --release` passed on it at commit 8ba88ab (28 checks). Run tap-r11 rebuilt it from the same RTL and flow in an empty
 build folder and repeated run tap-r9's figures, and `signoff run signoff/dms_tap.toml -j 4` at commit 9d63d09 gave SIGNOFF PASS on
-it too (28 checks, `record` among them). `make signoff` at commit 0000f1e rebuilt it as run tap-r12 with the same ECO stage figures; its sign-off passed the 25 groups that had ended, and the landing stopped it in its mutants check, so run tap-r12 is not signed off. Runs tap-r5 to tap-r8 are the signed-off
+it too (28 checks, `record` among them). `make signoff` rebuilt it as run tap-r12 from an empty build folder at commit 0000f1e and, going on from the same build folder at commit d53f285, gave SIGNOFF PASS with 28 checks on it (setup +12.4 ps, hold +4.8 ps, `record` passing; runs/dms_tap_route.rst, section Run tap-r12). Runs tap-r5 to tap-r8 are the signed-off
 partition of RTL 725e9f8 (setup +10.4 ps, hold +0.7 ps).
 
 On RTL 725e9f8 the top passed sign-off, but that design is not signed off as a whole: the project's own clock check (clk_core skew)
@@ -96,10 +99,13 @@ RTL freeze is declared at commit 025e80b. Every later RTL change names its reaso
   times in runs/dms_top_route.rst, section Run top-p24; run top-p23, in stages by hand, took 3 h 29 min, 3 h 39 min and 3 h 49 min). The ECO, vt and flat stages, the hand-off and sign-off follow that. On a machine that keeps the build folder,
   `make top-handoff TOP_VIEWS=$PWD/build/dms_tap TOP_TREE_VIEWS=$PWD/build/flow/dms_top/views_tree` goes on from the stamps of the
   finished stages. The stages up to placement are the flow's own and judged by date, so a new checkout's files must be dated before
-  the build folder's.
+  the build folder's. The ECO stage's script changed at commits 137d1e6 and 45d360b, so a run on a build folder of an earlier commit
+  starts that stage again from its first round (2 h 40 min and 2 h 29 min to the end of step `mend` in runs top-p24 and top-p24m).
 - `make signoff` builds the top's tree and routes on views of the partition's clock tree beside the partition's routing (commit
-  ddb90aa), and leaves the difference between those views and the routed partition's views to the top's ECO stage. That order ran as
-  one command at commit 0000f1e (runs tap-r12 and top-p24) as far as the top's ECO stage, which has not finished on it.
+  ddb90aa), and leaves the difference between those views and the routed partition's views to the top's ECO stage. That order ran
+  (runs tap-r12 and top-p24, commits 0000f1e and d53f285 on one build folder) through the partition's sign-off, which passed, and as far
+  as the top's ECO step `mend`, which failed with one violation: `make signoff` has not yet ended with a sign-off of the top, and exits
+  with status 2 while the top's layout or sign-off fails.
 - The sign-off bench's simulations take 61 s together (commit a1364c8, beside the top's detailed route on 14 threads), over the 40 s at
   which sign-off warns that gate-level simulation and mutants slow down.
 - Limits of the three new runs: the bench sees clk_core only through `clk_cfg_out`, so `reset_glitch` checks periods of at least 1 ns
@@ -283,5 +289,5 @@ runs what CI runs: the model's self-test; sign-off's lock, design, bench, covera
 with its utilization, scan-shift and floorplan-target checks (one of them also on a deliberately bad setting); `signoff run --early` on the placed partition
 and on the top's synthesized netlist.
 
-`.ci/run` installs what the test needs and runs `make test`. From a clean clone with an empty HOME it passed at commit 0000f1e
-in about 27 minutes, beside the start of `make signoff` (runs tap-r12 and top-p24); later commits change README and runs records only.
+`.ci/run` installs what the test needs and runs `make test`. From a clean clone with an empty HOME it passed at commit 45d360b
+in about 36 minutes, beside the top's ECO route of run top-p24m; later commits change README and runs records only.
